@@ -1,0 +1,595 @@
+=================================
+Onomichi-SRC implementation plan
+=================================
+
+1. Design
+=========
+
+Onomichi-SRC is the stateful register cluster shared by match-action pipelines 0 to 3 of the
+switch. Every pipeline can issue one update per clock. An update names one of 8,192 entries of
+64 bits, which holds either a saturating packet and byte counter or a two-rate three-color
+meter, and every update returns one 64-bit result to its pipeline in issue order. The cluster
+is built on ASAP7 with the approved cell list and runs at 900 MHz. It has two levels: the top
+`src_top` and four copies of the hardened partition `src_slice`.
+
+The names below are fixed. The locked limits, the sign-off configurations and the flow scripts
+use them exactly as written.
+
+===================  =============================================================
+Item                 Name
+===================  =============================================================
+Top level            `src_top`, configuration `signoff/src_top.toml`
+Partition            `src_slice`, instances `u_slice0` to `u_slice3`
+Slice number         index bits 1:0
+Clocks               `clk` (core, 1.111 ns), `pclk` (APB, 10 ns, asynchronous)
+Resets               `rst_n` (core), `presetn` (APB), active low
+Timing modes         `func` (scan_mode 0, scan_en 0), `shift` (both 1, 100 MHz)
+Top port prefixes    `req0_` to `req3_`, `res0_` to `res3_`, `apb_`, `scan_`
+Slice port prefixes  `upd_`, `crd_`, `ret_`, `dsc_`, `wake`, `scan_`
+Sizing parameter     `N_LANES` of `src_slice`, 1 to 3, default 2
+Bank SRAM            `fakeram_256x64`, single port, 32 instances
+Result buffer SRAM   `fakeregfile_64x64`, one read and one write port, 4 instances
+Bench figures        `uniform_rate`, `hot_rate`, `latency`
+===================  =============================================================
+
+At-speed scan capture uses the functional clock with the test inputs static and the resets
+held by the tester, so it is timed in `func`. Clock gating is a power feature of both modes and
+not a mode of its own.
+
+The ports, registers, operations and every outcome seen at the ports are specified in the
+interface specification. This plan covers how the design meets them.
+
+2. Function
+===========
+
+The 13-bit index selects the slice (bits 1:0), the bank within the slice (bits 4:2) and the
+row within the bank (bits 12:5). One index therefore always lives in one slice, one bank and
+one SRAM row. The 16 array descriptors give each array its kind (counter or meter), its index
+range and its meter profile. An update outside its array's range, or of the wrong kind, returns
+an error and changes nothing.
+
+A counter holds a 28-bit packet count and a 36-bit byte count, both saturating. A meter follows
+the color-blind two-rate three-color marker of RFC 2698 (section 3), with each bucket held as a
+theoretical arrival time (TAT). In that form the product of frame length and time per byte is
+independent of the stored state and is formed ahead of the execute stage, which leaves the
+one-cycle loop with a forward select, one add, two compares and the saturating select.
+
+The 24-bit timestamp wraps, and a meter can stay idle for more than half of its range. A TAT is
+therefore compared within a window, and a TAT that lies further ahead of the timestamp than the
+bucket's bound reads as a full bucket, as does the cleared value 0. Each slice keeps a time
+base (the newest meter timestamp it has seen, advanced between updates by the TIME_RATE
+register) and refreshes every meter row whose TATs have fallen far behind it, so that no TAT
+can wrap round into the window again (section 5.5).
+
+3. Units and sizes
+==================
+
+The units are listed below with their level and the cell counts planned for the first
+synthesis. The counts are estimates. The first synthesis count is recorded in the run
+records.
+
+==============================  =====  ============================================================  ==========
+Unit                            Level  Function                                                      Cells
+==============================  =====  ============================================================  ==========
+Request ports and skids         top    port registers, skid of 3 per pipeline, registered ready      1,200
+Slot sequencer                  top    acceptance order, sequence numbers, outstanding limit of 64   800
+Allocator and request crossbar  top    merge queue of 8 per slice, bank credits, `wake`              5,000
+Return crossbar                 top    round-robin pick of one slice head per pipeline per clock     1,500
+Result buffers                  top    reorder buffer of 64 per pipeline, valid bits, in-order read  1,500
+APB block and descriptor path   top    APB3 slave, crossing to `clk`, descriptor broadcast           1,500
+Resets, clock gates, scan       top    synchronizers, gates, test multiplexers                       500
+Repair, hold and clock buffers  top    added by the flow                                             4,000
+**Top total**                                                                                        **16,000**
+Bank front end                  slice  input register, bank queues of 6, lane arbiters, SRAMs        7,000
+Write-back buffers              slice  2 places per bank, coalescing by row                          2,000
+Descriptor table                slice  16 descriptors, one read port per lane                        3,500
+Meter refresh                   slice  time base, sweep of meter rows in free lane cycles            500
+ALU lanes and forwarding        slice  `N_LANES` lanes with the bank-and-row forwarding network      9,000
+Result queues                   slice  8 places per destination pipeline                             3,000
+Repair, hold and clock buffers  slice  added by the flow                                             1,000
+**Slice total**                                                                                      **26,000**
+==============================  =====  ============================================================  ==========
+
+The cluster holds 120,000 cells in all (16,000 at the top and 4 × 26,000 in the slices) and
+36 SRAMs.
+
+4. Pipeline and latency
+=======================
+
+An uncontended update passes the register stages below. Edge 0 is the clock edge that accepts
+the request at its port, and each row names the work done in the cycle before that edge. The
+lane stages are called R, E and W.
+
+====  =====  ==============  ======================================================================
+Edge  Level  Register        Work in the cycle before the edge
+====  =====  ==============  ======================================================================
+0     top    port skid       request transfer at the port
+1     top    `upd_`          slice decode, skid to merge queue across the spine, merge queue bypass
+2     slice  input register  none (capture of the `upd_` ports)
+3     slice  R               bank queue bypass, lane issue, SRAM read started, descriptor read
+4     slice  E               SRAM data through bank select, forwarding, meter cost products
+5     slice  W               execute: forward select, add or bucket update, saturate (the loop)
+6     slice  `ret_` head     write-back place, result queue or `ret_` head bypass
+7     top    result buffer   return crossbar across the spine, write at the sequence number
+8     top    buffer read     read of the head entry
+9     top    result port     port register
+====  =====  ==============  ======================================================================
+
+The latency is 9 cycles against the specification's limit of 12. Every slice has the same
+latency, near or far. The three spare cycles are kept for one more register on each spine
+crossing (edges 1 and 7), to be added only if placement shows that about 200 µm of spine
+cannot be crossed in one period.
+
+5. Ordering, forwarding and flow control
+========================================
+
+5.1 Order of application
+------------------------
+
+The order of application for an index is the order of acceptance at the request ports, by
+cycle and then by pipeline number. The sequencer records that order for every skid entry. An
+update moves from its skid to the merge queue of its slice only together with, or after, every
+older update for the same slice, and it takes its place in the merge queue in acceptance order.
+Each merge queue sends at most two updates per clock to its slice, in order, as slot 0 (older)
+and slot 1.
+
+In the slice, one index always reaches one bank queue, which is a FIFO, and one lane. Only the
+head of a bank queue can issue, so a lane sees the updates of an index in order. Updates of
+different banks may issue in any order.
+
+5.2 Forwarding
+--------------
+
+A lane serves several banks, and the same row number in two banks names two entries, so every
+forwarding match compares bank and row. The operand of an update is the newest of these
+values:
+
+#. the result of the update one ahead in the same lane (the loop, selected in E),
+#. the result of the update two ahead (in W while the update is in R),
+#. the bank's write-back place for the row,
+#. the SRAM data.
+
+Every update writes its new entry to W, including READ and updates that end in error (with the
+unchanged value), so the newest value of a row is always found in one of these four places.
+
+5.3 Write-back buffer
+---------------------
+
+A result is not written to the SRAM directly. It is written at edge 6 into the bank's
+write-back buffer, which has two places. A result for a row that already has a place
+overwrites that place, so one hot index holds one place. A place is drained into the SRAM only
+in a cycle with no read of its bank, and never while an update for its row is in R, E or W.
+That rule is what lets a coalescing update issue without a place of its own (design review R4).
+A lane issues an update that needs a new place only if the bank's valid places and the places
+allocated in flight number fewer than two.
+
+5.4 Flow control
+----------------
+
+No queue can overflow and no stage stalls once an update is in flight. The top sends an update
+to a bank only with a credit for it. A lane issues an update only with a place in its pipeline's
+result queue (counted by a reservation counter per pipeline that covers the queue and the updates
+in R, E and W) and, when it does not coalesce, with a write-back place. The results of one
+pipeline are written into its result buffer at their sequence numbers and read in order, so
+they may arrive from the slices in any order.
+
+5.5 Meter refresh
+-----------------
+
+Each slice sweeps its 2,048 rows when its time base has advanced by 2^20 ticks since the last
+sweep. A row inside a meter array's range is offered to the lane of its bank as a refresh,
+which passes R, E and W like an update and is therefore ordered and forwarded like one. The
+refresh sets to 0 every TAT that lies between 2^22 and 2^23 ticks behind the time base. It
+takes a lane cycle that no update needs, or, after it has waited 64 cycles, the next issue
+ahead of the bank heads. A sweep must visit every meter row at least once per 2^21 ticks of
+the time base.
+
+Sweeps start 2^20 ticks apart, so each must end within another 2^20 ticks. A sweep of 2,048
+meter rows that each wait 64 cycles takes about 135,000 cycles (an estimate from the issue
+rule). At full load the period therefore holds for TIME_RATE up to about 7.5 ticks per cycle
+(0x0780), and at any rate while the lanes have free cycles. The limit that
+software must keep is stated in the interface specification, section 4.6.
+
+5.6 Queue depths
+----------------
+
+The depths below follow from the credit loop, the lane stages and the queue model.
+
+======================  ===============  ==============================================================
+Queue                   Depth            Reason
+======================  ===============  ==============================================================
+Skid                    3 per pipeline   holds updates while older ones for the same slice wait in
+                                         other skids or the merge queue is full. `ready` is registered
+                                         and falls when the skid holds 3.
+Merge queue             8 per slice      up to 4 writes and 2 reads per clock, sized by the queue model
+Bank queue and credits  6 per bank       credit round trip of 5 cycles (sent at edge 1, returned by
+                                         `crd_valid` after edge 3, registered at the top at edge 4,
+                                         counted at edge 5, used again for a send at edge 6), plus one
+Write-back buffer       2 per bank       one place for a hot row and one draining
+Result queue            8 per pipeline   the `ret_` head counts as one. With 4 places the review's
+                                         cycle model held 3.9992 updates per clock over 10^6 cycles
+                                         (design review R6). The depth gives 4 places beyond those that
+                                         the lane stages in flight reserve.
+Outstanding updates     64 per pipeline  9 cycles of uncontended latency leave 55 cycles of queueing
+                                         before `ready` falls. The 6-bit sequence number addresses the
+                                         64 entries of the result buffer.
+======================  ===============  ==============================================================
+
+A bank that receives one update per clock (one hot counter index) needs as many credits as the
+credit round trip, so 6 credits keep it busy with one to spare. The queue model must show the
+uniform workload for at least 10^6 cycles with no stall, because a stall that comes every 20,000
+cycles cannot be seen in a short bench window.
+
+6. Floorplan
+============
+
+6.1 Slice outline
+-----------------
+
+The slice outline follows from the starting utilization of 54 %, counting cells and SRAMs over
+the core area. The standard-cell area is an estimate. A placement site is 0.054 × 0.27 µm
+(0.01458 µm²), and the slice cells are taken to average 0.165 µm² (11.3 sites). For comparison,
+a scan flip-flop (SDFHx1) takes 25 sites, a two-input NAND (x1) 6 and an inverter (x1) 3.
+
+=============================================  ==================
+Quantity                                       Value
+=============================================  ==================
+Bank SRAMs, 8 × 16.72 × 42.0 µm                5,618 µm²
+Standard cells, 26,000 × 0.165 µm² (estimate)  4,300 µm²
+Core area at 54 %, (5,618 + 4,300) / 0.54      18,367 µm²
+Aspect (height over width)                     1.09
+Core width, 2,404 sites                        129.82 µm
+Core height, 524 rows                          141.48 µm
+Core margin (four rows on each side)           1.08 µm
+Slice outline                                  131.98 × 143.64 µm
+=============================================  ==================
+
+The aspect of 1.09 lies inside the specification's range of 1 to 1.4. The narrower shape keeps
+the spine short and still leaves a band of about 55 µm below the 84 µm of SRAM columns for the
+logic along the pin edge.
+
+The estimate of 4,300 µm² is likely to be low. The queues and tables of a slice hold about
+9,500 bits of state (bank queues 2,976, result queues 2,272, descriptors 1,984, write-back
+buffers 1,168, lane stages and input register about 1,000). As scan flip-flops these alone
+take about 3,500 µm², which would leave 3.6 sites for each of the other 16,500 cells. With
+logic cells of 7 sites on average, the cells would take about 5,100 µm² and the core would
+grow to about 135 × 147 µm at the same utilization and aspect. The outline is fixed at RTL
+freeze from the first synthesis area by the rule above.
+
+6.2 Slice arrangement
+---------------------
+
+In its own frame (R0) a slice has every signal pin on its south edge, which faces the spine,
+and its clock pin at the south-east corner, which is the corner nearest the die centre in
+every placed copy. The eight SRAMs stand in four columns of two along the north edge. Columns 0
+(banks 0 and 1) and 3 (banks 6 and 7) stand at the west and east edges of the core, and
+columns 1 and 2 stand back to back in the middle. The SRAM pins (west edge in R0, on M4) of
+banks 0 to 3 face the channel between columns 0 and 1, and those of banks 4 to 7 the channel
+between columns 2 and 3. Each channel is (129.82 − 4 × 16.72) / 2 = 31.5 µm wide. Each lane is
+placed at the mouth of its channel, with the bank queues and write-back buffers of its banks in
+the channel. The input register, the descriptor table, the credit returns and the result queues
+lie along the pin edge, and the root clock gate sits at the clock pin.
+
+6.3 Top outline
+---------------
+
+The top is a 2 × 2 array of slices around a horizontal spine. Every slice faces the spine with
+its pin edge. The orientations and sizes are listed below.
+
+==========  =====  ===========  =================================================
+Instance    Place  Orientation  Note
+==========  =====  ===========  =================================================
+`u_slice0`  NW     R0           pins to the south, clock at the south-east corner
+`u_slice1`  NE     MY           pins to the south, clock at the south-west corner
+`u_slice2`  SW     MX           pins to the north, clock at the north-east corner
+`u_slice3`  SE     R180         pins to the north, clock at the north-west corner
+==========  =====  ===========  =================================================
+
+The die width is 2 × 131.98 + 12 = 275.95 µm, with a plain vertical channel of 12 µm (the
+specification's maximum) between the west and east slices. The die height is 2 × 143.64 + 40
+= 327.28 µm, with a spine of 40 µm. The die is therefore about 276 × 327 µm (0.090 mm²), an
+estimate that follows the slice outline.
+
+The spine holds the four result buffers (8.36 × 28 µm each), the skids and port registers of
+each pipeline beside its pins, the merge queue of each slice at that slice's pin field, and the
+APB block, reset synchronizers and clock root at the centre. At the centre the spine is crossed
+by about 900 wires (the request buses of 64 bits from each pipeline to the far slices and the
+four result heads of 72 bits per pipeline from the far slices, both ways, and the descriptor
+path), an estimate against the 1,460 tracks of M4 and M6 in 40 µm. The top places 16,000 cells
+(about 2,600 µm² at 0.165 µm²) and 940 µm² of result buffers in about 14,500 µm² of spine and
+channels.
+
+6.4 Pins
+--------
+
+Pipelines 0 and 1 have their pins at the west end of the spine and pipelines 2 and 3 at its
+east end. The APB, clock, reset and scan pins lie on the south edge at the mouth of the south
+channel. The pin counts are checked against the edge that carries them in the table below.
+
+======================  ====  =========  =================================
+Edge                    Pins  Length     Capacity at a pitch of two tracks
+======================  ====  =========  =================================
+West or east spine end  254   40 µm      M4 and M6, about 730
+South channel mouth     127   12 µm      M5 and M7, about 220
+Slice pin edge          520   131.98 µm  M5 alone, about 1,370
+======================  ====  =========  =================================
+
+A pipeline has 127 signal pins (60 request inputs and 67 outputs). A slice has 188 inputs and
+332 outputs, of which the four result heads take 288.
+
+6.5 Routing layers
+------------------
+
+Signals use M1 to M6 in the slices and M1 to M7 at the top. M8 and M9 carry power only.
+
+7. Clocking
+===========
+
+The core clock enters on the south edge, rises through the channel between `u_slice2` and
+`u_slice3`, and has its root at the centre of the spine. From there it feeds the four slice
+clock pins and the spine's own tree. The APB clock `pclk` drives the APB side of the crossing
+only and has a small tree of its own at the spine centre.
+
+Each slice gates its whole clock with one root clock gate (behind `src_clock_gate`) at its
+clock pin, which stands in place of the first buffer level. The enable is computed on the
+ungated clock from `wake`, `wake` delayed by one cycle, the reset and the clear, a pending
+descriptor access, and any work held in the slice (queues, lane stages, write-back places to
+drain, results, a due sweep). It is therefore open at every edge that captures an update, a
+reset or a descriptor word (design review R1). The gate's test enable is `scan_en`, and
+`scan_mode` forces it open. Register groups that hold data for many cycles (skids, merge
+queues, bank queues, write-back places, lane stages, result queues) have their own gates.
+
+The top balances the slice clock pins by the slices' internal clock latency, taken from their
+timing views, so that the mean clock arrival at slice registers matches that of the top
+registers. Port budgets on both sides count from that mean arrival.
+
+The approved list has no delay cell, and the SRAM inputs need 50 ps of hold (the SRAM model's
+figure). The SRAM clock pins are therefore clocked about 60 ps ahead of the slice registers,
+which meets that hold without buffer chains and gives the read path back the time that the
+address path loses (design review R11). An offset made of buffers shrinks at the fast corner,
+so the offset must be set for hold at FF and confirmed there after the clock tree.
+
+8. Resets and test
+==================
+
+Each reset has a two-stage synchronizer (`src_reset_sync`) in its own domain, with asynchronous
+assertion and synchronous release, bypassed in `scan_mode`. The core reset reaches the slices
+as a registered synchronous reset one edge after the top's own registers. After release the
+slices write 0 to every row of every bank in 256 cycles (the clear). While the core is in reset
+or clearing, every `reqP_ready` is low, results in flight are dropped, the descriptors return
+to disabled and TIME_RATE to 0x0100, and APB accesses to core-side registers end with an error.
+`reqP_ready` is a register ANDed with the synchronizer output, which falls asynchronously with
+`rst_n`, so no transfer is accepted at the edge where the reset takes effect (design review R5).
+
+The APB side and the core side of the register crossing use a four-phase request and
+acknowledge. The address, write-data and read-data registers of the crossing have no reset,
+because the handshake qualifies them. The core's reset state travels back with the acknowledge
+as an error flag, so a read that meets a core reset ends with an error and never with stale
+data. The APB reset clears only the APB side. A write whose request has already crossed is
+completed on the core side, and the APB side waits for the acknowledge to fall before it starts
+another request (design review R2). Updates continue through an APB reset.
+
+The design has full scan with 20 chains. Chains 0 to 15 lie in the slices (4 each, slice s has
+chains 4s to 4s + 3), chains 16 to 18 hold the top's `clk` registers and chain 19 its `pclk`
+registers. Chains never mix clocks. The kit's scan flip-flops have no asynchronous reset, so
+only the flip-flops of the two reset synchronizers have an asynchronous clear. Every other
+control register has a synchronous reset, and data registers that a valid bit qualifies need
+none. `scan_en` has its own buffer tree, and shift runs at 100 MHz on both clocks. The chains
+are tied low in the RTL and stitched by the flow.
+
+9. Power grid and IR drop
+=========================
+
+The slice grid has M1 and M2 rails and M5 and M6 straps, and its supply pins are its M6
+straps. The top grid has M7 straps that land on the slice pins and a mesh on M8 and M9. The
+grid is fed from the chip's bumps, taken to be a VDD and a VSS bump at least every 50 µm in
+each direction. Each bump is given to sign-off as its pad footprint on the M9 straps. On the
+276 × 327 µm die that pitch gives six columns and seven rows of feed points per rail.
+
+The static drop of 3 % per rail is shared between the levels, because their drops add. The
+shares are locked in the limits and given in the table below at the typical supply of 0.70 V.
+
+=====  =====  =======  =========================
+Level  Share  Drop     Fed from
+=====  =====  =======  =========================
+Slice  0.5 %  3.5 mV   its M6 supply pins
+Top    2.5 %  17.5 mV  the bump footprints on M9
+Sum    3.0 %  21.0 mV
+=====  =====  =======  =========================
+
+The macros alone draw 104 mW. Each slice has 8 × 3 mW = 24 mW of bank SRAMs (1.3 W/mm² of
+its outline), and the top adds 4 × 2 mW = 8 mW of result buffers. Over the whole die that is
+about 1.2 W/mm² before any standard-cell power. With one feed point per 50 µm bump the kit's
+figures give about 2.0 % from the macros alone, which is why the top takes the larger share
+(design review R8).
+
+10. Timing budgets
+==================
+
+10.1 Corners and margins
+------------------------
+
+Setup is timed at SS, 0.63 V, 100 °C over one period of 1,111 ps, less 33 ps of uncertainty and
+with 5 % late derate on cells and nets. A register-to-register path with balanced clocks
+therefore has about (1,111 − 33) / 1.05 = 1,027 ps of underated delay. Hold is timed at FF
+with 10 ps of uncertainty. The SRAMs have a typical view only and take a 10 % derate instead.
+
+10.2 Top ports
+--------------
+
+The top's port budgets are locked. Every port has a `BUFx4_ASAP7_75t_R` driver and a 10 fF
+load.
+
+===============================  =====  =============  =======  ====================
+Ports                            Mode   Outside delay  Inside   Register
+===============================  =====  =============  =======  ====================
+`reqP_*` inputs, other inputs    func   500 ps         578 ps   port skid (edge 0)
+`resP_*` outputs, other outputs  func   445 ps         633 ps   result port (edge 9)
+`apb_*`                          both   5.0 ns         4.97 ns  APB side, `pclk`
+all ports                        shift  5.0 ns         4.97 ns  scan chains
+===============================  =====  =============  =======  ====================
+
+Crossings between `clk` and `pclk` and the asynchronous reset inputs are bounded by a maximum
+delay of one core period (1.111 ns).
+
+10.3 Slice ports
+----------------
+
+The slice's port budgets are the project's own. They share the period with the top across the
+spine crossing, and both sides count from the mean clock arrival. Every slice input except
+`ret_pop` is registered at the pin, and every slice output is a register output, so the top
+receives most of the period. `ret_pop` is the one input used in the same cycle, and the pop
+path (slice `ret_valid` register, top round-robin pick, slice result-queue advance) crosses the
+boundary twice within one period.
+
+========================================  =====  ====================  ===========  =========
+Ports                                     Mode   Constraint            Slice keeps  Top keeps
+========================================  =====  ====================  ===========  =========
+`upd_*`, `dsc_*` inputs, `wake`, `rst_n`  func   input 667 ps          411 ps       667 ps
+`ret_pop`                                 func   input 800 ps          278 ps       see below
+`crd_valid`, `ret_*`, `dsc_rdata`         func   output 778 ps 300 ps               778 ps
+`scan_*`                                  shift  5.0 ns                4.97 ns      5.0 ns
+========================================  =====  ====================  ===========  =========
+
+The input delays are 60 % (667 ps) and 72 % (800 ps) of the period, and the output delay is
+70 % (778 ps). The pop path is split as 300 ps in the slice up to `ret_valid` at its pin, 500 ps
+at the top from that pin to `ret_pop` at the slice pin, and 278 ps in the slice for the queue
+advance, which adds up to the 1,078 ps of the period less uncertainty. `upd_slice` is tied at
+the top and takes the input budget of the registered inputs. The minimum delays are 0 on every
+port. Flat timing across both levels confirms that the split holds.
+
+10.4 Critical paths
+-------------------
+
+The paths expected to limit the period are listed below. The delays are estimates until the
+first placement.
+
+================================  =====  ==============================================
+Path                              Edges  Estimate
+================================  =====  ==============================================
+Lane loop (W result back into E)  5      about 700 ps
+SRAM read into E                  3 → 4  218 ps clock to output (typical), 240 ps
+                                         derated, less the 60 ps early clock
+Issue to SRAM address             2 → 3  50 ps SRAM setup and the 60 ps early clock
+                                         are taken from the period
+Spine crossing out                0 → 1  about 200 µm, skid to the far slice's `upd_`
+Spine crossing back               6 → 7  about 200 µm, far `ret_` head to result buffer
+Return pop                        6 → 7  slice register, top pick, slice queue advance
+================================  =====  ==============================================
+
+The loop of one cycle is fixed by the hot-index rate. The approved list lengthens it and the
+SLVT cap of 25 % does not cover every lane, so SLVT cells are spent on the loop first.
+
+11. Sizing of N_LANES
+=====================
+
+A lane serves the banks b with b × `N_LANES` / 8 equal to its number (integer division), so
+with two lanes lane 0 serves banks 0 to 3 and lane 1 banks 4 to 7. One lane per slice is
+expected to fall short of the uniform rate (the estimates range from 3.3 to 3.8 updates per
+clock), and the queue model decides. The first synthesis counts the slice for every lane count
+that meets the uniform rate, and `N_LANES` is set to the value whose slice count lies nearest
+26,000 among those (design review R10). Three lanes need a third lane channel in the slice
+floorplan.
+
+The locked cell ceilings are 1.5 times twice the estimates and admit a slice of 78,000 cells
+(design review R9). The size is held instead by the first synthesis count, reported against
+26,000 and 16,000 in the run records, and by the die-area goal added at RTL freeze.
+
+12. Targets and where they are measured
+=======================================
+
+The sign-off command judges the locked targets. The project's own scripts measure the rest,
+each at both levels. The table gives the place of every target.
+
+=====================================  ================================================
+Target                                 Measured by
+=====================================  ================================================
+900 MHz at SS with OCV, hold at FF     sign-off timing, both levels, both modes
+Flat timing across both levels         own flat timing run on the routed levels
+Uncertainty, derates, port budgets     sign-off timing and SDC checks
+Clock-domain crossings                 sign-off crossing check
+Static IR drop, 0.5 % and 2.5 %        sign-off IR at each level
+Latency at most 12 cycles              bench figure `latency`
+4 updates per clock, uniform indices   bench figure `uniform_rate`
+1 update per clock, one counter index  bench figure `hot_rate`
+Approved cell list                     own check of the routed netlist, each level
+SLVT at most 25 % of cells             own check of the routed netlist, each level
+Idle power at most 15 % of full load   own script on the idle and uniform runs' power
+Slice outline, aspect, utilization     own floorplan check in CI
+Channels at most 12 µm, pin sides      own floorplan check in CI
+Signal layers                          sign-off routing and own floorplan check
+Scan chains                            own scan shift simulation through every chain
+No unknown control output after reset  own four-state simulation
+Cell counts                            sign-off ceilings and the first-synthesis record
+DRC, LVS, antennas, power grid         sign-off
+=====================================  ================================================
+
+13. Verification
+================
+
+13.1 Models
+-----------
+
+The specification and a reference model come before the RTL. The testbench is written from the
+interface specification and checks every result against a reference model that applies
+updates in acceptance order. Ordering is the block's main job, so two Murphi models are
+checked before the allocator and lane RTL.
+
+===============  ===============================================================================
+Model            Content and properties
+===============  ===============================================================================
+Message model    skids, merge queues, credits, bank queues, result return. Checks that no queue
+                 overflows, that every accepted update is in one place until its result leaves,
+                 order per slice and per pipeline, and freedom from deadlock.
+Lane model       one lane cycle by cycle: issue, forwarding, write-back places, coalescing,
+                 reservations. Checks data per row, places per bank and row, the reservation
+                 bound and freedom from deadlock.
+Queue model      cycle model of the queues for rates: 10^6 uniform cycles with no stall, the hot
+                 index, and one lane per slice.
+Reference model  part of the testbench. Applies updates in acceptance order.
+===============  ===============================================================================
+
+`make model` runs the models outside CI. What each model leaves out to stay within five minutes
+is recorded with it, and each counterexample becomes a bench test.
+
+13.2 Bench runs
+---------------
+
+The bench has twelve runs, together under 40 seconds. Each run is selected by its plusarg.
+
+===================  ==============================================================================
+Run                  Content
+===================  ==============================================================================
+`+test=uniform`      four pipelines, uniform random indices, all opcodes. Prints `uniform_rate` and
+                     gives the activity for power.
+`+test=hot`          four pipelines on one counter index. Prints `hot_rate`.
+`+test=latency`      single probes from every pipeline to every slice after idle. Prints `latency`.
+`+test=idle`         clocks running with no updates, for the idle power
+`+test=ordering`     a few rows shared by the banks of one lane, back to back, the same index from
+                     several pipelines in one cycle, READ_CLEAR against COUNT
+`+test=counters`     counters at saturation, errors for kind and range
+`+test=meters`       meters at their bounds, timestamp wrap, idle beyond half the timestamp range
+`+test=descriptors`  descriptor and TIME_RATE changes in traffic
+`+test=bringup`      descriptor writes at bring-up with every slice idle
+`+test=core_reset`   core reset alone in mid-traffic and in mid-APB transfer, access in the first
+                     cycle after it
+`+test=apb_reset`    APB reset alone in mid-traffic and in mid-APB transfer, access in the first
+                     cycle after it
+`+test=apb_errors`   APB accesses to undefined addresses and to STATUS, reads during the clear
+===================  ==============================================================================
+
+13.3 Mutants, coverage and netlists
+-----------------------------------
+
+The sign-off command runs the bench on the RTL and on the synthesized and routed netlists, and
+draws mutants from the RTL, which the bench must catch from the first landing whose bench
+passes. A mutant that survives is answered with a better test. Line and branch coverage is
+judged from RTL freeze. The scan shift simulation and the four-state simulation run on the
+netlists of each level.
+
+14. References
+==============
+
+#. RFC 2698, A Two Rate Three Color Marker, section 3.
+#. Onomichi-SRC interface specification.
+#. Onomichi-SRC design review.
