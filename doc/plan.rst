@@ -6,9 +6,9 @@ Onomichi-SRC implementation plan
 =========
 
 Onomichi-SRC is the stateful register cluster shared by match-action pipelines 0 to 3 of the
-switch. Every pipeline can issue one update per clock. An update names one of 8,192 entries of
+switch. Each pipeline can issue one update per clock. An update names one of 8,192 entries of
 64 bits, which holds either a saturating packet and byte counter or a two-rate three-color
-meter, and every update returns one 64-bit result to its pipeline in issue order. The cluster
+meter, and each update returns one 64-bit result to its pipeline in issue order. The cluster
 is built on ASAP7 with the approved cell list and runs at 900 MHz. It has two levels: the top
 `src_top` and four copies of the hardened partition `src_slice`.
 
@@ -36,7 +36,7 @@ At-speed scan capture uses the functional clock with the test inputs static and 
 held by the tester, so it is timed in `func`. Clock gating is a power feature of both modes and
 not a mode of its own.
 
-The ports, registers, operations and every outcome seen at the ports are specified in the
+The ports, registers, operations and all outcomes seen at the ports are specified in the
 interface specification. This plan covers how the design meets them.
 
 2. Function
@@ -58,7 +58,7 @@ The 24-bit timestamp wraps, and a meter can stay idle for more than half of its 
 therefore compared within a window, and a TAT that lies further ahead of the timestamp than the
 bucket's bound reads as a full bucket, as does the cleared value 0. Each slice keeps a time
 base (the newest meter timestamp it has seen, advanced between updates by the TIME_RATE
-register) and refreshes every meter row whose TATs have fallen far behind it, so that no TAT
+register) and refreshes the meter rows whose TATs have fallen far behind it, so that no TAT
 can wrap round into the window again (section 5.5).
 
 3. Units and sizes
@@ -115,7 +115,7 @@ Edge  Level  Register        Work in the cycle before the edge
 9     top    result port     port register
 ====  =====  ==============  ======================================================================
 
-The latency is 9 cycles against the specification's limit of 12. Every slice has the same
+The latency is 9 cycles against the specification's limit of 12. All slices have the same
 latency, near or far. The three spare cycles are kept for one more register on each spine
 crossing (edges 1 and 7), to be added only if placement shows that about 200 µm of spine
 cannot be crossed in one period.
@@ -127,9 +127,9 @@ cannot be crossed in one period.
 ------------------------
 
 The order of application for an index is the order of acceptance at the request ports, by
-cycle and then by pipeline number. The sequencer records that order for every skid entry. An
-update moves from its skid to the merge queue of its slice only together with, or after, every
-older update for the same slice, and it takes its place in the merge queue in acceptance order.
+cycle and then by pipeline number. The sequencer records that order for each skid entry. An
+update moves from its skid to the merge queue of its slice only together with, or after, all
+older updates for the same slice, and it takes its place in the merge queue in acceptance order.
 Each merge queue sends at most two updates per clock to its slice, in order, as slot 0 (older)
 and slot 1.
 
@@ -140,7 +140,7 @@ different banks may issue in any order.
 5.2 Forwarding
 --------------
 
-A lane serves several banks, and the same row number in two banks names two entries, so every
+A lane serves several banks, and the same row number in two banks names two entries, so each
 forwarding match compares bank and row. The operand of an update is the newest of these
 values:
 
@@ -149,7 +149,7 @@ values:
 #. the bank's write-back place for the row,
 #. the SRAM data.
 
-Every update writes its new entry to W, including READ and updates that end in error (with the
+Each update writes its new entry to W, including READ and updates that end in error (with the
 unchanged value), so the newest value of a row is always found in one of these four places.
 
 5.3 Write-back buffer
@@ -158,7 +158,7 @@ unchanged value), so the newest value of a row is always found in one of these f
 A result is not written to the SRAM directly. It is written at edge 6 into the bank's
 write-back buffer, which has two places. A result for a row that already has a place
 overwrites that place, so one hot index holds one place. A place is drained into the SRAM only
-in a cycle with no read of its bank, and never while an update for its row is in R, E or W.
+in a cycle with no read of its bank, and not while an update for its row is in R, E or W.
 That rule is what lets a coalescing update issue without a place of its own (design review R4).
 A lane issues an update that needs a new place only if the bank's valid places and the places
 allocated in flight number fewer than two.
@@ -179,9 +179,9 @@ they may arrive from the slices in any order.
 Each slice sweeps its 2,048 rows when its time base has advanced by 2^20 ticks since the last
 sweep. A row inside a meter array's range is offered to the lane of its bank as a refresh,
 which passes R, E and W like an update and is therefore ordered and forwarded like one. The
-refresh sets to 0 every TAT that lies between 2^22 and 2^23 ticks behind the time base. It
+refresh sets to 0 each TAT that lies between 2^22 and 2^23 ticks behind the time base. It
 takes a lane cycle that no update needs, or, after it has waited 64 cycles, the next issue
-ahead of the bank heads. A sweep must visit every meter row at least once per 2^21 ticks of
+ahead of the bank heads. A sweep must visit each meter row at least once per 2^21 ticks of
 the time base.
 
 Sweeps start 2^20 ticks apart, so each must end within another 2^20 ticks. A sweep of 2,048
@@ -259,9 +259,9 @@ freeze from the first synthesis area by the rule above.
 6.2 Slice arrangement
 ---------------------
 
-In its own frame (R0) a slice has every signal pin on its south edge, which faces the spine,
+In the R0 frame a slice has all signal pins on its south edge, which faces the spine,
 and its clock pin at the south-east corner, which is the corner nearest the die centre in
-every placed copy. The eight SRAMs stand in four columns of two along the north edge. Columns 0
+all four placed copies. The eight SRAMs stand in four columns of two along the north edge. Columns 0
 (banks 0 and 1) and 3 (banks 6 and 7) stand at the west and east edges of the core, and
 columns 1 and 2 stand back to back in the middle. The SRAM pins (west edge in R0, on M4) of
 banks 0 to 3 face the channel between columns 0 and 1, and those of banks 4 to 7 the channel
@@ -273,7 +273,7 @@ lie along the pin edge, and the root clock gate sits at the clock pin.
 6.3 Top outline
 ---------------
 
-The top is a 2 × 2 array of slices around a horizontal spine. Every slice faces the spine with
+The top is a 2 × 2 array of slices around a horizontal spine. All slices face the spine with
 its pin edge. The orientations and sizes are listed below.
 
 ==========  =====  ===========  =================================================
@@ -327,17 +327,17 @@ Signals use M1 to M6 in the slices and M1 to M7 at the top. M8 and M9 carry powe
 
 The core clock enters on the south edge, rises through the channel between `u_slice2` and
 `u_slice3`, and has its root at the centre of the spine. From there it feeds the four slice
-clock pins and the spine's own tree. The APB clock `pclk` drives the APB side of the crossing
-only and has a small tree of its own at the spine centre.
+clock pins and the tree of the spine. The APB clock `pclk` drives the APB side of the crossing
+only and has a small separate tree at the spine centre.
 
 Each slice gates its whole clock with one root clock gate (behind `src_clock_gate`) at its
 clock pin, which stands in place of the first buffer level. The enable is computed on the
 ungated clock from `wake`, `wake` delayed by one cycle, the reset and the clear, a pending
 descriptor access, and any work held in the slice (queues, lane stages, write-back places to
-drain, results, a due sweep). It is therefore open at every edge that captures an update, a
+drain, results, a due sweep). It is therefore open at each edge that captures an update, a
 reset or a descriptor word (design review R1). The gate's test enable is `scan_en`, and
 `scan_mode` forces it open. Register groups that hold data for many cycles (skids, merge
-queues, bank queues, write-back places, lane stages, result queues) have their own gates.
+queues, bank queues, write-back places, lane stages, result queues) have separate gates.
 
 The top balances the slice clock pins by the slices' internal clock latency, taken from their
 timing views, so that the mean clock arrival at slice registers matches that of the top
@@ -352,11 +352,11 @@ so the offset must be set for hold at FF and confirmed there after the clock tre
 8. Resets and test
 ==================
 
-Each reset has a two-stage synchronizer (`src_reset_sync`) in its own domain, with asynchronous
+Each reset has a two-stage synchronizer (`src_reset_sync`) in its domain, with asynchronous
 assertion and synchronous release, bypassed in `scan_mode`. The core reset reaches the slices
-as a registered synchronous reset one edge after the top's own registers. After release the
-slices write 0 to every row of every bank in 256 cycles (the clear). While the core is in reset
-or clearing, every `reqP_ready` is low, results in flight are dropped, the descriptors return
+as a registered synchronous reset one edge after the registers of the top. After release the
+slices write 0 to all rows of all banks in 256 cycles (the clear). While the core is in reset
+or clearing, all `reqP_ready` outputs are low, results in flight are dropped, the descriptors return
 to disabled and TIME_RATE to 0x0100, and APB accesses to core-side registers end with an error.
 `reqP_ready` is a register ANDed with the synchronizer output, which falls asynchronously with
 `rst_n`, so no transfer is accepted at the edge where the reset takes effect (design review R5).
@@ -364,7 +364,7 @@ to disabled and TIME_RATE to 0x0100, and APB accesses to core-side registers end
 The APB side and the core side of the register crossing use a four-phase request and
 acknowledge. The address, write-data and read-data registers of the crossing have no reset,
 because the handshake qualifies them. The core's reset state travels back with the acknowledge
-as an error flag, so a read that meets a core reset ends with an error and never with stale
+as an error flag, so a read that meets a core reset ends with an error and not with stale
 data. The APB reset clears only the APB side. A write whose request has already crossed is
 completed on the core side, and the APB side waits for the acknowledge to fall before it starts
 another request (design review R2). Updates continue through an APB reset.
@@ -372,9 +372,9 @@ another request (design review R2). Updates continue through an APB reset.
 The design has full scan with 20 chains. Chains 0 to 15 lie in the slices (4 each, slice s has
 chains 4s to 4s + 3), chains 16 to 18 hold the top's `clk` registers and chain 19 its `pclk`
 registers. Chains never mix clocks. The kit's scan flip-flops have no asynchronous reset, so
-only the flip-flops of the two reset synchronizers have an asynchronous clear. Every other
-control register has a synchronous reset, and data registers that a valid bit qualifies need
-none. `scan_en` has its own buffer tree, and shift runs at 100 MHz on both clocks. The chains
+only the flip-flops of the two reset synchronizers have an asynchronous clear. All other
+control registers have a synchronous reset, and data registers that a valid bit qualifies need
+none. `scan_en` has a separate buffer tree, and shift runs at 100 MHz on both clocks. The chains
 are tied low in the RTL and stitched by the flow.
 
 9. Power grid and IR drop
@@ -417,7 +417,7 @@ with 10 ps of uncertainty. The SRAMs have a typical view only and take a 10 % de
 10.2 Top ports
 --------------
 
-The top's port budgets are locked. Every port has a `BUFx4_ASAP7_75t_R` driver and a 10 fF
+The top's port budgets are locked. Each port has a `BUFx4_ASAP7_75t_R` driver and a 10 fF
 load.
 
 ===============================  =====  =============  =======  ====================
@@ -435,9 +435,9 @@ delay of one core period (1.111 ns).
 10.3 Slice ports
 ----------------
 
-The slice's port budgets are the project's own. They share the period with the top across the
-spine crossing, and both sides count from the mean clock arrival. Every slice input except
-`ret_pop` is registered at the pin, and every slice output is a register output, so the top
+The slice's port budgets are set by the project. They share the period with the top across the
+spine crossing, and both sides count from the mean clock arrival. All slice inputs except
+`ret_pop` are registered at the pin, and all slice outputs are register outputs, so the top
 receives most of the period. `ret_pop` is the one input used in the same cycle, and the pop
 path (slice `ret_valid` register, top round-robin pick, slice result-queue advance) crosses the
 boundary twice within one period.
@@ -455,8 +455,8 @@ The input delays are 60 % (667 ps) and 72 % (800 ps) of the period, and the outp
 70 % (778 ps). The pop path is split as 300 ps in the slice up to `ret_valid` at its pin, 500 ps
 at the top from that pin to `ret_pop` at the slice pin, and 278 ps in the slice for the queue
 advance, which adds up to the 1,078 ps of the period less uncertainty. `upd_slice` is tied at
-the top and takes the input budget of the registered inputs. The minimum delays are 0 on every
-port. Flat timing across both levels confirms that the split holds.
+the top and takes the input budget of the registered inputs. The minimum delays are 0 on all
+ports. Flat timing across both levels confirms that the split holds.
 
 10.4 Critical paths
 -------------------
@@ -478,7 +478,7 @@ Return pop                        6 → 7  slice register, top pick, slice queue
 ================================  =====  ==============================================
 
 The loop of one cycle is fixed by the hot-index rate. The approved list lengthens it and the
-SLVT cap of 25 % does not cover every lane, so SLVT cells are spent on the loop first.
+SLVT cap of 25 % does not cover all lanes, so SLVT cells are spent on the loop first.
 
 11. Sizing of N_LANES
 =====================
@@ -486,7 +486,7 @@ SLVT cap of 25 % does not cover every lane, so SLVT cells are spent on the loop 
 A lane serves the banks b with b × `N_LANES` / 8 equal to its number (integer division), so
 with two lanes lane 0 serves banks 0 to 3 and lane 1 banks 4 to 7. One lane per slice is
 expected to fall short of the uniform rate (the estimates range from 3.3 to 3.8 updates per
-clock), and the queue model decides. The first synthesis counts the slice for every lane count
+clock), and the queue model decides. The first synthesis counts the slice for each lane count
 that meets the uniform rate, and `N_LANES` is set to the value whose slice count lies nearest
 26,000 among those (design review R10). Three lanes need a third lane channel in the slice
 floorplan.
@@ -498,31 +498,31 @@ The locked cell ceilings are 1.5 times twice the estimates and admit a slice of 
 12. Targets and where they are measured
 =======================================
 
-The sign-off command judges the locked targets. The project's own scripts measure the rest,
-each at both levels. The table gives the place of every target.
+The sign-off command judges the locked targets. Scripts of the project measure the rest,
+each at both levels. The table gives the place of each target.
 
-=====================================  ================================================
+=====================================  ==================================================
 Target                                 Measured by
-=====================================  ================================================
+=====================================  ==================================================
 900 MHz at SS with OCV, hold at FF     sign-off timing, both levels, both modes
-Flat timing across both levels         own flat timing run on the routed levels
+Flat timing across both levels         project flat timing run on the routed levels
 Uncertainty, derates, port budgets     sign-off timing and SDC checks
 Clock-domain crossings                 sign-off crossing check
 Static IR drop, 0.5 % and 2.5 %        sign-off IR at each level
 Latency at most 12 cycles              bench figure `latency`
 4 updates per clock, uniform indices   bench figure `uniform_rate`
 1 update per clock, one counter index  bench figure `hot_rate`
-Approved cell list                     own check of the routed netlist, each level
-SLVT at most 25 % of cells             own check of the routed netlist, each level
-Idle power at most 15 % of full load   own script on the idle and uniform runs' power
-Slice outline, aspect, utilization     own floorplan check in CI
-Channels at most 12 µm, pin sides      own floorplan check in CI
-Signal layers                          sign-off routing and own floorplan check
-Scan chains                            own scan shift simulation through every chain
-No unknown control output after reset  own four-state simulation
+Approved cell list                     project check of the routed netlist, each level
+SLVT at most 25 % of cells             project check of the routed netlist, each level
+Idle power at most 15 % of full load   project script on the idle and uniform runs' power
+Slice outline, aspect, utilization     project floorplan check in CI
+Channels at most 12 µm, pin sides      project floorplan check in CI
+Signal layers                          sign-off routing and project floorplan check
+Scan chains                            project scan shift simulation through all chains
+No unknown control output after reset  project four-state simulation
 Cell counts                            sign-off ceilings and the first-synthesis record
 DRC, LVS, antennas, power grid         sign-off
-=====================================  ================================================
+=====================================  ==================================================
 
 13. Verification
 ================
@@ -531,7 +531,7 @@ DRC, LVS, antennas, power grid         sign-off
 -----------
 
 The specification and a reference model come before the RTL. The testbench is written from the
-interface specification and checks every result against a reference model that applies
+interface specification and checks each result against a reference model that applies
 updates in acceptance order. Ordering is the block's main job, so two Murphi models are
 checked before the allocator and lane RTL.
 
@@ -539,7 +539,7 @@ checked before the allocator and lane RTL.
 Model            Content and properties
 ===============  ===============================================================================
 Message model    skids, merge queues, credits, bank queues, result return. Checks that no queue
-                 overflows, that every accepted update is in one place until its result leaves,
+                 overflows, that each accepted update is in one place until its result leaves,
                  order per slice and per pipeline, and freedom from deadlock.
 Lane model       one lane cycle by cycle: issue, forwarding, write-back places, coalescing,
                  reservations. Checks data per row, places per bank and row, the reservation
@@ -563,14 +563,14 @@ Run                  Content
 `+test=uniform`      four pipelines, uniform random indices, all opcodes. Prints `uniform_rate` and
                      gives the activity for power.
 `+test=hot`          four pipelines on one counter index. Prints `hot_rate`.
-`+test=latency`      single probes from every pipeline to every slice after idle. Prints `latency`.
+`+test=latency`      single probes from each pipeline to each slice after idle. Prints `latency`.
 `+test=idle`         clocks running with no updates, for the idle power
 `+test=ordering`     a few rows shared by the banks of one lane, back to back, the same index from
                      several pipelines in one cycle, READ_CLEAR against COUNT
 `+test=counters`     counters at saturation, errors for kind and range
 `+test=meters`       meters at their bounds, timestamp wrap, idle beyond half the timestamp range
 `+test=descriptors`  descriptor and TIME_RATE changes in traffic
-`+test=bringup`      descriptor writes at bring-up with every slice idle
+`+test=bringup`      descriptor writes at bring-up with all slices idle
 `+test=core_reset`   core reset alone in mid-traffic and in mid-APB transfer, access in the first
                      cycle after it
 `+test=apb_reset`    APB reset alone in mid-traffic and in mid-APB transfer, access in the first
