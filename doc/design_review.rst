@@ -1,0 +1,146 @@
+==========================
+Onomichi-SRC design review
+==========================
+
+1. Review
+=========
+
+The implementation plan was reviewed before any design work, from the requirements and the plan
+alone. Three passes each worked concrete cases through the plan for one kind of fault: normal
+operation, limits and mode changes, and budgets. Only faults shown with a failing case were
+kept. The plan was corrected for each finding, and the corrections stand in the implementation
+plan and the interface specification. A later change to the architecture is reviewed in the same
+way and its findings are added here.
+
+2. Findings
+===========
+
+The findings are listed below with the failing case, the severity, the fix or the reason for
+none, and the test or run that covers each. Bench runs are named by their plusarg (the
+implementation plan, section 13.2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - After the clear with no traffic, all slice root clock gates are closed. A descriptor write
+       at bring-up is not captured and its APB transfer hangs. A core reset does not reach the
+       registers of an idle slice, so old counts survive. A lone update that arrives one cycle
+       after `wake` has fallen loses its capture edge and its result is lost.
+     - serious
+     - The gate enable is computed on the ungated clock from `wake`, `wake` delayed by one
+       cycle, the reset and the clear, a pending descriptor access and any work held in the
+       slice. The top raises `wake` ahead of descriptor accesses too (plan, section 7).
+     - `+test=latency` (probes after idle), `+test=bringup`, `+test=core_reset` with idle
+       slices
+   * - R2
+     - A core reset that falls between the APB side sampling the acknowledge and seeing the
+       core's reset state ends a read with OKAY and data 0. An APB reset cannot abandon a write
+       whose request has already crossed.
+     - serious
+     - Four-phase handshake, crossing data registers without reset, the core's reset state
+       returned with the acknowledge as an error flag, and a crossed write completed on the
+       core side (plan, section 8, interface specification, section 7.3).
+     - `+test=core_reset` and `+test=apb_reset`, each reset during an APB read and an APB write
+   * - R3
+     - The clear leaves all TATs at 0. A first METER at timestamp 9,000,000 sees that TAT
+       7.8 million ticks ahead and marks conforming traffic red for up to 2^23 ticks. An idle
+       gap longer than half the timestamp range does the same.
+     - serious
+     - Windowed TAT compare, a time base per slice, a refresh of meter rows in free lane
+       cycles, and descriptors that give each array its index range (plan, sections 2 and 5.5).
+     - `+test=meters` (wrap, idle beyond half the range), `+test=counters` (index outside its
+       array)
+   * - R4
+     - Update A (row 5) issues without a write-back place because it will coalesce. The row-5
+       place drains in the next cycle, update B takes the freed place, and A finds no place.
+       The review's cycle model of the plan hit this 60 times in 10^5 uniform cycles.
+     - serious
+     - A place is never drained while an update for its bank and row is in R, E or W, so an
+       update that coalesces always finds its place. A result that lands on a drain edge keeps
+       its place valid (plan, section 5.3).
+     - lane model, `+test=ordering`
+   * - R5
+     - `rst_n` falls 0.3 ns after edge n. A `reqP_ready` register with synchronous reset is
+       still high at edge n + 1, so the pipeline counts a transfer that the reset then drops.
+     - serious
+     - `reqP_ready` is the register ANDed with the reset synchronizer output, which falls
+       asynchronously with `rst_n` (plan, section 8).
+     - `+test=core_reset` (no transfer at an edge with `rst_n` low, no accepted update lost
+       without reset)
+   * - R6
+     - A result queue of 4 that also holds the reservations of the lane stages leaves one place
+       of slack. The review's cycle model gave 3.9992 updates per clock over 10^6 uniform
+       cycles, with the first stall after 17,000 to 37,000 cycles and a latency that kept
+       growing.
+     - serious
+     - Result queues of 8, which leave 4 places beyond the lane reservations. The queue model
+       must run 10^6 uniform cycles with no stall (plan, section 5.6).
+     - queue model long run, `+test=uniform`
+   * - R7
+     - Lane 0 issues bank 0 row 7 and then bank 1 row 7. The loop matches on row 7 alone and
+       writes bank 0's count plus one into bank 1. This hits about 0.3 % of uniform updates.
+     - serious
+     - Each forwarding match compares bank and row (plan, section 5.2).
+     - `+test=ordering` (one row in several banks of one lane, back to back), lane model
+   * - R8
+     - The macros draw 104 mW on 0.088 mm² (1.2 W/mm²). With one feed point per 50 µm bump the
+       kit's figures give about 2.0 % drop from the macros alone, which used up the top's
+       former share.
+     - serious
+     - Shares of 0.5 % for the slice and 2.5 % for the top, locked. Bumps at 50 µm or less per
+       rail, given to sign-off as pad footprints on M9 (plan, section 9).
+     - sign-off IR at both levels
+   * - R9
+     - The size check allows 1.5 times `cells`, and `cells` is twice the estimate, so a slice of
+       78,000 cells would pass.
+     - serious (no change)
+     - Not changed. Synthesis settings alone move the count by half, so the locked ceiling
+       stays wide. The size is held by the first synthesis count against 26,000 and 16,000 and
+       by the die-area goal added at RTL freeze (plan, section 11).
+     - first synthesis run record
+   * - R10
+     - The unit table summed to 23,500 and 12,000 cells. Taking the lane count nearest 26,000
+       could add a third lane that the rate does not need.
+     - serious
+     - Buffer rows added so that the table sums to the estimates. `N_LANES` is the value
+       nearest 26,000 among those that meet the uniform rate, with a third lane channel if
+       three are taken (plan, sections 3 and 11).
+     - first synthesis run record, queue model
+   * - R11
+     - The approved list has no delay cell, and 2,936 SRAM inputs need 50 ps of hold. Buffer
+       chains would take about 10,000 cells.
+     - minor
+     - The SRAM clock pins are clocked about 60 ps ahead of the slice registers (plan,
+       section 7).
+     - hold at FF after the clock tree, buffer count in the run record
+
+3. Coverage state
+=================
+
+The state of each covering test and run is listed below. A test is marked as existing only
+once it is in the repository and runs.
+
+===============================  ==========  ===========
+Test or run                      Findings    State
+===============================  ==========  ===========
+`+test=latency`                  R1          planned
+`+test=bringup`                  R1          planned
+`+test=core_reset`               R1, R2, R5  planned
+`+test=apb_reset`                R2          planned
+`+test=meters`                   R3          planned
+`+test=counters`                 R3          planned
+`+test=ordering`                 R4, R7      planned
+`+test=uniform`                  R6          planned
+Lane model (Murphi)              R4, R7      planned
+Queue model                      R6, R10     planned
+Sign-off IR, both levels         R8          not yet run
+First synthesis run record       R9, R10     not yet run
+Hold at FF after the clock tree  R11         not yet run
+===============================  ==========  ===========
