@@ -9,7 +9,7 @@ Onomichi-SRC is the stateful register cluster shared by match-action pipelines 0
 switch. Each pipeline can issue one update per clock. An update names one of 8,192 entries of
 64 bits, which holds either a saturating packet and byte counter or a two-rate three-color
 meter, and each update returns one 64-bit result to its pipeline in issue order. The cluster
-is built on ASAP7 with the approved cell list and runs at 900 MHz. It has two levels: the top
+is built on ASAP7 with the approved cell list and runs at 900 MHz. It has two levels, the top
 `src_top` and four copies of the hardened partition `src_slice`.
 
 The names below are fixed. The locked limits, the sign-off configurations and the flow scripts
@@ -49,7 +49,7 @@ range and its meter profile. An update outside its array's range, or of the wron
 an error and changes nothing.
 
 A counter holds a 28-bit packet count and a 36-bit byte count, both saturating. A meter follows
-the color-blind two-rate three-color marker of RFC 2698 (section 3), with each bucket held as a
+the color-blind two-rate three-color marker of RFC 2698, section 3, with each bucket held as a
 theoretical arrival time (TAT). In that form the product of frame length and time per byte is
 independent of the stored state and is formed ahead of the execute stage, which leaves the
 one-cycle loop with a forward select, one add, two compares and the saturating select.
