@@ -1,0 +1,124 @@
+// =============================================================================
+// src_request_port.sv
+// Request port with a three-entry skid
+// =============================================================================
+
+module src_request_port
+  import src_pkg::*;
+(
+  input  logic                                 clk,
+  input  logic                                 rst_n,
+  input  logic                                 rst_n_async,
+  input  logic                                 scan_en,
+  input  logic                                 core_ready,
+
+  // Port
+  input  logic                                 req_valid,
+  output logic                                 req_ready,
+  input  logic [ARRAY_W-1:0]                   req_array,
+  input  logic [INDEX_W-1:0]                   req_index,
+  input  logic [OPERAND_W-1:0]                 req_operand,
+  input  logic [OPCODE_W-1:0]                  req_opcode,
+
+  // Sequencer
+  input  logic [SEQ_W-1:0]                     seq,
+  input  logic                                 allow_next,
+  input  logic                                 pop,
+  output logic                                 accept,
+  output logic [SKID_DEPTH-1:0]                slot_valid,
+  output logic [SKID_DEPTH-1:0]                slot_write,
+  output logic [SKID_DEPTH-1:0]                head_slot,
+  output logic [SKID_DEPTH-1:0][SLICE_W-1:0]   slot_slice,
+
+  // Head entry
+  output logic [BANK_W-1:0]                    head_bank,
+  output logic [ROW_W-1:0]                     head_row,
+  output logic [ARRAY_W-1:0]                   head_array,
+  output logic [OPCODE_W-1:0]                  head_opcode,
+  output logic [OPERAND_W-1:0]                 head_operand,
+  output logic [SEQ_W-1:0]                     head_seq
+);
+
+  logic                  ready_q;
+  logic [SKID_DEPTH-1:0] write_slot;
+  logic [SKID_DEPTH-1:0] valid_next;
+
+  // ---------------------------------------------------------------------------
+  // Handshake
+  // ---------------------------------------------------------------------------
+  // The asynchronously asserted reset closes the port before the first edge of
+  // the reset, so that no transfer is counted that the reset then drops.
+  assign req_ready = ready_q & rst_n_async;
+  assign accept    = req_valid & req_ready;
+
+  assign slot_write = accept ? write_slot : '0;
+  assign valid_next = (slot_valid & ~(pop ? head_slot : '0)) | slot_write;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_q    <= 1'b0;
+      slot_valid <= '0;
+      write_slot <= SKID_DEPTH'(1);
+      head_slot  <= SKID_DEPTH'(1);
+    end else begin
+      ready_q    <= ~&valid_next & allow_next & core_ready;
+      slot_valid <= valid_next;
+      if (accept)
+        write_slot <= {write_slot[SKID_DEPTH-2:0], write_slot[SKID_DEPTH-1]};
+      if (pop)
+        head_slot <= {head_slot[SKID_DEPTH-2:0], head_slot[SKID_DEPTH-1]};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Skid entries
+  // ---------------------------------------------------------------------------
+  logic [SKID_DEPTH-1:0][INDEX_W-1:0]   slot_index;
+  logic [SKID_DEPTH-1:0][ARRAY_W-1:0]   slot_array;
+  logic [SKID_DEPTH-1:0][OPERAND_W-1:0] slot_operand;
+  logic [SKID_DEPTH-1:0][OPCODE_W-1:0]  slot_opcode;
+  logic [SKID_DEPTH-1:0][SEQ_W-1:0]     slot_seq;
+  logic [SKID_DEPTH-1:0]                slot_clk;
+
+  for (genvar j = 0; j < SKID_DEPTH; j++) begin : g_slot
+    src_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (slot_write[j]),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk[j])
+    );
+
+    always_ff @(posedge slot_clk[j]) begin
+      slot_index[j]   <= req_index;
+      slot_array[j]   <= req_array;
+      slot_operand[j] <= req_operand;
+      slot_opcode[j]  <= req_opcode;
+      slot_seq[j]     <= seq;
+    end
+
+    assign slot_slice[j] = slot_index[j][SLICE_W-1:0];
+  end
+
+  // ---------------------------------------------------------------------------
+  // Head select
+  // ---------------------------------------------------------------------------
+  always_comb begin
+    head_bank    = '0;
+    head_row     = '0;
+    head_array   = '0;
+    head_opcode  = '0;
+    head_operand = '0;
+    head_seq     = '0;
+    for (int j = 0; j < SKID_DEPTH; j++) begin
+      if (head_slot[j]) begin
+        head_bank    = head_bank    | slot_index[j][SLICE_W +: BANK_W];
+        head_row     = head_row     | slot_index[j][SLICE_W+BANK_W +: ROW_W];
+        head_array   = head_array   | slot_array[j];
+        head_opcode  = head_opcode  | slot_opcode[j];
+        head_operand = head_operand | slot_operand[j];
+        head_seq     = head_seq     | slot_seq[j];
+      end
+    end
+  end
+
+endmodule
