@@ -1,0 +1,108 @@
+# =============================================================================
+# Makefile
+# Synthesis, layout and check targets of the register cluster
+# =============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+LEVEL   ?= src_slice
+BUILD   := build
+THREADS ?= 6
+
+include tools/tools.mk
+
+# -----------------------------------------------------------------------------
+# Layout inputs and folders
+# -----------------------------------------------------------------------------
+NETLIST       ?= $(SYNTH_NETLIST)
+SDC           ?= $(SYNTH_SDC)
+PNR_DIR       := $(BUILD)/$(LEVEL)/pnr
+ABSTRACT_DIR  := $(BUILD)/src_slice/abstract
+SLICE_PLACED  := $(BUILD)/src_slice/pnr/7_detail_place.odb
+SLICE_SDC     ?= $(BUILD)/src_slice/synth/src_slice.sdc
+
+export LEVEL THREADS NETLIST SDC PNR_DIR ABSTRACT_DIR DONT_USE_FILE
+
+ifeq ($(LEVEL),src_top)
+LEVEL_VIEWS := $(ABSTRACT_DIR)/src_slice.lef $(ABSTRACT_DIR)/src_slice_ss.lib
+endif
+
+# Runs one flow stage and keeps its log beside the checkpoints.
+define stage
+	@mkdir -p $(PNR_DIR)/logs $(PNR_DIR)/reports
+	$(PNR) $< 2>&1 | tee $(PNR_DIR)/logs/$(basename $(notdir $@)).log
+endef
+
+# -----------------------------------------------------------------------------
+# Floorplan and placement stages
+# -----------------------------------------------------------------------------
+.PHONY: floorplan place abstract check-floorplan picture FORCE
+
+floorplan: $(PNR_DIR)/3_taps.odb
+place:     $(PNR_DIR)/7_detail_place.odb
+
+$(PNR_DIR)/1_floorplan.odb: flow/floorplan.tcl flow/$(LEVEL)/floorplan.tcl flow/load.tcl flow/lef.tcl \
+                            $(NETLIST) $(SDC) $(DONT_USE_FILE) $(LEVEL_VIEWS)
+	$(stage)
+
+$(PNR_DIR)/2_power.odb: flow/power.tcl flow/$(LEVEL)/power.tcl $(PNR_DIR)/1_floorplan.odb
+	$(stage)
+
+$(PNR_DIR)/3_taps.odb: flow/taps.tcl flow/$(LEVEL)/place.tcl $(PNR_DIR)/2_power.odb
+	$(stage)
+
+$(PNR_DIR)/4_scan_swap.odb: flow/scan_swap.tcl flow/$(LEVEL)/scan.tcl $(PNR_DIR)/3_taps.odb
+	$(stage)
+
+$(PNR_DIR)/5_global_place.odb: flow/global_place.tcl flow/$(LEVEL)/place.tcl $(PNR_DIR)/4_scan_swap.odb
+	$(stage)
+
+$(PNR_DIR)/6_scan_stitch.odb: flow/scan_stitch.tcl flow/$(LEVEL)/scan.tcl $(PNR_DIR)/5_global_place.odb
+	$(stage)
+
+$(PNR_DIR)/7_detail_place.odb: flow/detail_place.tcl flow/$(LEVEL)/place.tcl $(PNR_DIR)/6_scan_stitch.odb
+	$(stage)
+
+# -----------------------------------------------------------------------------
+# Slice abstract and timing views for the top
+# -----------------------------------------------------------------------------
+# Each corner is written in a session of its own, from an SDC without
+# set_driving_cell, so that no view takes another corner's delays or counts
+# the clock driver into its arcs.
+abstract: $(ABSTRACT_DIR)/src_slice.lef $(foreach c,ss tt ff,$(ABSTRACT_DIR)/src_slice_$(c).lib)
+
+ifneq ($(LEVEL),src_slice)
+$(SLICE_PLACED): FORCE
+	$(MAKE) place LEVEL=src_slice
+endif
+
+$(ABSTRACT_DIR)/src_slice.sdc: $(SLICE_SDC)
+	@mkdir -p $(@D)
+	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+
+$(ABSTRACT_DIR)/src_slice.lef: flow/abstract.tcl $(SLICE_PLACED)
+	@mkdir -p $(@D)
+	LEVEL=src_slice PNR_DIR=$(BUILD)/src_slice/pnr \
+	  $(PNR) $< 2>&1 | tee $(ABSTRACT_DIR)/lef.log
+
+$(ABSTRACT_DIR)/src_slice_%.lib: flow/timing_view.tcl $(SLICE_PLACED) $(ABSTRACT_DIR)/src_slice.sdc
+	LEVEL=src_slice PNR_DIR=$(BUILD)/src_slice/pnr CORNER=$(shell echo $* | tr a-z A-Z) \
+	  SDC=$(ABSTRACT_DIR)/src_slice.sdc $(PNR) $< 2>&1 | tee $(ABSTRACT_DIR)/lib_$*.log
+
+# -----------------------------------------------------------------------------
+# Floorplan check and picture
+# -----------------------------------------------------------------------------
+check-floorplan: $(PNR_DIR)/7_detail_place.def
+	DEF=$< openroad -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 \
+	  | tee $(PNR_DIR)/reports/check_floorplan.txt
+
+picture: $(PNR_DIR)/$(LEVEL).png
+
+$(PNR_DIR)/7_detail_place.def: $(PNR_DIR)/7_detail_place.odb
+
+$(PNR_DIR)/$(LEVEL).png: scripts/picture.tcl $(PNR_DIR)/7_detail_place.def
+	QT_QPA_PLATFORM=offscreen DEF=$(PNR_DIR)/7_detail_place.def IMAGE=$@ \
+	  openroad -no_init -no_splash -exit $<

@@ -1,0 +1,55 @@
+# =============================================================================
+# load.tcl
+# Technology, cell views and parasitics for one corner
+# =============================================================================
+
+set_thread_count $::env(THREADS)
+
+set level     $::env(LEVEL)
+set run_dir   $::env(PNR_DIR)
+set corner    [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+
+source flow/lef.tcl
+
+# -----------------------------------------------------------------------------
+# Timing views
+# -----------------------------------------------------------------------------
+# The macros ship one typical view, which is read at every corner and
+# derated in the SDC.
+foreach flavour {RVT LVT SLVT} {
+  foreach group {SIMPLE AO OA INVBUF} {
+    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_2*.lib.gz]
+  }
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
+}
+read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+if {$level eq "src_top"} {
+  read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
+  read_liberty $::env(ABSTRACT_DIR)/src_slice_[string tolower $corner].lib
+}
+
+# -----------------------------------------------------------------------------
+# Approved cell list
+# -----------------------------------------------------------------------------
+set dont_use {}
+set list_file [open $::env(DONT_USE_FILE)]
+foreach line [split [read $list_file] "\n"] {
+  set pattern [string trim $line]
+  if {$pattern ne "" && ![string match "#*" $pattern]} {
+    lappend dont_use $pattern
+  }
+}
+close $list_file
+if {[llength $dont_use] == 0} {
+  error "approved cell list $::env(DONT_USE_FILE) is empty"
+}
+set_dont_use $dont_use
+
+# -----------------------------------------------------------------------------
+# Wire parasitics
+# -----------------------------------------------------------------------------
+# The platform gives M8 and M9 no resistance, which stops the grid analysis.
+# These are the kit's extraction values for the two power-only layers.
+source $platform/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

@@ -1,0 +1,246 @@
+# =============================================================================
+# scan_stitch.tcl
+# Scan chains stitched by placed location
+# =============================================================================
+
+source flow/load.tcl
+source flow/$level/scan.tcl
+
+read_db $run_dir/5_global_place.odb
+
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# -----------------------------------------------------------------------------
+# Clock of every scan flip-flop
+# -----------------------------------------------------------------------------
+# Walks from a clock pin back through gates and buffers to the clock port.
+proc clock_root {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst  [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set inputs {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend inputs $iterm
+        }
+      }
+      if {[llength $inputs] != 1} {
+        return ""
+      }
+      set input [lindex $inputs 0]
+    }
+    set net [$input getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+set flops_of [dict create]
+set clock_of [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock [clock_root [[$inst findITerm CLK] getNet]]
+  if {$clock eq ""} {
+    error "scan flip-flop [$inst getName] has no clock port behind it"
+  }
+  dict lappend flops_of $clock $inst
+  dict set clock_of [$inst getName] $clock
+}
+
+# No chain may end on the first stage of a synchroniser, a flop whose data
+# comes straight from a flop of another clock, because the scan output would
+# then carry an unsynchronised crossing. Nor on a flop that drives an output
+# port, whose budget the long wire to scan_out would spend.
+proc poor_end {inst} {
+  global clock_of
+  set net [[$inst findITerm D] getNet]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set source [[$iterm getInst] getName]
+        if {[dict exists $clock_of $source]
+            && [dict get $clock_of $source] ne [dict get $clock_of [$inst getName]]} {
+          return 1
+        }
+      }
+    }
+  }
+  set pending [list [[$inst findITerm QN] getNet]]
+  for {set step 0} {$step < 8 && [llength $pending] > 0} {incr step} {
+    set next {}
+    foreach net $pending {
+      if {$net eq "NULL"} continue
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+          return 1
+        }
+      }
+      foreach iterm [$net getITerms] {
+        set cell [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [$cell getName]]} {
+          foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal]} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set pending $next
+  }
+  return 0
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc port_centre {bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# -----------------------------------------------------------------------------
+# Chain order
+# -----------------------------------------------------------------------------
+# Flops are ordered along a serpentine of horizontal bands and the order is
+# cut into equal runs, one chain each.
+set band [expr {round($scan_band * $dbu)}]
+set report [open $run_dir/reports/scan_chains.txt w]
+puts $report [format "%-6s %-6s %7s  %-40s %-40s" chain clock length first last]
+
+dict for {clock chain_ports} $scan_chains {
+  if {![dict exists $flops_of $clock]} {
+    error "no scan flip-flops on clock $clock"
+  }
+  set keyed {}
+  foreach inst [dict get $flops_of $clock] {
+    lassign [centre $inst] x y
+    set row [expr {$y / $band}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $key $inst]
+  }
+  # lsort is stable, so the second sort keeps each band in x order
+  set keyed   [lsort -integer -index 1 $keyed]
+  set keyed   [lsort -integer -index 0 $keyed]
+  set ordered [lmap item $keyed {lindex $item 2}]
+
+  set count  [llength $chain_ports]
+  set total  [llength $ordered]
+  for {set k 0} {$k < $count} {incr k} {
+    set port  [lindex $chain_ports $k]
+    set first [expr {$k * $total / $count}]
+    set last  [expr {($k + 1) * $total / $count - 1}]
+    set chain [lrange $ordered $first $last]
+
+    set scan_in  [$block findBTerm "scan_in\[$port\]"]
+    set scan_out [$block findBTerm "scan_out\[$port\]"]
+    if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+      error "scan port $port is missing"
+    }
+
+    # start next to scan_in
+    set in_at [port_centre $scan_in]
+    if {[distance $in_at [centre [lindex $chain end]]] < [distance $in_at [centre [lindex $chain 0]]]} {
+      set chain [lreverse $chain]
+    }
+
+    set end [expr {[llength $chain] - 1}]
+    while {$end > 0 && [poor_end [lindex $chain $end]]} {
+      incr end -1
+    }
+    if {$end != [llength $chain] - 1} {
+      set chain [concat [lrange $chain 0 $end-1] [lrange $chain $end+1 end] [list [lindex $chain $end]]]
+    }
+
+    # scan_in to the first flop
+    set net [$scan_in getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "scan_in\[$port\]"]
+      $scan_in connect $net
+    }
+    [[lindex $chain 0] findITerm SI] connect $net
+
+    # each flop to the next
+    set previous [lindex $chain 0]
+    foreach inst [lrange $chain 1 end] {
+      set output [$previous findITerm QN]
+      set net [$output getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_net_[$previous getId]"]
+        $output connect $net
+      }
+      [$inst findITerm SI] connect $net
+      set previous $inst
+    }
+
+    # last flop to scan_out, in place of the constant that synthesis left
+    set output [$previous findITerm QN]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "scan_net_[$previous getId]"]
+      $output connect $net
+    }
+    set load $scan_out
+    set port_net [$scan_out getNet]
+    while 1 {
+      set driver ""
+      foreach iterm [$port_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq ""} {
+        error "scan_out\[$port\] has no driver to replace"
+      }
+      set driver_inst [$driver getInst]
+      set master [[$driver_inst getMaster] getName]
+      if {[string match TIELO* $master] || [string match TIEHI* $master]} {
+        break
+      }
+      set input [$driver_inst findITerm A]
+      if {![string match BUF* $master] || $input eq "NULL"} {
+        error "scan_out\[$port\] is driven by $master, not by a constant"
+      }
+      set load $input
+      set port_net [$input getNet]
+    }
+    $load disconnect
+    $load connect $net
+    if {[llength [$port_net getITerms]] == 1 && [llength [$port_net getBTerms]] == 0} {
+      odb::dbInst_destroy $driver_inst
+      odb::dbNet_destroy $port_net
+    }
+
+    puts $report [format "%-6s %-6s %7d  %-40s %-40s" $port $clock [llength $chain] \
+      [[lindex $chain 0] getName] [[lindex $chain end] getName]]
+  }
+}
+close $report
+
+write_db $run_dir/6_scan_stitch.odb

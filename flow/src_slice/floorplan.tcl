@@ -1,0 +1,128 @@
+# =============================================================================
+# floorplan.tcl
+# Slice outline, SRAM columns and pin edge
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Settings
+# -----------------------------------------------------------------------------
+set utilization     0.54        ;# cells and SRAMs over the core, at the start
+set aspect          1.09        ;# core height over width, 1.0 to 1.4
+set core_margin     1.08        ;# die edge to core, four rows
+set sram_halo       2.0         ;# row keep-out around every SRAM
+set row_min_width   14.0        ;# shorter row pieces get no tap
+set clock_pin_inset 3.0         ;# clk from the inner corner
+set pin_layer       M5
+set site_name       asap7sc7p5t
+
+set block    [ord::get_db_block]
+set tech     [ord::get_db_tech]
+set dbu      [$tech getDbUnitsPerMicron]
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite $site_name]
+  if {$site ne "NULL"} break
+}
+set site_w   [expr {[$site getWidth] / double($dbu)}]
+set row_h    [expr {[$site getHeight] / double($dbu)}]
+
+# -----------------------------------------------------------------------------
+# Outline from the starting utilization
+# -----------------------------------------------------------------------------
+set cell_area  0.0
+set sram_area  0.0
+set srams      {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set sram_area [expr {$sram_area + $area}]
+    lappend srams $inst
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+if {[llength $srams] != 8} {
+  error "expected 8 bank SRAMs, found [llength $srams]"
+}
+
+set sram_w   [expr {[[[lindex $srams 0] getMaster] getWidth] / double($dbu)}]
+set sram_h   [expr {[[[lindex $srams 0] getMaster] getHeight] / double($dbu)}]
+
+set core_area [expr {($cell_area + $sram_area) / $utilization}]
+set core_w    [expr {$site_w * round(sqrt($core_area / $aspect) / $site_w)}]
+set core_h    [expr {$row_h * round($core_area / $core_w / $row_h)}]
+set die_w     [expr {$core_w + 2 * $core_margin}]
+set die_h     [expr {$core_h + 2 * $core_margin}]
+
+set channel_w [expr {($core_w - 4 * $sram_w) / 2.0}]
+if {$channel_w < 2 * $sram_halo + $row_min_width} {
+  error "lane channels of [format %.2f $channel_w] um leave no tapped rows"
+}
+if {$core_h < 2 * $sram_h + 2 * $sram_halo + $row_min_width} {
+  error "core height [format %.2f $core_h] um leaves no logic band under the SRAMs"
+}
+
+puts [format "cells %.1f um2, SRAMs %.1f um2, core %.2f x %.2f um (%.1f%%), die %.2f x %.2f um" \
+  $cell_area $sram_area $core_w $core_h \
+  [expr {100.0 * ($cell_area + $sram_area) / ($core_w * $core_h)}] $die_w $die_h]
+
+initialize_floorplan \
+  -die_area  [list 0 0 $die_w $die_h] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_w}] [expr {$core_margin + $core_h}]] \
+  -site      [$site getName]
+source $platform/openRoad/make_tracks.tcl
+
+# -----------------------------------------------------------------------------
+# SRAM columns
+# -----------------------------------------------------------------------------
+# Four columns of two along the far (north) edge. Columns 0 and 1 turn their
+# pin edges towards lane channel 0, columns 2 and 3 towards channel 1. In each
+# column the upper SRAM is flipped so that both clock pins meet at the joint
+# and the facing supply rails are both VDD.
+set core_x0  $core_margin
+set core_x1  [expr {$core_margin + $core_w}]
+set core_y1  [expr {$core_margin + $core_h}]
+
+# SRAM pins sit on the M4 track grid when an unflipped SRAM starts on a
+# multiple of 48 nm and a flipped one 24 nm above such a multiple.
+set m4_pitch 0.048
+set upper_y  [expr {$m4_pitch * floor(($core_y1 - $sram_h - 0.024) / $m4_pitch) + 0.024}]
+set lower_y  [expr {$upper_y - $sram_h - 0.024}]
+
+set column_x [list \
+  $core_x0 \
+  [expr {$core_x0 + $sram_w + $channel_w}] \
+  [expr {$core_x0 + 2 * $sram_w + $channel_w}] \
+  [expr {$core_x1 - $sram_w}]]
+set faces_right {1 0 1 0}
+
+foreach inst $srams {
+  # bank number from the instance path, such as g_bank[5].u_ram.u_ram
+  if {![regexp {(\d+)\D*$} [$inst getName] -> bank] || $bank > 7} {
+    error "no bank number in SRAM instance [$inst getName]"
+  }
+  set column [expr {$bank / 2}]
+  set upper  [expr {$bank % 2}]
+  set right  [lindex $faces_right $column]
+  set orient [lindex {R0 MX MY R180} [expr {2 * $right + $upper}]]
+  set y      [expr {$upper ? $upper_y : $lower_y}]
+  place_macro -macro_name [$inst getName] \
+    -location [list [lindex $column_x $column] $y] \
+    -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+}
+
+cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo -row_min_width $row_min_width
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+# Every signal pin lies on the south edge, which faces the spine in u_slice0.
+# The clock enters at the south-east corner, the corner nearest the die
+# centre in every placed copy.
+place_pin -pin_name clk -layer $pin_layer \
+  -location [list [expr {$die_w - $clock_pin_inset}] 0] -force_to_die_boundary
+
+place_pins -ver_layers $pin_layer -hor_layers M4 \
+  -exclude top:* -exclude left:* -exclude right:* \
+  -exclude bottom:[expr {$die_w - 2 * $clock_pin_inset}]-$die_w

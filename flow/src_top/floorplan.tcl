@@ -1,0 +1,128 @@
+# =============================================================================
+# floorplan.tcl
+# Top outline, slices around the spine, result buffers and pins
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Settings
+# -----------------------------------------------------------------------------
+set channel_w       10.80       ;# west to east slice, at most 12 um
+set spine_rows      148         ;# 39.96 um of rows between the slices
+set core_margin     1.08        ;# die edge to core, four rows
+set macro_halo      1.08        ;# row keep-out around slices and buffers
+set row_min_width   14.0        ;# shorter row pieces get no tap
+set port_band_w     17.28       ;# rows between a pin edge and a result buffer
+set site_name       asap7sc7p5t
+
+set block    [ord::get_db_block]
+set dbu      [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite $site_name]
+  if {$site ne "NULL"} break
+}
+set row_h    [expr {[$site getHeight] / double($dbu)}]
+
+# -----------------------------------------------------------------------------
+# Outline from the slice abstract
+# -----------------------------------------------------------------------------
+set slice_master [[ord::get_db] findMaster src_slice]
+set slice_w  [expr {[$slice_master getWidth]  / double($dbu)}]
+set slice_h  [expr {[$slice_master getHeight] / double($dbu)}]
+set spine_h  [expr {$spine_rows * $row_h}]
+
+# Slice pins sit on the M5 track grid when an unmirrored slice starts on a
+# multiple of 48 nm. A mirrored one has its right edge there, plus the 24 nm
+# that the track offset becomes after the flip.
+set m5_pitch 0.048
+set site_w   [expr {[$site getWidth] / double($dbu)}]
+set core_w   [expr {$site_w * ceil((2 * $slice_w + $channel_w) / $site_w)}]
+set core_h   [expr {2 * $slice_h + $spine_h}]
+set die_w    [expr {$core_w + 2 * $core_margin}]
+set die_h    [expr {$core_h + 2 * $core_margin}]
+
+set west_x   $core_margin
+set east_x   [expr {$core_margin + $core_w - $slice_w}]
+set east_x   [expr {$east_x - fmod($east_x + $slice_w - 0.024 + 100 * $m5_pitch, $m5_pitch)}]
+set channel_w [expr {$east_x - $west_x - $slice_w}]
+if {$channel_w > 12.0} {
+  error "slice channel of [format %.3f $channel_w] um is wider than 12 um"
+}
+
+set spine_y0 [expr {$core_margin + $slice_h}]
+set spine_y1 [expr {$spine_y0 + $spine_h}]
+
+puts [format "slice %.3f x %.3f um, channel %.3f um, spine %.2f um, die %.3f x %.3f um" \
+  $slice_w $slice_h $channel_w $spine_h $die_w $die_h]
+
+initialize_floorplan \
+  -die_area  [list 0 0 $die_w $die_h] \
+  -core_area [list $core_margin $core_margin [expr {$die_w - $core_margin}] [expr {$die_h - $core_margin}]] \
+  -site      [$site getName]
+source $platform/openRoad/make_tracks.tcl
+
+# -----------------------------------------------------------------------------
+# Slices
+# -----------------------------------------------------------------------------
+# Every slice turns its pin edge to the spine and its clock corner to the
+# die centre.
+foreach {name orient x y} [list \
+    u_slice0 R0   $west_x $spine_y1 \
+    u_slice1 MY   $east_x $spine_y1 \
+    u_slice2 MX   $west_x $core_margin \
+    u_slice3 R180 $east_x $core_margin] {
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+# -----------------------------------------------------------------------------
+# Result buffers
+# -----------------------------------------------------------------------------
+# Pipelines 0 and 1 at the west end of the spine, 2 and 3 at the east end,
+# each buffer with its pin edge towards a band of rows that holds the
+# pipeline's skid and port registers.
+set buffer_y  [expr {$m5_pitch * round(($spine_y0 + ($spine_h - 28.0) / 2) / $m5_pitch)}]
+set buffers   0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] ne "fakeregfile_64x64"} {
+    continue
+  }
+  if {![regexp {(\d+)\D*$} [$inst getName] -> pipe] || $pipe > 3} {
+    error "no pipeline number in result buffer [$inst getName]"
+  }
+  set buffer_w [expr {[$master getWidth] / double($dbu)}]
+  set step     [expr {$port_band_w + $buffer_w}]
+  if {$pipe < 2} {
+    set x      [expr {$core_margin + $port_band_w + $pipe * $step}]
+    set orient R0
+  } else {
+    set x      [expr {$die_w - $core_margin - (4 - $pipe) * $step}]
+    set orient MY
+  }
+  place_macro -macro_name [$inst getName] -location [list $x $buffer_y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+  incr buffers
+}
+if {$buffers != 4} {
+  error "expected 4 result buffers, found $buffers"
+}
+
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+# Pipelines enter at the ends of the spine. APB, clocks, resets and scan come
+# in on the south edge at the mouth of the channel between u_slice2 and
+# u_slice3, which carries them up to the spine.
+set west_ports  [lmap port [get_ports {req0_* res0_* req1_* res1_*}] {get_name $port}]
+set east_ports  [lmap port [get_ports {req2_* res2_* req3_* res3_*}] {get_name $port}]
+set south_ports [lmap port [get_ports {apb_* scan_* clk pclk rst_n presetn}] {get_name $port}]
+
+set channel_x0 [expr {$west_x + $slice_w}]
+set channel_x1 $east_x
+set_io_pin_constraint -pin_names $west_ports  -region left:$spine_y0-$spine_y1
+set_io_pin_constraint -pin_names $east_ports  -region right:$spine_y0-$spine_y1
+set_io_pin_constraint -pin_names $south_ports -region bottom:$channel_x0-$channel_x1
+
+place_pins -hor_layers {M4 M6} -ver_layers {M3 M5} -exclude top:*
