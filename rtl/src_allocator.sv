@@ -24,7 +24,7 @@ module src_allocator
   input  logic [PIPES-1:0][OPCODE_W-1:0]                 head_opcode,
   input  logic [PIPES-1:0][OPERAND_W-1:0]                head_operand,
   input  logic [PIPES-1:0][SEQ_W-1:0]                    head_seq,
-  output logic [SLICES-1:0][PIPES-1:0]                   space,
+  output logic [SLICES-1:0]                              space,
 
   // Descriptor access about to start
   input  logic                                           dsc_wake,

@@ -19,7 +19,7 @@ module src_merge_queue
   input  logic [PIPES-1:0][OPCODE_W-1:0]    in_opcode,
   input  logic [PIPES-1:0][OPERAND_W-1:0]   in_operand,
   input  logic [PIPES-1:0][SEQ_W-1:0]       in_seq,
-  output logic [PIPES-1:0]                  space,
+  output logic                              space,
   output logic                              nonempty,
 
   // Slice
@@ -36,6 +36,7 @@ module src_merge_queue
 
   localparam int COUNT_W = $clog2(MERGE_DEPTH + 1);
   localparam int CREDIT_W = $clog2(BANK_CREDITS + 1);
+  localparam int PLACE_W  = $clog2(MERGE_DEPTH);
 
   logic [MERGE_DEPTH-1:0] head;
   logic [MERGE_DEPTH-1:0] tail;
@@ -74,7 +75,7 @@ module src_merge_queue
       write_pipe[e]    = '0;
       write_seq[e]     = '0;
       for (int p = 0; p < PIPES; p++) begin
-        entry_select[e][p] = arrive[p] & tail[(e - int'(rank[p]) + MERGE_DEPTH) % MERGE_DEPTH];
+        entry_select[e][p] = arrive[p] & tail[PLACE_W'(e) - PLACE_W'(rank[p])];
         if (entry_select[e][p]) begin
           write_bank[e]    = write_bank[e]    | in_bank[p];
           write_row[e]     = write_row[e]     | in_row[p];
@@ -97,15 +98,31 @@ module src_merge_queue
       .gated_clk   (entry_clk[e])
     );
 
+    logic [BANK_W-1:0]    bank_q;
+    logic [ROW_W-1:0]     row_q;
+    logic [ARRAY_W-1:0]   array_q;
+    logic [OPCODE_W-1:0]  opcode_q;
+    logic [OPERAND_W-1:0] operand_q;
+    logic [PIPE_W-1:0]    pipe_q;
+    logic [SEQ_W-1:0]     seq_q;
+
     always_ff @(posedge entry_clk[e]) begin
-      entry_bank[e]    <= write_bank[e];
-      entry_row[e]     <= write_row[e];
-      entry_array[e]   <= write_array[e];
-      entry_opcode[e]  <= write_opcode[e];
-      entry_operand[e] <= write_operand[e];
-      entry_pipe[e]    <= write_pipe[e];
-      entry_seq[e]     <= write_seq[e];
+      bank_q    <= write_bank[e];
+      row_q     <= write_row[e];
+      array_q   <= write_array[e];
+      opcode_q  <= write_opcode[e];
+      operand_q <= write_operand[e];
+      pipe_q    <= write_pipe[e];
+      seq_q     <= write_seq[e];
     end
+
+    assign entry_bank[e]    = bank_q;
+    assign entry_row[e]     = row_q;
+    assign entry_array[e]   = array_q;
+    assign entry_opcode[e]  = opcode_q;
+    assign entry_operand[e] = operand_q;
+    assign entry_pipe[e]    = pipe_q;
+    assign entry_seq[e]     = seq_q;
   end
 
   // ---------------------------------------------------------------------------
@@ -113,7 +130,7 @@ module src_merge_queue
   // ---------------------------------------------------------------------------
   // Candidates are the queued entries from the head, then the heads moving in at
   // this edge by rank, so that an update can pass an empty queue in one cycle.
-  logic [1:0]                 candidate_valid;
+  logic                       candidate_present;
   logic [1:0][BANK_W-1:0]     candidate_bank;
   logic [1:0][ROW_W-1:0]      candidate_row;
   logic [1:0][ARRAY_W-1:0]    candidate_array;
@@ -123,6 +140,8 @@ module src_merge_queue
   logic [1:0][SEQ_W-1:0]      candidate_seq;
 
   logic [1:0][MERGE_DEPTH-1:0] queued_select;
+  logic [BANK_W-1:0]           queued_bank_first;
+  logic [BANK_W-1:0]           queued_bank_second;
   logic [1:0][PIPES-1:0]       arrival_select;
   logic [1:0]                  from_queue;
 
@@ -138,8 +157,9 @@ module src_merge_queue
       arrival_select[1][p] = arrive[p] & (rank[p] == ((count == COUNT_W'(1)) ? 2'd0 : 2'd1));
     end
 
+    candidate_present = from_queue[0] | (|arrival_select[0]);
+
     for (int c = 0; c < 2; c++) begin
-      candidate_valid[c]   = from_queue[c] | (|arrival_select[c]);
       candidate_bank[c]    = '0;
       candidate_row[c]     = '0;
       candidate_array[c]   = '0;
@@ -148,9 +168,9 @@ module src_merge_queue
       candidate_pipe[c]    = '0;
       candidate_seq[c]     = '0;
       if (from_queue[c]) begin
+        candidate_bank[c] = (c == 0) ? queued_bank_first : queued_bank_second;
         for (int e = 0; e < MERGE_DEPTH; e++) begin
           if (queued_select[c][e]) begin
-            candidate_bank[c]    = candidate_bank[c]    | entry_bank[e];
             candidate_row[c]     = candidate_row[c]     | entry_row[e];
             candidate_array[c]   = candidate_array[c]   | entry_array[e];
             candidate_opcode[c]  = candidate_opcode[c]  | entry_opcode[e];
@@ -178,18 +198,83 @@ module src_merge_queue
   // ---------------------------------------------------------------------------
   // Bank credits
   // ---------------------------------------------------------------------------
+  // Every credit test that a send can need is formed from registers, beside the
+  // move decision, so that only a select follows the arrivals.
   logic [BANKS-1:0][CREDIT_W-1:0] credit;
   logic [BANKS-1:0]               credit_return;
-  logic [1:0]                     send;
-  logic                           same_bank;
-
-  assign same_bank = (candidate_bank[1] == candidate_bank[0]);
+  logic [BANKS-1:0]               credit_one;
+  logic [BANKS-1:0]               credit_two;
 
   always_comb begin
-    send[0] = candidate_valid[0] & (credit[candidate_bank[0]] != '0);
-    send[1] = send[0] & candidate_valid[1]
-            & (same_bank ? (credit[candidate_bank[1]] >= CREDIT_W'(2))
-                         : (credit[candidate_bank[1]] != '0));
+    for (int b = 0; b < BANKS; b++) begin
+      credit_one[b] = (credit[b] != '0);
+      credit_two[b] = (credit[b] >= CREDIT_W'(2));
+    end
+  end
+
+  logic                             queued_ok_first;
+  logic                             queued_ok_second;
+  logic [PIPES-1:0]                 arrival_ok;
+  logic [PIPES-1:0]                 behind_queued_ok;
+  logic [PIPES-1:0][PIPES-1:0]      behind_arrival_ok;
+
+  always_comb begin
+    queued_ok_first  = credit_one[queued_bank_first];
+    queued_ok_second = (queued_bank_second == queued_bank_first) ? credit_two[queued_bank_second]
+                                                                 : credit_one[queued_bank_second];
+    for (int p = 0; p < PIPES; p++) begin
+      arrival_ok[p]       = credit_one[in_bank[p]];
+      behind_queued_ok[p] = (in_bank[p] == queued_bank_first) ? credit_two[in_bank[p]]
+                                                              : credit_one[in_bank[p]];
+      for (int a = 0; a < PIPES; a++)
+        behind_arrival_ok[a][p] = (in_bank[p] == in_bank[a]) ? credit_two[in_bank[p]]
+                                                             : credit_one[in_bank[p]];
+    end
+  end
+
+  // Slot 1 goes only behind slot 0, and with two credits when both share a bank.
+  logic [1:0] send;
+  logic [1:0] send_arrivals;
+  logic       send_behind_queued;
+
+  always_comb begin
+    send_arrivals      = '0;
+    send_behind_queued = 1'b0;
+    for (int a = 0; a < PIPES; a++) begin
+      send_arrivals[0]   = send_arrivals[0] | (arrival_select[0][a] & arrival_ok[a]);
+      send_behind_queued = send_behind_queued | (arrival_select[0][a] & behind_queued_ok[a]);
+      for (int p = 0; p < PIPES; p++)
+        send_arrivals[1] = send_arrivals[1]
+                         | (arrival_select[0][a] & arrival_ok[a] & arrival_select[1][p] & behind_arrival_ok[a][p]);
+    end
+
+    if (from_queue[1]) begin
+      send[0] = queued_ok_first;
+      send[1] = queued_ok_first & queued_ok_second;
+    end else if (from_queue[0]) begin
+      send[0] = queued_ok_first;
+      send[1] = queued_ok_first & send_behind_queued;
+    end else begin
+      send[0] = send_arrivals[0];
+      send[1] = send_arrivals[1];
+    end
+  end
+
+  // The counts for none, one and two credits taken are formed ahead of the sends.
+  logic [BANKS-1:0][CREDIT_W-1:0] credit_kept;
+  logic [BANKS-1:0][CREDIT_W-1:0] credit_less_one;
+  logic [BANKS-1:0][CREDIT_W-1:0] credit_less_two;
+  logic [BANKS-1:0]               take_first;
+  logic [BANKS-1:0]               take_second;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      credit_kept[b]     = credit[b] + CREDIT_W'(credit_return[b]);
+      credit_less_one[b] = credit_kept[b] - CREDIT_W'(1);
+      credit_less_two[b] = credit_kept[b] - CREDIT_W'(2);
+      take_first[b]      = send[0] & (candidate_bank[0] == BANK_W'(b));
+      take_second[b]     = send[1] & (candidate_bank[1] == BANK_W'(b));
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -199,9 +284,9 @@ module src_merge_queue
     end else begin
       credit_return <= crd_valid;
       for (int b = 0; b < BANKS; b++)
-        credit[b] <= credit[b] + CREDIT_W'(credit_return[b])
-                   - CREDIT_W'(send[0] & (candidate_bank[0] == BANK_W'(b)))
-                   - CREDIT_W'(send[1] & (candidate_bank[1] == BANK_W'(b)));
+        credit[b] <= (take_first[b] & take_second[b]) ? credit_less_two[b]
+                   : (take_first[b] | take_second[b]) ? credit_less_one[b]
+                   :                                    credit_kept[b];
     end
   end
 
@@ -213,14 +298,19 @@ module src_merge_queue
 
   function automatic logic [MERGE_DEPTH-1:0] rotate(logic [MERGE_DEPTH-1:0] value, logic [2:0] amount);
     for (int k = 0; k < MERGE_DEPTH; k++)
-      rotate[k] = value[(k + MERGE_DEPTH - int'(amount)) % MERGE_DEPTH];
+      rotate[k] = value[PLACE_W'(k) - amount];
   endfunction
+
+  logic [COUNT_W-1:0] count_arrived;
 
   always_comb begin
     arrivals = '0;
     for (int p = 0; p < PIPES; p++)
       arrivals = arrivals + 3'(arrive[p]);
-    count_next = count + COUNT_W'(arrivals) - COUNT_W'(send[0]) - COUNT_W'(send[1]);
+    count_arrived = count + COUNT_W'(arrivals);
+    count_next    = send[1] ? count_arrived - COUNT_W'(2)
+                  : send[0] ? count_arrived - COUNT_W'(1)
+                  :           count_arrived;
   end
 
   always_ff @(posedge clk) begin
@@ -228,15 +318,44 @@ module src_merge_queue
       head     <= MERGE_DEPTH'(1);
       tail     <= MERGE_DEPTH'(1);
       count    <= '0;
-      space    <= '1;
+      space    <= 1'b1;
       nonempty <= 1'b0;
     end else begin
       head     <= rotate(head, {1'b0, send[1], send[0] & ~send[1]});
       tail     <= rotate(tail, arrivals);
       count    <= count_next;
+      space    <= (count_next <= COUNT_W'(MERGE_DEPTH - PIPES));
       nonempty <= (count_next != '0);
-      for (int r = 0; r < PIPES; r++)
-        space[r] <= (count_next < COUNT_W'(MERGE_DEPTH - r));
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Banks of the two oldest entries
+  // ---------------------------------------------------------------------------
+  // Held in registers for the queue after the edge, so that the credit tests of
+  // queued entries do not wait for the entry select.
+  logic [3:0][BANK_W-1:0] bank_after;
+  logic [BANK_W-1:0]      queued_bank_first_next;
+  logic [BANK_W-1:0]      queued_bank_second_next;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      bank_after[k] = '0;
+      for (int e = 0; e < MERGE_DEPTH; e++)
+        if (head[PLACE_W'(e) - PLACE_W'(k)])
+          bank_after[k] = bank_after[k] | (entry_write[e] ? write_bank[e] : entry_bank[e]);
+    end
+    queued_bank_first_next  = send[1] ? bank_after[2] : send[0] ? bank_after[1] : bank_after[0];
+    queued_bank_second_next = send[1] ? bank_after[3] : send[0] ? bank_after[2] : bank_after[1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queued_bank_first  <= '0;
+      queued_bank_second <= '0;
+    end else begin
+      queued_bank_first  <= queued_bank_first_next;
+      queued_bank_second <= queued_bank_second_next;
     end
   end
 
@@ -247,7 +366,7 @@ module src_merge_queue
 
   src_clock_gate u_upd_gate (
     .clk         (clk),
-    .enable      (candidate_valid[0]),
+    .enable      (candidate_present),
     .test_enable (scan_en),
     .gated_clk   (upd_clk)
   );

@@ -31,6 +31,7 @@ module src_request_port
   output logic [SKID_DEPTH-1:0][SLICE_W-1:0]   slot_slice,
 
   // Head entry
+  output logic [SLICE_W-1:0]                   head_slice,
   output logic [BANK_W-1:0]                    head_bank,
   output logic [ROW_W-1:0]                     head_row,
   output logic [ARRAY_W-1:0]                   head_array,
@@ -88,22 +89,55 @@ module src_request_port
       .gated_clk   (slot_clk[j])
     );
 
+    logic [INDEX_W-1:0]   index_q;
+    logic [ARRAY_W-1:0]   array_q;
+    logic [OPERAND_W-1:0] operand_q;
+    logic [OPCODE_W-1:0]  opcode_q;
+    logic [SEQ_W-1:0]     seq_q;
+
     always_ff @(posedge slot_clk[j]) begin
-      slot_index[j]   <= req_index;
-      slot_array[j]   <= req_array;
-      slot_operand[j] <= req_operand;
-      slot_opcode[j]  <= req_opcode;
-      slot_seq[j]     <= seq;
+      index_q   <= req_index;
+      array_q   <= req_array;
+      operand_q <= req_operand;
+      opcode_q  <= req_opcode;
+      seq_q     <= seq;
     end
 
+    assign slot_index[j]   = index_q;
+    assign slot_array[j]   = array_q;
+    assign slot_operand[j] = operand_q;
+    assign slot_opcode[j]  = opcode_q;
+    assign slot_seq[j]     = seq_q;
     assign slot_slice[j] = slot_index[j][SLICE_W-1:0];
   end
 
   // ---------------------------------------------------------------------------
   // Head select
   // ---------------------------------------------------------------------------
+  // The slice and bank of the head steer the move and the credit tests, so they
+  // are kept in registers of their own, loaded for the head after the edge.
+  logic [SKID_DEPTH-1:0] head_next;
+  logic [INDEX_W-1:0]    head_index_next;
+
   always_comb begin
-    head_bank    = '0;
+    head_next       = pop ? {head_slot[SKID_DEPTH-2:0], head_slot[SKID_DEPTH-1]} : head_slot;
+    head_index_next = '0;
+    for (int j = 0; j < SKID_DEPTH; j++)
+      if (head_next[j])
+        head_index_next = head_index_next | (slot_write[j] ? req_index : slot_index[j]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_slice <= '0;
+      head_bank  <= '0;
+    end else begin
+      head_slice <= head_index_next[SLICE_W-1:0];
+      head_bank  <= head_index_next[SLICE_W +: BANK_W];
+    end
+  end
+
+  always_comb begin
     head_row     = '0;
     head_array   = '0;
     head_opcode  = '0;
@@ -111,7 +145,6 @@ module src_request_port
     head_seq     = '0;
     for (int j = 0; j < SKID_DEPTH; j++) begin
       if (head_slot[j]) begin
-        head_bank    = head_bank    | slot_index[j][SLICE_W +: BANK_W];
         head_row     = head_row     | slot_index[j][SLICE_W+BANK_W +: ROW_W];
         head_array   = head_array   | slot_array[j];
         head_opcode  = head_opcode  | slot_opcode[j];

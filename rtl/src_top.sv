@@ -164,6 +164,7 @@ module src_top
       .slot_write   (slot_write[p]),
       .head_slot    (head_slot[p]),
       .slot_slice   (slot_slice[p]),
+      .head_slice   (head_slice[p]),
       .head_bank    (head_bank[p]),
       .head_row     (head_row[p]),
       .head_array   (head_array[p]),
@@ -178,24 +179,25 @@ module src_top
   // ---------------------------------------------------------------------------
   // Sequencer
   // ---------------------------------------------------------------------------
-  logic [SLICES-1:0][PIPES-1:0] space;
+  logic [SLICES-1:0]            space;
   logic [PIPES-1:0]             retire;
 
   src_sequencer u_sequencer (
-    .clk        (clk),
-    .rst_n      (core_rst_n),
-    .accept     (accept),
-    .slot_valid (slot_valid),
-    .slot_write (slot_write),
-    .head_slot  (head_slot),
-    .slot_slice (slot_slice),
-    .seq        (seq),
-    .allow_next (allow_next),
-    .space      (space),
-    .go         (go),
-    .rank       (rank),
-    .head_slice (head_slice),
-    .retire     (retire)
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .accept       (accept),
+    .slot_valid   (slot_valid),
+    .slot_write   (slot_write),
+    .head_slot    (head_slot),
+    .slot_slice   (slot_slice),
+    .accept_slice (accept_slice),
+    .seq          (seq),
+    .allow_next   (allow_next),
+    .space        (space),
+    .go           (go),
+    .rank         (rank),
+    .head_slice   (head_slice),
+    .retire       (retire)
   );
 
   // ---------------------------------------------------------------------------
