@@ -79,7 +79,8 @@ Each accepted update returns one result on the result port of its pipeline, in t
 acceptance of that pipeline. The result is driven by one edge, with `resP_valid` high for the
 cycle that follows, and the receiver takes it at the next edge. There is no backpressure, and
 results may follow each other in consecutive cycles. While `resP_valid` is low, `resP_data` and
-`resP_error` are 0.
+`resP_error` keep the values of the last result. A core reset sets them to 0 from the second
+edge at which `rst_n` is sampled low, and they may change once at the first.
 
 Without contention, an update accepted at edge 0 has its result driven by edge 9 and taken at
 edge 10. The latency is therefore 9 cycles, the same for all pipelines and slices.
@@ -294,9 +295,9 @@ core is in reset.
 6.2 APB reset
 -------------
 
-`presetn` may fall at any time and must stay low for at least 4 edges of `pclk`. While it is
-low, no APB transfer completes (`apb_pready` low), and `apb_prdata` and `apb_pslverr` are 0. A
-transfer that is in progress when `presetn` falls is abandoned. If it is a write to a core-side
+`presetn` may fall at any time and must stay low for at least 4 edges of `pclk`. After the
+first edge at which it is sampled low, and until it rises, no APB transfer completes
+(`apb_pready` low), and `apb_prdata` and `apb_pslverr` are 0. A transfer that is in progress when `presetn` falls is abandoned. If it is a write to a core-side
 register, the register ends up with the old or the new value (the order is free), because a
 request that has already crossed to the core side is completed there. `presetn` does not affect
 the request and result ports, the entries, the descriptors or TIME_RATE.
