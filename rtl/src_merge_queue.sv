@@ -36,7 +36,17 @@ module src_merge_queue
 
   localparam int COUNT_W = $clog2(MERGE_DEPTH + 1);
   localparam int CREDIT_W = $clog2(BANK_CREDITS + 1);
-  localparam int PLACE_W  = $clog2(MERGE_DEPTH);
+
+  // Rotation of a one-hot place by up to seven places
+  function automatic logic [MERGE_DEPTH-1:0] rotate(logic [MERGE_DEPTH-1:0] value, logic [2:0] amount);
+    rotate = value;
+    if (amount[0])
+      rotate = {rotate[MERGE_DEPTH-2:0], rotate[MERGE_DEPTH-1]};
+    if (amount[1])
+      rotate = {rotate[MERGE_DEPTH-3:0], rotate[MERGE_DEPTH-1:MERGE_DEPTH-2]};
+    if (amount[2])
+      rotate = {rotate[MERGE_DEPTH-5:0], rotate[MERGE_DEPTH-1:MERGE_DEPTH-4]};
+  endfunction
 
   logic [MERGE_DEPTH-1:0] head;
   logic [MERGE_DEPTH-1:0] tail;
@@ -65,7 +75,12 @@ module src_merge_queue
   logic [MERGE_DEPTH-1:0][SEQ_W-1:0]     write_seq;
 
   // A head of rank r goes to the place r after the tail.
+  logic [PIPES-1:0][MERGE_DEPTH-1:0] place;
+
   always_comb begin
+    for (int p = 0; p < PIPES; p++)
+      place[p] = rotate(tail, {1'b0, rank[p]});
+
     for (int e = 0; e < MERGE_DEPTH; e++) begin
       write_bank[e]    = '0;
       write_row[e]     = '0;
@@ -75,7 +90,7 @@ module src_merge_queue
       write_pipe[e]    = '0;
       write_seq[e]     = '0;
       for (int p = 0; p < PIPES; p++) begin
-        entry_select[e][p] = arrive[p] & tail[PLACE_W'(e) - PLACE_W'(rank[p])];
+        entry_select[e][p] = arrive[p] & place[p][e];
         if (entry_select[e][p]) begin
           write_bank[e]    = write_bank[e]    | in_bank[p];
           write_row[e]     = write_row[e]     | in_row[p];
@@ -296,10 +311,6 @@ module src_merge_queue
   logic [2:0]         arrivals;
   logic [COUNT_W-1:0] count_next;
 
-  function automatic logic [MERGE_DEPTH-1:0] rotate(logic [MERGE_DEPTH-1:0] value, logic [2:0] amount);
-    for (int k = 0; k < MERGE_DEPTH; k++)
-      rotate[k] = value[PLACE_W'(k) - amount];
-  endfunction
 
   logic [COUNT_W-1:0] count_arrived;
 
@@ -334,15 +345,17 @@ module src_merge_queue
   // ---------------------------------------------------------------------------
   // Held in registers for the queue after the edge, so that the credit tests of
   // queued entries do not wait for the entry select.
-  logic [3:0][BANK_W-1:0] bank_after;
+  logic [3:0][MERGE_DEPTH-1:0] head_after;
+  logic [3:0][BANK_W-1:0]      bank_after;
   logic [BANK_W-1:0]      queued_bank_first_next;
   logic [BANK_W-1:0]      queued_bank_second_next;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
+      head_after[k] = rotate(head, 3'(k));
       bank_after[k] = '0;
       for (int e = 0; e < MERGE_DEPTH; e++)
-        if (head[PLACE_W'(e) - PLACE_W'(k)])
+        if (head_after[k][e])
           bank_after[k] = bank_after[k] | (entry_write[e] ? write_bank[e] : entry_bank[e]);
     end
     queued_bank_first_next  = send[1] ? bank_after[2] : send[0] ? bank_after[1] : bank_after[0];
