@@ -21,7 +21,6 @@ module src_apb
   // Core side
   input  logic                  clk,
   input  logic                  core_rst_n,
-  input  logic                  core_rst_n_async,
   input  logic                  core_ready,
   output logic                  dsc_wake,
   output logic                  dsc_valid,
@@ -188,7 +187,7 @@ module src_apb
   logic [2:0] step;
   logic       finish;
 
-  assign core_ok  = core_ready & core_rst_n & core_rst_n_async;
+  assign core_ok  = core_ready & core_rst_n;
   assign start    = request_sync & ~acknowledge & ~busy & core_ok;
   assign reject   = request_sync & ~acknowledge & ~busy & ~core_ok;
   assign finish   = busy & (step == 3'(LAST_STEP));

@@ -271,7 +271,6 @@ module src_top
     .apb_pslverr      (apb_pslverr),
     .clk              (clk),
     .core_rst_n       (core_rst_n),
-    .core_rst_n_async (core_rst_n_async),
     .core_ready       (core_ready),
     .dsc_wake         (dsc_wake),
     .dsc_valid        (dsc_valid),
