@@ -103,6 +103,8 @@ picture: $(PNR_DIR)/$(LEVEL).png
 
 $(PNR_DIR)/7_detail_place.def: $(PNR_DIR)/7_detail_place.odb
 
+# Drawn at 0.2 um a pixel, where a row still shows, then scaled down.
 $(PNR_DIR)/$(LEVEL).png: scripts/picture.tcl $(PNR_DIR)/7_detail_place.def
-	QT_QPA_PLATFORM=offscreen DEF=$(PNR_DIR)/7_detail_place.def IMAGE=$@ \
+	QT_QPA_PLATFORM=offscreen DEF=$(PNR_DIR)/7_detail_place.def IMAGE=$(PNR_DIR)/$(LEVEL)_full.png \
 	  openroad -no_init -no_splash -exit $<
+	magick $(PNR_DIR)/$(LEVEL)_full.png -resize 512x512 -colors 16 $@

@@ -24,6 +24,7 @@ set targets [dict create \
     aspect            {1.0 1.4} \
     max_utilization   0.66 \
     keep_out          2.0 \
+    lane_reach        30.0 \
     top_layer         M6 \
     supply_layer      M6 \
     scan_chains       {clk {0 1 2 3}}] \
@@ -243,14 +244,17 @@ if {$level eq "src_slice"} {
     "columns on the north core edge, outer columns on the east and west core edges"
 
   # Each lane's four SRAMs stand on both sides of one channel, pin edges inwards.
+  set channels [dict create]
   set channel_ok [expr {[llength $macros] == 8}]
   set widths {}
   foreach lane {0 1} {
     set east_facing {}
     set west_facing {}
+    set mouth [$core yMax]
     foreach macro $macros {
       if {[number_of $macro] * 2 / 8 != $lane} continue
       set box [$macro getBBox]
+      set mouth [expr {min($mouth, [$box yMin])}]
       if {[pins_on_left $macro]} {
         lappend west_facing [$box xMin]
       } else {
@@ -264,12 +268,41 @@ if {$level eq "src_slice"} {
     }
     set width [um [expr {[lindex $west_facing 0] - [lindex $east_facing 0]}]]
     lappend widths [format "lane %d %.2f um" $lane $width]
+    dict set channels $lane [list [lindex $east_facing 0] [lindex $west_facing 0] $mouth]
     if {$width < 14.0 + 2 * [dict get $target keep_out]} {
       set channel_ok 0
     }
   }
   check macro.orientation $channel_ok \
     "banks 0-3 and 4-7 face one channel each: [join $widths {, }]"
+
+  # Lane registers, by the RTL's instance names, centred in the channel's
+  # width and near its open (south) end.
+  dict for {lane channel} $channels {
+    lassign $channel x0 x1 mouth
+    set pattern [format {^g_lane\\?\[%d\\?\]} $lane]
+    set count 0
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $cells {
+      if {[regexp $pattern [$inst getName]]
+          && [[$inst getMaster] isSequential]} {
+        set box [$inst getBBox]
+        incr count
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+      }
+    }
+    if {$count == 0} {
+      check lane.$lane 0 "no registers of lane $lane found"
+      continue
+    }
+    set x [expr {$sum_x / $count}]
+    set depth [um [expr {$sum_y / $count - $mouth}]]
+    check lane.$lane [expr {$x > $x0 && $x < $x1 && abs($depth) <= [dict get $target lane_reach]}] \
+      [format "%d registers centred %.1f um into channel %d, at most %.0f um" \
+        $count $depth $lane [dict get $target lane_reach]]
+  }
 }
 
 # -----------------------------------------------------------------------------

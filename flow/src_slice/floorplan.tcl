@@ -76,18 +76,20 @@ source $platform/openRoad/make_tracks.tcl
 # SRAM columns
 # -----------------------------------------------------------------------------
 # Four columns of two along the far (north) edge. Columns 0 and 1 turn their
-# pin edges towards lane channel 0, columns 2 and 3 towards channel 1. In each
-# column the upper SRAM is flipped so that both clock pins meet at the joint
-# and the facing supply rails are both VDD.
+# pin edges towards lane channel 0, columns 2 and 3 towards channel 1. Both
+# SRAMs of a column keep one orientation, which puts every read data bus
+# (the lowest 18 um of the pin edge) on the side towards the channel mouth.
 set core_x0  $core_margin
 set core_x1  [expr {$core_margin + $core_w}]
 set core_y1  [expr {$core_margin + $core_h}]
 
-# SRAM pins sit on the M4 track grid when an unflipped SRAM starts on a
-# multiple of 48 nm and a flipped one 24 nm above such a multiple.
+# SRAM pins sit on the M4 track grid when an SRAM starts on a multiple of
+# 48 nm. The facing supply rails of a column, VDD below and VSS above, are
+# kept two tracks apart.
 set m4_pitch 0.048
-set upper_y  [expr {$m4_pitch * floor(($core_y1 - $sram_h - 0.024) / $m4_pitch) + 0.024}]
-set lower_y  [expr {$upper_y - $sram_h - 0.024}]
+set sram_gap [expr {2 * $m4_pitch}]
+set upper_y  [expr {$m4_pitch * floor(($core_y1 - $sram_h) / $m4_pitch)}]
+set lower_y  [expr {$upper_y - $sram_h - $sram_gap}]
 
 set column_x [list \
   $core_x0 \
@@ -104,7 +106,7 @@ foreach inst $srams {
   set column [expr {$bank / 2}]
   set upper  [expr {$bank % 2}]
   set right  [lindex $faces_right $column]
-  set orient [lindex {R0 MX MY R180} [expr {2 * $right + $upper}]]
+  set orient [expr {$right ? "MY" : "R0"}]
   set y      [expr {$upper ? $upper_y : $lower_y}]
   place_macro -macro_name [$inst getName] \
     -location [list [lindex $column_x $column] $y] \
@@ -126,3 +128,34 @@ place_pin -pin_name clk -layer $pin_layer \
 place_pins -ver_layers $pin_layer -hor_layers M4 \
   -exclude top:* -exclude left:* -exclude right:* \
   -exclude bottom:[expr {$die_w - 2 * $clock_pin_inset}]-$die_w
+
+# -----------------------------------------------------------------------------
+# Root clock gate
+# -----------------------------------------------------------------------------
+# The one gate on the ungated clock stands beside the clock pin, so that the
+# ungated wire inside the slice stays a few microns long.
+set clock_net  [[$block findBTerm clk] getNet]
+set root_gates {}
+foreach iterm [$clock_net getITerms] {
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    lappend root_gates [$iterm getInst]
+  }
+}
+if {[llength $root_gates] != 1} {
+  error "expected one clock gate on clk, found [llength $root_gates]"
+}
+set root_gate [lindex $root_gates 0]
+
+set gate_w   [expr {[[$root_gate getMaster] getWidth] / double($dbu)}]
+set gate_x   [expr {$die_w - 2 * $clock_pin_inset - $gate_w}]
+set gate_y   [expr {$core_margin + $row_h}]
+set gate_dbx [expr {round($site_w * floor($gate_x / $site_w) * $dbu)}]
+set gate_dby [expr {round($gate_y * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] == $gate_dby && [$box xMin] <= $gate_dbx && [$box xMax] >= $gate_dbx} {
+    $root_gate setOrient [$row getOrient]
+  }
+}
+$root_gate setLocation $gate_dbx $gate_dby
+$root_gate setPlacementStatus FIRM
