@@ -130,7 +130,8 @@ The order of application for an index is the order of acceptance at the request 
 cycle and then by pipeline number. The sequencer records that order for each skid entry. An
 update moves from its skid to the merge queue of its slice only together with, or after, all
 older updates for the same slice, and it takes its place in the merge queue in acceptance order.
-Each merge queue sends at most two updates per clock to its slice, in order, as slot 0 (older)
+The heads bound for one slice move together, and only while that merge queue has at least 4
+free places, so a full group of four always fits. Each merge queue sends at most two updates per clock to its slice, in order, as slot 0 (older)
 and slot 1.
 
 In the slice, one index always reaches one bank queue, which is a FIFO, and one lane. Only the
@@ -201,7 +202,9 @@ Queue                   Depth            Reason
 Skid                    3 per pipeline   holds updates while older ones for the same slice wait in
                                          other skids or the merge queue is full. `ready` is registered
                                          and falls when the skid holds 3.
-Merge queue             8 per slice      up to 4 writes and 2 reads per clock, sized by the queue model
+Merge queue             8 per slice      a group of up to 4 heads moves in while 4 places are free, and
+                                         up to 2 leave per clock with credits. The other 4 places hold
+                                         updates that wait for credits.
 Bank queue and credits  6 per bank       credit round trip of 5 cycles (sent at edge 1, returned by
                                          `crd_valid` after edge 3, registered at the top at edge 4,
                                          counted at edge 5, used again for a send at edge 6), plus one
@@ -435,28 +438,34 @@ delay of one core period (1.111 ns).
 10.3 Slice ports
 ----------------
 
-The slice's port budgets are set by the project. They share the period with the top across the
-spine crossing, and both sides count from the mean clock arrival. All slice inputs except
-`ret_pop` are registered at the pin, and all slice outputs are register outputs, so the top
-receives most of the period. `ret_pop` is the one input used in the same cycle, and the pop
-path (slice `ret_valid` register, top round-robin pick, slice result-queue advance) crosses the
-boundary twice within one period.
+The slice's port budgets are set by the project and stand in the slice's functional SDC. They
+share the period with the top across the boundary, and both sides count from the mean clock
+arrival at the registers. The delay in the table is the top's part, and the slice keeps the
+rest of the 1,078 ps (the period less uncertainty).
 
-========================================  =====  ====================  ===========  =========
-Ports                                     Mode   Constraint            Slice keeps  Top keeps
-========================================  =====  ====================  ===========  =========
-`upd_*`, `dsc_*` inputs, `wake`, `rst_n`  func   input 667 ps          411 ps       667 ps
-`ret_pop`                                 func   input 800 ps          278 ps       see below
-`crd_valid`, `ret_*`, `dsc_rdata`         func   output 778 ps 300 ps               778 ps
-`scan_*`                                  shift  5.0 ns                4.97 ns      5.0 ns
-========================================  =====  ====================  ===========  =========
+==========================================================  =====  ==========  ===========
+Ports                                                       Mode   Delay       Slice keeps
+==========================================================  =====  ==========  ===========
+`upd_*`, `dsc_valid`, `dsc_write`, `dsc_addr`, `dsc_wdata`  func   550 ps in   528 ps
+`rst_n`                                                     func   350 ps in   728 ps
+`wake`                                                      func   400 ps in   678 ps
+`ret_pop`                                                   func   700 ps in   378 ps
+`crd_valid`, `dsc_rdata`                                    func   700 ps out  378 ps
+`ret_valid`, `ret_seq`, `ret_data`, `ret_error`             func   850 ps out  228 ps
+all ports                                                   shift  5.0 ns      4.97 ns
+==========================================================  =====  ==========  ===========
 
-The input delays are 60 % (667 ps) and 72 % (800 ps) of the period, and the output delay is
-70 % (778 ps). The pop path is split as 300 ps in the slice up to `ret_valid` at its pin, 500 ps
-at the top from that pin to `ret_pop` at the slice pin, and 278 ps in the slice for the queue
-advance, which adds up to the 1,078 ps of the period less uncertainty. `upd_slice` is tied at
-the top and takes the input budget of the registered inputs. The minimum delays are 0 on all
-ports. Flat timing across both levels confirms that the split holds.
+The `upd_` and `dsc_` inputs are registered at the slice pins, and the top's `upd_` register
+sits at the slice's pin field, so the split is near half. `rst_n` fans out to every slice
+register through a buffer tree, so the slice takes the larger share. `wake` feeds the root
+clock gate, whose clock arrives ahead of the registers, so its path loses the tree latency.
+`upd_slice` is tied at the top and takes the budget of the `upd_` inputs. The scan inputs
+take the `upd_` budget in `func`. The minimum delays are 0 on all ports.
+
+`ret_pop` is the one input used in the same cycle. The pop path crosses the boundary twice in
+one period, split as 228 ps in the slice up to `ret_valid` at its pin, 472 ps at the top for the
+wire and the round-robin pick, and 378 ps in the slice for the result-queue advance. Flat
+timing across both levels confirms that the split holds.
 
 10.4 Critical paths
 -------------------
