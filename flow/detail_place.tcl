@@ -28,9 +28,9 @@ write_def $run_dir/7_detail_place.def
 # -----------------------------------------------------------------------------
 estimate_parasitics -placement
 set reports $run_dir/reports
-report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 \
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1 \
   > $reports/place_setup.txt
-report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/place_hold.txt
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1 > $reports/place_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.txt
 
 set summary [open $reports/place_summary.txt w]

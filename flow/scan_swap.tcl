@@ -35,6 +35,7 @@ foreach inst [$block getInsts] {
   }
 
   set name   [$inst getName]
+  set region [$inst getRegion]
   set nets   [dict create]
   foreach pin {D CLK QN} {
     dict set nets $pin [[$inst findITerm $pin] getNet]
@@ -42,6 +43,9 @@ foreach inst [$block getInsts] {
 
   odb::dbInst_destroy $inst
   set scan_flop [odb::dbInst_create $block $scan_master $name]
+  if {$region ne "NULL"} {
+    $region addInst $scan_flop
+  }
   dict for {pin net} $nets {
     if {$net ne "NULL"} {
       [$scan_flop findITerm $pin] connect $net

@@ -31,6 +31,7 @@ set targets [dict create \
   src_top [dict create \
     max_channel       12.0 \
     spine             {35.0 45.0} \
+    port_reach        70.0 \
     max_utilization   0.66 \
     keep_out          1.0 \
     top_layer         M7 \
@@ -374,6 +375,29 @@ if {$level eq "src_top"} {
     }
     check macro.result_buffers [expr {$buffer_ok && $found == 4}] \
       "$found buffers in the spine, pipelines 0-1 west and 2-3 east, pins towards their ports"
+
+    # request port and skid registers of each pipeline near its pin edge
+    foreach pipe {0 1 2 3} {
+      set pattern [format {^g_port\\?\[%d\\?\]} $pipe]
+      set count 0
+      set sum_x 0.0
+      foreach inst $cells {
+        if {[regexp $pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
+          set box [$inst getBBox]
+          incr count
+          set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        }
+      }
+      if {$count == 0} {
+        check port.$pipe 0 "no request port registers of pipeline $pipe found"
+        continue
+      }
+      set x [expr {$sum_x / $count}]
+      set reach [um [expr {$pipe < 2 ? $x - [$die xMin] : [$die xMax] - $x}]]
+      check port.$pipe [expr {$reach <= [dict get $target port_reach]}] \
+        [format "%d registers centred %.1f um from the pin edge, at most %.0f um" \
+          $count $reach [dict get $target port_reach]]
+    }
   }
 }
 

@@ -126,3 +126,28 @@ set_io_pin_constraint -pin_names $east_ports  -region right:$spine_y0-$spine_y1
 set_io_pin_constraint -pin_names $south_ports -region bottom:$channel_x0-$channel_x1
 
 place_pins -hor_layers {M4 M6} -ver_layers {M3 M5} -exclude top:*
+
+# -----------------------------------------------------------------------------
+# Port regions
+# -----------------------------------------------------------------------------
+# The registers of each pipeline's request port, skid and result port are held
+# to the end of the spine where its pins are, around its result buffer.
+set region_w [expr {2 * $step + $port_band_w}]
+foreach {side pipes x0 x1} [list \
+    west {0 1} $core_margin [expr {$core_margin + $region_w}] \
+    east {2 3} [expr {$die_w - $core_margin - $region_w}] [expr {$die_w - $core_margin}]] {
+  set region [odb::dbRegion_create $block ports_$side]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region \
+    [expr {round($x0 * $dbu)}] [expr {round($spine_y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($spine_y1 * $dbu)}]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^g_(port|result)\\?\[(\d)\\?\]} [$inst getName] -> unit pipe]
+        && $pipe in $pipes && ![[$inst getMaster] isBlock]} {
+      $region addInst $inst
+      incr members
+    }
+  }
+  puts "port region $side: $members cells"
+}
