@@ -39,7 +39,7 @@ endef
 # -----------------------------------------------------------------------------
 # Floorplan and placement stages
 # -----------------------------------------------------------------------------
-.PHONY: floorplan place abstract check-floorplan picture FORCE
+.PHONY: floorplan place abstract check-floorplan picture ci ci-bench ci-slice ci-top FORCE
 
 floorplan: $(PNR_DIR)/3_taps.odb
 place:     $(PNR_DIR)/7_detail_place.odb
@@ -101,10 +101,29 @@ check-floorplan: $(PNR_DIR)/7_detail_place.def
 
 picture: $(PNR_DIR)/$(LEVEL).png
 
-$(PNR_DIR)/7_detail_place.def: $(PNR_DIR)/7_detail_place.odb
+$(PNR_DIR)/7_detail_place.def $(PNR_DIR)/7_detail_place.v: $(PNR_DIR)/7_detail_place.odb
 
 # Drawn at 0.2 um a pixel, where a row still shows, then scaled down.
 $(PNR_DIR)/$(LEVEL).png: scripts/picture.tcl $(PNR_DIR)/7_detail_place.def
 	QT_QPA_PLATFORM=offscreen DEF=$(PNR_DIR)/7_detail_place.def IMAGE=$(PNR_DIR)/$(LEVEL)_full.png \
 	  openroad -no_init -no_splash -exit $<
 	magick $(PNR_DIR)/$(LEVEL)_full.png -resize 512x512 -colors 16 $@
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+# The bench, then each level placed and checked. Equivalence is proved on the
+# slice's placed netlist, with its chains stitched.
+ci: ci-bench ci-top
+
+ci-bench:
+	signoff run signoff/src_top.toml --only lock,design,bench
+
+ci-slice:
+	$(MAKE) LEVEL=src_slice place check-floorplan
+	$(MAKE) LEVEL=src_slice equiv EQUIV_NETLIST=$(BUILD)/src_slice/pnr/7_detail_place.v
+	signoff run signoff/src_slice.toml --early $(BUILD)/src_slice/pnr/7_detail_place.def
+
+ci-top: ci-slice
+	$(MAKE) LEVEL=src_top place check-floorplan
+	signoff run signoff/src_top.toml --early $(BUILD)/src_top/pnr/7_detail_place.def

@@ -19,9 +19,12 @@ repair_design
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+global_connect
+check_supplies
 
-write_db  $run_dir/7_detail_place.odb
-write_def $run_dir/7_detail_place.def
+write_db      $run_dir/7_detail_place.odb
+write_def     $run_dir/7_detail_place.def
+write_verilog $run_dir/7_detail_place.v
 
 # -----------------------------------------------------------------------------
 # Timing at the slow corner, wires estimated from the placement

@@ -9,6 +9,16 @@ read_verilog $::env(NETLIST)
 link_design $level
 read_sdc $::env(SDC)
 
+# Every endpoint of the synthesized netlist must be timed. Scan inputs do not
+# exist yet, so none of them is counted.
+check_setup -unconstrained_endpoints -no_clock -verbose > $run_dir/reports/check_setup.txt
+set report [open $run_dir/reports/check_setup.txt]
+set findings [string trim [read $report]]
+close $report
+if {$findings ne ""} {
+  error "constraints leave endpoints untimed:\n[string range $findings 0 400]"
+}
+
 source flow/$level/floorplan.tcl
 
 report_design_area

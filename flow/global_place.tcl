@@ -16,4 +16,7 @@ global_placement \
   -density     $place_density \
   -random_seed $place_seed
 
+global_connect
+check_supplies
+
 write_db $run_dir/5_global_place.odb

@@ -53,3 +53,23 @@ set_dont_use $dont_use
 source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# -----------------------------------------------------------------------------
+# Supply connections
+# -----------------------------------------------------------------------------
+# Stops the stage when any cell, new buffers included, has a supply pin on no
+# net after global_connect.
+proc check_supplies {} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        incr open
+        set example "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {$open > 0} {
+    error "$open supply pins unconnected, such as $example"
+  }
+}

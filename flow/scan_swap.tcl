@@ -55,6 +55,7 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 global_connect
+check_supplies
 
 puts "scan swap: $swapped flip-flops now scan flip-flops"
 dict for {master_name count} $kept {

@@ -17,5 +17,6 @@ tapcell \
   -tap_prefix     TAP_ \
   -endcap_prefix  ENDCAP_
 global_connect
+check_supplies
 
 write_db $run_dir/3_taps.odb
