@@ -1,0 +1,619 @@
+// =============================================================================
+// src_lane.sv
+// ALU lane with issue, forwarding network and execute loop
+// =============================================================================
+
+module src_lane
+  import src_pkg::*;
+#(
+  parameter int FIRST_BANK = 0,
+  parameter int BANK_COUNT = 4,
+  parameter int ENTRY_W    = 62
+) (
+  input  logic                                            clk,
+  input  logic                                            rst_n,
+  input  logic                                            test_enable,
+  input  logic [SLICE_W-1:0]                              slice,
+  input  logic                                            hold,
+
+  input  logic [BANK_COUNT-1:0]                           head_valid,
+  input  logic [BANK_COUNT-1:0][ENTRY_W-1:0]              head_entry,
+  output logic [BANK_COUNT-1:0]                           head_pop,
+
+  input  logic [PIPES-1:0]                                room,
+  output logic                                            issue_valid,
+  output logic [PIPE_W-1:0]                               issue_pipe,
+
+  output logic [ARRAY_W-1:0]                              dsc_array,
+  input  logic [1:0]                                      dsc_kind,
+  input  logic [INDEX_W-1:0]                              dsc_base,
+  input  logic [INDEX_W-1:0]                              dsc_limit,
+  input  logic [15:0]                                     dsc_cir_time,
+  input  logic [15:0]                                     dsc_pir_time,
+  input  logic [TIME_W-1:0]                               dsc_cbs_bound,
+  input  logic [TIME_W-1:0]                               dsc_pbs_bound,
+
+  input  logic                                            refresh_valid,
+  input  logic [BANK_W-1:0]                               refresh_bank,
+  input  logic [ROW_W-1:0]                                refresh_row,
+  input  logic                                            refresh_urgent,
+  output logic                                            refresh_grant,
+  input  logic [TIME_W-1:0]                               now,
+
+  output logic [BANK_COUNT-1:0]                           sram_enable,
+  output logic [BANK_COUNT-1:0]                           sram_write,
+  output logic [BANK_COUNT-1:0][ROW_W-1:0]                sram_row,
+  output logic [BANK_COUNT-1:0][DATA_W-1:0]               sram_write_data,
+  input  logic [BANK_COUNT-1:0][DATA_W-1:0]               sram_read_data,
+
+  output logic                                            result_valid,
+  output logic [PIPE_W-1:0]                               result_pipe,
+  output logic [SEQ_W-1:0]                                result_seq,
+  output logic [DATA_W-1:0]                               result_data,
+  output logic                                            result_error,
+
+  output logic                                            stamp_valid,
+  output logic [TIME_W-1:0]                               stamp,
+  output logic                                            busy
+);
+
+  localparam int LOCAL_W = (BANK_COUNT > 1) ? $clog2(BANK_COUNT) : 1;
+  localparam int STAGES  = 3;
+
+  // Entry layout, matching the packing in src_slice
+  localparam int SEQ_LSB     = 0;
+  localparam int PIPE_LSB    = SEQ_LSB + SEQ_W;
+  localparam int OPERAND_LSB = PIPE_LSB + PIPE_W;
+  localparam int OPCODE_LSB  = OPERAND_LSB + OPERAND_W;
+  localparam int ARRAY_LSB   = OPCODE_LSB + OPCODE_W;
+  localparam int ROW_LSB     = ARRAY_LSB + ARRAY_W;
+
+  // Bucket numbering inside a meter entry
+  localparam int COMMITTED = 0;
+  localparam int PEAK      = 1;
+
+  // ---------------------------------------------------------------------------
+  // Stage registers
+  // ---------------------------------------------------------------------------
+  logic                          fetch_valid;
+  logic                          fetch_refresh;
+  logic [BANK_W-1:0]             fetch_bank;
+  logic [ROW_W-1:0]              fetch_row;
+  logic                          fetch_alloc;
+  logic [OPCODE_W-1:0]           fetch_opcode;
+  logic [LENGTH_W-1:0]           fetch_length;
+  logic [TIME_W-1:0]             fetch_time;
+  logic [PIPE_W-1:0]             fetch_pipe;
+  logic [SEQ_W-1:0]              fetch_seq;
+  logic [1:0]                    fetch_kind;
+  logic [INDEX_W-1:0]            fetch_base;
+  logic [INDEX_W-1:0]            fetch_limit;
+  logic [1:0][15:0]              fetch_time_per_byte;
+  logic [1:0][TIME_W-1:0]        fetch_bound;
+
+  logic                          execute_valid;
+  logic                          execute_refresh;
+  logic [BANK_W-1:0]             execute_bank;
+  logic [ROW_W-1:0]              execute_row;
+  logic                          execute_alloc;
+  logic [OPCODE_W-1:0]           execute_opcode;
+  logic [LENGTH_W-1:0]           execute_length;
+  logic [TIME_W-1:0]             execute_time;
+  logic [PIPE_W-1:0]             execute_pipe;
+  logic [SEQ_W-1:0]              execute_seq;
+  logic                          execute_error;
+  logic                          execute_loop;
+  logic [DATA_W-1:0]             execute_data;
+  logic [1:0][TIME_W-1:0]        execute_cost;
+  logic [1:0][TIME_W-1:0]        execute_bound;
+
+  logic                          retire_valid;
+  logic                          retire_refresh;
+  logic [BANK_W-1:0]             retire_bank;
+  logic [ROW_W-1:0]              retire_row;
+  logic                          retire_alloc;
+  logic [PIPE_W-1:0]             retire_pipe;
+  logic [SEQ_W-1:0]              retire_seq;
+  logic [DATA_W-1:0]             retire_entry;
+  logic [DATA_W-1:0]             retire_result;
+  logic                          retire_error;
+
+  logic [LOCAL_W-1:0]            last_grant;
+
+  // ---------------------------------------------------------------------------
+  // Head fields
+  // ---------------------------------------------------------------------------
+  logic [BANK_COUNT-1:0][ROW_W-1:0]     head_row;
+  logic [BANK_COUNT-1:0][ARRAY_W-1:0]   head_array;
+  logic [BANK_COUNT-1:0][OPCODE_W-1:0]  head_opcode;
+  logic [BANK_COUNT-1:0][OPERAND_W-1:0] head_operand;
+  logic [BANK_COUNT-1:0][PIPE_W-1:0]    head_pipe;
+  logic [BANK_COUNT-1:0][SEQ_W-1:0]     head_seq;
+
+  always_comb begin
+    for (int k = 0; k < BANK_COUNT; k++) begin
+      head_row[k]     = head_entry[k][ROW_LSB +: ROW_W];
+      head_array[k]   = head_entry[k][ARRAY_LSB +: ARRAY_W];
+      head_opcode[k]  = head_entry[k][OPCODE_LSB +: OPCODE_W];
+      head_operand[k] = head_entry[k][OPERAND_LSB +: OPERAND_W];
+      head_pipe[k]    = head_entry[k][PIPE_LSB +: PIPE_W];
+      head_seq[k]     = head_entry[k][SEQ_LSB +: SEQ_W];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Ops in flight per bank
+  // ---------------------------------------------------------------------------
+  logic [STAGES-1:0]                            stage_valid;
+  logic [STAGES-1:0][BANK_W-1:0]                stage_bank;
+  logic [STAGES-1:0][ROW_W-1:0]                 stage_row;
+  logic [STAGES-1:0]                            stage_alloc;
+  logic [BANK_COUNT-1:0][STAGES-1:0]            inflight;
+
+  assign stage_valid = {retire_valid, execute_valid, fetch_valid};
+  assign stage_bank  = {retire_bank, execute_bank, fetch_bank};
+  assign stage_row   = {retire_row, execute_row, fetch_row};
+  assign stage_alloc = {retire_alloc, execute_alloc, fetch_alloc};
+
+  always_comb begin
+    for (int k = 0; k < BANK_COUNT; k++) begin
+      for (int s = 0; s < STAGES; s++)
+        inflight[k][s] = stage_valid[s] && (stage_bank[s] == BANK_W'(FIRST_BANK + k));
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Write-back buffers
+  // ---------------------------------------------------------------------------
+  logic [BANK_COUNT-1:0][WB_DEPTH-1:0]              place_valid;
+  logic [BANK_COUNT-1:0][WB_DEPTH-1:0][ROW_W-1:0]   place_row;
+  logic [BANK_COUNT-1:0][WB_DEPTH-1:0][DATA_W-1:0]  place_data;
+  logic [BANK_COUNT-1:0]                            drain;
+  logic [BANK_COUNT-1:0][ROW_W-1:0]                 drain_row;
+  logic [BANK_COUNT-1:0][DATA_W-1:0]                drain_data;
+  logic [BANK_COUNT-1:0]                            bank_read;
+
+  for (genvar k = 0; k < BANK_COUNT; k++) begin : g_writeback
+    src_writeback #(
+      .DEPTH    (WB_DEPTH),
+      .INFLIGHT (STAGES)
+    ) u_writeback (
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .test_enable    (test_enable),
+      .write_valid    (inflight[k][2]),
+      .write_row      (retire_row),
+      .write_data     (retire_entry),
+      .bank_read      (bank_read[k] || hold),
+      .inflight_valid (inflight[k]),
+      .inflight_row   (stage_row),
+      .place_valid    (place_valid[k]),
+      .place_row      (place_row[k]),
+      .place_data     (place_data[k]),
+      .drain          (drain[k]),
+      .drain_row      (drain_row[k]),
+      .drain_data     (drain_data[k])
+    );
+  end
+
+  // ---------------------------------------------------------------------------
+  // Write-back place check
+  // ---------------------------------------------------------------------------
+  function automatic logic row_held(
+    input logic [WB_DEPTH-1:0]             valid_places,
+    input logic [WB_DEPTH-1:0][ROW_W-1:0]  place_rows,
+    input logic [STAGES-1:0]               busy_stages,
+    input logic [STAGES-1:0][ROW_W-1:0]    busy_rows,
+    input logic [ROW_W-1:0]                row
+  );
+    logic held;
+    held = 1'b0;
+    for (int j = 0; j < WB_DEPTH; j++)
+      held = held || (valid_places[j] && (place_rows[j] == row));
+    for (int s = 0; s < STAGES; s++)
+      held = held || (busy_stages[s] && (busy_rows[s] == row));
+    return held;
+  endfunction
+
+  logic [BANK_COUNT-1:0] place_free;
+  logic [BANK_COUNT-1:0] head_held;
+  logic [BANK_COUNT-1:0] ready;
+
+  always_comb begin
+    for (int k = 0; k < BANK_COUNT; k++) begin
+      int taken;
+      taken = 0;
+      for (int j = 0; j < WB_DEPTH; j++)
+        taken = taken + int'(place_valid[k][j]);
+      for (int s = 0; s < STAGES; s++)
+        taken = taken + int'(inflight[k][s] && stage_alloc[s]);
+      place_free[k] = (taken < WB_DEPTH);
+      head_held[k]  = row_held(place_valid[k], place_row[k], inflight[k], stage_row, head_row[k]);
+      ready[k]      = head_valid[k] && (head_held[k] || place_free[k]) && room[head_pipe[k]] && !hold;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Refresh candidate
+  // ---------------------------------------------------------------------------
+  logic               refresh_local;
+  logic [LOCAL_W-1:0] refresh_index;
+  logic               refresh_held;
+  logic               refresh_ready;
+  logic               urgent;
+
+  assign refresh_local = refresh_valid
+                      && (int'(refresh_bank) >= FIRST_BANK)
+                      && (int'(refresh_bank) < FIRST_BANK + BANK_COUNT);
+  assign refresh_index = LOCAL_W'(refresh_bank - BANK_W'(FIRST_BANK));
+  assign refresh_held  = row_held(place_valid[refresh_index], place_row[refresh_index],
+                                  inflight[refresh_index], stage_row, refresh_row);
+  assign refresh_ready = refresh_local && (refresh_held || place_free[refresh_index]) && !hold;
+  assign urgent        = refresh_local && refresh_urgent;
+
+  // ---------------------------------------------------------------------------
+  // Arbitration
+  // ---------------------------------------------------------------------------
+  // Round robin over the banks of the lane. Only a bank head can issue, so one
+  // bank never reorders. An urgent refresh blocks updates until it issues, which
+  // also stops reads so that a full write-back buffer can drain for it.
+  logic               grant_update;
+  logic               grant_refresh;
+  logic [LOCAL_W-1:0] pick;
+
+  always_comb begin
+    logic found;
+    found = 1'b0;
+    pick  = last_grant;
+    for (int base = 0; base < BANK_COUNT; base++) begin
+      if (int'(last_grant) == base) begin
+        for (int step = 1; step <= BANK_COUNT; step++) begin
+          if (ready[(base + step) % BANK_COUNT] && !found) begin
+            pick  = LOCAL_W'((base + step) % BANK_COUNT);
+            found = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  assign grant_update  = (|ready) && !urgent;
+  assign grant_refresh = refresh_ready && (urgent || !(|ready));
+  assign refresh_grant = grant_refresh;
+
+  always_comb begin
+    for (int k = 0; k < BANK_COUNT; k++) begin
+      head_pop[k]  = grant_update && (int'(pick) == k);
+      bank_read[k] = head_pop[k] || (grant_refresh && (int'(refresh_index) == k));
+    end
+  end
+
+  assign issue_valid = grant_update;
+  assign issue_pipe  = head_pipe[pick];
+  assign dsc_array   = head_array[pick];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      last_grant <= '0;
+    else if (grant_update)
+      last_grant <= pick;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Bank SRAM ports
+  // ---------------------------------------------------------------------------
+  // Each bank takes its own head row, so the grant only selects, and the
+  // arbitration result stays off the address mux.
+  always_comb begin
+    for (int k = 0; k < BANK_COUNT; k++) begin
+      sram_enable[k]     = bank_read[k] || drain[k];
+      sram_write[k]      = drain[k];
+      sram_write_data[k] = drain_data[k];
+      if (!bank_read[k])
+        sram_row[k] = drain_row[k];
+      else if (grant_refresh)
+        sram_row[k] = refresh_row;
+      else
+        sram_row[k] = head_row[k];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Fetch stage (edge 3)
+  // ---------------------------------------------------------------------------
+  logic fetch_clk;
+
+  src_clock_gate u_fetch_gate (
+    .clk         (clk),
+    .enable      (grant_update || grant_refresh),
+    .test_enable (test_enable),
+    .gated_clk   (fetch_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      fetch_valid <= 1'b0;
+    else
+      fetch_valid <= grant_update || grant_refresh;
+  end
+
+  always_ff @(posedge fetch_clk) begin
+    fetch_refresh <= grant_refresh;
+    if (grant_refresh) begin
+      fetch_bank  <= refresh_bank;
+      fetch_row   <= refresh_row;
+      fetch_alloc <= !refresh_held;
+      fetch_time  <= now;
+    end else begin
+      fetch_bank  <= BANK_W'(FIRST_BANK + int'(pick));
+      fetch_row   <= head_row[pick];
+      fetch_alloc <= !head_held[pick];
+      fetch_time  <= {head_operand[pick][STAMP_W-1:0], 8'h00};
+    end
+    fetch_opcode              <= head_opcode[pick];
+    fetch_length              <= head_operand[pick][OPERAND_W-1 -: LENGTH_W];
+    fetch_pipe                <= head_pipe[pick];
+    fetch_seq                 <= head_seq[pick];
+    fetch_kind                <= dsc_kind;
+    fetch_base                <= dsc_base;
+    fetch_limit               <= dsc_limit;
+    fetch_time_per_byte[PEAK]      <= dsc_pir_time;
+    fetch_time_per_byte[COMMITTED] <= dsc_cir_time;
+    fetch_bound[PEAK]              <= dsc_pbs_bound;
+    fetch_bound[COMMITTED]         <= dsc_cbs_bound;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Forwarding into the execute operand
+  // ---------------------------------------------------------------------------
+  logic [LOCAL_W-1:0] fetch_index;
+  logic [DATA_W-1:0]  bank_data;
+  logic               place_hit;
+  logic [DATA_W-1:0]  place_value;
+  logic               retire_match;
+  logic [DATA_W-1:0]  operand_next;
+  logic               loop_next;
+
+  assign fetch_index = LOCAL_W'(fetch_bank - BANK_W'(FIRST_BANK));
+  assign bank_data   = sram_read_data[fetch_index];
+
+  always_comb begin
+    place_hit   = 1'b0;
+    place_value = place_data[fetch_index][0];
+    for (int j = 0; j < WB_DEPTH; j++) begin
+      if (place_valid[fetch_index][j] && (place_row[fetch_index][j] == fetch_row)) begin
+        place_hit   = 1'b1;
+        place_value = place_data[fetch_index][j];
+      end
+    end
+  end
+
+  assign retire_match = retire_valid && (retire_bank == fetch_bank) && (retire_row == fetch_row);
+  assign loop_next    = execute_valid && (execute_bank == fetch_bank) && (execute_row == fetch_row);
+
+  always_comb begin
+    if (retire_match)
+      operand_next = retire_entry;
+    else if (place_hit)
+      operand_next = place_value;
+    else
+      operand_next = bank_data;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Descriptor checks and meter cost
+  // ---------------------------------------------------------------------------
+  logic [INDEX_W-1:0]     fetch_index_full;
+  logic                   kind_counter;
+  logic                   kind_meter;
+  logic                   in_range;
+  logic                   kind_fits;
+  logic                   error_next;
+  logic [1:0][TIME_W-1:0] cost_next;
+
+  assign fetch_index_full = {fetch_row, fetch_bank, slice};
+  assign kind_counter     = (fetch_kind == KIND_COUNTER);
+  assign kind_meter       = (fetch_kind == KIND_METER);
+  assign in_range         = (fetch_index_full >= fetch_base) && (fetch_index_full <= fetch_limit);
+
+  always_comb begin
+    case (fetch_opcode)
+      OP_COUNT: kind_fits = kind_counter;
+      OP_METER: kind_fits = kind_meter;
+      default:  kind_fits = kind_counter || kind_meter;
+    endcase
+  end
+
+  assign error_next = !fetch_refresh && !(in_range && kind_fits);
+
+  // Length in bytes times 8.8 time per byte gives 24.8 ticks, exactly 32 bits.
+  always_comb begin
+    for (int x = 0; x < 2; x++)
+      cost_next[x] = TIME_W'(fetch_length) * TIME_W'(fetch_time_per_byte[x]);
+  end
+
+  // ---------------------------------------------------------------------------
+  // Execute stage (edge 4)
+  // ---------------------------------------------------------------------------
+  logic execute_clk;
+
+  src_clock_gate u_execute_gate (
+    .clk         (clk),
+    .enable      (fetch_valid),
+    .test_enable (test_enable),
+    .gated_clk   (execute_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      execute_valid <= 1'b0;
+    else
+      execute_valid <= fetch_valid;
+  end
+
+  always_ff @(posedge execute_clk) begin
+    execute_refresh <= fetch_refresh;
+    execute_bank    <= fetch_bank;
+    execute_row     <= fetch_row;
+    execute_alloc   <= fetch_alloc;
+    execute_opcode  <= fetch_opcode;
+    execute_length  <= fetch_length;
+    execute_time    <= fetch_time;
+    execute_pipe    <= fetch_pipe;
+    execute_seq     <= fetch_seq;
+    execute_error   <= error_next;
+    execute_loop    <= loop_next;
+    execute_data    <= operand_next;
+    execute_cost    <= cost_next;
+    execute_bound   <= fetch_bound;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Execute loop
+  // ---------------------------------------------------------------------------
+  // Only the operand select, the adds, the compares against registered bounds and
+  // the final select depend on the loop; every other term comes from registers.
+  logic [DATA_W-1:0]        operand;
+  logic [PACKETS_W:0]       packets_sum;
+  logic [BYTES_W:0]         bytes_sum;
+  logic [DATA_W-1:0]        counted;
+  logic [1:0][TIME_W-1:0]   tat;
+  logic [1:0][TIME_W-1:0]   distance;
+  logic [1:0][TIME_W:0]     margin;
+  logic [1:0][TIME_W-1:0]   next_stale;
+  logic [1:0][TIME_W-1:0]   next_live;
+  logic [1:0][TIME_W-1:0]   next_tat;
+  logic [1:0]               stale;
+  logic [1:0]               conform;
+  logic [1:0]               aged;
+  logic [1:0]               color;
+  logic [DATA_W-1:0]        metered;
+  logic [DATA_W-1:0]        refreshed;
+  logic [DATA_W-1:0]        entry_next;
+  logic [DATA_W-1:0]        result_next;
+
+  assign operand = execute_loop ? retire_entry : execute_data;
+
+  // Counter
+  assign packets_sum = {1'b0, operand[DATA_W-1 -: PACKETS_W]} + 1'b1;
+  assign bytes_sum   = {1'b0, operand[BYTES_W-1:0]} + (BYTES_W + 1)'(execute_length);
+  assign counted     = {packets_sum[PACKETS_W] ? {PACKETS_W{1'b1}} : packets_sum[PACKETS_W-1:0],
+                        bytes_sum[BYTES_W]     ? {BYTES_W{1'b1}}   : bytes_sum[BYTES_W-1:0]};
+
+  // Meter buckets and refresh age
+  always_comb begin
+    for (int x = 0; x < 2; x++) begin
+      tat[x]        = operand[TIME_W*x +: TIME_W];
+      distance[x]   = tat[x] - execute_time;
+      stale[x]      = (tat[x] == '0) || (distance[x] > execute_bound[x]);
+      margin[x]     = {1'b0, execute_bound[x]} - {1'b0, execute_cost[x]};
+      conform[x]    = !margin[x][TIME_W] && (stale[x] || (distance[x] <= margin[x][TIME_W-1:0]));
+      next_stale[x] = execute_time + execute_cost[x];
+      next_live[x]  = tat[x] + execute_cost[x];
+      next_tat[x]   = stale[x] ? next_stale[x] : next_live[x];
+      next_tat[x][0] = next_tat[x][0] || (next_tat[x] == '0);
+      // Age now - TAT in [2^30, 2^31) is distance in (2^31, 3 * 2^30].
+      aged[x]       = ((distance[x][31:30] == 2'b10) && (distance[x][29:0] != '0))
+                   || (distance[x] == 32'hC000_0000);
+    end
+  end
+
+  always_comb begin
+    if (!conform[PEAK]) begin
+      color   = COLOR_RED;
+      metered = operand;
+    end else if (!conform[COMMITTED]) begin
+      color   = COLOR_YELLOW;
+      metered = {next_tat[PEAK], tat[COMMITTED]};
+    end else begin
+      color   = COLOR_GREEN;
+      metered = {next_tat[PEAK], next_tat[COMMITTED]};
+    end
+  end
+
+  assign refreshed = {aged[PEAK]      ? {TIME_W{1'b0}} : tat[PEAK],
+                      aged[COMMITTED] ? {TIME_W{1'b0}} : tat[COMMITTED]};
+
+  always_comb begin
+    entry_next  = operand;
+    result_next = '0;
+    if (execute_refresh) begin
+      entry_next = refreshed;
+    end else if (!execute_error) begin
+      case (execute_opcode)
+        OP_COUNT: begin
+          entry_next  = counted;
+          result_next = counted;
+        end
+        OP_METER: begin
+          entry_next  = metered;
+          result_next = {{(DATA_W-2){1'b0}}, color};
+        end
+        OP_READ: begin
+          result_next = operand;
+        end
+        default: begin
+          entry_next  = '0;
+          result_next = operand;
+        end
+      endcase
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Retire stage (edge 5)
+  // ---------------------------------------------------------------------------
+  logic retire_clk;
+
+  src_clock_gate u_retire_gate (
+    .clk         (clk),
+    .enable      (execute_valid),
+    .test_enable (test_enable),
+    .gated_clk   (retire_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      retire_valid <= 1'b0;
+    else
+      retire_valid <= execute_valid;
+  end
+
+  always_ff @(posedge retire_clk) begin
+    retire_refresh <= execute_refresh;
+    retire_bank    <= execute_bank;
+    retire_row     <= execute_row;
+    retire_alloc   <= execute_alloc;
+    retire_pipe    <= execute_pipe;
+    retire_seq     <= execute_seq;
+    retire_entry   <= entry_next;
+    retire_result  <= result_next;
+    retire_error   <= execute_error && !execute_refresh;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Outputs
+  // ---------------------------------------------------------------------------
+  assign result_valid = retire_valid && !retire_refresh;
+  assign result_pipe  = retire_pipe;
+  assign result_seq   = retire_seq;
+  assign result_data  = retire_result;
+  assign result_error = retire_error;
+
+  assign stamp_valid = execute_valid && !execute_refresh && !execute_error && (execute_opcode == OP_METER);
+  assign stamp       = execute_time;
+
+  assign busy = (|stage_valid) || (|place_valid);
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(grant_update && grant_refresh));
+      assert (!grant_update || ready[pick]);
+      assert (!(execute_loop && execute_valid) || retire_valid);
+    end
+  end
+
+endmodule
