@@ -37,8 +37,8 @@ implementation plan, section 13.2).
      - The gate enable is computed on the ungated clock from `wake`, `wake` delayed by one
        cycle, the reset and the clear, a pending descriptor access and any work held in the
        slice. The top raises `wake` ahead of descriptor accesses too (plan, section 7).
-     - `+test=latency` (probes after idle), `+test=bringup`, `+test=core_reset` with idle
-       slices
+     - `+test=latency` (probes after idle), `+test=descriptors` (writes at bring-up with
+       all slices idle), `+test=core_reset` (reset with all slices idle)
    * - R2
      - A core reset that falls between the APB side sampling the acknowledge and seeing the
        core's reset state ends a read with OKAY and data 0. An APB reset cannot abandon a write
@@ -47,7 +47,8 @@ implementation plan, section 13.2).
      - Four-phase handshake, crossing data registers without reset, the core's reset state
        returned with the acknowledge as an error flag, and a crossed write completed on the
        core side (plan, section 8, interface specification, section 7.3).
-     - `+test=core_reset` and `+test=apb_reset`, each reset during an APB read and an APB write
+     - `+test=apb_errors` (core reset during APB reads and writes), `+test=apb_reset` (APB
+       reset during APB reads and writes)
    * - R3
      - The clear leaves all TATs at 0. A first METER at timestamp 9,000,000 sees that TAT
        7.8 million ticks ahead and marks conforming traffic red for up to 2^23 ticks. An idle
@@ -55,7 +56,7 @@ implementation plan, section 13.2).
      - serious
      - Windowed TAT compare, a time base per slice, a refresh of meter rows in free lane
        cycles, and descriptors that give each array its index range (plan, sections 2 and 5.5).
-     - `+test=meters` (wrap, idle beyond half the range), `+test=counters` (index outside its
+     - `+test=limits` (wrap on cleared rows, idle beyond half the range, index outside its
        array)
    * - R4
      - Update A (row 5) issues without a write-back place because it will coalesce. The row-5
@@ -72,8 +73,8 @@ implementation plan, section 13.2).
      - serious
      - `reqP_ready` is the register ANDed with the reset synchronizer output, which falls
        asynchronously with `rst_n` (plan, section 8).
-     - `+test=core_reset` (no transfer at an edge with `rst_n` low, no accepted update lost
-       without reset)
+     - `+test=core_reset` (reset just before an edge on a hot index, no transfer at an edge
+       with `rst_n` low)
    * - R6
      - A result queue of 4 that also holds the reservations of the lane stages leaves one place
        of slack. The review's cycle model gave 3.9992 updates per clock over 10^6 uniform
@@ -82,7 +83,7 @@ implementation plan, section 13.2).
      - serious
      - Result queues of 8, which leave 4 places beyond the lane reservations. The queue model
        must run 10^6 uniform cycles with no stall (plan, section 5.6).
-     - queue model long run, `+test=uniform`
+     - queue model long run, `+test=workload`
    * - R7
      - Lane 0 issues bank 0 row 7 and then bank 1 row 7. The loop matches on row 7 alone and
        writes bank 0's count plus one into bank 1. This hits about 0.3 % of uniform updates.
@@ -131,13 +132,13 @@ once it is in the repository and runs.
 Test or run                      Findings    State
 ===============================  ==========  ===========
 `+test=latency`                  R1          planned
-`+test=bringup`                  R1          planned
-`+test=core_reset`               R1, R2, R5  planned
+`+test=descriptors`              R1          planned
+`+test=core_reset`               R1, R5      planned
+`+test=apb_errors`               R2          planned
 `+test=apb_reset`                R2          planned
-`+test=meters`                   R3          planned
-`+test=counters`                 R3          planned
+`+test=limits`                   R3          planned
 `+test=ordering`                 R4, R7      planned
-`+test=uniform`                  R6          planned
+`+test=workload`                 R6          planned
 Lane model (Murphi)              R4, R7      planned
 Queue model                      R6, R10     planned
 Sign-off IR, both levels         R8          not yet run

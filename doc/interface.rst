@@ -196,9 +196,11 @@ between 2^22 and 2^23 ticks behind its time base (`2^30 <= (now - TAT) mod 2^32 
 visiting each meter row at least once per 2^21 ticks.
 
 The refresh never changes the result of a METER, provided that two rules are kept. Each METER
-timestamp must lie no more than 2^21 ticks behind the time base of its slice. While updates are
-sent, TIME_RATE must not exceed 0x0780 (7.5 ticks per cycle), and while no updates are sent it
-may take any value.
+timestamp must lie no more than 2^21 ticks behind the time base of its slice. Each sweep must
+end within 2^20 ticks of the time base. A sweep takes one cycle per row of the slice while its
+lanes have free cycles, and up to 65 cycles per meter row while they have none. The time base
+may therefore advance by up to 512 ticks per cycle while the lanes are mostly free, and by no
+more than 7.5 ticks per cycle (TIME_RATE 0x0780) while all of them are busy.
 
 The refresh is visible to READ and READ_CLEAR of a meter entry. A TAT that lies more than 2^22
 ticks behind the time base may read as its stored value or as 0 (the order is free), and one

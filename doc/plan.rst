@@ -185,11 +185,12 @@ takes a lane cycle that no update needs, or, after it has waited 64 cycles, the 
 ahead of the bank heads. A sweep must visit each meter row at least once per 2^21 ticks of
 the time base.
 
-Sweeps start 2^20 ticks apart, so each must end within another 2^20 ticks. A sweep of 2,048
-meter rows that each wait 64 cycles takes about 135,000 cycles (an estimate from the issue
-rule). At full load the period therefore holds for TIME_RATE up to about 7.5 ticks per cycle
-(0x0780), and at any rate while the lanes have free cycles. The limit that
-software must keep is stated in the interface specification, section 4.6.
+Sweeps start 2^20 ticks apart, so each must end within another 2^20 ticks. A sweep takes one
+cycle per row while the lanes have free cycles, so 2,048 cycles, and up to 65 cycles per meter
+row while they have none, so about 133,000 cycles (an estimate from the issue rule). With free
+lanes the period therefore holds while the time base advances by up to 512 ticks per cycle, and
+at full load by up to about 7.5 ticks per cycle (TIME_RATE 0x0780). The rule that software must
+keep is stated in the interface specification, section 4.6.
 
 5.6 Queue depths
 ----------------
@@ -523,7 +524,7 @@ Latency at most 12 cycles              bench figure `latency`
 1 update per clock, one counter index  bench figure `hot_rate`
 Approved cell list                     project check of the routed netlist, each level
 SLVT at most 25 % of cells             project check of the routed netlist, each level
-Idle power at most 15 % of full load   project script on the idle and uniform runs' power
+Idle power at most 15 % of full load   project script on the idle and workload runs' power
 Slice outline, aspect, utilization     project floorplan check in CI
 Channels at most 12 µm, pin sides      project floorplan check in CI
 Signal layers                          sign-off routing and project floorplan check
@@ -564,28 +565,34 @@ is recorded with it, and each counterexample becomes a bench test.
 13.2 Bench runs
 ---------------
 
-The bench has twelve runs, together under 40 seconds. Each run is selected by its plusarg.
+The bench has twelve runs, together under 40 seconds. Each run is selected by its plusargs.
 
-===================  ==============================================================================
-Run                  Content
-===================  ==============================================================================
-`+test=uniform`      four pipelines, uniform random indices, all opcodes. Prints `uniform_rate` and
-                     gives the activity for power.
-`+test=hot`          four pipelines on one counter index. Prints `hot_rate`.
-`+test=latency`      single probes from each pipeline to each slice after idle. Prints `latency`.
-`+test=idle`         clocks running with no updates, for the idle power
-`+test=ordering`     a few rows shared by the banks of one lane, back to back, the same index from
-                     several pipelines in one cycle, READ_CLEAR against COUNT
-`+test=counters`     counters at saturation, errors for kind and range
-`+test=meters`       meters at their bounds, timestamp wrap, idle beyond half the timestamp range
-`+test=descriptors`  descriptor and TIME_RATE changes in traffic
-`+test=bringup`      descriptor writes at bring-up with all slices idle
-`+test=core_reset`   core reset alone in mid-traffic and in mid-APB transfer, access in the first
-                     cycle after it
-`+test=apb_reset`    APB reset alone in mid-traffic and in mid-APB transfer, access in the first
-                     cycle after it
-`+test=apb_errors`   APB accesses to undefined addresses and to STATUS, reads during the clear
-===================  ==============================================================================
+===========================  ========================================================================
+Run                          Content
+===========================  ========================================================================
+`+test=workload +seed=1`     four pipelines on uniform random indices over counter and meter arrays.
+                             Prints `uniform_rate` and gives the activity for power.
+`+test=hot +seed=2`          four pipelines on one counter index (prints `hot_rate`), then on one
+                             meter index, then reads and clears among the counts
+`+test=latency +seed=3`      single COUNT and METER probes from each pipeline to each slice after
+                             idle. Prints `latency`.
+`+test=idle +seed=4`         clocks running with no updates, for the idle power
+`+test=ordering +seed=5`     a few rows shared by the banks of one lane, the same index from all
+                             pipelines in one cycle and back to back, one row in several banks of one
+                             lane, READ_CLEAR against COUNT, coalescing against drains
+`+test=limits +seed=6`       counter saturation, errors for kind and range, timestamp wrap on cleared
+                             rows, a fast time base, idle beyond half the timestamp range
+`+test=descriptors +seed=7`  descriptor writes at bring-up with all slices idle, each array in each
+                             slice, changes in traffic
+`+test=core_reset +seed=8`   core reset alone in traffic, with all slices idle, and just before an
+                             edge on a hot index, with a request in the first cycle after it
+`+test=apb_reset +seed=9`    APB reset alone in traffic and in the middle of APB reads and writes,
+                             with an access right after it
+`+test=apb_errors +seed=10`  undefined and unaligned addresses, writes to STATUS, core resets during
+                             APB reads and writes
+`+test=random +seed=11`      random updates with APB traffic
+`+test=random +seed=12`      as above with another seed
+===========================  ========================================================================
 
 13.3 Mutants, coverage and netlists
 -----------------------------------
