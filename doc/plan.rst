@@ -210,10 +210,12 @@ Bank queue and credits  6 per bank       credit round trip of 5 cycles (sent at 
                                          `crd_valid` after edge 3, registered at the top at edge 4,
                                          counted at edge 5, used again for a send at edge 6), plus one
 Write-back buffer       2 per bank       one place for a hot row and one draining
-Result queue            8 per pipeline   the `ret_` head counts as one. With 4 places the review's
+Result queue            8 per pipeline   the `ret_` head counts as one. A lane issues only while the
+                                         reservation counter of the pipeline (head, queue and updates
+                                         in R, E and W) leaves a place. With 4 places the review's
                                          cycle model held 3.9992 updates per clock over 10^6 cycles
-                                         (design review R6). The depth gives 4 places beyond those that
-                                         the lane stages in flight reserve.
+                                         (design review R6), and the queue model must show no stall
+                                         with 8.
 Outstanding updates     64 per pipeline  9 cycles of uncontended latency leave 55 cycles of queueing
                                          before `ready` falls. The 6-bit sequence number addresses the
                                          64 entries of the result buffer.
@@ -511,9 +513,9 @@ The locked cell ceilings are 1.5 times twice the estimates and admit a slice of 
 The sign-off command judges the locked targets. Scripts of the project measure the rest,
 each at both levels. The table gives the place of each target.
 
-=====================================  ==================================================
+=====================================  ===================================================
 Target                                 Measured by
-=====================================  ==================================================
+=====================================  ===================================================
 900 MHz at SS with OCV, hold at FF     sign-off timing, both levels, both modes
 Flat timing across both levels         project flat timing run on the routed levels
 Uncertainty, derates, port budgets     sign-off timing and SDC checks
@@ -532,7 +534,7 @@ Scan chains                            project scan shift simulation through all
 No unknown control output after reset  project four-state simulation
 Cell counts                            sign-off ceilings and the first-synthesis record
 DRC, LVS, antennas, power grid         sign-off
-=====================================  ==================================================
+=====================================  ===================================================
 
 13. Verification
 ================
