@@ -1,0 +1,82 @@
+# =============================================================================
+# src_slice.toml
+# Sign-off configuration of the bank slice partition
+# =============================================================================
+include = "signoff/src_slice.limits.toml"
+design  = "designs/src_slice.json"
+
+[files]
+synth = "build/src_slice/synth/src_slice.v"
+def   = "build/src_slice/pnr/7_detail_place.def"
+gds   = "build/src_slice/final/src_slice.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/src_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/src_slice.shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.v"]
+
+# -----------------------------------------------------------------------------
+# Port budgets, the slice's share of each spine crossing
+# -----------------------------------------------------------------------------
+[[timing.port]]
+name     = ["upd_*", "dsc_valid", "dsc_write", "dsc_addr", "dsc_wdata", "scan_en", "scan_mode", "scan_in"]
+modes    = ["func"]
+input_ns = [0.0, 0.55]
+
+[[timing.port]]
+name     = ["rst_n"]
+modes    = ["func"]
+input_ns = [0.0, 0.35]
+
+[[timing.port]]
+name     = ["wake"]
+modes    = ["func"]
+input_ns = [0.0, 0.40]
+
+[[timing.port]]
+name     = ["ret_pop"]
+modes    = ["func"]
+input_ns = [0.0, 0.70]
+
+[[timing.port]]
+name      = ["crd_valid", "dsc_rdata", "scan_out"]
+modes     = ["func"]
+output_ns = [0.0, 0.70]
+
+[[timing.port]]
+name      = ["ret_valid", "ret_seq", "ret_data", "ret_error"]
+modes     = ["func"]
+output_ns = [0.0, 0.85]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# -----------------------------------------------------------------------------
+# Scan added by the flow
+# -----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after placement; the RTL declares the ports only"
