@@ -32,13 +32,9 @@ module src_bank_queue #(
   logic [COUNT_W-1:0]          count;
 
   logic                        empty;
-  logic                        bypass;
-  logic                        write_first;
-  logic                        write_second;
-  logic [PTR_W-1:0]            first_slot;
   logic [PTR_W-1:0]            second_slot;
-  logic [1:0]                  write_count;
-  logic                        storage_clk;
+  logic [1:0]                  arriving;
+  logic [DEPTH-1:0]            entry_clk;
 
   function automatic logic [PTR_W-1:0] advance(input logic [PTR_W-1:0] ptr, input int step);
     int sum;
@@ -54,7 +50,6 @@ module src_bank_queue #(
   assign empty      = (count == '0);
   assign occupied   = !empty;
   assign head_valid = !empty || push_first || push_second;
-  assign bypass     = empty && pop;
 
   always_comb begin
     if (!empty)
@@ -65,46 +60,54 @@ module src_bank_queue #(
       head_entry = push_second_entry;
   end
 
-  // A bypassed head is the first pushing slot; only a second slot behind it is stored.
-  always_comb begin
-    write_first  = push_first && !bypass;
-    write_second = push_second && !(bypass && !push_first);
-    first_slot   = write_ptr;
-    second_slot  = write_first ? advance(write_ptr, 1) : write_ptr;
-    write_count  = {1'b0, write_first} + {1'b0, write_second};
-  end
-
   // ---------------------------------------------------------------------------
   // Pointers
   // ---------------------------------------------------------------------------
+  // Every push is stored, also one that leaves at once through the bypass; the
+  // read pointer then steps over it. The entry write enables so never wait for
+  // the lane's grant.
+  assign second_slot = push_first ? advance(write_ptr, 1) : write_ptr;
+  assign arriving    = {1'b0, push_first} + {1'b0, push_second};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_ptr  <= '0;
       write_ptr <= '0;
       count     <= '0;
     end else begin
-      if (pop && !empty)
+      if (pop)
         read_ptr <= advance(read_ptr, 1);
-      write_ptr <= advance(write_ptr, int'(write_count));
-      count     <= count + COUNT_W'(write_count) - COUNT_W'(pop && !empty);
+      write_ptr <= advance(write_ptr, int'(arriving));
+      count     <= count + COUNT_W'(arriving) - COUNT_W'(pop);
     end
   end
 
   // ---------------------------------------------------------------------------
   // Storage
   // ---------------------------------------------------------------------------
-  src_clock_gate u_storage_gate (
-    .clk         (clk),
-    .enable      (push_first || push_second),
-    .test_enable (test_enable),
-    .gated_clk   (storage_clk)
-  );
+  for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+    logic             take_first;
+    logic             take_second;
+    logic [WIDTH-1:0] value;
 
-  always_ff @(posedge storage_clk) begin
-    if (write_first)
-      storage[first_slot] <= push_first_entry;
-    if (write_second)
-      storage[second_slot] <= push_second_entry;
+    assign take_first  = push_first && (write_ptr == PTR_W'(k));
+    assign take_second = push_second && (second_slot == PTR_W'(k));
+
+    src_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (take_first || take_second),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk[k])
+    );
+
+    always_ff @(posedge entry_clk[k]) begin
+      if (take_first)
+        value <= push_first_entry;
+      else
+        value <= push_second_entry;
+    end
+
+    assign storage[k] = value;
   end
 
   // ---------------------------------------------------------------------------
@@ -113,7 +116,7 @@ module src_bank_queue #(
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!pop || head_valid);
-      assert (int'(count) + int'(write_count) - int'(pop && !empty) <= DEPTH);
+      assert (int'(count) + int'(arriving) - int'(pop) <= DEPTH);
     end
   end
 

@@ -48,53 +48,65 @@ module src_descriptor_table
   logic             write_table;
   logic [3:0]       write_array;
   logic [1:0]       write_word;
-  logic [ARRAYS-1:0] array_clk;
 
   assign write_table = dsc_valid && dsc_write && !dsc_addr[6];
   assign write_array = dsc_addr[5:2];
   assign write_word  = dsc_addr[1:0];
 
-  // One gate per descriptor; the reset opens them all.
+  // One gate per descriptor word; the reset opens them all.
   for (genvar d = 0; d < ARRAYS; d++) begin : g_array
-    src_clock_gate u_array_gate (
-      .clk         (clk),
-      .enable      (!rst_n || (write_table && (write_array == 4'(d)))),
-      .test_enable (test_enable),
-      .gated_clk   (array_clk[d])
-    );
+    logic [3:0]          word_clk;
+    logic [1:0]          kind_q;
+    logic [INDEX_W-1:0]  base_q;
+    logic [INDEX_W-1:0]  limit_q;
+    logic [15:0]         cir_time_q;
+    logic [15:0]         pir_time_q;
+    logic [TIME_W-1:0]   cbs_bound_q;
+    logic [TIME_W-1:0]   pbs_bound_q;
 
-    logic [1:0]         kind_q;
-    logic [INDEX_W-1:0] base_q;
-    logic [INDEX_W-1:0] limit_q;
-    logic [15:0]        cir_time_q;
-    logic [15:0]        pir_time_q;
-    logic [TIME_W-1:0]  cbs_bound_q;
-    logic [TIME_W-1:0]  pbs_bound_q;
+    for (genvar w = 0; w < 4; w++) begin : g_word
+      src_clock_gate u_word_gate (
+        .clk         (clk),
+        .enable      (!rst_n || (write_table && (write_array == 4'(d)) && (write_word == 2'(w)))),
+        .test_enable (test_enable),
+        .gated_clk   (word_clk[w])
+      );
+    end
 
-    always_ff @(posedge array_clk[d]) begin
+    always_ff @(posedge word_clk[0]) begin
       if (!rst_n) begin
-        kind_q      <= KIND_DISABLED;
-        base_q      <= '0;
-        limit_q     <= '0;
-        cir_time_q  <= '0;
-        pir_time_q  <= '0;
-        cbs_bound_q <= '0;
-        pbs_bound_q <= '0;
+        kind_q  <= KIND_DISABLED;
+        base_q  <= '0;
+        limit_q <= '0;
       end else begin
-        case (write_word)
-          2'd0: begin
-            base_q  <= dsc_wdata[12:0];
-            limit_q <= dsc_wdata[28:16];
-            kind_q  <= dsc_wdata[31:30];
-          end
-          2'd1: begin
-            cir_time_q <= dsc_wdata[15:0];
-            pir_time_q <= dsc_wdata[31:16];
-          end
-          2'd2: cbs_bound_q <= dsc_wdata;
-          default: pbs_bound_q <= dsc_wdata;
-        endcase
+        kind_q  <= dsc_wdata[31:30];
+        base_q  <= dsc_wdata[12:0];
+        limit_q <= dsc_wdata[28:16];
       end
+    end
+
+    always_ff @(posedge word_clk[1]) begin
+      if (!rst_n) begin
+        cir_time_q <= '0;
+        pir_time_q <= '0;
+      end else begin
+        cir_time_q <= dsc_wdata[15:0];
+        pir_time_q <= dsc_wdata[31:16];
+      end
+    end
+
+    always_ff @(posedge word_clk[2]) begin
+      if (!rst_n)
+        cbs_bound_q <= '0;
+      else
+        cbs_bound_q <= dsc_wdata;
+    end
+
+    always_ff @(posedge word_clk[3]) begin
+      if (!rst_n)
+        pbs_bound_q <= '0;
+      else
+        pbs_bound_q <= dsc_wdata;
     end
 
     assign kind[d]      = kind_q;

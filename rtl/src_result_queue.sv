@@ -83,9 +83,8 @@ module src_result_queue
   logic [N_LANES-1:0][PTR_W-1:0]  slot;
   logic [RESULT_W-1:0]            first_in;
   logic                           take;
-  logic                           from_queue;
-  logic                           from_input;
-  logic                           storage_clk;
+  logic                           queued;
+  logic                           available;
   logic                           head_clk;
 
   always_comb begin
@@ -103,22 +102,37 @@ module src_result_queue
     arriving = COUNT_W'(rank);
   end
 
-  assign take       = ret_pop || !ret_valid;
-  assign from_queue = take && (count != '0);
-  assign from_input = take && (count == '0) && (arriving != '0);
+  assign take      = ret_pop || !ret_valid;
+  assign queued    = (count != '0);
+  assign available = queued || (arriving != '0);
 
-  src_clock_gate u_storage_gate (
-    .clk         (clk),
-    .enable      (|in_valid),
-    .test_enable (test_enable),
-    .gated_clk   (storage_clk)
-  );
+  for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+    logic [N_LANES-1:0]  landing;
+    logic [RESULT_W-1:0] incoming;
+    logic [RESULT_W-1:0] value;
+    logic                entry_clk;
 
-  always_ff @(posedge storage_clk) begin
-    for (int l = 0; l < N_LANES; l++) begin
-      if (in_valid[l])
-        storage[slot[l]] <= {in_seq[l], in_data[l], in_error[l]};
+    always_comb begin
+      incoming = {in_seq[0], in_data[0], in_error[0]};
+      for (int l = 0; l < N_LANES; l++) begin
+        landing[l] = in_valid[l] && (slot[l] == PTR_W'(k));
+        if (landing[l])
+          incoming = {in_seq[l], in_data[l], in_error[l]};
+      end
     end
+
+    src_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (|landing),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= incoming;
+    end
+
+    assign storage[k] = value;
   end
 
   always_ff @(posedge clk) begin
@@ -128,14 +142,16 @@ module src_result_queue
       count     <= '0;
     end else begin
       write_ptr <= advance(write_ptr, int'(arriving));
-      read_ptr  <= advance(read_ptr, int'(from_queue || from_input));
-      count     <= count + arriving - COUNT_W'(from_queue || from_input);
+      read_ptr  <= advance(read_ptr, int'(take && available));
+      count     <= count + arriving - COUNT_W'(take && available);
     end
   end
 
   // ---------------------------------------------------------------------------
   // Head register
   // ---------------------------------------------------------------------------
+  // The late ret_pop only opens the head's clock gate; the data select does not
+  // depend on it.
   src_clock_gate u_head_gate (
     .clk         (clk),
     .enable      (take),
@@ -147,11 +163,11 @@ module src_result_queue
     if (!rst_n)
       ret_valid <= 1'b0;
     else if (take)
-      ret_valid <= from_queue || from_input;
+      ret_valid <= available;
   end
 
   always_ff @(posedge head_clk) begin
-    if (from_queue)
+    if (queued)
       {ret_seq, ret_data, ret_error} <= storage[read_ptr];
     else
       {ret_seq, ret_data, ret_error} <= first_in;

@@ -36,7 +36,6 @@ module src_writeback
   logic [DEPTH-1:0] eligible;
   logic [DEPTH-1:0] drain_select;
   logic             any_hit;
-  logic             data_clk;
 
   // ---------------------------------------------------------------------------
   // Write: coalesce into the row's place, else take the first free place
@@ -111,20 +110,25 @@ module src_writeback
     end
   end
 
-  src_clock_gate u_data_gate (
-    .clk         (clk),
-    .enable      (write_valid),
-    .test_enable (test_enable),
-    .gated_clk   (data_clk)
-  );
+  for (genvar k = 0; k < DEPTH; k++) begin : g_place
+    logic [ROW_W-1:0]  row;
+    logic [DATA_W-1:0] data;
+    logic              place_clk;
 
-  always_ff @(posedge data_clk) begin
-    for (int k = 0; k < DEPTH; k++) begin
-      if (take[k]) begin
-        place_row[k]  <= write_row;
-        place_data[k] <= write_data;
-      end
+    src_clock_gate u_place_gate (
+      .clk         (clk),
+      .enable      (take[k]),
+      .test_enable (test_enable),
+      .gated_clk   (place_clk)
+    );
+
+    always_ff @(posedge place_clk) begin
+      row  <= write_row;
+      data <= write_data;
     end
+
+    assign place_row[k]  = row;
+    assign place_data[k] = data;
   end
 
   // ---------------------------------------------------------------------------
