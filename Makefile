@@ -22,6 +22,7 @@ SDC           ?= $(SYNTH_SDC)
 PNR_DIR       := $(BUILD)/$(LEVEL)/pnr
 ABSTRACT_DIR  := $(BUILD)/src_slice/abstract
 SLICE_PLACED  := $(BUILD)/src_slice/pnr/7_detail_place.odb
+SLICE_NETLIST ?= $(BUILD)/src_slice/synth/src_slice.v
 SLICE_SDC     ?= $(BUILD)/src_slice/synth/src_slice.sdc
 
 export LEVEL THREADS NETLIST SDC PNR_DIR ABSTRACT_DIR DONT_USE_FILE
@@ -76,7 +77,7 @@ abstract: $(ABSTRACT_DIR)/src_slice.lef $(foreach c,ss tt ff,$(ABSTRACT_DIR)/src
 
 ifneq ($(LEVEL),src_slice)
 $(SLICE_PLACED): FORCE
-	$(MAKE) place LEVEL=src_slice
+	$(MAKE) place LEVEL=src_slice NETLIST=$(SLICE_NETLIST) SDC=$(SLICE_SDC)
 endif
 
 $(ABSTRACT_DIR)/src_slice.sdc: $(SLICE_SDC)

@@ -13,10 +13,10 @@ read_sdc $::env(SDC)
 # exist yet, so none of them is counted.
 check_setup -unconstrained_endpoints -no_clock -verbose > $run_dir/reports/check_setup.txt
 set report [open $run_dir/reports/check_setup.txt]
-set findings [string trim [read $report]]
+set findings [regexp -all -inline -line {^Warning: There (?:is|are) .*$} [read $report]]
 close $report
-if {$findings ne ""} {
-  error "constraints leave endpoints untimed:\n[string range $findings 0 400]"
+if {[llength $findings] > 0} {
+  error "constraints leave endpoints untimed: [join $findings {; }]"
 }
 
 source flow/$level/floorplan.tcl
