@@ -1,0 +1,1786 @@
+// =============================================================================
+// src_top_tb.sv
+// Self-checking top-level testbench
+// =============================================================================
+
+module src_top_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import src_ref_pkg::*;
+
+  // ---------------------------------------------------------------------------
+  // Design under test
+  // ---------------------------------------------------------------------------
+  logic        clk;
+  logic        rst_n;
+  logic        pclk;
+  logic        presetn;
+
+  logic        req_valid   [PIPES];
+  wire         req_ready   [PIPES];
+  logic [3:0]  req_array   [PIPES];
+  logic [12:0] req_index   [PIPES];
+  logic [39:0] req_operand [PIPES];
+  logic [1:0]  req_opcode  [PIPES];
+  wire         res_valid   [PIPES];
+  wire  [63:0] res_data    [PIPES];
+  wire         res_error   [PIPES];
+
+  logic        apb_psel;
+  logic        apb_penable;
+  logic        apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  wire  [31:0] apb_prdata;
+  wire         apb_pready;
+  wire         apb_pslverr;
+
+  logic        scan_en;
+  logic        scan_mode;
+  logic [19:0] scan_in;
+  wire  [19:0] scan_out;
+
+  src_top dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .pclk          (pclk),
+    .presetn       (presetn),
+    .req0_valid    (req_valid[0]),
+    .req0_ready    (req_ready[0]),
+    .req0_array    (req_array[0]),
+    .req0_index    (req_index[0]),
+    .req0_operand  (req_operand[0]),
+    .req0_opcode   (req_opcode[0]),
+    .req1_valid    (req_valid[1]),
+    .req1_ready    (req_ready[1]),
+    .req1_array    (req_array[1]),
+    .req1_index    (req_index[1]),
+    .req1_operand  (req_operand[1]),
+    .req1_opcode   (req_opcode[1]),
+    .req2_valid    (req_valid[2]),
+    .req2_ready    (req_ready[2]),
+    .req2_array    (req_array[2]),
+    .req2_index    (req_index[2]),
+    .req2_operand  (req_operand[2]),
+    .req2_opcode   (req_opcode[2]),
+    .req3_valid    (req_valid[3]),
+    .req3_ready    (req_ready[3]),
+    .req3_array    (req_array[3]),
+    .req3_index    (req_index[3]),
+    .req3_operand  (req_operand[3]),
+    .req3_opcode   (req_opcode[3]),
+    .res0_valid    (res_valid[0]),
+    .res0_data     (res_data[0]),
+    .res0_error    (res_error[0]),
+    .res1_valid    (res_valid[1]),
+    .res1_data     (res_data[1]),
+    .res1_error    (res_error[1]),
+    .res2_valid    (res_valid[2]),
+    .res2_data     (res_data[2]),
+    .res2_error    (res_error[2]),
+    .res3_valid    (res_valid[3]),
+    .res3_data     (res_data[3]),
+    .res3_error    (res_error[3]),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_paddr     (apb_paddr),
+    .apb_pwdata    (apb_pwdata),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .scan_en       (scan_en),
+    .scan_mode     (scan_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Run settings
+  // ---------------------------------------------------------------------------
+  localparam int TRAFFIC_OFF    = 0;
+  localparam int TRAFFIC_RANDOM = 1;
+
+  localparam int ERROR_LIMIT    = 20;
+  localparam int RESULT_TIMEOUT = 2000;
+  localparam int APB_TIMEOUT    = 400;
+
+  // Core cycles that a status change may take to cross to the APB side and back
+  localparam int CROSSING       = 40;
+
+  string       test_name;
+  int          seed;
+  real         period_ns;
+  real         pclk_phase_ns;
+  bit          started;
+  bit          verbose;
+  src_random   rng;
+  src_ref_model model;
+
+  typedef struct {
+    bit [3:0]  array;
+    bit [12:0] index;
+    bit [1:0]  opcode;
+    bit [39:0] operand;
+    longint    not_before;
+  } request_t;
+
+  typedef struct {
+    bit [3:0]  array;
+    bit [12:0] first;
+    bit [12:0] last;
+  } target_t;
+
+  // ---------------------------------------------------------------------------
+  // Traffic settings, changed by the test between cycles
+  // ---------------------------------------------------------------------------
+  int          traffic;
+  int          load          [PIPES];
+  int          burst_max;
+  int          gap_max;
+  target_t     targets       [$];
+  int          target_size;
+  bit [12:0]   hot_set       [$];
+  bit [3:0]    hot_array     [$];
+  int          mix_read;
+  int          mix_clear;
+  int          mix_wrong;
+  int          mix_outside;
+  int          mix_disabled;
+  int          stamp_jitter;
+  request_t    script        [PIPES][$];
+
+  int          burst_left    [PIPES];
+  int          gap_left      [PIPES];
+
+  // ---------------------------------------------------------------------------
+  // Core-side state seen by the monitor
+  // ---------------------------------------------------------------------------
+  longint      cycle;
+  event        core_tick;
+  bit          ready_seen    [PIPES];
+  bit          valid_seen    [PIPES];
+  logic        ready_raw     [PIPES];
+  logic        res_valid_raw [PIPES];
+  logic [63:0] res_data_raw  [PIPES];
+  logic        res_error_raw [PIPES];
+  logic        rst_n_seen;
+  bit          accepted_now  [PIPES];
+
+  bit          in_reset;
+  bit          reset_done_once;
+  longint      reset_fall;
+  longint      reset_rise;
+  longint      flush_at;
+  longint      ready_back;
+  int          reset_generation;
+  longint      busy_from     [$];
+  longint      busy_to       [$];
+  longint      status_ready_at;
+
+  longint      window_from;
+  longint      window_to;
+  longint      window_count;
+  longint      accepted_total;
+  longint      last_accept   [PIPES];
+  bit          run_over;
+
+  // ---------------------------------------------------------------------------
+  // APB state
+  // ---------------------------------------------------------------------------
+  typedef struct {
+    bit        write;
+    bit [11:0] addr;
+    bit [31:0] wdata;
+    int        ticket;
+    bit        done;
+    bit [31:0] rdata;
+    bit        slverr;
+    longint    first;
+    longint    last;
+    bit        is_status;
+    bit        core_side;
+    bit        descriptor_word;
+    bit        opened;
+    bit [31:0] old_value;
+    int        generation;
+  } apb_access_t;
+
+  apb_access_t apb_queue   [$];
+  int          apb_issued;
+  int          apb_completed;
+  bit [31:0]   apb_rdata   [int];
+  bit          apb_slverr  [int];
+
+  event        pclk_tick;
+  event        apb_done;
+  logic        pready_raw;
+  logic        pslverr_raw;
+  logic [31:0] prdata_raw;
+  bit          apb_abort;
+  int          apb_errors_seen;
+  int          apb_accesses;
+  bit [31:0]   regs_before_reset [int];
+
+  // ---------------------------------------------------------------------------
+  // Time helpers
+  // ---------------------------------------------------------------------------
+  function automatic real edge_time(longint number);
+    return 2.0 + real'(number) * period_ns;
+  endfunction
+
+  task automatic wait_until(real at_ns);
+    if (at_ns > $realtime)
+      #((at_ns - $realtime) * 1ns);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count)
+      @(core_tick);
+  endtask
+
+  task automatic wait_pclk(int count);
+    repeat (count)
+      @(pclk_tick);
+  endtask
+
+  function automatic void fail(string text);
+    model.fail(cycle, text);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Core clock, monitor and request driver
+  // ---------------------------------------------------------------------------
+  initial begin : core_clock
+    clk = 0;
+    cycle = 0;
+    wait (started);
+    forever begin
+      wait_until(edge_time(cycle + 1));
+      for (int p = 0; p < PIPES; p++) begin
+        ready_raw[p]     = req_ready[p];
+        res_valid_raw[p] = res_valid[p];
+        res_data_raw[p]  = res_data[p];
+        res_error_raw[p] = res_error[p];
+        valid_seen[p]    = req_valid[p] === 1'b1;
+        ready_seen[p]    = ready_raw[p] === 1'b1;
+      end
+      rst_n_seen = rst_n;
+      clk = 1;
+      cycle++;
+      wait_until(edge_time(cycle) + 0.25 * period_ns);
+      if (!run_over) begin
+        on_edge();
+        if (model.errors >= ERROR_LIMIT)
+          end_run();
+        -> core_tick;
+      end
+      wait_until(edge_time(cycle) + 0.5 * period_ns);
+      clk = 0;
+    end
+  end
+
+  function automatic void on_edge();
+    track_reset();
+    take_transfers();
+    take_results();
+    if (cycle == flush_at)
+      model.core_reset(cycle);
+    model.evaluate();
+    if (!in_reset)
+      model.tick();
+    watch_progress();
+    for (int p = 0; p < PIPES; p++)
+      if (accepted_now[p] || req_valid[p] !== 1'b1)
+        drive_next(p);
+  endfunction
+
+  // Reset seen at the sample before this edge
+  function automatic void track_reset();
+    if (rst_n_seen !== 1'b1) begin
+      if (!in_reset) begin
+        in_reset   = 1;
+        reset_fall = cycle;
+        flush_at   = cycle + 1;
+        busy_from.push_back(cycle);
+        busy_to.push_back(NEVER);
+        snapshot_registers();
+      end
+      for (int p = 0; p < PIPES; p++)
+        if (ready_raw[p] !== 1'b0 && reset_done_once)
+          fail($sformatf("req%0d_ready is %b while rst_n is low", p, ready_raw[p]));
+    end else if (in_reset) begin
+      in_reset        = 0;
+      reset_done_once = 1;
+      reset_rise      = cycle;
+      ready_back      = -1;
+      busy_to[$]      = cycle + CLEAR_CYCLES;
+      reset_generation++;
+    end
+  endfunction
+
+  function automatic void snapshot_registers();
+    regs_before_reset.delete();
+    for (int a = 0; a < 12'h104; a += 4) begin
+      bit [31:0] value;
+      if (model.core_register(12'(a), value))
+        regs_before_reset[a] = value;
+    end
+  endfunction
+
+  function automatic void take_transfers();
+    bit clearing;
+    clearing = reset_done_once && !in_reset && cycle < reset_rise + CLEAR_CYCLES;
+    for (int p = 0; p < PIPES; p++) begin
+      accepted_now[p] = 0;
+      if (reset_done_once && ready_raw[p] !== 1'b0 && ready_raw[p] !== 1'b1)
+        fail($sformatf("req%0d_ready is unknown", p));
+      if (!ready_seen[p])
+        continue;
+      if (clearing)
+        fail($sformatf("req%0d_ready high %0d cycles after the core reset was released, during the clear",
+                       p, cycle - reset_rise));
+      if (!in_reset && reset_done_once && ready_back < 0) begin
+        ready_back = cycle;
+        $display("INFO cycle %0d: requests accepted again %0d cycles after the core reset was released",
+                 cycle, cycle - reset_rise);
+      end
+      if (!valid_seen[p])
+        continue;
+      accepted_now[p] = 1;
+      accept(p);
+    end
+  endfunction
+
+  function automatic void accept(int p);
+    update_t u;
+    u.pipe    = p;
+    u.cycle   = cycle;
+    u.array   = req_array[p];
+    u.index   = req_index[p];
+    u.opcode  = req_opcode[p];
+    u.operand = req_operand[p];
+    u.now     = 0;
+    model.accept(u);
+    accepted_total++;
+    last_accept[p] = cycle;
+    if (cycle > window_from && cycle <= window_to)
+      window_count++;
+  endfunction
+
+  // A result seen before this edge was registered at the previous one
+  function automatic void take_results();
+    for (int p = 0; p < PIPES; p++) begin
+      if (!reset_done_once)
+        continue;
+      if (res_valid_raw[p] !== 1'b0 && res_valid_raw[p] !== 1'b1) begin
+        fail($sformatf("res%0d_valid is unknown", p));
+        continue;
+      end
+      if (res_valid_raw[p] !== 1'b1)
+        continue;
+      if ($isunknown(res_data_raw[p]) || $isunknown(res_error_raw[p]))
+        fail($sformatf("res%0d result has unknown bits: data %h error %b",
+                       p, res_data_raw[p], res_error_raw[p]));
+      if (model.outstanding(p) == model.returned[p].size()) begin
+        fail($sformatf("res%0d_valid with no update outstanding on that pipeline", p));
+        continue;
+      end
+      model.result(p, res_data_raw[p], res_error_raw[p], cycle - 1);
+    end
+  endfunction
+
+  function automatic void watch_progress();
+    longint oldest;
+    oldest = model.oldest_cycle();
+    if (oldest >= 0 && cycle - oldest > RESULT_TIMEOUT) begin
+      fail($sformatf("no result for %s after %0d cycles", model.describe(model.pending[0]),
+                     RESULT_TIMEOUT));
+      model.errors = ERROR_LIMIT;
+    end
+    if (!in_reset && reset_done_once && ready_back < 0 && cycle > reset_rise + CLEAR_CYCLES + 32) begin
+      bit waiting;
+      waiting = 0;
+      for (int p = 0; p < PIPES; p++)
+        waiting |= valid_seen[p];
+      if (waiting) begin
+        fail($sformatf("requests still refused %0d cycles after the core reset was released",
+                       cycle - reset_rise));
+        ready_back = cycle;
+      end
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Request generation
+  // ---------------------------------------------------------------------------
+  function automatic void drive_idle(int p);
+    req_valid[p]   = 0;
+    req_array[p]   = 0;
+    req_index[p]   = 0;
+    req_operand[p] = 0;
+    req_opcode[p]  = 0;
+  endfunction
+
+  function automatic void drive_request(int p, request_t r);
+    req_valid[p]   = 1;
+    req_array[p]   = r.array;
+    req_index[p]   = r.index;
+    req_operand[p] = r.operand;
+    req_opcode[p]  = r.opcode;
+  endfunction
+
+  function automatic void drive_next(int p);
+    if (script[p].size() > 0) begin
+      if (script[p][0].not_before <= cycle)
+        drive_request(p, script[p].pop_front());
+      else
+        drive_idle(p);
+      return;
+    end
+    if (traffic == TRAFFIC_RANDOM && pipe_active(p))
+      drive_request(p, random_request());
+    else
+      drive_idle(p);
+  endfunction
+
+  // Bursts and gaps on top of the load of each pipeline
+  function automatic bit pipe_active(int p);
+    if (gap_max > 0) begin
+      if (gap_left[p] > 0) begin
+        gap_left[p]--;
+        return 0;
+      end
+      if (burst_left[p] == 0) begin
+        burst_left[p] = rng.between(1, burst_max);
+        gap_left[p]   = rng.between(0, gap_max);
+      end
+      burst_left[p]--;
+    end
+    return rng.chance(load[p]);
+  endfunction
+
+  function automatic bit [15:0] frame_length();
+    case (rng.below(12))
+      0, 1, 2: return 16'd64;
+      3:       return 16'(rng.between(65, 511));
+      4, 5:    return 16'(rng.between(512, 1517));
+      6, 7:    return 16'd1518;
+      8:       return 16'(rng.between(1519, 9216));
+      9:       return 16'd576;
+      10:      return 16'(rng.below(65536));
+      default: return 16'(rng.between(0, 63));
+    endcase
+  endfunction
+
+  function automatic bit [39:0] operand_for(bit [12:0] index, bit [15:0] length);
+    int ticks;
+    ticks = stamp_jitter > 0 ? rng.below(stamp_jitter + 1) : 0;
+    return {length, model.stamp_behind(int'(index[1:0]), ticks)};
+  endfunction
+
+  function automatic request_t random_request();
+    request_t       r;
+    bit [3:0][31:0] d;
+    int             pick;
+    r.not_before = 0;
+    if (hot_set.size() > 0) begin
+      pick    = rng.below(hot_set.size());
+      r.index = hot_set[pick];
+      r.array = hot_array[pick];
+    end else begin
+      pick = rng.below(target_size);
+      foreach (targets[k]) begin
+        int size;
+        size = int'(targets[k].last) - int'(targets[k].first) + 1;
+        if (pick < size) begin
+          r.array = targets[k].array;
+          r.index = targets[k].first + 13'(pick);
+          break;
+        end
+        pick -= size;
+      end
+    end
+    d = model.descriptor(r.array);
+    r.opcode = kind_of(d) == KIND_METER ? OP_METER : OP_COUNT;
+    pick = rng.below(1000);
+    if (pick < mix_read)
+      r.opcode = OP_READ;
+    else if (pick < mix_read + mix_clear)
+      r.opcode = OP_READ_CLEAR;
+    else if (pick < mix_read + mix_clear + mix_wrong)
+      r.opcode = r.opcode ^ 2'b01;
+    else if (pick < mix_read + mix_clear + mix_wrong + mix_outside)
+      r.index = 13'(rng.below(ENTRIES));
+    else if (pick < mix_read + mix_clear + mix_wrong + mix_outside + mix_disabled)
+      r.array = 4'(rng.between(8, 15));
+    r.operand = operand_for(r.index, frame_length());
+    return r;
+  endfunction
+
+  function automatic void clear_traffic();
+    traffic      = TRAFFIC_OFF;
+    burst_max    = 1;
+    gap_max      = 0;
+    mix_read     = 0;
+    mix_clear    = 0;
+    mix_wrong    = 0;
+    mix_outside  = 0;
+    mix_disabled = 0;
+    stamp_jitter = 3;
+    targets.delete();
+    hot_set.delete();
+    hot_array.delete();
+    target_size  = 0;
+    for (int p = 0; p < PIPES; p++) begin
+      load[p]       = 1000;
+      burst_left[p] = 0;
+      gap_left[p]   = 0;
+    end
+  endfunction
+
+  function automatic void add_target(bit [3:0] array);
+    target_t t;
+    bit [3:0][31:0] d;
+    d       = model.descriptor(array);
+    t.array = array;
+    t.first = d[0][12:0];
+    t.last  = d[0][28:16];
+    targets.push_back(t);
+    target_size += int'(t.last) - int'(t.first) + 1;
+  endfunction
+
+  function automatic void add_hot(bit [3:0] array, bit [12:0] index);
+    hot_set.push_back(index);
+    hot_array.push_back(array);
+  endfunction
+
+  function automatic bit [12:0] index_of(int slice, int bank, int row);
+    return {8'(row), 3'(bank), 2'(slice)};
+  endfunction
+
+  function automatic void push(int p, bit [3:0] array, bit [12:0] index, bit [1:0] opcode,
+                               bit [15:0] length, longint not_before = 0);
+    request_t r;
+    r.array      = array;
+    r.index      = index;
+    r.opcode     = opcode;
+    r.operand    = operand_for(index, length);
+    r.not_before = not_before;
+    script[p].push_back(r);
+  endfunction
+
+  function automatic void push_stamp(int p, bit [3:0] array, bit [12:0] index, bit [1:0] opcode,
+                                     bit [15:0] length, bit [23:0] stamp, longint not_before = 0);
+    request_t r;
+    r.array      = array;
+    r.index      = index;
+    r.opcode     = opcode;
+    r.operand    = {length, stamp};
+    r.not_before = not_before;
+    script[p].push_back(r);
+  endfunction
+
+  function automatic bit scripts_empty();
+    for (int p = 0; p < PIPES; p++)
+      if (script[p].size() > 0)
+        return 0;
+    return 1;
+  endfunction
+
+  // Waits until the scripts are sent and every result is back
+  task automatic settle(int limit = 4000);
+    longint start;
+    start = cycle;
+    while (!scripts_empty() || model.pending.size() > 0 || any_valid()) begin
+      if (cycle - start > limit) begin
+        fail($sformatf("traffic did not drain in %0d cycles (%0d updates outstanding)",
+                       limit, model.pending.size()));
+        end_run();
+      end
+      wait_cycles(1);
+    end
+  endtask
+
+  function automatic bit any_valid();
+    for (int p = 0; p < PIPES; p++)
+      if (req_valid[p] === 1'b1)
+        return 1;
+    return 0;
+  endfunction
+
+  task automatic drain(int limit = 4000);
+    traffic = TRAFFIC_OFF;
+    settle(limit);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // APB clock and master
+  // ---------------------------------------------------------------------------
+  initial begin : apb_clock
+    pclk = 0;
+    wait (started);
+    wait_until(pclk_phase_ns);
+    forever begin
+      pready_raw  = apb_pready;
+      pslverr_raw = apb_pslverr;
+      prdata_raw  = apb_prdata;
+      pclk = 1;
+      #(1ns);
+      if (!run_over)
+        -> pclk_tick;
+      #(4ns);
+      pclk = 0;
+      #(5ns);
+    end
+  end
+
+  function automatic void apb_idle();
+    apb_psel    = 0;
+    apb_penable = 0;
+    apb_pwrite  = 0;
+    apb_paddr   = 0;
+    apb_pwdata  = 0;
+  endfunction
+
+  // One master serves every caller in order, so that the transfer and its
+  // checks stand once in the simulation model.
+  initial begin : apb_master
+    apb_access_t access;
+    wait (started);
+    forever begin
+      @(pclk_tick);
+      if (apb_queue.size() == 0 || apb_abort)
+        continue;
+      access = apb_queue.pop_front();
+      apb_prepare(access);
+      access.first = cycle;
+      apb_psel     = 1;
+      apb_penable  = 0;
+      apb_pwrite   = access.write;
+      apb_paddr    = access.addr;
+      apb_pwdata   = access.wdata;
+      @(pclk_tick);
+      if (!apb_abort) begin
+        apb_penable = 1;
+        for (int k = 0; k < APB_TIMEOUT; k++) begin
+          @(pclk_tick);
+          if (apb_abort)
+            break;
+          if (pready_raw === 1'b1) begin
+            access.done   = 1;
+            access.rdata  = prdata_raw;
+            access.slverr = pslverr_raw;
+            break;
+          end
+          if (pready_raw !== 1'b0)
+            fail($sformatf("apb_pready is %b during a transfer to 0x%03h", pready_raw, access.addr));
+        end
+      end
+      access.last = cycle;
+      if (!apb_abort) begin
+        apb_idle();
+        if (!access.done) begin
+          fail($sformatf("APB %s of 0x%03h got no PREADY in %0d cycles",
+                         access.write ? "write" : "read", access.addr, APB_TIMEOUT));
+          end_run();
+        end
+      end
+      if (verbose)
+        $display("INFO APB %s 0x%03h data 0x%08h/0x%08h %s cycles %0d to %0d", access.write ? "write" : "read ",
+                 access.addr, access.wdata, access.rdata, access.slverr ? "PSLVERR" : "OKAY",
+                 access.first, access.last);
+      apb_conclude(access);
+      apb_rdata[access.ticket]  = access.rdata;
+      apb_slverr[access.ticket] = access.slverr;
+      apb_completed = access.ticket;
+      -> apb_done;
+    end
+  end
+
+  task automatic apb_access(bit write, bit [11:0] addr, bit [31:0] wdata, output bit [31:0] rdata,
+                            output bit slverr);
+    apb_access_t access;
+    access.write  = write;
+    access.addr   = addr;
+    access.wdata  = wdata;
+    access.done   = 0;
+    access.rdata  = 0;
+    access.slverr = 0;
+    apb_issued++;
+    access.ticket = apb_issued;
+    apb_queue.push_back(access);
+    while (apb_completed < access.ticket)
+      @(apb_done);
+    rdata  = apb_rdata[access.ticket];
+    slverr = apb_slverr[access.ticket];
+    apb_rdata.delete(access.ticket);
+    apb_slverr.delete(access.ticket);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Core state as the APB side can see it
+  // ---------------------------------------------------------------------------
+  function automatic bit busy_through(longint first, longint last);
+    foreach (busy_from[j])
+      if (busy_from[j] <= first && last <= busy_to[j])
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic bit ready_through(longint first, longint last);
+    foreach (busy_from[j]) begin
+      longint end_busy;
+      end_busy = busy_to[j] + longint'(CROSSING);
+      if (!(last < busy_from[j] || first > end_busy)) begin
+        if (!(status_ready_at > busy_from[j] && first > status_ready_at))
+          return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  function automatic bit near_reset_fall(longint first, longint last);
+    foreach (busy_from[j])
+      if (first <= busy_from[j] + longint'(CROSSING) && last >= busy_from[j] - longint'(CROSSING))
+        return 1;
+    return 0;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // APB checks against the register model
+  // ---------------------------------------------------------------------------
+  function automatic void apb_prepare(ref apb_access_t access);
+    bit [31:0] value;
+    int        addr;
+    addr                   = int'(access.addr);
+    access.is_status       = access.addr == ADDR_STATUS;
+    access.core_side       = model.core_register(access.addr, value);
+    access.old_value       = value;
+    access.descriptor_word = access.core_side && access.addr < 12'h100;
+    access.generation      = reset_generation;
+    access.opened          = 0;
+    if (access.write && access.descriptor_word && !in_reset && !model.doubt_valid.exists(addr)) begin
+      model.begin_write(int'(access.addr[7:4]), int'(access.addr[3:2]), access.wdata, cycle);
+      access.opened = 1;
+    end
+  endfunction
+
+  function automatic void apb_conclude(apb_access_t access);
+    int        addr;
+    int        array;
+    bit        must_fail;
+    bit        may_fail;
+    bit        same_core;
+    bit [31:0] expect_value;
+
+    addr      = int'(access.addr);
+    array     = int'(access.addr[7:4]);
+    same_core = access.generation == reset_generation && !in_reset;
+    apb_accesses++;
+
+    // A transfer cut by the APB reset may or may not have reached the core
+    if (!access.done) begin
+      if (access.opened && same_core)
+        model.cancel_write(array);
+      if (access.write && access.core_side)
+        doubt(access.addr, access.old_value, access.wdata);
+      return;
+    end
+    if ($isunknown(access.slverr) || (!access.write && !access.slverr && $isunknown(access.rdata)))
+      fail($sformatf("APB response of 0x%03h has unknown bits", access.addr));
+
+    // Error expected or allowed
+    must_fail = !access.core_side && !access.is_status;
+    must_fail |= access.is_status && access.write;
+    must_fail |= access.core_side && busy_through(access.first, access.last);
+    may_fail  = must_fail || (access.core_side && !ready_through(access.first - 10, access.last + 10));
+    if (access.slverr) begin
+      apb_errors_seen++;
+      if (!may_fail)
+        fail($sformatf("APB %s of 0x%03h ended with PSLVERR while the core was ready",
+                       access.write ? "write" : "read", access.addr));
+      if (access.core_side && !access.write && access.rdata != 0)
+        fail($sformatf("APB read of 0x%03h ended with PSLVERR and data 0x%08h, not 0",
+                       access.addr, access.rdata));
+    end else if (must_fail) begin
+      fail($sformatf("APB %s of 0x%03h completed without PSLVERR (data 0x%08h)",
+                     access.write ? "write" : "read", access.addr, access.rdata));
+    end
+
+    // Writes
+    if (access.write) begin
+      if (!access.core_side)
+        return;
+      if (!same_core) begin
+        if (!access.slverr) begin
+          if (near_reset_fall(access.first, access.last))
+            doubt(access.addr, access.descriptor_word ? 0 : 32'(RATE_RESET), access.wdata);
+          else
+            model.write_register(access.addr, access.wdata, cycle);
+        end
+      end else if (access.opened) begin
+        if (access.slverr)
+          model.cancel_write(array);
+        else
+          model.end_write(array, cycle);
+      end else if (!access.slverr) begin
+        model.doubt_valid.delete(addr);
+        model.write_register(access.addr, access.wdata, cycle);
+      end
+      return;
+    end
+
+    // Reads
+    if (access.slverr)
+      return;
+    if (access.is_status) begin
+      if (access.rdata[31:1] != 0)
+        fail($sformatf("STATUS reads 0x%08h, upper bits set", access.rdata));
+      if (access.rdata[0] && busy_through(access.first - longint'(CROSSING), access.last))
+        fail("STATUS reads ready while the core is in reset or clearing");
+      if (!access.rdata[0] && ready_through(access.first - longint'(CROSSING), access.last))
+        fail("STATUS reads not ready while the core is ready");
+      if (access.rdata == 1 && !in_reset && reset_done_once)
+        status_ready_at = access.last;
+      return;
+    end
+    if (!access.core_side)
+      return;
+
+    void'(model.core_register(access.addr, expect_value));
+    if (model.doubt_valid.exists(addr)) begin
+      if (access.rdata != expect_value && access.rdata != model.doubt_value[addr])
+        fail($sformatf("APB read of 0x%03h gave 0x%08h, expected 0x%08h or 0x%08h",
+                       access.addr, access.rdata, expect_value, model.doubt_value[addr]));
+      else if (access.rdata != expect_value)
+        model.write_register(access.addr, access.rdata, cycle);
+      model.doubt_valid.delete(addr);
+      return;
+    end
+    if (access.rdata == expect_value)
+      return;
+    if (!ready_through(access.first - 10, access.last + 10) && regs_before_reset.exists(addr)
+        && access.rdata == regs_before_reset[addr])
+      return;
+    fail($sformatf("APB read of 0x%03h gave 0x%08h, expected 0x%08h",
+                   access.addr, access.rdata, expect_value));
+  endfunction
+
+  // A register whose write may or may not have landed
+  function automatic void doubt(bit [11:0] addr, bit [31:0] model_value, bit [31:0] other);
+    model.write_register(addr, model_value, cycle);
+    model.doubt_valid[int'(addr)] = 1;
+    model.doubt_value[int'(addr)] = other;
+  endfunction
+
+  task automatic apb_write(bit [11:0] addr, bit [31:0] value);
+    bit [31:0] rdata;
+    bit        slverr;
+    apb_access(1, addr, value, rdata, slverr);
+  endtask
+
+  task automatic apb_read(bit [11:0] addr);
+    bit [31:0] rdata;
+    bit        slverr;
+    apb_access(0, addr, 0, rdata, slverr);
+  endtask
+
+  task automatic write_descriptor(int array, bit [31:0] word0, bit [31:0] word1 = 0,
+                                  bit [31:0] word2 = 0, bit [31:0] word3 = 0);
+    apb_write(12'(16 * array + 12), word3);
+    apb_write(12'(16 * array + 8), word2);
+    apb_write(12'(16 * array + 4), word1);
+    apb_write(12'(16 * array), word0);
+  endtask
+
+  task automatic read_descriptors();
+    for (int a = 0; a < 12'h108; a += 4)
+      apb_read(12'(a));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets
+  // ---------------------------------------------------------------------------
+  // Falls at the given fraction of the cycle after an edge, stays low for the
+  // given number of edges.
+  task automatic core_reset_pulse(int low_cycles, real fraction);
+    @(core_tick);
+    wait_until(edge_time(cycle) + fraction * period_ns);
+    rst_n = 0;
+    $display("INFO cycle %0d: core reset asserted at %.3f of the cycle", cycle, fraction);
+    wait_cycles(low_cycles);
+    wait_until(edge_time(cycle) + 0.6 * period_ns);
+    rst_n = 1;
+  endtask
+
+  task automatic apb_reset_pulse(int low_pclks, real offset_ns);
+    presetn   = 0;
+    apb_abort = 1;
+    apb_idle();
+    $display("INFO cycle %0d: APB reset asserted", cycle);
+    wait_pclk(low_pclks);
+    #(offset_ns * 1ns);
+    presetn   = 1;
+    apb_abort = 0;
+  endtask
+
+  task automatic wait_core_ready();
+    longint start;
+    start = cycle;
+    while (in_reset || cycle < reset_rise + CLEAR_CYCLES + CROSSING) begin
+      if (cycle - start > 20000) begin
+        fail("core did not leave reset");
+        end_run();
+      end
+      wait_cycles(1);
+    end
+  endtask
+
+  task automatic poll_status();
+    bit [31:0] rdata;
+    bit        slverr;
+    for (int k = 0; k < 100; k++) begin
+      apb_access(0, ADDR_STATUS, 0, rdata, slverr);
+      if (!slverr && rdata[0])
+        return;
+    end
+    fail("STATUS never read ready");
+    end_run();
+  endtask
+
+  task automatic bring_up();
+    wait_cycles(10);
+    #(3.3ns);
+    presetn = 1;
+    wait_cycles(3);
+    wait_until(edge_time(cycle) + 0.6 * period_ns);
+    rst_n = 1;
+    wait_core_ready();
+    poll_status();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Array layouts
+  // ---------------------------------------------------------------------------
+  // Profile A suits a row that sees a frame every 2,000 ticks or so; profile B
+  // is eight times tighter, so the workload gets all three colors.
+  task automatic standard_layout();
+    write_descriptor(0, make_word0(KIND_COUNTER, 13'h0000, 13'h07FF));
+    write_descriptor(1, make_word0(KIND_COUNTER, 13'h0800, 13'h0FFF));
+    write_descriptor(2, make_word0(KIND_METER,   13'h1000, 13'h13FF),
+                     make_word1(16'h02B3, 16'h019A), 32'h001F_A400, 32'h0025_8000);
+    write_descriptor(3, make_word0(KIND_COUNTER, 13'h1400, 13'h17FF));
+    write_descriptor(4, make_word0(KIND_METER,   13'h1800, 13'h1BFF),
+                     make_word1(16'h0800, 16'h0400), 32'h003E_8000, 32'h003E_8000);
+    write_descriptor(5, make_word0(KIND_COUNTER, 13'h1C00, 13'h1FFF));
+  endtask
+
+  function automatic void layout_targets();
+    for (int a = 0; a < 6; a++)
+      add_target(4'(a));
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // End of run
+  // ---------------------------------------------------------------------------
+  task automatic end_run();
+    int errors;
+    run_over = 1;
+    errors   = model.errors;
+    $display("INFO %0d updates accepted, %0d results checked, %0d error results, %0d APB accesses",
+             model.accepted, model.checked, model.error_results, apb_accesses);
+    $display("INFO meter colors green %0d yellow %0d red %0d, %0d outcomes with more than one reading",
+             model.colors[GREEN], model.colors[YELLOW], model.colors[RED], model.undetermined);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors > 0) begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  task automatic finish_run();
+    drain();
+    for (int p = 0; p < PIPES; p++)
+      if (model.returned[p].size() > 0)
+        fail($sformatf("pipeline %0d returned %0d results too many", p, model.returned[p].size()));
+    wait_cycles(20);
+    for (int p = 0; p < PIPES; p++)
+      if (model.returned[p].size() > 0)
+        fail($sformatf("pipeline %0d returned a result after the drain", p));
+    end_run();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: uniform workload
+  // ---------------------------------------------------------------------------
+  task automatic run_workload();
+    real rate;
+    bring_up();
+    standard_layout();
+    wait_cycles(20);
+    clear_traffic();
+    layout_targets();
+    traffic     = TRAFFIC_RANDOM;
+    window_from = cycle + 1000;
+    window_to   = cycle + 9000;
+    $display("FIGURE uniform_start_ns %.1f", edge_time(window_from));
+    wait_cycles(9100);
+    $display("FIGURE uniform_end_ns %.1f", edge_time(window_to));
+    drain();
+    rate = real'(window_count) / real'(window_to - window_from);
+    $display("FIGURE uniform_rate %.4f", rate);
+    if (rate < 4.0)
+      fail($sformatf("uniform rate %.4f below 4 updates per clock", rate));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: one hot counter index
+  // ---------------------------------------------------------------------------
+  task automatic run_hot();
+    real rate;
+    bring_up();
+    standard_layout();
+    wait_cycles(20);
+    clear_traffic();
+    add_hot(1, 13'h0A55);
+    traffic     = TRAFFIC_RANDOM;
+    window_from = cycle + 500;
+    window_to   = cycle + 4500;
+    wait_cycles(4600);
+    rate = real'(window_count) / real'(window_to - window_from);
+    $display("FIGURE hot_rate %.4f", rate);
+    if (rate < 1.0)
+      fail($sformatf("hot rate %.4f below 1 update per clock", rate));
+
+    // One hot meter, then reads and clears on the hot counter
+    clear_traffic();
+    add_hot(2, 13'h1236);
+    traffic = TRAFFIC_RANDOM;
+    wait_cycles(800);
+    clear_traffic();
+    add_hot(1, 13'h0A55);
+    mix_read  = 100;
+    mix_clear = 100;
+    traffic   = TRAFFIC_RANDOM;
+    wait_cycles(600);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: uncontended latency after idle
+  // ---------------------------------------------------------------------------
+  task automatic run_latency();
+    int worst;
+    bring_up();
+    standard_layout();
+    model.record_latency = 1;
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        for (int p = 0; p < PIPES; p++) begin
+          int bank;
+          bank = rng.below(8);
+          wait_cycles(60);
+          if (kind == 0)
+            push(p, 0, index_of(slice, bank, rng.below(64)), OP_COUNT, frame_length(), cycle + 1);
+          else
+            push(p, 2, index_of(slice, bank, rng.between(128, 159)), OP_METER, frame_length(), cycle + 1);
+          settle(200);
+        end
+      end
+    end
+    model.record_latency = 0;
+    worst = 0;
+    foreach (model.latencies[k]) begin
+      if (model.latencies[k] > worst)
+        worst = model.latencies[k];
+      if (model.latencies[k] != 9)
+        fail($sformatf("probe %0d took %0d cycles, the specification gives 9", k, model.latencies[k]));
+    end
+    if (model.latencies.size() != 2 * SLICES * PIPES)
+      fail($sformatf("%0d latency probes returned, %0d sent", model.latencies.size(), 2 * SLICES * PIPES));
+    $display("FIGURE latency %0d", worst);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: idle after bring-up
+  // ---------------------------------------------------------------------------
+  task automatic run_idle();
+    bring_up();
+    standard_layout();
+    clear_traffic();
+    layout_targets();
+    traffic = TRAFFIC_RANDOM;
+    wait_cycles(200);
+    drain();
+    wait_cycles(100);
+    $display("FIGURE idle_start_ns %.1f", edge_time(cycle));
+    wait_cycles(3000);
+    $display("FIGURE idle_end_ns %.1f", edge_time(cycle));
+    for (int slice = 0; slice < SLICES; slice++)
+      push(slice, 0, index_of(slice, slice, 5), OP_READ, 0, cycle + 1);
+    settle(200);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: ordering stress
+  // ---------------------------------------------------------------------------
+  function automatic bit [3:0] ordering_array(int row);
+    return row < 64 ? 4'd0 : 4'd2;
+  endfunction
+
+  function automatic bit [1:0] main_op(int row);
+    return row < 64 ? OP_COUNT : OP_METER;
+  endfunction
+
+  task automatic run_ordering();
+    int     rows [3];
+    longint start;
+    rows = '{3, 7, 130};
+    bring_up();
+    standard_layout();
+
+    // Random mix on a few rows shared by the banks of each lane
+    clear_traffic();
+    for (int slice = 1; slice <= 2; slice++)
+      for (int bank = 0; bank < 8; bank++)
+        foreach (rows[r])
+          add_hot(ordering_array(rows[r]), index_of(slice, bank, rows[r]));
+    mix_read  = 120;
+    mix_clear = 80;
+    mix_wrong = 30;
+    burst_max = 12;
+    gap_max   = 6;
+    for (int p = 0; p < PIPES; p++)
+      load[p] = 800;
+    traffic = TRAFFIC_RANDOM;
+    wait_cycles(2500);
+    drain();
+
+    // Same index from every pipeline in one cycle, with clears among counts
+    start = cycle + 4;
+    for (int k = 0; k < 120; k++) begin
+      int        pick;
+      int        row;
+      bit [12:0] index;
+      pick  = rng.below(hot_set.size());
+      index = hot_set[pick];
+      row   = int'(index[12:5]);
+      for (int p = 0; p < PIPES; p++) begin
+        bit [1:0] op;
+        op = main_op(row);
+        case (rng.below(6))
+          0: op = OP_READ_CLEAR;
+          1: op = OP_READ;
+          default: ;
+        endcase
+        push(p, ordering_array(row), index, op, frame_length(), start + 2 * k);
+      end
+    end
+    settle();
+
+    // Same index back to back, from one pipeline and then from all
+    start = cycle + 4;
+    for (int k = 0; k < 64; k++)
+      push(0, 0, index_of(1, 2, 7), OP_COUNT, frame_length(), start + k);
+    for (int k = 0; k < 64; k++)
+      for (int p = 0; p < PIPES; p++)
+        push(p, 2, index_of(2, 5, 130), OP_METER, frame_length(), start + 80 + k);
+    settle();
+
+    // One row in the banks of one lane, back to back
+    start = cycle + 4;
+    for (int k = 0; k < 48; k++) begin
+      int row;
+      int slice;
+      row   = rows[k % 3];
+      slice = 1 + k % 2;
+      for (int bank = 0; bank < 4; bank++) begin
+        push(0, ordering_array(row), index_of(slice, bank, row), main_op(row), frame_length(),
+             start + 6 * k + bank);
+        push(1, ordering_array(row), index_of(slice, 3 - bank, row), main_op(row), frame_length(),
+             start + 6 * k + bank);
+        push(2, ordering_array(row), index_of(slice, 4 + bank, row), main_op(row), frame_length(),
+             start + 6 * k + bank);
+        push(3, ordering_array(row), index_of(slice, (bank + 1) % 4, row), OP_READ, 0,
+             start + 6 * k + bank);
+      end
+    end
+    settle();
+
+    // READ_CLEAR against COUNT on one index
+    start = cycle + 4;
+    for (int k = 0; k < 40; k++) begin
+      bit [12:0] index;
+      index = index_of(1 + k % 2, k % 8, 3);
+      push(0, 0, index, OP_COUNT, frame_length(), start + 3 * k);
+      push(1, 0, index, OP_READ_CLEAR, 0, start + 3 * k);
+      push(2, 0, index, OP_COUNT, frame_length(), start + 3 * k + 1);
+      push(3, 0, index, OP_READ, 0, start + 3 * k + 1);
+    end
+    settle();
+
+    // Coalescing and drain: one hot row against two others of the same bank,
+    // with gaps that leave the bank idle for draining
+    start = cycle + 4;
+    for (int k = 0; k < 400; k++) begin
+      longint when;
+      int     bank;
+      when = start + k;
+      bank = (k / 100) * 2 + 1;
+      if (rng.chance(700))
+        push(0, 0, index_of(2, bank, 7), OP_COUNT, frame_length(), when);
+      if (rng.chance(300))
+        push(1, 0, index_of(2, bank, 3), OP_COUNT, frame_length(), when);
+      if (rng.chance(300))
+        push(2, 2, index_of(2, bank, 130), OP_METER, frame_length(), when);
+      if (rng.chance(100))
+        push(3, 0, index_of(2, bank, 7), OP_READ, 0, when + rng.below(3));
+      while (script[3].size() > 1 && script[3][$].not_before < script[3][$ - 1].not_before)
+        script[3][$].not_before = script[3][$ - 1].not_before;
+    end
+    settle();
+
+    // Final values of every row used
+    foreach (hot_set[k])
+      push(k % PIPES, hot_array[k], hot_set[k], OP_READ, 0, cycle + 1);
+    settle();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: counter and meter limits
+  // ---------------------------------------------------------------------------
+  task automatic limits_layout();
+    write_descriptor(0, make_word0(KIND_COUNTER, 13'h0000, 13'h00FF));
+    write_descriptor(1, make_word0(KIND_COUNTER, 13'h0800, 13'h0FFF));
+    write_descriptor(2, make_word0(KIND_METER,   13'h1000, 13'h13FF),
+                     make_word1(16'h02B3, 16'h019A), 32'h001F_A400, 32'h0025_8000);
+    write_descriptor(3, make_word0(KIND_COUNTER, 13'h1400, 13'h15FF));
+    write_descriptor(4, make_word0(KIND_METER,   13'h1800, 13'h1BFF),
+                     make_word1(16'h0800, 16'h0400), 32'h003E_8000, 32'h003E_8000);
+    write_descriptor(5, make_word0(KIND_COUNTER, 13'h1C00, 13'h1FFF));
+    write_descriptor(6, make_word0(KIND_METER,   13'h1600, 13'h17FF),
+                     make_word1(16'h0100, 16'h0080), 32'h0007_D000, 32'h000F_A000);
+    write_descriptor(9, make_word0(2'd3,         13'h0000, 13'h1FFF));
+    write_descriptor(10, make_word0(KIND_COUNTER, 13'h0300, 13'h0200));
+  endtask
+
+  task automatic run_limits();
+    bit [15:0] lengths [4];
+    bit [12:0] index;
+    longint    start;
+    longint    origin [SLICES];
+    bit [12:0] stale_read [SLICES];
+    bit [12:0] idle_meter [SLICES];
+    bit [12:0] pacer [SLICES];
+    int        stage;
+
+    bring_up();
+    limits_layout();
+
+    // Counter saturation. Meter updates at the last timestamp before the wrap
+    // leave TATs whose bits, read as a counter, sit just below both limits.
+    write_descriptor(7, make_word0(KIND_METER, 13'h0100, 13'h011F), make_word1(16'h0000, 16'h0001),
+                     32'h0000_1000, 32'h0000_1000);
+    lengths = '{16'h00EF, 16'h00FF, 16'h00E0, 16'h000F};
+    for (int k = 0; k < 4; k++)
+      push_stamp(k, 7, 13'h0100 + 13'(k), OP_METER, lengths[k], 24'hFF_FFFF, cycle + 1);
+    settle();
+    apb_write(12'h070, make_word0(KIND_COUNTER, 13'h0100, 13'h011F));
+    start = cycle + 2;
+    push(0, 7, 13'h0100, OP_COUNT, 100, start);
+    push(0, 7, 13'h0100, OP_COUNT, 200, start + 1);
+    push(0, 7, 13'h0100, OP_COUNT, 0, start + 2);
+    push(0, 7, 13'h0100, OP_READ, 0, start + 3);
+    push(1, 7, 13'h0101, OP_COUNT, 0, start);
+    push(1, 7, 13'h0101, OP_COUNT, 16'hFFFF, start + 1);
+    push(1, 7, 13'h0101, OP_READ, 0, start + 2);
+    push(2, 7, 13'h0102, OP_COUNT, 300, start);
+    for (int k = 0; k < 5; k++)
+      push(2, 7, 13'h0102, OP_COUNT, 16'hFFFF, start + 1 + k);
+    push(2, 7, 13'h0102, OP_READ_CLEAR, 0, start + 8);
+    push(2, 7, 13'h0102, OP_COUNT, 64, start + 9);
+    for (int k = 0; k < 20; k++)
+      push(3, 7, 13'h0103, OP_COUNT, 16, start + k);
+    push(3, 7, 13'h0103, OP_READ, 0, start + 20);
+    settle();
+
+    // Saturated entries read back as TATs of all ones
+    apb_write(12'h070, make_word0(KIND_METER, 13'h0100, 13'h011F));
+    for (int k = 0; k < 4; k++)
+      push(k, 7, 13'h0100 + 13'(k), OP_METER, 16'h0010, cycle + 1);
+    settle();
+    apb_write(12'h070, make_word0(KIND_DISABLED, 13'h0100, 13'h011F));
+
+    // Largest frames on one counter from every pipeline
+    for (int k = 0; k < 150; k++)
+      for (int p = 0; p < PIPES; p++)
+        push(p, 1, 13'h0ABC, OP_COUNT, 16'hFFFF, cycle + 1);
+    settle();
+    push(0, 1, 13'h0ABC, OP_READ, 0, cycle + 1);
+    settle();
+
+    // Errors: outside the range, disabled, reserved kind, empty range, kind mismatch
+    start = cycle + 2;
+    for (int p = 0; p < PIPES; p++) begin
+      push(p, 0, 13'h0100 + 13'(p), OP_COUNT, 64, start);
+      push(p, 1, 13'h07FC + 13'(p), OP_COUNT, 64, start + 1);
+      push(p, 1, 13'h1000 + 13'(p), OP_READ, 0, start + 2);
+      push(p, 8, 13'h0010 + 13'(p), OP_READ, 0, start + 3);
+      push(p, 9, 13'h0010 + 13'(p), OP_COUNT, 64, start + 4);
+      push(p, 9, 13'h0010 + 13'(p), OP_READ_CLEAR, 0, start + 5);
+      push(p, 10, 13'h0280 + 13'(p), OP_COUNT, 64, start + 6);
+      push(p, 2, 13'h1010 + 13'(p), OP_COUNT, 64, start + 7);
+      push(p, 0, 13'h0010 + 13'(p), OP_METER, 64, start + 8);
+      push(p, 2, 13'h1010 + 13'(p), OP_READ, 0, start + 9);
+      push(p, 0, 13'h0010 + 13'(p), OP_READ_CLEAR, 0, start + 10);
+      push(p, 2, 13'h1010 + 13'(p), OP_READ_CLEAR, 0, start + 11);
+      push(p, 0, 13'h0010 + 13'(p), OP_COUNT, 64, start + 12);
+    end
+    settle();
+
+    // Timestamps across the wrap, starting on cleared rows
+    start = cycle + 2;
+    for (int j = 0; j < 40; j++) begin
+      bit [23:0] stamp;
+      stamp = 24'(32'h0100_0000 - 2500 + 125 * j);
+      for (int k = 0; k < 8; k++)
+        push_stamp(k % PIPES, 6, 13'h1600 + 13'(k), OP_METER, 16'(rng.between(64, 1518)), stamp,
+                   start + 4 * j);
+    end
+    settle();
+    for (int k = 0; k < 8; k++)
+      push(k % PIPES, 6, 13'h1600 + 13'(k), OP_READ, 0, cycle + 1);
+    settle();
+
+    // Fast slice time base: TIME_RATE near its top and pacer meters that keep
+    // the timestamps ahead, about 512 ticks per cycle in all.
+    apb_write(ADDR_RATE, 32'h0000_FFFF);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      stale_read[slice] = index_of(slice, 2, 140);
+      idle_meter[slice] = index_of(slice, 6, 141);
+      pacer[slice]      = index_of(slice, 1, 200);
+      push(slice, 2, stale_read[slice], OP_METER, 64, cycle + 1);
+      push(slice, 2, idle_meter[slice], OP_METER, 64, cycle + 2);
+      push(slice, 1, index_of(slice, 3, 100), OP_COUNT, 1000, cycle + 3);
+    end
+    settle();
+    for (int slice = 0; slice < SLICES; slice++)
+      origin[slice] = model.now[slice];
+
+    stage = 0;
+    while (stage < 3) begin
+      longint advance;
+      advance = NEVER;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        if (model.now[slice] - origin[slice] < advance)
+          advance = model.now[slice] - origin[slice];
+        push_stamp(slice, 4, pacer[slice], OP_METER, 64,
+                   24'((model.now[slice] >> 8) + 16384 - rng.below(4)), cycle + 1);
+      end
+      if (stage == 0 && advance >= (64'sd1 << 28)) begin
+        for (int slice = 0; slice < SLICES; slice++)
+          push(slice, 2, stale_read[slice], OP_READ, 0, cycle + 2);
+        stage = 1;
+      end else if (stage == 1 && advance >= AGE_CLEARED + (64'sd1 << 27)) begin
+        for (int slice = 0; slice < SLICES; slice++)
+          push(slice, 2, stale_read[slice], OP_READ, 0, cycle + 2);
+        $display("INFO cycle %0d: meter rows read after the refresh window", cycle);
+        stage = 2;
+      end else if (stage == 2 && advance >= (64'sd1 << 31) + (64'sd1 << 29)) begin
+        for (int slice = 0; slice < SLICES; slice++) begin
+          push(slice, 2, idle_meter[slice], OP_METER, 1500, cycle + 2);
+          push(slice, 2, idle_meter[slice], OP_READ, 0, cycle + 3);
+          push(slice, 1, index_of(slice, 3, 100), OP_READ, 0, cycle + 4);
+        end
+        $display("INFO cycle %0d: meter rows used again after %0d ticks", cycle, advance >> 8);
+        stage = 3;
+      end
+      wait_cycles(64);
+    end
+    settle();
+    apb_write(ADDR_RATE, 32'h0000_0100);
+    apb_read(ADDR_RATE);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: descriptor changes at bring-up and in traffic
+  // ---------------------------------------------------------------------------
+  task automatic run_descriptors();
+    bring_up();
+
+    // Every slice idle with its clock gated
+    wait_cycles(100);
+    for (int a = 0; a < ARRAYS; a++) begin
+      bit [1:0]  kind;
+      bit [12:0] first;
+      kind  = 2'(a % 4);
+      first = 13'(a * 512);
+      write_descriptor(a, make_word0(kind, first, first + 13'd511) | 32'h2000_E000,
+                       32'h0180_0300 + 32'(a), 32'h0010_0000 + 32'(a << 12), 32'h0020_0000 + 32'(a << 8));
+    end
+    read_descriptors();
+    apb_write(ADDR_RATE, 32'hFFFF_0180);
+    apb_read(ADDR_RATE);
+    apb_read(ADDR_STATUS);
+
+    // Every array reaches every slice
+    for (int a = 0; a < ARRAYS; a++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        bit [1:0] op;
+        op = (a % 4 == 2) ? OP_METER : OP_COUNT;
+        push(slice, 4'(a), index_of(slice, a % 8, (a * 512 + 64) >> 5), op, frame_length(), cycle + 1);
+      end
+      wait_cycles(2);
+    end
+    settle();
+
+    // Changes in traffic
+    apb_write(ADDR_RATE, 32'h0000_0100);
+    standard_layout();
+    for (int a = 6; a < ARRAYS; a++)
+      apb_write(12'(16 * a), 0);
+    clear_traffic();
+    layout_targets();
+    mix_read     = 80;
+    mix_clear    = 40;
+    mix_wrong    = 20;
+    mix_outside  = 20;
+    mix_disabled = 10;
+    for (int p = 0; p < PIPES; p++)
+      load[p] = 900;
+    traffic = TRAFFIC_RANDOM;
+    wait_cycles(100);
+
+    apb_write(12'h000, make_word0(KIND_COUNTER, 13'h0000, 13'h03FF));
+    apb_read(12'h000);
+    wait_cycles(rng.between(20, 200));
+    apb_write(12'h030, make_word0(KIND_DISABLED, 13'h1400, 13'h17FF));
+    wait_cycles(rng.between(20, 200));
+    apb_write(12'h024, make_word1(16'h0400, 16'h0200));
+    apb_write(12'h028, 32'h0008_0000);
+    apb_write(12'h02C, 32'h0010_0000);
+    wait_cycles(rng.between(20, 200));
+    apb_write(12'h050, make_word0(KIND_METER, 13'h1C00, 13'h1FFF));
+    apb_write(12'h054, make_word1(16'h0100, 16'h0080));
+    apb_write(12'h058, 32'h0004_0000);
+    apb_write(12'h05C, 32'h0008_0000);
+    wait_cycles(rng.between(100, 300));
+    apb_write(12'h000, make_word0(KIND_COUNTER, 13'h0000, 13'h07FF));
+    apb_write(12'h030, make_word0(KIND_COUNTER, 13'h1400, 13'h17FF));
+    apb_write(ADDR_RATE, 32'h0000_0200);
+    wait_cycles(rng.between(20, 200));
+    apb_write(12'h050, make_word0(KIND_COUNTER, 13'h1C00, 13'h1FFF));
+    apb_write(12'h048, 32'h0001_0000);
+    apb_write(12'h04C, 32'h0002_0000);
+    wait_cycles(rng.between(100, 300));
+    read_descriptors();
+    drain();
+
+    // Clears resolve every entry that a change left in doubt
+    for (int a = 0; a < 6; a++)
+      for (int k = 0; k < 64; k++)
+        push(k % PIPES, 4'(a), 13'(a * 1024 + rng.below(1024)), OP_READ, 0, cycle + 1);
+    settle();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: core reset alone in traffic
+  // ---------------------------------------------------------------------------
+  function automatic bit [3:0] standard_array(bit [12:0] index);
+    case (index[12:10])
+      3'd0, 3'd1: return 0;
+      3'd2, 3'd3: return 1;
+      3'd4:       return 2;
+      3'd5:       return 3;
+      3'd6:       return 4;
+      default:    return 5;
+    endcase
+  endfunction
+
+  task automatic read_all_entries();
+    for (int i = 0; i < ENTRIES; i++)
+      push(i % PIPES, standard_array(13'(i)), 13'(i), OP_READ, 0, cycle + 1 + i / 64);
+    settle(8000);
+  endtask
+
+  task automatic check_after_reset();
+    wait_core_ready();
+    poll_status();
+    read_descriptors();
+    standard_layout();
+  endtask
+
+  task automatic run_core_reset();
+    bring_up();
+    standard_layout();
+    clear_traffic();
+    layout_targets();
+    mix_read  = 100;
+    mix_clear = 50;
+    traffic   = TRAFFIC_RANDOM;
+    wait_cycles(1500);
+
+    // In full traffic; the pipelines keep their requests up through the reset
+    core_reset_pulse(rng.between(3, 20), 0.3 + real'(rng.below(600)) / 1000.0);
+    wait_core_ready();
+    wait_cycles(60);
+    traffic = TRAFFIC_OFF;
+    check_after_reset();
+    drain();
+    read_all_entries();
+
+    // With every slice idle
+    for (int k = 0; k < 64; k++)
+      push(k % PIPES, standard_array(13'(k * 127)), 13'(k * 127),
+           kind_of(model.descriptor(standard_array(13'(k * 127)))) == KIND_METER ? OP_METER : OP_COUNT,
+           frame_length(), cycle + 1);
+    settle();
+    wait_cycles(100);
+    core_reset_pulse(4, 0.9);
+    check_after_reset();
+    for (int k = 0; k < 64; k++)
+      push(k % PIPES, standard_array(13'(k * 127)), 13'(k * 127), OP_READ, 0, cycle + 1);
+    settle();
+
+    // Just before an edge, on one hot index
+    clear_traffic();
+    add_hot(1, 13'h0F0F);
+    traffic = TRAFFIC_RANDOM;
+    wait_cycles(300);
+    core_reset_pulse(1, 0.97);
+    check_after_reset();
+    wait_cycles(50);
+    push(0, 1, 13'h0F0F, OP_READ, 0, cycle + 1);
+    wait_cycles(200);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: APB reset alone in traffic
+  // ---------------------------------------------------------------------------
+  task automatic apb_cut(bit write, bit [11:0] addr, bit [31:0] value);
+    fork
+      apb_write_or_read(write, addr, value);
+      begin
+        wait_pclk(1 + rng.below(4));
+        #((real'(rng.below(9000)) / 1000.0) * 1ns);
+        apb_reset_pulse(2 + rng.below(3), 0.7 + real'(rng.below(8000)) / 1000.0);
+      end
+    join
+  endtask
+
+  task automatic apb_write_or_read(bit write, bit [11:0] addr, bit [31:0] value);
+    bit [31:0] rdata;
+    bit        slverr;
+    apb_access(write, addr, value, rdata, slverr);
+  endtask
+
+  task automatic run_apb_reset();
+    bring_up();
+    standard_layout();
+    clear_traffic();
+    layout_targets();
+    mix_read  = 100;
+    mix_clear = 50;
+    burst_max = 30;
+    gap_max   = 8;
+    for (int p = 0; p < PIPES; p++)
+      load[p] = 700;
+    traffic = TRAFFIC_RANDOM;
+    wait_cycles(200);
+
+    for (int k = 0; k < 4; k++) begin
+      apb_cut(1, 12'h0F4, 32'hA5A5_0000 + 32'(k));
+      apb_read(12'h0F4);
+      apb_cut(0, 12'h028, 0);
+      apb_read(12'h028);
+      apb_cut(1, ADDR_RATE, 32'h0000_0100 + 32'(k));
+      apb_read(ADDR_RATE);
+      wait_cycles(rng.between(10, 100));
+      apb_reset_pulse(2, 3.1);
+      apb_write(12'h048, 32'h0020_0000 + 32'(k << 12));
+      apb_read(12'h048);
+      wait_cycles(rng.between(10, 100));
+    end
+    apb_write(ADDR_RATE, 32'h0000_0100);
+    wait_cycles(300);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: APB errors and core resets during APB transfers
+  // ---------------------------------------------------------------------------
+  task automatic apb_with_core_reset(bit write, bit [11:0] addr, bit [31:0] value);
+    fork
+      apb_write_or_read(write, addr, value);
+      begin
+        wait_pclk(1 + rng.below(2));
+        core_reset_pulse(rng.between(4, 12), 0.2 + real'(rng.below(700)) / 1000.0);
+      end
+    join
+  endtask
+
+  task automatic run_apb_errors();
+    bit [11:0] bad [12];
+    bring_up();
+    standard_layout();
+    clear_traffic();
+    layout_targets();
+    for (int p = 0; p < PIPES; p++)
+      load[p] = 300;
+    traffic = TRAFFIC_RANDOM;
+
+    bad = '{12'h108, 12'h10C, 12'h1FC, 12'h200, 12'h800, 12'hFFC,
+            12'h001, 12'h002, 12'h103, 12'h0FE, 12'h101, 12'h105};
+    foreach (bad[k]) begin
+      apb_read(bad[k]);
+      apb_write(bad[k], 32'hFFFF_FFFF);
+    end
+    apb_write(ADDR_STATUS, 0);
+    apb_write(ADDR_STATUS, 1);
+    apb_read(ADDR_STATUS);
+    read_descriptors();
+
+    for (int k = 0; k < 4; k++) begin
+      bit [11:0] addr;
+      addr = (k % 2) ? 12'h028 : 12'h044;
+      apb_with_core_reset(k >= 2, addr, 32'h0012_3400 + 32'(k));
+      apb_read(addr);
+      apb_write(12'h010, 32'h1234_5678);
+      apb_read(ADDR_RATE);
+      apb_read(ADDR_STATUS);
+      wait_core_ready();
+      apb_read(addr);
+      poll_status();
+      standard_layout();
+      read_descriptors();
+    end
+    wait_cycles(200);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: random mix with APB traffic
+  // ---------------------------------------------------------------------------
+  task automatic random_apb(int count);
+    for (int k = 0; k < count; k++) begin
+      int array;
+      array = rng.below(8);
+      case (rng.below(10))
+        0: apb_read(12'(rng.below(66) * 4));
+        1: apb_read(ADDR_STATUS);
+        2: apb_write(ADDR_RATE, 32'(rng.between(16'h0080, 16'h0400)));
+        3: apb_write(12'(16 * 2 + 4), make_word1(16'(rng.between(16'h0080, 16'h0800)),
+                                                  16'(rng.between(16'h0040, 16'h0400))));
+        4: apb_write(12'(16 * 4 + 8 + 4 * rng.below(2)), 32'(rng.between(32'h0001_0000, 32'h0080_0000)));
+        5: apb_write(12'(16 * 7), make_word0(2'(rng.below(3)), 13'h0400, 13'(rng.between(13'h0400, 13'h04FF))));
+        6: apb_write(12'(16 * 0), make_word0(KIND_COUNTER, 13'h0000, 13'(rng.between(13'h0600, 13'h07FF))));
+        7: apb_read(12'(rng.between(12'h108, 12'hFFF)));
+        default: apb_read(12'(16 * array + 4 * rng.below(4)));
+      endcase
+      wait_cycles(rng.between(10, 120));
+    end
+  endtask
+
+  task automatic random_traffic(int phases);
+    for (int k = 0; k < phases; k++) begin
+      clear_traffic();
+      mix_read     = 100;
+      mix_clear    = 50;
+      mix_wrong    = 30;
+      mix_outside  = 20;
+      mix_disabled = 20;
+      burst_max    = rng.between(1, 40);
+      gap_max      = rng.below(12);
+      for (int p = 0; p < PIPES; p++)
+        load[p] = rng.between(400, 1000);
+      if (k % 2) begin
+        for (int n = 0; n < 1 + rng.below(12); n++) begin
+          bit [12:0] index;
+          index = 13'(rng.below(ENTRIES));
+          add_hot(standard_array(index), index);
+        end
+        add_hot(7, 13'h0400 + 13'(rng.below(256)));
+      end else begin
+        layout_targets();
+        add_target(7);
+      end
+      traffic = TRAFFIC_RANDOM;
+      wait_cycles(rng.between(400, 900));
+    end
+  endtask
+
+  task automatic run_random();
+    bring_up();
+    standard_layout();
+    write_descriptor(7, make_word0(KIND_COUNTER, 13'h0400, 13'h04FF));
+    fork
+      random_traffic(8);
+      random_apb(30);
+    join
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Start
+  // ---------------------------------------------------------------------------
+  initial begin : watchdog
+    wait (started);
+    #(4_000_000ns);
+    $display("ERROR watchdog: run %s still going at cycle %0d", test_name, cycle);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin : run_sequence
+    rst_n     = 0;
+    presetn   = 0;
+    scan_en   = 0;
+    scan_mode = 0;
+    scan_in   = 0;
+    apb_idle();
+    for (int p = 0; p < PIPES; p++)
+      drive_idle(p);
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.111;
+    rng           = new(seed);
+    model         = new();
+    pclk_phase_ns = 1.0 + real'(rng.below(8000)) / 1000.0 + 0.0137;
+    window_from   = -1;
+    window_to     = -1;
+    reset_rise    = 0;
+    flush_at      = -1;
+    ready_back    = 0;
+    status_ready_at = -1;
+    clear_traffic();
+    $display("INFO run %s, seed %0d, clk period %.3f ns, pclk phase %.3f ns",
+             test_name, seed, period_ns, pclk_phase_ns);
+    started = 1;
+
+    case (test_name)
+      "workload":    run_workload();
+      "hot":         run_hot();
+      "latency":     run_latency();
+      "idle":        run_idle();
+      "ordering":    run_ordering();
+      "limits":      run_limits();
+      "descriptors": run_descriptors();
+      "core_reset":  run_core_reset();
+      "apb_reset":   run_apb_reset();
+      "apb_errors":  run_apb_errors();
+      "random":      run_random();
+      default: begin
+        fail($sformatf("unknown run %s", test_name));
+        end_run();
+      end
+    endcase
+    finish_run();
+  end
+
+endmodule
