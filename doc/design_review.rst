@@ -126,7 +126,9 @@ implementation plan, section 13.2).
 =================
 
 The state of each covering test and run is listed below. A test is marked as existing only
-once it is in the repository and runs.
+once it is in the repository and runs. The first synthesis counted 52,694 cells in the slice
+and 21,384 at the top, inside the locked ceilings (R9), and kept `N_LANES` at 2 until the
+queue model gives the rate of one lane (R10).
 
 ===============================  ==========  ===========
 Test or run                      Findings    State
@@ -142,6 +144,6 @@ Test or run                      Findings    State
 Lane model (Murphi)              R4, R7      planned
 Queue model                      R6, R10     planned
 Sign-off IR, both levels         R8          not yet run
-First synthesis run record       R9, R10     not yet run
+First synthesis run record       R9, R10     run
 Hold at FF after the clock tree  R11         not yet run
 ===============================  ==========  ===========

@@ -90,8 +90,10 @@ Repair, hold and clock buffers  slice  added by the flow                        
 **Slice total**                                                                                      **26,000**
 ==============================  =====  ============================================================  ==========
 
-The cluster holds 120,000 cells in all (16,000 at the top and 4 × 26,000 in the slices) and
-36 SRAMs.
+The plan holds 120,000 cells in all (16,000 at the top and 4 × 26,000 in the slices) and 36
+SRAMs. The first synthesis (run record "First synthesis of the slice and the top") counted
+52,694 cells in the slice with two lanes and 21,384 at the top, 2.0 and 1.3 times the
+estimates, or 232,000 cells in all. Section 6.1 gives the cause.
 
 4. Pipeline and latency
 =======================
@@ -233,54 +235,56 @@ cycles cannot be seen in a short bench window.
 -----------------
 
 The slice outline follows from the starting utilization of 54 %, counting cells and SRAMs over
-the core area. The standard-cell area is an estimate. A placement site is 0.054 × 0.27 µm
-(0.01458 µm²), and the slice cells are taken to average 0.165 µm² (11.3 sites). For comparison,
-a scan flip-flop (SDFHx1) takes 25 sites, a two-input NAND (x1) 6 and an inverter (x1) 3.
+the core area, at an aspect of 1.09 (height over width). The table gives the outline from the
+planning estimate and from the first synthesis (run record "First synthesis of the slice and
+the top"). The estimate takes 26,000 cells at an average of 0.165 µm² each (11.3 placement
+sites of 0.054 × 0.27 µm). For comparison, a scan flip-flop (SDFHx1) takes 25 sites, a
+two-input NAND (x1) 6 and an inverter (x1) 3.
 
-=============================================  ==================
-Quantity                                       Value
-=============================================  ==================
-Bank SRAMs, 8 × 16.72 × 42.0 µm                5,618 µm²
-Standard cells, 26,000 × 0.165 µm² (estimate)  4,300 µm²
-Core area at 54 %, (5,618 + 4,300) / 0.54      18,367 µm²
-Aspect (height over width)                     1.09
-Core width, 2,404 sites                        129.82 µm
-Core height, 524 rows                          141.48 µm
-Core margin (four rows on each side)           1.08 µm
-Slice outline                                  131.98 × 143.64 µm
-=============================================  ==================
+=====================================  ====================  ====================
+Quantity                               Planning estimate     First synthesis
+=====================================  ====================  ====================
+Bank SRAMs, 8 × 16.72 × 42.0 µm        5,618 µm²             5,618 µm²
+Standard cells                         4,300 µm²             7,552 µm²
+Core area at 54 %                      18,367 µm²            24,388 µm²
+Core width                             129.82 µm (2,404)     149.58 µm (2,770)
+Core height                            141.48 µm (524 rows)  163.08 µm (604 rows)
+Core margin, four rows on each side    1.08 µm               1.08 µm
+Slice outline                          131.98 × 143.64 µm    151.74 × 165.24 µm
+Lane channel, (width − 4 × 16.72) / 2  31.5 µm               41.4 µm
+=====================================  ====================  ====================
 
 The aspect of 1.09 lies inside the specification's range of 1 to 1.4. The narrower shape keeps
-the spine short and still leaves a band of about 55 µm below the 84 µm of SRAM columns for the
+the spine short and leaves a band of 57 to 79 µm below the 84 µm of SRAM columns for the
 logic along the pin edge.
 
-The estimate of 4,300 µm² is likely to be low. The queues and tables of a slice hold about
-9,500 bits of state (bank queues 2,976, result queues 2,272, descriptors 1,984, write-back
-buffers 1,168, lane stages and input register about 1,000). As scan flip-flops these alone
-take about 3,500 µm², which would leave 3.6 sites for each of the other 16,500 cells. With
-logic cells of 7 sites on average, the cells would take about 5,100 µm² and the core would
-grow to about 135 × 147 µm at the same utilization and aspect. The outline is fixed at RTL
-freeze from the first synthesis area by the rule above.
+The planning estimate was low because registers set the slice size. The first synthesis
+counted 10,036 flip-flops in the slice, mainly in the bank queues (3,048), the lanes (2,398),
+the result queues (2,332) and the descriptor table (2,040), and about four logic cells with
+each of them. The scan swap adds about 730 µm² more (10,036 flip-flops of 0.07 µm² each, an
+estimate), which raises the utilization after the floorplan above 54 %. The outline is fixed at
+RTL freeze from the synthesis area at that time, by the same rule.
 
 6.2 Slice arrangement
 ---------------------
 
-In the R0 frame a slice has all signal pins on its south edge, which faces the spine,
-and its clock pin at the south-east corner, which is the corner nearest the die centre in
-all four placed copies. The eight SRAMs stand in four columns of two along the north edge. Columns 0
+In the R0 frame a slice has all signal pins on its south edge, which faces the spine, and its
+clock pin at the south-east corner, which is the corner nearest the die centre in all four
+placed copies. The eight SRAMs stand in four columns of two along the north edge. Columns 0
 (banks 0 and 1) and 3 (banks 6 and 7) stand at the west and east edges of the core, and
 columns 1 and 2 stand back to back in the middle. The SRAM pins (west edge in R0, on M4) of
-banks 0 to 3 face the channel between columns 0 and 1, and those of banks 4 to 7 the channel
-between columns 2 and 3. Each channel is (129.82 − 4 × 16.72) / 2 = 31.5 µm wide. Each lane is
-placed at the mouth of its channel, with the bank queues and write-back buffers of its banks in
-the channel. The input register, the descriptor table, the credit returns and the result queues
-lie along the pin edge, and the root clock gate sits at the clock pin.
+banks 0 to 3 face the lane channel between columns 0 and 1, and those of banks 4 to 7 the
+channel between columns 2 and 3. Both SRAMs of a column have the same orientation, so the read
+data pins lie towards the channel mouth. Each lane is placed at the mouth of its channel, with
+the bank queues and write-back buffers of its banks in the channel. The input register, the
+descriptor table, the credit returns and the result queues lie along the pin edge, and the
+root clock gate sits at the clock pin.
 
 6.3 Top outline
 ---------------
 
 The top is a 2 × 2 array of slices around a horizontal spine. All slices face the spine with
-its pin edge. The orientations and sizes are listed below.
+their pin edges. The orientations are listed below.
 
 ==========  =====  ===========  =================================================
 Instance    Place  Orientation  Note
@@ -291,18 +295,26 @@ Instance    Place  Orientation  Note
 `u_slice3`  SE     R180         pins to the north, clock at the north-west corner
 ==========  =====  ===========  =================================================
 
-The die width is 2 × 131.98 + 12 = 275.95 µm, with a plain vertical channel of 12 µm (the
-specification's maximum) between the west and east slices. The die height is 2 × 143.64 + 40
-= 327.28 µm, with a spine of 40 µm. The die is therefore about 276 × 327 µm (0.090 mm²), an
-estimate that follows the slice outline.
+The die width is twice the slice width plus a plain vertical channel of 12 µm (the
+specification's maximum) between the west and east slices. The die height is twice the slice
+height plus a spine of 40 µm. The table gives the die for both slice outlines of section 6.1.
+
+====================================  =================  ===============
+Quantity                              Planning estimate  First synthesis
+====================================  =================  ===============
+Die width, 2 × slice width + 12 µm    275.95 µm          315.48 µm
+Die height, 2 × slice height + 40 µm  327.28 µm          370.48 µm
+Die area                              0.090 mm²          0.117 mm²
+Spine and channels                    14,500 µm²         16,600 µm²
+====================================  =================  ===============
 
 The spine holds the four result buffers (8.36 × 28 µm each), the skids and port registers of
 each pipeline beside its pins, the merge queue of each slice at that slice's pin field, and the
 APB block, reset synchronizers and clock root at the centre. At the centre the spine is crossed
 by about 900 wires (the request buses of 64 bits from each pipeline to the far slices and the
 four result heads of 72 bits per pipeline from the far slices, both ways, and the descriptor
-path), an estimate against the 1,460 tracks of M4 and M6 in 40 µm. The top places 16,000 cells
-(about 2,600 µm² at 0.165 µm²) and 940 µm² of result buffers in about 14,500 µm² of spine and
+path), an estimate against the 1,460 tracks of M4 and M6 in 40 µm. The first synthesis gave
+3,363 µm² of top cells and 917 µm² of result buffers, about a quarter of the spine and
 channels.
 
 6.4 Pins
@@ -317,7 +329,7 @@ Edge                    Pins  Length     Capacity at a pitch of two tracks
 ======================  ====  =========  =================================
 West or east spine end  254   40 µm      M4 and M6, about 730
 South channel mouth     127   12 µm      M5 and M7, about 220
-Slice pin edge          520   131.98 µm  M5 alone, about 1,370
+Slice pin edge          520   151.74 µm  M5 alone, about 1,580
 ======================  ====  =========  =================================
 
 A pipeline has 127 signal pins (60 request inputs and 67 outputs). A slice has 188 inputs and
@@ -381,7 +393,8 @@ registers. Chains never mix clocks. The kit's scan flip-flops have no asynchrono
 only the flip-flops of the two reset synchronizers have an asynchronous clear. All other
 control registers have a synchronous reset, and data registers that a valid bit qualifies need
 none. `scan_en` has a separate buffer tree, and shift runs at 100 MHz on both clocks. The chains
-are tied low in the RTL and stitched by the flow.
+are tied low in the RTL and stitched by the flow. With the 10,036 flip-flops of the first
+synthesis, a slice chain holds about 2,500.
 
 9. Power grid and IR drop
 =========================
@@ -403,11 +416,12 @@ Top    2.5 %  17.5 mV  the bump footprints on M9
 Sum    3.0 %  21.0 mV
 =====  =====  =======  =========================
 
-The macros alone draw 104 mW. Each slice has 8 × 3 mW = 24 mW of bank SRAMs (1.3 W/mm² of
-its outline), and the top adds 4 × 2 mW = 8 mW of result buffers. Over the whole die that is
-about 1.2 W/mm² before any standard-cell power. With one feed point per 50 µm bump the kit's
-figures give about 2.0 % from the macros alone, which is why the top takes the larger share
-(design review R8).
+The macros alone draw 104 mW. Each slice has 8 × 3 mW = 24 mW of bank SRAMs, and the top adds
+4 × 2 mW = 8 mW of result buffers. On the planning outline that is 1.3 W/mm² of a slice and
+1.2 W/mm² of the die, and on the outline from the first synthesis 1.0 and 0.9 W/mm², before any
+standard-cell power. With one feed point per 50 µm bump the kit's figures give about 2.0 % from
+the macros alone on the planning outline, which is why the top takes the larger share (design
+review R8).
 
 10. Timing budgets
 ==================
@@ -489,7 +503,9 @@ Spine crossing back               6 → 7  about 200 µm, far `ret_` head to res
 Return pop                        6 → 7  slice register, top pick, slice queue advance
 ================================  =====  ==============================================
 
-The loop of one cycle is fixed by the hot-index rate. The approved list lengthens it and the
+The first synthesis met the period by its own estimate, with the pop path at 0 ps, the meter
+cost product at 3 ps and the descriptor read at 5 ps of slack in the slice. Those three paths
+are watched through placement. The loop of one cycle is fixed by the hot-index rate. The approved list lengthens it and the
 SLVT cap of 25 % does not cover all lanes, so SLVT cells are spent on the loop first.
 
 11. Sizing of N_LANES
@@ -503,9 +519,23 @@ that meets the uniform rate, and `N_LANES` is set to the value whose slice count
 26,000 among those (design review R10). Three lanes need a third lane channel in the slice
 floorplan.
 
+The first synthesis counted the slice for one, two and three lanes, as listed below.
+
+=====  ===========  ==========  ======================================================
+Lanes  Slice cells  Flip-flops  Uniform rate
+=====  ===========  ==========  ======================================================
+1      45,944       9,422       expected below 4.0, to be confirmed by the queue model
+2      52,694       10,036      expected to meet 4.0
+3      56,854       10,650      expected to meet 4.0
+=====  ===========  ==========  ======================================================
+
+Of the lane counts expected to meet the rate, two lies nearest 26,000, so `N_LANES` stays 2
+unless the queue model shows one lane meeting the uniform rate.
+
 The locked cell ceilings are 1.5 times twice the estimates and admit a slice of 78,000 cells
 (design review R9). The size is held instead by the first synthesis count, reported against
-26,000 and 16,000 in the run records, and by the die-area goal added at RTL freeze.
+26,000 and 16,000 in the run records, and by the die-area goal added at RTL freeze. The first
+synthesis lies inside the ceilings (52,694 against 78,000, and 21,384 against 48,000).
 
 12. Targets and where they are measured
 =======================================
