@@ -170,6 +170,8 @@ Flip-flops without a scan twin             2     2     2      6
 
 The single-output majority cells (MAJx2, MAJx3) are not adder cells and stay. The
 asynchronous-reset flip-flop stays in RVT and LVT for the reset synchronizers.
+The script ended with exit 1 when it was given a Liberty path that does not exist, a set
+of libraries without the SLVT flavour, and a cell whose function names an undeclared pin.
 
 8. Constraints
 --------------
