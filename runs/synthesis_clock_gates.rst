@@ -16,9 +16,9 @@ estimates at SS, as in the first record, and the tool log lines are kept in
 -------------------
 
 In the first build every storage flip-flop held its value through a multiplexer in front
-of its data pin, and these made up about 30% of the slice cells. A gated entry loads only when its
-gate opens, so those multiplexers go and the enable logic moves to 168 clock gates. The
-flip-flop count is unchanged. The table compares the two builds of the slice.
+of its data pin. A gated entry loads only when its gate opens, so those multiplexers go
+and the enable logic moves to 168 clock gates, which removed about 30% of the slice cells.
+The flip-flop count is unchanged. The table compares the two builds of the slice.
 
 =================================  ===========  ===========
 Figure (slice, SS)                 8d88ffd      a41e1a7
