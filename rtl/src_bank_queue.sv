@@ -31,6 +31,7 @@ module src_bank_queue #(
   logic [PTR_W-1:0]            write_ptr;
   logic [COUNT_W-1:0]          count;
 
+  logic [WIDTH-1:0]            stored;
   logic                        empty;
   logic [PTR_W-1:0]            second_slot;
   logic [1:0]                  arriving;
@@ -52,8 +53,14 @@ module src_bank_queue #(
   assign head_valid = !empty || push_first || push_second;
 
   always_comb begin
+    stored = '0;
+    for (int k = 0; k < DEPTH; k++)
+      stored = stored | (storage[k] & {WIDTH{read_ptr == PTR_W'(k)}});
+  end
+
+  always_comb begin
     if (!empty)
-      head_entry = storage[read_ptr];
+      head_entry = stored;
     else if (push_first)
       head_entry = push_first_entry;
     else

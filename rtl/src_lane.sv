@@ -57,8 +57,7 @@ module src_lane
   output logic                                            busy
 );
 
-  localparam int LOCAL_W = (BANK_COUNT > 1) ? $clog2(BANK_COUNT) : 1;
-  localparam int STAGES  = 3;
+  localparam int STAGES = 3;
 
   // Entry layout, matching the packing in src_slice
   localparam int SEQ_LSB     = 0;
@@ -67,6 +66,9 @@ module src_lane
   localparam int OPCODE_LSB  = OPERAND_LSB + OPERAND_W;
   localparam int ARRAY_LSB   = OPCODE_LSB + OPCODE_W;
   localparam int ROW_LSB     = ARRAY_LSB + ARRAY_W;
+
+  // Radix-4 digits of the frame length
+  localparam int DIGITS = LENGTH_W / 2 + 1;
 
   // Bucket numbering inside a meter entry
   localparam int COMMITTED = 0;
@@ -77,11 +79,13 @@ module src_lane
   // ---------------------------------------------------------------------------
   logic                          fetch_valid;
   logic                          fetch_refresh;
+  logic [BANK_COUNT-1:0]         fetch_select;
   logic [BANK_W-1:0]             fetch_bank;
   logic [ROW_W-1:0]              fetch_row;
   logic                          fetch_alloc;
   logic [OPCODE_W-1:0]           fetch_opcode;
   logic [LENGTH_W-1:0]           fetch_length;
+  logic [DIGITS-1:0][2:0]        fetch_digits;
   logic [TIME_W-1:0]             fetch_time;
   logic [PIPE_W-1:0]             fetch_pipe;
   logic [SEQ_W-1:0]              fetch_seq;
@@ -117,8 +121,6 @@ module src_lane
   logic [DATA_W-1:0]             retire_entry;
   logic [DATA_W-1:0]             retire_result;
   logic                          retire_error;
-
-  logic [LOCAL_W-1:0]            last_grant;
 
   // ---------------------------------------------------------------------------
   // Head fields
@@ -236,40 +238,50 @@ module src_lane
   // ---------------------------------------------------------------------------
   // Refresh candidate
   // ---------------------------------------------------------------------------
-  logic               refresh_local;
-  logic [LOCAL_W-1:0] refresh_index;
-  logic               refresh_held;
-  logic               refresh_ready;
-  logic               urgent;
+  logic [BANK_COUNT-1:0] refresh_select;
+  logic                  refresh_local;
+  logic                  refresh_held;
+  logic                  refresh_free;
+  logic                  refresh_ready;
+  logic                  urgent;
 
-  assign refresh_local = refresh_valid
-                      && (int'(refresh_bank) >= FIRST_BANK)
-                      && (int'(refresh_bank) < FIRST_BANK + BANK_COUNT);
-  assign refresh_index = LOCAL_W'(refresh_bank - BANK_W'(FIRST_BANK));
-  assign refresh_held  = row_held(place_valid[refresh_index], place_row[refresh_index],
-                                  inflight[refresh_index], stage_row, refresh_row);
-  assign refresh_ready = refresh_local && (refresh_held || place_free[refresh_index]) && !hold;
+  always_comb begin
+    refresh_held = 1'b0;
+    refresh_free = 1'b0;
+    for (int k = 0; k < BANK_COUNT; k++) begin
+      refresh_select[k] = refresh_valid && (refresh_bank == BANK_W'(FIRST_BANK + k));
+      if (refresh_select[k]) begin
+        refresh_held = row_held(place_valid[k], place_row[k], inflight[k], stage_row, refresh_row);
+        refresh_free = place_free[k];
+      end
+    end
+  end
+
+  assign refresh_local = |refresh_select;
+  assign refresh_ready = refresh_local && (refresh_held || refresh_free) && !hold;
   assign urgent        = refresh_local && refresh_urgent;
 
   // ---------------------------------------------------------------------------
   // Arbitration
   // ---------------------------------------------------------------------------
-  // Round robin over the banks of the lane. Only a bank head can issue, so one
-  // bank never reorders. An urgent refresh blocks updates until it issues, which
-  // also stops reads so that a full write-back buffer can drain for it.
-  logic               grant_update;
-  logic               grant_refresh;
-  logic [LOCAL_W-1:0] pick;
+  // Round robin over the banks of the lane, with a one-hot grant. Only a bank
+  // head can issue, so one bank never reorders. An urgent refresh blocks updates
+  // until it issues, which also stops reads so that a full write-back buffer can
+  // drain for it.
+  logic [BANK_COUNT-1:0] last_grant;
+  logic [BANK_COUNT-1:0] grant;
+  logic                  grant_update;
+  logic                  grant_refresh;
 
   always_comb begin
     logic found;
     found = 1'b0;
-    pick  = last_grant;
+    grant = '0;
     for (int base = 0; base < BANK_COUNT; base++) begin
-      if (int'(last_grant) == base) begin
+      if (last_grant[base]) begin
         for (int step = 1; step <= BANK_COUNT; step++) begin
           if (ready[(base + step) % BANK_COUNT] && !found) begin
-            pick  = LOCAL_W'((base + step) % BANK_COUNT);
+            grant[(base + step) % BANK_COUNT] = !urgent;
             found = 1'b1;
           end
         end
@@ -277,26 +289,72 @@ module src_lane
     end
   end
 
-  assign grant_update  = (|ready) && !urgent;
+  assign grant_update  = |grant;
   assign grant_refresh = refresh_ready && (urgent || !(|ready));
   assign refresh_grant = grant_refresh;
+  assign head_pop      = grant;
+  assign bank_read     = grant | (refresh_select & {BANK_COUNT{grant_refresh}});
+
+  // The last bank starts as granted, so bank 0 has the first turn.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      last_grant <= BANK_COUNT'(1) << (BANK_COUNT - 1);
+    else if (grant_update)
+      last_grant <= grant;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Granted head
+  // ---------------------------------------------------------------------------
+  logic [ROW_W-1:0]     issue_row;
+  logic                 issue_held;
+  logic [ARRAY_W-1:0]   issue_array;
+  logic [OPCODE_W-1:0]  issue_opcode;
+  logic [OPERAND_W-1:0] issue_operand;
+  logic [SEQ_W-1:0]     issue_seq;
+  logic [BANK_W-1:0]    issue_bank;
 
   always_comb begin
+    issue_row     = '0;
+    issue_held    = 1'b0;
+    issue_array   = '0;
+    issue_opcode  = '0;
+    issue_operand = '0;
+    issue_pipe    = '0;
+    issue_seq     = '0;
+    issue_bank    = '0;
     for (int k = 0; k < BANK_COUNT; k++) begin
-      head_pop[k]  = grant_update && (int'(pick) == k);
-      bank_read[k] = head_pop[k] || (grant_refresh && (int'(refresh_index) == k));
+      issue_row     = issue_row     | (head_row[k]     & {ROW_W{grant[k]}});
+      issue_held    = issue_held    | (head_held[k]    & grant[k]);
+      issue_array   = issue_array   | (head_array[k]   & {ARRAY_W{grant[k]}});
+      issue_opcode  = issue_opcode  | (head_opcode[k]  & {OPCODE_W{grant[k]}});
+      issue_operand = issue_operand | (head_operand[k] & {OPERAND_W{grant[k]}});
+      issue_pipe    = issue_pipe    | (head_pipe[k]    & {PIPE_W{grant[k]}});
+      issue_seq     = issue_seq     | (head_seq[k]     & {SEQ_W{grant[k]}});
+      issue_bank    = issue_bank    | (BANK_W'(FIRST_BANK + k) & {BANK_W{grant[k]}});
     end
   end
 
   assign issue_valid = grant_update;
-  assign issue_pipe  = head_pipe[pick];
-  assign dsc_array   = head_array[pick];
+  assign dsc_array   = issue_array;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      last_grant <= '0;
-    else if (grant_update)
-      last_grant <= pick;
+  // ---------------------------------------------------------------------------
+  // Length recoding
+  // ---------------------------------------------------------------------------
+  // The cost product is the longest path of the fetch stage, so the radix-4
+  // digits of the length are formed here, where the length is ready early.
+  // Each digit is {negative, one, two}.
+  logic [DIGITS-1:0][2:0] issue_digits;
+
+  always_comb begin
+    logic [LENGTH_W+2:0] bits;
+    bits = {2'b00, issue_operand[OPERAND_W-1 -: LENGTH_W], 1'b0};
+    for (int i = 0; i < DIGITS; i++) begin
+      issue_digits[i][2] = bits[2*i+2] && !(bits[2*i+1] && bits[2*i]);
+      issue_digits[i][1] = bits[2*i+1] ^ bits[2*i];
+      issue_digits[i][0] = (bits[2*i+2] && !bits[2*i+1] && !bits[2*i])
+                        || (!bits[2*i+2] && bits[2*i+1] && bits[2*i]);
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -339,24 +397,26 @@ module src_lane
 
   always_ff @(posedge fetch_clk) begin
     fetch_refresh <= grant_refresh;
+    fetch_select  <= bank_read;
     if (grant_refresh) begin
       fetch_bank  <= refresh_bank;
       fetch_row   <= refresh_row;
       fetch_alloc <= !refresh_held;
       fetch_time  <= now;
     end else begin
-      fetch_bank  <= BANK_W'(FIRST_BANK + int'(pick));
-      fetch_row   <= head_row[pick];
-      fetch_alloc <= !head_held[pick];
-      fetch_time  <= {head_operand[pick][STAMP_W-1:0], 8'h00};
+      fetch_bank  <= issue_bank;
+      fetch_row   <= issue_row;
+      fetch_alloc <= !issue_held;
+      fetch_time  <= {issue_operand[STAMP_W-1:0], 8'h00};
     end
-    fetch_opcode              <= head_opcode[pick];
-    fetch_length              <= head_operand[pick][OPERAND_W-1 -: LENGTH_W];
-    fetch_pipe                <= head_pipe[pick];
-    fetch_seq                 <= head_seq[pick];
-    fetch_kind                <= dsc_kind;
-    fetch_base                <= dsc_base;
-    fetch_limit               <= dsc_limit;
+    fetch_opcode                   <= issue_opcode;
+    fetch_length                   <= issue_operand[OPERAND_W-1 -: LENGTH_W];
+    fetch_digits                   <= issue_digits;
+    fetch_pipe                     <= issue_pipe;
+    fetch_seq                      <= issue_seq;
+    fetch_kind                     <= dsc_kind;
+    fetch_base                     <= dsc_base;
+    fetch_limit                    <= dsc_limit;
     fetch_time_per_byte[PEAK]      <= dsc_pir_time;
     fetch_time_per_byte[COMMITTED] <= dsc_cir_time;
     fetch_bound[PEAK]              <= dsc_pbs_bound;
@@ -366,7 +426,6 @@ module src_lane
   // ---------------------------------------------------------------------------
   // Forwarding into the execute operand
   // ---------------------------------------------------------------------------
-  logic [LOCAL_W-1:0] fetch_index;
   logic [DATA_W-1:0]  bank_data;
   logic               place_hit;
   logic [DATA_W-1:0]  place_value;
@@ -374,16 +433,17 @@ module src_lane
   logic [DATA_W-1:0]  operand_next;
   logic               loop_next;
 
-  assign fetch_index = LOCAL_W'(fetch_bank - BANK_W'(FIRST_BANK));
-  assign bank_data   = sram_read_data[fetch_index];
-
   always_comb begin
+    bank_data   = '0;
     place_hit   = 1'b0;
-    place_value = place_data[fetch_index][0];
-    for (int j = 0; j < WB_DEPTH; j++) begin
-      if (place_valid[fetch_index][j] && (place_row[fetch_index][j] == fetch_row)) begin
-        place_hit   = 1'b1;
-        place_value = place_data[fetch_index][j];
+    place_value = '0;
+    for (int k = 0; k < BANK_COUNT; k++) begin
+      bank_data = bank_data | (sram_read_data[k] & {DATA_W{fetch_select[k]}});
+      for (int j = 0; j < WB_DEPTH; j++) begin
+        if (fetch_select[k] && place_valid[k][j] && (place_row[k][j] == fetch_row)) begin
+          place_hit   = 1'b1;
+          place_value = place_data[k][j];
+        end
       end
     end
   end
@@ -427,9 +487,35 @@ module src_lane
   assign error_next = !fetch_refresh && !(in_range && kind_fits);
 
   // Length in bytes times 8.8 time per byte gives 24.8 ticks, exactly 32 bits.
+  // Each partial product is 18 bits: the multiple, inverted for a negative digit,
+  // under an inverted sign bit. The +1 of a negative digit sits at the digit's
+  // own bit, and SIGN_BIAS (minus the sum of 2^(17+2i)) stands for all the sign
+  // extensions, so no partial product needs an adder or a 32-bit sign.
+  localparam logic [TIME_W-1:0] SIGN_BIAS = 32'h5556_0000;
+
+  function automatic logic [TIME_W-1:0] cost_of(
+    input logic [DIGITS-1:0][2:0] digits,
+    input logic [15:0]            time_per_byte
+  );
+    logic [TIME_W-1:0] sum;
+    logic [16:0]       multiple;
+    logic [17:0]       partial;
+    sum = SIGN_BIAS;
+    for (int i = 0; i < DIGITS; i++) begin
+      multiple = '0;
+      if (digits[i][1])
+        multiple = {1'b0, time_per_byte};
+      if (digits[i][0])
+        multiple = {time_per_byte, 1'b0};
+      partial = {!digits[i][2], multiple ^ {17{digits[i][2]}}};
+      sum     = sum + (TIME_W'(partial) << (2 * i)) + (TIME_W'(digits[i][2]) << (2 * i));
+    end
+    return sum;
+  endfunction
+
   always_comb begin
     for (int x = 0; x < 2; x++)
-      cost_next[x] = TIME_W'(fetch_length) * TIME_W'(fetch_time_per_byte[x]);
+      cost_next[x] = cost_of(fetch_digits, fetch_time_per_byte[x]);
   end
 
   // ---------------------------------------------------------------------------
@@ -611,7 +697,8 @@ module src_lane
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(grant_update && grant_refresh));
-      assert (!grant_update || ready[pick]);
+      assert ((grant & ~ready) == '0);
+      assert ((grant & (grant - 1'b1)) == '0);
       assert (!(execute_loop && execute_valid) || retire_valid);
     end
   end

@@ -82,6 +82,7 @@ module src_result_queue
   logic [COUNT_W-1:0]             arriving;
   logic [N_LANES-1:0][PTR_W-1:0]  slot;
   logic [RESULT_W-1:0]            first_in;
+  logic [RESULT_W-1:0]            stored;
   logic                           take;
   logic                           queued;
   logic                           available;
@@ -147,6 +148,12 @@ module src_result_queue
     end
   end
 
+  always_comb begin
+    stored = '0;
+    for (int k = 0; k < DEPTH; k++)
+      stored = stored | (storage[k] & {RESULT_W{read_ptr == PTR_W'(k)}});
+  end
+
   // ---------------------------------------------------------------------------
   // Head register
   // ---------------------------------------------------------------------------
@@ -168,7 +175,7 @@ module src_result_queue
 
   always_ff @(posedge head_clk) begin
     if (queued)
-      {ret_seq, ret_data, ret_error} <= storage[read_ptr];
+      {ret_seq, ret_data, ret_error} <= stored;
     else
       {ret_seq, ret_data, ret_error} <= first_in;
   end

@@ -343,17 +343,23 @@ module src_slice
   // Result queues
   // ---------------------------------------------------------------------------
   logic [PIPES-1:0]                queue_busy;
+  logic [PIPES-1:0][N_LANES-1:0]   queue_room;
+
+  always_comb begin
+    for (int l = 0; l < N_LANES; l++) begin
+      for (int p = 0; p < PIPES; p++)
+        lane_room[l][p] = queue_room[p][l];
+    end
+  end
 
   for (genvar p = 0; p < PIPES; p++) begin : g_result_queue
     logic [N_LANES-1:0] issue;
-    logic [N_LANES-1:0] room;
     logic [N_LANES-1:0] arrive;
 
     always_comb begin
       for (int l = 0; l < N_LANES; l++) begin
-        issue[l]        = issue_valid[l] && (issue_pipe[l] == PIPE_W'(p));
-        arrive[l]       = result_valid[l] && (result_pipe[l] == PIPE_W'(p));
-        lane_room[l][p] = room[l];
+        issue[l]  = issue_valid[l] && (issue_pipe[l] == PIPE_W'(p));
+        arrive[l] = result_valid[l] && (result_pipe[l] == PIPE_W'(p));
       end
     end
 
@@ -365,7 +371,7 @@ module src_slice
       .rst_n       (rst_n),
       .test_enable (test_enable),
       .issue       (issue),
-      .room        (room),
+      .room        (queue_room[p]),
       .in_valid    (arrive),
       .in_seq      (result_seq),
       .in_data     (result_data),
