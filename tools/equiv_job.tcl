@@ -64,6 +64,12 @@ foreach port $removed {
         fail "no output declaration of $port in $netlist"
     }
 }
+
+# Taps, end caps and fill have no connections and no Liberty view, so they leave the copy
+set unconnected {^[ \t]*[\w$]+[ \t]+\\?[^\s(]+[ \t]*\([ \t]*\)[ \t]*;[ \t]*\n}
+set physical [regsub -all -line $unconnected $body {} body]
+if {$physical} { puts "equiv_job: $physical instances without connections left out of the copy" }
+
 set text "[string range $text 0 [expr {[lindex $list 0] - 1}]][join $ports {, }][string range $text [expr {[lindex $list 1] + 1}] [expr {$body_start - 1}]]$body[string range $text $body_end end]"
 
 set channel [open [file join $in_dir net.v] w]
