@@ -35,8 +35,7 @@ module src_result_buffer
   logic                   read;
   logic                   marks_clk;
 
-  assign read   = valid[head];
-  assign retire = read;
+  assign read = valid[head];
 
   src_clock_gate u_marks_gate (
     .clk         (clk),
@@ -87,6 +86,10 @@ module src_result_buffer
   logic read_q;
   logic error_q;
   logic port_clk;
+
+  // An update counts as outstanding until the receiver has taken its result, one
+  // edge after the edge that drives it, which keeps a margin of one on the limit.
+  assign retire = res_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
