@@ -45,12 +45,8 @@ module src_apb
   logic [WORD_W-1:0]     cross_rdata;
   logic                  cross_error;
 
-  // ===========================================================================
-  // APB side
-  // ===========================================================================
-
   // ---------------------------------------------------------------------------
-  // Synchronisers
+  // APB-side synchronisers
   // ---------------------------------------------------------------------------
   logic core_ready_sync;
 
@@ -82,7 +78,7 @@ module src_apb
   assign is_status     = (apb_paddr == ADDR_STATUS);
 
   // ---------------------------------------------------------------------------
-  // Transfer control
+  // APB transfer control
   // ---------------------------------------------------------------------------
   // After an APB reset the acknowledge synchroniser reads 0 until it has refilled,
   // and a core-side access started before the reset may still be finishing. The
@@ -155,12 +151,8 @@ module src_apb
     end
   end
 
-  // ===========================================================================
-  // Core side
-  // ===========================================================================
-
   // ---------------------------------------------------------------------------
-  // Request synchroniser
+  // Core-side request synchroniser
   // ---------------------------------------------------------------------------
   // Not reset by the core reset: a request must stay visible through a core reset,
   // which answers it with an error instead of dropping the acknowledge early.

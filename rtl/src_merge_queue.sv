@@ -34,7 +34,7 @@ module src_merge_queue
   input  logic [BANKS-1:0]                  crd_valid
 );
 
-  localparam int COUNT_W = $clog2(MERGE_DEPTH + 1);
+  localparam int COUNT_W  = $clog2(MERGE_DEPTH + 1);
   localparam int CREDIT_W = $clog2(BANK_CREDITS + 1);
 
   // Rotation of a one-hot place by up to seven places
@@ -145,15 +145,14 @@ module src_merge_queue
   // ---------------------------------------------------------------------------
   // Candidates are the queued entries from the head, then the heads moving in at
   // this edge by rank, so that an update can pass an empty queue in one cycle.
-  logic                       candidate_present;
-  logic [1:0][BANK_W-1:0]     candidate_bank;
-  logic [1:0][ROW_W-1:0]      candidate_row;
-  logic [1:0][ARRAY_W-1:0]    candidate_array;
-  logic [1:0][OPCODE_W-1:0]   candidate_opcode;
-  logic [1:0][OPERAND_W-1:0]  candidate_operand;
-  logic [1:0][PIPE_W-1:0]     candidate_pipe;
-  logic [1:0][SEQ_W-1:0]      candidate_seq;
-
+  logic                        candidate_present;
+  logic [1:0][BANK_W-1:0]      candidate_bank;
+  logic [1:0][ROW_W-1:0]       candidate_row;
+  logic [1:0][ARRAY_W-1:0]     candidate_array;
+  logic [1:0][OPCODE_W-1:0]    candidate_opcode;
+  logic [1:0][OPERAND_W-1:0]   candidate_operand;
+  logic [1:0][PIPE_W-1:0]      candidate_pipe;
+  logic [1:0][SEQ_W-1:0]       candidate_seq;
   logic [1:0][MERGE_DEPTH-1:0] queued_select;
   logic [BANK_W-1:0]           queued_bank_first;
   logic [BANK_W-1:0]           queued_bank_second;
@@ -309,10 +308,8 @@ module src_merge_queue
   // Pointers
   // ---------------------------------------------------------------------------
   logic [2:0]         arrivals;
-  logic [COUNT_W-1:0] count_next;
-
-
   logic [COUNT_W-1:0] count_arrived;
+  logic [COUNT_W-1:0] count_next;
 
   always_comb begin
     arrivals = '0;
