@@ -67,22 +67,49 @@ foreach inst [$block getInsts] {
   dict set clock_of [$inst getName] $clock
 }
 
-# No chain may end on the first stage of a synchroniser, a flop whose data
-# comes straight from a flop of another clock, because the scan output would
-# then carry an unsynchronised crossing. Nor on a flop that drives an output
-# port, whose budget the long wire to scan_out would spend.
-proc poor_end {inst} {
+# Buffers and inverters that placement repair put on a net are looked through.
+proc repeater {inst} {
+  regexp {^(BUF|INV)} [[$inst getMaster] getName]
+}
+
+# Clocks of the flops in the fan-in of a net, a few gates deep.
+proc source_clocks {net} {
   global clock_of
-  set net [[$inst findITerm D] getNet]
-  if {$net ne "NULL"} {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set source [[$iterm getInst] getName]
-        if {[dict exists $clock_of $source]
-            && [dict get $clock_of $source] ne [dict get $clock_of [$inst getName]]} {
-          return 1
+  set clocks  {}
+  set pending [list $net]
+  for {set depth 0} {$depth < 4 && [llength $pending] > 0} {incr depth} {
+    set next {}
+    foreach net $pending {
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        if {[dict exists $clock_of [$driver getName]]} {
+          lappend clocks [dict get $clock_of [$driver getName]]
+        } elseif {![[$driver getMaster] isSequential]} {
+          foreach input [$driver getITerms] {
+            if {[$input isInputSignal]} {
+              lappend next [$input getNet]
+            }
+          }
         }
       }
+    }
+    set pending $next
+  }
+  lsort -unique $clocks
+}
+
+# No chain may end on the first stage of a synchroniser, a flop that takes
+# data from a flop of another clock, because the scan output would then carry
+# an unsynchronised crossing. Nor on a flop that drives an output port, whose
+# budget the long wire to scan_out would spend.
+proc poor_end {inst} {
+  global clock_of
+  set own [dict get $clock_of [$inst getName]]
+  foreach clock [source_clocks [[$inst findITerm D] getNet]] {
+    if {$clock ne $own} {
+      return 1
     }
   }
   set pending [list [[$inst findITerm QN] getNet]]
@@ -96,13 +123,8 @@ proc poor_end {inst} {
         }
       }
       foreach iterm [$net getITerms] {
-        set cell [[$iterm getInst] getMaster]
-        if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [$cell getName]]} {
-          foreach output [[$iterm getInst] getITerms] {
-            if {[$output isOutputSignal]} {
-              lappend next [$output getNet]
-            }
-          }
+        if {[$iterm isInputSignal] && [repeater [$iterm getInst]]} {
+          lappend next [[[$iterm getInst] findITerm Y] getNet]
         }
       }
     }

@@ -557,19 +557,33 @@ foreach name [dict keys $scan_flops] {
 }
 check scan.enable [expr {$off_enable == 0}] "$off_enable scan flip-flops not driven from scan_en"
 
-# A first synchroniser stage takes its data straight from a flop of another clock.
+# A first synchroniser stage takes its data from a flop of another clock,
+# through a few gates at most.
 proc first_stage {inst} {
   global scan_flops
-  set net [[$inst findITerm D] getNet]
-  if {$net eq "NULL"} {return 0}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set source [[$iterm getInst] getName]
-      if {[dict exists $scan_flops $source]
-          && [dict get $scan_flops $source] ne [dict get $scan_flops [$inst getName]]} {
-        return 1
+  set own [dict get $scan_flops [$inst getName]]
+  set pending [list [[$inst findITerm D] getNet]]
+  for {set depth 0} {$depth < 4 && [llength $pending] > 0} {incr depth} {
+    set next {}
+    foreach net $pending {
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        if {[dict exists $scan_flops [$driver getName]]} {
+          if {[dict get $scan_flops [$driver getName]] ne $own} {
+            return 1
+          }
+        } elseif {![[$driver getMaster] isSequential]} {
+          foreach input [$driver getITerms] {
+            if {[$input isInputSignal]} {
+              lappend next [$input getNet]
+            }
+          }
+        }
       }
     }
+    set pending $next
   }
   return 0
 }
