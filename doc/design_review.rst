@@ -127,8 +127,9 @@ implementation plan, section 13.2).
 
 The state of each covering test and run is listed below. A test is marked as existing only
 once it is in the repository and runs. The first synthesis counted 52,694 cells in the slice
-and 21,384 at the top, inside the locked ceilings (R9), and kept `N_LANES` at 2 until the
-queue model gives the rate of one lane (R10).
+and 21,384 at the top, and a clock gate on each queue entry brought the slice to 36,980. Both
+lie inside the locked ceilings (R9). `N_LANES` stays 2 until the queue model gives the rate of
+one lane (R10).
 
 ===============================  ==========  ===========
 Test or run                      Findings    State

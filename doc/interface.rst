@@ -86,7 +86,7 @@ Without contention, an update accepted at edge 0 has its result driven by edge 9
 edge 10. The latency is therefore 9 cycles, the same for all pipelines and slices.
 
 After any edge, a pipeline has at most 64 accepted updates whose results have not yet been
-driven.
+taken.
 
 3.3 Rates
 ---------

@@ -93,7 +93,9 @@ Repair, hold and clock buffers  slice  added by the flow                        
 The plan holds 120,000 cells in all (16,000 at the top and 4 × 26,000 in the slices) and 36
 SRAMs. The first synthesis (run record "First synthesis of the slice and the top") counted
 52,694 cells in the slice with two lanes and 21,384 at the top, 2.0 and 1.3 times the
-estimates, or 232,000 cells in all. Section 6.1 gives the cause.
+estimates. With a clock gate on each queue entry the slice fell to 36,980 cells (run record
+"Slice synthesis with a clock gate on each queue entry"), 1.42 times its estimate, which
+gives about 169,000 cells in all. Section 6.1 gives the cause.
 
 4. Pipeline and latency
 =======================
@@ -235,24 +237,26 @@ cycles cannot be seen in a short bench window.
 -----------------
 
 The slice outline follows from the starting utilization of 54 %, counting cells and SRAMs over
-the core area, at an aspect of 1.09 (height over width). The table gives the outline from the
-planning estimate and from the first synthesis (run record "First synthesis of the slice and
-the top"). The estimate takes 26,000 cells at an average of 0.165 µm² each (11.3 placement
-sites of 0.054 × 0.27 µm). For comparison, a scan flip-flop (SDFHx1) takes 25 sites, a
-two-input NAND (x1) 6 and an inverter (x1) 3.
+the core area, at an aspect of 1.09 (height over width). The table derives it from the planning
+estimate, from the first synthesis (run record "First synthesis of the slice and the top"),
+which the first slice placement used, and from the synthesis with a clock gate on each queue
+entry (run record "Slice synthesis with a clock gate on each queue entry"). The planning
+estimate takes 26,000 cells at an average of 0.165 µm² (11.3 placement sites of 0.054 × 0.27
+µm). For comparison, a scan flip-flop (SDFHx1) takes 25 sites, a two-input NAND (x1) 6 and an
+inverter (x1) 3.
 
-=====================================  ====================  ====================
-Quantity                               Planning estimate     First synthesis
-=====================================  ====================  ====================
-Bank SRAMs, 8 × 16.72 × 42.0 µm        5,618 µm²             5,618 µm²
-Standard cells                         4,300 µm²             7,552 µm²
-Core area at 54 %                      18,367 µm²            24,388 µm²
-Core width                             129.82 µm (2,404)     149.58 µm (2,770)
-Core height                            141.48 µm (524 rows)  163.08 µm (604 rows)
-Core margin, four rows on each side    1.08 µm               1.08 µm
-Slice outline                          131.98 × 143.64 µm    151.74 × 165.24 µm
-Lane channel, (width − 4 × 16.72) / 2  31.5 µm               41.4 µm
-=====================================  ====================  ====================
+=====================================  ==================  ==================  ==================
+Quantity                               Planning estimate   First synthesis     Entry clock gates
+=====================================  ==================  ==================  ==================
+Bank SRAMs, 8 × 16.72 × 42.0 µm        5,618 µm²           5,618 µm²           5,618 µm²
+Standard cells                         4,300 µm²           7,552 µm²           6,217 µm²
+Core area at 54 %                      18,367 µm²          24,388 µm²          21,917 µm²
+Core width in sites                    2,404               2,770               2,626
+Core height in rows                    524                 604                 572
+Core                                   129.82 × 141.48 µm  149.58 × 163.08 µm  141.80 × 154.44 µm
+Slice outline, 1.08 µm margin          131.98 × 143.64 µm  151.74 × 165.24 µm  143.96 × 156.60 µm
+Lane channel, (width − 4 × 16.72) / 2  31.5 µm             41.4 µm             37.5 µm
+=====================================  ==================  ==================  ==================
 
 The aspect of 1.09 lies inside the specification's range of 1 to 1.4. The narrower shape keeps
 the spine short and leaves a band of 57 to 79 µm below the 84 µm of SRAM columns for the
@@ -260,10 +264,11 @@ logic along the pin edge.
 
 The planning estimate was low because registers set the slice size. The first synthesis
 counted 10,036 flip-flops in the slice, mainly in the bank queues (3,048), the lanes (2,398),
-the result queues (2,332) and the descriptor table (2,040), and about four logic cells with
-each of them. The scan swap adds about 730 µm² more (10,036 flip-flops of 0.07 µm² each, an
-estimate), which raises the utilization after the floorplan above 54 %. The outline is fixed at
-RTL freeze from the synthesis area at that time, by the same rule.
+the result queues (2,332) and the descriptor table (2,040). A clock gate on each queue entry
+then removed the hold multiplexers in front of them and about 30 % of the cells. The scan swap
+adds about 730 µm² (10,036 flip-flops of 0.07 µm² each, an estimate), which raises the
+utilization after the floorplan above 54 %. The outline is fixed at RTL freeze from the
+synthesis area at that time, by the same rule.
 
 6.2 Slice arrangement
 ---------------------
@@ -295,27 +300,30 @@ Instance    Place  Orientation  Note
 `u_slice3`  SE     R180         pins to the north, clock at the north-west corner
 ==========  =====  ===========  =================================================
 
-The die width is twice the slice width plus a plain vertical channel of 12 µm (the
-specification's maximum) between the west and east slices. The die height is twice the slice
-height plus a spine of 40 µm. The table gives the die for both slice outlines of section 6.1.
+The die width is twice the slice width plus a plain vertical channel between the west and east
+slices, which is at most 12 µm by the specification and 10.82 µm in the first top placement.
+The die height is twice the slice height plus a spine of 39.96 µm (148 rows). A margin of
+1.08 µm surrounds both. The table gives the die for the slice outlines of section 6.1.
 
-====================================  =================  ===============
-Quantity                              Planning estimate  First synthesis
-====================================  =================  ===============
-Die width, 2 × slice width + 12 µm    275.95 µm          315.48 µm
-Die height, 2 × slice height + 40 µm  327.28 µm          370.48 µm
-Die area                              0.090 mm²          0.117 mm²
-Spine and channels                    14,500 µm²         16,600 µm²
-====================================  =================  ===============
+==========  =================  ===============  =================
+Quantity    Planning estimate  First synthesis  Entry clock gates
+==========  =================  ===============  =================
+Die width   276.94 µm          316.49 µm        300.91 µm
+Die height  329.40 µm          372.60 µm        355.32 µm
+Die area    0.091 mm²          0.118 mm²        0.107 mm²
+==========  =================  ===============  =================
+
+The die of the first synthesis is the one placed in run record "Top placement, run 1".
 
 The spine holds the four result buffers (8.36 × 28 µm each), the skids and port registers of
 each pipeline beside its pins, the merge queue of each slice at that slice's pin field, and the
 APB block, reset synchronizers and clock root at the centre. At the centre the spine is crossed
 by about 900 wires (the request buses of 64 bits from each pipeline to the far slices and the
 four result heads of 72 bits per pipeline from the far slices, both ways, and the descriptor
-path), an estimate against the 1,460 tracks of M4 and M6 in 40 µm. The first synthesis gave
-3,363 µm² of top cells and 917 µm² of result buffers, about a quarter of the spine and
-channels.
+path), an estimate against the 1,460 tracks of M4 and M6 in 40 µm. The first top placement
+filled 42.7 % of the spine rows. It also holds the port registers and result buffer of each
+pipeline to a region of 69.6 µm at its end of the spine, because the placer otherwise drew them
+about 100 µm towards the allocator.
 
 6.4 Pins
 --------
@@ -329,7 +337,7 @@ Edge                    Pins  Length     Capacity at a pitch of two tracks
 ======================  ====  =========  =================================
 West or east spine end  254   40 µm      M4 and M6, about 730
 South channel mouth     127   12 µm      M5 and M7, about 220
-Slice pin edge          520   151.74 µm  M5 alone, about 1,580
+Slice pin edge          520   143.96 µm  M5 alone, about 1,500
 ======================  ====  =========  =================================
 
 A pipeline has 127 signal pins (60 request inputs and 67 outputs). A slice has 188 inputs and
@@ -393,8 +401,9 @@ registers. Chains never mix clocks. The kit's scan flip-flops have no asynchrono
 only the flip-flops of the two reset synchronizers have an asynchronous clear. All other
 control registers have a synchronous reset, and data registers that a valid bit qualifies need
 none. `scan_en` has a separate buffer tree, and shift runs at 100 MHz on both clocks. The chains
-are tied low in the RTL and stitched by the flow. With the 10,036 flip-flops of the first
-synthesis, a slice chain holds about 2,500.
+are tied low in the RTL and stitched by the flow. The first placements stitched four slice
+chains of 2,509 flip-flops, top chains of 1,596 to 1,597 on `clk` and a chain of 83 on `pclk`
+(run records "Slice placement, run 1" and "Top placement, run 1").
 
 9. Power grid and IR drop
 =========================
@@ -402,8 +411,7 @@ synthesis, a slice chain holds about 2,500.
 The slice grid has M1 and M2 rails and M5 and M6 straps, and its supply pins are its M6
 straps. The top grid has M7 straps that land on the slice pins and a mesh on M8 and M9. The
 grid is fed from the chip's bumps, taken to be a VDD and a VSS bump at least every 50 µm in
-each direction. Each bump is given to sign-off as its pad footprint on the M9 straps. On the
-276 × 327 µm die that pitch gives six columns and seven rows of feed points per rail.
+each direction. Each bump is given to sign-off as its pad footprint on the M9 straps.
 
 The static drop of 3 % per rail is shared between the levels, because their drops add. The
 shares are locked in the limits and given in the table below at the typical supply of 0.70 V.
@@ -417,9 +425,8 @@ Sum    3.0 %  21.0 mV
 =====  =====  =======  =========================
 
 The macros alone draw 104 mW. Each slice has 8 × 3 mW = 24 mW of bank SRAMs, and the top adds
-4 × 2 mW = 8 mW of result buffers. On the planning outline that is 1.3 W/mm² of a slice and
-1.2 W/mm² of the die, and on the outline from the first synthesis 1.0 and 0.9 W/mm², before any
-standard-cell power. With one feed point per 50 µm bump the kit's figures give about 2.0 % from
+4 × 2 mW = 8 mW of result buffers. Over the outlines of section 6 that is 1.0 to 1.3 W/mm² of
+a slice and 0.9 to 1.1 W/mm² of the die, before any standard-cell power. With one feed point per 50 µm bump the kit's figures give about 2.0 % from
 the macros alone on the planning outline, which is why the top takes the larger share (design
 review R8).
 
@@ -487,8 +494,7 @@ timing across both levels confirms that the split holds.
 10.4 Critical paths
 -------------------
 
-The paths expected to limit the period are listed below. The delays are estimates until the
-first placement.
+The paths expected to limit the period are listed below. The delays are planning estimates.
 
 ================================  =====  ==============================================
 Path                              Edges  Estimate
@@ -503,9 +509,22 @@ Spine crossing back               6 → 7  about 200 µm, far `ret_` head to res
 Return pop                        6 → 7  slice register, top pick, slice queue advance
 ================================  =====  ==============================================
 
-The first synthesis met the period by its own estimate, with the pop path at 0 ps, the meter
-cost product at 3 ps and the descriptor read at 5 ps of slack in the slice. Those three paths
-are watched through placement. The loop of one cycle is fixed by the hot-index rate. The approved list lengthens it and the
+The first placements met the period at SS with ideal clocks and estimated wires. The paths
+nearest the period are listed below with their slack.
+
+=====  ============================================================  ========  ======================
+Level  Path                                                          Slack     Run record
+=====  ============================================================  ========  ======================
+slice  `ret_pop` to the result queue head data                       +11.5 ps  Slice placement, run 1
+slice  lane loop, execute stage to the W entry                       +17.6 ps  Slice placement, run 1
+slice  meter cost product, length and time per byte into E           +21.1 ps  Slice placement, run 1
+top    skid head bank to the credit counters of the far merge queue  +5.0 ps   Top placement, run 1
+=====  ============================================================  ========  ======================
+
+The last path crosses about half of the spine in one cycle, because the port registers are
+held at the spine ends. If the clock tree or the routing takes more than its slack, the
+admission decision must start from a register nearer the allocator. The loop of one cycle is
+fixed by the hot-index rate. The approved list lengthens it and the
 SLVT cap of 25 % does not cover all lanes, so SLVT cells are spent on the loop first.
 
 11. Sizing of N_LANES
@@ -519,23 +538,26 @@ that meets the uniform rate, and `N_LANES` is set to the value whose slice count
 26,000 among those (design review R10). Three lanes need a third lane channel in the slice
 floorplan.
 
-The first synthesis counted the slice for one, two and three lanes, as listed below.
+Synthesis counted the logic cells of the slice for one, two and three lanes, as listed below
+(run records "First synthesis of the slice and the top" and "Slice synthesis with a clock gate
+on each queue entry").
 
-=====  ===========  ==========  ======================================================
-Lanes  Slice cells  Flip-flops  Uniform rate
-=====  ===========  ==========  ======================================================
-1      45,944       9,422       expected below 4.0, to be confirmed by the queue model
-2      52,694       10,036      expected to meet 4.0
-3      56,854       10,650      expected to meet 4.0
-=====  ===========  ==========  ======================================================
+=====  ===============  =================  ======================================================
+Lanes  First synthesis  Entry clock gates  Uniform rate
+=====  ===============  =================  ======================================================
+1      45,747           29,118             expected below 4.0, to be confirmed by the queue model
+2      52,598           36,974             expected to meet 4.0
+3      56,727           42,710             expected to meet 4.0
+=====  ===============  =================  ======================================================
 
 Of the lane counts expected to meet the rate, two lies nearest 26,000, so `N_LANES` stays 2
 unless the queue model shows one lane meeting the uniform rate.
 
 The locked cell ceilings are 1.5 times twice the estimates and admit a slice of 78,000 cells
 (design review R9). The size is held instead by the first synthesis count, reported against
-26,000 and 16,000 in the run records, and by the die-area goal added at RTL freeze. The first
-synthesis lies inside the ceilings (52,694 against 78,000, and 21,384 against 48,000).
+26,000 and 16,000 in the run records, and by the die-area goal added at RTL freeze. Both
+syntheses lie inside the ceilings (at most 52,694 against 78,000 in the slice, and 21,384
+against 48,000 at the top).
 
 12. Targets and where they are measured
 =======================================
