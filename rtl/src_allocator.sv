@@ -17,8 +17,9 @@ module src_allocator
   input  logic [PIPES-1:0][SKID_DEPTH-1:0][SLICE_W-1:0]  slot_slice,
   input  logic [PIPES-1:0]                               go,
   input  logic [PIPES-1:0][1:0]                          rank,
-  input  logic [PIPES-1:0][SLICE_W-1:0]                  head_slice,
+  input  logic [PIPES-1:0][SLICES-1:0]                   head_slice_select,
   input  logic [PIPES-1:0][BANK_W-1:0]                   head_bank,
+  input  logic [PIPES-1:0][BANKS-1:0]                    head_bank_select,
   input  logic [PIPES-1:0][ROW_W-1:0]                    head_row,
   input  logic [PIPES-1:0][ARRAY_W-1:0]                  head_array,
   input  logic [PIPES-1:0][OPCODE_W-1:0]                 head_opcode,
@@ -52,32 +53,33 @@ module src_allocator
 
     always_comb begin
       for (int p = 0; p < PIPES; p++)
-        arrive[p] = go[p] & (head_slice[p] == SLICE_W'(s));
+        arrive[p] = go[p] & head_slice_select[p][s];
     end
 
     src_merge_queue u_queue (
-      .clk         (clk),
-      .rst_n       (rst_n),
-      .scan_en     (scan_en),
-      .arrive      (arrive),
-      .rank        (rank),
-      .in_bank     (head_bank),
-      .in_row      (head_row),
-      .in_array    (head_array),
-      .in_opcode   (head_opcode),
-      .in_operand  (head_operand),
-      .in_seq      (head_seq),
-      .space       (space[s]),
-      .nonempty    (nonempty[s]),
-      .upd_valid   (upd_valid[s]),
-      .upd_bank    (upd_bank[s]),
-      .upd_row     (upd_row[s]),
-      .upd_array   (upd_array[s]),
-      .upd_opcode  (upd_opcode[s]),
-      .upd_operand (upd_operand[s]),
-      .upd_pipe    (upd_pipe[s]),
-      .upd_seq     (upd_seq[s]),
-      .crd_valid   (crd_valid[s])
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .scan_en        (scan_en),
+      .arrive         (arrive),
+      .rank           (rank),
+      .in_bank        (head_bank),
+      .in_bank_select (head_bank_select),
+      .in_row         (head_row),
+      .in_array       (head_array),
+      .in_opcode      (head_opcode),
+      .in_operand     (head_operand),
+      .in_seq         (head_seq),
+      .space          (space[s]),
+      .nonempty       (nonempty[s]),
+      .upd_valid      (upd_valid[s]),
+      .upd_bank       (upd_bank[s]),
+      .upd_row        (upd_row[s]),
+      .upd_array      (upd_array[s]),
+      .upd_opcode     (upd_opcode[s]),
+      .upd_operand    (upd_operand[s]),
+      .upd_pipe       (upd_pipe[s]),
+      .upd_seq        (upd_seq[s]),
+      .crd_valid      (crd_valid[s])
     );
   end
 

@@ -14,6 +14,7 @@ module src_merge_queue
   input  logic [PIPES-1:0]                  arrive,
   input  logic [PIPES-1:0][1:0]             rank,
   input  logic [PIPES-1:0][BANK_W-1:0]      in_bank,
+  input  logic [PIPES-1:0][BANKS-1:0]       in_bank_select,
   input  logic [PIPES-1:0][ROW_W-1:0]       in_row,
   input  logic [PIPES-1:0][ARRAY_W-1:0]     in_array,
   input  logic [PIPES-1:0][OPCODE_W-1:0]    in_opcode,
@@ -156,6 +157,8 @@ module src_merge_queue
   logic [1:0][MERGE_DEPTH-1:0] queued_select;
   logic [BANK_W-1:0]           queued_bank_first;
   logic [BANK_W-1:0]           queued_bank_second;
+  logic [BANKS-1:0]            queued_select_first;
+  logic [BANKS-1:0]            queued_select_second;
   logic [1:0][PIPES-1:0]       arrival_select;
   logic [1:0]                  from_queue;
 
@@ -233,16 +236,16 @@ module src_merge_queue
   logic [PIPES-1:0][PIPES-1:0]      behind_arrival_ok;
 
   always_comb begin
-    queued_ok_first  = credit_one[queued_bank_first];
-    queued_ok_second = (queued_bank_second == queued_bank_first) ? credit_two[queued_bank_second]
-                                                                 : credit_one[queued_bank_second];
+    queued_ok_first  = |(credit_one & queued_select_first);
+    queued_ok_second = (|(queued_select_second & queued_select_first)) ? |(credit_two & queued_select_second)
+                                                                       : |(credit_one & queued_select_second);
     for (int p = 0; p < PIPES; p++) begin
-      arrival_ok[p]       = credit_one[in_bank[p]];
-      behind_queued_ok[p] = (in_bank[p] == queued_bank_first) ? credit_two[in_bank[p]]
-                                                              : credit_one[in_bank[p]];
+      arrival_ok[p]       = |(credit_one & in_bank_select[p]);
+      behind_queued_ok[p] = (|(in_bank_select[p] & queued_select_first)) ? |(credit_two & in_bank_select[p])
+                                                                         : |(credit_one & in_bank_select[p]);
       for (int a = 0; a < PIPES; a++)
-        behind_arrival_ok[a][p] = (in_bank[p] == in_bank[a]) ? credit_two[in_bank[p]]
-                                                             : credit_one[in_bank[p]];
+        behind_arrival_ok[a][p] = (|(in_bank_select[p] & in_bank_select[a])) ? |(credit_two & in_bank_select[p])
+                                                                             : |(credit_one & in_bank_select[p]);
     end
   end
 
@@ -280,14 +283,25 @@ module src_merge_queue
   logic [BANKS-1:0][CREDIT_W-1:0] credit_less_two;
   logic [BANKS-1:0]               take_first;
   logic [BANKS-1:0]               take_second;
+  logic [1:0][BANKS-1:0]          candidate_select;
 
   always_comb begin
+    candidate_select[0] = queued_select_first;
+    candidate_select[1] = queued_select_second;
+    for (int c = 0; c < 2; c++)
+      if (!from_queue[c]) begin
+        candidate_select[c] = '0;
+        for (int p = 0; p < PIPES; p++)
+          if (arrival_select[c][p])
+            candidate_select[c] = candidate_select[c] | in_bank_select[p];
+      end
+
     for (int b = 0; b < BANKS; b++) begin
       credit_kept[b]     = credit[b] + CREDIT_W'(credit_return[b]);
       credit_less_one[b] = credit_kept[b] - CREDIT_W'(1);
       credit_less_two[b] = credit_kept[b] - CREDIT_W'(2);
-      take_first[b]      = send[0] & (candidate_bank[0] == BANK_W'(b));
-      take_second[b]     = send[1] & (candidate_bank[1] == BANK_W'(b));
+      take_first[b]      = send[0] & candidate_select[0][b];
+      take_second[b]     = send[1] & candidate_select[1][b];
     end
   end
 
@@ -344,8 +358,11 @@ module src_merge_queue
   // queued entries do not wait for the entry select.
   logic [3:0][MERGE_DEPTH-1:0] head_after;
   logic [3:0][BANK_W-1:0]      bank_after;
-  logic [BANK_W-1:0]      queued_bank_first_next;
-  logic [BANK_W-1:0]      queued_bank_second_next;
+  logic [3:0][BANKS-1:0]       select_after;
+  logic [BANK_W-1:0]           queued_bank_first_next;
+  logic [BANK_W-1:0]           queued_bank_second_next;
+  logic [BANKS-1:0]            queued_select_first_next;
+  logic [BANKS-1:0]            queued_select_second_next;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -355,17 +372,25 @@ module src_merge_queue
         if (head_after[k][e])
           bank_after[k] = bank_after[k] | (entry_write[e] ? write_bank[e] : entry_bank[e]);
     end
-    queued_bank_first_next  = send[1] ? bank_after[2] : send[0] ? bank_after[1] : bank_after[0];
-    queued_bank_second_next = send[1] ? bank_after[3] : send[0] ? bank_after[2] : bank_after[1];
+    for (int k = 0; k < 4; k++)
+      select_after[k] = BANKS'(1) << bank_after[k];
+    queued_bank_first_next    = send[1] ? bank_after[2]   : send[0] ? bank_after[1]   : bank_after[0];
+    queued_bank_second_next   = send[1] ? bank_after[3]   : send[0] ? bank_after[2]   : bank_after[1];
+    queued_select_first_next  = send[1] ? select_after[2] : send[0] ? select_after[1] : select_after[0];
+    queued_select_second_next = send[1] ? select_after[3] : send[0] ? select_after[2] : select_after[1];
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queued_bank_first  <= '0;
-      queued_bank_second <= '0;
+      queued_bank_first    <= '0;
+      queued_bank_second   <= '0;
+      queued_select_first  <= '0;
+      queued_select_second <= '0;
     end else begin
-      queued_bank_first  <= queued_bank_first_next;
-      queued_bank_second <= queued_bank_second_next;
+      queued_bank_first    <= queued_bank_first_next;
+      queued_bank_second   <= queued_bank_second_next;
+      queued_select_first  <= queued_select_first_next;
+      queued_select_second <= queued_select_second_next;
     end
   end
 

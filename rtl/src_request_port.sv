@@ -31,8 +31,9 @@ module src_request_port
   output logic [SKID_DEPTH-1:0][SLICE_W-1:0]   slot_slice,
 
   // Head entry
-  output logic [SLICE_W-1:0]                   head_slice,
+  output logic [SLICES-1:0]                    head_slice_select,
   output logic [BANK_W-1:0]                    head_bank,
+  output logic [BANKS-1:0]                     head_bank_select,
   output logic [ROW_W-1:0]                     head_row,
   output logic [ARRAY_W-1:0]                   head_array,
   output logic [OPCODE_W-1:0]                  head_opcode,
@@ -115,7 +116,8 @@ module src_request_port
   // Head select
   // ---------------------------------------------------------------------------
   // The slice and bank of the head steer the move and the credit tests, so they
-  // are kept in registers of their own, loaded for the head after the edge.
+  // are kept in registers of their own, loaded for the head after the edge. Both
+  // are held decoded, which shortens the move and credit logic across the spine.
   logic [SKID_DEPTH-1:0] head_next;
   logic [INDEX_W-1:0]    head_index_next;
 
@@ -129,11 +131,13 @@ module src_request_port
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_slice <= '0;
-      head_bank  <= '0;
+      head_slice_select <= '0;
+      head_bank         <= '0;
+      head_bank_select  <= '0;
     end else begin
-      head_slice <= head_index_next[SLICE_W-1:0];
-      head_bank  <= head_index_next[SLICE_W +: BANK_W];
+      head_slice_select <= SLICES'(1) << head_index_next[SLICE_W-1:0];
+      head_bank         <= head_index_next[SLICE_W +: BANK_W];
+      head_bank_select  <= BANKS'(1) << head_index_next[SLICE_W +: BANK_W];
     end
   end
 

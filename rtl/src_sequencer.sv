@@ -16,7 +16,7 @@ module src_sequencer
   input  logic [PIPES-1:0][SKID_DEPTH-1:0]                  head_slot,
   input  logic [PIPES-1:0][SKID_DEPTH-1:0][SLICE_W-1:0]     slot_slice,
   input  logic [PIPES-1:0][SLICE_W-1:0]                     accept_slice,
-  input  logic [PIPES-1:0][SLICE_W-1:0]                     head_slice,
+  input  logic [PIPES-1:0][SLICES-1:0]                      head_slice_select,
   output logic [PIPES-1:0][SEQ_W-1:0]                       seq,
   output logic [PIPES-1:0]                                  allow_next,
 
@@ -159,11 +159,11 @@ module src_sequencer
   // the heads moving into the same queue, only steers the data.
   always_comb begin
     for (int p = 0; p < PIPES; p++) begin
-      go[p]   = eligible[p] & space[head_slice[p]];
+      go[p]   = eligible[p] & |(space & head_slice_select[p]);
       rank[p] = '0;
       for (int q = 0; q < PIPES; q++)
         if (q != p)
-          rank[p] = rank[p] + {1'b0, eligible[q] & older_head[p][q] & (head_slice[q] == head_slice[p])};
+          rank[p] = rank[p] + {1'b0, eligible[q] & older_head[p][q] & |(head_slice_select[q] & head_slice_select[p])};
     end
   end
 

@@ -134,8 +134,9 @@ module src_top
   logic [PIPES-1:0][SKID_DEPTH-1:0]              slot_write;
   logic [PIPES-1:0][SKID_DEPTH-1:0]              head_slot;
   logic [PIPES-1:0][SKID_DEPTH-1:0][SLICE_W-1:0] slot_slice;
-  logic [PIPES-1:0][SLICE_W-1:0]                 head_slice;
+  logic [PIPES-1:0][SLICES-1:0]                  head_slice_select;
   logic [PIPES-1:0][BANK_W-1:0]                  head_bank;
+  logic [PIPES-1:0][BANKS-1:0]                   head_bank_select;
   logic [PIPES-1:0][ROW_W-1:0]                   head_row;
   logic [PIPES-1:0][ARRAY_W-1:0]                 head_array;
   logic [PIPES-1:0][OPCODE_W-1:0]                head_opcode;
@@ -145,32 +146,33 @@ module src_top
 
   for (genvar p = 0; p < PIPES; p++) begin : g_port
     src_request_port u_port (
-      .clk          (clk),
-      .rst_n        (core_rst_n),
-      .rst_n_async  (core_rst_n_async),
-      .scan_en      (scan_en),
-      .core_ready   (core_ready),
-      .req_valid    (req_valid[p]),
-      .req_ready    (req_ready[p]),
-      .req_array    (req_array[p]),
-      .req_index    (req_index[p]),
-      .req_operand  (req_operand[p]),
-      .req_opcode   (req_opcode[p]),
-      .seq          (seq[p]),
-      .allow_next   (allow_next[p]),
-      .pop          (go[p]),
-      .accept       (accept[p]),
-      .slot_valid   (slot_valid[p]),
-      .slot_write   (slot_write[p]),
-      .head_slot    (head_slot[p]),
-      .slot_slice   (slot_slice[p]),
-      .head_slice   (head_slice[p]),
-      .head_bank    (head_bank[p]),
-      .head_row     (head_row[p]),
-      .head_array   (head_array[p]),
-      .head_opcode  (head_opcode[p]),
-      .head_operand (head_operand[p]),
-      .head_seq     (head_seq[p])
+      .clk               (clk),
+      .rst_n             (core_rst_n),
+      .rst_n_async       (core_rst_n_async),
+      .scan_en           (scan_en),
+      .core_ready        (core_ready),
+      .req_valid         (req_valid[p]),
+      .req_ready         (req_ready[p]),
+      .req_array         (req_array[p]),
+      .req_index         (req_index[p]),
+      .req_operand       (req_operand[p]),
+      .req_opcode        (req_opcode[p]),
+      .seq               (seq[p]),
+      .allow_next        (allow_next[p]),
+      .pop               (go[p]),
+      .accept            (accept[p]),
+      .slot_valid        (slot_valid[p]),
+      .slot_write        (slot_write[p]),
+      .head_slot         (head_slot[p]),
+      .slot_slice        (slot_slice[p]),
+      .head_slice_select (head_slice_select[p]),
+      .head_bank         (head_bank[p]),
+      .head_bank_select  (head_bank_select[p]),
+      .head_row          (head_row[p]),
+      .head_array        (head_array[p]),
+      .head_opcode       (head_opcode[p]),
+      .head_operand      (head_operand[p]),
+      .head_seq          (head_seq[p])
     );
 
     assign accept_slice[p] = req_index[p][SLICE_W-1:0];
@@ -183,21 +185,21 @@ module src_top
   logic [PIPES-1:0]             retire;
 
   src_sequencer u_sequencer (
-    .clk          (clk),
-    .rst_n        (core_rst_n),
-    .accept       (accept),
-    .slot_valid   (slot_valid),
-    .slot_write   (slot_write),
-    .head_slot    (head_slot),
-    .slot_slice   (slot_slice),
-    .accept_slice (accept_slice),
-    .seq          (seq),
-    .allow_next   (allow_next),
-    .space        (space),
-    .go           (go),
-    .rank         (rank),
-    .head_slice   (head_slice),
-    .retire       (retire)
+    .clk               (clk),
+    .rst_n             (core_rst_n),
+    .accept            (accept),
+    .slot_valid        (slot_valid),
+    .slot_write        (slot_write),
+    .head_slot         (head_slot),
+    .slot_slice        (slot_slice),
+    .accept_slice      (accept_slice),
+    .seq               (seq),
+    .allow_next        (allow_next),
+    .space             (space),
+    .go                (go),
+    .rank              (rank),
+    .head_slice_select (head_slice_select),
+    .retire            (retire)
   );
 
   // ---------------------------------------------------------------------------
@@ -216,34 +218,35 @@ module src_top
   logic [SLICES-1:0][BANKS-1:0]        crd_valid;
 
   src_allocator u_allocator (
-    .clk          (clk),
-    .rst_n        (core_rst_n),
-    .scan_en      (scan_en),
-    .accept       (accept),
-    .accept_slice (accept_slice),
-    .slot_valid   (slot_valid),
-    .slot_slice   (slot_slice),
-    .go           (go),
-    .rank         (rank),
-    .head_slice   (head_slice),
-    .head_bank    (head_bank),
-    .head_row     (head_row),
-    .head_array   (head_array),
-    .head_opcode  (head_opcode),
-    .head_operand (head_operand),
-    .head_seq     (head_seq),
-    .space        (space),
-    .dsc_wake     (dsc_wake),
-    .wake         (wake),
-    .upd_valid    (upd_valid),
-    .upd_bank     (upd_bank),
-    .upd_row      (upd_row),
-    .upd_array    (upd_array),
-    .upd_opcode   (upd_opcode),
-    .upd_operand  (upd_operand),
-    .upd_pipe     (upd_pipe),
-    .upd_seq      (upd_seq),
-    .crd_valid    (crd_valid)
+    .clk               (clk),
+    .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
+    .accept            (accept),
+    .accept_slice      (accept_slice),
+    .slot_valid        (slot_valid),
+    .slot_slice        (slot_slice),
+    .go                (go),
+    .rank              (rank),
+    .head_slice_select (head_slice_select),
+    .head_bank         (head_bank),
+    .head_bank_select  (head_bank_select),
+    .head_row          (head_row),
+    .head_array        (head_array),
+    .head_opcode       (head_opcode),
+    .head_operand      (head_operand),
+    .head_seq          (head_seq),
+    .space             (space),
+    .dsc_wake          (dsc_wake),
+    .wake              (wake),
+    .upd_valid         (upd_valid),
+    .upd_bank          (upd_bank),
+    .upd_row           (upd_row),
+    .upd_array         (upd_array),
+    .upd_opcode        (upd_opcode),
+    .upd_operand       (upd_operand),
+    .upd_pipe          (upd_pipe),
+    .upd_seq           (upd_seq),
+    .crd_valid         (crd_valid)
   );
 
   // ---------------------------------------------------------------------------
@@ -259,25 +262,25 @@ module src_top
   // verilator lint_on UNUSEDSIGNAL
 
   src_apb u_apb (
-    .pclk             (pclk),
-    .apb_rst_n        (apb_rst_n),
-    .apb_psel         (apb_psel),
-    .apb_penable      (apb_penable),
-    .apb_pwrite       (apb_pwrite),
-    .apb_paddr        (apb_paddr),
-    .apb_pwdata       (apb_pwdata),
-    .apb_prdata       (apb_prdata),
-    .apb_pready       (apb_pready),
-    .apb_pslverr      (apb_pslverr),
-    .clk              (clk),
-    .core_rst_n       (core_rst_n),
-    .core_ready       (core_ready),
-    .dsc_wake         (dsc_wake),
-    .dsc_valid        (dsc_valid),
-    .dsc_write        (dsc_write),
-    .dsc_addr         (dsc_addr),
-    .dsc_wdata        (dsc_wdata),
-    .dsc_rdata        (dsc_rdata[0])
+    .pclk        (pclk),
+    .apb_rst_n   (apb_rst_n),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .clk         (clk),
+    .core_rst_n  (core_rst_n),
+    .core_ready  (core_ready),
+    .dsc_wake    (dsc_wake),
+    .dsc_valid   (dsc_valid),
+    .dsc_write   (dsc_write),
+    .dsc_addr    (dsc_addr),
+    .dsc_wdata   (dsc_wdata),
+    .dsc_rdata   (dsc_rdata[0])
   );
 
   // ---------------------------------------------------------------------------
