@@ -57,7 +57,11 @@ module src_lane
   output logic                                            busy
 );
 
-  localparam int STAGES = 3;
+  // Lane stages, as indexed in the in-flight vectors
+  localparam int STAGES  = 3;
+  localparam int FETCH   = 0;
+  localparam int EXECUTE = 1;
+  localparam int RETIRE  = 2;
 
   // Entry layout, matching the packing in src_slice
   localparam int SEQ_LSB     = 0;
@@ -152,10 +156,18 @@ module src_lane
   logic [STAGES-1:0]                            stage_alloc;
   logic [BANK_COUNT-1:0][STAGES-1:0]            inflight;
 
-  assign stage_valid = {retire_valid, execute_valid, fetch_valid};
-  assign stage_bank  = {retire_bank, execute_bank, fetch_bank};
-  assign stage_row   = {retire_row, execute_row, fetch_row};
-  assign stage_alloc = {retire_alloc, execute_alloc, fetch_alloc};
+  assign stage_valid[FETCH]   = fetch_valid;
+  assign stage_valid[EXECUTE] = execute_valid;
+  assign stage_valid[RETIRE]  = retire_valid;
+  assign stage_bank[FETCH]    = fetch_bank;
+  assign stage_bank[EXECUTE]  = execute_bank;
+  assign stage_bank[RETIRE]   = retire_bank;
+  assign stage_row[FETCH]     = fetch_row;
+  assign stage_row[EXECUTE]   = execute_row;
+  assign stage_row[RETIRE]    = retire_row;
+  assign stage_alloc[FETCH]   = fetch_alloc;
+  assign stage_alloc[EXECUTE] = execute_alloc;
+  assign stage_alloc[RETIRE]  = retire_alloc;
 
   always_comb begin
     for (int k = 0; k < BANK_COUNT; k++) begin
@@ -183,7 +195,7 @@ module src_lane
       .clk            (clk),
       .rst_n          (rst_n),
       .test_enable    (test_enable),
-      .write_valid    (inflight[k][2]),
+      .write_valid    (inflight[k][RETIRE]),
       .write_row      (retire_row),
       .write_data     (retire_entry),
       .bank_read      (bank_read[k] || hold),
@@ -463,7 +475,7 @@ module src_lane
   // ---------------------------------------------------------------------------
   // Descriptor checks and meter cost
   // ---------------------------------------------------------------------------
-  logic [INDEX_W-1:0]     fetch_index_full;
+  logic [INDEX_W-1:0]     entry_index;
   logic                   kind_counter;
   logic                   kind_meter;
   logic                   in_range;
@@ -471,10 +483,10 @@ module src_lane
   logic                   error_next;
   logic [1:0][TIME_W-1:0] cost_next;
 
-  assign fetch_index_full = {fetch_row, fetch_bank, slice};
+  assign entry_index      = {fetch_row, fetch_bank, slice};
   assign kind_counter     = (fetch_kind == KIND_COUNTER);
   assign kind_meter       = (fetch_kind == KIND_METER);
-  assign in_range         = (fetch_index_full >= fetch_base) && (fetch_index_full <= fetch_limit);
+  assign in_range         = (entry_index >= fetch_base) && (entry_index <= fetch_limit);
 
   always_comb begin
     case (fetch_opcode)
