@@ -17,13 +17,20 @@ include tools/tools.mk
 # -----------------------------------------------------------------------------
 # Layout inputs and folders
 # -----------------------------------------------------------------------------
-NETLIST       ?= $(SYNTH_NETLIST)
-SDC           ?= $(SYNTH_SDC)
 PNR_DIR       := $(BUILD)/$(LEVEL)/pnr
 ABSTRACT_DIR  := $(BUILD)/src_slice/abstract
 SLICE_PLACED  := $(BUILD)/src_slice/pnr/7_detail_place.odb
 SLICE_NETLIST ?= $(BUILD)/src_slice/synth/src_slice.v
 SLICE_SDC     ?= $(BUILD)/src_slice/synth/src_slice.sdc
+
+# The netlist and SDC of the level, unless given on the command line. An
+# exported value of the calling make would belong to the other level.
+ifneq ($(origin NETLIST),command line)
+NETLIST := $(SYNTH_NETLIST)
+endif
+ifneq ($(origin SDC),command line)
+SDC := $(SYNTH_SDC)
+endif
 
 export LEVEL THREADS NETLIST SDC PNR_DIR ABSTRACT_DIR DONT_USE_FILE
 
