@@ -80,7 +80,8 @@ foreach {name orient x y} [list \
 # Pipelines 0 and 1 at the west end of the spine, 2 and 3 at the east end,
 # each buffer with its pin edge towards a band of rows that holds the
 # pipeline's skid and port registers.
-set buffer_y  [expr {$m5_pitch * round(($spine_y0 + ($spine_h - 28.0) / 2) / $m5_pitch)}]
+set buffer_h  [expr {[[[ord::get_db] findMaster fakeregfile_64x64] getHeight] / double($dbu)}]
+set buffer_y  [expr {$m5_pitch * round(($spine_y0 + ($spine_h - $buffer_h) / 2) / $m5_pitch)}]
 set buffers   0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
