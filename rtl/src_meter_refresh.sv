@@ -92,11 +92,13 @@ module src_meter_refresh
   // ---------------------------------------------------------------------------
   // The root gate is open whenever due is set, so the sweep sees every start that
   // the time base side clears.
-  logic [POINTER_W-1:0]      pointer;
-  logic                      loaded;
-  logic                      meter_row;
-  logic                      consumed;
-  logic [$clog2(WAIT_LIMIT+1)-1:0] waited;
+  localparam int WAIT_W = $clog2(WAIT_LIMIT + 1);
+
+  logic [POINTER_W-1:0] pointer;
+  logic                 loaded;
+  logic                 meter_row;
+  logic                 consumed;
+  logic [WAIT_W-1:0]    waited;
 
   assign lookup_index     = {pointer, slice};
   assign candidate_valid  = loaded && meter_row;
