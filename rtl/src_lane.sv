@@ -372,8 +372,8 @@ module src_lane
   // ---------------------------------------------------------------------------
   // Bank SRAM ports
   // ---------------------------------------------------------------------------
-  // Each bank takes its own head row, so the grant only selects, and the
-  // arbitration result stays off the address mux.
+  // A bank reads its own head row, so the grant drives only the select of the
+  // address mux and never its data.
   always_comb begin
     for (int k = 0; k < BANK_COUNT; k++) begin
       sram_enable[k]     = bank_read[k] || drain[k];

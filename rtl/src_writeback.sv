@@ -38,7 +38,7 @@ module src_writeback
   logic             any_hit;
 
   // ---------------------------------------------------------------------------
-  // Write: coalesce into the row's place, else take the first free place
+  // Coalescing write
   // ---------------------------------------------------------------------------
   always_comb begin
     for (int k = 0; k < DEPTH; k++)
