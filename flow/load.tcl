@@ -43,6 +43,9 @@ close $list_file
 if {[llength $dont_use] == 0} {
   error "approved cell list $::env(DONT_USE_FILE) is empty"
 }
+# The x1p5 gates are approved but kept out of synthesis, as the platform does,
+# because their pins crowd M1. Repair must not bring them back.
+lappend dont_use *x1p*_ASAP7_75t_*
 set_dont_use $dont_use
 
 # -----------------------------------------------------------------------------
