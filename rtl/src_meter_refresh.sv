@@ -6,8 +6,7 @@
 module src_meter_refresh
   import src_pkg::*;
 #(
-  parameter int N_LANES    = 2,
-  parameter int WAIT_LIMIT = 63
+  parameter int N_LANES = 2
 ) (
   input  logic                             clk,
   input  logic                             gated_clk,
@@ -92,18 +91,17 @@ module src_meter_refresh
   // ---------------------------------------------------------------------------
   // The root gate is open whenever due is set, so the sweep sees every start that
   // the time base side clears.
-  localparam int WAIT_W = $clog2(WAIT_LIMIT + 1);
-
   logic [POINTER_W-1:0] pointer;
   logic                 loaded;
   logic                 meter_row;
   logic                 consumed;
-  logic [WAIT_W-1:0]    waited;
+  logic [TIME_W-1:0]    sweep_start;
+  logic [TIME_W-1:0]    elapsed;
+  logic                 behind;
 
-  assign lookup_index     = {pointer, slice};
-  assign candidate_valid  = loaded && meter_row;
-  assign consumed         = !candidate_valid || grant;
-  assign candidate_urgent = (int'(waited) == WAIT_LIMIT);
+  assign lookup_index    = {pointer, slice};
+  assign candidate_valid = loaded && meter_row;
+  assign consumed        = !candidate_valid || grant;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
@@ -131,13 +129,27 @@ module src_meter_refresh
     end
   end
 
+  // ---------------------------------------------------------------------------
+  // Sweep schedule
+  // ---------------------------------------------------------------------------
+  // A sweep has 2^19 ticks for its 2048 rows, one row per 2^8 ticks. While the
+  // pointer is behind that schedule the candidate is urgent and the lane takes it
+  // ahead of updates; otherwise it waits for a cycle without a ready update.
+  // The flag is registered, one cycle late, to keep the subtraction out of the
+  // lane's grant.
+  assign elapsed = now - sweep_start;
+  assign behind  = (elapsed > {5'b00000, pointer, 16'hFFFF});
+
+  always_ff @(posedge gated_clk) begin
+    if (start)
+      sweep_start <= now;
+  end
+
   always_ff @(posedge gated_clk) begin
     if (!rst_n)
-      waited <= '0;
-    else if (!candidate_valid || grant)
-      waited <= '0;
-    else if (!candidate_urgent)
-      waited <= waited + 1'b1;
+      candidate_urgent <= 1'b0;
+    else
+      candidate_urgent <= sweeping && behind;
   end
 
   assign busy = due || sweeping || loaded;
