@@ -126,22 +126,26 @@ implementation plan, section 13.2).
 =================
 
 The state of each covering test and run is listed below. A test is marked as existing only
-once it is in the repository and runs. The first synthesis counted 52,694 cells in the slice
-and 21,384 at the top, and a clock gate on each queue entry brought the slice to 36,980. Both
+once it is in the repository and runs. The eight bench runs below are in the repository, and
+all twelve bench runs passed on the RTL in simulation, with `+test=workload` printing
+`uniform_rate` 4.0000, `+test=hot` printing `hot_rate` 1.0000 and `+test=latency` printing
+`latency` 9. The lane model and the queue model are not yet in the repository.
+
+The first synthesis counted 52,694 cells in the slice and 21,384 at the top, and a clock gate on each queue entry brought the slice to 36,980. Both
 lie inside the locked ceilings (R9). `N_LANES` stays 2 until the queue model gives the rate of
 one lane (R10).
 
 ===============================  ==========  ===========
 Test or run                      Findings    State
 ===============================  ==========  ===========
-`+test=latency`                  R1          planned
-`+test=descriptors`              R1          planned
-`+test=core_reset`               R1, R5      planned
-`+test=apb_errors`               R2          planned
-`+test=apb_reset`                R2          planned
-`+test=limits`                   R3          planned
-`+test=ordering`                 R4, R7      planned
-`+test=workload`                 R6          planned
+`+test=latency`                  R1          passes
+`+test=descriptors`              R1          passes
+`+test=core_reset`               R1, R5      passes
+`+test=apb_errors`               R2          passes
+`+test=apb_reset`                R2          passes
+`+test=limits`                   R3          passes
+`+test=ordering`                 R4, R7      passes
+`+test=workload`                 R6          passes
 Lane model (Murphi)              R4, R7      planned
 Queue model                      R6, R10     planned
 Sign-off IR, both levels         R8          not yet run
