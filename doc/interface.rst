@@ -196,11 +196,14 @@ between 2^22 and 2^23 ticks behind its time base (`2^30 <= (now - TAT) mod 2^32 
 visiting each meter row at least once per 2^21 ticks.
 
 The refresh never changes the result of a METER, provided that two rules are kept. Each METER
-timestamp must lie no more than 2^21 ticks behind the time base of its slice. Each sweep must
-end within 2^20 ticks of the time base. A sweep takes one cycle per row of the slice while its
-lanes have free cycles, and up to 65 cycles per meter row while they have none. The time base
-may therefore advance by up to 512 ticks per cycle while the lanes are mostly free, and by no
-more than 7.5 ticks per cycle (TIME_RATE 0x0780) while all of them are busy.
+timestamp must lie no more than 2^21 ticks behind the time base of its slice. The time base
+must advance by no more than 512 ticks per cycle on average, counting both TIME_RATE and jumps
+to newer timestamps, so that a sweep of one row per cycle ends within 2^20 ticks.
+
+A sweep is paced to take 2^19 ticks of the time base. While it is behind that pace, a refresh
+goes ahead of the updates waiting for its lane. A lane that serves a hot index then loses one
+issue for each meter row of its banks in each sweep, which lowers the hot rate of section 3.3
+by up to 0.2 % at one tick per cycle.
 
 The refresh is visible to READ and READ_CLEAR of a meter entry. A TAT that lies more than 2^22
 ticks behind the time base may read as its stored value or as 0 (the order is free), and one

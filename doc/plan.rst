@@ -184,17 +184,21 @@ they may arrive from the slices in any order.
 Each slice sweeps its 2,048 rows when its time base has advanced by 2^20 ticks since the last
 sweep. A row inside a meter array's range is offered to the lane of its bank as a refresh,
 which passes R, E and W like an update and is therefore ordered and forwarded like one. The
-refresh sets to 0 each TAT that lies between 2^22 and 2^23 ticks behind the time base. It
-takes a lane cycle that no update needs, or, after it has waited 64 cycles, the next issue
-ahead of the bank heads. A sweep must visit each meter row at least once per 2^21 ticks of
-the time base.
+refresh sets to 0 each TAT that lies between 2^22 and 2^23 ticks behind the time base. A sweep
+must visit each meter row at least once per 2^21 ticks of the time base, so it must end within
+2^20 ticks of its start.
 
-Sweeps start 2^20 ticks apart, so each must end within another 2^20 ticks. A sweep takes one
-cycle per row while the lanes have free cycles, so 2,048 cycles, and up to 65 cycles per meter
-row while they have none, so about 133,000 cycles (an estimate from the issue rule). With free
-lanes the period therefore holds while the time base advances by up to 512 ticks per cycle, and
-at full load by up to about 7.5 ticks per cycle (TIME_RATE 0x0780). The rule that software must
-keep is stated in the interface specification, section 4.6.
+A sweep is paced by the time base, one row per 2^8 ticks, which gives 2^19 ticks for the 2,048
+rows. A refresh takes a lane cycle that no update needs, and goes ahead of the bank heads only
+while the sweep is behind that schedule. When behind, the sweep advances by one row per cycle,
+so it ends within 2^20 ticks while the time base advances by no more than 512 ticks per cycle.
+The rule that software must keep is stated in the interface specification, section 4.6.
+
+A lane that one hot index keeps busy gives up one issue for each meter row of its banks in
+each sweep, at most 1,024 issues per 2^19 ticks. At the reset TIME_RATE of one tick per cycle
+that is at most 0.2 % of its issues, and at 16 ticks per cycle at most 3.1 %. The hot rate of
+the specification is therefore met in full only while no sweep is running, or while the hot
+lane serves no meter rows.
 
 5.6 Queue depths
 ----------------
