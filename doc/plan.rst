@@ -366,8 +366,10 @@ ungated clock from `wake`, `wake` delayed by one cycle, the reset and the clear,
 descriptor access, and any work held in the slice (queues, lane stages, write-back places to
 drain, results, a due sweep). It is therefore open at each edge that captures an update, a
 reset or a descriptor word (design review R1). The gate's test enable is `scan_en`, and
-`scan_mode` forces it open. Register groups that hold data for many cycles (skids, merge
-queues, bank queues, write-back places, lane stages, result queues) have separate gates.
+`scan_mode` forces it open. Below the root gate, each entry of the skids, merge queues, bank
+queues and result queues, each write-back place, each descriptor word and each lane stage has a
+clock gate of its own. An entry then loads only when its gate opens, which also removes the
+hold multiplexer in front of each flip-flop.
 
 The top balances the slice clock pins by the slices' internal clock latency, taken from their
 timing views, so that the mean clock arrival at slice registers matches that of the top
@@ -383,8 +385,9 @@ so the offset must be set for hold at FF and confirmed there after the clock tre
 ==================
 
 Each reset has a two-stage synchronizer (`src_reset_sync`) in its domain, with asynchronous
-assertion and synchronous release, bypassed in `scan_mode`. The core reset reaches the slices
-as a registered synchronous reset one edge after the registers of the top. After release the
+assertion and synchronous release, bypassed in `scan_mode`. The top's registers and the slices
+take the core reset as a registered synchronous reset, one edge after the synchronizer output.
+The request ports and the result port valid flags take that output directly. After release the
 slices write 0 to all rows of all banks in 256 cycles (the clear). While the core is in reset
 or clearing, all `reqP_ready` outputs are low, results in flight are dropped, the descriptors return
 to disabled and TIME_RATE to 0x0100, and APB accesses to core-side registers end with an error.
