@@ -192,13 +192,23 @@ dict for {clock chain_ports} $scan_chains {
       set chain [lreverse $chain]
     }
 
-    set end [expr {[llength $chain] - 1}]
-    while {$end > 0 && [poor_end [lindex $chain $end]]} {
-      incr end -1
+    # End on the flop nearest scan_out. Its path to the pin is timed in the
+    # functional mode too, against the port's output budget, while the one
+    # long hop that the move adds is only shifted at 100 MHz.
+    set out_at [port_centre $scan_out]
+    set nearest [lsort -integer -index 1 [lmap inst $chain {list $inst [distance $out_at [centre $inst]]}]]
+    set last ""
+    foreach item $nearest {
+      if {![poor_end [lindex $item 0]]} {
+        set last [lindex $item 0]
+        break
+      }
     }
-    if {$end != [llength $chain] - 1} {
-      set chain [concat [lrange $chain 0 $end-1] [lrange $chain $end+1 end] [list [lindex $chain $end]]]
+    if {$last eq ""} {
+      error "chain $port has no flop to end on"
     }
+    set index [lsearch -exact $chain $last]
+    set chain [concat [lreplace $chain $index $index] [list $last]]
 
     # scan_in to the first flop
     set net [$scan_in getNet]
