@@ -121,7 +121,8 @@ $(PNR_DIR)/$(LEVEL).png: scripts/picture.tcl $(PNR_DIR)/7_detail_place.def
 # Continuous integration
 # -----------------------------------------------------------------------------
 # The bench, then each level placed and checked. Equivalence is proved on the
-# slice's placed netlist, with its chains stitched.
+# slice's placed netlist, with its chains stitched. The top's early sign-off
+# reads the slice views of all three corners.
 ci: ci-bench ci-top
 
 ci-bench:
@@ -133,5 +134,5 @@ ci-slice:
 	signoff run signoff/src_slice.toml --early $(BUILD)/src_slice/pnr/7_detail_place.def
 
 ci-top: ci-slice
-	$(MAKE) LEVEL=src_top place check-floorplan
+	$(MAKE) LEVEL=src_top abstract place check-floorplan
 	signoff run signoff/src_top.toml --early $(BUILD)/src_top/pnr/7_detail_place.def
