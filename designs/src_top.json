@@ -77,7 +77,8 @@
   "model": "tb/src_ref_model.sv",
   "macros": [
     "fakeram_256x64",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "src_slice"
   ],
   "platform": "asap7",
   "flow": {
