@@ -33,8 +33,10 @@ package src_ref_pkg;
   localparam bit [11:0] ADDR_RATE    = 12'h100;
   localparam bit [11:0] ADDR_STATUS  = 12'h104;
 
-  // Refresh window in 24.8 time units: a TAT is cleared while its age lies in
-  // [2^30, 2^31), and every meter row is swept once per 2^29.
+  // Refresh window in 24.8 time units. A TAT is cleared while its age lies in
+  // [2^30, 2^31), and every meter row is swept once per 2^29, so an older TAT
+  // has surely been cleared. The extra 2^28 covers the error of the time base
+  // that the bench estimates for each slice.
   localparam longint AGE_WINDOW      = 64'sd1 << 30;
   localparam longint AGE_CLEARED     = (64'sd1 << 30) + (64'sd1 << 29) + (64'sd1 << 28);
 

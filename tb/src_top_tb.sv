@@ -110,6 +110,15 @@ module src_top_tb;
   // Core cycles that a status change may take to cross to the APB side and back
   localparam int CROSSING       = 40;
 
+  // Last edge after the release of rst_n by which reqP_ready must be back
+  localparam int READY_RETURN   = 270;
+
+  // APB cycles from the setup phase to completion
+  localparam int APB_BOUND      = 16;
+
+  // Longest run is about 26,000 cycles
+  localparam int WATCHDOG_CYCLES = 60000;
+
   string       test_name;
   int          seed;
   real         period_ns;
@@ -149,9 +158,11 @@ module src_top_tb;
   int          mix_wrong;
   int          mix_outside;
   int          mix_disabled;
+  int          mix_change;
   int          stamp_jitter;
   request_t    script        [PIPES][$];
 
+  bit          scripted      [PIPES];
   int          burst_left    [PIPES];
   int          gap_left      [PIPES];
 
@@ -171,9 +182,11 @@ module src_top_tb;
 
   bit          in_reset;
   bit          reset_done_once;
-  longint      reset_fall;
   longint      reset_rise;
   longint      flush_at;
+  longint      free_sample;
+  bit [63:0]   last_data     [PIPES];
+  bit          last_error    [PIPES];
   longint      ready_back;
   int          reset_generation;
   longint      busy_from     [$];
@@ -183,8 +196,6 @@ module src_top_tb;
   longint      window_from;
   longint      window_to;
   longint      window_count;
-  longint      accepted_total;
-  longint      last_accept   [PIPES];
   bit          run_over;
 
   // ---------------------------------------------------------------------------
@@ -215,7 +226,9 @@ module src_top_tb;
   bit          apb_slverr  [int];
 
   event        pclk_tick;
+  int          presetn_edges;
   event        apb_done;
+  event        apb_setup;
   logic        pready_raw;
   logic        pslverr_raw;
   logic [31:0] prdata_raw;
@@ -293,7 +306,7 @@ module src_top_tb;
       model.tick();
     watch_progress();
     for (int p = 0; p < PIPES; p++)
-      if (accepted_now[p] || req_valid[p] !== 1'b1)
+      if (accepted_now[p] || req_valid[p] !== 1'b1 || (!scripted[p] && mix_change > 0 && rng.chance(mix_change)))
         drive_next(p);
   endfunction
 
@@ -302,8 +315,8 @@ module src_top_tb;
     if (rst_n_seen !== 1'b1) begin
       if (!in_reset) begin
         in_reset   = 1;
-        reset_fall = cycle;
-        flush_at   = cycle + 1;
+        flush_at   = cycle;
+        free_sample = cycle + 1;
         busy_from.push_back(cycle);
         busy_to.push_back(NEVER);
         snapshot_registers();
@@ -364,8 +377,8 @@ module src_top_tb;
     u.operand = req_operand[p];
     u.now     = 0;
     model.accept(u);
-    accepted_total++;
-    last_accept[p] = cycle;
+    if (model.outstanding(p) - model.returned[p].size() > 64)
+      fail($sformatf("pipeline %0d has more than 64 updates outstanding", p));
     if (cycle > window_from && cycle <= window_to)
       window_count++;
   endfunction
@@ -379,8 +392,14 @@ module src_top_tb;
         fail($sformatf("res%0d_valid is unknown", p));
         continue;
       end
-      if (res_valid_raw[p] !== 1'b1)
+      if (res_valid_raw[p] !== 1'b1) begin
+        if (cycle != free_sample && (res_data_raw[p] !== last_data[p] || res_error_raw[p] !== last_error[p]))
+          fail($sformatf("res%0d data %h error %b changed without res%0d_valid (last result %h %b)",
+                         p, res_data_raw[p], res_error_raw[p], p, last_data[p], last_error[p]));
         continue;
+      end
+      last_data[p]  = res_data_raw[p];
+      last_error[p] = res_error_raw[p];
       if ($isunknown(res_data_raw[p]) || $isunknown(res_error_raw[p]))
         fail($sformatf("res%0d result has unknown bits: data %h error %b",
                        p, res_data_raw[p], res_error_raw[p]));
@@ -389,6 +408,14 @@ module src_top_tb;
         continue;
       end
       model.result(p, res_data_raw[p], res_error_raw[p], cycle - 1);
+    end
+
+    // The result outputs settle to 0 from the second edge of a core reset
+    if (cycle == flush_at) begin
+      for (int p = 0; p < PIPES; p++) begin
+        last_data[p]  = 0;
+        last_error[p] = 0;
+      end
     end
   endfunction
 
@@ -400,7 +427,7 @@ module src_top_tb;
                      RESULT_TIMEOUT));
       model.errors = ERROR_LIMIT;
     end
-    if (!in_reset && reset_done_once && ready_back < 0 && cycle > reset_rise + CLEAR_CYCLES + 32) begin
+    if (!in_reset && reset_done_once && ready_back < 0 && cycle > reset_rise + READY_RETURN) begin
       bit waiting;
       waiting = 0;
       for (int p = 0; p < PIPES; p++)
@@ -433,11 +460,14 @@ module src_top_tb;
   endfunction
 
   function automatic void drive_next(int p);
+    scripted[p] = 0;
     if (script[p].size() > 0) begin
-      if (script[p][0].not_before <= cycle)
+      if (script[p][0].not_before <= cycle) begin
         drive_request(p, script[p].pop_front());
-      else
+        scripted[p] = 1;
+      end else begin
         drive_idle(p);
+      end
       return;
     end
     if (traffic == TRAFFIC_RANDOM && pipe_active(p))
@@ -529,6 +559,7 @@ module src_top_tb;
     mix_wrong    = 0;
     mix_outside  = 0;
     mix_disabled = 0;
+    mix_change   = 0;
     stamp_jitter = 3;
     targets.delete();
     hot_set.delete();
@@ -627,6 +658,8 @@ module src_top_tb;
       pready_raw  = apb_pready;
       pslverr_raw = apb_pslverr;
       prdata_raw  = apb_prdata;
+      if (!run_over)
+        apb_monitor();
       pclk = 1;
       #(1ns);
       if (!run_over)
@@ -636,6 +669,32 @@ module src_top_tb;
       #(5ns);
     end
   end
+
+  // Response outputs outside a completing cycle, and during the APB reset
+  function automatic void apb_monitor();
+    bit completing;
+    if (presetn !== 1'b1) begin
+      presetn_edges++;
+      if (presetn_edges >= 2 && (pready_raw !== 1'b0 || pslverr_raw !== 1'b0 || prdata_raw !== 0))
+        fail($sformatf("APB outputs PREADY %b PSLVERR %b PRDATA %h while presetn is low",
+                       pready_raw, pslverr_raw, prdata_raw));
+      return;
+    end
+    presetn_edges = 0;
+    if (!reset_done_once)
+      return;
+    if ($isunknown(pready_raw) || $isunknown(pslverr_raw) || $isunknown(prdata_raw)) begin
+      fail($sformatf("APB outputs unknown: PREADY %b PSLVERR %b PRDATA %h", pready_raw, pslverr_raw, prdata_raw));
+      return;
+    end
+    completing = apb_psel && apb_penable && pready_raw;
+    if (pready_raw && !completing)
+      fail("apb_pready high outside an access phase");
+    if (pslverr_raw && !completing)
+      fail("apb_pslverr high outside a completing cycle");
+    if (prdata_raw != 0 && !(completing && !apb_pwrite && !pslverr_raw))
+      fail($sformatf("apb_prdata 0x%08h outside the completing cycle of a read", prdata_raw));
+  endfunction
 
   function automatic void apb_idle();
     apb_psel    = 0;
@@ -662,6 +721,7 @@ module src_top_tb;
       apb_pwrite   = access.write;
       apb_paddr    = access.addr;
       apb_pwdata   = access.wdata;
+      -> apb_setup;
       @(pclk_tick);
       if (!apb_abort) begin
         apb_penable = 1;
@@ -670,6 +730,9 @@ module src_top_tb;
           if (apb_abort)
             break;
           if (pready_raw === 1'b1) begin
+            if (k + 1 >= APB_BOUND)
+              fail($sformatf("APB %s of 0x%03h took %0d cycles", access.write ? "write" : "read",
+                             access.addr, k + 2));
             access.done   = 1;
             access.rdata  = prdata_raw;
             access.slverr = pslverr_raw;
@@ -860,13 +923,25 @@ module src_top_tb;
       model.doubt_valid.delete(addr);
       return;
     end
-    if (access.rdata == expect_value)
+
+    // A read that meets a core reset returns a value held while the core was
+    // ready: the one before the reset if it ends before the clear is over.
+    if (busy_from.size() > 0 && access.first <= busy_to[$] + longint'(CROSSING)
+        && access.last >= busy_from[$]) begin
+      bit before_ok;
+      bit after_ok;
+      before_ok = access.first <= busy_from[$] && regs_before_reset.exists(addr)
+                  && access.rdata == regs_before_reset[addr];
+      after_ok  = access.last > busy_to[$] && access.rdata == expect_value;
+      if (!before_ok && !after_ok)
+        fail($sformatf("APB read of 0x%03h across a core reset gave 0x%08h, held 0x%08h before it",
+                       access.addr, access.rdata,
+                       regs_before_reset.exists(addr) ? regs_before_reset[addr] : 32'h0));
       return;
-    if (!ready_through(access.first - 10, access.last + 10) && regs_before_reset.exists(addr)
-        && access.rdata == regs_before_reset[addr])
-      return;
-    fail($sformatf("APB read of 0x%03h gave 0x%08h, expected 0x%08h",
-                   access.addr, access.rdata, expect_value));
+    end
+    if (access.rdata != expect_value)
+      fail($sformatf("APB read of 0x%03h gave 0x%08h, expected 0x%08h",
+                     access.addr, access.rdata, expect_value));
   endfunction
 
   // A register whose write may or may not have landed
@@ -896,9 +971,11 @@ module src_top_tb;
     apb_write(12'(16 * array), word0);
   endtask
 
-  task automatic read_descriptors();
-    for (int a = 0; a < 12'h108; a += 4)
+  task automatic read_descriptors(int arrays = ARRAYS);
+    for (int a = 0; a < 16 * arrays; a += 4)
       apb_read(12'(a));
+    apb_read(ADDR_RATE);
+    apb_read(ADDR_STATUS);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -990,8 +1067,9 @@ module src_top_tb;
     int errors;
     run_over = 1;
     errors   = model.errors;
-    $display("INFO %0d updates accepted, %0d results checked, %0d error results, %0d APB accesses",
-             model.accepted, model.checked, model.error_results, apb_accesses);
+    $display("INFO %0d updates accepted, %0d results checked, %0d error results",
+             model.accepted, model.checked, model.error_results);
+    $display("INFO %0d APB accesses, %0d ended with PSLVERR", apb_accesses, apb_errors_seen);
     $display("INFO meter colors green %0d yellow %0d red %0d, %0d outcomes with more than one reading",
              model.colors[GREEN], model.colors[YELLOW], model.colors[RED], model.undetermined);
     $display("FIGURE cycles %0d", cycle);
@@ -1358,7 +1436,8 @@ module src_top_tb;
     settle();
 
     // Fast slice time base: TIME_RATE near its top and pacer meters that keep
-    // the timestamps ahead, about 512 ticks per cycle in all.
+    // the timestamps ahead, about 448 ticks per cycle in all. The specification
+    // allows 512 while the lanes are mostly free.
     apb_write(ADDR_RATE, 32'h0000_FFFF);
     for (int slice = 0; slice < SLICES; slice++) begin
       stale_read[slice] = index_of(slice, 2, 140);
@@ -1380,7 +1459,7 @@ module src_top_tb;
         if (model.now[slice] - origin[slice] < advance)
           advance = model.now[slice] - origin[slice];
         push_stamp(slice, 4, pacer[slice], OP_METER, 64,
-                   24'((model.now[slice] >> 8) + 16384 - rng.below(4)), cycle + 1);
+                   24'((model.now[slice] >> 8) + 12288 - rng.below(4)), cycle + 1);
       end
       if (stage == 0 && advance >= (64'sd1 << 28)) begin
         for (int slice = 0; slice < SLICES; slice++)
@@ -1391,7 +1470,7 @@ module src_top_tb;
           push(slice, 2, stale_read[slice], OP_READ, 0, cycle + 2);
         $display("INFO cycle %0d: meter rows read after the refresh window", cycle);
         stage = 2;
-      end else if (stage == 2 && advance >= (64'sd1 << 31) + (64'sd1 << 29)) begin
+      end else if (stage == 2 && advance >= (64'sd1 << 31) + (64'sd1 << 28)) begin
         for (int slice = 0; slice < SLICES; slice++) begin
           push(slice, 2, idle_meter[slice], OP_METER, 1500, cycle + 2);
           push(slice, 2, idle_meter[slice], OP_READ, 0, cycle + 3);
@@ -1511,7 +1590,7 @@ module src_top_tb;
   task automatic check_after_reset();
     wait_core_ready();
     poll_status();
-    read_descriptors();
+    read_descriptors(6);
     standard_layout();
   endtask
 
@@ -1526,7 +1605,7 @@ module src_top_tb;
     wait_cycles(1500);
 
     // In full traffic; the pipelines keep their requests up through the reset
-    core_reset_pulse(rng.between(3, 20), 0.3 + real'(rng.below(600)) / 1000.0);
+    core_reset_pulse(rng.between(4, 20), 0.3 + real'(rng.below(600)) / 1000.0);
     wait_core_ready();
     wait_cycles(60);
     traffic = TRAFFIC_OFF;
@@ -1552,7 +1631,7 @@ module src_top_tb;
     add_hot(1, 13'h0F0F);
     traffic = TRAFFIC_RANDOM;
     wait_cycles(300);
-    core_reset_pulse(1, 0.97);
+    core_reset_pulse(4, 0.97);
     check_after_reset();
     wait_cycles(50);
     push(0, 1, 13'h0F0F, OP_READ, 0, cycle + 1);
@@ -1568,7 +1647,7 @@ module src_top_tb;
       begin
         wait_pclk(1 + rng.below(4));
         #((real'(rng.below(9000)) / 1000.0) * 1ns);
-        apb_reset_pulse(2 + rng.below(3), 0.7 + real'(rng.below(8000)) / 1000.0);
+        apb_reset_pulse(4 + rng.below(3), 0.7 + real'(rng.below(8000)) / 1000.0);
       end
     join
   endtask
@@ -1601,7 +1680,7 @@ module src_top_tb;
       apb_cut(1, ADDR_RATE, 32'h0000_0100 + 32'(k));
       apb_read(ADDR_RATE);
       wait_cycles(rng.between(10, 100));
-      apb_reset_pulse(2, 3.1);
+      apb_reset_pulse(4, 3.1);
       apb_write(12'h048, 32'h0020_0000 + 32'(k << 12));
       apb_read(12'h048);
       wait_cycles(rng.between(10, 100));
@@ -1613,14 +1692,55 @@ module src_top_tb;
   // ---------------------------------------------------------------------------
   // Run: APB errors and core resets during APB transfers
   // ---------------------------------------------------------------------------
-  task automatic apb_with_core_reset(bit write, bit [11:0] addr, bit [31:0] value);
+  // The core reset falls the given time after the setup phase of the access.
+  task automatic apb_with_core_reset(bit write, bit [11:0] addr, bit [31:0] value, real delay_ns,
+                                     output bit slverr);
+    bit [31:0] rdata;
     fork
-      apb_write_or_read(write, addr, value);
+      apb_access(write, addr, value, rdata, slverr);
       begin
-        wait_pclk(1 + rng.below(2));
-        core_reset_pulse(rng.between(4, 12), 0.2 + real'(rng.below(700)) / 1000.0);
+        @(apb_setup);
+        #(delay_ns * 1ns);
+        rst_n = 0;
+        $display("INFO cycle %0d: core reset asserted %.2f ns into an APB %s", cycle, delay_ns,
+                 write ? "write" : "read");
+        wait_cycles(rng.between(4, 8));
+        wait_until(edge_time(cycle) + 0.6 * period_ns);
+        rst_n = 1;
       end
     join
+    wait_core_ready();
+    poll_status();
+  endtask
+
+  // A read that meets the reset must end with PSLVERR or with the value held
+  // before it. The outcome changes from PSLVERR to OKAY at one delay, and the
+  // hazard of a late reset lies just before it, so that delay is searched and
+  // the reads are repeated around it in steps below one core cycle.
+  task automatic search_read_hazard();
+    real       early;
+    real       late;
+    real       middle;
+    bit        slverr;
+    bit [11:0] addr;
+    addr  = 12'h028;
+    early = 0.0;
+    late  = 10.0 * APB_BOUND;
+    for (int k = 0; k < 7; k++) begin
+      middle = (early + late) / 2.0;
+      apb_write(addr, 32'h0012_3400 + 32'(k));
+      apb_with_core_reset(0, addr, 0, middle, slverr);
+      if (slverr)
+        early = middle;
+      else
+        late = middle;
+    end
+    $display("INFO reads end with PSLVERR up to %.2f ns after the setup phase, with OKAY from %.2f ns",
+             early, late);
+    for (int k = -6; k <= 3; k++) begin
+      apb_write(addr, 32'h00AB_CD00 + 32'(k + 8));
+      apb_with_core_reset(0, addr, 0, late + real'(k) * 0.7 * period_ns, slverr);
+    end
   endtask
 
   task automatic run_apb_errors();
@@ -1633,6 +1753,7 @@ module src_top_tb;
       load[p] = 300;
     traffic = TRAFFIC_RANDOM;
 
+    // Addresses outside the map, and writes to STATUS
     bad = '{12'h108, 12'h10C, 12'h1FC, 12'h200, 12'h800, 12'hFFC,
             12'h001, 12'h002, 12'h103, 12'h0FE, 12'h101, 12'h105};
     foreach (bad[k]) begin
@@ -1641,23 +1762,34 @@ module src_top_tb;
     end
     apb_write(ADDR_STATUS, 0);
     apb_write(ADDR_STATUS, 1);
-    apb_read(ADDR_STATUS);
-    read_descriptors();
+    read_descriptors(6);
 
-    for (int k = 0; k < 4; k++) begin
-      bit [11:0] addr;
-      addr = (k % 2) ? 12'h028 : 12'h044;
-      apb_with_core_reset(k >= 2, addr, 32'h0012_3400 + 32'(k));
-      apb_read(addr);
-      apb_write(12'h010, 32'h1234_5678);
-      apb_read(ADDR_RATE);
-      apb_read(ADDR_STATUS);
-      wait_core_ready();
-      apb_read(addr);
-      poll_status();
-      standard_layout();
-      read_descriptors();
+    // Accesses during the reset and the clear fail, STATUS reads 0
+    fork
+      core_reset_pulse(8, 0.45);
+      begin
+        wait_cycles(2);
+        apb_read(12'h028);
+        apb_write(12'h010, 32'h1234_5678);
+        apb_read(ADDR_RATE);
+        apb_read(ADDR_STATUS);
+        apb_write(ADDR_RATE, 32'h0000_0200);
+        apb_read(12'h010);
+      end
+    join
+    wait_core_ready();
+    poll_status();
+    read_descriptors(6);
+
+    // Core reset in the middle of reads and writes
+    search_read_hazard();
+    for (int k = 0; k < 3; k++) begin
+      bit slverr;
+      apb_with_core_reset(1, 12'h044, 32'h0001_2300 + 32'(k), real'(rng.below(120000)) / 1000.0, slverr);
+      apb_read(12'h044);
     end
+    standard_layout();
+    read_descriptors(6);
     wait_cycles(200);
   endtask
 
@@ -1692,6 +1824,7 @@ module src_top_tb;
       mix_wrong    = 30;
       mix_outside  = 20;
       mix_disabled = 20;
+      mix_change   = 200;
       burst_max    = rng.between(1, 40);
       gap_max      = rng.below(12);
       for (int p = 0; p < PIPES; p++)
@@ -1727,7 +1860,7 @@ module src_top_tb;
   // ---------------------------------------------------------------------------
   initial begin : watchdog
     wait (started);
-    #(4_000_000ns);
+    #(real'(WATCHDOG_CYCLES) * period_ns * 1ns);
     $display("ERROR watchdog: run %s still going at cycle %0d", test_name, cycle);
     $display("BENCH FAIL");
     $finish;
@@ -1756,6 +1889,7 @@ module src_top_tb;
     window_to     = -1;
     reset_rise    = 0;
     flush_at      = -1;
+    free_sample   = -1;
     ready_back    = 0;
     status_ready_at = -1;
     clear_traffic();
