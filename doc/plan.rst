@@ -243,24 +243,24 @@ cycles cannot be seen in a short bench window.
 The slice outline follows from the starting utilization of 54 %, counting cells and SRAMs over
 the core area, at an aspect of 1.09 (height over width). The table derives it from the planning
 estimate, from the first synthesis (run record "First synthesis of the slice and the top"),
-which the first slice placement used, and from the synthesis with a clock gate on each queue
-entry (run record "Slice synthesis with a clock gate on each queue entry"). The planning
+which the first slice placement used, and from the RTL with a clock gate on each queue entry
+as placed in run record "Slice placement, run 2". The planning
 estimate takes 26,000 cells at an average of 0.165 µm² (11.3 placement sites of 0.054 × 0.27
 µm). For comparison, a scan flip-flop (SDFHx1) takes 25 sites, a two-input NAND (x1) 6 and an
 inverter (x1) 3.
 
-=====================================  ==================  ==================  ==================
-Quantity                               Planning estimate   First synthesis     Entry clock gates
-=====================================  ==================  ==================  ==================
+=====================================  ==================  ==================  ======================
+Quantity                               Planning estimate   First synthesis     Slice placement, run 2
+=====================================  ==================  ==================  ======================
 Bank SRAMs, 8 × 16.72 × 42.0 µm        5,618 µm²           5,618 µm²           5,618 µm²
-Standard cells                         4,300 µm²           7,552 µm²           6,217 µm²
-Core area at 54 %                      18,367 µm²          24,388 µm²          21,917 µm²
-Core width in sites                    2,404               2,770               2,626
-Core height in rows                    524                 604                 572
-Core                                   129.82 × 141.48 µm  149.58 × 163.08 µm  141.80 × 154.44 µm
-Slice outline, 1.08 µm margin          131.98 × 143.64 µm  151.74 × 165.24 µm  143.96 × 156.60 µm
-Lane channel, (width − 4 × 16.72) / 2  31.5 µm             41.4 µm             37.5 µm
-=====================================  ==================  ==================  ==================
+Standard cells                         4,300 µm²           7,552 µm²           6,264 µm²
+Core area at 54 %                      18,367 µm²          24,388 µm²          22,004 µm²
+Core width in sites                    2,404               2,770               2,631
+Core height in rows                    524                 604                 574
+Core                                   129.82 × 141.48 µm  149.58 × 163.08 µm  142.07 × 154.98 µm
+Slice outline, 1.08 µm margin          131.98 × 143.64 µm  151.74 × 165.24 µm  144.23 × 157.14 µm
+Lane channel, (width − 4 × 16.72) / 2  31.5 µm             41.4 µm             37.6 µm
+=====================================  ==================  ==================  ======================
 
 The aspect of 1.09 lies inside the specification's range of 1 to 1.4. The narrower shape keeps
 the spine short and leaves a band of 57 to 79 µm below the 84 µm of SRAM columns for the
@@ -309,15 +309,16 @@ slices, which is at most 12 µm by the specification and 10.82 µm in the first 
 The die height is twice the slice height plus a spine of 39.96 µm (148 rows). A margin of
 1.08 µm surrounds both. The table gives the die for the slice outlines of section 6.1.
 
-==========  =================  ===============  =================
-Quantity    Planning estimate  First synthesis  Entry clock gates
-==========  =================  ===============  =================
-Die width   276.94 µm          316.49 µm        300.91 µm
-Die height  329.40 µm          372.60 µm        355.32 µm
+==========  =================  ===============  ======================
+Quantity    Planning estimate  First synthesis  Slice placement, run 2
+==========  =================  ===============  ======================
+Die width   276.94 µm          316.49 µm        301.48 µm
+Die height  329.40 µm          372.60 µm        356.40 µm
 Die area    0.091 mm²          0.118 mm²        0.107 mm²
-==========  =================  ===============  =================
+==========  =================  ===============  ======================
 
-The die of the first synthesis is the one placed in run record "Top placement, run 1".
+The die of the first synthesis is the one placed in run record "Top placement, run 1". The top
+was placed again, on the die of the last column, around the slice of run 2.
 
 The spine holds the four result buffers (8.36 × 28 µm each), the skids and port registers of
 each pipeline beside its pins, the merge queue of each slice at that slice's pin field, and the
@@ -341,7 +342,7 @@ Edge                    Pins  Length     Capacity at a pitch of two tracks
 ======================  ====  =========  =================================
 West or east spine end  254   40 µm      M4 and M6, about 730
 South channel mouth     127   12 µm      M5 and M7, about 220
-Slice pin edge          520   143.96 µm  M5 alone, about 1,500
+Slice pin edge          520   144.23 µm  M5 alone, about 1,500
 ======================  ====  =========  =================================
 
 A pipeline has 127 signal pins (60 request inputs and 67 outputs). A slice has 188 inputs and
@@ -408,9 +409,10 @@ registers. Chains never mix clocks. The kit's scan flip-flops have no asynchrono
 only the flip-flops of the two reset synchronizers have an asynchronous clear. All other
 control registers have a synchronous reset, and data registers that a valid bit qualifies need
 none. `scan_en` has a separate buffer tree, and shift runs at 100 MHz on both clocks. The chains
-are tied low in the RTL and stitched by the flow. The first placements stitched four slice
-chains of 2,509 flip-flops, top chains of 1,596 to 1,597 on `clk` and a chain of 83 on `pclk`
-(run records "Slice placement, run 1" and "Top placement, run 1").
+are tied low in the RTL and stitched by the flow, which ends each chain on the flip-flop
+nearest its `scan_out` pin. The slice chains held 2,525 and 2,526 flip-flops in run record
+"Slice placement, run 2", and the top chains 1,596 to 1,597 on `clk` and 83 on `pclk` in run
+record "Top placement, run 1".
 
 9. Power grid and IR drop
 =========================
@@ -516,21 +518,22 @@ Spine crossing back               6 → 7  about 200 µm, far `ret_` head to res
 Return pop                        6 → 7  slice register, top pick, slice queue advance
 ================================  =====  ==============================================
 
-The first placements met the period at SS with ideal clocks and estimated wires. The paths
-nearest the period are listed below with their slack.
+The placements met the period at SS with ideal clocks and estimated wires. The worst paths
+are listed below with their slack.
 
 =====  ============================================================  ========  ======================
 Level  Path                                                          Slack     Run record
 =====  ============================================================  ========  ======================
 slice  `ret_pop` to the result queue head data                       +11.5 ps  Slice placement, run 1
 slice  lane loop, execute stage to the W entry                       +17.6 ps  Slice placement, run 1
-slice  meter cost product, length and time per byte into E           +21.1 ps  Slice placement, run 1
+slice  bank queue count to the time per byte in R                    +26.4 ps  Slice placement, run 2
 top    skid head bank to the credit counters of the far merge queue  +5.0 ps   Top placement, run 1
+top    skid head to the space flag of a merge queue                  +31.6 ps  Slice placement, run 2
 =====  ============================================================  ========  ======================
 
-The last path crosses about half of the spine in one cycle, because the port registers are
-held at the spine ends. If the clock tree or the routing takes more than its slack, the
-admission decision must start from a register nearer the allocator. The loop of one cycle is
+The top path crosses about half of the spine in one cycle, because the port registers are held
+at the spine ends. After run 1 the skid heads hold their slice and bank decoded in registers,
+and the top placed on the slice of run 2 gained 26.6 ps on that path. The loop of one cycle is
 fixed by the hot-index rate. The approved list lengthens it and the
 SLVT cap of 25 % does not cover all lanes, so SLVT cells are spent on the loop first.
 
