@@ -97,12 +97,12 @@ and lasts for at least 1,000 cycles.
 ==============  ========================================================================  ============
 Figure          Workload and measure                                                      Required
 ==============  ========================================================================  ============
-`uniform_rate`  all four `reqP_valid` high in every cycle, indices uniform over           at least 4.0
-                the 8,192 entries. Transfers per cycle, summed over the ports.
-`hot_rate`      all four `reqP_valid` high in every cycle, every request a COUNT          at least 1.0
-                on one counter index. Transfers per cycle, summed over the ports.
-`latency`       single requests after idle, from each pipeline to each slice. at most 12
-                Cycles from the accepting edge to the edge that drives the result.        (design 9)
+`uniform_rate`  all four `reqP_valid` high in every cycle, indices uniform over the       at least 4.0
+                8,192 entries. Transfers per cycle, summed over the ports.
+`hot_rate`      all four `reqP_valid` high in every cycle, every request a COUNT on       at least 1.0
+                one counter index. Transfers per cycle, summed over the ports.
+`latency`       single requests after idle, from each pipeline to each slice. Cycles      at most 12
+                from the accepting edge to the edge that drives the result.               (design 9)
 ==============  ========================================================================  ============
 
 4. Entries and operations
