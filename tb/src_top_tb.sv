@@ -1641,21 +1641,18 @@ module src_top_tb;
   // ---------------------------------------------------------------------------
   // Run: APB reset alone in traffic
   // ---------------------------------------------------------------------------
-  task automatic apb_cut(bit write, bit [11:0] addr, bit [31:0] value);
+  // The APB reset falls the given time after the setup phase of the access.
+  task automatic apb_cut(bit write, bit [11:0] addr, bit [31:0] value, real delay_ns);
+    bit [31:0] rdata;
+    bit        slverr;
     fork
-      apb_write_or_read(write, addr, value);
+      apb_access(write, addr, value, rdata, slverr);
       begin
-        wait_pclk(1 + rng.below(4));
-        #((real'(rng.below(9000)) / 1000.0) * 1ns);
+        @(apb_setup);
+        #(delay_ns * 1ns);
         apb_reset_pulse(4 + rng.below(3), 0.7 + real'(rng.below(8000)) / 1000.0);
       end
     join
-  endtask
-
-  task automatic apb_write_or_read(bit write, bit [11:0] addr, bit [31:0] value);
-    bit [31:0] rdata;
-    bit        slverr;
-    apb_access(write, addr, value, rdata, slverr);
   endtask
 
   task automatic run_apb_reset();
@@ -1672,19 +1669,33 @@ module src_top_tb;
     traffic = TRAFFIC_RANDOM;
     wait_cycles(200);
 
-    for (int k = 0; k < 4; k++) begin
-      apb_cut(1, 12'h0F4, 32'hA5A5_0000 + 32'(k));
-      apb_read(12'h0F4);
-      apb_cut(0, 12'h028, 0);
-      apb_read(12'h028);
-      apb_cut(1, ADDR_RATE, 32'h0000_0100 + 32'(k));
-      apb_read(ADDR_RATE);
-      wait_cycles(rng.between(10, 100));
-      apb_reset_pulse(4, 3.1);
-      apb_write(12'h048, 32'h0020_0000 + 32'(k << 12));
-      apb_read(12'h048);
-      wait_cycles(rng.between(10, 100));
+    // Cuts from the setup phase to past the crossing, in steps of 1.7 ns so
+    // that some land while the core side holds the request; the first access
+    // after each cut starts in the first cycle after presetn rises.
+    for (int k = 0; k < 24; k++) begin
+      real delay;
+      delay = 3.0 + 1.7 * real'(k);
+      case (k % 4)
+        1: begin
+          apb_cut(1, ADDR_RATE, 32'h0000_0100 + 32'(k), delay);
+          apb_read(ADDR_RATE);
+        end
+        3: begin
+          apb_cut(0, 12'h028, 0, delay);
+          apb_read(12'h028);
+        end
+        default: begin
+          apb_cut(1, 12'h0F4, 32'hA5A5_0000 + 32'(k), delay);
+          apb_read(12'h0F4);
+        end
+      endcase
+      wait_cycles(rng.between(10, 60));
     end
+
+    // With the bus idle, then a descriptor change in traffic
+    apb_reset_pulse(4, 3.1);
+    apb_write(12'h048, 32'h0020_0000);
+    apb_read(12'h048);
     apb_write(ADDR_RATE, 32'h0000_0100);
     wait_cycles(300);
   endtask
