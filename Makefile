@@ -47,7 +47,7 @@ endef
 # -----------------------------------------------------------------------------
 # Floorplan and placement stages
 # -----------------------------------------------------------------------------
-.PHONY: floorplan place abstract check-floorplan picture ci ci-bench ci-slice ci-top FORCE
+.PHONY: floorplan place abstract check-floorplan picture ci ci-function ci-layout ci-summary FORCE
 
 floorplan: $(PNR_DIR)/3_taps.odb
 place:     $(PNR_DIR)/7_detail_place.odb
@@ -120,19 +120,42 @@ $(PNR_DIR)/$(LEVEL).png: scripts/picture.tcl $(PNR_DIR)/7_detail_place.def
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
-# The bench, then each level placed and checked. Equivalence is proved on the
-# slice's placed netlist, with its chains stitched. The top's early sign-off
-# reads the slice views of all three corners.
-ci: ci-bench ci-top
+# Two independent chains run side by side: the bench and its mutants at both
+# levels, and the layout chain (slice placed, checked, proved and judged early,
+# then the top on the slice's views). Each step leaves a status line in
+# build/ci/, and ci-summary closes with the count of passed and failed steps.
+CI_DIR     := $(BUILD)/ci
+CI_THREADS ?= 4
 
-ci-bench:
-	signoff run signoff/src_top.toml --only lock,design,bench
+ci:
+	@rm -rf $(CI_DIR)
+	@mkdir -p $(CI_DIR)
+	-$(MAKE) -j2 --no-print-directory ci-function ci-layout
+	@$(MAKE) --no-print-directory ci-summary
 
-ci-slice:
-	$(MAKE) LEVEL=src_slice place check-floorplan
-	$(MAKE) LEVEL=src_slice equiv EQUIV_NETLIST=$(BUILD)/src_slice/pnr/7_detail_place.v
-	signoff run signoff/src_slice.toml --early $(BUILD)/src_slice/pnr/7_detail_place.def
+# Runs one CI step, keeps its log and records pass or fail.
+define ci_step
+	@echo "== $(1)"
+	@if ( $(2) ) > $(CI_DIR)/$(1).log 2>&1; then echo "PASS $(1)" | tee -a $(CI_DIR)/status; \
+	 else echo "FAIL $(1)" | tee -a $(CI_DIR)/status; tail -40 $(CI_DIR)/$(1).log; fi
+endef
 
-ci-top: ci-slice
-	$(MAKE) LEVEL=src_top abstract place check-floorplan
-	signoff run signoff/src_top.toml --early $(BUILD)/src_top/pnr/7_detail_place.def
+CI_FUNCTION = -j $(CI_THREADS) --only lock,design,bench,mutants
+
+ci-function:
+	$(call ci_step,top-function,signoff run signoff/src_top.toml $(CI_FUNCTION) --out $(BUILD)/signoff/ci_top_function)
+	$(call ci_step,slice-function,signoff run signoff/src_slice.toml $(CI_FUNCTION) --out $(BUILD)/signoff/ci_slice_function)
+
+ci-layout:
+	$(call ci_step,slice-place,$(MAKE) LEVEL=src_slice place check-floorplan)
+	$(call ci_step,slice-equiv,$(MAKE) LEVEL=src_slice equiv EQUIV_NETLIST=$(BUILD)/src_slice/pnr/7_detail_place.v)
+	$(call ci_step,slice-early,signoff run signoff/src_slice.toml --early $(BUILD)/src_slice/pnr/7_detail_place.def --out $(BUILD)/signoff/ci_slice_early)
+	$(call ci_step,top-place,$(MAKE) LEVEL=src_top abstract place check-floorplan)
+	$(call ci_step,top-early,signoff run signoff/src_top.toml --early $(BUILD)/src_top/pnr/7_detail_place.def --out $(BUILD)/signoff/ci_top_early)
+
+ci-summary:
+	@cat $(CI_DIR)/status
+	@passed=$$(grep -c '^PASS' $(CI_DIR)/status); failed=$$(grep -c '^FAIL' $(CI_DIR)/status); \
+	 steps=$$((passed + failed)); \
+	 echo "$$passed passed, $$failed failed"; \
+	 test $$steps -eq 7 && test $$failed -eq 0
