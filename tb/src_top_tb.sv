@@ -249,6 +249,19 @@ module src_top_tb;
       #((at_ns - $realtime) * 1ns);
   endtask
 
+  // A reset that changes at the very time of an edge races the bench's own
+  // sample of the ports, so it is moved 10 ps off any edge of either clock.
+  task automatic keep_off_edges();
+    real core_phase;
+    real apb_phase;
+    core_phase = $realtime - edge_time(0);
+    core_phase = core_phase - period_ns * $floor(core_phase / period_ns);
+    apb_phase  = $realtime - pclk_phase_ns;
+    apb_phase  = apb_phase - 10.0 * $floor(apb_phase / 10.0);
+    if (core_phase < 0.005 || core_phase > period_ns - 0.005 || apb_phase < 0.005 || apb_phase > 9.995)
+      #(0.01ns);
+  endtask
+
   task automatic wait_cycles(int count);
     repeat (count)
       @(core_tick);
@@ -994,12 +1007,14 @@ module src_top_tb;
   endtask
 
   task automatic apb_reset_pulse(int low_pclks, real offset_ns);
+    keep_off_edges();
     presetn   = 0;
     apb_abort = 1;
     apb_idle();
     $display("INFO cycle %0d: APB reset asserted", cycle);
     wait_pclk(low_pclks);
     #(offset_ns * 1ns);
+    keep_off_edges();
     presetn   = 1;
     apb_abort = 0;
   endtask
@@ -1031,6 +1046,7 @@ module src_top_tb;
   task automatic bring_up();
     wait_cycles(10);
     #(3.3ns);
+    keep_off_edges();
     presetn = 1;
     wait_cycles(3);
     wait_until(edge_time(cycle) + 0.6 * period_ns);
@@ -1712,6 +1728,7 @@ module src_top_tb;
       begin
         @(apb_setup);
         #(delay_ns * 1ns);
+        keep_off_edges();
         rst_n = 0;
         $display("INFO cycle %0d: core reset asserted %.2f ns into an APB %s", cycle, delay_ns,
                  write ? "write" : "read");
