@@ -75,6 +75,7 @@ package src_ref_pkg;
     bit [63:0]   data;
     bit          error;
     bit [63:0]   entry;
+    longint      version;
   } outcome_t;
 
   // ---------------------------------------------------------------------------
@@ -261,6 +262,9 @@ package src_ref_pkg;
     update_t     pending   [$];
     result_t     returned  [PIPES][$];
 
+    // Per array and index, the start of the newest descriptor value seen in use
+    longint      used_since [int];
+
     // Register words that a lost write leaves in doubt
     bit          doubt_valid [int];
     bit [31:0]   doubt_value [int];
@@ -313,6 +317,7 @@ package src_ref_pkg;
         now[s] = 0;
       doubt_valid.delete();
       doubt_value.delete();
+      used_since.delete();
     endfunction
 
     // Results of updates that the reset dropped never come. The ones that did come
@@ -379,24 +384,33 @@ package src_ref_pkg;
       void'(versions[array].pop_back());
     endfunction
 
-    // Every descriptor value that the slice may have read between acceptance and result
-    function void candidates(int array, longint first, longint last, ref bit [3:0][31:0] found [$]);
-      int count;
+    // Every descriptor value that the slice may have read between acceptance and
+    // result. Once an index has been seen to use a new value, older ones are out.
+    function void candidates(int array, int index, longint first, longint last,
+                             ref bit [3:0][31:0] found [$], ref longint starts [$]);
+      int     count;
+      longint newest_used;
       found.delete();
-      count = versions[array].size();
+      starts.delete();
+      count       = versions[array].size();
+      newest_used = used_since.exists(array * ENTRIES + index) ? used_since[array * ENTRIES + index] : -1;
       for (int k = 0; k < count; k++) begin
         bit possible;
         possible = versions[array][k].start <= last + WRITE_MARGIN;
         if (k + 1 < count)
           possible &= first < versions[array][k + 1].done + WRITE_MARGIN;
+        if (k + 1 < count && versions[array][k + 1].start <= newest_used)
+          possible = 0;
         if (possible) begin
           bit seen;
           seen = 0;
           foreach (found[j])
             if (found[j] == versions[array][k].words)
               seen = 1;
-          if (!seen)
+          if (!seen) begin
             found.push_back(versions[array][k].words);
+            starts.push_back(versions[array][k].start);
+          end
         end
       end
     endfunction
@@ -540,6 +554,7 @@ package src_ref_pkg;
 
     function void check(update_t u, result_t r);
       bit [3:0][31:0] descs   [$];
+      longint         starts  [$];
       bit [63:0]      entries [$];
       outcome_t       matched [$];
       outcome_t       first;
@@ -552,7 +567,7 @@ package src_ref_pkg;
         latency_max = int'(r.cycle - u.cycle);
       if (record_latency)
         latencies.push_back(int'(r.cycle - u.cycle));
-      candidates(u.array, u.cycle, r.cycle, descs);
+      candidates(u.array, u.index, u.cycle, r.cycle, descs, starts);
 
       all_error = 1;
       any_error = 0;
@@ -605,6 +620,7 @@ package src_ref_pkg;
         foreach (entries[j]) begin
           outcome_t o;
           o = apply(entries[j], descs[k], u);
+          o.version = starts[k];
           if (k == 0 && j == 0)
             first = o;
           if (entries.size() > 1)
@@ -627,6 +643,14 @@ package src_ref_pkg;
       foreach (matched[k])
         if (matched[k].entry != matched[0].entry)
           same = 0;
+      if (descs.size() > 1) begin
+        longint oldest;
+        oldest = matched[0].version;
+        foreach (matched[k])
+          if (matched[k].version < oldest)
+            oldest = matched[k].version;
+        used_since[int'(u.array) * ENTRIES + int'(u.index)] = oldest;
+      end
       if (same) begin
         if (matched[0].entry != entry[u.index])
           store(u.index, matched[0].entry, u.now);
