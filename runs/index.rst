@@ -1,0 +1,29 @@
+====
+Runs
+====
+
+1. Run table
+============
+
+Every run that decided something has a record in this folder. The table lists them in the
+order they were made. Timing is at SS with the functional constraints. Before the clock
+tree the clocks are ideal and the wires are estimated, so hold is given only where the
+record states it, and routing figures (overflow after global route, DRC markers) do not
+exist yet. Overflow here is the global placer's density overflow.
+
+=========================  ==========================  ===========  ======  ==========  =========  ======  ==================================
+Run                        Stage reached               WNS          TNS     Hold WNS    Overflow   DRC     Area
+=========================  ==========================  ===========  ======  ==========  =========  ======  ==================================
+``synthesis_first``        synthesis, both levels      0 ps slice,  0       not timed   n/a        n/a     slice 13,055 um2, top 4,280 um2
+                                                       +1 ps top                                           (cells and macros)
+``synthesis_clock_gates``  synthesis, slice            +22 ps       0       not timed   n/a        n/a     slice 11,721 um2 (cells and
+                                                                                                           macros)
+``place_src_slice_1``      detailed placement, slice   +11.5 ps     0       -8.6 ps     0.099      n/a     die 151.74 x 165.24 um
+``place_src_top_1``        detailed placement, top     +5.0 ps      0       +11.4 ps    0.099      n/a     die 316.49 x 372.60 um
+``place_src_slice_2``      detailed placement, slice   +26.4 ps     0       not given   0.099      n/a     die 144.23 x 157.14 um
+                           and top                     (top +31.6)                                         (top 301.5 x 356.4 um)
+=========================  ==========================  ===========  ======  ==========  =========  ======  ==================================
+
+Slacks of the synthesis runs are the synthesis tool's own estimates. Hold before the clock
+tree is not judged. The model and bench records (``queue_model``, ``mutants_1``) carry no
+layout figures and are not in the table.
