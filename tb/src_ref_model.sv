@@ -279,10 +279,12 @@ package src_ref_pkg;
     longint      error_results;
     int          latency_max;
     bit          record_latency;
+    int          latency_pipe;
     int          latencies [$];
 
     function new();
-      max_errors = 20;
+      max_errors   = 20;
+      latency_pipe = -1;
       reset_state(0);
     endfunction
 
@@ -565,7 +567,7 @@ package src_ref_pkg;
       checked++;
       if (int'(r.cycle - u.cycle) > latency_max)
         latency_max = int'(r.cycle - u.cycle);
-      if (record_latency)
+      if (record_latency && (latency_pipe < 0 || u.pipe == latency_pipe))
         latencies.push_back(int'(r.cycle - u.cycle));
       candidates(u.array, u.index, u.cycle, r.cycle, descs, starts);
 

@@ -655,6 +655,18 @@ module src_top_tb;
     return 0;
   endfunction
 
+  task automatic wait_pipe(int p, int limit = 400);
+    longint start;
+    start = cycle;
+    while (script[p].size() > 0 || model.outstanding(p) > 0) begin
+      if (cycle - start > limit) begin
+        fail($sformatf("pipeline %0d did not drain in %0d cycles", p, limit));
+        end_run();
+      end
+      wait_cycles(1);
+    end
+  endtask
+
   task automatic drain(int limit = 4000);
     traffic = TRAFFIC_OFF;
     settle(limit);
@@ -1198,6 +1210,41 @@ module src_top_tb;
     if (model.latencies.size() != 2 * SLICES * PIPES)
       fail($sformatf("%0d latency probes returned, %0d sent", model.latencies.size(), 2 * SLICES * PIPES));
     $display("FIGURE latency %0d", worst);
+
+    // Probes from one pipeline while the other three keep one other slice
+    // full. The probe shares no queue, lane, bank or result port with that
+    // traffic, so it is still uncontended.
+    model.latencies.delete();
+    for (int p = 0; p < PIPES; p++) begin
+      int busy_slice;
+      busy_slice = (p + 1) % SLICES;
+      clear_traffic();
+      add_hot(0, index_of(busy_slice, 2, 9));
+      load[p] = 0;
+      traffic = TRAFFIC_RANDOM;
+      wait_cycles(40);
+      model.latency_pipe   = p;
+      model.record_latency = 1;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        if (slice == busy_slice)
+          continue;
+        repeat (2) begin
+          push(p, 0, index_of(slice, rng.below(8), rng.below(64)), OP_COUNT, frame_length(), cycle + 1);
+          wait_pipe(p);
+          wait_cycles(rng.between(1, 8));
+        end
+      end
+      model.record_latency = 0;
+      model.latency_pipe   = -1;
+      drain();
+    end
+    foreach (model.latencies[k])
+      if (model.latencies[k] != 9)
+        fail($sformatf("probe %0d beside a busy slice took %0d cycles, the specification gives 9",
+                       k, model.latencies[k]));
+    if (model.latencies.size() != 2 * (SLICES - 1) * PIPES)
+      fail($sformatf("%0d probes beside a busy slice returned, %0d sent", model.latencies.size(),
+                     2 * (SLICES - 1) * PIPES));
   endtask
 
   // ---------------------------------------------------------------------------
