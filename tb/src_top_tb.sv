@@ -1450,6 +1450,15 @@ module src_top_tb;
     push(3, 7, 13'h0103, OP_READ, 0, start + 20);
     settle();
 
+    // Every pipeline reads the three all-ones entries, so that each result bit
+    // of each port is seen high
+    for (int p = 0; p < PIPES; p++) begin
+      push(p, 7, 13'h0100, OP_READ, 0, cycle + 1);
+      push(p, 7, 13'h0101, OP_READ, 0, cycle + 1);
+      push(p, 7, 13'h0103, OP_READ, 0, cycle + 1);
+    end
+    settle();
+
     // Saturated entries read back as TATs of all ones
     apb_write(12'h070, make_word0(KIND_METER, 13'h0100, 13'h011F));
     for (int k = 0; k < 4; k++)
