@@ -1561,6 +1561,11 @@ module src_top_tb;
   // ---------------------------------------------------------------------------
   // Run: descriptor changes at bring-up and in traffic
   // ---------------------------------------------------------------------------
+  // Committed burst bound of array a in the bound checks, below 2^16
+  function automatic bit [15:0] bound_of(int a);
+    return a % 2 ? 16'h4AC3 : 16'h353C;
+  endfunction
+
   task automatic run_descriptors();
     bring_up();
 
@@ -1587,6 +1592,26 @@ module src_top_tb;
         push(slice, 4'(a), index_of(slice, a % 8, (a * 512 + 64) >> 5), op, frame_length(), cycle + 1);
       end
       wait_cycles(2);
+    end
+    settle();
+
+    // Burst bounds of every array in every slice, each met exactly and missed
+    // by one. At 1/256 tick per byte the cost is the length itself, and the
+    // peak bound is the complement of the committed one.
+    for (int a = 0; a < ARRAYS; a++)
+      write_descriptor(a, make_word0(KIND_METER, 13'(a * 512), 13'(a * 512 + 511)),
+                       make_word1(16'h0001, 16'h0001), 32'(bound_of(a)), 32'(~bound_of(a)));
+    for (int a = 0; a < ARRAYS; a++) begin
+      bit [15:0] lengths [4];
+      lengths = '{bound_of(a), bound_of(a) + 16'd1, ~bound_of(a), ~bound_of(a) + 16'd1};
+      for (int slice = 0; slice < SLICES; slice++) begin
+        for (int k = 0; k < 4; k++) begin
+          bit [12:0] index;
+          index = index_of(slice, 2 * k + a % 2, a * 16 + 9);
+          push(slice, 4'(a), index, OP_METER, lengths[k], cycle + 1);
+          push(slice, 4'(a), index, OP_READ, 0, cycle + 1);
+        end
+      end
     end
     settle();
 
