@@ -153,6 +153,7 @@ module src_top_tb;
   int          target_size;
   bit [12:0]   hot_set       [$];
   bit [3:0]    hot_array     [$];
+  int          hot_mask      [PIPES];
   int          mix_read;
   int          mix_clear;
   int          mix_wrong;
@@ -484,7 +485,7 @@ module src_top_tb;
       return;
     end
     if (traffic == TRAFFIC_RANDOM && pipe_active(p))
-      drive_request(p, random_request());
+      drive_request(p, random_request(p));
     else
       drive_idle(p);
   endfunction
@@ -524,12 +525,22 @@ module src_top_tb;
     return {length, model.stamp_behind(int'(index[1:0]), ticks)};
   endfunction
 
-  function automatic request_t random_request();
+  // Bit k of hot_mask[p] lets pipeline p draw hot index k; a mask of 0 lets it
+  // draw them all.
+  function automatic request_t random_request(int p);
     request_t       r;
     bit [3:0][31:0] d;
     int             pick;
+    int             own [$];
     r.not_before = 0;
-    if (hot_set.size() > 0) begin
+    foreach (hot_set[k])
+      if (hot_mask[p][k])
+        own.push_back(k);
+    if (own.size() > 0) begin
+      pick    = own[rng.below(own.size())];
+      r.index = hot_set[pick];
+      r.array = hot_array[pick];
+    end else if (hot_set.size() > 0) begin
       pick    = rng.below(hot_set.size());
       r.index = hot_set[pick];
       r.array = hot_array[pick];
@@ -580,6 +591,7 @@ module src_top_tb;
     target_size  = 0;
     for (int p = 0; p < PIPES; p++) begin
       load[p]       = 1000;
+      hot_mask[p]   = 0;
       burst_left[p] = 0;
       gap_left[p]   = 0;
     end
@@ -1395,6 +1407,9 @@ module src_top_tb;
   // ---------------------------------------------------------------------------
   // Run: counter and meter limits
   // ---------------------------------------------------------------------------
+  // Descriptors that the limits run leaves free before its fast time base
+  localparam bit [3:0] REFRESH_ARRAYS [8] = '{0, 7, 8, 9, 10, 11, 12, 13};
+
   task automatic limits_layout();
     write_descriptor(0, make_word0(KIND_COUNTER, 13'h0000, 13'h00FF));
     write_descriptor(1, make_word0(KIND_COUNTER, 13'h0800, 13'h0FFF));
@@ -1418,7 +1433,12 @@ module src_top_tb;
     bit [12:0] stale_read [SLICES];
     bit [12:0] idle_meter [SLICES];
     bit [12:0] pacer [SLICES];
+    bit [3:0]  swept_array [$];
+    bit [12:0] swept_index [$];
+    bit [3:0]  kept_array [$];
+    bit [12:0] kept_index [$];
     int        stage;
+    bit        hot;
 
     bring_up();
     limits_layout();
@@ -1507,21 +1527,82 @@ module src_top_tb;
       push(k % PIPES, 6, 13'h1600 + 13'(k), OP_READ, 0, cycle + 1);
     settle();
 
+    // Every descriptor but arrays 1 and 15 becomes a meter array for the
+    // sweep's range lookup, and array 15 a counter array above all of them.
+    // Zero times and bounds leave both TATs at the timestamp. Array 14 holds
+    // only bank 5 of row 44, so that the sweep offers that row to lane 1 alone,
+    // between the lane's updates.
+    foreach (REFRESH_ARRAYS[k])
+      apb_write(12'(16 * REFRESH_ARRAYS[k]),
+                make_word0(KIND_METER, 13'h0180 + 13'(k * 128), 13'h01FF + 13'(k * 128)));
+    apb_write(12'h0E0, make_word0(KIND_METER,   index_of(0, 5, 44), index_of(3, 5, 44)));
+    apb_write(12'h030, make_word0(KIND_METER,   13'h1400, 13'h15FF));
+    apb_write(12'h050, make_word0(KIND_METER,   13'h1C00, 13'h1DFF));
+    apb_write(12'h0F0, make_word0(KIND_COUNTER, 13'h1E00, 13'h1FFF));
+
     // Fast slice time base: TIME_RATE near its top and pacer meters that keep
-    // the timestamps ahead, about 448 ticks per cycle in all. The specification
-    // allows 512 while the lanes are mostly free.
+    // the timestamps ahead, about 496 ticks per cycle in all, under the 512 of
+    // the specification. The pacers carry more than half of it. Those of the
+    // even slices sit in lane 1 and those of the odd slices in lane 0, so that
+    // the timestamps of each lane alone carry the time base of two slices.
     apb_write(ADDR_RATE, 32'h0000_FFFF);
     for (int slice = 0; slice < SLICES; slice++) begin
       stale_read[slice] = index_of(slice, 2, 140);
       idle_meter[slice] = index_of(slice, 6, 141);
-      pacer[slice]      = index_of(slice, 1, 200);
+      pacer[slice]      = index_of(slice, slice % 2 ? 1 : 5, 200);
       push(slice, 2, stale_read[slice], OP_METER, 64, cycle + 1);
       push(slice, 2, idle_meter[slice], OP_METER, 64, cycle + 2);
       push(slice, 1, index_of(slice, 3, 100), OP_COUNT, 1000, cycle + 3);
     end
     settle();
+
+    // Rows that the sweep must clear: one in every bank, one in every other
+    // meter array. Counters above the meter ranges must keep their values.
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int bank = 0; bank < 8; bank++) begin
+        swept_array.push_back(2);
+        swept_index.push_back(index_of(slice, bank, 146));
+      end
+      swept_array.push_back(3);
+      swept_index.push_back(index_of(slice, (slice + 1) % 8, 161));
+      swept_array.push_back(4);
+      swept_index.push_back(index_of(slice, (slice + 3) % 8, 210));
+      swept_array.push_back(5);
+      swept_index.push_back(index_of(slice, (slice + 4) % 8, 230));
+      swept_array.push_back(6);
+      swept_index.push_back(index_of(slice, (slice + 5) % 8, 180));
+      foreach (REFRESH_ARRAYS[k]) begin
+        swept_array.push_back(REFRESH_ARRAYS[k]);
+        swept_index.push_back(13'h0180 + 13'(k * 128) + 13'(((k + slice) % 8) * 4) + 13'(slice));
+      end
+      swept_array.push_back(14);
+      swept_index.push_back(index_of(slice, 5, 44));
+      kept_array.push_back(15);
+      kept_index.push_back(index_of(slice, (2 * slice) % 8, 240));
+      kept_array.push_back(15);
+      kept_index.push_back(index_of(slice, (2 * slice + 1) % 8, 255));
+    end
+    foreach (swept_index[k])
+      push(int'(swept_index[k][1:0]), swept_array[k], swept_index[k], OP_METER, 16'(64 + k), cycle + 1);
+    foreach (kept_index[k])
+      push(int'(kept_index[k][1:0]), kept_array[k], kept_index[k], OP_COUNT, 16'(1000 + k), cycle + 1);
+    settle();
     for (int slice = 0; slice < SLICES; slice++)
       origin[slice] = model.now[slice];
+
+    // From just before the swept rows age into the refresh window until they
+    // are read, two pipelines keep lane 1 of slice 1 busy in every cycle with
+    // counts on two rows of bank 5, and the other two keep lane 0 of slice 2
+    // busy with three rows of bank 2. Their refresh then has to go ahead of the
+    // updates, and the hot rows hold both write-back places of the bank.
+    clear_traffic();
+    add_hot(1, index_of(1, 5, 110));
+    add_hot(1, index_of(1, 5, 111));
+    add_hot(1, index_of(2, 2, 110));
+    add_hot(1, index_of(2, 2, 111));
+    add_hot(1, index_of(2, 2, 112));
+    hot_mask = '{5'b00011, 5'b00011, 5'b11100, 5'b11100};
+    hot      = 0;
 
     stage = 0;
     while (stage < 3) begin
@@ -1531,7 +1612,12 @@ module src_top_tb;
         if (model.now[slice] - origin[slice] < advance)
           advance = model.now[slice] - origin[slice];
         push_stamp(slice, 4, pacer[slice], OP_METER, 64,
-                   24'((model.now[slice] >> 8) + 12288 - rng.below(4)), cycle + 1);
+                   24'((model.now[slice] >> 8) + 15360 - rng.below(4)), cycle + 1);
+      end
+      if (!hot && advance >= AGE_WINDOW - (64'sd1 << 27)) begin
+        traffic = TRAFFIC_RANDOM;
+        hot     = 1;
+        $display("INFO cycle %0d: hot lanes from %0d ticks", cycle, advance >> 8);
       end
       if (stage == 0 && advance >= (64'sd1 << 28)) begin
         for (int slice = 0; slice < SLICES; slice++)
@@ -1540,6 +1626,9 @@ module src_top_tb;
       end else if (stage == 1 && advance >= AGE_CLEARED + (64'sd1 << 27)) begin
         for (int slice = 0; slice < SLICES; slice++)
           push(slice, 2, stale_read[slice], OP_READ, 0, cycle + 2);
+        foreach (swept_index[k])
+          push(int'(swept_index[k][1:0]), swept_array[k], swept_index[k], OP_READ, 0, cycle + 2);
+        traffic = TRAFFIC_OFF;
         $display("INFO cycle %0d: meter rows read after the refresh window", cycle);
         stage = 2;
       end else if (stage == 2 && advance >= (64'sd1 << 31) + (64'sd1 << 28)) begin
@@ -1548,6 +1637,8 @@ module src_top_tb;
           push(slice, 2, idle_meter[slice], OP_READ, 0, cycle + 3);
           push(slice, 1, index_of(slice, 3, 100), OP_READ, 0, cycle + 4);
         end
+        foreach (kept_index[k])
+          push(int'(kept_index[k][1:0]), kept_array[k], kept_index[k], OP_READ, 0, cycle + 4);
         $display("INFO cycle %0d: meter rows used again after %0d ticks", cycle, advance >> 8);
         stage = 3;
       end
