@@ -1689,12 +1689,19 @@ module src_top_tb;
     // Burst bounds of every array in every slice, each met exactly and missed
     // by one. At 1/256 tick per byte the cost is the length itself, and the
     // peak bound is the complement of the committed one.
-    for (int a = 0; a < ARRAYS; a++)
-      write_descriptor(a, make_word0(KIND_METER, 13'(a * 512), 13'(a * 512 + 511)),
-                       make_word1(16'h0001, 16'h0001), 32'(bound_of(a)), 32'(~bound_of(a)));
+    // The bound is taken into a variable first: Verilator evaluated the
+    // function calls inside the list of lengths wrongly.
     for (int a = 0; a < ARRAYS; a++) begin
+      bit [15:0] committed;
+      committed = bound_of(a);
+      write_descriptor(a, make_word0(KIND_METER, 13'(a * 512), 13'(a * 512 + 511)),
+                       make_word1(16'h0001, 16'h0001), {16'h0000, committed}, {16'h0000, ~committed});
+    end
+    for (int a = 0; a < ARRAYS; a++) begin
+      bit [15:0] committed;
       bit [15:0] lengths [4];
-      lengths = '{bound_of(a), bound_of(a) + 16'd1, ~bound_of(a), ~bound_of(a) + 16'd1};
+      committed = bound_of(a);
+      lengths   = '{committed, committed + 16'd1, ~committed, ~committed + 16'd1};
       for (int slice = 0; slice < SLICES; slice++) begin
         for (int k = 0; k < 4; k++) begin
           bit [12:0] index;
