@@ -119,6 +119,10 @@ module src_top_tb;
   // Longest run is about 26,000 cycles
   localparam int WATCHDOG_CYCLES = 60000;
 
+  // Cycles in which a time base at the top TIME_RATE passes 2^22 ticks and
+  // then starts and finishes one more sweep
+  localparam int IDLE_STRETCH   = 24000;
+
   string       test_name;
   int          seed;
   real         period_ns;
@@ -1263,8 +1267,20 @@ module src_top_tb;
   // Run: idle after bring-up
   // ---------------------------------------------------------------------------
   task automatic run_idle();
+    longint written;
     bring_up();
     standard_layout();
+
+    // A descriptor word whose low half would be a fast TIME_RATE, written to
+    // the disabled array 6, and meter rows read at the end of the run. At one
+    // tick per cycle they stay far younger than 2^22 ticks, so the sweep must
+    // leave them and the reads return the stored TATs.
+    apb_write(12'h068, 32'h0000_FFFF);
+    written = cycle;
+    for (int slice = 0; slice < SLICES; slice++)
+      push(slice, 2, index_of(slice, 7 - slice, 150), OP_METER, 1000, cycle + 1);
+    settle(200);
+
     clear_traffic();
     layout_targets();
     traffic = TRAFFIC_RANDOM;
@@ -1276,6 +1292,11 @@ module src_top_tb;
     $display("FIGURE idle_end_ns %.1f", edge_time(cycle));
     for (int slice = 0; slice < SLICES; slice++)
       push(slice, 0, index_of(slice, slice, 5), OP_READ, 0, cycle + 1);
+    settle(200);
+
+    wait_cycles(int'(IDLE_STRETCH - (cycle - written)));
+    for (int slice = 0; slice < SLICES; slice++)
+      push(slice, 2, index_of(slice, 7 - slice, 150), OP_READ, 0, cycle + 1);
     settle(200);
   endtask
 
