@@ -1,0 +1,589 @@
+-- =============================================================================
+-- messages.m
+-- Request and result messages between top and slices
+-- =============================================================================
+--
+-- Reduced size: two pipelines, two slices with one bank and one entry each,
+-- skids of 2, merge queues of 2, 2 credits per bank, 1 result place per
+-- pipeline in each slice, 2 outstanding updates per pipeline (sequence
+-- numbers modulo 2), and a 2-bit count on one watched entry (the other holds
+-- the token OTHER). The lane is one stage that takes the bank head in any
+-- cycle the input allows it and applies the update at issue; lane.m checks
+-- the lane itself. Not modelled: descriptor accesses, the core reset
+-- and clear, the second lane's result-place offset, and the second bank of a
+-- slice (a send of two updates to different banks).
+
+const
+  PIPES          : 2;
+  SLICES         : 2;
+  SKID           : 2;
+  MERGE          : 2;
+  CREDITS        : 2;
+  RESULT_PLACES  : 1;
+  OUTSTANDING    : 2;
+  VALUES         : 4;
+  OTHER          : VALUES;
+  DRAIN_CYCLES   : 16;
+
+  -- design options, turned off one at a time by the fault targets
+  WAKE_AHEAD     : true;
+  RESERVE_RESULT : true;
+
+type
+  pipe_t    : 0..PIPES - 1;
+  slice_t   : 0..SLICES - 1;
+  seq_t     : 0..OUTSTANDING - 1;
+  value_t   : 0..VALUES;
+  skid_n    : 0..SKID;
+  merge_n   : 0..MERGE;
+  credit_n  : 0..CREDITS;
+  result_n  : 0..RESULT_PLACES;
+  out_n     : 0..OUTSTANDING;
+
+  -- data is the reference value after this update, OTHER off the watched entry
+  skid_entry_t : record
+    slice : slice_t;
+    seq   : seq_t;
+    data  : value_t;
+  end;
+
+  update_t : record
+    valid : boolean;
+    pipe  : pipe_t;
+    seq   : seq_t;
+    data  : value_t;
+  end;
+
+  skid_t : record
+    count : skid_n;
+    entry : array [0..SKID - 1] of skid_entry_t;
+    -- older[i][j]: entry j of the other skid is older than entry i
+    older : array [0..SKID - 1] of array [0..SKID - 1] of boolean;
+  end;
+
+  merge_t : record
+    count : merge_n;
+    entry : array [0..MERGE - 1] of update_t;
+  end;
+
+  queue_t : record
+    count : credit_n;
+    entry : array [0..CREDITS - 1] of update_t;
+  end;
+
+  result_t : record
+    count : result_n;
+    seq   : array [0..RESULT_PLACES - 1] of seq_t;
+  end;
+
+var
+  -- top: ports, skids, sequencer
+  ready        : array [pipe_t] of boolean;
+  skid         : array [pipe_t] of skid_t;
+  next_seq     : array [pipe_t] of seq_t;
+  outstanding  : array [pipe_t] of out_n;
+
+  -- top: merge queues, credits, wake, upd_ register
+  merge        : array [slice_t] of merge_t;
+  credit       : array [slice_t] of credit_n;
+  credit_seen  : array [slice_t] of boolean;     -- crd_valid registered at the top
+  wake         : array [slice_t] of boolean;
+  upd          : array [slice_t] of array [0..1] of update_t;
+
+  -- slice: input register, bank queue, lane, credit pulse, result queues
+  input_reg    : array [slice_t] of array [0..1] of update_t;
+  bank_queue   : array [slice_t] of queue_t;
+  lane         : array [slice_t] of update_t;
+  crd_valid    : array [slice_t] of boolean;
+  result_queue : array [slice_t] of array [pipe_t] of result_t;
+  used         : array [slice_t] of array [pipe_t] of 0..RESULT_PLACES + 2;
+
+  -- top: return crossbar and result buffers
+  pick_next    : array [pipe_t] of slice_t;
+  buffer_valid : array [pipe_t] of array [seq_t] of boolean;
+  read_seq     : array [pipe_t] of seq_t;
+
+  -- watched entry: stored value and the reference after every accepted update
+  watch_slice  : slice_t;
+  entry_value  : value_t;
+  reference    : value_t;
+
+  -- cycles with no request and both lanes free, for the progress check
+  quiet        : 0..DRAIN_CYCLES;
+
+-- -----------------------------------------------------------------------------
+-- Helpers
+-- -----------------------------------------------------------------------------
+function count_value(value: value_t): value_t;
+begin
+  if value = OTHER then
+    return OTHER;
+  end;
+  return (value + 1) % VALUES;
+end;
+
+procedure clear_update(var update: update_t);
+begin
+  undefine update;
+  update.valid := false;
+end;
+
+-- some older entry of the other skid for this slice is still behind its head
+function blocked(p: pipe_t; s: slice_t): boolean;
+var q: pipe_t;
+begin
+  q := PIPES - 1 - p;
+  for j := 1 to SKID - 1 do
+    if j < skid[q].count then
+      if skid[q].entry[j].slice = s & skid[p].older[0][j] then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+function eligible(p: pipe_t; s: slice_t): boolean;
+begin
+  return skid[p].count > 0 & skid[p].entry[0].slice = s & !blocked(p, s);
+end;
+
+-- number of eligible heads of other skids that are older (0 or 1 with two pipes)
+function rank(p: pipe_t; s: slice_t): 0..PIPES - 1;
+var q: pipe_t;
+begin
+  q := PIPES - 1 - p;
+  if eligible(q, s) & skid[p].older[0][0] then
+    return 1;
+  end;
+  return 0;
+end;
+
+function seq_in_window(p: pipe_t; seq: seq_t): boolean;
+begin
+  return (seq + OUTSTANDING - read_seq[p]) % OUTSTANDING < outstanding[p];
+end;
+
+-- number of places that hold update (p, seq)
+function holders(p: pipe_t; seq: seq_t): 0..20;
+var count: 0..20;
+begin
+  count := 0;
+  for k := 0 to SKID - 1 do
+    if k < skid[p].count then
+      if skid[p].entry[k].seq = seq then count := count + 1; end;
+    end;
+  end;
+  for s: slice_t do
+    for k := 0 to MERGE - 1 do
+      if k < merge[s].count then
+        if merge[s].entry[k].pipe = p & merge[s].entry[k].seq = seq then count := count + 1; end;
+      end;
+    end;
+    for k := 0 to 1 do
+      if upd[s][k].valid then
+        if upd[s][k].pipe = p & upd[s][k].seq = seq then count := count + 1; end;
+      end;
+      if input_reg[s][k].valid then
+        if input_reg[s][k].pipe = p & input_reg[s][k].seq = seq then count := count + 1; end;
+      end;
+    end;
+    for k := 0 to CREDITS - 1 do
+      if k < bank_queue[s].count then
+        if bank_queue[s].entry[k].pipe = p & bank_queue[s].entry[k].seq = seq then count := count + 1; end;
+      end;
+    end;
+    if lane[s].valid then
+      if lane[s].pipe = p & lane[s].seq = seq then count := count + 1; end;
+    end;
+    for k := 0 to RESULT_PLACES - 1 do
+      if k < result_queue[s][p].count then
+        if result_queue[s][p].seq[k] = seq then count := count + 1; end;
+      end;
+    end;
+  end;
+  if buffer_valid[p][seq] then
+    count := count + 1;
+  end;
+  return count;
+end;
+
+function slice_holds(s: slice_t): 0..CREDITS + 4;
+var count: 0..CREDITS + 4;
+begin
+  count := bank_queue[s].count;
+  for k := 0 to 1 do
+    if upd[s][k].valid then count := count + 1; end;
+    if input_reg[s][k].valid then count := count + 1; end;
+  end;
+  return count;
+end;
+
+function has_head(s: slice_t): boolean;
+begin
+  return bank_queue[s].count > 0 | input_reg[s][0].valid | input_reg[s][1].valid;
+end;
+
+-- -----------------------------------------------------------------------------
+-- Start
+-- -----------------------------------------------------------------------------
+ruleset watched: slice_t do
+startstate "reset"
+begin
+  watch_slice := watched;
+  entry_value := 0;
+  reference := 0;
+  quiet := 0;
+  for p: pipe_t do
+    ready[p] := true;
+    undefine skid[p];
+    skid[p].count := 0;
+    next_seq[p] := 0;
+    outstanding[p] := 0;
+    pick_next[p] := 0;
+    read_seq[p] := 0;
+    for q: seq_t do
+      buffer_valid[p][q] := false;
+    end;
+  end;
+  for s: slice_t do
+    undefine merge[s];
+    merge[s].count := 0;
+    credit[s] := CREDITS;
+    credit_seen[s] := false;
+    wake[s] := false;
+    for k := 0 to 1 do
+      clear_update(upd[s][k]);
+      clear_update(input_reg[s][k]);
+    end;
+    undefine bank_queue[s];
+    bank_queue[s].count := 0;
+    clear_update(lane[s]);
+    crd_valid[s] := false;
+    for p: pipe_t do
+      undefine result_queue[s][p];
+      result_queue[s][p].count := 0;
+      used[s][p] := 0;
+    end;
+  end;
+end;
+end;
+
+-- -----------------------------------------------------------------------------
+-- One clock edge
+-- -----------------------------------------------------------------------------
+-- Inputs: each pipeline's request (0 none, else 1 + slice) and, for each slice,
+-- whether its lane can take the bank head this cycle.
+-- A request to a pipeline that is not ready, and a stall of a lane with no
+-- head, change nothing, so only one of each is explored.
+ruleset request0: 0..SLICES; request1: 0..SLICES; issue0: boolean; issue1: boolean do
+rule "edge"
+  (request0 = 0 | ready[0]) & (request1 = 0 | ready[1])
+  & (issue0 | has_head(0)) & (issue1 | has_head(1))
+==>
+var
+  request    : array [pipe_t] of 0..SLICES;
+  used_before : array [slice_t] of array [pipe_t] of 0..RESULT_PLACES + 2;
+  issue      : array [slice_t] of boolean;
+  accept     : array [pipe_t] of boolean;
+  moves      : array [pipe_t] of boolean;
+  picked     : array [pipe_t] of 0..SLICES;
+  sent       : array [slice_t] of 0..2;
+  issued     : array [slice_t] of boolean;
+  waking     : array [slice_t] of boolean;
+  candidate  : array [0..MERGE + PIPES - 1] of update_t;
+  candidates : 0..MERGE + PIPES;
+  update     : update_t;
+  position   : 0..SKID;
+  q          : pipe_t;
+  s          : slice_t;
+begin
+  request[0] := request0;
+  request[1] := request1;
+  issue[0] := issue0;
+  issue[1] := issue1;
+  used_before := used;
+
+  -- wake for the next cycle, from this cycle's skids, merge queues and transfers
+  for t: slice_t do
+    waking[t] := merge[t].count > 0;
+    for p: pipe_t do
+      for k := 0 to SKID - 1 do
+        if k < skid[p].count then
+          if skid[p].entry[k].slice = t then waking[t] := true; end;
+        end;
+      end;
+      if request[p] = t + 1 & ready[p] then waking[t] := true; end;
+    end;
+  end;
+
+  -- result buffer: in-order read of the head
+  for p: pipe_t do
+    if buffer_valid[p][read_seq[p]] then
+      buffer_valid[p][read_seq[p]] := false;
+      read_seq[p] := (read_seq[p] + 1) % OUTSTANDING;
+      outstanding[p] := outstanding[p] - 1;
+    end;
+  end;
+
+  -- return crossbar: round robin over the ret_ heads, pop in the same cycle
+  for p: pipe_t do
+    picked[p] := SLICES;
+    for k := 0 to SLICES - 1 do
+      if picked[p] = SLICES & result_queue[(pick_next[p] + k) % SLICES][p].count > 0 then
+        picked[p] := (pick_next[p] + k) % SLICES;
+      end;
+    end;
+    if picked[p] != SLICES then
+      s := picked[p];
+      assert !buffer_valid[p][result_queue[s][p].seq[0]] "result for a buffer slot that is still valid";
+      buffer_valid[p][result_queue[s][p].seq[0]] := true;
+      for k: 0..RESULT_PLACES - 1 do
+        if k + 1 < result_queue[s][p].count then
+          result_queue[s][p].seq[k] := result_queue[s][p].seq[k + 1];
+        else
+          undefine result_queue[s][p].seq[k];
+        end;
+      end;
+      result_queue[s][p].count := result_queue[s][p].count - 1;
+      used[s][p] := used[s][p] - 1;
+      pick_next[p] := (s + 1) % SLICES;
+    end;
+  end;
+
+  -- slices: lane result, issue of the bank head, input register
+  for t: slice_t do
+    if lane[t].valid then
+      assert result_queue[t][lane[t].pipe].count < RESULT_PLACES "result queue overflow";
+      result_queue[t][lane[t].pipe].seq[result_queue[t][lane[t].pipe].count] := lane[t].seq;
+      result_queue[t][lane[t].pipe].count := result_queue[t][lane[t].pipe].count + 1;
+    end;
+    clear_update(lane[t]);
+
+    -- the head is the queue's oldest entry, else input slot 0, else slot 1
+    issued[t] := false;
+    if bank_queue[t].count > 0 then
+      update := bank_queue[t].entry[0];
+    elsif input_reg[t][0].valid then
+      update := input_reg[t][0];
+    else
+      update := input_reg[t][1];
+    end;
+    if issue[t] & update.valid then
+      if !RESERVE_RESULT | used_before[t][update.pipe] < RESULT_PLACES then
+        issued[t] := true;
+      end;
+    end;
+    if issued[t] then
+      if t = watch_slice then
+        entry_value := count_value(entry_value);
+        assert entry_value = update.data "result differs from the reference";
+      else
+        assert update.data = OTHER "update carries the watched entry's value";
+      end;
+      lane[t] := update;
+      used[t][update.pipe] := used[t][update.pipe] + 1;
+      if bank_queue[t].count > 0 then
+        for k := 1 to CREDITS - 1 do
+          bank_queue[t].entry[k - 1] := bank_queue[t].entry[k];
+        end;
+        undefine bank_queue[t].entry[CREDITS - 1];
+        bank_queue[t].count := bank_queue[t].count - 1;
+      elsif input_reg[t][0].valid then
+        clear_update(input_reg[t][0]);
+      else
+        clear_update(input_reg[t][1]);
+      end;
+    end;
+
+    for k := 0 to 1 do
+      if input_reg[t][k].valid then
+        assert bank_queue[t].count < CREDITS "bank queue overflow";
+        bank_queue[t].entry[bank_queue[t].count] := input_reg[t][k];
+        bank_queue[t].count := bank_queue[t].count + 1;
+      end;
+      input_reg[t][k] := upd[t][k];
+    end;
+  end;
+
+  -- skids to merge queues and upd_, from the skids before the edge
+  for p: pipe_t do
+    moves[p] := false;
+  end;
+  for t: slice_t do
+    candidates := merge[t].count;
+    for k := 0 to MERGE - 1 do
+      if k < merge[t].count then
+        candidate[k] := merge[t].entry[k];
+      else
+        clear_update(candidate[k]);
+      end;
+    end;
+    for k := MERGE to MERGE + PIPES - 1 do
+      clear_update(candidate[k]);
+    end;
+    for r := 0 to PIPES - 1 do
+      for p: pipe_t do
+        if eligible(p, t) then
+          if rank(p, t) = r & r < MERGE - merge[t].count then
+            moves[p] := true;
+            candidate[candidates].valid := true;
+            candidate[candidates].pipe := p;
+            candidate[candidates].seq := skid[p].entry[0].seq;
+            candidate[candidates].data := skid[p].entry[0].data;
+            candidates := candidates + 1;
+          end;
+        end;
+      end;
+    end;
+
+    -- two slots in order, each with a credit of the bank
+    sent[t] := 0;
+    if candidates >= 1 & credit[t] >= 1 then
+      sent[t] := 1;
+      if candidates >= 2 & credit[t] >= 2 then
+        sent[t] := 2;
+      end;
+    end;
+    for k := 0 to 1 do
+      if k < sent[t] then
+        upd[t][k] := candidate[k];
+      else
+        clear_update(upd[t][k]);
+      end;
+    end;
+    if sent[t] > 0 then
+      assert wake[t] "update sent to a slice whose wake was low in the cycle before";
+    end;
+    -- the counter takes the pulse registered in the cycle before
+    credit[t] := credit[t] - sent[t];
+    if credit_seen[t] then
+      assert credit[t] < CREDITS "credit returned to a full counter";
+      credit[t] := credit[t] + 1;
+    end;
+    credit_seen[t] := crd_valid[t];
+    crd_valid[t] := issued[t];
+
+    assert candidates - sent[t] <= MERGE "merge queue overflow";
+    undefine merge[t];
+    merge[t].count := candidates - sent[t];
+    for k := 0 to MERGE - 1 do
+      if k < merge[t].count then
+        merge[t].entry[k] := candidate[k + sent[t]];
+      end;
+    end;
+  end;
+
+  -- skid pops: shift the entries and the other skid's age marks
+  for p: pipe_t do
+    if moves[p] then
+      q := PIPES - 1 - p;
+      for k := 1 to SKID - 1 do
+        skid[p].entry[k - 1] := skid[p].entry[k];
+        skid[p].older[k - 1] := skid[p].older[k];
+        for i := 0 to SKID - 1 do
+          if i < skid[q].count & k < skid[p].count then
+            skid[q].older[i][k - 1] := skid[q].older[i][k];
+          else
+            undefine skid[q].older[i][k - 1];
+          end;
+        end;
+      end;
+      undefine skid[p].entry[SKID - 1];
+      undefine skid[p].older[SKID - 1];
+      for i := 0 to SKID - 1 do
+        undefine skid[q].older[i][SKID - 1];
+      end;
+      skid[p].count := skid[p].count - 1;
+    end;
+  end;
+
+  -- acceptance: entries already in the other skid are older, and so is the
+  -- lower pipeline's entry of the same edge, written first
+  for p: pipe_t do
+    accept[p] := request[p] != 0 & ready[p];
+  end;
+  for p: pipe_t do
+    if accept[p] then
+      q := PIPES - 1 - p;
+      assert skid[p].count < SKID "skid overflow";
+      position := skid[p].count;
+      skid[p].entry[position].slice := request[p] - 1;
+      skid[p].entry[position].seq := next_seq[p];
+      if request[p] - 1 = watch_slice then
+        reference := count_value(reference);
+        skid[p].entry[position].data := reference;
+      else
+        skid[p].entry[position].data := OTHER;
+      end;
+      for j := 0 to SKID - 1 do
+        if j < skid[q].count then
+          skid[p].older[position][j] := true;
+          skid[q].older[j][position] := false;
+        end;
+      end;
+      skid[p].count := skid[p].count + 1;
+      next_seq[p] := (next_seq[p] + 1) % OUTSTANDING;
+      assert outstanding[p] < OUTSTANDING "more updates outstanding than sequence numbers";
+      outstanding[p] := outstanding[p] + 1;
+    end;
+  end;
+
+  -- registered ready and wake
+  for p: pipe_t do
+    ready[p] := skid[p].count < SKID & outstanding[p] < OUTSTANDING;
+  end;
+  -- without the lead, wake rises only with the update itself
+  for t: slice_t do
+    if WAKE_AHEAD then
+      wake[t] := waking[t];
+    else
+      wake[t] := sent[t] > 0;
+    end;
+  end;
+
+  if request0 = 0 & request1 = 0 & issue0 & issue1 then
+    if quiet < DRAIN_CYCLES then
+      quiet := quiet + 1;
+    end;
+  else
+    quiet := 0;
+  end;
+end;
+end;
+
+-- -----------------------------------------------------------------------------
+-- Checks
+-- -----------------------------------------------------------------------------
+invariant "every outstanding update held by exactly one place"
+  forall p: pipe_t do
+    forall q: seq_t do
+      holders(p, q) = (seq_in_window(p, q) ? 1 : 0)
+    end
+  end;
+
+invariant "credits plus updates in the slice equal the bank queue size"
+  forall s: slice_t do
+    credit[s] + slice_holds(s) + (crd_valid[s] ? 1 : 0) + (credit_seen[s] ? 1 : 0) = CREDITS
+  end;
+
+invariant "result places match results held and in the lane"
+  forall s: slice_t do
+    forall p: pipe_t do
+      used[s][p] = result_queue[s][p].count + (lane[s].valid & lane[s].pipe = p ? 1 : 0)
+      & used[s][p] <= RESULT_PLACES
+    end
+  end;
+
+invariant "skid age marks agree"
+  forall i: 0..SKID - 1 do
+    forall j: 0..SKID - 1 do
+      i >= skid[0].count | j >= skid[1].count | skid[0].older[i][j] != skid[1].older[j][i]
+    end
+  end;
+
+-- Progress: after DRAIN_CYCLES cycles with no request and the lanes free,
+-- every accepted update has left its result port.
+invariant "all results return"
+  quiet < DRAIN_CYCLES
+  | forall p: pipe_t do outstanding[p] = 0 end;

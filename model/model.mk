@@ -1,0 +1,94 @@
+# =============================================================================
+# model.mk
+# Murphi model checks and the queue cycle model
+# =============================================================================
+
+MODEL_DIR     := model
+MODEL_BUILD   ?= build/models
+MODEL_THREADS ?= 4
+RUMUR         ?= rumur
+MODEL_CC      ?= cc
+MODEL_CXX     ?= g++
+
+MODEL_NAMES   := lane messages
+
+# Each fault target turns one design option off and must end in its own check
+# failing: option, expected message.
+FAULT_r4      := lane     DRAIN_PINNED    coalescing op found no place for its row
+FAULT_r7      := lane     FORWARD_BY_BANK value differs from the reference
+FAULT_r1      := messages WAKE_AHEAD      wake was low in the cycle before
+FAULT_result  := messages RESERVE_RESULT  result places match results held
+MODEL_FAULTS  := r4 r7 r1 result
+
+.PHONY: model model-faults queue-model $(addprefix model-,$(MODEL_NAMES)) \
+        $(addprefix model-fault-,$(MODEL_FAULTS))
+
+# -----------------------------------------------------------------------------
+# Main models
+# -----------------------------------------------------------------------------
+model: $(addprefix model-,$(MODEL_NAMES))
+
+$(MODEL_BUILD)/%.c: $(MODEL_DIR)/%.m
+	@mkdir -p $(MODEL_BUILD)
+	$(RUMUR) --threads $(MODEL_THREADS) --pack-state off --output $@ $<
+
+$(MODEL_BUILD)/%.bin: $(MODEL_BUILD)/%.c
+	$(MODEL_CC) -O2 -mcx16 -o $@ $< -lpthread
+
+$(addprefix model-,$(MODEL_NAMES)): model-%: $(MODEL_BUILD)/%.bin
+	./$< > $(MODEL_BUILD)/$*.log 2>&1 || { tail -n 40 $(MODEL_BUILD)/$*.log; exit 1; }
+	@grep -E 'states, |No error found' $(MODEL_BUILD)/$*.log
+
+# -----------------------------------------------------------------------------
+# Fault variants
+# -----------------------------------------------------------------------------
+# Build and run the variant of fault $(1); the recipe line fails when the
+# checker finds an error, as it should.
+define model_fault_run
+mkdir -p $(MODEL_BUILD)
+sed 's/^\( *$(word 2,$(FAULT_$(1))) *\): *true;/\1: false;/' \
+    $(MODEL_DIR)/$(word 1,$(FAULT_$(1))).m > $(MODEL_BUILD)/fault_$(1).m
+grep -q '^ *$(word 2,$(FAULT_$(1))) *: false;' $(MODEL_BUILD)/fault_$(1).m
+$(RUMUR) --threads $(MODEL_THREADS) --pack-state off \
+    --output $(MODEL_BUILD)/fault_$(1).c $(MODEL_BUILD)/fault_$(1).m
+$(MODEL_CC) -O2 -mcx16 -o $(MODEL_BUILD)/fault_$(1).bin $(MODEL_BUILD)/fault_$(1).c -lpthread
+./$(MODEL_BUILD)/fault_$(1).bin > $(MODEL_BUILD)/fault_$(1).log 2>&1
+endef
+
+# model-fault-NAME fails when its fault is caught.
+$(addprefix model-fault-,$(MODEL_FAULTS)): model-fault-%:
+	$(call model_fault_run,$*)
+
+# model-faults passes only when every variant fails on its expected check.
+model-faults:
+	@rm -f $(addprefix $(MODEL_BUILD)/fault_,$(addsuffix .log,$(MODEL_FAULTS)))
+	@status=0; \
+	$(foreach fault,$(MODEL_FAULTS),\
+	  ( $(subst $(newline), && ,$(call model_fault_run,$(fault))) ) > /dev/null 2>&1; \
+	  if grep -q '$(wordlist 3,20,$(FAULT_$(fault)))' $(MODEL_BUILD)/fault_$(fault).log 2> /dev/null; then \
+	    echo "fault $(fault): caught, $$(grep -m1 -E 'states, ' $(MODEL_BUILD)/fault_$(fault).log | sed 's/^[[:space:]]*//')"; \
+	  else \
+	    echo "fault $(fault): not caught or not run, see $(MODEL_BUILD)/fault_$(fault).log"; status=1; \
+	  fi;) \
+	exit $$status
+
+define newline
+
+
+endef
+
+# -----------------------------------------------------------------------------
+# Queue cycle model
+# -----------------------------------------------------------------------------
+QUEUE_CYCLES ?= 1000000
+
+$(MODEL_BUILD)/queue_sim: $(MODEL_DIR)/queue_sim.cpp
+	@mkdir -p $(MODEL_BUILD)
+	$(MODEL_CXX) -O2 -std=c++17 -Wall -Wextra -o $@ $<
+
+queue-model: $(MODEL_BUILD)/queue_sim
+	$< --workload single --cycles 10000
+	$< --workload uniform --cycles $(QUEUE_CYCLES)
+	$< --workload hot --cycles $(QUEUE_CYCLES)
+	$< --workload uniform --cycles $(QUEUE_CYCLES) --lanes 1
+	$< --workload uniform --cycles $(QUEUE_CYCLES) --result-depth 4
