@@ -81,14 +81,29 @@ endef
 # Queue cycle model
 # -----------------------------------------------------------------------------
 QUEUE_CYCLES ?= 1000000
+QUEUE_SEEDS  ?= 1 2 3 4 5 6 7 8 9 10 11 12
+QUEUE_TRIALS ?= 1 2 3 4 5 6 7 8
+QUEUE_LONG   ?= 10000000
 
 $(MODEL_BUILD)/queue_sim: $(MODEL_DIR)/queue_sim.cpp
 	@mkdir -p $(MODEL_BUILD)
 	$(MODEL_CXX) -O2 -std=c++17 -Wall -Wextra -o $@ $<
 
+# Planned sizes first, then the review's result queues of 4, then size trials.
 queue-model: $(MODEL_BUILD)/queue_sim
-	$< --workload single --cycles 10000
+	$< --workload single --cycles 10000 --brief
 	$< --workload uniform --cycles $(QUEUE_CYCLES)
-	$< --workload hot --cycles $(QUEUE_CYCLES)
-	$< --workload uniform --cycles $(QUEUE_CYCLES) --lanes 1
-	$< --workload uniform --cycles $(QUEUE_CYCLES) --result-depth 4
+	for seed in $(QUEUE_SEEDS); do $< --cycles $(QUEUE_CYCLES) --seed $$seed --brief; done
+	$< --cycles $(QUEUE_LONG) --brief
+	$< --workload hot --cycles $(QUEUE_CYCLES) --brief
+	$< --workload hot --cycles $(QUEUE_CYCLES) --place-per-update --brief
+	$< --workload bank --cycles $(QUEUE_CYCLES) --brief
+	$< --cycles $(QUEUE_CYCLES) --lanes 1 --brief
+	$< --cycles $(QUEUE_CYCLES) --lanes 3 --brief
+	for seed in $(QUEUE_TRIALS); do $< --cycles $(QUEUE_CYCLES) --seed $$seed --result-depth 4 --brief; done
+	for seed in $(QUEUE_TRIALS); do \
+	  $< --cycles $(QUEUE_CYCLES) --seed $$seed --credits 10 --brief; \
+	  $< --cycles $(QUEUE_CYCLES) --seed $$seed --credits 8 --wb-depth 3 --brief; \
+	  $< --cycles $(QUEUE_CYCLES) --seed $$seed --credits 8 --merge-depth 12 --brief; \
+	  $< --cycles $(QUEUE_CYCLES) --seed $$seed --credits 8 --brief; \
+	done
