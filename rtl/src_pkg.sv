@@ -34,8 +34,8 @@ package src_pkg;
   // ---------------------------------------------------------------------------
   localparam int SKID_DEPTH   = 3;
   localparam int MERGE_DEPTH  = 8;
-  localparam int BANK_CREDITS = 6;
-  localparam int BANK_DEPTH   = 6;
+  localparam int BANK_CREDITS = 10;
+  localparam int BANK_DEPTH   = 10;
   localparam int WB_DEPTH     = 2;
   localparam int RESULT_DEPTH = 8;
   localparam int OUTSTANDING  = 64;
