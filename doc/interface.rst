@@ -458,7 +458,7 @@ Cycle k is the cycle that follows edge k. The top keeps the rules below, and the
 them.
 
 * The top sends at most two updates per cycle, in acceptance order, and only with a credit for
-  the bank. It holds 6 credits per bank after a core reset and regains one for each
+  the bank. It holds 10 credits per bank after a core reset and regains one for each
   `crd_valid` pulse.
 * `wake` is high in the cycle before each cycle in which `upd_valid` or `dsc_valid` is high. It
   may be high in other cycles too.

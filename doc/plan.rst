@@ -80,7 +80,7 @@ APB block and descriptor path   top    APB3 slave, crossing to `clk`, descriptor
 Resets, clock gates, scan       top    synchronizers, gates, test multiplexers                       500
 Repair, hold and clock buffers  top    added by the flow                                             4,000
 **Top total**                                                                                        **16,000**
-Bank front end                  slice  input register, bank queues of 6, lane arbiters, SRAMs        7,000
+Bank front end                  slice  input register, bank queues of 10, lane arbiters, SRAMs       7,000
 Write-back buffers              slice  2 places per bank, coalescing by row                          2,000
 Descriptor table                slice  16 descriptors, one read port per lane                        3,500
 Meter refresh                   slice  time base, sweep of meter rows in free lane cycles            500
@@ -214,25 +214,30 @@ Skid                    3 per pipeline   holds updates while older ones for the 
 Merge queue             8 per slice      a group of up to 4 heads moves in while 4 places are free, and
                                          up to 2 leave per clock with credits. The other 4 places hold
                                          updates that wait for credits.
-Bank queue and credits  6 per bank       credit round trip of 5 cycles (sent at edge 1, returned by
+Bank queue and credits  10 per bank      credit round trip of 5 cycles (sent at edge 1, returned by
                                          `crd_valid` after edge 3, registered at the top at edge 4,
-                                         counted at edge 5, used again for a send at edge 6), plus one
+                                         counted at edge 5, used again for a send at edge 6), plus a
+                                         burst of uniform traffic to one bank, which outlasted 6 in
+                                         the queue model (run ``queue_model``)
 Write-back buffer       2 per bank       one place for a hot row and one draining
 Result queue            8 per pipeline   the `ret_` head counts as one. A lane issues only while the
                                          reservation counter of the pipeline (head, queue and updates
                                          in R, E and W) leaves a place. With 4 places the review's
                                          cycle model held 3.9992 updates per clock over 10^6 cycles
-                                         (design review R6), and the queue model must show no stall
-                                         with 8.
+                                         (design review R6). With 8, and bank queues of 10, the queue
+                                         model ran 10^6 uniform cycles with no stall.
 Outstanding updates     64 per pipeline  9 cycles of uncontended latency leave 55 cycles of queueing
                                          before `ready` falls. The 6-bit sequence number addresses the
                                          64 entries of the result buffer.
 ======================  ===============  ==============================================================
 
 A bank that receives one update per clock (one hot counter index) needs as many credits as the
-credit round trip, so 6 credits keep it busy with one to spare. The queue model must show the
-uniform workload for at least 10^6 cycles with no stall, because a stall that comes every 20,000
-cycles cannot be seen in a short bench window.
+credit round trip, so 6 credits would keep it busy with one to spare. Uniform traffic needs more,
+because a bank takes distinct rows at only about 0.4 per clock (one port for reads and drains)
+and a burst to one bank stops the in-order merge queue of its slice. With 6 the queue model
+stalled the uniform workload within 10^6 cycles in every seed, and with 10 it ran 10^6 cycles
+with no stall (run ``queue_model``). A stall that comes every few hundred thousand cycles cannot
+be seen in a short bench window.
 
 6. Floorplan
 ============
