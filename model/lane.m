@@ -20,7 +20,7 @@ const
   CREDITS          : 1;
   PLACES           : 2;
   REFRESH          : true;
-  DRAIN_CYCLES     : 12;
+  DRAIN_CYCLES     : 5;
 
   -- design options, turned off one at a time by the fault targets
   FORWARD_BY_BANK  : true;
@@ -453,8 +453,8 @@ invariant "stored value equals the reference"
   end;
 
 -- Progress: with no input for DRAIN_CYCLES cycles, the lane and its buffers
--- are empty. A rumur liveness property would say the same without a bound but
--- takes far longer to prove.
+-- are empty. 5 is the smallest bound that holds. A liveness property would
+-- need no bound but took rumur far longer than five minutes to prove.
 invariant "lane drains"
   quiet < DRAIN_CYCLES
   | (!input_reg.valid & !stage_r.valid & !stage_e.valid & !stage_w.valid

@@ -23,7 +23,7 @@ const
   OUTSTANDING    : 2;
   VALUES         : 4;
   OTHER          : VALUES;
-  DRAIN_CYCLES   : 16;
+  DRAIN_CYCLES   : 12;
 
   -- design options, turned off one at a time by the fault targets
   WAKE_AHEAD     : true;
@@ -583,7 +583,8 @@ invariant "skid age marks agree"
   end;
 
 -- Progress: after DRAIN_CYCLES cycles with no request and the lanes free,
--- every accepted update has left its result port.
+-- every accepted update has left its result port. 12 is the smallest bound
+-- that holds.
 invariant "all results return"
   quiet < DRAIN_CYCLES
   | forall p: pipe_t do outstanding[p] = 0 end;
