@@ -106,4 +106,5 @@ queue-model: $(MODEL_BUILD)/queue_sim
 	  $< --cycles $(QUEUE_CYCLES) --seed $$seed --credits 8 --wb-depth 3 --brief; \
 	  $< --cycles $(QUEUE_CYCLES) --seed $$seed --credits 8 --merge-depth 12 --brief; \
 	  $< --cycles $(QUEUE_CYCLES) --seed $$seed --credits 8 --brief; \
+	  $< --cycles $(QUEUE_CYCLES) --seed $$seed --result-depth 12 --brief; \
 	done

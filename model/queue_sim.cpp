@@ -560,9 +560,9 @@ void Cluster::dump(long cycle) const {
 void Cluster::report() const {
   double rate = static_cast<double>(accepted) / static_cast<double>(cfg.cycles);
   if (cfg.brief) {
-    std::printf("%-8s lanes %d  credits %d  merge %d  wb %d  results %d  seed %-3llu  rate %.5f  "
-                "first stall %-7s  latency %.1f/%ld  outstanding %d\n",
-                cfg.workload.c_str(), cfg.lanes, cfg.credits, cfg.merge_depth, cfg.wb_depth,
+    std::printf("%-8s cycles %-8ld  lanes %d  credits %-2d  merge %-2d  wb %d  results %d  seed %-3llu  "
+                "rate %.5f  first stall %-7s  latency %.1f/%ld  outstanding %d\n",
+                cfg.workload.c_str(), cfg.cycles, cfg.lanes, cfg.credits, cfg.merge_depth, cfg.wb_depth,
                 cfg.result_depth, static_cast<unsigned long long>(cfg.seed), rate,
                 first_stall ? std::to_string(first_stall).c_str() : "none",
                 delivered ? static_cast<double>(latency_sum) / static_cast<double>(delivered) : 0.0,
