@@ -277,8 +277,9 @@ if {$level eq "src_slice"} {
   check macro.orientation $channel_ok \
     "banks 0-3 and 4-7 face one channel each: [join $widths {, }]"
 
-  # Lane registers, by the RTL's instance names, centred in the channel's
-  # width and near its open (south) end.
+  # Lane stage registers, by the RTL's instance names, centred in the channel's
+  # width and near its open (south) end. The write-back places belong inside
+  # the channel beside their banks, so they are left out of the centre.
   dict for {lane channel} $channels {
     lassign $channel x0 x1 mouth
     set pattern [format {^g_lane\\?\[%d\\?\]} $lane]
@@ -287,6 +288,7 @@ if {$level eq "src_slice"} {
     set sum_y 0.0
     foreach inst $cells {
       if {[regexp $pattern [$inst getName]]
+          && ![string match {*g_writeback*} [$inst getName]]
           && [[$inst getMaster] isSequential]} {
         set box [$inst getBBox]
         incr count
