@@ -22,9 +22,9 @@ Run                        Stage reached               WNS          TNS     Hold
 ``place_src_top_1``        detailed placement, top     +5.0 ps      0       +11.4 ps    0.099      n/a     die 316.49 x 372.60 um
 ``place_src_slice_2``      detailed placement, slice   +26.4 ps     0       not given   0.099      n/a     die 144.23 x 157.14 um
                            and top                     (top +31.6)                                         (top 301.5 x 356.4 um)
-``place_src_slice_3``      detailed placement, slice   -13.6 ps     -13.6   not given   0.099      n/a     die 151.09 x 164.43 um
-                           and top, bank queues of 10  (top -4.2)   (top                           (top 315.20 x 370.98 um)
-                                                                    -4.9)
+``place_src_slice_3``
+
+
 =========================  ==========================  ===========  ======  ==========  =========  ======  ==================================
 
 Slacks of the synthesis runs are the synthesis tool's own estimates. Hold before the clock
