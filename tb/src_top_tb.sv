@@ -1551,12 +1551,12 @@ module src_top_tb;
     // Every descriptor but arrays 1 and 15 becomes a meter array for the
     // sweep's range lookup, and array 15 a counter array above all of them.
     // Zero times and bounds leave both TATs at the timestamp. Array 14 holds
-    // only bank 5 of row 44, so that the sweep offers that row to lane 1 alone,
+    // only bank 6 of row 44, so that the sweep offers that row to lane 1 alone,
     // between the lane's updates.
     foreach (REFRESH_ARRAYS[k])
       apb_write(12'(16 * REFRESH_ARRAYS[k]),
                 make_word0(KIND_METER, 13'h0180 + 13'(k * 128), 13'h01FF + 13'(k * 128)));
-    apb_write(12'h0E0, make_word0(KIND_METER,   index_of(0, 5, 44), index_of(3, 5, 44)));
+    apb_write(12'h0E0, make_word0(KIND_METER,   index_of(0, 6, 44), index_of(3, 6, 44)));
     apb_write(12'h030, make_word0(KIND_METER,   13'h1400, 13'h15FF));
     apb_write(12'h050, make_word0(KIND_METER,   13'h1C00, 13'h1DFF));
     apb_write(12'h0F0, make_word0(KIND_COUNTER, 13'h1E00, 13'h1FFF));
@@ -1597,7 +1597,7 @@ module src_top_tb;
         swept_index.push_back(13'h0180 + 13'(k * 128) + 13'(((k + slice) % 8) * 4) + 13'(slice));
       end
       swept_array.push_back(14);
-      swept_index.push_back(index_of(slice, 5, 44));
+      swept_index.push_back(index_of(slice, 6, 44));
       kept_array.push_back(15);
       kept_index.push_back(index_of(slice, (2 * slice) % 8, 240));
       kept_array.push_back(15);
@@ -1613,12 +1613,12 @@ module src_top_tb;
 
     // From just before the swept rows age into the refresh window until they
     // are read, two pipelines keep lane 1 of slice 1 busy in every cycle with
-    // counts on two rows of bank 5, and the other two keep lane 0 of slice 2
+    // counts on two rows of bank 6, and the other two keep lane 0 of slice 2
     // busy with three rows of bank 2. Their refresh then has to go ahead of the
     // updates, and the hot rows hold both write-back places of the bank.
     clear_traffic();
-    add_hot(1, index_of(1, 5, 110));
-    add_hot(1, index_of(1, 5, 111));
+    add_hot(1, index_of(1, 6, 110));
+    add_hot(1, index_of(1, 6, 111));
     add_hot(1, index_of(2, 2, 110));
     add_hot(1, index_of(2, 2, 111));
     add_hot(1, index_of(2, 2, 112));
