@@ -144,7 +144,7 @@ begin
   return taken;
 end;
 
--- issue rule 1: a row with a place or an op in flight coalesces, else it needs a place
+-- A row with a place or an op in flight coalesces, else it needs a place.
 function coalesces(bank: bank_t; row: row_t): boolean;
 begin
   return place_of(bank, row) != PLACES | in_flight(bank, row);
@@ -155,7 +155,7 @@ begin
   return coalesces(bank, row) | places_taken(bank) < PLACES;
 end;
 
--- head of a bank: its queue, else the input register (bypass)
+-- bank head, with the input register bypass
 function has_head(bank: bank_t): boolean;
 begin
   return bank_queue[bank].count > 0 | (input_reg.valid & input_reg.bank = bank);
@@ -240,7 +240,7 @@ var
   bank         : bank_t;
   row          : row_t;
 begin
-  -- issue choice: round robin over ready heads, else the refresh op if offered
+  -- round-robin issue, refresh in a free cycle
   issue_any := false;
   issue_bank := BANKS;
   for k := 1 to BANKS do
@@ -270,7 +270,7 @@ begin
     read_alloc := !coalesces(read_bank, read_row);
   end;
 
-  -- drain choice: bank not read, place 0 first, row not in flight
+  -- drain choice
   for b: bank_t do
     drain[b] := PLACES;
     if read_bank != b then
@@ -284,7 +284,7 @@ begin
     end;
   end;
 
-  -- R to E: op in W, then the bank's place, then the SRAM read
+  -- forwarding into E
   if stage_r.valid then
     bank := stage_r.bank;
     row := stage_r.row;
@@ -299,7 +299,7 @@ begin
     e_loop := forward_match(stage_e.valid, stage_e.bank, stage_e.row, bank, row);
   end;
 
-  -- E to W: execute, the loop takes w_entry of the op ahead
+  -- execute with the loop
   if stage_e.valid then
     if stage_e.fwd_loop then
       w_data := stage_w.data;
@@ -399,7 +399,7 @@ begin
       stage_r.expect := OTHER;
     end;
   end;
-  -- input register: a leftover goes into its bank queue, then the new slot
+  -- input register and bank queue
   if input_reg.valid then
     bank := input_reg.bank;
     assert bank_queue[bank].count < CREDITS "bank queue overflow";

@@ -57,7 +57,7 @@ type
   skid_t : record
     count : skid_n;
     entry : array [0..SKID - 1] of skid_entry_t;
-    -- older[i][j]: entry j of the other skid is older than entry i
+    -- older[i][j] is set when entry j of the other skid is older than entry i
     older : array [0..SKID - 1] of array [0..SKID - 1] of boolean;
   end;
 
@@ -77,20 +77,20 @@ type
   end;
 
 var
-  -- top: ports, skids, sequencer
+  -- ports, skids and sequencer
   ready        : array [pipe_t] of boolean;
   skid         : array [pipe_t] of skid_t;
   next_seq     : array [pipe_t] of seq_t;
   outstanding  : array [pipe_t] of out_n;
 
-  -- top: merge queues, credits, wake, upd_ register
+  -- merge queues, credits, wake and upd_ register
   merge        : array [slice_t] of merge_t;
   credit       : array [slice_t] of credit_n;
   credit_seen  : array [slice_t] of boolean;     -- crd_valid registered at the top
   wake         : array [slice_t] of boolean;
   upd          : array [slice_t] of array [0..1] of update_t;
 
-  -- slice: input register, bank queue, lane, credit pulse, result queues
+  -- slice side
   input_reg    : array [slice_t] of array [0..1] of update_t;
   bank_queue   : array [slice_t] of queue_t;
   lane         : array [slice_t] of update_t;
@@ -98,12 +98,12 @@ var
   result_queue : array [slice_t] of array [pipe_t] of result_t;
   used         : array [slice_t] of array [pipe_t] of 0..RESULT_PLACES + 2;
 
-  -- top: return crossbar and result buffers
+  -- return crossbar and result buffers
   pick_next    : array [pipe_t] of slice_t;
   buffer_valid : array [pipe_t] of array [seq_t] of boolean;
   read_seq     : array [pipe_t] of seq_t;
 
-  -- watched entry: stored value and the reference after every accepted update
+  -- watched entry and its reference value
   watch_slice  : slice_t;
   entry_value  : value_t;
   reference    : value_t;
@@ -317,7 +317,7 @@ begin
     end;
   end;
 
-  -- result buffer: in-order read of the head
+  -- result buffer read
   for p: pipe_t do
     if buffer_valid[p][read_seq[p]] then
       buffer_valid[p][read_seq[p]] := false;
@@ -326,7 +326,7 @@ begin
     end;
   end;
 
-  -- return crossbar: round robin over the ret_ heads, pop in the same cycle
+  -- return crossbar
   for p: pipe_t do
     picked[p] := SLICES;
     for k := 0 to SLICES - 1 do
@@ -351,7 +351,7 @@ begin
     end;
   end;
 
-  -- slices: lane result, issue of the bank head, input register
+  -- slices
   for t: slice_t do
     if lane[t].valid then
       assert result_queue[t][lane[t].pipe].count < RESULT_PLACES "result queue overflow";
@@ -474,7 +474,7 @@ begin
     end;
   end;
 
-  -- skid pops: shift the entries and the other skid's age marks
+  -- skid pops and age marks
   for p: pipe_t do
     if moves[p] then
       q := PIPES - 1 - p;

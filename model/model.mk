@@ -95,6 +95,7 @@ queue-model: $(MODEL_BUILD)/queue_sim
 	$< --workload uniform --cycles $(QUEUE_CYCLES)
 	for seed in $(QUEUE_SEEDS); do $< --cycles $(QUEUE_CYCLES) --seed $$seed --brief; done
 	$< --cycles $(QUEUE_LONG) --brief
+	$< --cycles $(QUEUE_LONG) --credits 8 --wb-depth 3 --brief
 	$< --workload hot --cycles $(QUEUE_CYCLES) --brief
 	$< --workload hot --cycles $(QUEUE_CYCLES) --place-per-update --brief
 	$< --workload bank --cycles $(QUEUE_CYCLES) --brief

@@ -174,7 +174,7 @@ class Cluster {
   const Config &cfg;
   std::mt19937_64 random;
 
-  // top: ports, skids, sequencer
+  // ports, skids and sequencer
   std::array<bool, PIPES>               offer_valid{};
   std::array<Update, PIPES>             offer{};
   std::array<bool, PIPES>               ready{};
@@ -183,13 +183,13 @@ class Cluster {
   std::array<int, PIPES>                outstanding{};
   uint64_t                              next_stamp = 0;
 
-  // top: merge queues, credits, upd_ register
+  // merge queues, credits and upd_ register
   std::array<std::deque<Update>, SLICES>                     merge;
   std::array<std::array<int, BANKS>, SLICES>                 credit{};
   std::vector<std::array<std::array<int, BANKS>, SLICES>>    credit_arrivals;
   std::array<std::vector<Update>, SLICES>                    upd;
 
-  // slice: input register, bank queues, lanes, write-back, result queues
+  // slice side
   std::array<std::vector<Update>, SLICES>                             input;
   std::array<std::array<std::deque<Update>, BANKS>, SLICES>           bank_queue;
   std::array<std::array<std::array<Stage, LANE_STAGES>, 3>, SLICES>   lane{};
@@ -197,7 +197,7 @@ class Cluster {
   std::array<std::array<ResultQueue, PIPES>, SLICES>                  result_queue;
   std::array<std::array<int, 3>, SLICES>                              last_grant{};
 
-  // top: return crossbar and result buffers
+  // return crossbar and result buffers
   std::array<int, PIPES>                          pick_next{};
   std::array<std::array<bool, SEQUENCES>, PIPES>  result_valid{};
   std::array<std::array<Update, SEQUENCES>, PIPES> result_entry{};
@@ -236,7 +236,7 @@ class Cluster {
 };
 
 // -----------------------------------------------------------------------------
-// One slice edge: landing, drain, issue, queue writes
+// One slice edge
 // -----------------------------------------------------------------------------
 void Cluster::slice_edge(int s, std::array<std::array<int, BANKS>, SLICES> &returns) {
   auto &lanes = lane[s];
@@ -266,7 +266,7 @@ void Cluster::slice_edge(int s, std::array<std::array<int, BANKS>, SLICES> &retu
       }
       if (!head) continue;
 
-      // write-back place: a row with a place or an op in flight shares it
+      // a row with a place or an op in flight shares the place
       const WriteBack &buffer = wb[s][b];
       bool hit = buffer.find(head->row, cfg.wb_depth) >= 0;
       for (const Stage &stage : lanes[l])
@@ -274,7 +274,7 @@ void Cluster::slice_edge(int s, std::array<std::array<int, BANKS>, SLICES> &retu
       if (cfg.place_per_update) hit = false;
       bool wb_room = hit || buffer.taken(cfg.wb_depth) < cfg.wb_depth;
 
-      // result place: lane l leaves the last l places to the lower lanes
+      // lane l leaves the last l result places to the lower lanes
       const ResultQueue &queue = result_queue[s][head->pipe];
       int used = static_cast<int>(queue.entries.size()) + queue.reserved;
       bool result_room = used + l < cfg.result_depth;
@@ -288,7 +288,7 @@ void Cluster::slice_edge(int s, std::array<std::array<int, BANKS>, SLICES> &retu
     if (issue_bank[l] >= 0) last_grant[s][l] = issue_bank[l];
   }
 
-  // drain choice: bank not read this edge, place 0 first, no op of the row in flight
+  // drain choice
   std::array<int, BANKS> drain_place;
   drain_place.fill(-1);
   for (int b = 0; b < BANKS; ++b) {
@@ -304,7 +304,7 @@ void Cluster::slice_edge(int s, std::array<std::array<int, BANKS>, SLICES> &retu
     }
   }
 
-  // landing: coalesce into the row's place, else take a place invalid before the edge
+  // landing in the write-back buffer and result queue
   for (int l = 0; l < cfg.lanes; ++l) {
     Stage &last = lanes[l][LANE_STAGES - 1];
     if (!last.valid) continue;
@@ -369,7 +369,7 @@ void Cluster::slice_edge(int s, std::array<std::array<int, BANKS>, SLICES> &retu
 }
 
 // -----------------------------------------------------------------------------
-// Top send: skids to merge queues and upd_ registers
+// Skids to merge queues and upd_ registers
 // -----------------------------------------------------------------------------
 void Cluster::top_send(std::array<std::array<int, BANKS>, SLICES> &credit_now) {
   std::array<bool, PIPES> leaves{};
@@ -387,7 +387,7 @@ void Cluster::top_send(std::array<std::array<int, BANKS>, SLICES> &credit_now) {
       eligible.push_back(item.second);
     }
 
-    // movers: eligible heads whose rank fits the places free before the edge
+    // movers fit the places free before the edge
     int free_places = cfg.merge_depth - static_cast<int>(merge[s].size());
     int movers = std::min({static_cast<int>(eligible.size()), free_places, cfg.merge_writes});
 
@@ -475,7 +475,7 @@ void Cluster::step(long cycle) {
       peak.result_used = std::max(peak.result_used, held + queue.reserved);
     }
 
-  // credits: a return is counted by the top credit_delay edges after the issue
+  // credit returns
   auto &arriving = credit_arrivals[cycle % credit_arrivals.size()];
   std::array<std::array<int, BANKS>, SLICES> credit_now = credit;
   top_send(credit_now);
