@@ -64,7 +64,7 @@ model-faults:
 	@rm -f $(addprefix $(MODEL_BUILD)/fault_,$(addsuffix .log,$(MODEL_FAULTS)))
 	@status=0; \
 	$(foreach fault,$(MODEL_FAULTS),\
-	  ( $(subst $(newline), && ,$(call model_fault_run,$(fault))) ) > /dev/null 2>&1; \
+	  ( $(subst $(model_newline), && ,$(call model_fault_run,$(fault))) ) > /dev/null 2>&1; \
 	  if grep -q '$(wordlist 3,20,$(FAULT_$(fault)))' $(MODEL_BUILD)/fault_$(fault).log 2> /dev/null; then \
 	    echo "fault $(fault): caught, $$(grep -m1 -E 'states, ' $(MODEL_BUILD)/fault_$(fault).log | sed 's/^[[:space:]]*//')"; \
 	  else \
@@ -72,7 +72,7 @@ model-faults:
 	  fi;) \
 	exit $$status
 
-define newline
+define model_newline
 
 
 endef
