@@ -13,6 +13,9 @@ BUILD   := build
 THREADS ?= 6
 
 include tools/tools.mk
+include model/model.mk
+
+.DEFAULT_GOAL := place
 
 # -----------------------------------------------------------------------------
 # Layout inputs and folders
