@@ -6,16 +6,18 @@
 -- Reduced size: two pipelines, two slices with one bank and one entry each,
 -- skids of 2, merge queues of 2, 2 credits per bank, 1 result place per
 -- pipeline in each slice, 2 outstanding updates per pipeline (sequence
--- numbers modulo 2), and a 2-bit count on one watched entry (the other holds
--- the token OTHER). The lane is one stage that takes the bank head in any
--- cycle the input allows it and applies the update at issue; lane.m checks
--- the lane itself. Not modelled: descriptor accesses, the core reset
--- and clear, the second lane's result-place offset, and the second bank of a
--- slice (a send of two updates to different banks).
+-- numbers modulo 2), and a 2-bit count on one watched entry (the others hold
+-- the token OTHER). make model also runs one slice with two banks (SLICES 1,
+-- BANKS 2, DRAIN_CYCLES 13) for sends to two banks and per-bank credits. The
+-- lane takes the head of any bank in any cycle the input allows and applies
+-- the update at issue; lane.m checks the lane itself. Not modelled:
+-- descriptor accesses, the core reset and clear, and the result-place offset
+-- of a second lane.
 
 const
   PIPES          : 2;
   SLICES         : 2;
+  BANKS          : 1;
   SKID           : 2;
   MERGE          : 2;
   CREDITS        : 2;
@@ -32,6 +34,8 @@ const
 type
   pipe_t    : 0..PIPES - 1;
   slice_t   : 0..SLICES - 1;
+  bank_t    : 0..BANKS - 1;
+  index_t   : 0..SLICES * BANKS;    -- 0 none, else 1 + slice * BANKS + bank
   seq_t     : 0..OUTSTANDING - 1;
   value_t   : 0..VALUES;
   skid_n    : 0..SKID;
@@ -43,12 +47,14 @@ type
   -- data is the reference value after this update, OTHER off the watched entry
   skid_entry_t : record
     slice : slice_t;
+    bank  : bank_t;
     seq   : seq_t;
     data  : value_t;
   end;
 
   update_t : record
     valid : boolean;
+    bank  : bank_t;
     pipe  : pipe_t;
     seq   : seq_t;
     data  : value_t;
@@ -85,16 +91,16 @@ var
 
   -- merge queues, credits, wake and upd_ register
   merge        : array [slice_t] of merge_t;
-  credit       : array [slice_t] of credit_n;
-  credit_seen  : array [slice_t] of boolean;     -- crd_valid registered at the top
+  credit       : array [slice_t] of array [bank_t] of credit_n;
+  credit_seen  : array [slice_t] of array [bank_t] of boolean;   -- crd_valid registered
   wake         : array [slice_t] of boolean;
   upd          : array [slice_t] of array [0..1] of update_t;
 
   -- slice side
   input_reg    : array [slice_t] of array [0..1] of update_t;
-  bank_queue   : array [slice_t] of queue_t;
+  bank_queue   : array [slice_t] of array [bank_t] of queue_t;
   lane         : array [slice_t] of update_t;
-  crd_valid    : array [slice_t] of boolean;
+  crd_valid    : array [slice_t] of array [bank_t] of boolean;
   result_queue : array [slice_t] of array [pipe_t] of result_t;
   used         : array [slice_t] of array [pipe_t] of 0..RESULT_PLACES + 2;
 
@@ -105,6 +111,7 @@ var
 
   -- watched entry and its reference value
   watch_slice  : slice_t;
+  watch_bank   : bank_t;
   entry_value  : value_t;
   reference    : value_t;
 
@@ -188,9 +195,13 @@ begin
         if input_reg[s][k].pipe = p & input_reg[s][k].seq = seq then count := count + 1; end;
       end;
     end;
-    for k := 0 to CREDITS - 1 do
-      if k < bank_queue[s].count then
-        if bank_queue[s].entry[k].pipe = p & bank_queue[s].entry[k].seq = seq then count := count + 1; end;
+    for b: bank_t do
+      for k := 0 to CREDITS - 1 do
+        if k < bank_queue[s][b].count then
+          if bank_queue[s][b].entry[k].pipe = p & bank_queue[s][b].entry[k].seq = seq then
+            count := count + 1;
+          end;
+        end;
       end;
     end;
     if lane[s].valid then
@@ -208,29 +219,56 @@ begin
   return count;
 end;
 
-function slice_holds(s: slice_t): 0..CREDITS + 4;
+-- updates of one bank between the top's credit counter and the lane
+function bank_holds(s: slice_t; b: bank_t): 0..CREDITS + 4;
 var count: 0..CREDITS + 4;
 begin
-  count := bank_queue[s].count;
+  count := bank_queue[s][b].count;
   for k := 0 to 1 do
-    if upd[s][k].valid then count := count + 1; end;
-    if input_reg[s][k].valid then count := count + 1; end;
+    if upd[s][k].valid then
+      if upd[s][k].bank = b then count := count + 1; end;
+    end;
+    if input_reg[s][k].valid then
+      if input_reg[s][k].bank = b then count := count + 1; end;
+    end;
   end;
   return count;
 end;
 
+-- bank head: its queue, else input slot 0, else slot 1 (bypass)
+function head_slot(s: slice_t; b: bank_t): 0..3;      -- 0 queue, 1 and 2 slots, 3 none
+begin
+  if bank_queue[s][b].count > 0 then
+    return 0;
+  end;
+  for k := 0 to 1 do
+    if input_reg[s][k].valid then
+      if input_reg[s][k].bank = b then
+        return k + 1;
+      end;
+    end;
+  end;
+  return 3;
+end;
+
 function has_head(s: slice_t): boolean;
 begin
-  return bank_queue[s].count > 0 | input_reg[s][0].valid | input_reg[s][1].valid;
+  for b: bank_t do
+    if head_slot(s, b) != 3 then
+      return true;
+    end;
+  end;
+  return false;
 end;
 
 -- -----------------------------------------------------------------------------
 -- Start
 -- -----------------------------------------------------------------------------
-ruleset watched: slice_t do
+ruleset watched: slice_t; watched_bank: bank_t do
 startstate "reset"
 begin
   watch_slice := watched;
+  watch_bank := watched_bank;
   entry_value := 0;
   reference := 0;
   quiet := 0;
@@ -249,17 +287,19 @@ begin
   for s: slice_t do
     undefine merge[s];
     merge[s].count := 0;
-    credit[s] := CREDITS;
-    credit_seen[s] := false;
+    for b: bank_t do
+      credit[s][b] := CREDITS;
+      credit_seen[s][b] := false;
+      crd_valid[s][b] := false;
+      undefine bank_queue[s][b];
+      bank_queue[s][b].count := 0;
+    end;
     wake[s] := false;
     for k := 0 to 1 do
       clear_update(upd[s][k]);
       clear_update(input_reg[s][k]);
     end;
-    undefine bank_queue[s];
-    bank_queue[s].count := 0;
     clear_update(lane[s]);
-    crd_valid[s] := false;
     for p: pipe_t do
       undefine result_queue[s][p];
       result_queue[s][p].count := 0;
@@ -272,36 +312,43 @@ end;
 -- -----------------------------------------------------------------------------
 -- One clock edge
 -- -----------------------------------------------------------------------------
--- Inputs: each pipeline's request (0 none, else 1 + slice) and, for each slice,
--- whether its lane can take the bank head this cycle.
+-- Inputs: each pipeline's request (0 none, else 1 + entry) and, for each slice,
+-- the bank whose head its lane takes this cycle (0 none, else 1 + bank).
 -- A request to a pipeline that is not ready, and a stall of a lane with no
 -- head, change nothing, so only one of each is explored.
-ruleset request0: 0..SLICES; request1: 0..SLICES; issue0: boolean; issue1: boolean do
+ruleset request0: index_t; request1: index_t; issue0: 0..BANKS; issue1: 0..BANKS do
 rule "edge"
   (request0 = 0 | ready[0]) & (request1 = 0 | ready[1])
-  & (issue0 | has_head(0)) & (issue1 | has_head(1))
+  & (issue0 = 0 | head_slot(0, issue0 - 1) != 3)
+  & (SLICES = 1 & issue1 = 0 | SLICES = 2 & (issue1 = 0 | head_slot(SLICES - 1, issue1 - 1) != 3))
 ==>
 var
-  request    : array [pipe_t] of 0..SLICES;
+  request    : array [pipe_t] of index_t;
   used_before : array [slice_t] of array [pipe_t] of 0..RESULT_PLACES + 2;
-  issue      : array [slice_t] of boolean;
+  issue      : array [slice_t] of 0..BANKS;
+  lanes_free : boolean;
+  slot       : 0..3;
   accept     : array [pipe_t] of boolean;
   moves      : array [pipe_t] of boolean;
   picked     : array [pipe_t] of 0..SLICES;
   sent       : array [slice_t] of 0..2;
-  issued     : array [slice_t] of boolean;
+  issued     : array [slice_t] of 0..BANKS;       -- 0 none, else 1 + bank
   waking     : array [slice_t] of boolean;
   candidate  : array [0..MERGE + PIPES - 1] of update_t;
   candidates : 0..MERGE + PIPES;
   update     : update_t;
   position   : 0..SKID;
+  bank       : bank_t;
   q          : pipe_t;
   s          : slice_t;
 begin
   request[0] := request0;
   request[1] := request1;
-  issue[0] := issue0;
-  issue[1] := issue1;
+  lanes_free := true;
+  for t: slice_t do
+    issue[t] := (t = 0 ? issue0 : issue1);
+    lanes_free := lanes_free & (issue[t] != 0 | !has_head(t));
+  end;
   used_before := used;
 
   -- wake for the next cycle, from this cycle's skids, merge queues and transfers
@@ -313,7 +360,9 @@ begin
           if skid[p].entry[k].slice = t then waking[t] := true; end;
         end;
       end;
-      if request[p] = t + 1 & ready[p] then waking[t] := true; end;
+      if request[p] != 0 & ready[p] then
+        if (request[p] - 1) / BANKS = t then waking[t] := true; end;
+      end;
     end;
   end;
 
@@ -360,22 +409,21 @@ begin
     end;
     clear_update(lane[t]);
 
-    -- the head is the queue's oldest entry, else input slot 0, else slot 1
-    issued[t] := false;
-    if bank_queue[t].count > 0 then
-      update := bank_queue[t].entry[0];
-    elsif input_reg[t][0].valid then
-      update := input_reg[t][0];
-    else
-      update := input_reg[t][1];
-    end;
-    if issue[t] & update.valid then
+    -- the lane takes the head of the chosen bank
+    issued[t] := 0;
+    if issue[t] != 0 then
+      slot := head_slot(t, issue[t] - 1);
+      if slot = 0 then
+        update := bank_queue[t][issue[t] - 1].entry[0];
+      else
+        update := input_reg[t][slot - 1];
+      end;
       if !RESERVE_RESULT | used_before[t][update.pipe] < RESULT_PLACES then
-        issued[t] := true;
+        issued[t] := issue[t];
       end;
     end;
-    if issued[t] then
-      if t = watch_slice then
+    if issued[t] != 0 then
+      if t = watch_slice & update.bank = watch_bank then
         entry_value := count_value(entry_value);
         assert entry_value = update.data "result differs from the reference";
       else
@@ -383,24 +431,24 @@ begin
       end;
       lane[t] := update;
       used[t][update.pipe] := used[t][update.pipe] + 1;
-      if bank_queue[t].count > 0 then
+      if slot = 0 then
         for k := 1 to CREDITS - 1 do
-          bank_queue[t].entry[k - 1] := bank_queue[t].entry[k];
+          bank_queue[t][update.bank].entry[k - 1] := bank_queue[t][update.bank].entry[k];
         end;
-        undefine bank_queue[t].entry[CREDITS - 1];
-        bank_queue[t].count := bank_queue[t].count - 1;
-      elsif input_reg[t][0].valid then
-        clear_update(input_reg[t][0]);
+        undefine bank_queue[t][update.bank].entry[CREDITS - 1];
+        bank_queue[t][update.bank].count := bank_queue[t][update.bank].count - 1;
       else
-        clear_update(input_reg[t][1]);
+        clear_update(input_reg[t][slot - 1]);
       end;
     end;
 
+    -- slots left in the input register join their bank queues, slot 0 first
     for k := 0 to 1 do
       if input_reg[t][k].valid then
-        assert bank_queue[t].count < CREDITS "bank queue overflow";
-        bank_queue[t].entry[bank_queue[t].count] := input_reg[t][k];
-        bank_queue[t].count := bank_queue[t].count + 1;
+        bank := input_reg[t][k].bank;
+        assert bank_queue[t][bank].count < CREDITS "bank queue overflow";
+        bank_queue[t][bank].entry[bank_queue[t][bank].count] := input_reg[t][k];
+        bank_queue[t][bank].count := bank_queue[t][bank].count + 1;
       end;
       input_reg[t][k] := upd[t][k];
     end;
@@ -429,6 +477,7 @@ begin
             moves[p] := true;
             candidate[candidates].valid := true;
             candidate[candidates].pipe := p;
+            candidate[candidates].bank := skid[p].entry[0].bank;
             candidate[candidates].seq := skid[p].entry[0].seq;
             candidate[candidates].data := skid[p].entry[0].data;
             candidates := candidates + 1;
@@ -437,12 +486,16 @@ begin
       end;
     end;
 
-    -- two slots in order, each with a credit of the bank
+    -- two slots in order, each with a credit of its bank
     sent[t] := 0;
-    if candidates >= 1 & credit[t] >= 1 then
-      sent[t] := 1;
-      if candidates >= 2 & credit[t] >= 2 then
-        sent[t] := 2;
+    if candidates >= 1 then
+      if credit[t][candidate[0].bank] >= 1 then
+        sent[t] := 1;
+        if candidates >= 2 then
+          if credit[t][candidate[1].bank] >= (candidate[1].bank = candidate[0].bank ? 2 : 1) then
+            sent[t] := 2;
+          end;
+        end;
       end;
     end;
     for k := 0 to 1 do
@@ -456,13 +509,19 @@ begin
       assert wake[t] "update sent to a slice whose wake was low in the cycle before";
     end;
     -- the counter takes the pulse registered in the cycle before
-    credit[t] := credit[t] - sent[t];
-    if credit_seen[t] then
-      assert credit[t] < CREDITS "credit returned to a full counter";
-      credit[t] := credit[t] + 1;
+    for k := 0 to 1 do
+      if k < sent[t] then
+        credit[t][candidate[k].bank] := credit[t][candidate[k].bank] - 1;
+      end;
     end;
-    credit_seen[t] := crd_valid[t];
-    crd_valid[t] := issued[t];
+    for b: bank_t do
+      if credit_seen[t][b] then
+        assert credit[t][b] < CREDITS "credit returned to a full counter";
+        credit[t][b] := credit[t][b] + 1;
+      end;
+      credit_seen[t][b] := crd_valid[t][b];
+      crd_valid[t][b] := issued[t] = b + 1;
+    end;
 
     assert candidates - sent[t] <= MERGE "merge queue overflow";
     undefine merge[t];
@@ -508,9 +567,10 @@ begin
       q := PIPES - 1 - p;
       assert skid[p].count < SKID "skid overflow";
       position := skid[p].count;
-      skid[p].entry[position].slice := request[p] - 1;
+      skid[p].entry[position].slice := (request[p] - 1) / BANKS;
+      skid[p].entry[position].bank := (request[p] - 1) % BANKS;
       skid[p].entry[position].seq := next_seq[p];
-      if request[p] - 1 = watch_slice then
+      if request[p] - 1 = watch_slice * BANKS + watch_bank then
         reference := count_value(reference);
         skid[p].entry[position].data := reference;
       else
@@ -542,7 +602,7 @@ begin
     end;
   end;
 
-  if request0 = 0 & request1 = 0 & issue0 & issue1 then
+  if request0 = 0 & request1 = 0 & lanes_free then
     if quiet < DRAIN_CYCLES then
       quiet := quiet + 1;
     end;
@@ -564,7 +624,10 @@ invariant "every outstanding update held by exactly one place"
 
 invariant "credits plus updates in the slice equal the bank queue size"
   forall s: slice_t do
-    credit[s] + slice_holds(s) + (crd_valid[s] ? 1 : 0) + (credit_seen[s] ? 1 : 0) = CREDITS
+    forall b: bank_t do
+      credit[s][b] + bank_holds(s, b) + (crd_valid[s][b] ? 1 : 0) + (credit_seen[s][b] ? 1 : 0)
+      = CREDITS
+    end
   end;
 
 invariant "result places match results held and in the lane"

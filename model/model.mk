@@ -10,7 +10,10 @@ RUMUR         ?= rumur
 MODEL_CC      ?= cc
 MODEL_CXX     ?= g++
 
-MODEL_NAMES   := lane messages
+MODEL_NAMES   := lane messages messages_banks
+
+# The messages model with one slice of two banks instead of two slices of one.
+MESSAGES_BANKS := SLICES:1 BANKS:2 DRAIN_CYCLES:13
 
 # Each fault target turns one design option off and must end in its own check
 # failing: option, expected message.
@@ -31,6 +34,14 @@ model: $(addprefix model-,$(MODEL_NAMES))
 $(MODEL_BUILD)/%.c: $(MODEL_DIR)/%.m
 	@mkdir -p $(MODEL_BUILD)
 	$(RUMUR) --threads $(MODEL_THREADS) --pack-state off --output $@ $<
+
+$(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
+	$(RUMUR) --threads $(MODEL_THREADS) --pack-state off --output $@ $<
+
+$(MODEL_BUILD)/messages_banks.m: $(MODEL_DIR)/messages.m
+	@mkdir -p $(MODEL_BUILD)
+	sed $(foreach pair,$(MESSAGES_BANKS),-e 's/^\( *$(word 1,$(subst :, ,$(pair))) *\): *[0-9]*;/\1: $(word 2,$(subst :, ,$(pair)));/') $< > $@
+	$(foreach pair,$(MESSAGES_BANKS),grep -q '^ *$(word 1,$(subst :, ,$(pair))) *: $(word 2,$(subst :, ,$(pair)));' $@ &&) true
 
 $(MODEL_BUILD)/%.bin: $(MODEL_BUILD)/%.c
 	$(MODEL_CC) -O2 -mcx16 -o $@ $< -lpthread
