@@ -319,6 +319,8 @@ begin
     row := stage_w.row;
     assert stage_w.data = stage_w.expect "value differs from the reference";
     target := place_of(bank, row);
+    -- An allocating op takes the lowest place that was invalid before the edge.
+    -- Any free place would do, and the RTL may pick another.
     if stage_w.alloc then
       assert target = PLACES "allocating op found its row already in a place";
       for k := PLACES - 1 to 0 by -1 do

@@ -60,6 +60,8 @@ type
     data  : value_t;
   end;
 
+  -- Entries shift toward the head and take their age marks along. Fixed
+  -- slots, as the RTL may use, give the same order.
   skid_t : record
     count : skid_n;
     entry : array [0..SKID - 1] of skid_entry_t;
