@@ -129,11 +129,15 @@ The state of each covering test and run is listed below. A test is marked as exi
 once it is in the repository and runs. The eight bench runs below are in the repository, and
 all twelve bench runs passed on the RTL in simulation, with `+test=workload` printing
 `uniform_rate` 4.0000, `+test=hot` printing `hot_rate` 1.0000 and `+test=latency` printing
-`latency` 9. The lane model and the queue model are not yet in the repository.
+`latency` 9. The two Murphi models found no error in the lane and top designs, and each
+caught its fault variants (R4, R7 and R1 put back). The queue model stalled the uniform
+workload within 10^6 cycles with bank queues of 6, so they were deepened to 10, with which
+it ran 10^6 cycles in 8 seeds with no stall (run ``queue_model``). One lane gave 3.78
+updates per clock, below 4.00, so `N_LANES` stays 2 (R10).
 
 The first synthesis counted 52,694 cells in the slice and 21,384 at the top, and a clock gate on each queue entry brought the slice to 36,980. Both
-lie inside the locked ceilings (R9). `N_LANES` stays 2 until the queue model gives the rate of
-one lane (R10).
+lie inside the locked ceilings (R9). With bank queues of 10 the slice synthesized to 43,402
+cells (run ``place_src_slice_3``).
 
 ===============================  ==========  ===========
 Test or run                      Findings    State
@@ -146,8 +150,9 @@ Test or run                      Findings    State
 `+test=limits`                   R3          passes
 `+test=ordering`                 R4, R7      passes
 `+test=workload`                 R6          passes
-Lane model (Murphi)              R4, R7      planned
-Queue model                      R6, R10     planned
+Lane model (Murphi)              R4, R7      passes
+Messages model (Murphi)          R1          passes
+Queue model                      R6, R10     run
 Sign-off IR, both levels         R8          not yet run
 First synthesis run record       R9, R10     run
 Hold at FF after the clock tree  R11         not yet run
