@@ -43,8 +43,9 @@ The check texts of the two runs after read as follows, with the level and draw p
    src_slice  all      96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
    src_slice  control  85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
 
-Both levels now meet their bars. The top's check still fails on its pending row
-``src_top:mutants``, under which nothing fails any more, so that row must be removed.
+Both levels now meet their bars. The top's check of that run failed only on its pending
+row ``src_top:mutants``, under which nothing failed any more, and the row has since been
+removed from ``signoff/pending``.
 
 3. Bench changes
 ----------------
