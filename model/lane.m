@@ -7,8 +7,9 @@
 -- cycle, 1 credit per bank, 2 write-back places per bank, and a 2-bit count
 -- on one watched entry. Every other entry holds the token OTHER, so an op
 -- that takes another entry's value fails the data check. Refresh ops of the
--- watched entry are offered in any cycle instead of by the sweep. Not
--- modelled: a refresh that has waited 64 cycles and goes before a ready head,
+-- watched entry are offered in any cycle instead of by the sweep. make model
+-- also runs urgent refreshes (REFRESH_INPUTS 2, DRAIN_CYCLES 6) with a 1-bit
+-- count (VALUES 2), which keeps that run under five minutes. Not modelled:
 -- the second input slot, the result queue (see messages.m), opcodes other
 -- than COUNT, descriptors, the time base, the clear and the reset.
 
@@ -19,7 +20,7 @@ const
   OTHER            : VALUES;
   CREDITS          : 1;
   PLACES           : 2;
-  REFRESH          : true;
+  REFRESH_INPUTS   : 1;           -- 0 no refresh, 1 offered, 2 also urgent
   DRAIN_CYCLES     : 5;
 
   -- design options, turned off one at a time by the fault targets
@@ -169,6 +170,12 @@ begin
   return input_reg.row;
 end;
 
+function refresh_in_flight(): boolean;
+begin
+  return (stage_r.valid & stage_r.refresh) | (stage_e.valid & stage_e.refresh)
+       | (stage_w.valid & stage_w.refresh);
+end;
+
 function forward_match(valid: boolean; op_bank: bank_t; op_row: row_t;
                        bank: bank_t; row: row_t): boolean;
 begin
@@ -220,10 +227,13 @@ end;
 -- One clock edge
 -- -----------------------------------------------------------------------------
 -- Inputs: the update slot of the slice input port, and a refresh op of the
--- watched entry, which the lane takes in a cycle with no ready head.
-ruleset arrival: index_t; refresh: boolean do
+-- watched entry (0 none, 1 offered, 2 urgent). An offered refresh issues in a
+-- cycle with no ready head. An urgent one goes before every head, and when
+-- it has no place the lane issues nothing. The sweep visits a row once, so
+-- no second refresh of the watched entry is offered while one is in flight.
+ruleset arrival: index_t; refresh: 0..2 do
 rule "edge"
-  REFRESH | !refresh
+  refresh <= REFRESH_INPUTS & (refresh = 0 | !refresh_in_flight())
 ==>
 var
   issue_any    : boolean;
@@ -240,22 +250,26 @@ var
   bank         : bank_t;
   row          : row_t;
 begin
-  -- round-robin issue, refresh in a free cycle
+  -- round-robin issue, refresh when urgent or in a free cycle
   issue_any := false;
   issue_bank := BANKS;
-  for k := 1 to BANKS do
-    grant := (last_grant + k) % BANKS;
-    if !issue_any & has_head(grant) then
-      if place_ready(grant, head_row(grant)) then
-        issue_any := true;
-        issue_bank := grant;
+  bank := watch_bank;
+  row := watch_row;
+  if refresh = 2 then
+    issue_any := place_ready(bank, row);
+  else
+    for k := 1 to BANKS do
+      grant := (last_grant + k) % BANKS;
+      if !issue_any & has_head(grant) then
+        if place_ready(grant, head_row(grant)) then
+          issue_any := true;
+          issue_bank := grant;
+        end;
       end;
     end;
-  end;
-  if !issue_any & refresh then
-    bank := watch_bank;
-    row := watch_row;
-    issue_any := place_ready(bank, row);
+    if !issue_any & refresh = 1 then
+      issue_any := place_ready(bank, row);
+    end;
   end;
 
   read_bank := BANKS;
@@ -410,7 +424,7 @@ begin
     undefine input_reg;
     input_reg.valid := false;
   end;
-  if arrival != 0 | refresh then
+  if arrival != 0 | refresh != 0 then
     quiet := 0;
   elsif quiet < DRAIN_CYCLES then
     quiet := quiet + 1;
@@ -455,7 +469,7 @@ invariant "stored value equals the reference"
   end;
 
 -- Progress: with no input for DRAIN_CYCLES cycles, the lane and its buffers
--- are empty. 5 is the smallest bound that holds. A liveness property would
+-- are empty. 5 is the smallest bound that holds, and 6 with urgent refreshes. A liveness property would
 -- need no bound but took rumur far longer than five minutes to prove.
 invariant "lane drains"
   quiet < DRAIN_CYCLES

@@ -8,7 +8,7 @@
 -- pipeline in each slice, 2 outstanding updates per pipeline (sequence
 -- numbers modulo 2), and a 2-bit count on one watched entry (the others hold
 -- the token OTHER). make model also runs one slice with two banks (SLICES 1,
--- BANKS 2, DRAIN_CYCLES 13) for sends to two banks and per-bank credits. The
+-- BANKS 2, DRAIN_CYCLES 15) for sends to two banks and per-bank credits. The
 -- lane takes the head of any bank in any cycle the input allows and applies
 -- the update at issue; lane.m checks the lane itself. Not modelled:
 -- descriptor accesses, the core reset and clear, and the result-place offset
@@ -25,7 +25,7 @@ const
   OUTSTANDING    : 2;
   VALUES         : 4;
   OTHER          : VALUES;
-  DRAIN_CYCLES   : 12;
+  DRAIN_CYCLES   : 14;
 
   -- design options, turned off one at a time by the fault targets
   WAKE_AHEAD     : true;
@@ -110,6 +110,8 @@ var
   pick_next    : array [pipe_t] of slice_t;
   buffer_valid : array [pipe_t] of array [seq_t] of boolean;
   read_seq     : array [pipe_t] of seq_t;
+  read_stage   : array [pipe_t] of boolean;      -- head read at the last edge
+  port_stage   : array [pipe_t] of boolean;      -- result in the port register
 
   -- watched entry and its reference value
   watch_slice  : slice_t;
@@ -170,7 +172,7 @@ end;
 
 function seq_in_window(p: pipe_t; seq: seq_t): boolean;
 begin
-  return (seq + OUTSTANDING - read_seq[p]) % OUTSTANDING < outstanding[p];
+  return (seq + 2 * OUTSTANDING - next_seq[p] + outstanding[p]) % OUTSTANDING < outstanding[p];
 end;
 
 -- number of places that hold update (p, seq)
@@ -216,6 +218,12 @@ begin
     end;
   end;
   if buffer_valid[p][seq] then
+    count := count + 1;
+  end;
+  if read_stage[p] & seq = (read_seq[p] + OUTSTANDING - 1) % OUTSTANDING then
+    count := count + 1;
+  end;
+  if port_stage[p] & seq = (read_seq[p] + OUTSTANDING - (read_stage[p] ? 2 : 1)) % OUTSTANDING then
     count := count + 1;
   end;
   return count;
@@ -282,6 +290,8 @@ begin
     outstanding[p] := 0;
     pick_next[p] := 0;
     read_seq[p] := 0;
+    read_stage[p] := false;
+    port_stage[p] := false;
     for q: seq_t do
       buffer_valid[p][q] := false;
     end;
@@ -370,10 +380,15 @@ begin
 
   -- result buffer read
   for p: pipe_t do
+    -- an update counts until the edge after its port register
+    if port_stage[p] then
+      outstanding[p] := outstanding[p] - 1;
+    end;
+    port_stage[p] := read_stage[p];
+    read_stage[p] := buffer_valid[p][read_seq[p]];
     if buffer_valid[p][read_seq[p]] then
       buffer_valid[p][read_seq[p]] := false;
       read_seq[p] := (read_seq[p] + 1) % OUTSTANDING;
-      outstanding[p] := outstanding[p] - 1;
     end;
   end;
 
@@ -472,10 +487,12 @@ begin
     for k := MERGE to MERGE + PIPES - 1 do
       clear_update(candidate[k]);
     end;
+    -- All eligible heads move together, and only while the queue has a free
+    -- place for each pipeline at the start of the cycle.
     for r := 0 to PIPES - 1 do
       for p: pipe_t do
         if eligible(p, t) then
-          if rank(p, t) = r & r < MERGE - merge[t].count then
+          if rank(p, t) = r & merge[t].count <= MERGE - PIPES then
             moves[p] := true;
             candidate[candidates].valid := true;
             candidate[candidates].pipe := p;
@@ -648,7 +665,7 @@ invariant "skid age marks agree"
   end;
 
 -- Progress: after DRAIN_CYCLES cycles with no request and the lanes free,
--- every accepted update has left its result port. 12 is the smallest bound
+-- every accepted update has left its result port. 14 is the smallest bound
 -- that holds.
 invariant "all results return"
   quiet < DRAIN_CYCLES
