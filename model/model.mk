@@ -10,10 +10,11 @@ RUMUR         ?= rumur
 MODEL_CC      ?= cc
 MODEL_CXX     ?= g++
 
-MODEL_NAMES   := lane messages messages_banks
+MODEL_NAMES   := lane lane_urgent messages messages_banks
 
-# The messages model with one slice of two banks instead of two slices of one.
-MESSAGES_BANKS := SLICES:1 BANKS:2 DRAIN_CYCLES:13
+# Second configurations: source model, then the constants that change.
+VARIANT_lane_urgent    := lane     REFRESH_INPUTS:2 VALUES:2 DRAIN_CYCLES:6
+VARIANT_messages_banks := messages SLICES:1 BANKS:2 DRAIN_CYCLES:15
 
 # Each fault target turns one design option off and must end in its own check
 # failing: option, expected message.
@@ -38,10 +39,20 @@ $(MODEL_BUILD)/%.c: $(MODEL_DIR)/%.m
 $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
 	$(RUMUR) --threads $(MODEL_THREADS) --pack-state off --output $@ $<
 
+# Copy model $(1)'s source with the constants of VARIANT_$(1) changed, and
+# fail when one of them was not found.
+define model_variant
+mkdir -p $(MODEL_BUILD)
+sed $(foreach pair,$(wordlist 2,9,$(VARIANT_$(1))),-e 's/^\( *$(word 1,$(subst :, ,$(pair))) *\): *[0-9]*;/\1: $(word 2,$(subst :, ,$(pair)));/') \
+    $(MODEL_DIR)/$(word 1,$(VARIANT_$(1))).m > $(MODEL_BUILD)/$(1).m
+$(foreach pair,$(wordlist 2,9,$(VARIANT_$(1))),grep -q '^ *$(word 1,$(subst :, ,$(pair))) *: $(word 2,$(subst :, ,$(pair)));' $(MODEL_BUILD)/$(1).m &&) true
+endef
+
+$(MODEL_BUILD)/lane_urgent.m: $(MODEL_DIR)/lane.m
+	$(call model_variant,lane_urgent)
+
 $(MODEL_BUILD)/messages_banks.m: $(MODEL_DIR)/messages.m
-	@mkdir -p $(MODEL_BUILD)
-	sed $(foreach pair,$(MESSAGES_BANKS),-e 's/^\( *$(word 1,$(subst :, ,$(pair))) *\): *[0-9]*;/\1: $(word 2,$(subst :, ,$(pair)));/') $< > $@
-	$(foreach pair,$(MESSAGES_BANKS),grep -q '^ *$(word 1,$(subst :, ,$(pair))) *: $(word 2,$(subst :, ,$(pair)));' $@ &&) true
+	$(call model_variant,messages_banks)
 
 $(MODEL_BUILD)/%.bin: $(MODEL_BUILD)/%.c
 	$(MODEL_CC) -O2 -mcx16 -o $@ $< -lpthread
@@ -106,7 +117,7 @@ queue-model: $(MODEL_BUILD)/queue_sim
 	$< --workload uniform --cycles $(QUEUE_CYCLES)
 	for seed in $(QUEUE_SEEDS); do $< --cycles $(QUEUE_CYCLES) --seed $$seed --brief; done
 	$< --cycles $(QUEUE_LONG) --brief
-	$< --cycles $(QUEUE_LONG) --credits 8 --wb-depth 3 --brief
+	$< --cycles $(QUEUE_LONG) --credits 8 --merge-depth 12 --brief
 	$< --workload hot --cycles $(QUEUE_CYCLES) --brief
 	$< --workload hot --cycles $(QUEUE_CYCLES) --place-per-update --brief
 	$< --workload bank --cycles $(QUEUE_CYCLES) --brief
@@ -114,9 +125,10 @@ queue-model: $(MODEL_BUILD)/queue_sim
 	$< --cycles $(QUEUE_CYCLES) --lanes 3 --brief
 	for seed in $(QUEUE_TRIALS); do $< --cycles $(QUEUE_CYCLES) --seed $$seed --result-depth 4 --brief; done
 	for seed in $(QUEUE_TRIALS); do \
+	  $< --cycles $(QUEUE_CYCLES) --seed $$seed --merge-depth 12 --brief; \
+	  $< --cycles $(QUEUE_CYCLES) --seed $$seed --credits 8 --merge-depth 12 --brief; \
+	  $< --cycles $(QUEUE_CYCLES) --seed $$seed --merge-depth 12 --wb-depth 3 --brief; \
 	  $< --cycles $(QUEUE_CYCLES) --seed $$seed --credits 10 --brief; \
 	  $< --cycles $(QUEUE_CYCLES) --seed $$seed --credits 8 --wb-depth 3 --brief; \
-	  $< --cycles $(QUEUE_CYCLES) --seed $$seed --credits 8 --merge-depth 12 --brief; \
-	  $< --cycles $(QUEUE_CYCLES) --seed $$seed --credits 8 --brief; \
 	  $< --cycles $(QUEUE_CYCLES) --seed $$seed --result-depth 12 --brief; \
 	done

@@ -387,9 +387,9 @@ void Cluster::top_send(std::array<std::array<int, BANKS>, SLICES> &credit_now) {
       eligible.push_back(item.second);
     }
 
-    // movers fit the places free before the edge
-    int free_places = cfg.merge_depth - static_cast<int>(merge[s].size());
-    int movers = std::min({static_cast<int>(eligible.size()), free_places, cfg.merge_writes});
+    // all eligible heads move, while a place per pipeline is free before the edge
+    bool space = static_cast<int>(merge[s].size()) <= cfg.merge_depth - cfg.merge_writes;
+    int movers = space ? static_cast<int>(eligible.size()) : 0;
 
     // up to two sends in order, each with a credit, merge queue first
     std::vector<Update> candidates(merge[s].begin(), merge[s].end());
@@ -417,8 +417,9 @@ void Cluster::top_send(std::array<std::array<int, BANKS>, SLICES> &credit_now) {
 // -----------------------------------------------------------------------------
 void Cluster::step(long cycle) {
   now = cycle;
-  // result port register (edge 9)
+  // result port register (edge 9); an update counts until the edge after it
   for (int p = 0; p < PIPES; ++p) {
+    if (port_reg[p].valid) outstanding[p]--;
     port_reg[p] = read_reg[p];
     if (!port_reg[p].valid) continue;
     long latency = cycle - port_reg[p].update.accept_cycle;
@@ -437,7 +438,6 @@ void Cluster::step(long cycle) {
     read_reg[p].valid = true;
     read_reg[p].update = result_entry[p][seq];
     read_seq[p] = (seq + 1) % SEQUENCES;
-    outstanding[p]--;
   }
 
   // return crossbar picks from the heads before this edge (edge 7)
