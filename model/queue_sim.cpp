@@ -108,7 +108,7 @@ static void usage(const char *program) {
       "  --wb-depth N                         write-back places, at most 4 (2)\n"
       "  --result-depth N                     result places (8)\n"
       "  --place-per-update                   every issue takes a write-back place\n"
-      "  --dump-stall                         print the queues at the first stall\n"
+      "  --dump-stall                         print the queues where ready first falls\n"
       "  --brief                              print one line of figures\n",
       program);
   std::exit(2);
@@ -210,6 +210,7 @@ class Cluster {
   long     accepted        = 0;
   long     delivered       = 0;
   long     first_stall     = 0;
+  bool     ready_fell      = false;
   long     stall_cycles    = 0;
   long     latency_sum     = 0;
   long     latency_max     = 0;
@@ -513,10 +514,7 @@ void Cluster::step(long cycle) {
   }
   if (stalled) {
     stall_cycles++;
-    if (first_stall == 0) {
-      first_stall = cycle;
-      if (cfg.dump_stall) dump(cycle);
-    }
+    if (first_stall == 0) first_stall = cycle;
   }
 
   // registered ready and next offers
@@ -524,6 +522,10 @@ void Cluster::step(long cycle) {
     if (static_cast<int>(skid[p].size()) > cfg.skid_depth) fail(cycle, "skid overflow");
     if (outstanding[p] > cfg.outstanding) fail(cycle, "more than 64 outstanding");
     ready[p] = static_cast<int>(skid[p].size()) < cfg.skid_depth && outstanding[p] < cfg.outstanding;
+    if (!ready[p] && !ready_fell && cfg.workload == "uniform") {
+      ready_fell = true;
+      if (cfg.dump_stall) dump(cycle);
+    }
     peak.skid = std::max(peak.skid, static_cast<int>(skid[p].size()));
     peak.outstanding = std::max(peak.outstanding, outstanding[p]);
     bool refill = cfg.workload != "single" || cycle % 64 == 1;
