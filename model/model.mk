@@ -124,6 +124,7 @@ queue-model: $(MODEL_BUILD)/queue_sim
 	$< --cycles $(QUEUE_CYCLES) --lanes 1 --brief
 	$< --cycles $(QUEUE_CYCLES) --lanes 3 --brief
 	for seed in $(QUEUE_TRIALS); do $< --cycles $(QUEUE_CYCLES) --seed $$seed --result-depth 4 --brief; done
+	for seed in $(QUEUE_TRIALS); do $< --cycles $(QUEUE_CYCLES) --seed $$seed --move-by-rank --brief; done
 	for seed in $(QUEUE_TRIALS); do \
 	  $< --cycles $(QUEUE_CYCLES) --seed $$seed --merge-depth 12 --brief; \
 	  $< --cycles $(QUEUE_CYCLES) --seed $$seed --credits 8 --merge-depth 12 --brief; \

@@ -39,6 +39,7 @@ struct Config {
   bool        place_per_update = false;
   bool        dump_stall    = false;
   bool        brief         = false;
+  bool        move_by_rank  = false;
   std::string workload      = "uniform";
   uint64_t    seed          = 1;
 };
@@ -108,6 +109,7 @@ static void usage(const char *program) {
       "  --wb-depth N                         write-back places, at most 4 (2)\n"
       "  --result-depth N                     result places (8)\n"
       "  --place-per-update                   every issue takes a write-back place\n"
+      "  --move-by-rank                       skid heads move while their rank fits the free places\n"
       "  --dump-stall                         print the queues where ready first falls\n"
       "  --brief                              print one line of figures\n",
       program);
@@ -135,6 +137,7 @@ static Config parse(int argc, char **argv) {
     else if (option == "--place-per-update") config.place_per_update = true;
     else if (option == "--dump-stall")    config.dump_stall   = true;
     else if (option == "--brief")         config.brief        = true;
+    else if (option == "--move-by-rank")  config.move_by_rank = true;
     else usage(argv[0]);
   }
   bool known = config.workload == "uniform" || config.workload == "hot" || config.workload == "single" ||
@@ -389,8 +392,9 @@ void Cluster::top_send(std::array<std::array<int, BANKS>, SLICES> &credit_now) {
     }
 
     // all eligible heads move, while a place per pipeline is free before the edge
-    bool space = static_cast<int>(merge[s].size()) <= cfg.merge_depth - cfg.merge_writes;
-    int movers = space ? static_cast<int>(eligible.size()) : 0;
+    int free_places = cfg.merge_depth - static_cast<int>(merge[s].size());
+    int movers = free_places >= cfg.merge_writes ? static_cast<int>(eligible.size()) : 0;
+    if (cfg.move_by_rank) movers = std::min(static_cast<int>(eligible.size()), free_places);
 
     // up to two sends in order, each with a credit, merge queue first
     std::vector<Update> candidates(merge[s].begin(), merge[s].end());
@@ -563,12 +567,14 @@ void Cluster::report() const {
   double rate = static_cast<double>(accepted) / static_cast<double>(cfg.cycles);
   if (cfg.brief) {
     std::printf("%-8s cycles %-8ld  lanes %d  credits %-2d  merge %-2d  wb %d  results %d  seed %-3llu  "
-                "rate %.5f  first stall %-7s  latency %.1f/%ld  outstanding %d\n",
+                "rate %.5f  first stall %-7s  latency %.1f/%ld  outstanding %d",
                 cfg.workload.c_str(), cfg.cycles, cfg.lanes, cfg.credits, cfg.merge_depth, cfg.wb_depth,
                 cfg.result_depth, static_cast<unsigned long long>(cfg.seed), rate,
                 first_stall ? std::to_string(first_stall).c_str() : "none",
                 delivered ? static_cast<double>(latency_sum) / static_cast<double>(delivered) : 0.0,
                 latency_max, peak.outstanding);
+    if (cfg.move_by_rank) std::printf("  (moves by rank)");
+    std::printf("\n");
     return;
   }
   std::printf("workload            %s\n", cfg.workload.c_str());
