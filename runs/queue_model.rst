@@ -4,9 +4,9 @@ Queue cycle model at the planned sizes
 1. Run
 ------
 
-The cycle model ``model/queue_sim.cpp`` of commit 68206e3 was run with
+The cycle model ``model/queue_sim.cpp`` of commit 561c28e was run with
 ``make -f model/model.mk queue-model`` (``make queue-model`` where the project's Makefile
-includes ``model/model.mk``). It takes about nine minutes on one core and runs outside CI.
+includes ``model/model.mk``). It takes about ten minutes on one core and runs outside CI.
 Each line of its output gives the sizes, the seed and the figures of one run, for example:
 
 ::
@@ -116,9 +116,14 @@ Merge queues 12, write-back places 3     2 of 8             3.99999             
 Credits and bank queues 10               8 of 8             3.99992             52
 Credits 8, write-back places 3           8 of 8             3.99992             52
 Result queues 12                         8 of 8             3.99981             43
+Heads move by rank (no size changed)     8 of 8             3.99995             50
 =======================================  =================  ==================  ===========
 
-Only the deeper merge queue together with 8 credits ran without a stall. A run of 10^7 cycles
+Only the deeper merge queue together with 8 credits ran without a stall. The last row keeps
+the planned sizes and lets skid heads move while their rank fits the free places of the merge
+queue (``--move-by-rank``) instead of waiting for 4 free places. The first stalls then come
+between 34,277 and 616,846 cycles instead of between 427 and 108,273, so the rule of 4 free
+places costs about a factor of five in the time to the first stall. A run of 10^7 cycles
 with those sizes (seed 1) had no stall either, with a mean latency of 42.6 cycles and 51
 updates outstanding at most. Deeper bank queues alone do not help while the merge queue rule
 holds the skids.
