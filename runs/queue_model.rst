@@ -121,9 +121,9 @@ Heads move by rank (no size changed)     8 of 8             3.99995             
 
 Only the deeper merge queue together with 8 credits ran without a stall. The last row keeps
 the planned sizes and lets skid heads move while their rank fits the free places of the merge
-queue (``--move-by-rank``) instead of waiting for 4 free places. The first stalls then come
-between 34,277 and 616,846 cycles instead of between 427 and 108,273, so the rule of 4 free
-places costs about a factor of five in the time to the first stall. A run of 10^7 cycles
+queue (``--move-by-rank``) instead of waiting for 4 free places. The first stalls of the 8 seeds
+then come between 34,277 and 616,846 cycles, with a median of 323,076 against 28,716 under
+the rule of 4 free places, which shortens the time to the first stall about elevenfold. A run of 10^7 cycles
 with those sizes (seed 1) had no stall either, with a mean latency of 42.6 cycles and 51
 updates outstanding at most. Deeper bank queues alone do not help while the merge queue rule
 holds the skids.
