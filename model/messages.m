@@ -612,7 +612,7 @@ begin
   for p: pipe_t do
     ready[p] := skid[p].count < SKID & outstanding[p] < OUTSTANDING;
   end;
-  -- without the lead, wake rises only with the update itself
+  -- with WAKE_AHEAD off, wake rises only with the update itself
   for t: slice_t do
     if WAKE_AHEAD then
       wake[t] := waking[t];

@@ -113,23 +113,23 @@ $(MODEL_BUILD)/queue_sim: $(MODEL_DIR)/queue_sim.cpp
 
 # Planned sizes first, then the review's result queues of 4, then size trials.
 queue-model: $(MODEL_BUILD)/queue_sim
-	$< --workload single --cycles 10000 --brief
+	$< --workload single --cycles 10000 --summary
 	$< --workload uniform --cycles $(QUEUE_CYCLES)
-	for seed in $(QUEUE_SEEDS); do $< --cycles $(QUEUE_CYCLES) --seed $$seed --brief; done
-	$< --cycles $(QUEUE_LONG) --brief
-	$< --cycles $(QUEUE_LONG) --credits 8 --merge-depth 12 --brief
-	$< --workload hot --cycles $(QUEUE_CYCLES) --brief
-	$< --workload hot --cycles $(QUEUE_CYCLES) --place-per-update --brief
-	$< --workload bank --cycles $(QUEUE_CYCLES) --brief
-	$< --cycles $(QUEUE_CYCLES) --lanes 1 --brief
-	$< --cycles $(QUEUE_CYCLES) --lanes 3 --brief
-	for seed in $(QUEUE_TRIALS); do $< --cycles $(QUEUE_CYCLES) --seed $$seed --result-depth 4 --brief; done
-	for seed in $(QUEUE_TRIALS); do $< --cycles $(QUEUE_CYCLES) --seed $$seed --move-by-rank --brief; done
+	for seed in $(QUEUE_SEEDS); do $< --cycles $(QUEUE_CYCLES) --seed $$seed --summary; done
+	$< --cycles $(QUEUE_LONG) --summary
+	$< --cycles $(QUEUE_LONG) --credits 8 --merge-depth 12 --summary
+	$< --workload hot --cycles $(QUEUE_CYCLES) --summary
+	$< --workload hot --cycles $(QUEUE_CYCLES) --place-per-update --summary
+	$< --workload bank --cycles $(QUEUE_CYCLES) --summary
+	$< --cycles $(QUEUE_CYCLES) --lanes 1 --summary
+	$< --cycles $(QUEUE_CYCLES) --lanes 3 --summary
+	for seed in $(QUEUE_TRIALS); do $< --cycles $(QUEUE_CYCLES) --seed $$seed --result-depth 4 --summary; done
+	for seed in $(QUEUE_TRIALS); do $< --cycles $(QUEUE_CYCLES) --seed $$seed --move-by-rank --summary; done
 	for seed in $(QUEUE_TRIALS); do \
-	  $< --cycles $(QUEUE_CYCLES) --seed $$seed --merge-depth 12 --brief; \
-	  $< --cycles $(QUEUE_CYCLES) --seed $$seed --credits 8 --merge-depth 12 --brief; \
-	  $< --cycles $(QUEUE_CYCLES) --seed $$seed --merge-depth 12 --wb-depth 3 --brief; \
-	  $< --cycles $(QUEUE_CYCLES) --seed $$seed --credits 10 --brief; \
-	  $< --cycles $(QUEUE_CYCLES) --seed $$seed --credits 8 --wb-depth 3 --brief; \
-	  $< --cycles $(QUEUE_CYCLES) --seed $$seed --result-depth 12 --brief; \
+	  $< --cycles $(QUEUE_CYCLES) --seed $$seed --merge-depth 12 --summary; \
+	  $< --cycles $(QUEUE_CYCLES) --seed $$seed --credits 8 --merge-depth 12 --summary; \
+	  $< --cycles $(QUEUE_CYCLES) --seed $$seed --merge-depth 12 --wb-depth 3 --summary; \
+	  $< --cycles $(QUEUE_CYCLES) --seed $$seed --credits 10 --summary; \
+	  $< --cycles $(QUEUE_CYCLES) --seed $$seed --credits 8 --wb-depth 3 --summary; \
+	  $< --cycles $(QUEUE_CYCLES) --seed $$seed --result-depth 12 --summary; \
 	done

@@ -38,7 +38,7 @@ struct Config {
   int         credit_delay  = 3;
   bool        place_per_update = false;
   bool        dump_stall    = false;
-  bool        brief         = false;
+  bool        summary       = false;
   bool        move_by_rank  = false;
   std::string workload      = "uniform";
   uint64_t    seed          = 1;
@@ -111,7 +111,7 @@ static void usage(const char *program) {
       "  --place-per-update                   every issue takes a write-back place\n"
       "  --move-by-rank                       skid heads move while their rank fits the free places\n"
       "  --dump-stall                         print the queues where ready first falls\n"
-      "  --brief                              print one line of figures\n",
+      "  --summary                            print one line of figures\n",
       program);
   std::exit(2);
 }
@@ -136,7 +136,7 @@ static Config parse(int argc, char **argv) {
     else if (option == "--seed")          config.seed         = std::stoull(value());
     else if (option == "--place-per-update") config.place_per_update = true;
     else if (option == "--dump-stall")    config.dump_stall   = true;
-    else if (option == "--brief")         config.brief        = true;
+    else if (option == "--summary")       config.summary      = true;
     else if (option == "--move-by-rank")  config.move_by_rank = true;
     else usage(argv[0]);
   }
@@ -565,7 +565,7 @@ void Cluster::dump(long cycle) const {
 // -----------------------------------------------------------------------------
 void Cluster::report() const {
   double rate = static_cast<double>(accepted) / static_cast<double>(cfg.cycles);
-  if (cfg.brief) {
+  if (cfg.summary) {
     std::printf("%-8s cycles %-8ld  lanes %d  credits %-2d  merge %-2d  wb %d  results %d  seed %-3llu  "
                 "rate %.5f  first stall %-7s  latency %.1f/%ld  outstanding %d",
                 cfg.workload.c_str(), cfg.cycles, cfg.lanes, cfg.credits, cfg.merge_depth, cfg.wb_depth,
