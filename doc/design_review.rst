@@ -131,8 +131,9 @@ all twelve bench runs passed on the RTL in simulation, with `+test=workload` pri
 `uniform_rate` 4.0000, `+test=hot` printing `hot_rate` 1.0000 and `+test=latency` printing
 `latency` 9. The two Murphi models found no error in the lane and top designs, and each
 caught its fault variants (R4, R7 and R1 put back). The queue model stalled the uniform
-workload within 10^6 cycles with bank queues of 6, so they were deepened to 10, with which
-it ran 10^6 cycles in 8 seeds with no stall (run ``queue_model``). One lane gave 3.78
+workload within 10^6 cycles with bank queues of 6, so they were deepened to 10. Revised to the
+top's merge-queue move rule, it still stalls with 10 in every seed, so R6's no-stall rule is
+not yet met (run ``queue_model``). One lane gave 3.78
 updates per clock, below 4.00, so `N_LANES` stays 2 (R10).
 
 The first synthesis counted 52,694 cells in the slice and 21,384 at the top, and a clock gate on each queue entry brought the slice to 36,980. Both
@@ -152,7 +153,7 @@ Test or run                      Findings    State
 `+test=workload`                 R6          passes
 Lane model (Murphi)              R4, R7      passes
 Messages model (Murphi)          R1          passes
-Queue model                      R6, R10     run
+Queue model                      R6, R10     run, stalls
 Sign-off IR, both levels         R8          not yet run
 First synthesis run record       R9, R10     run
 Hold at FF after the clock tree  R11         not yet run

@@ -224,8 +224,8 @@ Result queue            8 per pipeline   the `ret_` head counts as one. A lane i
                                          reservation counter of the pipeline (head, queue and updates
                                          in R, E and W) leaves a place. With 4 places the review's
                                          cycle model held 3.9992 updates per clock over 10^6 cycles
-                                         (design review R6). With 8, and bank queues of 10, the queue
-                                         model ran 10^6 uniform cycles with no stall.
+                                         (design review R6). Larger result queues did not remove
+                                         the stalls in the queue model (run ``queue_model``).
 Outstanding updates     64 per pipeline  9 cycles of uncontended latency leave 55 cycles of queueing
                                          before `ready` falls. The 6-bit sequence number addresses the
                                          64 entries of the result buffer.
@@ -234,9 +234,10 @@ Outstanding updates     64 per pipeline  9 cycles of uncontended latency leave 5
 A bank that receives one update per clock (one hot counter index) needs as many credits as the
 credit round trip, so 6 credits would keep it busy with one to spare. Uniform traffic needs more,
 because a bank takes distinct rows at only about 0.4 per clock (one port for reads and drains)
-and a burst to one bank stops the in-order merge queue of its slice. With 6 the queue model
-stalled the uniform workload within 10^6 cycles in every seed, and with 10 it ran 10^6 cycles
-with no stall (run ``queue_model``). A stall that comes every few hundred thousand cycles cannot
+and a burst to one bank stops the in-order merge queue of its slice. With 6 the first queue model
+stalled the uniform workload within 10^6 cycles in every seed, which led to 10. The model revised
+to the merge-queue move rule still stalls with 10, so the sizes are not yet confirmed (run
+``queue_model``). A stall that comes every few hundred thousand cycles cannot
 be seen in a short bench window.
 
 6. Floorplan
