@@ -175,7 +175,7 @@ the update is::
 
     for X in {P, C}:
         cost_X    = len * T_X                          (16 x 16 bits, 24.8 result)
-        stale_X   = (TAT_X == 0) or ((TAT_X - t) mod 2^32 > L_X)
+        stale_X   = (TAT_X == 0) or ((TAT_X - t) mod 2^32 > L_X + S)    (33-bit sum)
         base_X    = stale_X ? t : TAT_X
         conform_X = ((base_X - t) mod 2^32) + cost_X <= L_X    (33-bit sum, no wrap)
         next_X    = (base_X + cost_X) mod 2^32, and 1 where that is 0
@@ -185,6 +185,14 @@ the update is::
     else:               color = GREEN,  TAT_P = next_P, TAT_C = next_C
 
 Software keeps all bounds below 2^29 (2^21 ticks). Larger bounds are not supported.
+
+`S` is the timestamp skew, 2^24 in 24.8 (2^16 ticks). Updates reach an entry in acceptance
+order, but their timestamps come from four pipelines, and a request held by `reqP_ready` keeps
+its own. The timestamps of the METER updates to one entry may therefore run backwards in
+acceptance order, by at most `S`. A TAT that lies up to `L_X + S` ahead of `t` is live, so an
+update that arrives with a slightly older timestamp finds an empty bucket and not a full one.
+With a bound of 1,000 ticks and a cost of 100 ticks, an update at 5,000 ticks leaves the TAT at
+6,000, and a following update at 4,997 ticks is RED and leaves the TAT unchanged.
 
 4.6 Time base and refresh
 -------------------------
@@ -200,10 +208,20 @@ timestamp must lie no more than 2^21 ticks behind the time base of its slice. Th
 must advance by no more than 512 ticks per cycle on average, counting both TIME_RATE and jumps
 to newer timestamps, so that a sweep of one row per cycle ends within 2^20 ticks.
 
-A sweep is paced to take 2^19 ticks of the time base. While it is behind that pace, a refresh
-goes ahead of the updates waiting for its lane. A lane that serves a hot index then loses one
-issue for each meter row of its banks in each sweep, which lowers the hot rate of section 3.3
-by up to 0.2 % at one tick per cycle.
+The live window (`L_X + S`, below 2^21 + 2^16 ticks), the longest age that a TAT keeps before
+it is cleared (below 2^22 + 2^21 ticks) and the lag allowed behind the time base (2^21 ticks)
+together fit in the 2^24 ticks of the timestamp, so a TAT that is neither live nor cleared
+never occurs.
+
+A sweep is paced to take 2^19 ticks of the time base. A row with nothing in flight in its lane
+and no write-back entry is refreshed at its SRAM without an issue slot of the lane. It is read
+in a cycle in which no update reads that bank, and its cleared TATs are written in the next
+cycle, which no other access of that bank may take. Updates whose row is already in flight or
+in the write-back buffer take their data from there and leave the SRAM free, so one hot index
+leaves its bank free for the sweep and keeps the hot rate of section 3.3. A row that is in
+flight is refreshed through its lane like an update, so it stays in order with the updates of
+that row. While the sweep is behind its pace, a refresh goes ahead of the drains and of the
+updates that would read its bank.
 
 The refresh is visible to READ and READ_CLEAR of a meter entry. A TAT that lies more than 2^22
 ticks behind the time base may read as its stored value or as 0 (the order is free), and one
@@ -458,7 +476,7 @@ Cycle k is the cycle that follows edge k. The top keeps the rules below, and the
 them.
 
 * The top sends at most two updates per cycle, in acceptance order, and only with a credit for
-  the bank. It holds 10 credits per bank after a core reset and regains one for each
+  the bank. It holds 8 credits per bank after a core reset and regains one for each
   `crd_valid` pulse.
 * `wake` is high in the cycle before each cycle in which `upd_valid` or `dsc_valid` is high. It
   may be high in other cycles too.

@@ -73,7 +73,7 @@ Unit                            Level  Function                                 
 ==============================  =====  ============================================================  ==========
 Request ports and skids         top    port registers, skid of 3 per pipeline, registered ready      1,200
 Slot sequencer                  top    acceptance order, sequence numbers, outstanding limit of 64   800
-Allocator and request crossbar  top    merge queue of 8 per slice, bank credits, `wake`              5,000
+Allocator and request crossbar  top    merge queue of 12 per slice, bank credits, `wake`             5,000
 Return crossbar                 top    round-robin pick of one slice head per pipeline per clock     1,500
 Result buffers                  top    reorder buffer of 64 per pipeline, valid bits, in-order read  1,500
 APB block and descriptor path   top    APB3 slave, crossing to `clk`, descriptor broadcast           1,500
@@ -182,23 +182,30 @@ they may arrive from the slices in any order.
 -----------------
 
 Each slice sweeps its 2,048 rows when its time base has advanced by 2^20 ticks since the last
-sweep. A row inside a meter array's range is offered to the lane of its bank as a refresh,
-which passes R, E and W like an update and is therefore ordered and forwarded like one. The
-refresh sets to 0 each TAT that lies between 2^22 and 2^23 ticks behind the time base. A sweep
-must visit each meter row at least once per 2^21 ticks of the time base, so it must end within
-2^20 ticks of its start.
+sweep. The time base and the sweep-due flag run on the ungated clock, and the due flag holds the
+root gate open until the sweep ends, so a slice that idles with its clock stopped still clears
+its TATs on time. The refresh sets to 0 each TAT that lies between 2^22 and 2^23 ticks behind
+the time base. A sweep must visit each meter row at least once per 2^21 ticks of the time base,
+so it must end within 2^20 ticks of its start.
+
+A row inside a meter array's range is offered to the lane of its bank. When nothing for that
+row is in R, E or W and the row has no write-back entry, the refresh is made at the SRAM
+without an issue slot. The row is read in a cycle in which no update reads that bank, the age
+is compared in the next cycle, and the cleared TATs are written in that cycle, which is kept
+free of update reads and drains of the bank. An update to the row cannot issue in between,
+because it would need the same SRAM port. A row that is in flight or in the write-back buffer
+is refreshed as an operation of the lane instead, which passes R, E and W like an update and
+is therefore ordered and forwarded like one. An update whose row is in flight or in the
+write-back buffer takes its data from there and does not read the SRAM. The bank of a hot
+index is therefore free for the sweep, and the hot lane loses no issue to it.
 
 A sweep is paced by the time base, one row per 2^8 ticks, which gives 2^19 ticks for the 2,048
-rows. A refresh takes a lane cycle that no update needs, and goes ahead of the bank heads only
-while the sweep is behind that schedule. When behind, the sweep advances by one row per cycle,
-so it ends within 2^20 ticks while the time base advances by no more than 512 ticks per cycle.
-The rule that software must keep is stated in the interface specification, section 4.6.
-
-A lane that one hot index keeps busy gives up one issue for each meter row of its banks in
-each sweep, at most 1,024 issues per 2^19 ticks. At the reset TIME_RATE of one tick per cycle
-that is at most 0.2 % of its issues, and at 16 ticks per cycle at most 3.1 %. The hot rate of
-the specification is therefore met in full only while no sweep is running, or while the hot
-lane serves no meter rows.
+rows. A refresh waits for a free SRAM cycle of its bank, and goes ahead of drains and of the
+updates that read its bank only while the sweep is behind that schedule. When behind, the sweep
+advances by one row per cycle, so it ends within 2^20 ticks while the time base advances by no
+more than 512 ticks per cycle. The rules that software must keep (timestamp skew, lag behind
+the time base and the rate of the time base) are stated in the interface specification,
+sections 4.5 and 4.6.
 
 5.6 Queue depths
 ----------------
@@ -211,14 +218,15 @@ Queue                   Depth            Reason
 Skid                    3 per pipeline   holds updates while older ones for the same slice wait in
                                          other skids or the merge queue is full. `ready` is registered
                                          and falls when the skid holds 3.
-Merge queue             8 per slice      a group of up to 4 heads moves in while 4 places are free, and
-                                         up to 2 leave per clock with credits. The other 4 places hold
-                                         updates that wait for credits.
-Bank queue and credits  10 per bank      credit round trip of 5 cycles (sent at edge 1, returned by
+Merge queue             12 per slice     a group of up to 4 heads moves in while 4 places are free, and
+                                         up to 2 leave per clock with credits. The other 8 places hold
+                                         updates that wait for credits, which absorbs a burst to one
+                                         bank (run ``queue_model``).
+Bank queue and credits  8 per bank       credit round trip of 5 cycles (sent at edge 1, returned by
                                          `crd_valid` after edge 3, registered at the top at edge 4,
-                                         counted at edge 5, used again for a send at edge 6), plus a
-                                         burst of uniform traffic to one bank, which outlasted 6 in
-                                         the queue model (run ``queue_model``)
+                                         counted at edge 5, used again for a send at edge 6), plus
+                                         the uniform traffic that the queue model found to need more
+                                         than 6 (run ``queue_model``)
 Write-back buffer       2 per bank       one place for a hot row and one draining
 Result queue            8 per pipeline   the `ret_` head counts as one. A lane issues only while the
                                          reservation counter of the pipeline (head, queue and updates
@@ -235,10 +243,12 @@ A bank that receives one update per clock (one hot counter index) needs as many 
 credit round trip, so 6 credits would keep it busy with one to spare. Uniform traffic needs more,
 because a bank takes distinct rows at only about 0.4 per clock (one port for reads and drains)
 and a burst to one bank stops the in-order merge queue of its slice. With 6 the first queue model
-stalled the uniform workload within 10^6 cycles in every seed, which led to 10. The model revised
-to the merge-queue move rule still stalls with 10, so the sizes are not yet confirmed (run
-``queue_model``). A stall that comes every few hundred thousand cycles cannot
-be seen in a short bench window.
+stalled the uniform workload within 10^6 cycles in every seed, which led to 10. With the
+merge-queue move rule the model still stalled with 8 merge places and 10 credits, because a
+burst to one bank filled the merge queue behind it. Merge queues of 12 with 8 credits and bank
+queues of 8 ran 10^6 cycles without a stall in 8 seeds and 10^7 cycles in one (run
+``queue_model``). A stall that comes every few hundred thousand cycles cannot be seen in a
+short bench window.
 
 6. Floorplan
 ============
