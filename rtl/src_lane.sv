@@ -114,6 +114,7 @@ module src_lane
   logic [DATA_W-1:0]             execute_data;
   logic [1:0][TIME_W-1:0]        execute_cost;
   logic [1:0][TIME_W-1:0]        execute_bound;
+  logic [1:0][TIME_W:0]          execute_window;
 
   logic                          retire_valid;
   logic                          retire_refresh;
@@ -482,6 +483,7 @@ module src_lane
   logic                   kind_fits;
   logic                   error_next;
   logic [1:0][TIME_W-1:0] cost_next;
+  logic [1:0][TIME_W:0]   window_next;
 
   assign entry_index      = {fetch_row, fetch_bank, slice};
   assign kind_counter     = (fetch_kind == KIND_COUNTER);
@@ -530,6 +532,12 @@ module src_lane
       cost_next[x] = cost_of(fetch_digits, fetch_time_per_byte[x]);
   end
 
+  // Live window of a TAT, 33 bits so that no bound can wrap it
+  always_comb begin
+    for (int x = 0; x < 2; x++)
+      window_next[x] = {1'b0, fetch_bound[x]} + {1'b0, TIMESTAMP_SKEW};
+  end
+
   // ---------------------------------------------------------------------------
   // Execute stage (edge 4)
   // ---------------------------------------------------------------------------
@@ -564,6 +572,7 @@ module src_lane
     execute_data    <= operand_next;
     execute_cost    <= cost_next;
     execute_bound   <= fetch_bound;
+    execute_window  <= window_next;
   end
 
   // ---------------------------------------------------------------------------
@@ -603,7 +612,7 @@ module src_lane
     for (int x = 0; x < 2; x++) begin
       tat[x]        = operand[TIME_W*x +: TIME_W];
       distance[x]   = tat[x] - execute_time;
-      stale[x]      = (tat[x] == '0) || (distance[x] > execute_bound[x]);
+      stale[x]      = (tat[x] == '0) || ({1'b0, distance[x]} > execute_window[x]);
       margin[x]     = {1'b0, execute_bound[x]} - {1'b0, execute_cost[x]};
       conform[x]    = !margin[x][TIME_W] && (stale[x] || (distance[x] <= margin[x][TIME_W-1:0]));
       next_stale[x] = execute_time + execute_cost[x];

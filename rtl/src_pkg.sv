@@ -69,4 +69,11 @@ package src_pkg;
   localparam logic [DSC_ADDR_W-1:0] DSC_TIME_RATE = 7'd64;
   localparam logic [15:0]           TIME_RATE_RESET = 16'h0100;
 
+  // ---------------------------------------------------------------------------
+  // Meter timing (24.8 ticks)
+  // ---------------------------------------------------------------------------
+  // Timestamps of one entry may run backwards by up to 2^16 ticks, so a TAT stays
+  // live up to the bound plus this much ahead of the update.
+  localparam logic [TIME_W-1:0]     TIMESTAMP_SKEW  = 32'h0100_0000;
+
 endpackage
