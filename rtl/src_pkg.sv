@@ -33,9 +33,9 @@ package src_pkg;
   // Queue depths
   // ---------------------------------------------------------------------------
   localparam int SKID_DEPTH   = 3;
-  localparam int MERGE_DEPTH  = 8;
-  localparam int BANK_CREDITS = 10;
-  localparam int BANK_DEPTH   = 10;
+  localparam int MERGE_DEPTH  = 12;
+  localparam int BANK_CREDITS = 8;
+  localparam int BANK_DEPTH   = 8;
   localparam int WB_DEPTH     = 2;
   localparam int RESULT_DEPTH = 8;
   localparam int OUTSTANDING  = 64;
