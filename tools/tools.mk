@@ -5,7 +5,8 @@
 # Targets: cell-list, synth and equiv, each for LEVEL (src_slice or src_top).
 # Outputs: build/cells/{dont_use,clock_buffers,report}.txt,
 #          build/LEVEL/synth/LEVEL.{v,sdc} with synth.log, build/LEVEL/equiv/.
-# Commands for the flow and the bench: PNR, PNR_LOG, SIM, SIM_VERILATE.
+# Commands for the flow and the bench: PNR, PNR_LOG, SIM, SIM_VERILATE; for the
+# project checks: PNR_THREADED, SIM_CALL, ACTIVITY_HOOK.
 
 LEVEL ?= src_slice
 BUILD ?= build
@@ -23,6 +24,12 @@ PNR_LOG      = -log
 SIM          = poppy sim
 SIM_VERILATE = poppy verilate
 EQUIV        = eqcheck
+
+# Project checks: thread-limited calls ($(call NAME,THREADS)). SIM_CALL is a
+# template whose {files}, {top} and {work} the check scripts fill in.
+PNR_THREADED   = laypnr -exit -no_init -threads $(1)
+SIM_CALL       = poppy sim --threads $(1) --build-threads $(1) -f {files} --top {top} --cache {work}
+ACTIVITY_HOOK  = tools/activity.tcl
 
 # -----------------------------------------------------------------------------
 # Libraries
