@@ -186,7 +186,7 @@ module src_lane
   logic [BANK_COUNT-1:0]                            drain;
   logic [BANK_COUNT-1:0][ROW_W-1:0]                 drain_row;
   logic [BANK_COUNT-1:0][DATA_W-1:0]                drain_data;
-  logic [BANK_COUNT-1:0]                            bank_read;
+  logic [BANK_COUNT-1:0]                            drain_block;
 
   for (genvar k = 0; k < BANK_COUNT; k++) begin : g_writeback
     src_writeback #(
@@ -199,7 +199,7 @@ module src_lane
       .write_valid    (inflight[k][RETIRE]),
       .write_row      (retire_row),
       .write_data     (retire_entry),
-      .bank_read      (bank_read[k] || hold),
+      .bank_read      (drain_block[k] || hold),
       .inflight_valid (inflight[k]),
       .inflight_row   (stage_row),
       .place_valid    (place_valid[k]),
@@ -232,7 +232,6 @@ module src_lane
 
   logic [BANK_COUNT-1:0] place_free;
   logic [BANK_COUNT-1:0] head_held;
-  logic [BANK_COUNT-1:0] ready;
 
   always_comb begin
     for (int k = 0; k < BANK_COUNT; k++) begin
@@ -244,47 +243,65 @@ module src_lane
         taken = taken + int'(inflight[k][s] && stage_alloc[s]);
       place_free[k] = (taken < WB_DEPTH);
       head_held[k]  = row_held(place_valid[k], place_row[k], inflight[k], stage_row, head_row[k]);
-      ready[k]      = head_valid[k] && (head_held[k] || place_free[k]) && room[head_pipe[k]] && !hold;
     end
   end
 
   // ---------------------------------------------------------------------------
   // Refresh candidate
   // ---------------------------------------------------------------------------
+  // A held row goes through the lane, which keeps it in order with the updates
+  // in flight. Any other row is refreshed at the SRAM, beside the lane.
   logic [BANK_COUNT-1:0] refresh_select;
   logic                  refresh_local;
   logic                  refresh_held;
-  logic                  refresh_free;
   logic                  refresh_ready;
+  logic                  direct_ready;
   logic                  urgent;
+  logic                  urgent_direct;
+  logic [BANK_COUNT-1:0] reserved;
 
   always_comb begin
     refresh_held = 1'b0;
-    refresh_free = 1'b0;
     for (int k = 0; k < BANK_COUNT; k++) begin
       refresh_select[k] = refresh_valid && (refresh_bank == BANK_W'(FIRST_BANK + k));
-      if (refresh_select[k]) begin
+      if (refresh_select[k])
         refresh_held = row_held(place_valid[k], place_row[k], inflight[k], stage_row, refresh_row);
-        refresh_free = place_free[k];
-      end
     end
   end
 
   assign refresh_local = |refresh_select;
-  assign refresh_ready = refresh_local && (refresh_held || refresh_free) && !hold;
-  assign urgent        = refresh_local && refresh_urgent;
+  assign refresh_ready = refresh_local && refresh_held && !hold;
+  assign direct_ready  = refresh_local && !refresh_held && !hold;
+  assign urgent        = refresh_ready && refresh_urgent;
+  assign urgent_direct = direct_ready && refresh_urgent;
+
+  // ---------------------------------------------------------------------------
+  // Ready heads
+  // ---------------------------------------------------------------------------
+  // A held head takes its data from the lane or the write-back buffer and needs
+  // no SRAM port. Any other head reads the SRAM, so it waits while a direct
+  // refresh holds its bank's port or an urgent one waits for it.
+  logic [BANK_COUNT-1:0] ready;
+
+  always_comb begin
+    for (int k = 0; k < BANK_COUNT; k++) begin
+      ready[k] = head_valid[k] && room[head_pipe[k]] && !hold
+              && (head_held[k]
+                  || (place_free[k] && !reserved[k] && !(urgent_direct && refresh_select[k])));
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Arbitration
   // ---------------------------------------------------------------------------
   // Round robin over the banks of the lane, with a one-hot grant. Only a bank
-  // head can issue, so one bank never reorders. An urgent refresh blocks updates
-  // until it issues, which also stops reads so that a full write-back buffer can
-  // drain for it.
+  // head can issue, so one bank never reorders. An urgent refresh of a held row
+  // takes the issue slot ahead of every head.
   logic [BANK_COUNT-1:0] last_grant;
   logic [BANK_COUNT-1:0] grant;
   logic                  grant_update;
   logic                  grant_refresh;
+  logic [BANK_COUNT-1:0] issue_select;
 
   always_comb begin
     logic found;
@@ -304,9 +321,8 @@ module src_lane
 
   assign grant_update  = |grant;
   assign grant_refresh = refresh_ready && (urgent || !(|ready));
-  assign refresh_grant = grant_refresh;
   assign head_pop      = grant;
-  assign bank_read     = grant | (refresh_select & {BANK_COUNT{grant_refresh}});
+  assign issue_select  = grant | (refresh_select & {BANK_COUNT{grant_refresh}});
 
   // The last bank starts as granted, so bank 0 has the first turn.
   always_ff @(posedge clk) begin
@@ -371,21 +387,82 @@ module src_lane
   end
 
   // ---------------------------------------------------------------------------
+  // Direct refresh
+  // ---------------------------------------------------------------------------
+  // The candidate reads in a cycle that no update read of its bank takes, and
+  // the port is reserved for its write in the next cycle.
+  logic [BANK_COUNT-1:0]  update_read;
+  logic [BANK_COUNT-1:0]  direct_read;
+  logic                   direct_grant;
+  logic                   direct_valid;
+  logic [BANK_COUNT-1:0]  direct_select;
+  logic [ROW_W-1:0]       direct_row;
+  logic [DATA_W-1:0]      direct_data;
+  logic [1:0][TIME_W-1:0] direct_age;
+  logic [1:0]             direct_aged;
+  logic [DATA_W-1:0]      direct_cleared;
+  logic [BANK_COUNT-1:0]  direct_write;
+
+  assign update_read  = grant & ~head_held;
+  assign direct_read  = refresh_select & ~reserved & ~update_read & {BANK_COUNT{direct_ready}};
+  assign direct_grant = |direct_read;
+
+  assign refresh_grant = grant_refresh || direct_grant;
+  assign drain_block   = issue_select | direct_read | reserved;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      direct_valid <= 1'b0;
+    else
+      direct_valid <= direct_grant;
+  end
+
+  always_ff @(posedge clk) begin
+    if (direct_grant) begin
+      direct_select <= direct_read;
+      direct_row    <= refresh_row;
+    end
+  end
+
+  assign reserved = direct_select & {BANK_COUNT{direct_valid}};
+
+  // The age test follows the SRAM output in the same cycle. The path runs from
+  // SRAM to SRAM, whose clocks are advanced alike, so it keeps the whole period
+  // and synthesis leaves it about 100 ps more slack than the lane loop. A
+  // register here would hold the port and the row for a second cycle.
+  always_comb begin
+    direct_data = '0;
+    for (int k = 0; k < BANK_COUNT; k++)
+      direct_data = direct_data | (sram_read_data[k] & {DATA_W{direct_select[k]}});
+    for (int x = 0; x < 2; x++) begin
+      direct_age[x]  = now - direct_data[TIME_W*x +: TIME_W];
+      direct_aged[x] = (direct_age[x][TIME_W-1 -: 2] == 2'b01);
+    end
+  end
+
+  assign direct_cleared = {direct_aged[PEAK]      ? {TIME_W{1'b0}} : direct_data[TIME_W*PEAK +: TIME_W],
+                           direct_aged[COMMITTED] ? {TIME_W{1'b0}} : direct_data[TIME_W*COMMITTED +: TIME_W]};
+  assign direct_write   = reserved & {BANK_COUNT{|direct_aged}};
+
+  // ---------------------------------------------------------------------------
   // Bank SRAM ports
   // ---------------------------------------------------------------------------
   // A bank reads its own head row, so the grant drives only the select of the
-  // address mux and never its data.
+  // address mux and never its data. The reserved cycle's write, the reads and
+  // the drain exclude one another.
   always_comb begin
     for (int k = 0; k < BANK_COUNT; k++) begin
-      sram_enable[k]     = bank_read[k] || drain[k];
-      sram_write[k]      = drain[k];
-      sram_write_data[k] = drain_data[k];
-      if (!bank_read[k])
-        sram_row[k] = drain_row[k];
-      else if (grant_refresh)
+      sram_enable[k]     = update_read[k] || direct_read[k] || drain[k] || direct_write[k];
+      sram_write[k]      = drain[k] || direct_write[k];
+      sram_write_data[k] = reserved[k] ? direct_cleared : drain_data[k];
+      if (reserved[k])
+        sram_row[k] = direct_row;
+      else if (update_read[k])
+        sram_row[k] = head_row[k];
+      else if (refresh_select[k] && direct_ready)
         sram_row[k] = refresh_row;
       else
-        sram_row[k] = head_row[k];
+        sram_row[k] = drain_row[k];
     end
   end
 
@@ -410,7 +487,7 @@ module src_lane
 
   always_ff @(posedge fetch_clk) begin
     fetch_refresh <= grant_refresh;
-    fetch_select  <= bank_read;
+    fetch_select  <= issue_select;
     if (grant_refresh) begin
       fetch_bank  <= refresh_bank;
       fetch_row   <= refresh_row;
@@ -710,18 +787,29 @@ module src_lane
   assign stamp_valid = execute_valid && !execute_refresh && !execute_error && (execute_opcode == OP_METER);
   assign stamp       = execute_time;
 
-  assign busy = (|stage_valid) || (|place_valid);
+  assign busy = (|stage_valid) || (|place_valid) || direct_valid;
 
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
+`ifndef SYNTHESIS
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(grant_update && grant_refresh));
       assert ((grant & ~ready) == '0);
       assert ((grant & (grant - 1'b1)) == '0);
       assert (!(execute_loop && execute_valid) || retire_valid);
+      assert (!(direct_grant && grant_refresh));
+      for (int k = 0; k < BANK_COUNT; k++) begin
+        // one SRAM access per bank and cycle
+        assert (!((update_read[k] || direct_read[k]) && (drain[k] || direct_write[k])));
+        assert (!(drain[k] && direct_write[k]));
+        // no direct refresh write to a held row
+        assert (!(direct_write[k]
+                  && row_held(place_valid[k], place_row[k], inflight[k], stage_row, direct_row)));
+      end
     end
   end
+`endif
 
 endmodule
