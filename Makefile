@@ -10,7 +10,7 @@ SHELL       := /bin/bash
 
 LEVEL   ?= src_slice
 BUILD   := build
-THREADS ?= 6
+THREADS ?= 8
 
 include tools/tools.mk
 include model/model.mk
@@ -21,8 +21,10 @@ include model/model.mk
 # Layout inputs and folders
 # -----------------------------------------------------------------------------
 PNR_DIR       := $(BUILD)/$(LEVEL)/pnr
+FINAL_DIR     := $(BUILD)/$(LEVEL)/final
 ABSTRACT_DIR  := $(BUILD)/src_slice/abstract
-SLICE_PLACED  := $(BUILD)/src_slice/pnr/7_detail_place.odb
+SLICE_FINAL   := $(BUILD)/src_slice/final/src_slice.odb
+SLICE_GDS     := $(BUILD)/src_slice/final/src_slice.gds
 SLICE_NETLIST ?= $(BUILD)/src_slice/synth/src_slice.v
 SLICE_SDC     ?= $(BUILD)/src_slice/synth/src_slice.sdc
 
@@ -35,10 +37,10 @@ ifneq ($(origin SDC),command line)
 SDC := $(SYNTH_SDC)
 endif
 
-export LEVEL THREADS NETLIST SDC PNR_DIR ABSTRACT_DIR DONT_USE_FILE
+export LEVEL THREADS NETLIST SDC PNR_DIR FINAL_DIR ABSTRACT_DIR DONT_USE_FILE
 
 ifeq ($(LEVEL),src_top)
-LEVEL_VIEWS := $(ABSTRACT_DIR)/src_slice.lef $(ABSTRACT_DIR)/src_slice_ss.lib
+LEVEL_VIEWS := $(ABSTRACT_DIR)/src_slice.lef $(foreach c,ss tt ff,$(ABSTRACT_DIR)/src_slice_$(c).lib)
 endif
 
 # Runs one flow stage and keeps its log beside the checkpoints.
@@ -78,30 +80,94 @@ $(PNR_DIR)/7_detail_place.odb: flow/detail_place.tcl flow/$(LEVEL)/place.tcl $(P
 	$(stage)
 
 # -----------------------------------------------------------------------------
+# Clock tree and routing stages
+# -----------------------------------------------------------------------------
+# Repair after the tree loads SS for setup and FF for hold in one session.
+.PHONY: cts route final gds signoff
+
+cts:   $(PNR_DIR)/9_repair_timing.odb
+route: $(PNR_DIR)/11_detail_route.odb
+final: $(FINAL_DIR)/$(LEVEL).odb
+gds:   $(FINAL_DIR)/$(LEVEL).gds
+
+REPAIR_CORNERS := SS FF
+
+$(PNR_DIR)/8_cts.odb: flow/cts.tcl flow/$(LEVEL)/clock.tcl $(PNR_DIR)/7_detail_place.odb
+	$(stage)
+
+$(PNR_DIR)/9_repair_timing.odb: private export CORNERS := $(REPAIR_CORNERS)
+$(PNR_DIR)/9_repair_timing.odb: flow/repair_timing.tcl flow/report.tcl flow/$(LEVEL)/clock.tcl \
+                                $(PNR_DIR)/8_cts.odb
+	$(stage)
+
+$(PNR_DIR)/10_global_route.odb: private export CORNERS := $(REPAIR_CORNERS)
+$(PNR_DIR)/10_global_route.odb: flow/global_route.tcl flow/report.tcl flow/$(LEVEL)/route.tcl \
+                                $(PNR_DIR)/9_repair_timing.odb
+	$(stage)
+
+$(PNR_DIR)/11_detail_route.odb: flow/detail_route.tcl flow/$(LEVEL)/route.tcl $(PNR_DIR)/10_global_route.odb
+	$(stage)
+
+$(PNR_DIR)/12_fill.odb: flow/fill.tcl flow/$(LEVEL)/route.tcl $(PNR_DIR)/11_detail_route.odb
+	$(stage)
+
+# -----------------------------------------------------------------------------
+# Final outputs and GDS
+# -----------------------------------------------------------------------------
+FINAL_FILES := $(addprefix $(FINAL_DIR)/$(LEVEL),.odb .def .v _ss.spef _ff.spef)
+
+$(FINAL_FILES) &: private export CORNERS := $(REPAIR_CORNERS)
+$(FINAL_FILES) &: flow/final.tcl flow/report.tcl $(PNR_DIR)/12_fill.odb
+	@mkdir -p $(FINAL_DIR) $(PNR_DIR)/logs
+	$(PNR) $< 2>&1 | tee $(PNR_DIR)/logs/13_final.log
+
+PLATFORM     := $(FLOW_HOME)/platforms/asap7
+STREAM_LEFS  := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+                $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(PLATFORM)/lef/fakeram_256x64.lef
+STREAM_GDS   := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+ifeq ($(LEVEL),src_top)
+STREAM_LEFS  += $(PLATFORM)/lef/fakeregfile_64x64.lef $(ABSTRACT_DIR)/src_slice.lef
+STREAM_GDS   += $(SLICE_GDS)
+endif
+
+# The platform ships no layout of the fakeram and fakeregfile macros, which
+# stay empty boxes in the GDS.
+$(FINAL_DIR)/$(LEVEL).gds: flow/stream.py $(FINAL_DIR)/$(LEVEL).def $(STREAM_GDS)
+	klayout -zz -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd design=$(FINAL_DIR)/$(LEVEL).def \
+	  -rd top=$(LEVEL) -rd lefs="$(abspath $(STREAM_LEFS))" -rd layouts="$(abspath $(STREAM_GDS))" \
+	  -rd empty='fake.*' -rd out=$@ -r $< 2>&1 | tee $(PNR_DIR)/logs/14_gds.log
+
+# -----------------------------------------------------------------------------
 # Slice abstract and timing views for the top
 # -----------------------------------------------------------------------------
-# Each corner is written in a session of its own, from an SDC without
-# set_driving_cell, so that no view takes another corner's delays or counts
-# the clock driver into its arcs.
+# Written from the routed slice with its extracted parasitics. Each corner is
+# written in a session of its own, from an SDC without set_driving_cell, so
+# that no view takes another corner's delays or counts the clock driver into
+# its arcs.
 abstract: $(ABSTRACT_DIR)/src_slice.lef $(foreach c,ss tt ff,$(ABSTRACT_DIR)/src_slice_$(c).lib)
 
 ifneq ($(LEVEL),src_slice)
-$(SLICE_PLACED): FORCE
-	$(MAKE) place LEVEL=src_slice NETLIST=$(SLICE_NETLIST) SDC=$(SLICE_SDC)
+$(SLICE_FINAL): FORCE
+	$(MAKE) final LEVEL=src_slice NETLIST=$(SLICE_NETLIST) SDC=$(SLICE_SDC)
+
+$(SLICE_GDS): FORCE
+	$(MAKE) gds LEVEL=src_slice NETLIST=$(SLICE_NETLIST) SDC=$(SLICE_SDC)
 endif
 
 $(ABSTRACT_DIR)/src_slice.sdc: $(SLICE_SDC)
 	@mkdir -p $(@D)
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@
 
-$(ABSTRACT_DIR)/src_slice.lef: flow/abstract.tcl $(SLICE_PLACED)
+$(ABSTRACT_DIR)/src_slice.lef: flow/abstract.tcl $(SLICE_FINAL)
 	@mkdir -p $(@D)
-	LEVEL=src_slice PNR_DIR=$(BUILD)/src_slice/pnr \
+	LEVEL=src_slice PNR_DIR=$(BUILD)/src_slice/pnr FINAL_DIR=$(BUILD)/src_slice/final \
 	  $(PNR) $< 2>&1 | tee $(ABSTRACT_DIR)/lef.log
 
-$(ABSTRACT_DIR)/src_slice_%.lib: flow/timing_view.tcl $(SLICE_PLACED) $(ABSTRACT_DIR)/src_slice.sdc
-	LEVEL=src_slice PNR_DIR=$(BUILD)/src_slice/pnr CORNER=$(shell echo $* | tr a-z A-Z) \
-	  SDC=$(ABSTRACT_DIR)/src_slice.sdc $(PNR) $< 2>&1 | tee $(ABSTRACT_DIR)/lib_$*.log
+$(ABSTRACT_DIR)/src_slice_%.lib: flow/timing_view.tcl $(SLICE_FINAL) $(ABSTRACT_DIR)/src_slice.sdc
+	LEVEL=src_slice PNR_DIR=$(BUILD)/src_slice/pnr FINAL_DIR=$(BUILD)/src_slice/final \
+	  CORNER=$(shell echo $* | tr a-z A-Z) SDC=$(ABSTRACT_DIR)/src_slice.sdc \
+	  $(PNR) $< 2>&1 | tee $(ABSTRACT_DIR)/lib_$*.log
 
 # -----------------------------------------------------------------------------
 # Floorplan check and picture
@@ -110,15 +176,15 @@ check-floorplan: $(PNR_DIR)/7_detail_place.def
 	DEF=$< openroad -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 \
 	  | tee $(PNR_DIR)/reports/check_floorplan.txt
 
-picture: $(PNR_DIR)/$(LEVEL).png
+picture: $(FINAL_DIR)/$(LEVEL).png
 
 $(PNR_DIR)/7_detail_place.def $(PNR_DIR)/7_detail_place.v: $(PNR_DIR)/7_detail_place.odb
 
 # Drawn at 0.2 um a pixel, where a row still shows, then scaled down.
-$(PNR_DIR)/$(LEVEL).png: scripts/picture.tcl $(PNR_DIR)/7_detail_place.def
-	QT_QPA_PLATFORM=offscreen DEF=$(PNR_DIR)/7_detail_place.def IMAGE=$(PNR_DIR)/$(LEVEL)_full.png \
+$(FINAL_DIR)/$(LEVEL).png: scripts/picture.tcl $(FINAL_DIR)/$(LEVEL).def
+	QT_QPA_PLATFORM=offscreen DEF=$(FINAL_DIR)/$(LEVEL).def IMAGE=$(FINAL_DIR)/$(LEVEL)_full.png \
 	  openroad -no_init -no_splash -exit $<
-	magick $(PNR_DIR)/$(LEVEL)_full.png -resize 512x512 -colors 16 $@
+	magick $(FINAL_DIR)/$(LEVEL)_full.png -resize 512x512 -colors 16 $@
 
 # -----------------------------------------------------------------------------
 # Continuous integration

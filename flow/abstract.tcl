@@ -5,5 +5,5 @@
 
 source flow/load.tcl
 
-read_db $run_dir/7_detail_place.odb
+read_db $::env(FINAL_DIR)/src_slice.odb
 write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/src_slice.lef

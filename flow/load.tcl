@@ -1,13 +1,23 @@
 # =============================================================================
 # load.tcl
-# Technology, cell views and parasitics for one corner
+# Technology, cell views and parasitics per corner
 # =============================================================================
 
 set_thread_count $::env(THREADS)
 
 set level     $::env(LEVEL)
 set run_dir   $::env(PNR_DIR)
-set corner    [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+
+# CORNERS names several corners for the stages after the tree, which repair
+# setup at SS and hold at FF in one session. The first one is reported.
+if {[info exists ::env(CORNERS)]} {
+  set corners $::env(CORNERS)
+} elseif {[info exists ::env(CORNER)]} {
+  set corners $::env(CORNER)
+} else {
+  set corners SS
+}
+set corner    [lindex $corners 0]
 
 source flow/lef.tcl
 
@@ -16,16 +26,31 @@ source flow/lef.tcl
 # -----------------------------------------------------------------------------
 # The macros ship one typical view, which is read at every corner and
 # derated in the SDC.
-foreach flavour {RVT LVT SLVT} {
-  foreach group {SIMPLE AO OA INVBUF} {
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_2*.lib.gz]
+proc read_corner_liberty {file view} {
+  if {[llength $::corners] > 1} {
+    read_liberty -corner $view $file
+  } else {
+    read_liberty $file
   }
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
 }
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
-if {$level eq "src_top"} {
-  read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
-  read_liberty $::env(ABSTRACT_DIR)/src_slice_[string tolower $corner].lib
+
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach view $corners {
+  foreach flavour {RVT LVT SLVT} {
+    # The FF corner also ships a later SIMPLE library, which is not the one
+    # that the platform and sign-off read.
+    foreach {group release} {SIMPLE 211120 AO 211120 OA 211120 INVBUF 220122} {
+      read_corner_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${view}_nldm_$release.lib.gz $view
+    }
+    read_corner_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}_${view}_nldm_220123.lib $view
+  }
+  read_corner_liberty $platform/lib/NLDM/fakeram_256x64.lib $view
+  if {$level eq "src_top"} {
+    read_corner_liberty $platform/lib/NLDM/fakeregfile_64x64.lib $view
+    read_corner_liberty $::env(ABSTRACT_DIR)/src_slice_[string tolower $view].lib $view
+  }
 }
 
 # -----------------------------------------------------------------------------

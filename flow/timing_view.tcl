@@ -4,13 +4,19 @@
 # =============================================================================
 
 source flow/load.tcl
-source flow/$level/place.tcl
 
-read_db $run_dir/7_detail_place.odb
+read_db $::env(FINAL_DIR)/src_slice.odb
+
+# The routed slice is timed with its tree, so the port budgets count from the
+# mean register arrival and the view carries the clock latency.
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
-set_routing_layers -signal $signal_layers -clock $clock_layers
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
 
+# The platform has one set of extraction rules, so the typical view reads
+# the parasitics written for SS.
 set view [string tolower $corner]
+read_spef $::env(FINAL_DIR)/src_slice_[expr {$view eq "ff" ? "ff" : "ss"}].spef
+
 write_timing_model -library_name src_slice_$view -cell_name src_slice \
   $::env(ABSTRACT_DIR)/src_slice_$view.lib

@@ -1,0 +1,47 @@
+# =============================================================================
+# final.tcl
+# Final database, DEF, netlist, parasitics and timing
+# =============================================================================
+
+source flow/load.tcl
+source flow/$level/place.tcl
+
+read_db $run_dir/12_fill.odb
+set final_dir $::env(FINAL_DIR)
+file mkdir $final_dir
+
+# The database and the DEF are written before the extraction, which drops
+# the router's patches.
+write_db  $final_dir/$level.odb
+write_def $final_dir/$level.def
+
+# Fill, decap, tap and end cap cells carry no logic and are left out of the
+# netlist.
+set physical {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^(FILLER|DECAP|TAPCELL)} [[$inst getMaster] getName]]} {
+    lappend physical [[$inst getMaster] getName]
+  }
+}
+write_verilog -remove_cells [lsort -unique $physical] $final_dir/$level.v
+
+# -----------------------------------------------------------------------------
+# Parasitics
+# -----------------------------------------------------------------------------
+# The platform has one set of extraction rules, so the SS and FF files hold
+# the same parasitics and only their corner differs.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $final_dir/${level}_ss.spef
+file copy -force $final_dir/${level}_ss.spef $final_dir/${level}_ff.spef
+
+# -----------------------------------------------------------------------------
+# Timing on the extracted wires
+# -----------------------------------------------------------------------------
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+foreach view $corners {
+  read_spef -corner $view $final_dir/${level}_[string tolower $view].spef
+}
+source flow/report.tcl
+report_stage final

@@ -1,0 +1,56 @@
+# =============================================================================
+# repair_timing.tcl
+# Setup and hold repair on the built tree
+# =============================================================================
+
+source flow/load.tcl
+source flow/$level/place.tcl
+source flow/$level/clock.tcl
+
+read_db $run_dir/8_cts.odb
+
+# The port budgets count from the mean register arrival once the tree is
+# built, so the SDC is read again with the flag set.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# The chains are stitched, and their shift paths need hold repair too. The
+# functional SDC holds scan_en at 0, so it is freed here. Sign-off times
+# shift in a mode of its own.
+unset_case_analysis [get_ports scan_en]
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# Port buffers
+# -----------------------------------------------------------------------------
+# Every port that switches gets a buffer of its own. buffer_ports leaves out
+# the ports under case analysis, so scan_mode is buffered by hand.
+buffer_ports -inputs -outputs
+foreach port $case_ports {
+  set net [get_nets -of_objects [get_ports $port]]
+  insert_buffer -buffer_cell $port_buffer -net $net -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold  -hold_margin  $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies
+
+write_db $run_dir/9_repair_timing.odb
+
+# -----------------------------------------------------------------------------
+# Timing, wires estimated from the placement
+# -----------------------------------------------------------------------------
+estimate_parasitics -placement
+source flow/report.tcl
+report_stage repair

@@ -1,0 +1,27 @@
+# =============================================================================
+# clock.tcl
+# Slice settings for the clock tree and repair
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+set clock_root_buffer   BUFx12f_ASAP7_75t_L
+set clock_max_skew      25          ;# ps
+set clock_max_slew      45          ;# ps at the clock pins, rule is 60 at TT
+
+# The bank SRAMs leave the tree while it is built and are hung on it after,
+# on a net that leads the registers by about this much.
+set clock_macros        fakeram_256x64
+set macro_lead          60          ;# ps
+set macro_lead_range    {30 95}     ;# ps, the levels of the tree are coarse
+set macro_clock_pins    {clk rclk wclk}
+set macro_buffer_sizes  {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
+# -----------------------------------------------------------------------------
+# Repair after the tree
+# -----------------------------------------------------------------------------
+set case_ports          {scan_mode}
+set port_buffer         BUFx4_ASAP7_75t_R
+set setup_margin        10          ;# ps
+set hold_margin         15          ;# ps, flat timing reads 4 to 6 ps worse
