@@ -10,7 +10,9 @@ alone. Three passes each worked concrete cases through the plan for one kind of 
 operation, limits and mode changes, and budgets. Only faults shown with a failing case were
 kept. The plan was corrected for each finding, and the corrections stand in the implementation
 plan and the interface specification. A later change to the architecture is reviewed in the same
-way and its findings are added here.
+way and its findings are added here. Findings R12 to R15 came from a second reading of the plan
+and the requirements, after the trial netlist, and each was then tried on the RTL by a directed
+test.
 
 2. Findings
 ===========
@@ -121,6 +123,49 @@ implementation plan, section 13.2).
      - The SRAM clock pins are clocked about 60 ps ahead of the slice registers (plan,
        section 7).
      - hold at FF after the clock tree, buffer count in the run record
+   * - R12
+     - Timestamps come from four pipelines, and a held request keeps its own, so they may run
+       backwards in acceptance order. With a bound of 1,000 ticks and a cost of 100, an update
+       at 5,000 leaves the TAT at 6,000. The next update at 4,997 then sees the TAT 1,003 ahead,
+       beyond the bound, so it reads as stale and the bucket as full. The frame is green and
+       about 900 ticks of burst are given back, and an overloaded meter stops limiting.
+     - serious
+     - A TAT up to the bound plus a timestamp skew of 2^16 ticks ahead is live. The skew, the
+       bounds, the longest uncleared age and the lag behind the time base are sized to fit the
+       2^24 ticks of the timestamp (interface specification, sections 4.5 and 4.6).
+     - `+test=limits` (the case above, and cases on both sides of the window)
+   * - R13
+     - If the time base counted gated cycles, a slice that idles with its root gate closed for
+       more than 2^24 ticks would refresh nothing, and a TAT of 5,900 would read as 800 ticks
+       ahead of an update at 5,100, so a conforming frame could be marked red.
+     - serious (already handled)
+     - The time base and the sweep-due flag run on the ungated clock, and the due flag holds the
+       root gate open until the sweep ends (plan, section 5.5).
+     - `+test=limits` (idle for 2^24 + 100 ticks with the slice clocks gated)
+   * - R14
+     - A refresh that reads a row at the SRAM while the row's newest value waits in the
+       write-back buffer could write the cleared value over an update that drains in between,
+       and the update's charge would be lost.
+     - serious (already handled)
+     - A refresh of a row that is in flight or in the write-back buffer goes through the lane
+       and is forwarded like an update. A refresh at the SRAM takes only rows with nothing in
+       flight and no write-back entry, and keeps the bank's port until its write (plan,
+       section 5.5).
+     - lane model (refresh added), `+test=ordering` (meter rows aged past 2^22 ticks and
+       updated while sweeps run)
+   * - R15
+     - One hot counter index keeps its bank's SRAM and its lane busy in every cycle. A refresh
+       that needs a free lane cycle then either starves, so a dormant meter of that bank keeps
+       a TAT that later reads as 800 ticks ahead, or, as the first RTL did, takes an issue from
+       the hot index when behind, which lowers the hot rate below 1.00 per clock while a sweep
+       runs (up to 0.2 % at one tick per cycle).
+     - serious
+     - An update whose row is in flight or in the write-back buffer does not read the SRAM. A
+       row with nothing in flight is refreshed at the SRAM in a free bank cycle without a lane
+       issue, ahead of drains, and ahead of the updates that read its bank while the sweep is
+       behind (plan, section 5.5).
+     - `+test=hot` (hot load for more than 2^24 ticks with a dormant meter in the hot bank,
+       with no accepted cycle lost)
 
 3. Coverage state
 =================
