@@ -21,9 +21,13 @@ endif
 SYNTH        = gatesyn
 PNR          = laypnr -exit -no_init -threads $(THREADS)
 PNR_LOG      = -log
+PNR_HOOKS    = tools/pnr_hooks.tcl
 SIM          = poppy sim
 SIM_VERILATE = poppy verilate
 EQUIV        = eqcheck
+
+# The flow sources the router's own settings from this file
+export PNR_HOOKS
 
 # Project checks: thread-limited calls ($(call NAME,THREADS)). SIM_CALL is a
 # template whose {files}, {top} and {work} the check scripts fill in.

@@ -1,0 +1,15 @@
+# =============================================================================
+# pnr_hooks.tcl
+# Router settings beyond OpenROAD's own commands
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Repair after the tree
+# -----------------------------------------------------------------------------
+# laypnr's repair buffers nets against crosstalk that no limit asks for
+# (RSZ-9972, RSZ-9976). At the top its global-route repair added about 10,000
+# buffers for it and crowded the spine, so the cures are turned off. The
+# setting is kept in the database for the later stages.
+proc hook_repair {} {
+  set_signoff_parts -noise_cures 0
+}
