@@ -40,6 +40,10 @@ package src_ref_pkg;
   localparam longint AGE_WINDOW      = 64'sd1 << 30;
   localparam longint AGE_CLEARED     = (64'sd1 << 30) + (64'sd1 << 29) + (64'sd1 << 28);
 
+  // Timestamps of METER updates to one entry may run backwards by up to
+  // 2^16 ticks, so a TAT that far beyond the burst bound still counts as live.
+  localparam bit [32:0] STAMP_SKEW   = 33'd1 << 24;
+
   // Two extra cycles either side of a descriptor write cover the crossing.
   localparam longint WRITE_MARGIN    = 2;
 
@@ -166,7 +170,7 @@ package src_ref_pkg;
                                  output bit conform, output bit [31:0] next_tat);
     bit [31:0] base;
     bit [32:0] need;
-    if (tat == 0 || (tat - stamp) > bound)
+    if (tat == 0 || {1'b0, tat - stamp} > {1'b0, bound} + STAMP_SKEW)
       base = stamp;
     else
       base = tat;
