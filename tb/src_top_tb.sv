@@ -301,15 +301,17 @@ module src_top_tb;
       rst_n_seen = rst_n;
       clk = 1;
       cycle++;
-      wait_until(edge_time(cycle) + 0.25 * period_ns);
+
+      // New requests are driven with the falling edge, which saves the
+      // simulator a third time step in every cycle
+      wait_until(edge_time(cycle) + 0.5 * period_ns);
+      clk = 0;
       if (!run_over) begin
         on_edge();
         if (model.errors >= ERROR_LIMIT)
           end_run();
         -> core_tick;
       end
-      wait_until(edge_time(cycle) + 0.5 * period_ns);
-      clk = 0;
     end
   end
 
@@ -1023,10 +1025,11 @@ module src_top_tb;
   // Resets
   // ---------------------------------------------------------------------------
   // Falls at the given fraction of the cycle after an edge, stays low for the
-  // given number of edges.
+  // given number of edges. The tick comes at the middle of the cycle, so an
+  // earlier fraction waits for the next cycle.
   task automatic core_reset_pulse(int low_cycles, real fraction);
     @(core_tick);
-    wait_until(edge_time(cycle) + fraction * period_ns);
+    wait_until(edge_time(fraction < 0.5 ? cycle + 1 : cycle) + fraction * period_ns);
     rst_n = 0;
     $display("INFO cycle %0d: core reset asserted at %.3f of the cycle", cycle, fraction);
     wait_cycles(low_cycles);
