@@ -61,6 +61,8 @@ package src_ref_pkg;
     bit [1:0]    opcode;
     bit [39:0]   operand;
     longint      now;
+    bit          expect_valid;
+    bit [63:0]   expect_data;
   } update_t;
 
   typedef struct {
@@ -569,6 +571,9 @@ package src_ref_pkg;
       bit             same;
 
       checked++;
+      if (u.expect_valid && (r.error || r.data != u.expect_data))
+        fail(r.cycle, $sformatf("%s: directed check expects data 0x%016h, got error %0d data 0x%016h",
+                                describe(u), u.expect_data, r.error, r.data));
       if (int'(r.cycle - u.cycle) > latency_max)
         latency_max = int'(r.cycle - u.cycle);
       if (record_latency && (latency_pipe < 0 || u.pipe == latency_pipe))

@@ -116,12 +116,18 @@ module src_top_tb;
   // APB cycles from the setup phase to completion
   localparam int APB_BOUND      = 16;
 
-  // Longest run is about 26,000 cycles
-  localparam int WATCHDOG_CYCLES = 60000;
+  // Longest run is about 92,000 cycles
+  localparam int WATCHDOG_CYCLES = 200000;
 
   // Cycles in which a time base at the top TIME_RATE passes 2^22 ticks and
   // then starts and finishes one more sweep
   localparam int IDLE_STRETCH   = 24000;
+
+  // Profile of the directed meter checks: one tick per byte, bounds in ticks
+  localparam bit [31:0] TICK_PER_BYTE = 32'h0100_0100;
+  localparam bit [31:0] BOUND_1000    = 32'h0003_E800;
+  localparam bit [31:0] BOUND_3000    = 32'h000B_B800;
+  localparam int        SKEW_TICKS    = 65536;
 
   string       test_name;
   int          seed;
@@ -138,6 +144,8 @@ module src_top_tb;
     bit [1:0]  opcode;
     bit [39:0] operand;
     longint    not_before;
+    bit        expect_valid;
+    bit [63:0] expect_data;
   } request_t;
 
   typedef struct {
@@ -168,6 +176,7 @@ module src_top_tb;
   request_t    script        [PIPES][$];
 
   bit          scripted      [PIPES];
+  request_t    driven        [PIPES];
   int          burst_left    [PIPES];
   int          gap_left      [PIPES];
 
@@ -389,13 +398,15 @@ module src_top_tb;
 
   function automatic void accept(int p);
     update_t u;
-    u.pipe    = p;
-    u.cycle   = cycle;
-    u.array   = req_array[p];
-    u.index   = req_index[p];
-    u.opcode  = req_opcode[p];
-    u.operand = req_operand[p];
-    u.now     = 0;
+    u.pipe         = p;
+    u.cycle        = cycle;
+    u.array        = req_array[p];
+    u.index        = req_index[p];
+    u.opcode       = req_opcode[p];
+    u.operand      = req_operand[p];
+    u.now          = 0;
+    u.expect_valid = scripted[p] && driven[p].expect_valid;
+    u.expect_data  = driven[p].expect_data;
     model.accept(u);
     if (model.outstanding(p) - model.returned[p].size() > 64)
       fail($sformatf("pipeline %0d has more than 64 updates outstanding", p));
@@ -477,6 +488,7 @@ module src_top_tb;
     req_index[p]   = r.index;
     req_operand[p] = r.operand;
     req_opcode[p]  = r.opcode;
+    driven[p]      = r;
   endfunction
 
   function automatic void drive_next(int p);
@@ -538,7 +550,9 @@ module src_top_tb;
     bit [3:0][31:0] d;
     int             pick;
     int             own [$];
-    r.not_before = 0;
+    r.not_before   = 0;
+    r.expect_valid = 0;
+    r.expect_data  = 0;
     foreach (hot_set[k])
       if (hot_mask[p][k])
         own.push_back(k);
@@ -623,26 +637,46 @@ module src_top_tb;
     return {8'(row), 3'(bank), 2'(slice)};
   endfunction
 
+  // Meter entry with both TATs at the given whole tick
+  function automatic bit [63:0] tat_pair(bit [23:0] peak, bit [23:0] committed);
+    bit [31:0] tat_peak;
+    bit [31:0] tat_committed;
+    tat_peak      = {peak, 8'h00};
+    tat_committed = {committed, 8'h00};
+    return {tat_peak == 0 ? 32'd1 : tat_peak, tat_committed == 0 ? 32'd1 : tat_committed};
+  endfunction
+
   function automatic void push(int p, bit [3:0] array, bit [12:0] index, bit [1:0] opcode,
                                bit [15:0] length, longint not_before = 0);
     request_t r;
-    r.array      = array;
-    r.index      = index;
-    r.opcode     = opcode;
-    r.operand    = operand_for(index, length);
-    r.not_before = not_before;
+    r.array        = array;
+    r.index        = index;
+    r.opcode       = opcode;
+    r.operand      = operand_for(index, length);
+    r.not_before   = not_before;
+    r.expect_valid = 0;
+    r.expect_data  = 0;
     script[p].push_back(r);
   endfunction
 
   function automatic void push_stamp(int p, bit [3:0] array, bit [12:0] index, bit [1:0] opcode,
                                      bit [15:0] length, bit [23:0] stamp, longint not_before = 0);
     request_t r;
-    r.array      = array;
-    r.index      = index;
-    r.opcode     = opcode;
-    r.operand    = {length, stamp};
-    r.not_before = not_before;
+    r.array        = array;
+    r.index        = index;
+    r.opcode       = opcode;
+    r.operand      = {length, stamp};
+    r.not_before   = not_before;
+    r.expect_valid = 0;
+    r.expect_data  = 0;
     script[p].push_back(r);
+  endfunction
+
+  // Result that the last scripted request of pipeline p must return, checked
+  // beside the reference model
+  function automatic void expect_last(int p, bit [63:0] data);
+    script[p][$].expect_valid = 1;
+    script[p][$].expect_data  = data;
   endfunction
 
   function automatic bit scripts_empty();
@@ -1449,6 +1483,98 @@ module src_top_tb;
     write_descriptor(10, make_word0(KIND_COUNTER, 13'h0300, 13'h0200));
   endtask
 
+  // Older timestamps from another pipeline. A TAT up to the bound plus the
+  // 2^16 ticks of skew ahead of the timestamp is live, so the review's example
+  // must end RED with the entry unchanged.
+  task automatic limits_skew();
+    bit [12:0] index;
+
+    write_descriptor(11, make_word0(KIND_METER, index_of(0, 0, 60), index_of(3, 7, 61)),
+                     TICK_PER_BYTE, BOUND_1000, BOUND_1000);
+    write_descriptor(12, make_word0(KIND_METER, index_of(0, 0, 62), index_of(3, 7, 62)),
+                     TICK_PER_BYTE, BOUND_3000, BOUND_1000);
+
+    index = index_of(0, 3, 60);
+    push_stamp(0, 11, index, OP_METER, 900, 24'd5000, cycle + 1);
+    expect_last(0, GREEN);
+    push_stamp(0, 11, index, OP_METER, 100, 24'd5000, cycle + 2);
+    expect_last(0, GREEN);
+    settle();
+    push_stamp(1, 11, index, OP_METER, 100, 24'd4997, cycle + 1);
+    expect_last(1, RED);
+    push(1, 11, index, OP_READ, 0, cycle + 2);
+    expect_last(1, tat_pair(6000, 6000));
+    settle();
+
+    // Random distances within two ticks of the bound plus the skew. Even
+    // entries sit at the peak bound (1,000 ticks, RED or YELLOW), odd ones at
+    // the committed bound (3,000 ticks, YELLOW or GREEN).
+    for (int k = 0; k < 8; k++) begin
+      int        p;
+      int        offset;
+      int        distance;
+      bit [15:0] first_cost;
+      bit [15:0] cost;
+      bit [23:0] first_stamp;
+      bit [23:0] stamp;
+      bit [23:0] peak;
+      bit [23:0] committed;
+      bit [1:0]  color;
+      p           = k % PIPES;
+      index       = index_of(k % SLICES, k, 62);
+      first_cost  = 16'(rng.between(100, 900));
+      cost        = 16'(rng.between(100, 900));
+      offset      = rng.between(-2, 2);
+      distance    = (k % 2 ? 3000 : 1000) + SKEW_TICKS + offset;
+      first_stamp = model.stamp_behind(k % SLICES, 0);
+      stamp       = first_stamp + 24'(first_cost) - 24'(distance);
+      peak        = first_stamp + 24'(first_cost);
+      committed   = peak;
+      if (k % 2 == 0)
+        color = offset <= 0 ? RED : YELLOW;
+      else
+        color = offset <= 0 ? YELLOW : GREEN;
+      if (color != RED)
+        peak = stamp + 24'(cost);
+      if (color == GREEN)
+        committed = stamp + 24'(cost);
+      push_stamp(p, 12, index, OP_METER, first_cost, first_stamp, cycle + 1);
+      expect_last(p, GREEN);
+      push_stamp(p, 12, index, OP_METER, cost, stamp, cycle + 2);
+      expect_last(p, 64'(color));
+      push(p, 12, index, OP_READ, 0, cycle + 3);
+      expect_last(p, tat_pair(peak, committed));
+    end
+    settle();
+  endtask
+
+  // A meter left alone for more than 2^24 ticks with every slice idle. Its
+  // TAT of 5,900 then looks 800 ticks ahead of the timestamp 5,100, so only a
+  // refresh that ran while the root gate was closed lets it find full buckets.
+  task automatic limits_gated_idle();
+    bit [12:0] index;
+    longint    start;
+
+    index = index_of(2, 5, 61);
+    push_stamp(2, 11, index, OP_METER, 900, 24'd5000, cycle + 1);
+    expect_last(2, GREEN);
+    settle();
+    start = model.now[2];
+
+    apb_write(ADDR_RATE, 32'h0000_FFFF);
+    $display("INFO cycle %0d: slices idle at the top TIME_RATE", cycle);
+    while (model.now[2] - start < ((64'sd1 << 24) + 100) * 256)
+      wait_cycles(1);
+    $display("INFO cycle %0d: slice 2 time base %0d ticks on", cycle, (model.now[2] - start) >> 8);
+
+    push_stamp(2, 11, index, OP_METER, 900, 24'd5100, cycle + 1);
+    expect_last(2, GREEN);
+    push(2, 11, index, OP_READ, 0, cycle + 2);
+    expect_last(2, tat_pair(6000, 6000));
+    settle();
+    apb_write(ADDR_RATE, 32'h0000_0100);
+  endtask
+
   task automatic run_limits();
     bit [15:0] lengths [4];
     bit [12:0] index;
@@ -1466,6 +1592,10 @@ module src_top_tb;
 
     bring_up();
     limits_layout();
+    limits_skew();
+    limits_gated_idle();
+    write_descriptor(11, 0);
+    write_descriptor(12, 0);
 
     // Counter saturation. Meter updates at the last timestamp before the wrap
     // leave TATs whose bits, read as a counter, sit just below both limits.
