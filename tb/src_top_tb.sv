@@ -210,6 +210,9 @@ module src_top_tb;
   longint      window_from;
   longint      window_to;
   longint      window_count;
+  longint      phase_from;
+  longint      phase_to;
+  longint      phase_count;
   bit          run_over;
 
   // ---------------------------------------------------------------------------
@@ -412,6 +415,8 @@ module src_top_tb;
       fail($sformatf("pipeline %0d has more than 64 updates outstanding", p));
     if (cycle > window_from && cycle <= window_to)
       window_count++;
+    if (cycle > phase_from && cycle <= phase_to)
+      phase_count++;
   endfunction
 
   // A result seen before this edge was registered at the previous one
@@ -1201,6 +1206,51 @@ module src_top_tb;
   // ---------------------------------------------------------------------------
   // Run: one hot counter index
   // ---------------------------------------------------------------------------
+  // The hot counter goes on through more than 2^24 ticks at the top TIME_RATE,
+  // while a dormant meter of the same slice and bank waits, and the meter rows
+  // of every lane are swept about once per 4,100 cycles. Every sweep must be
+  // served without taking an issue cycle from the hot index, and the dormant
+  // meter, whose TAT then looks 800 ticks ahead, must find full buckets.
+  task automatic hot_against_refresh();
+    bit [12:0] dormant;
+    bit [23:0] stamp;
+    longint    start;
+    longint    lost;
+    real       rate;
+
+    dormant = index_of(1, 5, 200);
+    write_descriptor(6, make_word0(KIND_METER, dormant, dormant), TICK_PER_BYTE, BOUND_1000, BOUND_1000);
+    stamp = model.stamp_behind(1, 0);
+    push_stamp(0, 6, dormant, OP_METER, 900, stamp, cycle + 1);
+    expect_last(0, GREEN);
+    while (script[0].size() > 0)
+      wait_cycles(1);
+    start = model.now[1];
+
+    apb_write(ADDR_RATE, 32'h0000_FFFF);
+    wait_cycles(100);
+    phase_from  = cycle;
+    phase_to    = NEVER;
+    phase_count = 0;
+    while (model.now[1] - start < ((64'sd1 << 24) + 100) * 256)
+      wait_cycles(1);
+    phase_to = cycle;
+    rate = real'(phase_count) / real'(phase_to - phase_from);
+    lost = (phase_to - phase_from) - phase_count;
+    $display("FIGURE hot_refresh_rate %.4f", rate);
+    if (lost > 0)
+      fail($sformatf("hot index lost %0d of %0d cycles while the meter rows were swept", lost,
+                     phase_to - phase_from));
+
+    push_stamp(0, 6, dormant, OP_METER, 900, stamp + 24'd100, cycle + 1);
+    expect_last(0, GREEN);
+    push(0, 6, dormant, OP_READ, 0, cycle + 1);
+    expect_last(0, tat_pair(stamp + 24'd1000, stamp + 24'd1000));
+    while (script[0].size() > 0)
+      wait_cycles(1);
+    apb_write(ADDR_RATE, 32'h0000_0100);
+  endtask
+
   task automatic run_hot();
     real rate;
     bring_up();
@@ -1216,6 +1266,7 @@ module src_top_tb;
     $display("FIGURE hot_rate %.4f", rate);
     if (rate < 1.0)
       fail($sformatf("hot rate %.4f below 1 update per clock", rate));
+    hot_against_refresh();
 
     // One hot meter, then reads and clears on the hot counter
     clear_traffic();
@@ -2248,6 +2299,8 @@ module src_top_tb;
     pclk_phase_ns = 1.0 + real'(rng.below(8000)) / 1000.0 + 0.0137;
     window_from   = -1;
     window_to     = -1;
+    phase_from    = -1;
+    phase_to      = -1;
     reset_rise    = 0;
     flush_at      = -1;
     free_sample   = -1;
