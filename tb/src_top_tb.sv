@@ -1511,6 +1511,129 @@ module src_top_tb;
     foreach (hot_set[k])
       push(k % PIPES, hot_array[k], hot_set[k], OP_READ, 0, cycle + 1);
     settle();
+
+    ordering_refresh();
+  endtask
+
+  // Pacer meters that move every slice time base ahead by 15,360 ticks, or up
+  // to the given limit in ticks
+  function automatic void pace_slices(bit [12:0] pacer [SLICES], longint limit);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      longint stamp;
+      stamp = (model.now[slice] >> 8) + 15360 - rng.below(4);
+      if (stamp > limit)
+        stamp = limit;
+      push_stamp(slice, 4, pacer[slice], OP_METER, 64, 24'(stamp), cycle + 1);
+    end
+  endfunction
+
+  function automatic longint slowest_time_base();
+    longint slowest;
+    slowest = model.now[0];
+    for (int slice = 1; slice < SLICES; slice++)
+      if (model.now[slice] < slowest)
+        slowest = model.now[slice];
+    return slowest;
+  endfunction
+
+  // Meter rows 8 to 15 of every bank and slice age into the refresh window,
+  // and each gets its next update while the sweep passes it. About 496 ticks
+  // per cycle (TIME_RATE near its top and pacer meters) bring the rows to an
+  // age of 2^22 + 2^19 ticks at the sweep that starts on the boundary.
+  //
+  // The sweep starts a fixed number of cycles after the aligning pacers, which
+  // set every time base two ticks short of a multiple of 2^20 ticks. At this
+  // TIME_RATE the sweep falls behind its schedule unless it visits a row in
+  // every cycle, so it reaches pointer 8 * row + bank at about that fixed
+  // number of cycles plus the pointer. Each row gets its update at its pointer
+  // plus a random offset of -8 to 8 cycles, which spreads the updates evenly
+  // around the visit, so about a third of them reach the lane within two
+  // cycles of the refresh of their row. A quarter of the rows get a second
+  // update a few cycles later, and every row is read at the end, so an update
+  // that the refresh overwrote shows.
+  task automatic ordering_refresh();
+    localparam longint EPOCH = 64'sd1 << 28;
+    bit [12:0] pacer [SLICES];
+    longint    boundary;
+    longint    written;
+    longint    aligned;
+    longint    last_pace;
+    request_t  slots [PIPES][256];
+    bit        taken [PIPES][256];
+
+    write_descriptor(6, make_word0(KIND_METER, 13'h0100, 13'h01FF), TICK_PER_BYTE, BOUND_1000, BOUND_1000);
+    apb_write(ADDR_RATE, 32'h0000_FFFF);
+    for (int slice = 0; slice < SLICES; slice++)
+      pacer[slice] = index_of(slice, slice % 2 ? 1 : 5, 200);
+
+    // Pace up to the write time, 2^22 + 2^19 ticks before a boundary
+    boundary  = ((slowest_time_base() + (64'sd1 << 30) + (64'sd1 << 27) + (64'sd1 << 24)) / EPOCH + 1) * EPOCH;
+    written   = boundary - (64'sd1 << 30) - (64'sd1 << 27);
+    last_pace = cycle;
+    while (slowest_time_base() < written) begin
+      if (cycle - last_pace >= 64) begin
+        pace_slices(pacer, written >> 8);
+        last_pace = cycle;
+      end
+      wait_cycles(1);
+    end
+    settle();
+    for (int row = 8; row < 16; row++)
+      for (int bank = 0; bank < 8; bank++)
+        for (int slice = 0; slice < SLICES; slice++)
+          push(slice, 6, index_of(slice, bank, row), OP_METER, 600, cycle + 1);
+    settle();
+
+    // Pace up to 40,000 ticks before the boundary, then align
+    while (slowest_time_base() < boundary - 40000 * 256) begin
+      if (cycle - last_pace >= 64) begin
+        pace_slices(pacer, (boundary >> 8) - 50000);
+        last_pace = cycle;
+      end
+      wait_cycles(1);
+    end
+    settle();
+    aligned = cycle + 1;
+    for (int slice = 0; slice < SLICES; slice++)
+      push_stamp(slice, 4, pacer[slice], OP_METER, 64, 24'((boundary >> 8) - 2), aligned);
+
+    // Updates placed in the first free cycle of their pipeline from the wanted one
+    foreach (taken[p, k])
+      taken[p][k] = 0;
+    for (int pointer = 64; pointer < 128; pointer++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        int        when;
+        bit [12:0] index;
+        index = index_of(slice, pointer % 8, pointer / 8);
+        when  = pointer + rng.between(-8, 8);
+        for (int update = 0; update < (pointer % 4 == 0 ? 2 : 1); update++) begin
+          while (taken[slice][when])
+            when++;
+          taken[slice][when]            = 1;
+          slots[slice][when].array      = 6;
+          slots[slice][when].index      = index;
+          slots[slice][when].opcode     = OP_METER;
+          slots[slice][when].operand    = operand_for(index, 600);
+          when += rng.between(1, 6);
+        end
+      end
+    end
+    foreach (taken[p, k]) begin
+      if (taken[p][k]) begin
+        slots[p][k].not_before   = aligned + longint'(k);
+        slots[p][k].expect_valid = 0;
+        slots[p][k].expect_data  = 0;
+        script[p].push_back(slots[p][k]);
+      end
+    end
+    settle();
+
+    for (int row = 8; row < 16; row++)
+      for (int bank = 0; bank < 8; bank++)
+        for (int slice = 0; slice < SLICES; slice++)
+          push(slice, 6, index_of(slice, bank, row), OP_READ, 0, cycle + 1);
+    settle();
+    apb_write(ADDR_RATE, 32'h0000_0100);
   endtask
 
   // ---------------------------------------------------------------------------
