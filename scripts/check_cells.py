@@ -28,6 +28,22 @@ def fail(message):
     sys.exit(2)
 
 
+def strip_block_comments(line, in_comment):
+    text = ""
+    while line:
+        if in_comment:
+            end = line.find("*/")
+            if end < 0:
+                return text, True
+            line, in_comment = line[end + 2:], False
+        else:
+            start = line.find("/*")
+            if start < 0:
+                return text + line, False
+            text, line, in_comment = text + line[:start], line[start + 2:], True
+    return text, in_comment
+
+
 def read_masters(path, blocks):
     counts = collections.Counter()
     try:
@@ -35,7 +51,10 @@ def read_masters(path, blocks):
     except OSError as error:
         fail(f"cannot read netlist {path}: {error.strerror}")
     statement = ""
+    in_comment = False
     for line in handle:
+        if in_comment or "/*" in line:
+            line, in_comment = strip_block_comments(line, in_comment)
         statement += line
         if ";" not in line:
             continue

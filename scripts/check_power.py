@@ -48,12 +48,15 @@ def run(command, log, environment=None):
 # Activity of one bench run on the routed netlists
 # -----------------------------------------------------------------------------
 def simulate(args):
-    for path in args.files:
-        if not os.path.isfile(path):
-            fail(f"missing input {path}")
     os.makedirs(args.out, exist_ok=True)
     vcd = os.path.join(args.out, f"{args.run}.vcd")
     window = os.path.join(args.out, f"{args.run}.window")
+    for path in args.files:
+        if not os.path.isfile(path):
+            for old in (vcd, window):
+                if os.path.exists(old):
+                    os.remove(old)
+            fail(f"missing input {path}")
 
     # A dump newer than every input, from the same plusargs, is kept.
     if os.path.isfile(vcd) and os.path.isfile(window):
@@ -133,12 +136,14 @@ def report(args):
     if load <= 0:
         fail("full-load power is zero")
     ratio = 100.0 * idle / load
-    ok = ratio <= args.limit
+
+    # A dump of another netlist than the DEF leaves pins without activity.
+    ok = ratio <= args.limit and min(idle_share, load_share) >= args.annotated
     print(f"CHECK power {args.level} {'PASS' if ok else 'FAIL'} idle {ratio:.1f}% of full load "
           f"(standard cells {idle:.3f} mW over idle window {idle_window[0]:.0f}-{idle_window[1]:.0f} ns, "
           f"{load:.3f} mW over uniform window {load_window[0]:.0f}-{load_window[1]:.0f} ns; "
-          f"pins annotated {idle_share:.1f}% and {load_share:.1f}%; parasitics {parasitics}; "
-          f"limit {args.limit:g}%)")
+          f"pins annotated {idle_share:.1f}% and {load_share:.1f}%, at least {args.annotated:g}%; "
+          f"parasitics {parasitics}; limit {args.limit:g}%)")
     sys.exit(0 if ok else 1)
 
 
@@ -163,6 +168,7 @@ def main():
     power.add_argument("--slice-lef")
     power.add_argument("--slice-lib")
     power.add_argument("--limit", type=float, default=15.0)
+    power.add_argument("--annotated", type=float, default=95.0, help="least share of pins with activity, percent")
     power.add_argument("--out", required=True)
 
     args = parser.parse_args()
