@@ -5,12 +5,14 @@
 
 module scan_shift_check #(
   parameter int CHAINS  = 4,
+  parameter int FIRST   = 0,
   parameter int LONGEST = 4096,
   parameter int TAIL    = 512
 ) (
   input  logic              clk,
   output logic [CHAINS-1:0] scan_in,
-  input  logic [CHAINS-1:0] scan_out
+  input  logic [CHAINS-1:0] scan_out,
+  output logic              done
 );
 
   timeunit 1ns;
@@ -29,7 +31,8 @@ module scan_shift_check #(
   // at the falling edge, so seen[t] is the output after rising edge t.
   initial begin
     for (int c = 0; c < CHAINS; c++)
-      lfsr[c] = 31'h1234_5678 ^ 31'(c * 32'h9E37_79B1) | 31'd1;
+      lfsr[c] = 31'h1234_5678 ^ 31'((FIRST + c) * 32'h9E37_79B1) | 31'd1;
+    done    = 0;
     scan_in = '0;
     for (int t = 0; t < CYCLES; t++) begin
       @(negedge clk);
@@ -45,7 +48,7 @@ module scan_shift_check #(
     for (int c = 0; c < CHAINS; c++)
       seen[c][CYCLES-1] = scan_out[c];
     report();
-    $finish;
+    done = 1;
   end
 
   // ---------------------------------------------------------------------------
@@ -82,13 +85,13 @@ module scan_shift_check #(
       length = chain_length(c, inverted);
       if (length == 0) begin
         missing++;
-        $display("CHAIN %0d length none: the pattern never reached scan_out", c);
+        $display("CHAIN %0d length none: the pattern never reached scan_out", FIRST + c);
       end else begin
         total += length;
-        $display("CHAIN %0d length %0d %s", c, length, inverted ? "inverted" : "true");
+        $display("CHAIN %0d length %0d %s", FIRST + c, length, inverted ? "inverted" : "true");
       end
     end
-    $display("SCAN chains %0d found %0d flops %0d", CHAINS, CHAINS - missing, total);
+    $display("SCAN chains %0d to %0d found %0d flops %0d", FIRST, FIRST + CHAINS - 1, CHAINS - missing, total);
   endtask
 
 endmodule

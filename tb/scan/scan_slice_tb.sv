@@ -15,6 +15,7 @@ module scan_slice_tb;
   logic              scan_mode;
   logic [CHAINS-1:0] scan_in;
   wire  [CHAINS-1:0] scan_out;
+  logic              done;
 
   // ---------------------------------------------------------------------------
   // Design under test
@@ -52,7 +53,8 @@ module scan_slice_tb;
   scan_shift_check #(.CHAINS(CHAINS)) check (
     .clk      (clk),
     .scan_in  (scan_in),
-    .scan_out (scan_out)
+    .scan_out (scan_out),
+    .done     (done)
   );
 
   // ---------------------------------------------------------------------------
@@ -63,6 +65,11 @@ module scan_slice_tb;
     scan_en   = 1;
     scan_mode = 1;
     forever #5 clk = ~clk;
+  end
+
+  initial begin
+    wait (done);
+    $finish;
   end
 
 endmodule

@@ -11,20 +11,21 @@ module scan_top_tb;
   localparam int CHAINS = 20;
 
   logic              clk;
+  logic              pclk;
   logic              scan_en;
   logic              scan_mode;
   logic [CHAINS-1:0] scan_in;
   wire  [CHAINS-1:0] scan_out;
+  logic              core_done;
+  logic              apb_done;
 
   // ---------------------------------------------------------------------------
   // Design under test
   // ---------------------------------------------------------------------------
-  // Chain 19 runs on pclk. Both clocks take the same shift clock, which is
-  // what the tester applies in shift mode.
   src_top dut (
     .clk          (clk),
     .rst_n        (1'b1),
-    .pclk         (clk),
+    .pclk         (pclk),
     .presetn      (1'b1),
     .req0_valid   (1'b0),
     .req0_ready   (),
@@ -76,20 +77,42 @@ module scan_top_tb;
     .scan_out     (scan_out)
   );
 
-  scan_shift_check #(.CHAINS(CHAINS)) check (
+  // Chains 0 to 18 shift on clk and chain 19 on pclk
+  scan_shift_check #(.CHAINS(19)) core_check (
     .clk      (clk),
-    .scan_in  (scan_in),
-    .scan_out (scan_out)
+    .scan_in  (scan_in[18:0]),
+    .scan_out (scan_out[18:0]),
+    .done     (core_done)
+  );
+
+  scan_shift_check #(.CHAINS(1), .FIRST(19), .LONGEST(1024)) apb_check (
+    .clk      (pclk),
+    .scan_in  (scan_in[19]),
+    .scan_out (scan_out[19]),
+    .done     (apb_done)
   );
 
   // ---------------------------------------------------------------------------
-  // Shift clock, 100 MHz
+  // Shift clocks
   // ---------------------------------------------------------------------------
+  // pclk shifts at a third of the rate of clk and out of phase with it, so a
+  // flop of one clock on a chain of the other breaks that chain.
   initial begin
     clk       = 0;
     scan_en   = 1;
     scan_mode = 1;
     forever #5 clk = ~clk;
+  end
+
+  initial begin
+    pclk = 0;
+    #7;
+    forever #15 pclk = ~pclk;
+  end
+
+  initial begin
+    wait (core_done && apb_done);
+    $finish;
   end
 
 endmodule
