@@ -109,7 +109,8 @@ def main():
         used = sum(sizes[entry[0]][0] * sizes[entry[0]][1] for entry in components.values()
                    if not re.match(r"(FILLER|DECAP)", entry[0]))
         placed = 100.0 * used / ((core[2] - core[0]) * (core[3] - core[1]))
-        figures.append(f"placed utilization {placed:.1f}% without {len(fill)} fill and decap cells")
+        figures.append(f"placed utilization {placed:.1f}% without {len(fill)} fill and decap cells, "
+                       f"at most {limit.group(1)}% (in place of check_floorplan's, which counts the fill)")
         if placed <= float(limit.group(1)):
             failures.remove("place.utilization")
     problems = [f"check_floorplan {name}" for name in failures]
