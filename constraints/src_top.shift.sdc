@@ -87,9 +87,11 @@ set_output_delay {*}$apb_clock  -min 0    [get_ports {scan_out[19]}]
 # Asynchronous resets
 # -----------------------------------------------------------------------------
 # rst_n and presetn assert asynchronously and are released through two-stage
-# synchronisers. An input delay of 0 makes the bound below count from the pin.
-set_input_delay {*}$core_clock 0 [get_ports rst_n]
-set_input_delay {*}$apb_clock  0 [get_ports presetn]
+# synchronisers. An input delay of 0 on the bare clock, with no reference pin,
+# makes the bound below count from the pin. With the reference pin of the port
+# budgets it would count from the mean register arrival instead.
+set_input_delay 0 -clock clk  [get_ports rst_n]
+set_input_delay 0 -clock pclk [get_ports presetn]
 
 # Each path of an asynchronous reset is bounded to one core period from the pin,
 # whichever clock captures it.
