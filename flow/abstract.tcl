@@ -6,4 +6,6 @@
 source flow/load.tcl
 
 read_db $::env(FINAL_DIR)/src_slice.odb
-write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/src_slice.lef
+# Shapes are grown to merge rather than every used layer being blocked, so
+# that M6 stays open between the slice's supply straps for the top's wires.
+write_abstract_lef $::env(ABSTRACT_DIR)/src_slice.lef

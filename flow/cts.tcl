@@ -59,8 +59,9 @@ estimate_parasitics -placement
 # loads 25 fF, which would slow any net of the tree that it joined. The
 # buffer's input goes on a net of the tree between the original driver and the
 # registers, through buffers only, so that no register-group gate lies between
-# a macro and its root. The net is chosen for the lead and then moved up or
-# down the tree until the measured lead lies in range.
+# a macro and its root. The levels of the tree lie 30 to 50 ps apart, so the
+# nearest nets of a fitting arrival are each tried with a few buffer sizes, and
+# the one whose measured lead lies closest to the aim is kept.
 proc tree_nets {net} {
   set found   [list $net]
   set pending [list $net]
@@ -109,96 +110,94 @@ proc reach {net x y} {
   return $best
 }
 
-set dbu           [[ord::get_db_tech] getDbUnitsPerMicron]
 set register_mean [mean_clock_arrival clk $corner]
 set target        [expr {$register_mean - $macro_lead}]
 lassign $macro_lead_range lead_min lead_max
-set macro_buffer  [[ord::get_db] findMaster [lindex $macro_buffer_sizes 2]]
 puts [format "clock tree: register mean %.1f ps, macro target %.1f ps" $register_mean $target]
 
-# tree nets near each macro pin, with their driver's arrival
 set hung {}
 foreach item $held {
   lassign $item inst pin net_name
-  set iterm [$inst findITerm $pin]
+  set iterm   [$inst findITerm $pin]
   set pin_box [$iterm getBBox]
   set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set options {}
+
+  # The nearest nets in each band of 20 ps of arrival, early enough to leave
+  # room for the buffer.
+  set bands [dict create]
   foreach net [tree_nets [$block findNet $net_name]] {
-    lappend options [list $net [reach $net $x $y]]
+    set arrival [driver_arrival $net]
+    if {$arrival ne "" && $arrival >= $target - 110 && $arrival <= $target - 5} {
+      dict lappend bands [expr {int(($target - $arrival) / 20)}] [list [reach $net $x $y] $net]
+    }
+  }
+  set ranked {}
+  dict for {band nets} $bands {
+    lappend ranked {*}[lrange [lsort -integer -index 0 $nets] 0 [expr {$macro_tries - 1}]]
+  }
+  if {[llength $ranked] == 0} {
+    error "no tree net behind $net_name arrives in time for [$inst getName]/$pin"
   }
 
   set buffer_name "clkmacro_[$inst getId]_$pin"
-  set buffer [odb::dbInst_create $block $macro_buffer $buffer_name]
-  $buffer setLocation [expr {$x - [$macro_buffer getWidth] / 2}] $y
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $macro_buffer_sizes 0]] $buffer_name]
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   set output [odb::dbNet_create $block "${buffer_name}_net"]
   $output setSigType CLOCK
   [$buffer findITerm Y] connect $output
   $iterm connect $output
-  lappend hung [list $inst $pin $buffer $options]
-}
-global_connect
-detailed_placement
+  global_connect
 
-# The buffer and its wires add a delay, first guessed and then measured. A
-# pass first resizes the buffer of a macro that misses the range, since the
-# levels of the tree lie 30 to 50 ps apart, and moves its input to the nearest
-# net whose arrival fits the error seen only where no size is left. The
-# register mean is measured again every pass, because the new loads slow the
-# nets that they join.
-set buffer_delay 55.0
-for {set pass 0} {$pass < 12} {incr pass} {
-  set moved 0
-  foreach entry $hung {
-    lassign $entry inst pin buffer options
-    set input [$buffer findITerm A]
-    set name  "[$inst getName]/$pin"
-    if {[$input getNet] eq "NULL"} {
-      set want [expr {$target - $buffer_delay}]
-    } else {
-      set lead [expr {$register_mean - [pin_arrival $name]}]
-      if {$lead >= $lead_min && $lead <= $lead_max} continue
-      set size [lsearch -exact $macro_buffer_sizes [[$buffer getMaster] getName]]
-      set size [expr {$lead < $lead_min ? $size + 1 : $size - 1}]
-      if {$size >= 0 && $size < [llength $macro_buffer_sizes]} {
-        $buffer swapMaster [[ord::get_db] findMaster [lindex $macro_buffer_sizes $size]]
-        incr moved
-        continue
-      }
-      set want [expr {[driver_arrival [$input getNet]] + $target - [pin_arrival $name]}]
+  lappend hung [list $inst $pin $buffer $ranked]
+}
+
+proc best_tap {inst pin buffer ranked} {
+  global macro_buffer_sizes macro_lead register_mean
+  set input [$buffer findITerm A]
+  set best ""
+  foreach item $ranked {
+    set net [lindex $item 1]
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
     }
-    set near ""
-    set close ""
-    foreach option $options {
-      lassign $option net distance
-      set arrival [driver_arrival $net]
-      if {$arrival eq ""} continue
-      set error [expr {abs($arrival - $want)}]
-      if {$error <= 12.0 && ($near eq "" || $distance < [lindex $near 0])} {
-        set near [list $distance $net]
+    $input connect $net
+    foreach size $macro_buffer_sizes {
+      $buffer swapMaster [[ord::get_db] findMaster $size]
+      estimate_parasitics -placement
+      set lead [expr {$register_mean - [pin_arrival "[$inst getName]/$pin"]}]
+      set miss [expr {abs($lead - $macro_lead)}]
+      if {$best eq "" || $miss < [lindex $best 0]} {
+        set best [list $miss $net $size]
       }
-      if {$close eq "" || $error < [lindex $close 0]} {
-        set close [list $error $net]
-      }
-    }
-    set net [lindex [expr {$near ne "" ? $near : $close}] 1]
-    if {[$input getNet] ne $net} {
-      if {[$input getNet] ne "NULL"} {
-        $input disconnect
-      }
-      $input connect $net
-      $buffer swapMaster $macro_buffer
-      incr moved
     }
   }
-  detailed_placement
-  estimate_parasitics -placement
-  set register_mean [mean_clock_arrival clk $corner]
-  set target        [expr {$register_mean - $macro_lead}]
-  if {$moved == 0} break
+  lassign $best miss net size
+  $input disconnect
+  $input connect $net
+  $buffer swapMaster [[ord::get_db] findMaster $size]
 }
+
+foreach entry $hung {
+  best_tap {*}$entry
+}
+
+# A second round takes the macros that the loads of later ones, or the
+# legalisation, pushed out of range.
+detailed_placement
+estimate_parasitics -placement
+set register_mean [mean_clock_arrival clk $corner]
+foreach entry $hung {
+  lassign $entry inst pin
+  set lead [expr {$register_mean - [pin_arrival "[$inst getName]/$pin"]}]
+  if {$lead < $lead_min || $lead > $lead_max} {
+    best_tap {*}$entry
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+set register_mean [mean_clock_arrival clk $corner]
 
 set report [open $run_dir/reports/cts_macros.txt w]
 puts $report [format "%-40s %-5s %-28s %9s %9s" macro pin "tree net" "arrival" "lead"]

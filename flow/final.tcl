@@ -37,9 +37,7 @@ file copy -force $final_dir/${level}_ss.spef $final_dir/${level}_ff.spef
 # -----------------------------------------------------------------------------
 # Timing on the extracted wires
 # -----------------------------------------------------------------------------
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+read_tree_constraints 0
 foreach view $corners {
   read_spef -corner $view $final_dir/${level}_[string tolower $view].spef
 }

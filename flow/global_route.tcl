@@ -9,10 +9,7 @@ source flow/$level/clock.tcl
 source flow/$level/route.tcl
 
 read_db $run_dir/9_repair_timing.odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
+read_tree_constraints
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment

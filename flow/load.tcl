@@ -101,3 +101,35 @@ proc check_supplies {} {
     error "$open supply pins unconnected, such as $example"
   }
 }
+
+# -----------------------------------------------------------------------------
+# Router settings
+# -----------------------------------------------------------------------------
+# Settings that only the router understands stand with the tool commands. A
+# stage calls its hook by name, and a stage without one does nothing.
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  source $::env(PNR_HOOKS)
+}
+proc run_hook {stage} {
+  if {[info commands hook_$stage] ne ""} {
+    hook_$stage
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Constraints behind the tree
+# -----------------------------------------------------------------------------
+# The port budgets count from the mean register arrival once the tree is
+# built, so the SDC is read with the flag set. The functional SDC holds
+# scan_en at 0. For repair the enable is freed, so that the stitched shift
+# paths get hold repair, and its own setup is left out, because shift runs at
+# 100 MHz and sign-off times it in a mode of its own.
+proc read_tree_constraints {{free_scan_enable 1}} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+  if {$free_scan_enable} {
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -setup -from [get_ports scan_en]
+  }
+}

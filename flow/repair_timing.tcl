@@ -8,17 +8,9 @@ source flow/$level/place.tcl
 source flow/$level/clock.tcl
 
 read_db $run_dir/8_cts.odb
+run_hook repair
 
-# The port budgets count from the mean register arrival once the tree is
-# built, so the SDC is read again with the flag set.
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-
-# The chains are stitched, and their shift paths need hold repair too. The
-# functional SDC holds scan_en at 0, so it is freed here. Sign-off times
-# shift in a mode of its own.
-unset_case_analysis [get_ports scan_en]
+read_tree_constraints
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer M5

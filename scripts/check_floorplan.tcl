@@ -16,7 +16,7 @@ set core   [$block getCoreArea]
 # Targets
 # -----------------------------------------------------------------------------
 # Placed utilization counts cells, taps and macros over the core. The tree
-# and later repairs add about eight points, and routing on M2 to M6 is
+# and later repairs add about eight points, and routing on M2 to M5 is
 # expected to close up to 74%.
 set targets [dict create \
   src_slice [dict create \
@@ -25,7 +25,7 @@ set targets [dict create \
     max_utilization   0.66 \
     keep_out          2.0 \
     lane_reach        30.0 \
-    top_layer         M6 \
+    top_layer         M5 \
     supply_layer      M6 \
     scan_chains       {clk {0 1 2 3}}] \
   src_top [dict create \

@@ -18,5 +18,7 @@ set place_seed        1
 # -----------------------------------------------------------------------------
 # Signal routing, used by the estimates
 # -----------------------------------------------------------------------------
-set signal_layers     M2-M6
-set clock_layers      M4-M6
+# M6 carries only the supply straps inside the slice, so that the top can
+# route across the slices on M6 between them.
+set signal_layers     M2-M5
+set clock_layers      M4-M5

@@ -14,9 +14,10 @@ set clock_max_slew      45          ;# ps at the clock pins, rule is 60 at TT
 # on a net that leads the registers by about this much.
 set clock_macros        fakeregfile_64x64
 set macro_lead          60          ;# ps
-set macro_lead_range    {30 95}     ;# ps, the levels of the tree are coarse
+set macro_lead_range    {30 95}     ;# ps
 set macro_clock_pins    {clk rclk wclk}
-set macro_buffer_sizes  {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set macro_buffer_sizes  {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set macro_tries         2           ;# nearest tree nets tried in each band
 
 # -----------------------------------------------------------------------------
 # Repair after the tree

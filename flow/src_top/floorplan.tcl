@@ -40,7 +40,7 @@ set core_h   [expr {2 * $slice_h + $spine_h}]
 set die_w    [expr {$core_w + 2 * $core_margin}]
 set die_h    [expr {$core_h + 2 * $core_margin}]
 
-set west_x   $core_margin
+set west_x   [expr {$m5_pitch * ceil($core_margin / $m5_pitch - 1e-6)}]
 set east_x   [expr {$core_margin + $core_w - $slice_w}]
 set east_x   [expr {$east_x - fmod($east_x + $slice_w - 0.024 + 100 * $m5_pitch, $m5_pitch)}]
 set channel_w [expr {$east_x - $west_x - $slice_w}]
