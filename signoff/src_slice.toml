@@ -7,7 +7,7 @@ design  = "designs/src_slice.json"
 
 [files]
 synth = "build/src_slice/synth/src_slice.v"
-def   = "build/src_slice/pnr/7_detail_place.def"
+def   = "build/src_slice/final/src_slice.def"
 gds   = "build/src_slice/final/src_slice.gds"
 
 # -----------------------------------------------------------------------------
