@@ -7,25 +7,31 @@
 -- cycle, 1 credit per bank, 2 write-back places per bank, and a 2-bit count
 -- on one watched entry. Every other entry holds the token OTHER, so an op
 -- that takes another entry's value fails the data check. Refresh ops of the
--- watched entry are offered in any cycle instead of by the sweep. make model
+-- watched entry are offered in any cycle instead of by the sweep. A held row
+-- is refreshed through the lane, any other row at the SRAM (read, then the
+-- cleared value written in the next cycle with the port reserved). An op of a
+-- held row reads no SRAM, and its SRAM data is the token OTHER. make model
 -- also runs urgent refreshes (REFRESH_INPUTS 2, DRAIN_CYCLES 6) with a 1-bit
 -- count (VALUES 2), which keeps that run under five minutes. Not modelled:
--- the second input slot, the result queue (see messages.m), opcodes other
--- than COUNT, descriptors, the time base, the clear and the reset.
+-- the second input slot, the result queue (see messages.m), refreshes of
+-- rows other than the watched entry, opcodes other than COUNT, descriptors,
+-- the time base, the clear and the reset.
 
 const
-  BANKS            : 2;
-  ROWS             : 2;
-  VALUES           : 4;
-  OTHER            : VALUES;
-  CREDITS          : 1;
-  PLACES           : 2;
-  REFRESH_INPUTS   : 1;           -- 0 no refresh, 1 offered, 2 also urgent
-  DRAIN_CYCLES     : 5;
+  BANKS              : 2;
+  ROWS               : 2;
+  VALUES             : 4;
+  OTHER              : VALUES;
+  CREDITS            : 1;
+  PLACES             : 2;
+  REFRESH_INPUTS     : 1;           -- 0 no refresh, 1 offered, 2 also urgent
+  DRAIN_CYCLES       : 6;
 
   -- design options, turned off one at a time by the fault targets
-  FORWARD_BY_BANK  : true;
-  DRAIN_PINNED     : true;
+  FORWARD_BY_BANK    : true;
+  DRAIN_PINNED       : true;
+  DIRECT_HELD_CHECK  : true;        -- a held row is refreshed through the lane
+  ISSUE_BLOCKS_DRAIN : true;        -- an op that reads no SRAM still stops the drain
 
 type
   bank_t   : 0..BANKS - 1;
@@ -73,6 +79,9 @@ var
   place       : array [bank_t] of array [place_t] of place_rec_t;
   sram        : array [bank_t] of array [row_t] of value_t;
   last_grant  : bank_t;
+
+  -- direct refresh of the watched entry read at the last edge, written at the next
+  direct_pending : boolean;
 
   -- watched entry and its reference after every issued and every landed op
   watch_bank  : bank_t;
@@ -151,9 +160,14 @@ begin
   return place_of(bank, row) != PLACES | in_flight(bank, row);
 end;
 
-function place_ready(bank: bank_t; row: row_t): boolean;
+-- A head of a held row needs no place and no SRAM port. Any other head reads
+-- the SRAM, so it also waits while the port is reserved for a direct refresh
+-- write, or while an urgent direct refresh of its bank waits (blocked).
+function head_ready(bank: bank_t; row: row_t; blocked: boolean): boolean;
 begin
-  return coalesces(bank, row) | places_taken(bank) < PLACES;
+  return coalesces(bank, row)
+       | (places_taken(bank) < PLACES & !blocked
+          & !(direct_pending & bank = watch_bank));
 end;
 
 -- bank head, with the input register bypass
@@ -194,11 +208,13 @@ end;
 -- -----------------------------------------------------------------------------
 -- Start
 -- -----------------------------------------------------------------------------
-ruleset bank: bank_t; row: row_t do
+-- Rows play interchangeable roles, so the watched entry is row 0 of either
+-- bank. Banks are not interchangeable, because the round robin starts at one.
+ruleset bank: bank_t do
 startstate "reset"
 begin
   watch_bank := bank;
-  watch_row := row;
+  watch_row := 0;
   undefine input_reg;
   input_reg.valid := false;
   for b: bank_t do
@@ -212,13 +228,14 @@ begin
       sram[b][r] := OTHER;
     end;
   end;
-  sram[bank][row] := 0;
+  sram[bank][0] := 0;
   issued_ref := 0;
   landed_ref := 0;
   clear_op(stage_r);
   clear_op(stage_e);
   clear_op(stage_w);
   last_grant := BANKS - 1;
+  direct_pending := false;
   quiet := 0;
 end;
 end;
@@ -227,21 +244,28 @@ end;
 -- One clock edge
 -- -----------------------------------------------------------------------------
 -- Inputs: the update slot of the slice input port, and a refresh op of the
--- watched entry (0 none, 1 offered, 2 urgent). An offered refresh issues in a
--- cycle with no ready head. An urgent one goes before every head, and when
--- it has no place the lane issues nothing. The sweep visits a row once, so
--- no second refresh of the watched entry is offered while one is in flight.
+-- watched entry (0 none, 1 offered, 2 urgent). A refresh of a held row
+-- issues into the lane in a cycle with no ready head, or before every head
+-- when urgent. A refresh of any other row is read at the SRAM in a cycle in
+-- which no update reads that bank; when urgent, the bank's reading heads
+-- wait for it. The sweep visits a row once, so no second refresh of the
+-- watched entry is offered while one is in flight.
 ruleset arrival: index_t; refresh: 0..2 do
 rule "edge"
-  refresh <= REFRESH_INPUTS & (refresh = 0 | !refresh_in_flight())
+  refresh <= REFRESH_INPUTS
+  & (refresh = 0 | (!refresh_in_flight() & !direct_pending))
 ==>
 var
   issue_any    : boolean;
   issue_bank   : 0..BANKS;        -- BANKS: the refresh op
   grant        : bank_t;
-  read_bank    : 0..BANKS;        -- BANKS: no read this edge
+  lane_path    : boolean;         -- the offered refresh goes through the lane
+  read_bank    : 0..BANKS;        -- bank of the issued op
   read_row     : row_t;
-  read_alloc   : boolean;
+  read_alloc   : boolean;         -- the issued op's row is not held: SRAM read
+  direct_read  : boolean;
+  direct_write : boolean;
+  accesses     : 0..4;
   drain        : array [bank_t] of 0..PLACES;
   e_data       : value_t;
   e_loop       : boolean;
@@ -250,25 +274,28 @@ var
   bank         : bank_t;
   row          : row_t;
 begin
-  -- round-robin issue, refresh when urgent or in a free cycle
-  issue_any := false;
-  issue_bank := BANKS;
   bank := watch_bank;
   row := watch_row;
-  if refresh = 2 then
-    issue_any := place_ready(bank, row);
+  lane_path := refresh != 0 & coalesces(bank, row) & DIRECT_HELD_CHECK;
+  direct_write := direct_pending & refresh_value(sram[bank][row]) != sram[bank][row];
+
+  -- round-robin issue, lane refresh when urgent or in a free cycle
+  issue_any := false;
+  issue_bank := BANKS;
+  if refresh = 2 & lane_path then
+    issue_any := true;
   else
     for k := 1 to BANKS do
       grant := (last_grant + k) % BANKS;
       if !issue_any & has_head(grant) then
-        if place_ready(grant, head_row(grant)) then
+        if head_ready(grant, head_row(grant), refresh = 2 & grant = bank) then
           issue_any := true;
           issue_bank := grant;
         end;
       end;
     end;
-    if !issue_any & refresh = 1 then
-      issue_any := place_ready(bank, row);
+    if !issue_any & refresh = 1 & lane_path then
+      issue_any := true;
     end;
   end;
 
@@ -284,10 +311,15 @@ begin
     read_alloc := !coalesces(read_bank, read_row);
   end;
 
+  -- direct refresh read, when no update reads the bank
+  direct_read := refresh != 0 & !lane_path
+               & !(issue_any & read_bank = bank & read_alloc);
+
   -- drain choice
   for b: bank_t do
     drain[b] := PLACES;
-    if read_bank != b then
+    if !(issue_any & read_bank = b & (read_alloc | ISSUE_BLOCKS_DRAIN))
+       & !((direct_read | direct_pending) & b = bank) then
       for k := PLACES - 1 to 0 by -1 do
         if place[b][k].valid then
           if !DRAIN_PINNED | !in_flight(b, place[b][k].row) then
@@ -298,7 +330,17 @@ begin
     end;
   end;
 
-  -- forwarding into E
+  -- one SRAM access per bank and cycle
+  for b: bank_t do
+    accesses := 0;
+    if issue_any & read_bank = b & read_alloc then accesses := accesses + 1; end;
+    if direct_read & b = bank then accesses := accesses + 1; end;
+    if direct_write & b = bank then accesses := accesses + 1; end;
+    if drain[b] != PLACES then accesses := accesses + 1; end;
+    assert accesses <= 1 "two accesses to one bank's SRAM in a cycle";
+  end;
+
+  -- forwarding into E; an op of a held row read no SRAM
   if stage_r.valid then
     bank := stage_r.bank;
     row := stage_r.row;
@@ -307,8 +349,10 @@ begin
       e_data := stage_w.data;
     elsif target != PLACES then
       e_data := place[bank][target].data;
-    else
+    elsif stage_r.alloc then
       e_data := sram[bank][row];
+    else
+      e_data := OTHER;
     end;
     e_loop := forward_match(stage_e.valid, stage_e.bank, stage_e.row, bank, row);
   end;
@@ -364,6 +408,19 @@ begin
     place[stage_w.bank][target].row := stage_w.row;
     place[stage_w.bank][target].data := stage_w.data;
   end;
+
+  -- direct refresh write; the reference takes the refresh here, after the
+  -- ops that landed and before the ops that issue at this edge
+  bank := watch_bank;
+  row := watch_row;
+  if direct_pending then
+    if direct_write then
+      sram[bank][row] := refresh_value(sram[bank][row]);
+    end;
+    issued_ref := refresh_value(issued_ref);
+    landed_ref := refresh_value(landed_ref);
+  end;
+  direct_pending := direct_read;
 
   -- stages advance
   stage_w := stage_e;
@@ -468,12 +525,22 @@ invariant "stored value equals the reference"
     end
   end;
 
+-- With nothing in flight for the watched entry, every op and refresh issued
+-- for it has landed, and its newest value is the reference after all of them.
+invariant "newest value equals the reference"
+  in_flight(watch_bank, watch_row)
+  | (place_of(watch_bank, watch_row) = PLACES -> sram[watch_bank][watch_row] = issued_ref)
+    & (place_of(watch_bank, watch_row) != PLACES
+       -> place[watch_bank][place_of(watch_bank, watch_row)].data = issued_ref);
+
 -- Progress: with no input for DRAIN_CYCLES cycles, the lane and its buffers
--- are empty. 5 is the smallest bound that holds, and 6 with urgent refreshes. A liveness property would
--- need no bound but took rumur far longer than five minutes to prove.
+-- are empty. 6 is the smallest bound that holds, with or without urgent
+-- refreshes, because the cycle reserved for a direct refresh write holds a
+-- reading head back by one. A liveness property would need no bound but took
+-- rumur far longer than five minutes to prove.
 invariant "lane drains"
   quiet < DRAIN_CYCLES
-  | (!input_reg.valid & !stage_r.valid & !stage_e.valid & !stage_w.valid
+  | (!input_reg.valid & !stage_r.valid & !stage_e.valid & !stage_w.valid & !direct_pending
      & forall b: bank_t do
          bank_queue[b].count = 0 & forall k: place_t do !place[b][k].valid end
        end);
