@@ -67,7 +67,6 @@ if {$spef ne ""} {
   foreach inst $instances {
     read_spef -path $inst [lindex $spef 1]
   }
-  set parasitics "extracted"
 }
 
 # The port budgets count from the mean clock arrival once a tree is built.
@@ -89,6 +88,16 @@ report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 3 -format end
 report_checks -path_delay max -fields {fanout cap slew}
 report_checks -path_delay min
+
+# Drivers whose nets have no parasitics, or only part of them
+set missing 0
+set partial 0
+if {$spef ne ""} {
+  with_output_to_variable annotation {report_parasitic_annotation}
+  regexp {Found (\d+) unannotated drivers} $annotation -> missing
+  regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
+  set parasitics "extracted,_unannotated_drivers_${missing},_partial_${partial}"
+}
 
 puts [format "RESULT %s %s %s setup_wns %.1f setup_tns %.1f hold_wns %.1f hold_tns %.1f parasitics %s clocks %s" \
   $level $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns $parasitics \
