@@ -3,7 +3,6 @@
 # check_run.sh
 # Runs one check and keeps its single result line
 # =============================================================================
-# Usage: check_run.sh NAME LEVEL COMMAND...
 
 name=$1
 level=$2

@@ -3,7 +3,6 @@
 # check_timing.sh
 # Flat timing of one level in both modes and corners
 # =============================================================================
-# Environment: LEVEL, NETLIST, SPEF_SS, SPEF_FF, PNR, OUT
 
 set -u
 mkdir -p "$OUT"
