@@ -213,6 +213,7 @@ module src_top_tb;
   longint      phase_from;
   longint      phase_to;
   longint      phase_count;
+  longint      phase_results;
   bit          run_over;
 
   // ---------------------------------------------------------------------------
@@ -444,6 +445,8 @@ module src_top_tb;
         continue;
       end
       model.result(p, res_data_raw[p], res_error_raw[p], cycle - 1);
+      if (cycle - 1 > phase_from && cycle - 1 <= phase_to)
+        phase_results++;
     end
 
     // The result outputs settle to 0 from the second edge of a core reset
@@ -1229,18 +1232,27 @@ module src_top_tb;
 
     apb_write(ADDR_RATE, 32'h0000_FFFF);
     wait_cycles(100);
-    phase_from  = cycle;
-    phase_to    = NEVER;
-    phase_count = 0;
+    phase_from    = cycle;
+    phase_to      = NEVER;
+    phase_count   = 0;
+    phase_results = 0;
     while (model.now[1] - start < ((64'sd1 << 24) + 100) * 256)
       wait_cycles(1);
     phase_to = cycle;
+    wait_cycles(2);
+
+    // All four pipelines wait on one index, so requests are taken up to four
+    // at a time and the accepted count may be three short at the edges of the
+    // window. The lane returns one result per cycle, which is counted exactly.
     rate = real'(phase_count) / real'(phase_to - phase_from);
-    lost = (phase_to - phase_from) - phase_count;
+    lost = (phase_to - phase_from) - phase_results;
     $display("FIGURE hot_refresh_rate %.4f", rate);
+    if (phase_count < phase_to - phase_from - (PIPES - 1))
+      fail($sformatf("%0d requests accepted in %0d cycles of hot load while the meter rows were swept",
+                     phase_count, phase_to - phase_from));
     if (lost > 0)
-      fail($sformatf("hot index lost %0d of %0d cycles while the meter rows were swept", lost,
-                     phase_to - phase_from));
+      fail($sformatf("hot index returned no result in %0d of %0d cycles while the meter rows were swept",
+                     lost, phase_to - phase_from));
 
     push_stamp(0, 6, dormant, OP_METER, 900, stamp + 24'd100, cycle + 1);
     expect_last(0, GREEN);
