@@ -187,11 +187,16 @@ module src_lane
   logic [BANK_COUNT-1:0][ROW_W-1:0]                 drain_row;
   logic [BANK_COUNT-1:0][DATA_W-1:0]                drain_data;
   logic [BANK_COUNT-1:0]                            drain_block;
+  logic [BANK_COUNT-1:0]                            issue_pin;
+  logic [BANK_COUNT-1:0][ROW_W-1:0]                 issue_pin_row;
 
+  // The op issued this cycle counts as in flight, so the place of a held row
+  // cannot drain on its issue edge. The drain is stopped only by the SRAM
+  // port's own use, so a hot row leaves its bank's other places free to drain.
   for (genvar k = 0; k < BANK_COUNT; k++) begin : g_writeback
     src_writeback #(
       .DEPTH    (WB_DEPTH),
-      .INFLIGHT (STAGES)
+      .INFLIGHT (STAGES + 1)
     ) u_writeback (
       .clk            (clk),
       .rst_n          (rst_n),
@@ -200,8 +205,8 @@ module src_lane
       .write_row      (retire_row),
       .write_data     (retire_entry),
       .bank_read      (drain_block[k] || hold),
-      .inflight_valid (inflight[k]),
-      .inflight_row   (stage_row),
+      .inflight_valid ({issue_pin[k], inflight[k]}),
+      .inflight_row   ({issue_pin_row[k], stage_row}),
       .place_valid    (place_valid[k]),
       .place_row      (place_row[k]),
       .place_data     (place_data[k]),
@@ -408,7 +413,13 @@ module src_lane
   assign direct_grant = |direct_read;
 
   assign refresh_grant = grant_refresh || direct_grant;
-  assign drain_block   = issue_select | direct_read | reserved;
+  assign drain_block   = update_read | direct_read | reserved;
+  assign issue_pin     = issue_select;
+
+  always_comb begin
+    for (int k = 0; k < BANK_COUNT; k++)
+      issue_pin_row[k] = grant_refresh ? refresh_row : head_row[k];
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -802,8 +813,7 @@ module src_lane
       assert (!(direct_grant && grant_refresh));
       for (int k = 0; k < BANK_COUNT; k++) begin
         // one SRAM access per bank and cycle
-        assert (!((update_read[k] || direct_read[k]) && (drain[k] || direct_write[k])));
-        assert (!(drain[k] && direct_write[k]));
+        assert (int'(update_read[k]) + int'(direct_read[k]) + int'(drain[k]) + int'(direct_write[k]) <= 1);
         // no direct refresh write to a held row
         assert (!(direct_write[k]
                   && row_held(place_valid[k], place_row[k], inflight[k], stage_row, direct_row)));
