@@ -19,6 +19,22 @@ detailed_route \
   -top_routing_layer    $route_top_layer \
   -verbose              1
 
+# A further call goes on from the wires of the first and often clears the
+# last markers, which the first leaves once their count no longer falls.
+detailed_route -check_only -output_drc $reports/route_check.rpt
+set check [open $reports/route_check.rpt]
+set left  [regexp -all -line {^\s*violation type} [read $check]]
+close $check
+if {$left > 0} {
+  puts "detail route: $left markers left, routing again"
+  detailed_route \
+    -output_drc           $reports/route_drc.rpt \
+    -or_seed              [expr {$route_seed + 1}] \
+    -droute_time_limit    $route_time_limit \
+    -top_routing_layer    $route_top_layer \
+    -verbose              1
+}
+
 write_db $run_dir/11_detail_route.odb
 
 # -----------------------------------------------------------------------------

@@ -30,7 +30,9 @@ write_verilog -remove_cells [lsort -unique $physical] $final_dir/$level.v
 # -----------------------------------------------------------------------------
 # The platform has one set of extraction rules, so the SS and FF files hold
 # the same parasitics and only their corner differs.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# Faults that the router left (shorts, opens) are reported and kept, so that
+# a layout with markers still gets its parasitics and its timing.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
 write_spef $final_dir/${level}_ss.spef
 file copy -force $final_dir/${level}_ss.spef $final_dir/${level}_ff.spef
 

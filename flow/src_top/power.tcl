@@ -1,27 +1,27 @@
 # =============================================================================
 # power.tcl
-# Top grid: spine rails and straps, M7 over the slices, M8/M9 mesh
+# Top grid: spine rails, M7 straps, M8/M9 mesh
 # =============================================================================
 
 # -----------------------------------------------------------------------------
 # Core grid
 # -----------------------------------------------------------------------------
-# The M9 straps are the supply pins, where the bumps land.
+# The M9 straps are the supply pins, where the bumps land. The grid has no
+# M5 or M6 straps: drawn over the slices, these lay on the slices' own M6
+# supply pins and in the gaps of their abstract, beside the slices' wires,
+# and they would take the M6 tracks that the top's signals use over the
+# slices. The spine's rails join the M7 straps by via stacks instead.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.096 -pitch  4.80 -offset  1.20
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch  4.32 -offset  1.08
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.320 -pitch 10.80 -offset  2.70
 add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.600 -pitch 25.00 -offset  5.00
 add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.600 -pitch 25.00 -offset  5.00
 
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6}
 # V6 and V8 cuts at their default pitch break the spacing rules.
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
@@ -32,5 +32,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name slice -macro -cells src_slice -voltage_domains CORE
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.34 0.08}
 
+# The result buffers have M4 supply pins. M5 and M6 straps of their own reach
+# the M7 straps within the halo.
 define_pdn_grid -name buffer -macro -cells fakeregfile_64x64 -halo 1.08 -voltage_domains CORE
+add_pdn_stripe -grid buffer -layer M5 -width 0.120 -spacing 0.096 -pitch 2.40 -offset 0.60
+add_pdn_stripe -grid buffer -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
 add_pdn_connect -grid buffer -layers {M4 M5}
+add_pdn_connect -grid buffer -layers {M5 M6}
+add_pdn_connect -grid buffer -layers {M6 M7} -cut_pitch {0.34 0.08}
