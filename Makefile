@@ -170,6 +170,24 @@ $(ABSTRACT_DIR)/src_slice_%.lib: flow/timing_view.tcl $(SLICE_FINAL) $(ABSTRACT_
 	  $(PNR) $< 2>&1 | tee $(ABSTRACT_DIR)/lib_$*.log
 
 # -----------------------------------------------------------------------------
+# Sign-off of both levels
+# -----------------------------------------------------------------------------
+# Rebuilds both levels from the sources to GDS (the top's GDS pulls in the
+# slice's layout and views), then runs every check of sign-off on the slice
+# and then on the top, one level at a time, and the project's own checks.
+# Each step runs even when an earlier one fails, and the target fails if any
+# did.
+SIGNOFF_JOBS ?= 4
+
+signoff:
+	$(MAKE) gds LEVEL=src_top
+	status=0; \
+	signoff run signoff/src_slice.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/src_top.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
+
+# -----------------------------------------------------------------------------
 # Floorplan check and picture
 # -----------------------------------------------------------------------------
 check-floorplan: $(PNR_DIR)/7_detail_place.def
