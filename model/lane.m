@@ -10,9 +10,11 @@
 -- watched entry are offered in any cycle instead of by the sweep. A held row
 -- is refreshed through the lane, any other row at the SRAM (read, then the
 -- cleared value written in the next cycle with the port reserved). An op of a
--- held row reads no SRAM, and its SRAM data is the token OTHER. make model
--- also runs urgent refreshes (REFRESH_INPUTS 2, DRAIN_CYCLES 6) with a 1-bit
--- count (VALUES 2), which keeps that run under five minutes. Not modelled:
+-- held row reads no SRAM, and its SRAM data is the token OTHER. A drain waits
+-- only for the port's own use, and the place of the row issued at an edge
+-- does not drain at that edge. make model also runs urgent refreshes
+-- (REFRESH_INPUTS 2, DRAIN_CYCLES 6) with a 1-bit count (VALUES 2), which
+-- keeps that run under five minutes. Not modelled:
 -- the second input slot, the result queue (see messages.m), refreshes of
 -- rows other than the watched entry, opcodes other than COUNT, descriptors,
 -- the time base, the clear and the reset.
@@ -31,7 +33,7 @@ const
   FORWARD_BY_BANK    : true;
   DRAIN_PINNED       : true;
   DIRECT_HELD_CHECK  : true;        -- a held row is refreshed through the lane
-  ISSUE_BLOCKS_DRAIN : true;        -- an op that reads no SRAM still stops the drain
+  ISSUE_PINS_PLACE   : true;        -- the issuing op's row counts as in flight
 
 type
   bank_t   : 0..BANKS - 1;
@@ -266,6 +268,7 @@ var
   direct_read  : boolean;
   direct_write : boolean;
   accesses     : 0..4;
+  pinned       : boolean;
   drain        : array [bank_t] of 0..PLACES;
   e_data       : value_t;
   e_loop       : boolean;
@@ -315,14 +318,19 @@ begin
   direct_read := refresh != 0 & !lane_path
                & !(issue_any & read_bank = bank & read_alloc);
 
-  -- drain choice
+  -- drain choice, in a cycle in which the bank's SRAM port is free; the place
+  -- of the row issued at this edge stays
   for b: bank_t do
     drain[b] := PLACES;
-    if !(issue_any & read_bank = b & (read_alloc | ISSUE_BLOCKS_DRAIN))
+    if !(issue_any & read_bank = b & read_alloc)
        & !((direct_read | direct_pending) & b = bank) then
       for k := PLACES - 1 to 0 by -1 do
         if place[b][k].valid then
-          if !DRAIN_PINNED | !in_flight(b, place[b][k].row) then
+          pinned := false;
+          if issue_any & ISSUE_PINS_PLACE then
+            pinned := read_bank = b & read_row = place[b][k].row;
+          end;
+          if (!DRAIN_PINNED | !in_flight(b, place[b][k].row)) & !pinned then
             drain[b] := k;
           end;
         end;
