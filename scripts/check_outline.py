@@ -53,6 +53,7 @@ def read_def(path, sites):
     if not rows:
         fail(f"no rows in {path}")
     core = [float("inf"), float("inf"), float("-inf"), float("-inf")]
+    row_area = 0.0
     for site, x, y, count_x, count_y, step_x, step_y in rows:
         if site not in sites:
             fail(f"no LEF size for site {site}")
@@ -61,12 +62,13 @@ def read_def(path, sites):
         core[1] = min(core[1], y)
         core[2] = max(core[2], x + int(count_x) * sites[site][0])
         core[3] = max(core[3], y + sites[site][1])
+        row_area += int(count_x) * sites[site][0] * sites[site][1]
 
     components = {}
     for name, master, x, y, orient in re.findall(
             r"^\s*-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", text, re.M):
         components[name.replace("\\", "")] = (master, int(x) / scale, int(y) / scale, orient)
-    return (x0, y0, x1, y1), core, components
+    return (x0, y0, x1, y1), core, components, row_area
 
 
 def main():
@@ -91,24 +93,30 @@ def main():
         fail(f"{failed} failures counted but {len(failures)} listed in {args.floorplan_report}")
     figures = []
 
-    sizes = lef_sizes(args.lef)
+    sizes = lef_sizes(args.lef + ([args.slice_lef] if args.slice_lef else []))
     sites = lef_sizes(args.lef, "SITE")
-    die, core, components = read_def(args.def_file, sites)
+    die, core, components, row_area = read_def(args.def_file, sites)
     die_w, die_h = die[2] - die[0], die[3] - die[1]
 
     # The placed utilization limit holds before fill. On a filled DEF the
-    # utilization is taken again here without the fill and decap cells.
+    # utilization is taken again here without the fill and decap cells, on the
+    # same basis: the core with the SRAMs at the slice, the spine rows at the top.
     fill = [entry for entry in components.values() if re.match(r"(FILLER|DECAP)", entry[0])]
-    if fill and "place.utilization" in failures and args.level == "src_slice":
+    if fill and "place.utilization" in failures:
         limit = re.search(r"^FAIL\s+place\.utilization\s+.*at most ([\d.]+)%", report, re.M)
         if not limit:
             fail("no limit on the place.utilization line")
         missing = sorted({entry[0] for entry in components.values() if entry[0] not in sizes})
         if missing:
             fail(f"no LEF size for {', '.join(missing[:5])}")
-        used = sum(sizes[entry[0]][0] * sizes[entry[0]][1] for entry in components.values()
-                   if not re.match(r"(FILLER|DECAP)", entry[0]))
-        placed = 100.0 * used / ((core[2] - core[0]) * (core[3] - core[1]))
+        kept = [entry[0] for entry in components.values() if not re.match(r"(FILLER|DECAP)", entry[0])]
+        if args.level == "src_slice":
+            basis = (core[2] - core[0]) * (core[3] - core[1])
+        else:
+            kept = [master for master in kept if KIT_CELL.match(master)]
+            basis = row_area
+        used = sum(sizes[master][0] * sizes[master][1] for master in kept)
+        placed = 100.0 * used / basis
         figures.append(f"placed utilization {placed:.1f}% without {len(fill)} fill and decap cells, "
                        f"at most {limit.group(1)}% (in place of check_floorplan's, which counts the fill)")
         if placed <= float(limit.group(1)):
@@ -139,7 +147,7 @@ def main():
                        f"and {len(macros)} SRAMs of {macro_area:.0f} um2 over {core_area:.0f} um2 of core)")
     else:
         # Each slice instance has the slice's own outline.
-        slice_die, _, _ = read_def(args.slice_def, sites)
+        slice_die, _, _, _ = read_def(args.slice_def, sites)
         slice_w, slice_h = slice_die[2] - slice_die[0], slice_die[3] - slice_die[1]
         abstract = lef_sizes([args.slice_lef]).get("src_slice")
         if not abstract:
