@@ -11,18 +11,18 @@ checks`` (``scripts/checks.mk``), which runs all fourteen, prints one ``CHECK`` 
 fails if any check fails or leaves no result. A missing input, a crash of a tool or a report
 line that cannot be read counts as a failure.
 
-This run took the routed slice (``build/src_slice/final``, written at 06:12 from the slice
-netlist of 03:05) and, since the top was not yet routed, the placed top
-(``build/src_top/pnr/7_detail_place.{v,def}``, 06:13), with these overrides::
+The checks were run twice on the layouts of that time, with two threads, in about nine
+minutes each:
 
-    make checks CHECK_NETLIST_src_top=build/src_top/pnr/7_detail_place.v \
-                CHECK_DEF_src_top=build/src_top/pnr/7_detail_place.def \
-                CHECK_SPEF_SS_src_top= CHECK_SPEF_FF_src_top= \
-                CHECK_SLICE_SYNTH=<the slice netlist of 03:05>
+- at 06:13, on the routed slice (``build/src_slice/final``) and the placed top
+  (``build/src_top/pnr/7_detail_place.{v,def}``, no SPEF), given by ``CHECK_NETLIST_src_top``,
+  ``CHECK_DEF_src_top`` and empty ``CHECK_SPEF_*_src_top``,
+- at 06:36, on the routed slice and the routed top (``build/src_top/final``), with the default
+  inputs.
 
-The slice's starting utilization is measured against the synthesized netlist that its
-floorplan was made from, which at the time of the run was a saved copy of the 03:05 netlist.
-Two threads were used throughout. The whole run took about nine minutes.
+Both layouts were made from the netlists synthesized at 03:05 (slice) and 03:16 (top). The
+slice's starting utilization is measured against that slice netlist, which was given by
+``CHECK_SLICE_SYNTH`` because ``build/src_slice/synth`` held a later one at the time.
 
 2. Methods
 ----------
@@ -78,42 +78,60 @@ flip-flops no initial value. The control outputs listed are
 3. Results
 ----------
 
-The table gives each check's figure and verdict.
+The table gives each check's figure and verdict on the routed levels (run of 06:36).
 
 ==========  ======================================================  ======================================================
-Check       src_slice (routed)                                      src_top (placed)
+Check       src_slice                                               src_top
 ==========  ======================================================  ======================================================
-cells       PASS, 0 excluded of 223 cells used                      PASS, 0 excluded of 162 cells used
-slvt        PASS, 3.71% (2,194 of 59,063)                           PASS, 3.19% (798 of 25,052)
-power       PASS, 2.0% (0.177 mW idle, 8.789 mW workload)           PASS, 11.0% (0.932 mW idle, 8.491 mW workload),
-                                                                    wires estimated from placement, no clock tree
+cells       PASS, 0 excluded of 223 cells used                      PASS, 0 excluded of 203 cells used
+slvt        PASS, 3.71% (2,194 of 59,063)                           PASS, 8.76% (2,727 of 31,114)
+power       PASS, 2.0% (0.177 mW idle, 8.789 mW workload)           FAIL, 17.3% (2.119 mW idle, 12.224 mW workload)
 floorplan   PASS, die 151.09 x 164.43 um, aspect 1:1.088,           PASS, channels 10.800 um, slices 151.09 x 164.43 um,
-            starting utilization 54.0%                              30 of 30 placement checks
-timing      PASS, setup WNS +26.8 ps, hold WNS +12.3 ps             FAIL, setup WNS +116.2 ps, hold WNS -13.3 ps,
-                                                                    no parasitics, ideal clocks
+            starting utilization 54.0%, placed 64.2%                spine rows 49.3% used
+timing      PASS, setup WNS +26.8 ps, hold WNS +12.3 ps             PASS, setup WNS +33.1 ps, hold WNS +3.8 ps
 scan        PASS, 4 chains of 3,034 to 3,035, 12,137 flip-flops     PASS, 20 chains, 53,556 flip-flops
 fourstate   PASS, RTL and netlists 0 unknown of 284,016 samples     PASS, RTL and netlists 0 unknown of 48,642 samples
 ==========  ======================================================  ======================================================
 
-The flat timing of the slice, per mode and corner, is listed below (ps).
+The floorplan check of the flow counts the fill cells in the placed utilization (96.5% of the
+slice core, 100% of the spine rows), because it is written for the placed DEF. The figure is
+therefore taken again without the fill and decap cells, on the same basis, and judged
+against the same 66%.
 
-======  ======  ========  ========  ========  ========
-Mode    Corner  WNS       TNS       Hold WNS  Hold TNS
-======  ======  ========  ========  ========  ========
-func    SS      +26.8     0         +27.3     0
-func    FF      +134.3    0         +12.3     0
-shift   SS      +4333.2   0         +27.3     0
-shift   FF      +4632.6   0         +12.3     0
-======  ======  ========  ========  ========  ========
+The flat timing per mode and corner is listed below (ps). Every driver had parasitics, and the
+clocks were propagated.
 
-The top fails hold by 12.3 ps at SS and 13.3 ps at FF on the scan inputs (``scan_in`` to the
-first flip-flop's ``SI``, with a minimum input delay of 0 and ideal clocks). Without a clock
-tree and parasitics this figure says little, and the check is run again on the routed top.
+=========  ======  ======  ========  ========  ========  ========
+Level      Mode    Corner  WNS       TNS       Hold WNS  Hold TNS
+=========  ======  ======  ========  ========  ========  ========
+src_slice  func    SS      +26.8     0         +27.3     0
+src_slice  func    FF      +134.3    0         +12.3     0
+src_slice  shift   SS      +4333.2   0         +27.3     0
+src_slice  shift   FF      +4632.6   0         +12.3     0
+src_top    func    SS      +33.1     0         +3.8      0
+src_top    func    FF      +258.5    0         +9.2      0
+src_top    shift   SS      +413.5    0         +3.8      0
+src_top    shift   FF      +705.6    0         +9.2      0
+=========  ======  ======  ========  ========  ========  ========
 
-At the top in the idle window, 0.90 mW of the 0.93 mW is the internal power of flip-flops
-whose clock pins keep toggling, with no switching of their data. The top's own register
-groups are therefore clocked while idle, and the clock tree still to come will add to this.
-The idle share of 11.0% leaves little room against 15%.
+The top misses the idle target. Its standard-cell power in the idle window is given below
+against the workload window (mW), as the power report of the check gives it.
+
+=============  ======  ========  ==================================================
+Group          Idle    Workload  Note
+=============  ======  ========  ==================================================
+Sequential     0.860   3.659     idle: internal power of clock pins alone
+Combinational  0.050   6.030
+Clock          1.210   2.535     tree to the top's registers, the four slice clock
+                                 pins and the result buffers' ``wclk`` and ``rclk``
+Total          2.119   12.224
+=============  ======  ========  ==================================================
+
+The clock tree and the registers on the ungated clock use 2.07 mW while no update arrives.
+The slices gate their clocks at their pins, but the top's tree up to those pins, the result
+buffers' clock pins and the top's own registers keep switching. At placement, with no tree,
+the top stood at 11.0%. The miss needs gates on the top's register groups and on the result
+buffers' clocks, and it is left to the RTL and the clock tree.
 
 The chains found by the simulation are listed below. A chain inverts where it holds an odd
 number of the kit's scan flip-flops, whose only output is QN.
@@ -129,6 +147,9 @@ Chains     Length  Polarity
 =========  ======  ========================================================
 
 At the top, chains 0 to 15 are the slice chains with no top flip-flop on them.
+
+The run on the placed top differed in two checks. Flat timing failed hold by 13.3 ps on the
+scan inputs, with ideal clocks and no parasitics, and idle power passed at 11.0%.
 
 4. Bad inputs
 -------------
@@ -154,7 +175,7 @@ floorplan   src_slice   final DEF with the die raised to 246.65 um      FAIL, as
 floorplan   src_top     placed DEF with ``u_slice1`` and ``u_slice3``   FAIL, channels 16.200 um, two slices
                         moved 5.4 um east                               outside the die
 timing      src_slice   both SPEF files with ``*C_UNIT 100 PF``         FAIL, setup WNS -68,886 ps
-timing      src_top     the placed top itself (section 3)               FAIL, hold WNS -13.3 ps
+timing      src_top     both top SPEF files with ``*C_UNIT 100 PF``     FAIL, setup WNS -190,890 ps
 scan        src_slice   routed netlist, one ``SI`` tied to 0            FAIL, chain 2 never shifts through
 scan        src_top     placed netlist, one ``SI`` tied to 1            FAIL, chain 18 never shifts through
 scan        src_top     placed netlist, one flip-flop of chain 19       FAIL, chain 19 of 82, 53,555 of 53,556
@@ -170,13 +191,17 @@ Removing only the reset of a bank queue's ``count`` did not reach ``crd_valid`` 
 DEF with the activity of the routed netlist still found 98.3% of its pins annotated, so the
 95% bound catches a dump of another netlist only where most net names differ.
 
+A missing input ends as a failure too. With the top's SS SPEF named but absent, flat timing
+printed ``FAIL a mode or corner gave no result``, and with the slice netlist absent, the scan
+check printed ``FAIL could not run (exit 2): ERROR missing input``.
+
 5. Not run or not checked
 -------------------------
 
-- The top was checked at placement only. Its flat timing had no parasitics and ideal clocks,
-  and its power had no clock tree and estimated wires.
-- The slice's SS and FF SPEF files are the same file, since the platform has one set of
-  extraction rules. The FF timing above therefore uses the SS wire values.
+- The layouts were still changing during the runs. The slice's final files were written again
+  at 06:45, after the second run, and were not checked again.
+- The SS and FF SPEF files of both levels are the same file, since the platform has one set
+  of extraction rules. The FF timing above therefore uses the SS wire values.
 - Power uses TT Liberty with the SS parasitics, and the SRAMs' typical view. It is an estimate
   of the share, not of the power itself.
 - The simulations have no delays. Shift timing is covered by the flat timing in the shift
