@@ -438,9 +438,9 @@ module src_lane
   assign reserved = direct_select & {BANK_COUNT{direct_valid}};
 
   // The age test follows the SRAM output in the same cycle. The path runs from
-  // SRAM to SRAM, whose clocks are advanced alike, so it keeps the whole period
-  // and synthesis leaves it about 100 ps more slack than the lane loop. A
-  // register here would hold the port and the row for a second cycle.
+  // SRAM to SRAM, whose clocks are advanced alike, so it keeps the whole period,
+  // and synthesis leaves it some 80 ps more slack than the lane loop. A register
+  // here would hold the port and the row for a second cycle.
   always_comb begin
     direct_data = '0;
     for (int k = 0; k < BANK_COUNT; k++)
