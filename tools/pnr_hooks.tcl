@@ -10,6 +10,11 @@
 # (RSZ-9972, RSZ-9976). At the top its global-route repair added about 10,000
 # buffers for it and crowded the spine, so the cures are turned off. The
 # setting is kept in the database for the later stages.
+#
+# Ports keep the buffers that the repair stage gives them. Setup repair took
+# some out of the request inputs at the top, and sign-off wants a buffer at
+# each port that switches.
 proc hook_repair {} {
   set_signoff_parts -noise_cures 0
+  set_opt_config -keep_port_buffers 1
 }
