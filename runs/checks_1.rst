@@ -151,6 +151,17 @@ At the top, chains 0 to 15 are the slice chains with no top flip-flop on them.
 The run on the placed top differed in two checks. Flat timing failed hold by 13.3 ps on the
 scan inputs, with ideal clocks and no parasitics, and idle power passed at 11.0%.
 
+A third run at 07:00 took a later routing of the top (written at 06:55). Idle power failed
+again at 17.5%, and flat timing failed hold at SS by 10.0 ps (TNS -19.0 ps) and at FF by
+3.7 ps, on the request inputs into their port registers, for example::
+
+    441.11 v input external delay
+    457.02 v req1_index[2] (in)
+    541.64 v g_port[1].u_port.g_slot[2].index_q[2]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)
+     -9.99   slack (VIOLATED)
+
+Setup held at +27.4 ps. The other checks gave the figures above.
+
 4. Bad inputs
 -------------
 
