@@ -14,6 +14,7 @@ THREADS ?= 8
 
 include tools/tools.mk
 include model/model.mk
+include scripts/checks.mk
 
 .DEFAULT_GOAL := place
 
@@ -227,7 +228,7 @@ define ci_step
 	 else echo "FAIL $(1)" | tee -a $(CI_DIR)/status; tail -40 $(CI_DIR)/$(1).log; fi
 endef
 
-CI_FUNCTION = -j $(CI_THREADS) --only lock,design,bench,mutants
+CI_FUNCTION = -j $(CI_THREADS) --only lock,design,bench,coverage,mutants
 
 ci-function:
 	$(call ci_step,top-function,signoff run signoff/src_top.toml $(CI_FUNCTION) --out $(BUILD)/signoff/ci_top_function)
