@@ -31,6 +31,7 @@ module src_descriptor_table
   output logic                                 lookup_meter,
 
   output logic [15:0]                          time_rate,
+  output logic                                 table_write,
   output logic                                 busy
 );
 
@@ -50,6 +51,7 @@ module src_descriptor_table
   logic [1:0]       write_word;
 
   assign write_table = dsc_valid && dsc_write && !dsc_addr[6];
+  assign table_write = write_table;
   assign write_array = dsc_addr[5:2];
   assign write_word  = dsc_addr[1:0];
 

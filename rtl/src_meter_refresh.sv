@@ -19,6 +19,7 @@ module src_meter_refresh
 
   output logic [INDEX_W-1:0]               lookup_index,
   input  logic                             lookup_meter,
+  input  logic                             table_write,
 
   output logic                             candidate_valid,
   output logic [BANK_W-1:0]                candidate_bank,
@@ -39,7 +40,9 @@ module src_meter_refresh
   logic                         due;
   logic [EPOCH_MSB-EPOCH_LSB:0] epoch;
 
-  assign start = due && !sweeping;
+  // A sweep does not start in the cycle of a descriptor write, so that the write's
+  // drop of the candidate below has the sweep registers to itself.
+  assign start = due && !sweeping && !table_write;
 
   // ---------------------------------------------------------------------------
   // Time base (ungated clock)
@@ -91,6 +94,11 @@ module src_meter_refresh
   // ---------------------------------------------------------------------------
   // The root gate is open whenever due is set, so the sweep sees every start that
   // the time base side clears.
+  //
+  // A descriptor write reaches the table at the next edge, so the flag looked up in
+  // its cycle is out of date. That edge loads nothing and drops a candidate that was
+  // not granted, and the row is looked up again from the new table. Without this a
+  // waiting candidate could clear aged halves of a counter that was a meter.
   logic [POINTER_W-1:0] pointer;
   logic                 loaded;
   logic                 meter_row;
@@ -111,6 +119,12 @@ module src_meter_refresh
     end else if (start) begin
       sweeping <= 1'b1;
       pointer  <= '0;
+    end else if (table_write) begin
+      loaded <= 1'b0;
+      if (loaded && !grant) begin
+        sweeping <= 1'b1;
+        pointer  <= {candidate_row, candidate_bank};
+      end
     end else if (consumed) begin
       loaded <= sweeping;
       if (sweeping) begin
@@ -122,7 +136,7 @@ module src_meter_refresh
   end
 
   always_ff @(posedge gated_clk) begin
-    if (consumed && sweeping && !start) begin
+    if (consumed && sweeping && !start && !table_write) begin
       meter_row      <= lookup_meter;
       candidate_bank <= pointer[BANK_W-1:0];
       candidate_row  <= pointer[POINTER_W-1:BANK_W];
@@ -153,5 +167,18 @@ module src_meter_refresh
   end
 
   assign busy = due || sweeping || loaded;
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+`ifndef SYNTHESIS
+  logic table_written;
+
+  always_ff @(posedge clk) begin
+    table_written <= rst_n && table_write;
+    if (table_written)
+      assert (!loaded) else $error("refresh candidate loaded with a flag from before a descriptor write");
+  end
+`endif
 
 endmodule

@@ -175,6 +175,7 @@ module src_slice
   logic [INDEX_W-1:0]              lookup_index;
   logic                            lookup_meter;
   logic [15:0]                     time_rate;
+  logic                            table_write;
   logic                            table_busy;
 
   src_descriptor_table #(
@@ -199,6 +200,7 @@ module src_slice
     .lookup_index   (lookup_index),
     .lookup_meter   (lookup_meter),
     .time_rate      (time_rate),
+    .table_write    (table_write),
     .busy           (table_busy)
   );
 
@@ -227,6 +229,7 @@ module src_slice
     .stamp            (stamp),
     .lookup_index     (lookup_index),
     .lookup_meter     (lookup_meter),
+    .table_write      (table_write),
     .candidate_valid  (refresh_valid),
     .candidate_bank   (refresh_bank),
     .candidate_row    (refresh_row),
