@@ -18,11 +18,13 @@ VARIANT_messages_banks := messages SLICES:1 BANKS:2 DRAIN_CYCLES:15
 
 # Each fault target turns one design option off and must end in its own check
 # failing: option, expected message.
-FAULT_r4      := lane     DRAIN_PINNED    coalescing op found no place for its row
-FAULT_r7      := lane     FORWARD_BY_BANK value differs from the reference
-FAULT_r1      := messages WAKE_AHEAD      wake was low in the cycle before
-FAULT_result  := messages RESERVE_RESULT  result places match results held
-MODEL_FAULTS  := r4 r7 r1 result
+FAULT_r4      := lane     DRAIN_PINNED      coalescing op found no place for its row
+FAULT_r7      := lane     FORWARD_BY_BANK   value differs from the reference
+FAULT_r1      := messages WAKE_AHEAD        wake was low in the cycle before
+FAULT_result  := messages RESERVE_RESULT    result places match results held
+FAULT_direct  := lane     DIRECT_HELD_CHECK stored value equals the reference
+FAULT_pin     := lane     ISSUE_PINS_PLACE  value differs from the reference
+MODEL_FAULTS  := r4 r7 r1 result direct pin
 
 .PHONY: model model-faults queue-model $(addprefix model-,$(MODEL_NAMES)) \
         $(addprefix model-fault-,$(MODEL_FAULTS))
@@ -65,13 +67,17 @@ $(addprefix model-,$(MODEL_NAMES)): model-%: $(MODEL_BUILD)/%.bin
 # Fault variants
 # -----------------------------------------------------------------------------
 # Build and run the variant of fault $(1); the recipe line fails when the
-# checker finds an error, as it should.
+# checker finds an error, as it should. The variants run on one thread, because
+# with several the search order varies and the pin fault can end at the
+# coalescing check before the data check that it names.
+FAULT_THREADS ?= 1
+
 define model_fault_run
 mkdir -p $(MODEL_BUILD)
 sed 's/^\( *$(word 2,$(FAULT_$(1))) *\): *true;/\1: false;/' \
     $(MODEL_DIR)/$(word 1,$(FAULT_$(1))).m > $(MODEL_BUILD)/fault_$(1).m
 grep -q '^ *$(word 2,$(FAULT_$(1))) *: false;' $(MODEL_BUILD)/fault_$(1).m
-$(RUMUR) --threads $(MODEL_THREADS) --pack-state off \
+$(RUMUR) --threads $(FAULT_THREADS) --pack-state off \
     --output $(MODEL_BUILD)/fault_$(1).c $(MODEL_BUILD)/fault_$(1).m
 $(MODEL_CC) -O2 -mcx16 -o $(MODEL_BUILD)/fault_$(1).bin $(MODEL_BUILD)/fault_$(1).c -lpthread
 ./$(MODEL_BUILD)/fault_$(1).bin > $(MODEL_BUILD)/fault_$(1).log 2>&1
