@@ -1931,17 +1931,22 @@ module src_top_tb;
       origin[slice] = model.now[slice];
 
     // From just before the swept rows age into the refresh window until they
-    // are read, two pipelines keep lane 1 of slice 1 busy in every cycle with
-    // counts on two rows of bank 6, and the other two keep lane 0 of slice 2
-    // busy with three rows of bank 2. Their refresh then has to go ahead of the
-    // updates, and the hot rows hold both write-back places of the bank.
+    // are read, pipelines 0 and 2 keep lane 1 of slice 1 and lane 0 of slice 2
+    // busy in every cycle with counts on two rows of bank 6 and three rows of
+    // bank 2, and the hot rows hold both write-back places of the bank.
+    // Pipelines 1 and 3 meter row 130 of bank 5 and bank 1 of the same lanes in
+    // every cycle, so that row is never free of updates in flight. The sweep
+    // must then take it through the lane, ahead of the updates, or the rows
+    // after it are never cleared.
     clear_traffic();
     add_hot(1, index_of(1, 6, 110));
     add_hot(1, index_of(1, 6, 111));
     add_hot(1, index_of(2, 2, 110));
     add_hot(1, index_of(2, 2, 111));
     add_hot(1, index_of(2, 2, 112));
-    hot_mask = '{5'b00011, 5'b00011, 5'b11100, 5'b11100};
+    add_hot(2, index_of(1, 5, 130));
+    add_hot(2, index_of(2, 1, 130));
+    hot_mask = '{7'b0000011, 7'b0100000, 7'b0011100, 7'b1000000};
     hot      = 0;
 
     stage = 0;
