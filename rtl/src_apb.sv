@@ -27,7 +27,9 @@ module src_apb
   output logic                  dsc_write,
   output logic [DSC_ADDR_W-1:0] dsc_addr,
   output logic [WORD_W-1:0]     dsc_wdata,
-  input  logic [WORD_W-1:0]     dsc_rdata
+  input  logic [WORD_W-1:0]     dsc_rdata,
+
+  input  logic                  scan_en
 );
 
   localparam logic [11:0] ADDR_TIME_RATE = 12'h100;
@@ -99,11 +101,9 @@ module src_apb
       request      <= 1'b0;
       apb_pready   <= 1'b0;
       apb_pslverr  <= 1'b0;
-      apb_prdata   <= '0;
     end else begin
       apb_pready  <= 1'b0;
       apb_pslverr <= 1'b0;
-      apb_prdata  <= '0;
       case (apb_state)
         APB_SETTLE: begin
           settle_count <= settle_count + 1'b1;
@@ -121,8 +121,6 @@ module src_apb
             end else begin
               apb_pready  <= 1'b1;
               apb_pslverr <= ~is_status | apb_pwrite;
-              if (is_status & !apb_pwrite)
-                apb_prdata <= WORD_W'(core_ready_sync);
             end
           end
         end
@@ -132,8 +130,6 @@ module src_apb
             request     <= 1'b0;
             apb_pready  <= 1'b1;
             apb_pslverr <= cross_error;
-            if (!cross_write & !cross_error)
-              apb_prdata <= cross_rdata;
             apb_state   <= APB_IDLE;
           end
         end
@@ -143,12 +139,50 @@ module src_apb
     end
   end
 
-  always_ff @(posedge pclk) begin
-    if (apb_state == APB_IDLE && access && !acknowledge_sync) begin
-      cross_addr  <= is_time_rate ? DSC_TIME_RATE : DSC_ADDR_W'(apb_paddr[7:2]);
-      cross_write <= apb_pwrite;
-      cross_wdata <= apb_pwdata;
-    end
+  // ---------------------------------------------------------------------------
+  // Read data
+  // ---------------------------------------------------------------------------
+  // PRDATA is zero outside the PREADY cycle. The gate opens for an access, for
+  // WAIT and for the edge after PREADY that clears the data again.
+  logic prdata_clk;
+
+  src_clock_gate u_prdata_gate (
+    .clk         (pclk),
+    .enable      (!apb_rst_n || access || apb_pready || (apb_state == APB_WAIT)),
+    .test_enable (scan_en),
+    .gated_clk   (prdata_clk)
+  );
+
+  always_ff @(posedge prdata_clk) begin
+    if (!apb_rst_n)
+      apb_prdata <= '0;
+    else if (apb_state == APB_IDLE && access && is_status && !apb_pwrite)
+      apb_prdata <= WORD_W'(core_ready_sync);
+    else if (apb_state == APB_WAIT && acknowledge_sync && !cross_write && !cross_error)
+      apb_prdata <= cross_rdata;
+    else
+      apb_prdata <= '0;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Crossing request
+  // ---------------------------------------------------------------------------
+  logic cross_load;
+  logic cross_clk;
+
+  assign cross_load = (apb_state == APB_IDLE) && access && !acknowledge_sync;
+
+  src_clock_gate u_cross_gate (
+    .clk         (pclk),
+    .enable      (cross_load),
+    .test_enable (scan_en),
+    .gated_clk   (cross_clk)
+  );
+
+  always_ff @(posedge cross_clk) begin
+    cross_addr  <= is_time_rate ? DSC_TIME_RATE : DSC_ADDR_W'(apb_paddr[7:2]);
+    cross_write <= apb_pwrite;
+    cross_wdata <= apb_pwdata;
   end
 
   // ---------------------------------------------------------------------------
@@ -207,12 +241,19 @@ module src_apb
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (busy && step == 3'd0) begin
-      dsc_write <= cross_write;
-      dsc_addr  <= cross_addr;
-      dsc_wdata <= cross_wdata;
-    end
+  logic dsc_clk;
+
+  src_clock_gate u_dsc_gate (
+    .clk         (clk),
+    .enable      (busy && (step == 3'd0)),
+    .test_enable (scan_en),
+    .gated_clk   (dsc_clk)
+  );
+
+  always_ff @(posedge dsc_clk) begin
+    dsc_write <= cross_write;
+    dsc_addr  <= cross_addr;
+    dsc_wdata <= cross_wdata;
   end
 
   // ---------------------------------------------------------------------------
@@ -228,11 +269,20 @@ module src_apb
       acknowledge <= 1'b1;
   end
 
-  always_ff @(posedge clk) begin
+  logic answer_clk;
+
+  src_clock_gate u_answer_gate (
+    .clk         (clk),
+    .enable      (reject || finish),
+    .test_enable (scan_en),
+    .gated_clk   (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
     if (reject) begin
       cross_error <= 1'b1;
       cross_rdata <= '0;
-    end else if (finish) begin
+    end else begin
       cross_error <= ~core_ok;
       cross_rdata <= (dsc_write | ~core_ok) ? '0 : dsc_rdata;
     end

@@ -52,6 +52,22 @@ module src_merge_queue
   logic [MERGE_DEPTH-1:0] head;
   logic [MERGE_DEPTH-1:0] tail;
   logic [COUNT_W-1:0]     count;
+  logic [BANKS-1:0]       credit_return;
+
+  // ---------------------------------------------------------------------------
+  // Queue state clock
+  // ---------------------------------------------------------------------------
+  // Pointers, credits, the entry banks and upd_valid change only with an arrival,
+  // a send (which needs a queued entry or an arrival) or a credit return, and the
+  // reset. crd_valid opens the gate for the edge that takes it into credit_return.
+  logic queue_clk;
+
+  src_clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (!rst_n || nonempty || (|arrive) || (|crd_valid) || (|credit_return) || (|upd_valid)),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
 
   // ---------------------------------------------------------------------------
   // Entries
@@ -218,7 +234,6 @@ module src_merge_queue
   // Every credit test that a send can need is formed from registers, beside the
   // move decision, so that only a select follows the arrivals.
   logic [BANKS-1:0][CREDIT_W-1:0] credit;
-  logic [BANKS-1:0]               credit_return;
   logic [BANKS-1:0]               credit_one;
   logic [BANKS-1:0]               credit_two;
 
@@ -305,7 +320,7 @@ module src_merge_queue
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge queue_clk) begin
     if (!rst_n) begin
       credit        <= {BANKS{CREDIT_W'(BANK_CREDITS)}};
       credit_return <= '0;
@@ -335,7 +350,7 @@ module src_merge_queue
                   :           count_arrived;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge queue_clk) begin
     if (!rst_n) begin
       head     <= MERGE_DEPTH'(1);
       tail     <= MERGE_DEPTH'(1);
@@ -380,7 +395,7 @@ module src_merge_queue
     queued_select_second_next = send[1] ? select_after[3] : send[0] ? select_after[2] : select_after[1];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge queue_clk) begin
     if (!rst_n) begin
       queued_bank_first    <= '0;
       queued_bank_second   <= '0;
@@ -406,7 +421,7 @@ module src_merge_queue
     .gated_clk   (upd_clk)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge queue_clk) begin
     if (!rst_n)
       upd_valid <= '0;
     else

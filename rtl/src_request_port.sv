@@ -56,14 +56,34 @@ module src_request_port
   assign slot_write = accept ? write_slot : '0;
   assign valid_next = (slot_valid & ~(pop ? head_slot : '0)) | slot_write;
 
+  // ---------------------------------------------------------------------------
+  // Skid state clock
+  // ---------------------------------------------------------------------------
+  // The slot marks and the head registers change only with an accept or a pop.
+  // ready_q stays on the ungated clock, since it follows allow_next and core_ready
+  // as well.
+  logic state_clk;
+
+  src_clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (!rst_n || accept || pop),
+    .test_enable (scan_en),
+    .gated_clk   (state_clk)
+  );
+
   always_ff @(posedge clk) begin
+    if (!rst_n)
+      ready_q <= 1'b0;
+    else
+      ready_q <= ~&valid_next & allow_next & core_ready;
+  end
+
+  always_ff @(posedge state_clk) begin
     if (!rst_n) begin
-      ready_q    <= 1'b0;
       slot_valid <= '0;
       write_slot <= SKID_DEPTH'(1);
       head_slot  <= SKID_DEPTH'(1);
     end else begin
-      ready_q    <= ~&valid_next & allow_next & core_ready;
       slot_valid <= valid_next;
       if (accept)
         write_slot <= {write_slot[SKID_DEPTH-2:0], write_slot[SKID_DEPTH-1]};
@@ -129,7 +149,7 @@ module src_request_port
         head_index_next = head_index_next | (slot_write[j] ? req_index : slot_index[j]);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge state_clk) begin
     if (!rst_n) begin
       head_slice_select <= '0;
       head_bank         <= '0;

@@ -11,6 +11,7 @@ module src_reset_ctrl
   input  logic              pclk,
   input  logic              presetn,
   input  logic              scan_mode,
+  input  logic              scan_en,
   output logic              core_rst_n_async,
   output logic              core_rst_n,
   output logic [SLICES-1:0] slice_rst_n,
@@ -39,7 +40,8 @@ module src_reset_ctrl
   // Registered core resets
   // ---------------------------------------------------------------------------
   // One copy per slice, so that each can be placed at its slice's pin field. The
-  // top's own logic takes its copy at the same edge as the slices.
+  // top's own logic takes its copy at the same edge as the slices. These follow
+  // the synchroniser in every cycle and stay on the ungated clock.
   always_ff @(posedge clk) begin
     core_rst_n  <= core_rst_n_async;
     slice_rst_n <= {SLICES{core_rst_n_async}};
@@ -55,8 +57,16 @@ module src_reset_ctrl
   localparam int COUNT_W      = $clog2(CLEAR_LAST + 1);
 
   logic [COUNT_W-1:0] clear_count;
+  logic               clear_clk;
 
-  always_ff @(posedge clk) begin
+  src_clock_gate u_clear_gate (
+    .clk         (clk),
+    .enable      (!core_rst_n || !core_ready),
+    .test_enable (scan_en),
+    .gated_clk   (clear_clk)
+  );
+
+  always_ff @(posedge clear_clk) begin
     if (!core_rst_n) begin
       clear_count <= '0;
       core_ready  <= 1'b0;

@@ -33,13 +33,18 @@ module src_result_buffer
   logic [OUTSTANDING-1:0] error;
   logic [SEQ_W-1:0]       head;
   logic                   read;
+  logic                   read_q;
+  logic                   error_q;
   logic                   marks_clk;
 
   assign read = valid[head];
 
+  // The marks, the head and the read stage change only with a write, a read or a
+  // result leaving. error_q also loads at write edges, which is harmless because
+  // it is used only at the edge after a read.
   src_clock_gate u_marks_gate (
     .clk         (clk),
-    .enable      (write | read | ~rst_n),
+    .enable      (write | read | read_q | res_valid | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (marks_clk)
   );
@@ -58,7 +63,7 @@ module src_result_buffer
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge marks_clk) begin
     if (!rst_n)
       head <= '0;
     else if (read)
@@ -83,15 +88,13 @@ module src_result_buffer
   // ---------------------------------------------------------------------------
   // Result port
   // ---------------------------------------------------------------------------
-  logic read_q;
-  logic error_q;
   logic port_clk;
 
   // An update counts as outstanding until the receiver has taken its result, one
   // edge after the edge that drives it, which keeps a margin of one on the limit.
   assign retire = res_valid;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge marks_clk) begin
     if (!rst_n) begin
       read_q  <= 1'b0;
       error_q <= 1'b0;
@@ -102,8 +105,9 @@ module src_result_buffer
   end
 
   // The valid flag takes the reset straight from the synchroniser, so that no
-  // result leaves after the first edge of a core reset.
-  always_ff @(posedge clk) begin
+  // result leaves after the first edge of a core reset. The gate is open for that
+  // edge whenever the flag is set.
+  always_ff @(posedge marks_clk) begin
     if (!rst_n_async)
       res_valid <= 1'b0;
     else

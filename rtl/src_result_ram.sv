@@ -13,6 +13,9 @@ module src_result_ram (
   output logic [63:0] read_data
 );
 
+  // Both clocks stay ungated. The clock tree step hangs these pins on buffered
+  // tree nets 30 to 95 ps ahead of the registers, and a gate in front of them
+  // would leave no net that early.
   fakeregfile_64x64 u_ram (
     .wclk      (clk),
     .wen_in    (write),

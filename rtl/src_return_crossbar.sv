@@ -8,6 +8,7 @@ module src_return_crossbar
 (
   input  logic                                      clk,
   input  logic                                      rst_n,
+  input  logic                                      scan_en,
 
   // Slices
   input  logic [SLICES-1:0][PIPES-1:0]              ret_valid,
@@ -54,7 +55,16 @@ module src_return_crossbar
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic mask_clk;
+
+  src_clock_gate u_mask_gate (
+    .clk         (clk),
+    .enable      (!rst_n || (|ret_valid)),
+    .test_enable (scan_en),
+    .gated_clk   (mask_clk)
+  );
+
+  always_ff @(posedge mask_clk) begin
     if (!rst_n) begin
       mask <= '1;
     end else begin

@@ -8,6 +8,7 @@ module src_sequencer
 (
   input  logic                                              clk,
   input  logic                                              rst_n,
+  input  logic                                              scan_en,
 
   // Request ports
   input  logic [PIPES-1:0]                                  accept,
@@ -32,6 +33,20 @@ module src_sequencer
   localparam int COUNT_W = $clog2(OUTSTANDING + 1);
 
   // ---------------------------------------------------------------------------
+  // Sequencer clock
+  // ---------------------------------------------------------------------------
+  // Every register below changes only with an accept, a move or a retire. The
+  // accept is the one term after a request input, one AND behind req_valid.
+  logic sequencer_clk;
+
+  src_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (!rst_n || (|accept) || (|go) || (|retire)),
+    .test_enable (scan_en),
+    .gated_clk   (sequencer_clk)
+  );
+
+  // ---------------------------------------------------------------------------
   // Sequence numbers and outstanding count
   // ---------------------------------------------------------------------------
   logic [PIPES-1:0][COUNT_W-1:0] outstanding;
@@ -44,7 +59,7 @@ module src_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sequencer_clk) begin
     if (!rst_n) begin
       seq         <= '0;
       outstanding <= '0;
@@ -139,7 +154,7 @@ module src_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sequencer_clk) begin
     if (!rst_n) begin
       older      <= '0;
       eligible   <= '0;

@@ -115,6 +115,7 @@ module src_top
     .pclk             (pclk),
     .presetn          (presetn),
     .scan_mode        (scan_mode),
+    .scan_en          (scan_en),
     .core_rst_n_async (core_rst_n_async),
     .core_rst_n       (core_rst_n),
     .slice_rst_n      (slice_rst_n),
@@ -187,6 +188,7 @@ module src_top
   src_sequencer u_sequencer (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .accept            (accept),
     .slot_valid        (slot_valid),
     .slot_write        (slot_write),
@@ -280,7 +282,8 @@ module src_top
     .dsc_write   (dsc_write),
     .dsc_addr    (dsc_addr),
     .dsc_wdata   (dsc_wdata),
-    .dsc_rdata   (dsc_rdata[0])
+    .dsc_rdata   (dsc_rdata[0]),
+    .scan_en     (scan_en)
   );
 
   // ---------------------------------------------------------------------------
@@ -423,6 +426,7 @@ module src_top
   src_return_crossbar u_return_crossbar (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .ret_valid   (ret_valid),
     .ret_seq     (ret_seq),
     .ret_data    (ret_data),
