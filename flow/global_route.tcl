@@ -28,9 +28,13 @@ global_route \
 # these wires too, and the routes follow the changes incrementally.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold  -hold_margin  $hold_margin
+
+# Setup repair takes buffers out and sizes drivers down, and hold buffers land
+# at the far ends of long wires, so slew and load are repaired once more.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

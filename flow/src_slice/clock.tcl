@@ -23,6 +23,8 @@ set macro_tries         2           ;# nearest tree nets tried in each band
 # Repair after the tree
 # -----------------------------------------------------------------------------
 set case_ports          {scan_mode}
+set slew_margin         0           ;# percent of the slew limit kept in hand
+set cap_margin          0           ;# percent of the capacitance limit
 set port_buffer         BUFx4_ASAP7_75t_R
 set setup_margin        10          ;# ps
 set hold_margin         15          ;# ps, flat timing reads 4 to 6 ps worse

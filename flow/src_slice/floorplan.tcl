@@ -125,7 +125,10 @@ cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo -row_min_width $row_m
 place_pin -pin_name clk -layer $pin_layer \
   -location [list [expr {$die_w - $clock_pin_inset}] 0] -force_to_die_boundary
 
-place_pins -ver_layers $pin_layer -hor_layers M4 \
+# Pins stand at least four M5 tracks apart. At the default of two, the top's
+# M6 landings on neighbouring pins broke the end-of-line and short rules
+# along the slice edges.
+place_pins -ver_layers $pin_layer -hor_layers M4 -min_distance 4 -min_distance_in_tracks \
   -exclude top:* -exclude left:* -exclude right:* \
   -exclude bottom:[expr {$die_w - 2 * $clock_pin_inset}]-$die_w
 

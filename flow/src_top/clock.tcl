@@ -23,6 +23,10 @@ set macro_tries         2           ;# nearest tree nets tried in each band
 # Repair after the tree
 # -----------------------------------------------------------------------------
 set case_ports          {scan_mode}
+# Slews came out up to 160 ps over the 320 ps limit after extraction, on
+# nets that the routes took round the port regions, so repair keeps a margin.
+set slew_margin         20          ;# percent of the slew limit kept in hand
+set cap_margin          10          ;# percent of the capacitance limit
 set port_buffer         BUFx4_ASAP7_75t_R
 set setup_margin        10          ;# ps
 set hold_margin         10          ;# ps
