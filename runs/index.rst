@@ -25,6 +25,10 @@ Run                        Stage reached               WNS          TNS     Hold
 ``place_src_slice_3``
 
 
+``route_src_slice_1``      routed, GDS and views,      +19.5 ps     0       +9.5 ps     none       0       die 151.09 x 164.43 um, 64.2% of
+                           slice                                                                           the core with SRAMs
+``route_src_top_1``        routed, merged GDS, top     -207.3 ps    -661.8  -15.8 ps    none       0       die 315.20 x 370.98 um, 48.7% of
+                                                                                                           the spine rows
 =========================  ==========================  ===========  ======  ==========  =========  ======  ==================================
 
 Slacks of the synthesis runs are the synthesis tool's own estimates. Hold before the clock
