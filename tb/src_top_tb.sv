@@ -1593,7 +1593,22 @@ module src_top_tb;
     for (int row = 8; row < 16; row++)
       for (int bank = 0; bank < 8; bank++)
         for (int slice = 0; slice < SLICES; slice++)
-          push(slice, 6, index_of(slice, bank, row), OP_METER, 600, cycle + 1);
+          push(slice, 6, index_of(slice, bank, row), OP_METER, 16'(400 + 32 * (row - 8) + 4 * bank), cycle + 1);
+    settle();
+
+    // Every row holds its own TAT, and the sweeps that pass the rows before
+    // they age must leave them as they are
+    while (slowest_time_base() < written + (64'sd1 << 29)) begin
+      if (cycle - last_pace >= 64) begin
+        pace_slices(pacer, (boundary >> 8) - 50000);
+        last_pace = cycle;
+      end
+      wait_cycles(1);
+    end
+    for (int row = 8; row < 16; row++)
+      for (int bank = 0; bank < 8; bank++)
+        for (int slice = 0; slice < SLICES; slice++)
+          push(slice, 6, index_of(slice, bank, row), OP_READ, 0, cycle + 1);
     settle();
 
     // Pace up to 40,000 ticks before the boundary, then align
