@@ -164,5 +164,4 @@ loop writes 0, and the gated idle on a copy whose time base runs on the gated cl
 - The top's draw was not repeated after commit 564635e, which changed only the ordering
   run's refresh phase.
 - The gate-level runs were not repeated with the new phases.
-- The coverage record, Coverage, run 1, was made on the RTL of c6e5fe0 and the bench of
-  9c67358, and was not repeated on 12444ed or with the bench changes of section 3.
+- The survivors that run 1 explains were not analysed again on this RTL.
