@@ -265,18 +265,18 @@ estimate takes 26,000 cells at an average of 0.165 µm² (11.3 placement sites o
 µm). For comparison, a scan flip-flop (SDFHx1) takes 25 sites, a two-input NAND (x1) 6 and an
 inverter (x1) 3.
 
-=====================================  ==================  ==================  ======================
-Quantity                               Planning estimate   First synthesis     Slice placement, run 2
-=====================================  ==================  ==================  ======================
-Bank SRAMs, 8 × 16.72 × 42.0 µm        5,618 µm²           5,618 µm²           5,618 µm²
-Standard cells                         4,300 µm²           7,552 µm²           6,264 µm²
-Core area at 54 %                      18,367 µm²          24,388 µm²          22,004 µm²
-Core width in sites                    2,404               2,770               2,631
-Core height in rows                    524                 604                 574
-Core                                   129.82 × 141.48 µm  149.58 × 163.08 µm  142.07 × 154.98 µm
-Slice outline, 1.08 µm margin          131.98 × 143.64 µm  151.74 × 165.24 µm  144.23 × 157.14 µm
-Lane channel, (width − 4 × 16.72) / 2  31.5 µm             41.4 µm             37.6 µm
-=====================================  ==================  ==================  ======================
+=====================================  ==================  ==================  ======================  ==================
+Quantity                               Planning estimate   First synthesis     Slice placement, run 2  RTL freeze
+=====================================  ==================  ==================  ======================  ==================
+Bank SRAMs, 8 × 16.72 × 42.0 µm        5,618 µm²           5,618 µm²           5,618 µm²               5,618 µm²
+Standard cells                         4,300 µm²           7,552 µm²           6,264 µm²               7,114 µm²
+Core area at 54 %                      18,367 µm²          24,388 µm²          22,004 µm²              23,591 µm²
+Core width in sites                    2,404               2,770               2,631                   2,724
+Core height in rows                    524                 604                 574                     594
+Core                                   129.82 × 141.48 µm  149.58 × 163.08 µm  142.07 × 154.98 µm      147.10 × 160.38 µm
+Slice outline, 1.08 µm margin          131.98 × 143.64 µm  151.74 × 165.24 µm  144.23 × 157.14 µm      149.26 × 162.54 µm
+Lane channel, (width − 4 × 16.72) / 2  31.5 µm             41.4 µm             37.6 µm                 40.1 µm
+=====================================  ==================  ==================  ======================  ==================
 
 The aspect of 1.09 lies inside the specification's range of 1 to 1.4. The narrower shape keeps
 the spine short and leaves a band of 57 to 79 µm below the 84 µm of SRAM columns for the
@@ -289,6 +289,11 @@ then removed the hold multiplexers in front of them and about 30 % of the cells.
 adds about 730 µm² (10,036 flip-flops of 0.07 µm² each, an estimate), which raises the
 utilization after the floorplan above 54 %. The outline is fixed at RTL freeze from the
 synthesis area at that time, by the same rule.
+
+At RTL freeze (commit 12444ed) the slice synthesizes to 42,692 cells of 7,114 µm², with
+11,287 flip-flops. At 54 % this gives the outline in the last column: a die of 149.26 ×
+162.54 µm, 24,260 µm², at an aspect of 1 to 1.089. The outline enters the specification's
+limits as a goal.
 
 6.2 Slice arrangement
 ---------------------
@@ -325,16 +330,18 @@ slices, which is at most 12 µm by the specification and 10.82 µm in the first 
 The die height is twice the slice height plus a spine of 39.96 µm (148 rows). A margin of
 1.08 µm surrounds both. The table gives the die for the slice outlines of section 6.1.
 
-==========  =================  ===============  ======================
-Quantity    Planning estimate  First synthesis  Slice placement, run 2
-==========  =================  ===============  ======================
-Die width   276.94 µm          316.49 µm        301.48 µm
-Die height  329.40 µm          372.60 µm        356.40 µm
-Die area    0.091 mm²          0.118 mm²        0.107 mm²
-==========  =================  ===============  ======================
+==========  =================  ===============  ======================  ==========
+Quantity    Planning estimate  First synthesis  Slice placement, run 2  RTL freeze
+==========  =================  ===============  ======================  ==========
+Die width   276.94 µm          316.49 µm        301.48 µm               311.47 µm
+Die height  329.40 µm          372.60 µm        356.40 µm               367.20 µm
+Die area    0.091 mm²          0.118 mm²        0.107 mm²               0.114 mm²
+==========  =================  ===============  ======================  ==========
 
 The die of the first synthesis is the one placed in run record "Top placement, run 1". The top
-was placed again, on the die of the last column, around the slice of run 2.
+was placed again around the slice of run 2. The die at RTL freeze, 311.47 × 367.20 µm with a
+channel of 10.73 µm between the west and east slices, follows from the frozen slice outline
+and is the top's outline goal.
 
 The spine holds the four result buffers (8.36 × 28 µm each), the skids and port registers of
 each pipeline beside its pins, the merge queue of each slice at that slice's pin field, and the
