@@ -132,11 +132,19 @@ place_pins -hor_layers {M4 M6} -ver_layers {M3 M5} -exclude top:*
 # Port regions
 # -----------------------------------------------------------------------------
 # The registers of each pipeline's request port, skid and result port are held
-# to the end of the spine where its pins are, around its result buffer.
-set region_w [expr {2 * $step + $port_band_w}]
-foreach {side pipes x0 x1} [list \
-    west {0 1} $core_margin [expr {$core_margin + $region_w}] \
-    east {2 3} [expr {$die_w - $core_margin - $region_w}] [expr {$die_w - $core_margin}]] {
+# to the end of the spine where its pins are, around its result buffer. Global
+# route overflows along the inner edge of each region on the frozen RTL, where
+# the port registers pack against it from inside and the spine logic from
+# outside, so a run can leave the regions out with PORT_REGIONS=0.
+set port_regions [expr {[info exists ::env(PORT_REGIONS)] ? $::env(PORT_REGIONS) : 1}]
+set region_w     [expr {2 * $step + $port_band_w}]
+set regions      [list \
+  west {0 1} $core_margin [expr {$core_margin + $region_w}] \
+  east {2 3} [expr {$die_w - $core_margin - $region_w}] [expr {$die_w - $core_margin}]]
+if {!$port_regions} {
+  set regions {}
+}
+foreach {side pipes x0 x1} $regions {
   set region [odb::dbRegion_create $block ports_$side]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region \

@@ -12,9 +12,7 @@ set tap_distance      25.0        ;# every cell within 25 um, rule is 30
 # -----------------------------------------------------------------------------
 # Global placement
 # -----------------------------------------------------------------------------
-# The merge queues of 12 sit at the slice pin fields, next to the inner edges
-# of the port regions, and global route overflowed there at 0.60.
-set place_density     0.50
+set place_density     0.60
 set place_seed        1
 
 # -----------------------------------------------------------------------------
