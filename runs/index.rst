@@ -22,13 +22,16 @@ Run                        Stage reached               WNS          TNS     Hold
 ``place_src_top_1``        detailed placement, top     +5.0 ps      0       +11.4 ps    0.099      n/a     die 316.49 x 372.60 um
 ``place_src_slice_2``      detailed placement, slice   +26.4 ps     0       not given   0.099      n/a     die 144.23 x 157.14 um
                            and top                     (top +31.6)                                         (top 301.5 x 356.4 um)
-``place_src_slice_3``
-
-
+``place_src_slice_3``      detailed placement, slice   -13.6 ps     -13.6   not given   not given  n/a     die 151.09 x 164.43 um
+                           and top                     (top -4.2)   (-4.9)                                 (top 315.20 x 370.98 um)
 ``route_src_slice_1``      routed, GDS and views,      +19.5 ps     0       +9.5 ps     none       0       die 151.09 x 164.43 um, 64.2% of
                            slice                                                                           the core with SRAMs
 ``route_src_top_1``        routed, merged GDS, top     -207.3 ps    -661.8  -15.8 ps    none       0       die 315.20 x 370.98 um, 48.7% of
                                                                                                            the spine rows
+``signoff_1``              sign-off of both levels     +13.8 ps     0       +8.9 ps     none       0       slice 24,167 um2 core, 48.6 mW;
+                           (top unfinished)            slice,       slice,  slice,                 slice   top unfinished
+                                                       -187.9 ps    top     -20.3 ps
+                                                       top          failed  top
 =========================  ==========================  ===========  ======  ==========  =========  ======  ==================================
 
 Slacks of the synthesis runs are the synthesis tool's own estimates. Hold before the clock
