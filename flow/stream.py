@@ -21,12 +21,17 @@ top_cell = layout.cell(top)
 if top_cell is None:
     sys.exit(f"stream: no cell {top} in the DEF")
 
-# Cell outlines from the LEF are dropped, then filled from the GDS files.
+# Cell outlines from the LEF are dropped, then filled from the GDS files. A
+# cell that two files hold (the standard cells, in the kit's files and in a
+# hardened block's) replaces the earlier copy, where the default would add
+# its shapes to it a second time.
 for cell in layout.each_cell():
     if cell.cell_index() != top_cell.cell_index() and not cell.name.startswith("VIA"):
         cell.clear()
+replace = pya.LoadLayoutOptions()
+replace.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
 for path in layouts.split():
-    layout.read(path)
+    layout.read(path, replace)
 
 merged = pya.Layout()
 merged.dbu = layout.dbu

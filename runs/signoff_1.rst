@@ -105,9 +105,13 @@ They are not yet in ``signoff/src_top.toml``. The LVS check stopped at the cells
      drawn as in its library
    error run: the connections were not traced, since the cells differ
 
-The merged GDS reads the top's DEF and then the slice's GDS into one layout, so cells of
-the same name in both files (standard cells and vias) are joined. That merge is the
-first suspect and has not been examined.
+The merge read the kit's GDS files and then the slice's into one layout, and KLayout
+adds the shapes of a cell that a second file holds again to the first copy. Every
+standard cell was drawn twice, inside the slice too. The merge now replaces such a cell
+instead (commit of this record). A GDS merged that way from the same DEF holds each of
+the 248 cells under ``src_slice`` with the same shapes as the slice's own GDS, counted
+layer by layer. LVS has not been run on it, because the top's run was still reading the
+old file.
 
 4. Runs with --only
 -------------------
