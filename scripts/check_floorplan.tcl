@@ -47,13 +47,33 @@ set slices [dict create]
 # -----------------------------------------------------------------------------
 # Results
 # -----------------------------------------------------------------------------
+# A miss that stands in signoff/pending as LEVEL:floorplan:NAME, with its
+# reason, is reported as OPEN and does not fail the check. A listed check that
+# passes fails, so that the row is removed.
+set listed {}
+if {[file exists signoff/pending]} {
+  set pending_file [open signoff/pending]
+  foreach line [split [read $pending_file] "\n"] {
+    if {[regexp "^$level:floorplan:(\\S+)" $line -> name]} {
+      lappend listed $name
+    }
+  }
+  close $pending_file
+}
+
 set checked 0
 set failed  0
 proc check {name ok detail} {
-  global checked failed
+  global checked failed listed
   incr checked
-  if {$ok} {
+  set open [expr {$name in $listed}]
+  if {$ok && !$open} {
     puts [format "PASS  %-24s %s" $name $detail]
+  } elseif {!$ok && $open} {
+    puts [format "OPEN  %-24s %s (listed in signoff/pending)" $name $detail]
+  } elseif {$ok} {
+    puts [format "FAIL  %-24s %s, but listed in signoff/pending: remove the row" $name $detail]
+    incr failed
   } else {
     puts [format "FAIL  %-24s %s" $name $detail]
     incr failed
