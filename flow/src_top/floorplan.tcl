@@ -132,11 +132,11 @@ place_pins -hor_layers {M4 M6} -ver_layers {M3 M5} -exclude top:*
 # Port regions
 # -----------------------------------------------------------------------------
 # The registers of each pipeline's request port, skid and result port are held
-# to the end of the spine where its pins are, around its result buffer. Global
-# route overflows along the inner edge of each region on the frozen RTL, where
-# the port registers pack against it from inside and the spine logic from
-# outside, so a run can leave the regions out with PORT_REGIONS=0.
-set port_regions [expr {[info exists ::env(PORT_REGIONS)] ? $::env(PORT_REGIONS) : 1}]
+# to the end of the spine where its pins are, around its result buffer, when
+# PORT_REGIONS=1. On the frozen RTL global route overflows along the inner
+# edge of each region, where the port registers pack against it from inside
+# and the spine logic from outside, so the regions are left out by default.
+set port_regions [expr {[info exists ::env(PORT_REGIONS)] ? $::env(PORT_REGIONS) : 0}]
 set region_w     [expr {2 * $step + $port_band_w}]
 set regions      [list \
   west {0 1} $core_margin [expr {$core_margin + $region_w}] \
