@@ -82,6 +82,10 @@ electrical          FAIL      68 pins over the slew limit at SS (worst 561 ps),
 crossings           FAIL      401 crossings, the configuration lists none
 lvs                 FAIL      ``src_slice`` in the merged GDS differs from the
                               slice's own GDS
+routing             FAIL      22 end-of-line markers on M5 at the slice edges
+ir                  FAIL      drop 4.64% on VDD and 4.31% on VSS (limit 2.5%),
+                              worst at result buffer 0
+rtl                 FAIL      2,584 of 4,860 registers differ from the newer RTL
 ==================  ========  ==================================================
 
 The timing misses are those of the router's own report in ``route_src_top_1``, where
@@ -94,6 +98,15 @@ register arrival cost the input paths:
      g_port[1].u_port.head_bank_select[4]$_SDFF_PP0_/D; 8 of 11120 endpoints miss
    fail hold/func/FF: -0.020345 ns (at least 0), req0_index[1] to
      g_port[0].u_port.g_slot[2].index_q[1]$_DFF_P_/D; 28 of 11117 endpoints miss
+
+The drop is worst at the result buffer of pipeline 0 (22.54, 185.42 um). The result
+buffers get M5 and M6 straps of their own, which reach the M7 straps only within their
+1.08 um halo, since the top grid has no M5 or M6 straps of its own any more:
+
+::
+
+   fail drop/VDD: 4.6353 % (at most 2.5), 32.4 mV at g_result[0].u_buffer.u_ram.u_ram
+   fail drop/VSS: 4.3111 % (at most 2.5), 30.2 mV at g_result[0].u_buffer.u_ram.u_ram
 
 The crossing check drafted the entries that the configuration lacks (the APB request,
 acknowledge and core-ready synchronisers, the data that they qualify, and both resets).
@@ -132,9 +145,8 @@ top, 4-thread trial             FAIL        +25.1 ps     -2.5 ps      81 slew mi
 5. Not run or not checked
 -------------------------
 
-- The top's run had not finished its drc, routing, ir, clocks, sdc, constrained,
-  exceptions, gatesim, mutants, rtl, levels, goals and record checks when this record was
-  written. Its verdict, and whether the slice's run counts for its levels check, are not
+- The top's run had not finished its drc, clocks, sdc, constrained, exceptions, gatesim,
+  mutants, levels, goals and record checks when this record was written. Its verdict, and whether the slice's run counts for its levels check, are not
   recorded here.
 - The pending rows in ``signoff/pending`` were written after both runs had started, so
   neither run read them. Both runs end FAIL. A run on the same layouts should end OPEN
