@@ -86,6 +86,10 @@ routing             FAIL      22 end-of-line markers on M5 at the slice edges
 ir                  FAIL      drop 4.64% on VDD and 4.31% on VSS (limit 2.5%),
                               worst at result buffer 0
 rtl                 FAIL      2,584 of 4,860 registers differ from the newer RTL
+clocks              FAIL      clock-pin slew 84.9 ps at TT (limit 60 ps) on 66
+                              port registers of pipeline 3
+sdc, constrained,   PASS
+exceptions
 ==================  ========  ==================================================
 
 The timing misses are those of the router's own report in ``route_src_top_1``, where
@@ -145,8 +149,8 @@ top, 4-thread trial             FAIL        +25.1 ps     -2.5 ps      81 slew mi
 5. Not run or not checked
 -------------------------
 
-- The top's run had not finished its drc, clocks, sdc, constrained, exceptions, gatesim,
-  mutants, levels, goals and record checks when this record was written. Its verdict, and whether the slice's run counts for its levels check, are not
+- The top's run had not finished its drc, gatesim, mutants, levels, goals and record
+  checks when this record was written. Its verdict, and whether the slice's run counts for its levels check, are not
   recorded here.
 - The pending rows in ``signoff/pending`` were written after both runs had started, so
   neither run read them. Both runs end FAIL. A run on the same layouts should end OPEN
