@@ -90,6 +90,9 @@ clocks              FAIL      clock-pin slew 84.9 ps at TT (limit 60 ps) on 66
                               port registers of pipeline 3
 sdc, constrained,   PASS
 exceptions
+gatesim             FAIL      the old top netlist beside the newer slice RTL: an
+                              assertion of ``src_meter_refresh`` fails from the
+                              all-ones start
 ==================  ========  ==================================================
 
 The timing misses are those of the router's own report in ``route_src_top_1``, where
@@ -149,8 +152,8 @@ top, 4-thread trial             FAIL        +25.1 ps     -2.5 ps      81 slew mi
 5. Not run or not checked
 -------------------------
 
-- The top's run had not finished its drc, gatesim, mutants, levels, goals and record
-  checks when this record was written. Its verdict, and whether the slice's run counts for its levels check, are not
+- The top's run had not finished its drc, mutants, levels, goals and record checks when
+  this record was written. Its verdict, and whether the slice's run counts for its levels check, are not
   recorded here.
 - The pending rows in ``signoff/pending`` were written after both runs had started, so
   neither run read them. Both runs end FAIL. A run on the same layouts should end OPEN
