@@ -171,35 +171,40 @@ implementation plan, section 13.2).
 =================
 
 The state of each covering test and run is listed below. A test is marked as existing only
-once it is in the repository and runs. The eight bench runs below are in the repository, and
-all twelve bench runs passed on the RTL in simulation, with `+test=workload` printing
-`uniform_rate` 4.0000, `+test=hot` printing `hot_rate` 1.0000 and `+test=latency` printing
-`latency` 9. The two Murphi models found no error in the lane and top designs, and each
-caught its fault variants (R4, R7 and R1 put back). The queue model stalled the uniform
-workload within 10^6 cycles with bank queues of 6, so they were deepened to 10. Revised to the
-top's merge-queue move rule, it still stalls with 10 in every seed, so R6's no-stall rule is
-not yet met (run ``queue_model``). One lane gave 3.78
-updates per clock, below 4.00, so `N_LANES` stays 2 (R10).
+once it is in the repository and runs. All twelve bench runs pass on the frozen RTL (commit
+12444ed) with `+test=workload` printing `uniform_rate` 4.0000, `+test=hot` printing
+`hot_rate` 1.0000 and `+test=latency` printing `latency` 9. The directed tests of R12 and R15
+failed on the RTL of the trial netlist, those of R13 and R14 on edited copies of the RTL with
+the fault put in, and all four pass on the frozen RTL (run ``mutants_2``, section 5). The
+two Murphi models found no error in the lane and top designs, with the refresh at the SRAM
+added to the lane model, and each caught its fault variants. With merge queues of 12 and 8
+credits the queue model ran 10^6 cycles without a stall in 8 seeds (run ``queue_model``).
 
-The first synthesis counted 52,694 cells in the slice and 21,384 at the top, and a clock gate on each queue entry brought the slice to 36,980. Both
-lie inside the locked ceilings (R9). With bank queues of 10 the slice synthesized to 43,402
-cells (run ``place_src_slice_3``).
+The first synthesis counted 52,694 cells in the slice and 21,384 at the top, and the frozen
+RTL synthesizes to 42,692 and 25,896. Both lie inside the locked ceilings (R9).
 
-===============================  ==========  ===========
+===============================  ==========  ==========================
 Test or run                      Findings    State
-===============================  ==========  ===========
+===============================  ==========  ==========================
 `+test=latency`                  R1          passes
 `+test=descriptors`              R1          passes
 `+test=core_reset`               R1, R5      passes
 `+test=apb_errors`               R2          passes
 `+test=apb_reset`                R2          passes
-`+test=limits`                   R3          passes
-`+test=ordering`                 R4, R7      passes
+`+test=limits`                   R3, R12,    passes
+                                 R13
+`+test=ordering`                 R4, R7,     passes
+                                 R14
+`+test=hot`                      R15         passes
 `+test=workload`                 R6          passes
-Lane model (Murphi)              R4, R7      passes
+Lane model (Murphi)              R4, R7,     passes
+                                 R14
 Messages model (Murphi)          R1          passes
-Queue model                      R6, R10     run, stalls
-Sign-off IR, both levels         R8          not yet run
+Queue model                      R6, R10     run, no stall at the
+                                             frozen sizes
+Sign-off IR, both levels         R8          slice 0.40 %, top 4.6 %
+                                             (trial netlist), open
 First synthesis run record       R9, R10     run
-Hold at FF after the clock tree  R11         not yet run
-===============================  ==========  ===========
+Hold at FF after the clock tree  R11         slice +8.9 ps, SRAM clock
+                                             lead about 118 ps
+===============================  ==========  ==========================
