@@ -28,12 +28,21 @@ Run                        Stage reached               WNS          TNS     Hold
                            slice                                                                           the core with SRAMs
 ``route_src_top_1``        routed, merged GDS, top     -207.3 ps    -661.8  -15.8 ps    none       0       die 315.20 x 370.98 um, 48.7% of
                                                                                                            the spine rows
+``route_src_slice_2``      routed, GDS and views,      -15.3 ps     -230.9  +8.9 ps     none       3       die 149.26 x 162.54 um (frozen
+                           slice, frozen RTL                                                               RTL 12444ed)
+``route_src_top_2``        routed, merged GDS, top,    -2.0 ps      -2.0    +8.8 ps     none       8       die 311.47 x 367.20 um, no port
+                           frozen RTL                                                                      regions
 ``signoff_1``              sign-off of both levels     +13.8 ps     0       +8.9 ps     none       0       slice 24,167 um2 core, 48.6 mW;
                            (top unfinished)            slice,       slice,  slice,                 slice   top unfinished
                                                        -187.9 ps    top     -20.3 ps
                                                        top          failed  top
+``signoff_2``              sign-off of both levels,    -8.8 ps      -102.8  met slice,  none       3       slice drop 0.25%; both runs
+                           frozen RTL (cut short)      slice,       slice   -1.3 ps                slice   ended before drc
+                                                       -15.3 ps             top
+                                                       top period
 =========================  ==========================  ===========  ======  ==========  =========  ======  ==================================
 
 Slacks of the synthesis runs are the synthesis tool's own estimates. Hold before the clock
-tree is not judged. The model and bench records (``queue_model``, ``mutants_1``) carry no
-layout figures and are not in the table.
+tree is not judged. The model, bench and check records (``queue_model``, ``mutants_1``,
+``mutants_2``, ``coverage_1``, ``checks_1``, ``checks_2``) and the RTL freeze
+(``rtl_freeze``) carry no layout figures of their own and are not in the table.
