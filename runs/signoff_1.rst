@@ -10,7 +10,8 @@ the same on ``signoff/src_top.toml``. Both netlists were synthesized from the RT
 commit 3c08127. The RTL and the bench had moved on by the time of the runs (the lane's
 direct refresh and skew window, commits ef29e15 and c6e5fe0), so the checks that compare
 the layout with the RTL, or run the bench on the netlists, judge an older design than the
-RTL they read. Every miss below is listed in ``signoff/pending``.
+RTL they read. Every miss below was listed in ``signoff/pending`` until the layouts of the
+frozen RTL replaced these (run ``signoff_2``), and their rows with them.
 
 Before the whole runs, ``--only slack,electrical`` was run on each layout as it was made.
 Those runs are listed in section 4.
