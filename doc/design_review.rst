@@ -202,8 +202,8 @@ Lane model (Murphi)              R4, R7,     passes
 Messages model (Murphi)          R1          passes
 Queue model                      R6, R10     run, no stall at the
                                              frozen sizes
-Sign-off IR, both levels         R8          slice 0.40 %, top 4.6 %
-                                             (trial netlist), open
+Sign-off IR, both levels         R8          slice 0.25 %, top 4.80 %,
+                                             open at the top
 First synthesis run record       R9, R10     run
 Hold at FF after the clock tree  R11         slice +8.9 ps, SRAM clock
                                              lead about 118 ps

@@ -63,12 +63,15 @@ slack                             FAIL      ``u_slice0/clk`` 15.3 ps short of it
 routing                           FAIL      42 end-of-line markers on M5 at the slice edges
 lvs                               FAIL      2,368 shapes of the database on M4 at the result
                                             buffers missing from the merged GDS
+power                             PASS
+ir                                FAIL      4.80 % on VDD and 4.67 % on VSS (limit 2.5 %), at
+                                            the result buffers of pipelines 0 and 3
 ================================  ========  ==================================================
 
 4. Not done
 -----------
 
 No check of either level was run again with ``signoff/pending`` in place, so no verdict of
-OPEN has been seen. DRC, the gate-level bench, the mutants of the whole runs, IR drop of the
-top and the project-level checks (levels, goals, record) were not reached on the frozen
+OPEN has been seen. DRC, the gate-level bench, the mutants of the whole runs and the
+project-level checks (levels, goals, record) were not reached on the frozen
 layouts. The figures of ``runs/signoff.csv`` are those of run ``signoff_1``.
