@@ -66,12 +66,22 @@ lvs                               FAIL      2,368 shapes of the database on M4 a
 power                             PASS
 ir                                FAIL      4.80 % on VDD and 4.67 % on VSS (limit 2.5 %), at
                                             the result buffers of pipelines 0 and 3
+bench, coverage                   PASS
+gatesim                           FAIL      all 24 runs stop at 3 ns from the random and
+                                            all-ones starts, on the occupancy assertion of a
+                                            bank queue in ``u_slice0``
 ================================  ========  ==================================================
 
 4. Not done
 -----------
 
+The gate-level failure is a weakness of the RTL's checks, not of the netlist. The assertion
+is enabled by the slice's ``rst_n``, which comes from a register of the top. From a random
+start that register can read high before the reset has reached it, and the queue's count is
+then random too. The assertion must wait for a first reset, which is an RTL change after the
+freeze and has not been made.
+
 No check of either level was run again with ``signoff/pending`` in place, so no verdict of
-OPEN has been seen. DRC, the gate-level bench, the mutants of the whole runs and the
+OPEN has been seen. DRC, the slice's gate-level bench, the mutants of the whole runs and the
 project-level checks (levels, goals, record) were not reached on the frozen
 layouts. The figures of ``runs/signoff.csv`` are those of run ``signoff_1``.
