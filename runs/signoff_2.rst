@@ -56,6 +56,7 @@ lock, design, size, structure     PASS
 placement, grid, macros           PASS
 equiv, rtl                        PASS
 electrical, parasitics, corners   PASS
+clocks, constrained, sdc          PASS
 crossings                         FAIL      406 crossings with no [[crossing]] entry
 slack                             FAIL      ``u_slice0/clk`` 15.3 ps short of its minimum
                                             period (the slice's setup miss, through its view);
