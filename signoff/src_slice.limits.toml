@@ -23,3 +23,7 @@ uncertainty_ns = [0.010, 0.033]
 
 [power]
 macro_mw = { fakeram_256x64 = 3.0 }
+
+[[goal]]
+figure = "die_area_um2"            # outline fixed at RTL freeze: 149.26 x 162.54 um, 54% starting utilization
+max    = 24261
