@@ -5,6 +5,7 @@
 
 source flow/load.tcl
 source flow/$level/place.tcl
+source flow/$level/clock.tcl
 
 read_db $run_dir/12_fill.odb
 set final_dir $::env(FINAL_DIR)

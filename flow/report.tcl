@@ -21,5 +21,31 @@ proc report_stage {stage} {
     }
   }
   close $summary
+  report_macro_leads $stage
   report_design_area
+}
+
+# -----------------------------------------------------------------------------
+# Macro clock leads
+# -----------------------------------------------------------------------------
+# Lead of each macro clock pin over the mean register arrival, at the first
+# corner.
+proc report_macro_leads {stage} {
+  global run_dir corner clock_macros macro_clock_pins
+  if {![info exists clock_macros]} return
+  set register_mean [mean_clock_arrival clk $corner]
+  set report [open $run_dir/reports/${stage}_macro_leads.txt w]
+  puts $report [format "%-40s %-5s %9s %9s" macro pin arrival lead]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $clock_macros} continue
+    foreach pin $macro_clock_pins {
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      set arrival [get_property [get_pins "[$inst getName]/$pin"] arrival_max_rise]
+      puts $report [format "%-40s %-5s %6.1f ps %6.1f ps" [$inst getName] $pin $arrival \
+        [expr {$register_mean - $arrival}]]
+    }
+  }
+  puts $report [format "register mean %.1f ps at %s" $register_mean $corner]
+  close $report
 }

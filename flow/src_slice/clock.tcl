@@ -11,10 +11,13 @@ set clock_max_skew      25          ;# ps
 set clock_max_slew      45          ;# ps at the clock pins, rule is 60 at TT
 
 # The bank SRAMs leave the tree while it is built and are hung on it after,
-# on a net that leads the registers by about this much.
+# on a net that leads the registers by about this much. The SRAM inputs hold
+# for 50 ps and repair keeps 15 ps in hand, against a register clock-to-output
+# of at least 20 ps at FF, so a lead of 45 ps needs no hold buffer on a direct
+# path. Every picosecond beyond that comes off the SRAM input setup.
 set clock_macros        fakeram_256x64
-set macro_lead          60          ;# ps
-set macro_lead_range    {30 95}     ;# ps
+set macro_lead          45          ;# ps
+set macro_lead_range    {30 60}     ;# ps
 set macro_clock_pins    {clk rclk wclk}
 set macro_buffer_sizes  {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set macro_tries         2           ;# nearest tree nets tried in each band
@@ -23,8 +26,8 @@ set macro_tries         2           ;# nearest tree nets tried in each band
 # Repair after the tree
 # -----------------------------------------------------------------------------
 set case_ports          {scan_mode}
-set slew_margin         0           ;# percent of the slew limit kept in hand
-set cap_margin          0           ;# percent of the capacitance limit
+set slew_margin         20          ;# percent of the slew limit kept in hand
+set cap_margin          20          ;# percent of the capacitance limit
 set port_buffer         BUFx4_ASAP7_75t_R
 set setup_margin        10          ;# ps
 set hold_margin         15          ;# ps, flat timing reads 4 to 6 ps worse

@@ -6,10 +6,11 @@
 # -----------------------------------------------------------------------------
 # Settings
 # -----------------------------------------------------------------------------
-set utilization     0.54        ;# cells and SRAMs over the core, at the start
-set aspect          1.09        ;# core height over width, 1.0 to 1.4
+set core_sites      2724        ;# 147.096 um, fixed at RTL freeze
+set core_rows       594         ;# 160.38 um
 set core_margin     1.08        ;# die edge to core, four rows
 set sram_halo       2.0         ;# row keep-out around every SRAM
+set north_room      2.0         ;# SRAM top to core top, routing only
 set row_min_width   14.0        ;# shorter row pieces get no tap
 set clock_pin_inset 3.0         ;# clk from the inner corner
 set pin_layer       M5
@@ -26,8 +27,11 @@ set site_w   [expr {[$site getWidth] / double($dbu)}]
 set row_h    [expr {[$site getHeight] / double($dbu)}]
 
 # -----------------------------------------------------------------------------
-# Outline from the starting utilization
+# Outline
 # -----------------------------------------------------------------------------
+# The outline was fixed at RTL freeze from 54% starting utilization and is not
+# derived from the netlist again, so that an ECO or a new synthesis cannot
+# move it.
 set cell_area  0.0
 set sram_area  0.0
 set srams      {}
@@ -48,9 +52,8 @@ if {[llength $srams] != 8} {
 set sram_w   [expr {[[[lindex $srams 0] getMaster] getWidth] / double($dbu)}]
 set sram_h   [expr {[[[lindex $srams 0] getMaster] getHeight] / double($dbu)}]
 
-set core_area [expr {($cell_area + $sram_area) / $utilization}]
-set core_w    [expr {$site_w * round(sqrt($core_area / $aspect) / $site_w)}]
-set core_h    [expr {$row_h * round($core_area / $core_w / $row_h)}]
+set core_w    [expr {$core_sites * $site_w}]
+set core_h    [expr {$core_rows * $row_h}]
 set die_w     [expr {$core_w + 2 * $core_margin}]
 set die_h     [expr {$core_h + 2 * $core_margin}]
 
@@ -58,7 +61,7 @@ set channel_w [expr {($core_w - 4 * $sram_w) / 2.0}]
 if {$channel_w < 2 * $sram_halo + $row_min_width} {
   error "lane channels of [format %.2f $channel_w] um leave no tapped rows"
 }
-if {$core_h < 2 * $sram_h + 2 * $sram_halo + $row_min_width} {
+if {$core_h < 2 * $sram_h + $north_room + 2 * $sram_halo + $row_min_width} {
   error "core height [format %.2f $core_h] um leaves no logic band under the SRAMs"
 }
 
@@ -85,10 +88,13 @@ set core_y1  [expr {$core_margin + $core_h}]
 
 # SRAM pins sit on the M4 track grid when an SRAM starts on a multiple of
 # 48 nm. The facing supply rails of a column, VDD below and VSS above, are
-# kept two tracks apart.
+# kept two tracks apart. The upper SRAMs stand clear of the core's top edge
+# by the halo, so that no row is left above them and the nets to their top
+# pins have room to turn. Flush with the core, the router left shorts on M2
+# and M4 in the strip between them and the die edge.
 set m4_pitch 0.048
 set sram_gap [expr {2 * $m4_pitch}]
-set upper_y  [expr {$m4_pitch * floor(($core_y1 - $sram_h) / $m4_pitch)}]
+set upper_y  [expr {$m4_pitch * floor(($core_y1 - $north_room - $sram_h) / $m4_pitch)}]
 set lower_y  [expr {$upper_y - $sram_h - $sram_gap}]
 
 set column_x [list \
