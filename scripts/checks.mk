@@ -172,3 +172,37 @@ $(addprefix check-fourstate-,$(CHECK_LEVELS)): check-fourstate-%: $(CHECK_MODELS
 	@$(CHECK_RUN) fourstate $* python3 scripts/check_fourstate.py --level $* --design designs/src_top.json \
 	  --netlists $(CHECK_NETLIST_src_slice) $(CHECK_NETLIST_src_top) --cell-models $(CHECK_MODELS) \
 	  --simulator "$(CHECK_SIM)" --out $(CHECK_DIR)/$*/fourstate
+
+# -----------------------------------------------------------------------------
+# Clock insertion delay and skew across the hierarchy
+# -----------------------------------------------------------------------------
+# Flat, each slice instance on the slice's routed netlist and SPEF, one session
+# a corner. TT reads the SS parasitics, since the platform has one set of
+# extraction rules. A slice whose registers lie more than CLOCKS_LIMIT from the
+# top's registers fails.
+CLOCKS_DIR      ?= $(CHECK_DIR)/src_top/clocks
+CLOCKS_CORNERS  ?= SS TT FF
+CLOCKS_LIMIT    ?= 10
+CLOCKS_SDC      ?= constraints/src_top.func.sdc
+CLOCKS_NETLIST  ?= $(CHECK_NETLIST_src_top) $(CHECK_NETLIST_src_slice)
+CLOCKS_SPEF_SS  ?= $(if $(CHECK_SPEF_SS_src_top),$(CHECK_SPEF_SS_src_top) $(CHECK_SPEF_SS_src_slice))
+CLOCKS_SPEF_TT  ?= $(CLOCKS_SPEF_SS)
+CLOCKS_SPEF_FF  ?= $(if $(CHECK_SPEF_FF_src_top),$(CHECK_SPEF_FF_src_top) $(CHECK_SPEF_FF_src_slice))
+CLOCKS_VIEWS    ?= $(BUILD)/src_slice/abstract/src_slice_
+
+.PHONY: report-clocks
+
+report-clocks:
+	@mkdir -p $(CLOCKS_DIR)
+	@rm -f $(CLOCKS_DIR)/verdicts.txt
+	@for corner in $(CLOCKS_CORNERS); do \
+	  case $$corner in SS) spef="$(CLOCKS_SPEF_SS)";; TT) spef="$(CLOCKS_SPEF_TT)";; *) spef="$(CLOCKS_SPEF_FF)";; esac; \
+	  view=$(if $(CLOCKS_VIEWS),$(CLOCKS_VIEWS)$$(echo $$corner | tr A-Z a-z).lib); \
+	  LEVEL=src_top CORNER=$$corner NETLIST="$(CLOCKS_NETLIST)" SPEF="$$spef" SDC=$(CLOCKS_SDC) VIEW=$$view \
+	    LIMIT=$(CLOCKS_LIMIT) OUT=$(CLOCKS_DIR)/$$corner.txt \
+	    $(CHECK_PNR) scripts/report_clocks.tcl > $(CLOCKS_DIR)/$$corner.log 2>&1; \
+	  line=$$(grep -E "^CLOCKS src_top $$corner (PASS|FAIL) " $(CLOCKS_DIR)/$$corner.log); \
+	  echo "$${line:-CLOCKS src_top $$corner FAIL no result, see $(CLOCKS_DIR)/$$corner.log}" \
+	    | tee -a $(CLOCKS_DIR)/verdicts.txt; \
+	done
+	@test $$(grep -c ' PASS ' $(CLOCKS_DIR)/verdicts.txt) -eq $(words $(CLOCKS_CORNERS))
