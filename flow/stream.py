@@ -28,6 +28,14 @@ if top_cell is None:
 for cell in layout.each_cell():
     if cell.cell_index() != top_cell.cell_index() and not cell.name.startswith("VIA"):
         cell.clear()
+
+# The router names a generated via by its layers, cuts and pitch alone, so a
+# hardened block can hold a via of the same name with other enclosures
+# (VIA45_1_2_58_58 of the top's regfile straps and of the slice). The design's
+# own vias are renamed first, or the block's copy would replace them.
+for cell in layout.each_cell():
+    if cell.name.startswith("VIA"):
+        cell.name = f"{top}_{cell.name}"
 replace = pya.LoadLayoutOptions()
 replace.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
 for path in layouts.split():
