@@ -39,10 +39,13 @@ defined alike in both.
 3. Fix
 ------
 
-The design's own vias are renamed with the top's name as prefix (``src_top_VIA_...``) before
-the other layouts are read, so that no block's cell of the same name can replace them. The
-slice's vias keep their names and their own shapes under ``src_slice``. The top's via cell
-then reads as below, against the slice's unchanged copy::
+Each level's own vias are renamed with the level's name as prefix (``src_top_VIA_...``)
+before the other layouts are read, so that no block's cell of the same name can replace
+them. The slice's GDS, streamed by the same script, carries its vias as
+``src_slice_VIA_...``, which adds 6.7 MB of longer names to it (87.3 MB). The names inside a
+GDS are the layout's own and appear in no check. Streamed again from the DEF of the first
+run, against the slice's GDS of the old script, the top's via reads as below, beside the
+slice's copy::
 
    src_top_VIA_VIA45_1_2_58_58  M4 (-240,-192;240,192)  in units of 0.25 nm
    VIA_VIA45_1_2_58_58          M4 (-208,-48;208,48)
@@ -71,7 +74,8 @@ The line of the second run reads::
 --------------
 
 The two runs were made on two top layouts of this clone: the first before and the second
-after the slice clock pins were hung anew (run ``clocks_1``). The wires over the result
+after the slice clock pins were hung anew (run ``clocks_1``). The second read the slice's
+GDS streamed again by the fixed script, so both levels' vias carried their prefixes there. The wires over the result
 buffers are the same power straps in both. The first run's ``report.json`` gives the hash of
 the later DEF, which the next layout run wrote while the check ran, but the check had
 exported its database at its start, before that. The row ``src_top:lvs:gds/wires`` is still

@@ -178,11 +178,14 @@ $(addprefix check-fourstate-,$(CHECK_LEVELS)): check-fourstate-%: $(CHECK_MODELS
 # -----------------------------------------------------------------------------
 # Flat, each slice instance on the slice's routed netlist and SPEF, one session
 # a corner. TT reads the SS parasitics, since the platform has one set of
-# extraction rules. A slice whose registers lie more than CLOCKS_LIMIT from the
-# top's registers fails.
+# extraction rules. A slice's mean register may lie as far from the top's as
+# the top's tree may skew (25 ps). The port budgets count from the top's
+# registers alone in the top's own sessions and from all registers flat, so
+# the mean over all registers may move by no more than the top's hold margin.
 CLOCKS_DIR      ?= $(CHECK_DIR)/src_top/clocks
 CLOCKS_CORNERS  ?= SS TT FF
-CLOCKS_LIMIT    ?= 10
+CLOCKS_LIMIT    ?= 25
+CLOCKS_SHIFT    ?= 10
 CLOCKS_SDC      ?= constraints/src_top.func.sdc
 CLOCKS_NETLIST  ?= $(CHECK_NETLIST_src_top) $(CHECK_NETLIST_src_slice)
 CLOCKS_SPEF_SS  ?= $(if $(CHECK_SPEF_SS_src_top),$(CHECK_SPEF_SS_src_top) $(CHECK_SPEF_SS_src_slice))
@@ -199,7 +202,7 @@ report-clocks:
 	  case $$corner in SS) spef="$(CLOCKS_SPEF_SS)";; TT) spef="$(CLOCKS_SPEF_TT)";; *) spef="$(CLOCKS_SPEF_FF)";; esac; \
 	  view=$(if $(CLOCKS_VIEWS),$(CLOCKS_VIEWS)$$(echo $$corner | tr A-Z a-z).lib); \
 	  LEVEL=src_top CORNER=$$corner NETLIST="$(CLOCKS_NETLIST)" SPEF="$$spef" SDC=$(CLOCKS_SDC) VIEW=$$view \
-	    LIMIT=$(CLOCKS_LIMIT) OUT=$(CLOCKS_DIR)/$$corner.txt \
+	    LIMIT=$(CLOCKS_LIMIT) SHIFT_LIMIT=$(CLOCKS_SHIFT) OUT=$(CLOCKS_DIR)/$$corner.txt \
 	    $(CHECK_PNR) scripts/report_clocks.tcl > $(CLOCKS_DIR)/$$corner.log 2>&1; \
 	  line=$$(grep -E "^CLOCKS src_top $$corner (PASS|FAIL) " $(CLOCKS_DIR)/$$corner.log); \
 	  echo "$${line:-CLOCKS src_top $$corner FAIL no result, see $(CLOCKS_DIR)/$$corner.log}" \

@@ -9,6 +9,7 @@ set netlist $::env(NETLIST)
 set spef    $::env(SPEF)
 set sdc     $::env(SDC)
 set limit   $::env(LIMIT)
+set shift_limit $::env(SHIFT_LIMIT)
 set out     $::env(OUT)
 
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -211,7 +212,11 @@ set shift [expr {$overall - $top_mean}]
 puts $report ""
 puts $report [format "Mean over all registers %.1f ps, %+.1f ps from the top's own mean %.1f ps" \
   $overall $shift $top_mean]
-puts $report [format "Limit on a partition's offset: %.1f ps" $limit]
+puts $report [format "Limits: %.1f ps on a partition's offset, %.1f ps on the mean over all registers" \
+  $limit $shift_limit]
+if {abs($shift) > $shift_limit} {
+  lappend failed [format "mean over all registers %+.1f ps from the top's" $shift]
+}
 if {$untimed > 0} {
   puts $report "$untimed clock pins without a clock arrival"
   lappend failed "$untimed clock pins untimed"
