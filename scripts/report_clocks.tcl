@@ -68,7 +68,8 @@ set_propagated_clock [all_clocks]
 # -----------------------------------------------------------------------------
 # A sink's arrival is the rising edge at its clock pin, midway between early
 # and late, as the port budgets take it. Clock gates pass the clock on and are
-# no sinks. Macro clock pins are kept apart from the registers.
+# no sinks. Memories and other cells without flip-flops of their own are kept
+# apart from the registers, since the port budgets leave them out.
 proc arrival {pin} {
   set early [get_property $pin arrival_min_rise]
   set late  [get_property $pin arrival_max_rise]
@@ -94,9 +95,10 @@ foreach group $groups {
 }
 
 set untimed 0
-foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+foreach pin [all_registers -rise_clock clk -clock_pins] {
   set cell [get_cells -of_objects $pin]
-  if {[get_property [get_lib_cells -of_objects $cell] is_macro]} {
+  set model [get_lib_cells -of_objects $cell]
+  if {[get_property $model is_memory] || ![get_property $model is_sequential]} {
     set kind macros
   } else {
     set gate 0
@@ -158,7 +160,7 @@ puts $report ""
 
 set failed {}
 set all {}
-puts $report [format "%-12s %-10s %7s %9s %9s %9s %9s" Level Sinks Count Min Mean Max Skew]
+puts $report [format "%-12s %-10s %7s %9s %9s %9s %9s %9s" Level Sinks Count Min Mean Max Skew Lead]
 foreach group $groups {
   foreach kind {registers macros} {
     set items [set ${kind}($group)]
@@ -171,13 +173,14 @@ foreach group $groups {
       }
     }
     if {$count == 0 && $kind eq "macros"} continue
-    puts $report [format "%-12s %-10s %7d %9.1f %9.1f %9.1f %9.1f" $group $kind $count $low $mean $high \
-      [expr {$high - $low}]]
+    set lead [expr {$kind eq "macros" ? [format %.1f [expr {$mean_of($group) - $mean}]] : ""}]
+    puts $report [format "%-12s %-10s %7d %9.1f %9.1f %9.1f %9.1f %9s" $group $kind $count $low $mean $high \
+      [expr {$high - $low}] $lead]
   }
 }
 lassign [summary $all] count low overall high
-puts $report [format "%-12s %-10s %7d %9.1f %9.1f %9.1f %9.1f" all registers $count $low $overall $high \
-  [expr {$high - $low}]]
+puts $report [format "%-12s %-10s %7d %9.1f %9.1f %9.1f %9.1f %9s" all registers $count $low $overall $high \
+  [expr {$high - $low}] ""]
 puts $report ""
 
 # Each partition's registers against the top's. The port budgets count from
