@@ -3,14 +3,14 @@
 # Clock insertion delay and skew per level, one corner
 # =============================================================================
 
-set level   $::env(LEVEL)
-set corner  $::env(CORNER)
-set netlist $::env(NETLIST)
-set spef    $::env(SPEF)
-set sdc     $::env(SDC)
-set limit   $::env(LIMIT)
-set shift_limit $::env(SHIFT_LIMIT)
-set out     $::env(OUT)
+set level        $::env(LEVEL)
+set corner       $::env(CORNER)
+set netlist      $::env(NETLIST)
+set spef         $::env(SPEF)
+set sdc          $::env(SDC)
+set offset_limit $::env(LIMIT)
+set shift_limit  $::env(SHIFT_LIMIT)
+set out          $::env(OUT)
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set views    [expr {[info exists ::env(VIEW)] ? $::env(VIEW) : ""}]
@@ -51,6 +51,10 @@ foreach cell [get_cells *] {
   }
 }
 set partitions [lsort $partitions]
+if {[llength $partitions] == 0} {
+  puts "ERROR no partition instance in $level"
+  exit 2
+}
 
 if {[llength $spef] > 0} {
   read_spef [lindex $spef 0]
@@ -207,7 +211,7 @@ foreach part $partitions {
   if {abs($offset) > abs($worst)} {
     set worst $offset
   }
-  if {abs($offset) > $limit} {
+  if {abs($offset) > $offset_limit} {
     lappend failed [format "%s registers %+.1f ps from the top's" $part $offset]
   }
 }
@@ -216,7 +220,7 @@ puts $report ""
 puts $report [format "Mean over all registers %.1f ps, %+.1f ps from the top's own mean %.1f ps" \
   $overall $shift $top_mean]
 puts $report [format "Limits: %.1f ps on a partition's offset, %.1f ps on the mean over all registers" \
-  $limit $shift_limit]
+  $offset_limit $shift_limit]
 if {abs($shift) > $shift_limit} {
   lappend failed [format "mean over all registers %+.1f ps from the top's" $shift]
 }
