@@ -204,7 +204,9 @@ report-clocks:
 	  LEVEL=src_top CORNER=$$corner NETLIST="$(CLOCKS_NETLIST)" SPEF="$$spef" SDC=$(CLOCKS_SDC) VIEW=$$view \
 	    LIMIT=$(CLOCKS_LIMIT) SHIFT_LIMIT=$(CLOCKS_SHIFT) OUT=$(CLOCKS_DIR)/$$corner.txt \
 	    $(CHECK_PNR) scripts/report_clocks.tcl > $(CLOCKS_DIR)/$$corner.log 2>&1; \
+	  status=$$?; \
 	  line=$$(grep -E "^CLOCKS src_top $$corner (PASS|FAIL) " $(CLOCKS_DIR)/$$corner.log); \
+	  [ $$status -eq 0 ] || line="CLOCKS src_top $$corner FAIL exit $$status, see $(CLOCKS_DIR)/$$corner.log"; \
 	  echo "$${line:-CLOCKS src_top $$corner FAIL no result, see $(CLOCKS_DIR)/$$corner.log}" \
 	    | tee -a $(CLOCKS_DIR)/verdicts.txt; \
 	done
