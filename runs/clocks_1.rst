@@ -39,8 +39,7 @@ The slices therefore came out early at SS. The top's tree holds its registers ba
 360 ps behind the slice pins, through up to 15 levels of mostly small LVT buffers. Its
 registers slow by 1.75 times from FF to SS, against 1.68 times for a slice's pin and inside
 together, whose tree has longer wires, so the slices drift later against the top from SS to
-FF. An offset
-of -70 ps at SS would explain the 63 ps between -32.8 ps and +30.3 ps in run
+FF. An offset of -70 ps at SS would explain the 63 ps between -32.8 ps and +30.3 ps in run
 ``checks_2``. That was not measured, since the views of that slice are gone.
 
 **Choice of the reference before extraction.** The final report of the flow reads the SDC
@@ -112,8 +111,8 @@ trial3     +4          RVT         -6.0 to -0.6    +2.2 to +8.1    +7.1 to +13.1
 trial4     +2          RVT         -6.6 to -3.6    +2.7 to +4.7    +7.2 to +9.9    -4.3 / +3.1 / +7.7
 =========  ==========  ==========  ==============  ==============  ==============  =====================
 
-The slices drift 12 to 20 ps later against the top from SS to FF. RVT buffers at the pins
-narrow that drift, since they slow more at SS than the LVT tree. The fourth trial's aim of
+Each slice drifts 13 to 16 ps later against the top from SS to FF with RVT buffers at its
+pin, and 17 to 20 ps with LVT ones, since RVT cells slow more at SS than the LVT tree. The fourth trial's aim of
 +2 ps is kept. Its check passes at all three corners, where the first layout failed at SS
 (-11.7 ps on the mean over all registers).
 
