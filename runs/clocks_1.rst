@@ -81,7 +81,11 @@ skew limit of the top's tree) from the top's, or where the mean over all registe
 more than 10 ps (the hold margin of the top's repair) from the top's own mean, since the
 port budgets count from one or the other. A missing input, an untimed clock pin or a slice
 without registers fails too. The unbalanced case in ``tests/cases/clocks_unbalanced`` (a
-partition six buffers deeper than its top) fails it at every corner::
+partition six buffers deeper than its top) fails it at every corner, when given as below::
+
+   make report-clocks CLOCKS_NETLIST="tests/cases/clocks_unbalanced/src_top.v tests/cases/clocks_unbalanced/src_slice.v" \
+     CLOCKS_SDC=tests/cases/clocks_unbalanced/src_top.sdc CLOCKS_SPEF_SS= CLOCKS_SPEF_FF= CLOCKS_VIEWS= \
+     CLOCKS_DIR=build/checks/clocks_case
 
    CLOCKS src_top SS FAIL worst partition offset +105.7 ps, all-register mean +52.9 ps from the top's: ...
 

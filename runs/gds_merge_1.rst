@@ -42,10 +42,11 @@ defined alike in both.
 Each level's own vias are renamed with the level's name as prefix (``src_top_VIA_...``)
 before the other layouts are read, so that no block's cell of the same name can replace
 them. The slice's GDS, streamed by the same script, carries its vias as
-``src_slice_VIA_...``, which adds 6.7 MB of longer names to it (87.3 MB). The names inside a
-GDS are the layout's own and appear in no check. Streamed again from the DEF of the first
-run, against the slice's GDS of the old script, the top's via reads as below, beside the
-slice's copy::
+``src_slice_VIA_...``, which adds 6.7 MB of longer names to it (87.3 MB). The LVS check of
+the slice on that GDS (``build/signoff/lvs_slice``) passed every item, and failed only on
+its pending row ``src_slice:lvs:shorts``, which matches nothing on the slice of commit
+ac15b8a. Streamed again from the DEF of the first run, against the slice's GDS of the old
+script, the top's via reads as below, beside the slice's copy::
 
    src_top_VIA_VIA45_1_2_58_58  M4 (-240,-192;240,192)  in units of 0.25 nm
    VIA_VIA45_1_2_58_58          M4 (-208,-48;208,48)
