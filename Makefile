@@ -109,7 +109,13 @@ $(PNR_DIR)/10_global_route.odb: flow/global_route.tcl flow/report.tcl flow/$(LEV
 $(PNR_DIR)/11_detail_route.odb: flow/detail_route.tcl flow/$(LEVEL)/route.tcl $(PNR_DIR)/10_global_route.odb
 	$(stage)
 
-$(PNR_DIR)/12_fill.odb: flow/fill.tcl flow/$(LEVEL)/route.tcl $(PNR_DIR)/11_detail_route.odb
+# Slew, load and timing repaired again on the extracted wires of the routed
+# database, and the changed nets routed again.
+$(PNR_DIR)/11_eco.odb: private export CORNERS := $(REPAIR_CORNERS)
+$(PNR_DIR)/11_eco.odb: flow/eco.tcl flow/$(LEVEL)/clock.tcl flow/$(LEVEL)/route.tcl $(PNR_DIR)/11_detail_route.odb
+	$(stage)
+
+$(PNR_DIR)/12_fill.odb: flow/fill.tcl flow/$(LEVEL)/route.tcl $(PNR_DIR)/11_eco.odb
 	$(stage)
 
 # -----------------------------------------------------------------------------

@@ -6,7 +6,7 @@
 source flow/load.tcl
 source flow/$level/route.tcl
 
-read_db $run_dir/11_detail_route.odb
+read_db $run_dir/11_eco.odb
 
 filler_placement -prefix FILLER_ $fill_cells
 global_connect
