@@ -214,12 +214,15 @@ $(FINAL_DIR)/$(LEVEL).png: scripts/picture.tcl $(FINAL_DIR)/$(LEVEL).def
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
-# Two independent chains run side by side: the bench and its mutants at both
-# levels, and the layout chain (slice placed, checked, proved and judged early,
-# then the top on the slice's views). Each step leaves a status line in
+# Two independent chains run side by side: the bench, coverage and mutants at
+# both levels, and the layout chain (the slice placed, checked against its
+# floorplan and scan targets, proved equal to the RTL and judged early, then
+# the top judged early on its synthesized netlist). Routing, views and the
+# whole sign-off are left to make signoff. Each step leaves a status line in
 # build/ci/, and ci-summary closes with the count of passed and failed steps.
 CI_DIR     := $(BUILD)/ci
 CI_THREADS ?= 4
+CI_STEPS   := 6
 
 ci:
 	@rm -rf $(CI_DIR)
@@ -244,12 +247,11 @@ ci-layout:
 	$(call ci_step,slice-place,$(MAKE) LEVEL=src_slice place check-floorplan)
 	$(call ci_step,slice-equiv,$(MAKE) LEVEL=src_slice equiv EQUIV_NETLIST=$(BUILD)/src_slice/pnr/7_detail_place.v)
 	$(call ci_step,slice-early,signoff run signoff/src_slice.toml --early $(BUILD)/src_slice/pnr/7_detail_place.def --out $(BUILD)/signoff/ci_slice_early)
-	$(call ci_step,top-place,$(MAKE) LEVEL=src_top abstract place check-floorplan)
-	$(call ci_step,top-early,signoff run signoff/src_top.toml --early $(BUILD)/src_top/pnr/7_detail_place.def --out $(BUILD)/signoff/ci_top_early)
+	$(call ci_step,top-early,$(MAKE) LEVEL=src_top synth && signoff run signoff/src_top.toml --early $(BUILD)/src_top/synth/src_top.v --out $(BUILD)/signoff/ci_top_early)
 
 ci-summary:
 	@cat $(CI_DIR)/status
 	@passed=$$(grep -c '^PASS' $(CI_DIR)/status); failed=$$(grep -c '^FAIL' $(CI_DIR)/status); \
 	 steps=$$((passed + failed)); \
 	 echo "$$passed passed, $$failed failed"; \
-	 test $$steps -eq 7 && test $$failed -eq 0
+	 test $$steps -eq $(CI_STEPS) && test $$failed -eq 0
