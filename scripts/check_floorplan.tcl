@@ -47,15 +47,15 @@ set slices [dict create]
 # -----------------------------------------------------------------------------
 # Results
 # -----------------------------------------------------------------------------
-# A miss that stands in signoff/pending as checks:LEVEL:floorplan:NAME, with
+# A miss that stands in signoff/pending as checks.LEVEL.floorplan.NAME, with
 # its reason, is reported as OPEN and does not fail the check. A listed check
-# that passes fails, so that the row is removed. The key's first field keeps
-# the row out of the sign-off command's own checks.
+# that passes fails, so that the row is removed. Keys of the project's own
+# checks hold no colon, which keeps them apart from the sign-off command's.
 set listed {}
 if {[file exists signoff/pending]} {
   set pending_file [open signoff/pending]
   foreach line [split [read $pending_file] "\n"] {
-    if {[regexp "^checks:$level:floorplan:(\\S+)" $line -> name]} {
+    if {[regexp "^checks\\.$level\\.floorplan\\.(\\S+)" $line -> name]} {
       lappend listed $name
     }
   }
