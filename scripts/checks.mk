@@ -45,6 +45,7 @@ CHECK_SLICE_LEF   ?= $(BUILD)/src_slice/abstract/src_slice.lef
 CHECK_SLICE_LIB   ?= $(BUILD)/src_slice/abstract/src_slice_tt.lib
 CHECK_SLICE_SYNTH ?= $(BUILD)/src_slice/synth/src_slice.v
 CHECK_DONT_USE    ?= $(DONT_USE_FILE)
+CHECK_RTL         ?=
 
 CHECK_BLOCKS   := fakeram_256x64 fakeregfile_64x64 src_slice
 CHECK_MODELS   := $(CHECK_DIR)/models/cells.v
@@ -171,4 +172,13 @@ $(addprefix check-scan-,$(CHECK_LEVELS)): check-scan-%: $(CHECK_MODELS)
 $(addprefix check-fourstate-,$(CHECK_LEVELS)): check-fourstate-%: $(CHECK_MODELS)
 	@$(CHECK_RUN) fourstate $* python3 scripts/check_fourstate.py --level $* --design designs/src_top.json \
 	  --netlists $(CHECK_NETLIST_src_slice) $(CHECK_NETLIST_src_top) --cell-models $(CHECK_MODELS) \
-	  --simulator "$(CHECK_SIM)" --out $(CHECK_DIR)/$*/fourstate
+	  --simulator "$(CHECK_SIM)" --out $(CHECK_DIR)/$*/fourstate $(if $(CHECK_RTL),--rtl $(CHECK_RTL))
+
+# -----------------------------------------------------------------------------
+# Bad inputs
+# -----------------------------------------------------------------------------
+# Each check once more on each bad input of tests/cases, where it must fail.
+.PHONY: check-cases
+
+check-cases:
+	BUILD=$(BUILD) tests/cases/run_cases.sh
