@@ -48,6 +48,67 @@ stage  = "layout"
 reason = "scan chains are stitched after placement; the RTL declares the ports only"
 
 # -----------------------------------------------------------------------------
+# Clock-domain crossings
+# -----------------------------------------------------------------------------
+# Handshake synchronizers
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.request"]
+to     = ["u_apb.u_request_sync.first"]
+reason = "APB request of the four-phase handshake, held until the acknowledge is seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.acknowledge"]
+to     = ["u_apb.u_acknowledge_sync.first"]
+reason = "core acknowledge of the four-phase handshake, held until the request falls"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reset_ctrl.core_ready"]
+to     = ["u_apb.u_ready_sync.first"]
+reason = "core ready level read in the APB status register, which may lag the core by four pclk cycles"
+
+# Handshake data on gated clocks
+[[crossing]]
+scheme   = "qualified"
+from     = ["u_apb.cross_addr", "u_apb.cross_write", "u_apb.cross_wdata"]
+to       = ["u_apb.dsc_addr", "u_apb.dsc_write", "u_apb.dsc_wdata"]
+gated_by = ["u_apb.u_dsc_gate"]
+reason   = "loaded before the request rises and held until the acknowledge is seen, taken in the first step after the synchronized request"
+
+[[crossing]]
+scheme   = "qualified"
+from     = ["u_apb.cross_rdata", "u_apb.cross_error"]
+to       = ["u_apb.apb_prdata", "u_apb.apb_pslverr"]
+gated_by = ["u_apb.u_prdata_gate"]
+reason   = "loaded before the acknowledge rises and held until the next request, taken in the cycle that sees the synchronized acknowledge"
+
+# Reset synchronizers
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset_ctrl.u_core_sync.first", "u_reset_ctrl.u_core_sync.second"]
+modes  = ["func"]
+reason = "core reset, asserted asynchronously and released through two stages on clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_reset_ctrl.u_apb_sync.first", "u_reset_ctrl.u_apb_sync.second"]
+modes  = ["func"]
+reason = "APB reset, asserted asynchronously and released through two stages on pclk"
+
+# Core reset through the synthesized scan bypass
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_reset_ctrl.core_rst_n", "u_reset_ctrl.slice_rst_n", "g_result[*].u_buffer.res_valid",
+          "g_port[*].u_port.*", "u_sequencer.*", "u_allocator.wake"]
+modes  = ["func"]
+reason = """Synthesis maps the bypass mux of u_core_sync to an OA222 that keeps the redundant term (!rst_n | !second) beside !second. With scan_mode at 0 the mux output equals the second stage, so rst_n reaches req_ready's accept logic, the valid flags and the registered resets only through the synchronizer."""
+
+# -----------------------------------------------------------------------------
 # Supply
 # -----------------------------------------------------------------------------
 # The mesh is fed from bumps, a VDD and a VSS bump every 50 um in each
