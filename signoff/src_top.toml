@@ -75,14 +75,14 @@ scheme   = "qualified"
 from     = ["u_apb.cross_addr", "u_apb.cross_write", "u_apb.cross_wdata"]
 to       = ["u_apb.dsc_addr", "u_apb.dsc_write", "u_apb.dsc_wdata"]
 gated_by = ["u_apb.u_dsc_gate"]
-reason   = "loaded before the request rises and held until the acknowledge is seen, taken in the first step after the synchronized request"
+reason   = "loaded at the edge where the request rises and held until the acknowledge is seen, taken in the first step after the synchronized request"
 
 [[crossing]]
 scheme   = "qualified"
 from     = ["u_apb.cross_rdata", "u_apb.cross_error"]
 to       = ["u_apb.apb_prdata", "u_apb.apb_pslverr"]
 gated_by = ["u_apb.u_prdata_gate"]
-reason   = "loaded before the acknowledge rises and held until the next request, taken in the cycle that sees the synchronized acknowledge"
+reason   = "loaded at the edge where the acknowledge rises and held until the next answer, taken in the cycle that sees the synchronized acknowledge"
 
 # Reset synchronizers
 [[crossing]]
@@ -106,7 +106,10 @@ from   = ["rst_n"]
 to     = ["u_reset_ctrl.core_rst_n", "u_reset_ctrl.slice_rst_n", "g_result[*].u_buffer.res_valid",
           "g_port[*].u_port.*", "u_sequencer.*", "u_allocator.wake"]
 modes  = ["func"]
-reason = """Synthesis maps the bypass mux of u_core_sync to an OA222 that keeps the redundant term (!rst_n | !second) beside !second. With scan_mode at 0 the mux output equals the second stage, so rst_n reaches req_ready's accept logic, the valid flags and the registered resets only through the synchronizer."""
+reason = """Synthesis maps the bypass mux of u_core_sync to an OA222 that keeps the redundant \
+term (!rst_n | !second) beside !second. With scan_mode at 0 the mux output equals the second \
+stage, so rst_n reaches req_ready's accept logic, the valid flags and the registered resets \
+only through the synchronizer."""
 
 # -----------------------------------------------------------------------------
 # Supply
