@@ -62,10 +62,10 @@ other         ``rst_n``                                                  294    
 ============  ======================================  =================  =========  ============
 
 The request and acknowledge are levels of a four-phase handshake, so each is held until the
-other side has answered. The data of each direction is loaded before its strobe rises and
-is captured on a clock gate or select that follows from the synchronized strobe. The two
-reset entries are limited to the functional mode, because ``scan_mode`` bypasses the reset
-synchronizers in test. No test mode is searched, so none needed an entry of its own.
+other side has answered. The data of each direction is loaded at the edge where its strobe
+rises and is captured on a clock gate or select that follows from the synchronized strobe.
+The two reset entries are limited to the functional mode, because ``scan_mode`` bypasses the
+reset synchronizers in test. No test mode is searched, so none needed an entry of its own.
 
 4. Core reset through the scan bypass
 -------------------------------------
@@ -121,4 +121,5 @@ and must be removed, since the check fails on a row under which nothing fails. R
 and ``d2`` were made with that row left out of the working copy. The check leaves data
 stability, pulse widths and reconvergence to the bench, and the ``other`` entry rests on the
 reduction of section 4 alone. The crossings were not checked on the layout of run
-``route_src_top_2``, which was not at hand, nor in a full sign-off run.
+``route_src_top_2``, which was not at hand, nor in a full sign-off run. Run ``x5`` repeated
+``x4`` after the reasons were reworded, with the same result.
