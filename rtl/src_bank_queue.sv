@@ -120,11 +120,23 @@ module src_bank_queue #(
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
+`ifndef SYNTHESIS
+  // The checks hold from the first reset on. From a random start the state
+  // means nothing until the reset has acted, and the slice's reset arrives
+  // from the top's reset register some cycles after the top's own.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!pop || head_valid);
       assert (int'(count) + int'(arriving) - int'(pop) <= DEPTH);
     end
   end
+`endif
 
 endmodule

@@ -804,8 +804,18 @@ module src_lane
   // Checks
   // ---------------------------------------------------------------------------
 `ifndef SYNTHESIS
+  // The checks hold from the first reset on. From a random start the state
+  // means nothing until the reset has acted, and the slice's reset arrives
+  // from the top's reset register some cycles after the top's own.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(grant_update && grant_refresh));
       assert ((grant & ~ready) == '0);
       assert ((grant & (grant - 1'b1)) == '0);

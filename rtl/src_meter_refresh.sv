@@ -172,11 +172,18 @@ module src_meter_refresh
   // Checks
   // ---------------------------------------------------------------------------
 `ifndef SYNTHESIS
+  // The check holds from the first reset on, as in the queues.
   logic table_written;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
 
   always_ff @(posedge clk) begin
     table_written <= rst_n && table_write;
-    if (table_written)
+    if (table_written && reset_seen)
       assert (!loaded) else $error("refresh candidate loaded with a flag from before a descriptor write");
   end
 `endif

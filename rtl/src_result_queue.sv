@@ -185,12 +185,24 @@ module src_result_queue
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
+`ifndef SYNTHESIS
+  // The checks hold from the first reset on. From a random start the state
+  // means nothing until the reset has acted, and the slice's reset arrives
+  // from the top's reset register some cycles after the top's own.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (int'(used) <= PLACES);
       assert (int'(count) + int'(arriving) <= DEPTH);
       assert (!ret_pop || ret_valid);
     end
   end
+`endif
 
 endmodule

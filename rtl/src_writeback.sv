@@ -134,12 +134,24 @@ module src_writeback
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
+`ifndef SYNTHESIS
+  // The checks hold from the first reset on. From a random start the state
+  // means nothing until the reset has acted, and the slice's reset arrives
+  // from the top's reset register some cycles after the top's own.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!write_valid || (take != '0));
       assert (!write_valid || !(|(take & drain_select)));
       assert ((hit & (hit - 1'b1)) == '0);
     end
   end
+`endif
 
 endmodule
