@@ -20,7 +20,7 @@ set core   [$block getCoreArea]
 # expected to close up to 74%.
 set targets [dict create \
   src_slice [dict create \
-    start_utilization 0.54 \
+    core              {2724 594} \
     aspect            {1.0 1.4} \
     max_utilization   0.66 \
     keep_out          2.0 \
@@ -234,8 +234,14 @@ if {$level eq "src_slice"} {
   lassign [dict get $target aspect] low high
   check outline.aspect [expr {$aspect >= $low && $aspect <= $high}] \
     [format "core %.2f x %.2f um, aspect 1:%.3f" $core_w $core_h $aspect]
-  check settings.utilization [expr {[setting utilization] == [dict get $target start_utilization]}] \
-    "starting utilization [setting utilization]"
+  # The outline fixed at RTL freeze, as sites and rows of the core, in the
+  # flow's settings and in the layout.
+  lassign [dict get $target core] sites rows
+  check settings.outline [expr {[setting core_sites] == $sites && [setting core_rows] == $rows
+      && [llength [$block getRows]] > 0 && abs($core_w - $sites * 0.054) < 0.001
+      && abs($core_h - $rows * 0.27) < 0.001}] \
+    [format "core of %s sites by %s rows, %.3f x %.2f um, fixed at %d by %d" \
+      [setting core_sites] [setting core_rows] $core_w $core_h $sites $rows]
   check settings.keep_out [expr {[setting sram_halo] ne "" && [setting sram_halo] >= [dict get $target keep_out]}] \
     "SRAM halo [setting sram_halo] um"
 
@@ -252,10 +258,12 @@ if {$level eq "src_slice"} {
   }
   check macro.columns $column_ok "[llength $macros] SRAMs in [llength $lefts] columns"
 
-  set far_edge [expr {$column_ok}]
+  # The upper SRAMs stand the flow's routing room below the north core edge.
+  set far_edge [expr {$column_ok && [setting north_room] ne ""}]
   foreach left $lefts {
     set top [::tcl::mathfunc::max {*}[lmap macro [dict get $columns $left] {[$macro getBBox] yMax}]]
-    if {[um [expr {[$core yMax] - $top}]] > 0.05} {
+    set gap [um [expr {[$core yMax] - $top}]]
+    if {!$far_edge || $gap < [setting north_room] || $gap > [setting north_room] + 0.05} {
       set far_edge 0
     }
   }
@@ -263,7 +271,7 @@ if {$level eq "src_slice"} {
     && abs([lindex $lefts 0] - [$core xMin]) <= 50
     && abs([[[lindex [dict get $columns [lindex $lefts end]] 0] getBBox] xMax] - [$core xMax]) <= 50}]
   check macro.far_edge [expr {$far_edge && $flush}] \
-    "columns on the north core edge, outer columns on the east and west core edges"
+    "columns [setting north_room] um below the north core edge, outer columns on the east and west core edges"
 
   # Each lane's four SRAMs stand on both sides of one channel, pin edges inwards.
   set channels [dict create]
@@ -324,8 +332,8 @@ if {$level eq "src_slice"} {
     set x [expr {$sum_x / $count}]
     set depth [um [expr {$sum_y / $count - $mouth}]]
     check lane.$lane [expr {$x > $x0 && $x < $x1 && abs($depth) <= [dict get $target lane_reach]}] \
-      [format "%d registers centred %.1f um into channel %d, at most %.0f um" \
-        $count $depth $lane [dict get $target lane_reach]]
+      [format "%d registers centred at x %.1f um (channel %d from %.1f to %.1f um), %.1f um into it, at most %.0f um" \
+        $count [um $x] $lane [um $x0] [um $x1] $depth [dict get $target lane_reach]]
   }
 }
 
