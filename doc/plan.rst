@@ -300,7 +300,8 @@ limits as a goal.
 
 In the R0 frame a slice has all signal pins on its south edge, which faces the spine, and its
 clock pin at the south-east corner, which is the corner nearest the die centre in all four
-placed copies. The eight SRAMs stand in four columns of two along the north edge. Columns 0
+placed copies. The eight SRAMs stand in four columns of two along the north edge, 2 µm below
+the core's top edge, so that the nets to their top pins have routing room there. Columns 0
 (banks 0 and 1) and 3 (banks 6 and 7) stand at the west and east edges of the core, and
 columns 1 and 2 stand back to back in the middle. The SRAM pins (west edge in R0, on M4) of
 banks 0 to 3 face the lane channel between columns 0 and 1, and those of banks 4 to 7 the
@@ -400,10 +401,14 @@ timing views, so that the mean clock arrival at slice registers matches that of 
 registers. Port budgets on both sides count from that mean arrival.
 
 The approved list has no delay cell, and the SRAM inputs need 50 ps of hold (the SRAM model's
-figure). The SRAM clock pins are therefore clocked about 60 ps ahead of the slice registers,
-which meets that hold without buffer chains and gives the read path back the time that the
-address path loses (design review R11). An offset made of buffers shrinks at the fast corner,
-so the offset must be set for hold at FF and confirmed there after the clock tree.
+figure). The SRAM clock pins are therefore clocked ahead of the slice registers, which meets
+that hold without buffer chains and gives the read path back the time that the address path
+loses (design review R11). The lead is set by the hold at FF and no larger, because each
+picosecond of it is taken from the write-data and address paths. With 15 ps of hold margin
+in repair and a register clock-to-output of at least 20 ps at FF, the aim is 45 ps, and the
+clock tree stage accepts 30 to 60 ps. An offset made of buffers shrinks at the fast corner,
+so it is confirmed at FF after the clock tree, and the lead per SRAM is reported after the
+tree, after global route and after routing.
 
 8. Resets and test
 ==================
@@ -533,8 +538,8 @@ Path                              Edges  Estimate
 ================================  =====  ==============================================
 Lane loop (W result back into E)  5      about 700 ps
 SRAM read into E                  3 → 4  218 ps clock to output (typical), 240 ps
-                                         derated, less the 60 ps early clock
-Issue to SRAM address             2 → 3  50 ps SRAM setup and the 60 ps early clock
+                                         derated, less the 45 ps early clock
+Issue to SRAM address             2 → 3  50 ps SRAM setup and the 45 ps early clock
                                          are taken from the period
 Spine crossing out                0 → 1  about 200 µm, skid to the far slice's `upd_`
 Spine crossing back               6 → 7  about 200 µm, far `ret_` head to result buffer
