@@ -151,7 +151,9 @@ fourth trial the worst hold at FF in sign-off and flat alike (+4.2 ps) is the to
 from ``g_port[0].u_port.head_slot[0]`` into the allocator, which repair had left at its 10
 ps margin before routing. Flat, the worst hold at SS is then inside the slices (+10.1 ps).
 Sign-off also reported its pending rows ``src_top:slack:min_period/func/SS``,
-``hold/func/FF`` and ``hold/shift/FF`` as matching nothing, on both layouts.
+``hold/func/FF`` and ``hold/shift/FF`` as matching nothing, on both layouts. The repair stage
+on the extracted wires (commit 3e82c79), run on the fourth trial once it had been merged,
+found nothing to repair (setup +51.5 ps, hold +4.2 ps) and left its DEF unchanged.
 
 The interfaces were compared by the worst slack through each group of pins, in the top's
 session with the parasitics read before the SDC and flat (ps, setup / hold). The session
