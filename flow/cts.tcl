@@ -110,6 +110,126 @@ proc reach {net x y} {
   return $best
 }
 
+# -----------------------------------------------------------------------------
+# Partition clock pins against the registers
+# -----------------------------------------------------------------------------
+# The tree builder balances a partition by the latest sink of its timing view,
+# which lies after the partition's mean register. Each partition clock pin is
+# hung anew on a buffer of its own, on the tree net and buffer size that bring
+# the pin's arrival plus the partition's own mean insertion closest to the
+# register mean, shifted by the level's offset. Arrivals are taken midway
+# between early and late, as the register mean is.
+proc middle_arrival {name} {
+  set pin [get_pins $name]
+  expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}
+}
+
+proc partition_tap {inst pin buffer ranked target} {
+  global partition_buffer_sizes
+  set input [$buffer findITerm A]
+  set best ""
+  foreach item $ranked {
+    set net [lindex $item 1]
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    $input connect $net
+    foreach size $partition_buffer_sizes {
+      $buffer swapMaster [[ord::get_db] findMaster $size]
+      estimate_parasitics -placement
+      set miss [expr {abs([middle_arrival "[$inst getName]/$pin"] - $target)}]
+      if {$best eq "" || $miss < [lindex $best 0]} {
+        set best [list $miss $net $size]
+      }
+    }
+  }
+  lassign $best miss net size
+  $input disconnect
+  $input connect $net
+  $buffer swapMaster [[ord::get_db] findMaster $size]
+}
+
+if {[info exists partition_masters]} {
+  set root [[$block findBTerm clk] getNet]
+  set instances {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $partition_masters} {
+      lappend instances $inst
+    }
+  }
+  set partitions {}
+  foreach inst $instances {
+    set iterm [$inst findITerm $partition_clock_pin]
+
+    # The pin leaves its net, and buffers left without a load go with it.
+    set net [$iterm getNet]
+    $iterm disconnect
+    while {$net ne "NULL" && $net ne $root && [llength [$net getITerms]] == 1} {
+      set driver [[lindex [$net getITerms] 0] getInst]
+      set upper [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      set net $upper
+    }
+
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set buffer_name "clkpartition_[$inst getName]_$partition_clock_pin"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $partition_buffer_sizes 0]] $buffer_name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block "${buffer_name}_net"]
+    $output setSigType CLOCK
+    [$buffer findITerm Y] connect $output
+    $iterm connect $output
+    global_connect
+    lappend partitions [list $inst $buffer $x $y]
+  }
+
+  # The new buffers load the nets that they tap, which moves the registers too,
+  # so the aim is measured again in each round, on legal places.
+  detailed_placement
+  foreach round {1 2 3} {
+    estimate_parasitics -placement
+    set register_mean [mean_clock_arrival clk $corner]
+    set target [expr {$register_mean + $partition_offset - $partition_insertion}]
+    puts [format "clock tree: register mean %.1f ps, partition pin target %.1f ps" $register_mean $target]
+    foreach entry $partitions {
+      lassign $entry inst buffer x y
+      set bands [dict create]
+      foreach net [tree_nets $root] {
+        set arrival [driver_arrival $net]
+        if {$arrival eq "" || [string match clkpartition_* [$net getName]]} continue
+        if {$arrival <= $target - 5 && $arrival >= $target - 110} {
+          dict lappend bands [expr {int(($target - $arrival) / 20)}] [list [reach $net $x $y] $net]
+        }
+      }
+      set ranked {}
+      dict for {band nets} $bands {
+        lappend ranked {*}[lrange [lsort -integer -index 0 $nets] 0 [expr {$macro_tries - 1}]]
+      }
+      if {[llength $ranked] == 0} {
+        error "no tree net arrives in time for [$inst getName]/$partition_clock_pin"
+      }
+      partition_tap $inst $partition_clock_pin $buffer $ranked $target
+    }
+    detailed_placement
+  }
+  estimate_parasitics -placement
+  set register_mean [mean_clock_arrival clk $corner]
+  foreach entry $partitions {
+    lassign $entry inst buffer
+    set arrival [middle_arrival "[$inst getName]/$partition_clock_pin"]
+    puts [format "clock tree: %s/%s %.1f ps on %s, registers %.1f ps against %.1f ps" [$inst getName] \
+      $partition_clock_pin $arrival [[[$buffer findITerm A] getNet] getName] \
+      [expr {$arrival + $partition_insertion}] [expr {$register_mean + $partition_offset}]]
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Macro clock pins hung on the balanced tree
+# -----------------------------------------------------------------------------
 set register_mean [mean_clock_arrival clk $corner]
 set target        [expr {$register_mean - $macro_lead}]
 lassign $macro_lead_range lead_min lead_max

@@ -40,9 +40,11 @@ file copy -force $final_dir/${level}_ss.spef $final_dir/${level}_ff.spef
 # -----------------------------------------------------------------------------
 # Timing on the extracted wires
 # -----------------------------------------------------------------------------
-read_tree_constraints 0
+# The parasitics come first, because the SDC picks the register of the mean
+# clock arrival that the port budgets count from when it is read.
 foreach view $corners {
   read_spef -corner $view $final_dir/${level}_[string tolower $view].spef
 }
+read_tree_constraints 0
 source flow/report.tcl
 report_stage final
