@@ -192,6 +192,8 @@ module src_top_tb;
   logic [63:0] res_data_raw  [PIPES];
   logic        res_error_raw [PIPES];
   logic        rst_n_seen;
+  bit          core_held;
+  longint      held_periods;
   bit          accepted_now  [PIPES];
 
   bit          in_reset;
@@ -259,7 +261,7 @@ module src_top_tb;
   // Time helpers
   // ---------------------------------------------------------------------------
   function automatic real edge_time(longint number);
-    return 2.0 + real'(number) * period_ns;
+    return 2.0 + real'(number + held_periods) * period_ns;
   endfunction
 
   task automatic wait_until(real at_ns);
@@ -303,6 +305,13 @@ module src_top_tb;
     wait (started);
     forever begin
       wait_until(edge_time(cycle + 1));
+
+      // A held clock skips whole periods, so every later edge keeps its phase
+      if (core_held) begin
+        held_periods++;
+        continue;
+      end
+
       for (int p = 0; p < PIPES; p++) begin
         ready_raw[p]     = req_ready[p];
         res_valid_raw[p] = res_valid[p];
@@ -793,6 +802,7 @@ module src_top_tb;
   // checks stand once in the simulation model.
   initial begin : apb_master
     apb_access_t access;
+    int          stopped;
     wait (started);
     forever begin
       @(pclk_tick);
@@ -807,15 +817,18 @@ module src_top_tb;
       apb_paddr    = access.addr;
       apb_pwdata   = access.wdata;
       -> apb_setup;
+      stopped = core_held;
       @(pclk_tick);
       if (!apb_abort) begin
         apb_penable = 1;
         for (int k = 0; k < APB_TIMEOUT; k++) begin
+          stopped += core_held;
           @(pclk_tick);
           if (apb_abort)
             break;
           if (pready_raw === 1'b1) begin
-            if (k + 1 >= APB_BOUND)
+            // The bound counts only cycles in which the core clock runs
+            if (k + 1 - stopped >= APB_BOUND)
               fail($sformatf("APB %s of 0x%03h took %0d cycles", access.write ? "write" : "read",
                              access.addr, k + 2));
             access.done   = 1;
@@ -2210,6 +2223,45 @@ module src_top_tb;
     join
   endtask
 
+  // The core clock stops the given number of edges after a read has raised
+  // its request, runs the given number of edges while presetn is low and stops
+  // again until the next read is up. The core side may then see the first
+  // request fall and rise again within one access, and it must still answer the
+  // second read from its own register.
+  task automatic apb_cut_held_core(int run_edges, int low_edges, bit [11:0] first, bit [11:0] second);
+    bit [31:0] rdata;
+    bit        slverr;
+    fork
+      apb_access(0, first, 0, rdata, slverr);
+      begin
+        @(apb_setup);
+        wait_pclk(2);
+        wait_cycles(run_edges);
+        core_held = 1;
+        keep_off_edges();
+        presetn   = 0;
+        apb_abort = 1;
+        apb_idle();
+        $display("INFO cycle %0d: APB reset asserted with the core clock stopped", cycle);
+        wait_pclk(2);
+        core_held = 0;
+        wait_cycles(low_edges);
+        core_held = 1;
+        wait_pclk(3);
+        keep_off_edges();
+        presetn   = 1;
+        apb_abort = 0;
+      end
+    join
+    fork
+      apb_access(0, second, 0, rdata, slverr);
+      begin
+        wait_pclk(14);
+        core_held = 0;
+      end
+    join
+  endtask
+
   task automatic run_apb_reset();
     bring_up();
     standard_layout();
@@ -2245,6 +2297,17 @@ module src_top_tb;
         end
       endcase
       wait_cycles(rng.between(10, 60));
+    end
+
+    // Cuts with the core clock stopped, over the steps of the core-side access
+    for (int run_edges = 0; run_edges <= 7; run_edges++) begin
+      for (int low_edges = 1; low_edges <= 3; low_edges++) begin
+        if ((run_edges + low_edges) % 2)
+          apb_cut_held_core(run_edges, low_edges, 12'h024, 12'h04C);
+        else
+          apb_cut_held_core(run_edges, low_edges, 12'h04C, 12'h024);
+        wait_cycles(rng.between(5, 20));
+      end
     end
 
     // With the bus idle, then a descriptor change in traffic
