@@ -1411,6 +1411,61 @@ module src_top_tb;
     for (int slice = 0; slice < SLICES; slice++)
       push(slice, 2, index_of(slice, 7 - slice, 150), OP_READ, 0, cycle + 1);
     settle(200);
+
+    jump_past_held_rows();
+  endtask
+
+  // The time base of each slice jumps to 2^23 - 2^17 ticks past the TATs of
+  // one row in each lane, while failing updates keep those rows in flight, so
+  // the sweep must refresh them through their lanes. TIME_RATE is 0 from just
+  // before the jump, so the age stays exact until the rows are read. The jump
+  // comes after about 26,000 cycles at one tick per cycle, which keeps the
+  // time base under 512 ticks per cycle on average, and a TAT of that age must
+  // read as 0.
+  task automatic jump_past_held_rows();
+    localparam int        ROW  = 1;
+    localparam bit [23:0] JUMP = 24'h7E_0000;
+    bit [23:0] stamp [SLICES];
+    longint    start;
+
+    write_descriptor(6, make_word0(KIND_METER, index_of(0, 0, ROW), index_of(SLICES - 1, 7, ROW)),
+                     TICK_PER_BYTE, BOUND_1000, BOUND_1000);
+    for (int slice = 0; slice < SLICES; slice++)
+      for (int bank = 0; bank < 8; bank++)
+        push(slice, 6, index_of(slice, bank, ROW), OP_READ_CLEAR, 0, cycle + 1);
+    settle(400);
+
+    apb_write(ADDR_RATE, 0);
+    wait_cycles(20);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      stamp[slice] = model.stamp_behind(slice, 0);
+      push_stamp(slice, 6, index_of(slice, 0, ROW), OP_METER, 100, stamp[slice], cycle + 1);
+      expect_last(slice, GREEN);
+      push_stamp(slice, 6, index_of(slice, 4, ROW), OP_METER, 100, stamp[slice], cycle + 1);
+      expect_last(slice, GREEN);
+    end
+    settle(200);
+
+    // COUNT through a meter array fails and leaves the entry alone
+    start = cycle + 4;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int k = 0; k < 80; k++) begin
+        if (k == 10)
+          push_stamp(slice, 6, index_of(slice, 2, ROW), OP_METER, 100, stamp[slice] + 24'd100 + JUMP, start + k);
+        else
+          push(slice, 6, index_of(slice, 4 * (k % 2), ROW), OP_COUNT, 64, start + k);
+      end
+    end
+    settle(600);
+
+    for (int slice = 0; slice < SLICES; slice++) begin
+      push(slice, 6, index_of(slice, 0, ROW), OP_READ, 0, cycle + 1);
+      expect_last(slice, 0);
+      push(slice, 6, index_of(slice, 4, ROW), OP_READ, 0, cycle + 1);
+      expect_last(slice, 0);
+    end
+    settle(200);
+    apb_write(ADDR_RATE, 32'h0000_0100);
   endtask
 
   // ---------------------------------------------------------------------------
