@@ -1451,7 +1451,8 @@ module src_top_tb;
     for (int slice = 0; slice < SLICES; slice++) begin
       for (int k = 0; k < 80; k++) begin
         if (k == 10)
-          push_stamp(slice, 6, index_of(slice, 2, ROW), OP_METER, 100, stamp[slice] + 24'd100 + JUMP, start + k);
+          push_stamp(slice, 6, index_of(slice, 2, ROW), OP_METER, 100, stamp[slice] + 24'd100 + JUMP,
+                     start + k);
         else
           push(slice, 6, index_of(slice, 4 * (k % 2), ROW), OP_COUNT, 64, start + k);
       end
