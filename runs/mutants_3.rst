@@ -115,6 +115,14 @@ held rows are refreshed through their lanes, at a distance of exactly 0x8200_000
 halves. The unchanged RTL passes the run on seeds 4 and 21 to 26, and the mutant fails on
 each of them.
 
+This check reads the rate rule of section 4.6 as an average over the run, which allows one
+jump of 2^23 - 2^17 ticks. Right after such a jump no sweep has run yet, so a READ would
+still show a TAT that section 4.6 says reads as 0, and two jumps in a row could make an old
+TAT look live to a METER. The bench therefore reads the rows only after the sweep. The
+specification does not bound a single jump. Should it be bounded to a small step, the
+sweeps clear such a TAT before it reaches that age, as run 1 found for a steady time base,
+and top 28 would again be out of reach.
+
 4. Remaining survivors
 ----------------------
 
