@@ -90,7 +90,9 @@ sign-off mutant the run ends with three errors of this form.
 
 A copy of the RTL in which ``abandoned`` is never set fails in the same way. The unchanged
 RTL passes the run on seeds 9 and 21 to 35, which move the phase of ``pclk``, and the copy
-fails on each of them with two to five errors.
+fails on each of them with two to five errors. A wider sweep on a copy of the bench, 0 to
+12 edges before the reset and 1 to 6 during it, also passed on the RTL on seeds 9 and 21
+to 30.
 
 Top mutant 28 inverts bit 25 of the distance in the lane's age test (``src_lane.sv``
 line 711), for the committed TAT in slice 3, lane 0. Run 1 showed that this age is never
