@@ -176,7 +176,8 @@ idle         25,955         26,479        5.60e9               5.73e9
 The apb_reset run took 0.8 s alone on the loaded machine before the change, so the changes
 add about 0.5 s to the 35.8 s of run 2, within the 40 s of the bench rules. The sign-off
 figure ``rtl_simulation_s`` read 28.8 s in ``m0`` and 28.0 s in ``m1``, both measured while
-the mutant runs shared the machine. All twelve runs also pass in the four-state simulator
+the mutant runs shared the machine, and 30.7 s in a bench run alone on commit 0a77670
+(folder ``m2``), whose bench differs from 95fd2f1 by one wrapped line. All twelve runs also pass in the four-state simulator
 on commit 95fd2f1.
 
 Coverage of the top rose as listed below.
