@@ -192,6 +192,8 @@ module src_top_tb;
   logic [63:0] res_data_raw  [PIPES];
   logic        res_error_raw [PIPES];
   logic        rst_n_seen;
+  bit          core_held;
+  longint      held_periods;
   bit          accepted_now  [PIPES];
 
   bit          in_reset;
@@ -259,7 +261,7 @@ module src_top_tb;
   // Time helpers
   // ---------------------------------------------------------------------------
   function automatic real edge_time(longint number);
-    return 2.0 + real'(number) * period_ns;
+    return 2.0 + real'(number + held_periods) * period_ns;
   endfunction
 
   task automatic wait_until(real at_ns);
@@ -303,6 +305,13 @@ module src_top_tb;
     wait (started);
     forever begin
       wait_until(edge_time(cycle + 1));
+
+      // A held clock skips whole periods, so every later edge keeps its phase
+      if (core_held) begin
+        held_periods++;
+        continue;
+      end
+
       for (int p = 0; p < PIPES; p++) begin
         ready_raw[p]     = req_ready[p];
         res_valid_raw[p] = res_valid[p];
@@ -793,6 +802,7 @@ module src_top_tb;
   // checks stand once in the simulation model.
   initial begin : apb_master
     apb_access_t access;
+    int          stopped;
     wait (started);
     forever begin
       @(pclk_tick);
@@ -807,15 +817,18 @@ module src_top_tb;
       apb_paddr    = access.addr;
       apb_pwdata   = access.wdata;
       -> apb_setup;
+      stopped = core_held;
       @(pclk_tick);
       if (!apb_abort) begin
         apb_penable = 1;
         for (int k = 0; k < APB_TIMEOUT; k++) begin
+          stopped += core_held;
           @(pclk_tick);
           if (apb_abort)
             break;
           if (pready_raw === 1'b1) begin
-            if (k + 1 >= APB_BOUND)
+            // The bound counts only cycles in which the core clock runs
+            if (k + 1 - stopped >= APB_BOUND)
               fail($sformatf("APB %s of 0x%03h took %0d cycles", access.write ? "write" : "read",
                              access.addr, k + 2));
             access.done   = 1;
@@ -1398,6 +1411,62 @@ module src_top_tb;
     for (int slice = 0; slice < SLICES; slice++)
       push(slice, 2, index_of(slice, 7 - slice, 150), OP_READ, 0, cycle + 1);
     settle(200);
+
+    jump_past_held_rows();
+  endtask
+
+  // The time base of each slice jumps to 2^23 - 2^17 ticks past the TATs of
+  // one row in each lane, while failing updates keep those rows in flight, so
+  // the sweep must refresh them through their lanes. TIME_RATE is 0 from just
+  // before the jump, so the age stays exact until the rows are read. The jump
+  // comes after about 26,000 cycles at one tick per cycle, which keeps the
+  // time base under 512 ticks per cycle on average, and a TAT of that age must
+  // read as 0.
+  task automatic jump_past_held_rows();
+    localparam int        ROW  = 1;
+    localparam bit [23:0] JUMP = 24'h7E_0000;
+    bit [23:0] stamp [SLICES];
+    longint    start;
+
+    write_descriptor(6, make_word0(KIND_METER, index_of(0, 0, ROW), index_of(SLICES - 1, 7, ROW)),
+                     TICK_PER_BYTE, BOUND_1000, BOUND_1000);
+    for (int slice = 0; slice < SLICES; slice++)
+      for (int bank = 0; bank < 8; bank++)
+        push(slice, 6, index_of(slice, bank, ROW), OP_READ_CLEAR, 0, cycle + 1);
+    settle(400);
+
+    apb_write(ADDR_RATE, 0);
+    wait_cycles(20);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      stamp[slice] = model.stamp_behind(slice, 0);
+      push_stamp(slice, 6, index_of(slice, 0, ROW), OP_METER, 100, stamp[slice], cycle + 1);
+      expect_last(slice, GREEN);
+      push_stamp(slice, 6, index_of(slice, 4, ROW), OP_METER, 100, stamp[slice], cycle + 1);
+      expect_last(slice, GREEN);
+    end
+    settle(200);
+
+    // COUNT through a meter array fails and leaves the entry alone
+    start = cycle + 4;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int k = 0; k < 80; k++) begin
+        if (k == 10)
+          push_stamp(slice, 6, index_of(slice, 2, ROW), OP_METER, 100, stamp[slice] + 24'd100 + JUMP,
+                     start + k);
+        else
+          push(slice, 6, index_of(slice, 4 * (k % 2), ROW), OP_COUNT, 64, start + k);
+      end
+    end
+    settle(600);
+
+    for (int slice = 0; slice < SLICES; slice++) begin
+      push(slice, 6, index_of(slice, 0, ROW), OP_READ, 0, cycle + 1);
+      expect_last(slice, 0);
+      push(slice, 6, index_of(slice, 4, ROW), OP_READ, 0, cycle + 1);
+      expect_last(slice, 0);
+    end
+    settle(200);
+    apb_write(ADDR_RATE, 32'h0000_0100);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2210,6 +2279,45 @@ module src_top_tb;
     join
   endtask
 
+  // The core clock stops the given number of edges after a read has raised
+  // its request, runs the given number of edges while presetn is low and stops
+  // again until the next read is up. The core side may then see the first
+  // request fall and rise again within one access, and it must still answer the
+  // second read from its own register.
+  task automatic apb_cut_held_core(int run_edges, int low_edges, bit [11:0] first, bit [11:0] second);
+    bit [31:0] rdata;
+    bit        slverr;
+    fork
+      apb_access(0, first, 0, rdata, slverr);
+      begin
+        @(apb_setup);
+        wait_pclk(2);
+        wait_cycles(run_edges);
+        core_held = 1;
+        keep_off_edges();
+        presetn   = 0;
+        apb_abort = 1;
+        apb_idle();
+        $display("INFO cycle %0d: APB reset asserted with the core clock stopped", cycle);
+        wait_pclk(2);
+        core_held = 0;
+        wait_cycles(low_edges);
+        core_held = 1;
+        wait_pclk(3);
+        keep_off_edges();
+        presetn   = 1;
+        apb_abort = 0;
+      end
+    join
+    fork
+      apb_access(0, second, 0, rdata, slverr);
+      begin
+        wait_pclk(14);
+        core_held = 0;
+      end
+    join
+  endtask
+
   task automatic run_apb_reset();
     bring_up();
     standard_layout();
@@ -2245,6 +2353,17 @@ module src_top_tb;
         end
       endcase
       wait_cycles(rng.between(10, 60));
+    end
+
+    // Cuts with the core clock stopped, over the steps of the core-side access
+    for (int run_edges = 0; run_edges <= 7; run_edges++) begin
+      for (int low_edges = 1; low_edges <= 3; low_edges++) begin
+        if ((run_edges + low_edges) % 2)
+          apb_cut_held_core(run_edges, low_edges, 12'h024, 12'h04C);
+        else
+          apb_cut_held_core(run_edges, low_edges, 12'h04C, 12'h024);
+        wait_cycles(rng.between(5, 20));
+      end
     end
 
     // With the bus idle, then a descriptor change in traffic
