@@ -209,6 +209,8 @@ def main():
     parser.add_argument("--tech", required=True, help="KLayout technology file of the platform")
     parser.add_argument("--cell-lef", action="append", default=[], help="LEF of the cells that the DEF places")
     parser.add_argument("--top-layer", required=True, help="highest layer whose routing the abstract must cover")
+    parser.add_argument("--gds-block", action="append", default=[],
+                        help="NAME:COUNT, a block whose layout the GDS must hold and place COUNT times")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
@@ -281,6 +283,17 @@ def main():
             unlabelled += 1
             faults.append(f"pin {name}: no label in the GDS")
     lines.append(f"GDS pins: {unlabelled} without a label")
+
+    # Blocks drawn into the GDS
+    for item in args.gds_block:
+        name, _, count = item.partition(":")
+        block = gds.cell(name)
+        placed = sum(instance.size() for instance in top.each_inst() if instance.cell.name == name) if block else 0
+        drawn = block is not None and not block.is_empty() and block.child_cells() > 0
+        lines.append(f"GDS block {name}: placed {placed} times, {'drawn' if drawn else 'not drawn'}")
+        if not drawn or placed != int(count):
+            faults.append(f"the GDS places {name} {placed} times ({count} expected)"
+                          f"{'' if drawn else ' and holds no layout of it'}")
 
     # Routing under the obstructions and pins, layer by layer
     layout = read_def_layout(args.def_file, args.tech, args.cell_lef)
