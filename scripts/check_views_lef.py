@@ -5,6 +5,7 @@
 # =============================================================================
 
 import argparse
+import os
 import re
 import sys
 
@@ -140,7 +141,12 @@ def read_def_layout(path, tech, lefs):
     technology.load(tech)
     options = technology.load_layout_options
     config = options.lefdef_config
-    config.lef_files = lefs
+    # The reader takes a relative LEF path from the DEF's folder, and a macro
+    # that it cannot find becomes an empty box with a warning only.
+    for lef in lefs:
+        if not os.path.isfile(lef):
+            fail(f"cannot read {lef}")
+    config.lef_files = [os.path.abspath(lef) for lef in lefs]
     config.read_lef_with_def = False
     # Every cell as its LEF, obstructions included, on layers named by the
     # LEF's own layer and purpose (M4.PIN, M4.OBS).
@@ -163,10 +169,13 @@ def read_gds(path):
     return layout
 
 
-def flat_region(layout, cell, indexes):
+def flat_region(layout, cell, indexes, skip=()):
     region = pya.Region()
     for index in indexes:
-        region.insert(pya.Region(cell.begin_shapes_rec(index)))
+        shapes = cell.begin_shapes_rec(index)
+        for name in skip:
+            shapes.unselect_cells(name)
+        region.insert(pya.Region(shapes))
     region.merge()
     return region
 
@@ -295,12 +304,20 @@ def main():
             faults.append(f"the GDS places {name} {placed} times ({count} expected)"
                           f"{'' if drawn else ' and holds no layout of it'}")
 
-    # Routing under the obstructions and pins, layer by layer
+    # Routing under the obstructions and pins, layer by layer. The metal inside
+    # a block of --gds-block is judged by the block's own check, and its abstract
+    # stands in the DEF here, so the GDS is read without it.
+    blocks = [item.partition(":")[0] for item in args.gds_block]
     layout = read_def_layout(args.def_file, args.tech, args.cell_lef)
     design = layout.cell(args.level)
     if design is None:
         fail(f"{args.def_file} has no design {args.level}")
-    lines += ["", f"{'Layer':<6} {'OBS rects':>9} {'DEF um2':>12} {'GDS um2':>12} {'uncovered':>10}"]
+    empty = sorted(cell.name for cell in layout.each_cell()
+                   if cell.cell_index() != design.cell_index() and cell.is_empty())
+    if empty:
+        fail(f"no LEF geometry for {len(empty)} cells of the DEF, such as {empty[0]}")
+    lines += ["", f"{'Layer':<6} {'OBS rects':>9} {'DEF um2':>12} {'GDS um2':>12} {'uncovered':>10}"
+              + (f"   (GDS without {' '.join(blocks)})" if blocks else "")]
     for layer in layers:
         cover = box_region(obstructions.get(layer, []) +
                            [box for shapes in lef_pins.values() for pin_layer, box in shapes if pin_layer == layer],
@@ -309,7 +326,7 @@ def main():
                                [box for shapes in lef_pins.values() for pin_layer, box in shapes if pin_layer == layer],
                                dbu)
         used_def = flat_region(layout, design, named_layers(layout, layer))
-        used_gds = flat_region(gds, top, numbered_layers(gds, layer))
+        used_gds = flat_region(gds, top, numbered_layers(gds, layer), blocks)
         sliver_def = round(SLIVER_UM / layout.dbu / 2)
         sliver_gds = round(SLIVER_UM / dbu / 2)
         open_def = (used_def - cover).sized(-sliver_def).sized(sliver_def)

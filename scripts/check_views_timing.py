@@ -60,7 +60,7 @@ def exception_ports(mode):
         fail(f"cannot read {path}: {error.strerror}")
     ports = set()
     for statement in re.findall(r"^\s*set_(?:max_delay|min_delay|false_path|multicycle_path)\b.*$", text, re.M):
-        for names in re.findall(r"-from \[get_ports \{([^}]*)\}\]", statement):
+        for names in re.findall(r"-from \[get_ports \{?([^}\]]*)\}?\]", statement):
             ports.update(names.split())
     return ports
 

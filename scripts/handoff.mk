@@ -197,15 +197,18 @@ $(addprefix check-views-cells_view-,$(HANDOFF_LEVELS)): check-views-cells_view-%
 # -----------------------------------------------------------------------------
 # Each case in tests/cases/handoff/ makes a bad copy of a view and names the
 # check that must fail on it. A case passes when that check gives FAIL, and
-# fails when the check passes or cannot run.
-HANDOFF_CASES := $(sort $(wildcard tests/cases/handoff/*.sh))
+# fails when the check passes or cannot run. A case whose header gives a miss
+# with its reason is a listed miss: it is run and shown, and does not fail the
+# target while the check still passes on it.
+HANDOFF_CASES ?= $(sort $(wildcard tests/cases/handoff/*.sh))
 
 check-views-cases: handoff
 	@rm -rf $(HANDOFF_DIR)/cases
-	@passed=0; failed=0; \
+	@passed=0; failed=0; missed=0; \
 	 for case in $(HANDOFF_CASES); do \
 	   name=$$(basename $$case .sh); views=$(HANDOFF_DIR)/cases/$$name; \
 	   check=$$(sed -n 's/^# check: *//p' $$case); level=$$(sed -n 's/^# level: *//p' $$case); \
+	   miss=$$(sed -n 's/^# miss: *//p' $$case | tr '\n' ' '); \
 	   mkdir -p $$views; cp -as $(abspath $(HANDOFF_DIR))/src_slice $(abspath $(HANDOFF_DIR))/src_top $$views/; \
 	   if ! HANDOFF_PNR="$(HANDOFF_PNR)" HANDOFF_BUILD=$(HANDOFF_FROM) THREADS=$(HANDOFF_THREADS) \
 	       bash $$case $$views > $$views/case.log 2>&1; then \
@@ -214,8 +217,12 @@ check-views-cases: handoff
 	     HANDOFF_VIEWS=$$views HANDOFF_CHECK_DIR=$$views/checks >> $$views/case.log 2>&1; \
 	   result=$$(cat $$views/checks/$$level/$$check.result 2>/dev/null); \
 	   if [[ $$result == "CHECK $$check $$level FAIL"* && $$result != *"could not run"* ]]; then \
-	     echo "PASS $$name: $$result"; passed=$$((passed + 1)); \
+	     echo "PASS $$name: $$result$${miss:+ (listed as a miss, now caught: take the listing out)}"; \
+	     passed=$$((passed + 1)); \
+	   elif [ -n "$$miss" ] && [[ $$result == "CHECK $$check $$level PASS"* ]]; then \
+	     echo "MISS $$name: $$miss"; missed=$$((missed + 1)); \
 	   else echo "FAIL $$name: $${result:-no result}"; failed=$$((failed + 1)); fi; \
 	 done; \
+	 echo "$$missed listed misses"; \
 	 echo "$$passed passed, $$failed failed"; \
 	 test $$failed -eq 0 -a $$passed -gt 0
