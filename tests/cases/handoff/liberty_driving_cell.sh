@@ -1,0 +1,23 @@
+#!/bin/bash
+# =============================================================================
+# liberty_driving_cell.sh
+# Slice views written from the SDC with its port drivers
+# =============================================================================
+# check: liberty
+# level: src_slice
+# miss: the router's model writer leaves the port drivers out by itself, so these views came out
+# miss: the same as those of the flow and the check has nothing to catch
+set -euo pipefail
+views=$1/src_slice
+build=$HANDOFF_BUILD
+
+# Each arc then counts the clock port's driver
+for mode in func shift; do
+  for corner in SS FF; do
+    view=$(echo $corner | tr A-Z a-z)
+    rm -f "$views/src_slice_${mode}_$view.lib"
+    LEVEL=src_slice PNR_DIR=$build/src_slice/pnr FINAL_DIR=$build/src_slice/final HANDOFF_DIR=$views \
+      MODE=$mode CORNER=$corner VIEW_SDC=constraints/src_slice.$mode.sdc \
+      VIEW_LIB=$views/src_slice_${mode}_$view.lib $HANDOFF_PNR flow/handoff/timing.tcl
+  done
+done
