@@ -136,7 +136,8 @@ the top balances the slice clock pins by the slice's internal latency.
 The table gives the latest arrival of the rising edge at the register clock pins, counted from
 the level's clock port, and the mean of early and late arrival from which the port budgets
 count (run `handoff_1`, `func` mode, from the files `LEVEL_clocks_func_CORNER.txt`). The
-spread is the latest arrival less the earliest.
+spread is the latest arrival less the earliest. The figures are taken with the clock port
+undriven, as the views are written.
 
 =========  ======  =========  ========  =========  ========  ================
 Level      Clock   Corner     Earliest  Latest     Spread    Budget reference
@@ -153,9 +154,16 @@ src_top    pclk    FF         89.8 ps   97.1 ps    7.3 ps    88.6 ps
 
 At the top the four slice clock pins are reached at 78.4 to 79.7 ps at SS and 54.8 to 56.3 ps at
 FF. With the slice's own reference added, the slice registers stand 13.8 ps ahead of the top's
-reference at SS and 4.4 ps behind it at FF. The top's figures count its own registers only. The
-slice's SRAM clock pins lead its registers by design (the implementation plan, section 7), and
-the flow reports their lead at every stage.
+reference at SS and 4.4 ps behind it at FF. The top's figures count its own registers only.
+
+The SDC drives `clk` with a `BUFx4_ASAP7_75t_R` like every other input. The clock port carries
+2.6 fF in the slice and 21.4 fF at the top, so that driver moves the budget reference later by
+10.3 ps in the slice and 39.8 ps at the top at SS. The flow's final report, which keeps the
+driver, gives 362.0 ps and 484.3 ps. The clock source of the chip sets the real figure.
+
+The slice's SRAM clock pins lead its registers by design (the implementation plan, section 7).
+The flow's final report of these layouts gives leads of 47.0 to 71.2 ps over the register mean
+in the slice, and 46.0 to 78.4 ps at the result buffers of the top, at SS.
 
 5. Resets
 =========
