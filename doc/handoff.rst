@@ -332,7 +332,7 @@ src_top    FF      hold    +2.8 ps                         -0.4 ps
 =========  ======  ======  ==============================  ===============================
 
 Outside the `ret_pop` loop the worst difference is +4.5 ps, and the worst overall is -30.6 ps
-at `u_slice0/ret_pop[2]`. The `shift` mode gave the same differences.
+at `u_slice0/ret_pop[2]`. The `shift` mode gave no larger differences.
 
 `rst_n` and `presetn` are not compared at the top. The view leaves out the path exceptions of
 the SDC, so their arcs are plain setup checks, where flat timing bounds them by the maximum
