@@ -15,6 +15,7 @@ THREADS ?= 8
 include tools/tools.mk
 include model/model.mk
 include scripts/checks.mk
+include scripts/handoff.mk
 
 .DEFAULT_GOAL := place
 
