@@ -11,7 +11,9 @@ set spine_rows      148         ;# 39.96 um of rows between the slices
 set core_margin     1.08        ;# die edge to core, four rows
 set macro_halo      1.08        ;# row keep-out around slices and buffers
 set row_min_width   14.0        ;# shorter row pieces get no tap
-set port_band_w     17.28       ;# rows between a pin edge and a result buffer
+set port_band_w     17.28       ;# rows between a pin edge and the outer result buffer
+set buffer_gap      4.32        ;# between the two buffers of a spine end
+set ordering_w      30.0        ;# region of the sequencer at the spine middle
 set site_name       asap7sc7p5t
 
 set block    [ord::get_db_block]
@@ -77,30 +79,38 @@ foreach {name orient x y} [list \
 # -----------------------------------------------------------------------------
 # Result buffers
 # -----------------------------------------------------------------------------
-# Pipelines 0 and 1 at the west end of the spine, 2 and 3 at the east end,
-# each buffer with its pin edge towards a band of rows that holds the
-# pipeline's skid and port registers.
-set buffer_h  [expr {[[[ord::get_db] findMaster fakeregfile_64x64] getHeight] / double($dbu)}]
+# Both buffers of a spine end stand side by side just inside the port band, so
+# that the skids and port registers of both pipelines lie between them and the
+# pins. Pipelines 0 and 1 sit at the west end, 2 and 3 at the east end, the
+# outer pipeline of each pair nearest its pins. The inner buffer keeps a gap
+# wider than the two halos, where its pins are reached on M4 and M5.
+set buffer_master [[ord::get_db] findMaster fakeregfile_64x64]
+set buffer_w  [expr {[$buffer_master getWidth]  / double($dbu)}]
+set buffer_h  [expr {[$buffer_master getHeight] / double($dbu)}]
 set buffer_y  [expr {$m5_pitch * round(($spine_y0 + ($spine_h - $buffer_h) / 2) / $m5_pitch)}]
-set buffers   0
+
+# Each buffer's pin edge is put on an M5 track, a multiple of 48 nm plus 12 nm,
+# so that every pin has a track over it.
+proc on_track {x} {
+  expr {0.048 * round(($x - 0.012) / 0.048) + 0.012}
+}
+set west_x0   [expr {[on_track [expr {$core_margin + $port_band_w + 0.012}]] - 0.012}]
+set west_x1   [expr {[on_track [expr {$west_x0 + $buffer_w + $buffer_gap + 0.012}]] - 0.012}]
+set east_x0   [expr {[on_track [expr {$die_w - $core_margin - $port_band_w - 0.012}]] + 0.012 - $buffer_w}]
+set east_x1   [expr {[on_track [expr {$east_x0 - $buffer_gap - 0.012}]] + 0.012 - $buffer_w}]
+set buffer_x  [dict create 0 $west_x0 1 $west_x1 2 $east_x1 3 $east_x0]
+
+set buffers 0
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getName] ne "fakeregfile_64x64"} {
+  if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} {
     continue
   }
   if {![regexp {(\d+)\D*$} [$inst getName] -> pipe] || $pipe > 3} {
     error "no pipeline number in result buffer [$inst getName]"
   }
-  set buffer_w [expr {[$master getWidth] / double($dbu)}]
-  set step     [expr {$port_band_w + $buffer_w}]
-  if {$pipe < 2} {
-    set x      [expr {$core_margin + $port_band_w + $pipe * $step}]
-    set orient R0
-  } else {
-    set x      [expr {$die_w - $core_margin - (4 - $pipe) * $step}]
-    set orient MY
-  }
-  place_macro -macro_name [$inst getName] -location [list $x $buffer_y] -orientation $orient -exact
+  set orient [expr {$pipe < 2 ? "R0" : "MY"}]
+  place_macro -macro_name [$inst getName] -location [list [dict get $buffer_x $pipe] $buffer_y] \
+    -orientation $orient -exact
   $inst setPlacementStatus FIRM
   incr buffers
 }
@@ -129,34 +139,29 @@ set_io_pin_constraint -pin_names $south_ports -region bottom:$channel_x0-$channe
 place_pins -hor_layers {M4 M6} -ver_layers {M3 M5} -exclude top:*
 
 # -----------------------------------------------------------------------------
-# Port regions
+# Ordering logic
 # -----------------------------------------------------------------------------
-# The registers of each pipeline's request port, skid and result port are held
-# to the end of the spine where its pins are, around its result buffer, when
-# PORT_REGIONS=1. On the frozen RTL global route overflows along the inner
-# edge of each region, where the port registers pack against it from inside
-# and the spine logic from outside, so the regions are left out by default.
-set port_regions [expr {[info exists ::env(PORT_REGIONS)] ? $::env(PORT_REGIONS) : 0}]
-set region_w     [expr {2 * $step + $port_band_w}]
-set regions      [list \
-  west {0 1} $core_margin [expr {$core_margin + $region_w}] \
-  east {2 3} [expr {$die_w - $core_margin - $region_w}] [expr {$die_w - $core_margin}]]
-if {!$port_regions} {
-  set regions {}
-}
-foreach {side pipes x0 x1} $regions {
-  set region [odb::dbRegion_create $block ports_$side]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region \
-    [expr {round($x0 * $dbu)}] [expr {round($spine_y0 * $dbu)}] \
-    [expr {round($x1 * $dbu)}] [expr {round($spine_y1 * $dbu)}]
-  set members 0
-  foreach inst [$block getInsts] {
-    if {[regexp {^g_(port|result)\\?\[(\d)\\?\]} [$inst getName] -> unit pipe]
-        && $pipe in $pipes && ![[$inst getMaster] isBlock]} {
-      $region addInst $inst
-      incr members
-    }
+# The sequencer's age marks compare the skids of all four pipelines, and each
+# port's skid state, head selects and slot clock gates hang on them. Its wire
+# length is the same anywhere between the two spine ends, so the placer left
+# it at one end and the control registers of the far end's ports followed it
+# across the spine. A region at the middle of the spine holds the sequencer's
+# registers there.
+set ordering_x0 [expr {($die_w - $ordering_w) / 2}]
+set ordering_x1 [expr {($die_w + $ordering_w) / 2}]
+set region [odb::dbRegion_create $block ordering]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region \
+  [expr {round($ordering_x0 * $dbu)}] [expr {round($spine_y0 * $dbu)}] \
+  [expr {round($ordering_x1 * $dbu)}] [expr {round($spine_y1 * $dbu)}]
+set members 0
+foreach inst [$block getInsts] {
+  if {[string match u_sequencer.* [$inst getName]]} {
+    $region addInst $inst
+    incr members
   }
-  puts "port region $side: $members cells"
 }
+if {$members == 0} {
+  error "no sequencer cells found for the ordering region"
+}
+puts "ordering region: $members cells"
