@@ -226,8 +226,10 @@ that of run ``route_src_top_2``. Its worst paths are scan paths between the skid
 one port, whose gated clocks differ by about 40 ps. It varied from +3.6 to +9.3 ps over
 the intermediate layouts without a change in the clock tree's settings.
 
-Sign-off was run for ``routing``, ``ir`` and ``slack`` only. The drc, lvs, power and
-remaining checks were not run on this layout. The buffer grid has twice the M4 to M5 vias
+Sign-off was run on this layout for ``routing``, ``ir``, ``slack``, ``grid``, ``macros``
+and ``placement``, and the early check (``--early``) on its placement, and every one of
+these passed but the markers of section 4. The drc, lvs, power and remaining checks were
+not run. The buffer grid has twice the M4 to M5 vias
 of the one before, at the buffers where the merged GDS already lacks M4 shapes (run
 ``signoff_2``), and that check was not run. Rows of ``signoff/pending`` that no longer
 fail (the floorplan misses of ports 0 and 1, the top's drop on VDD and VSS and the
