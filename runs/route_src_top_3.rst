@@ -227,8 +227,9 @@ one port, whose gated clocks differ by about 40 ps. It varied from +3.6 to +9.3 
 the intermediate layouts without a change in the clock tree's settings.
 
 Sign-off was run on this layout for ``routing``, ``ir``, ``slack``, ``grid``, ``macros``
-and ``placement``, and the early check (``--early``) on its placement, and every one of
-these passed but the markers of section 4. The drc, lvs, power and remaining checks were
+and ``placement``, and the early check (``--early``) on its placement. Every item passed
+but the markers of section 4 and the rows of ``signoff/pending`` that no longer fail,
+which sign-off reports as failures until they are removed. The drc, lvs, power and remaining checks were
 not run. The buffer grid has twice the M4 to M5 vias
 of the one before, at the buffers where the merged GDS already lacks M4 shapes (run
 ``signoff_2``), and that check was not run. Rows of ``signoff/pending`` that no longer
