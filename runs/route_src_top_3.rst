@@ -226,13 +226,12 @@ that of run ``route_src_top_2``. Its worst paths are scan paths between the skid
 one port, whose gated clocks differ by about 40 ps. It varied from +3.6 to +9.3 ps over
 the intermediate layouts without a change in the clock tree's settings.
 
-Sign-off was run on this layout for ``routing``, ``ir``, ``slack``, ``grid``, ``macros``
-and ``placement``, and the early check (``--early``) on its placement. Every item passed
-but the markers of section 4 and the rows of ``signoff/pending`` that no longer fail,
-which sign-off reports as failures until they are removed. The drc, lvs, power and remaining checks were
-not run. The buffer grid has twice the M4 to M5 vias
-of the one before, at the buffers where the merged GDS already lacks M4 shapes (run
-``signoff_2``), and that check was not run. Rows of ``signoff/pending`` that no longer
-fail (the floorplan misses of ports 0 and 1, the top's drop on VDD and VSS and the
-slack rows of the top) were not changed here. The place of the M8 pairs follows from the
-spine's height, which is fixed with the outline.
+Sign-off was run on this layout for ``routing``, ``ir``, ``slack``, ``grid``, ``macros`` and
+``placement``, and the early check (``--early``) on its placement. Every item passed but the
+markers of section 4 and the rows of ``signoff/pending`` that no longer fail, which sign-off
+reports as failures until they are removed. The drc, lvs, power and remaining checks were
+not run. The buffer grid has twice the M4 to M5 vias of the one before, at the buffers where
+the merged GDS already lacks M4 shapes (run ``signoff_2``), and that check was not run. Rows
+of ``signoff/pending`` that no longer fail (the floorplan misses of ports 0 and 1, the top's
+drop on VDD and VSS and the slack rows of the top) were not changed here. The place of the
+M8 pairs follows from the spine's height, which is fixed with the outline.
