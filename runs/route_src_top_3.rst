@@ -226,12 +226,16 @@ that of run ``route_src_top_2``. Its worst paths are scan paths between the skid
 one port, whose gated clocks differ by about 40 ps. It varied from +3.6 to +9.3 ps over
 the intermediate layouts without a change in the clock tree's settings.
 
-Sign-off was run on this layout for ``routing``, ``ir``, ``slack``, ``grid``, ``macros`` and
-``placement``, and the early check (``--early``) on its placement. Every item passed but the
-markers of section 4 and the rows of ``signoff/pending`` that no longer fail, which sign-off
-reports as failures until they are removed. The drc, lvs, power and remaining checks were
-not run. The buffer grid has twice the M4 to M5 vias of the one before, at the buffers where
-the merged GDS already lacks M4 shapes (run ``signoff_2``), and that check was not run. Rows
-of ``signoff/pending`` that no longer fail (the floorplan misses of ports 0 and 1, the top's
-drop on VDD and VSS and the slack rows of the top) were not changed here. The place of the
-M8 pairs follows from the spine's height, which is fixed with the outline.
+Sign-off was run on this layout for ``routing``, ``ir``, ``slack``, ``grid``, ``macros``,
+``placement`` and ``lvs``, and the early check (``--early``) on its placement. Every item
+passed but the markers of section 4, the rows of ``signoff/pending`` that no longer fail,
+which sign-off reports as failures until they are removed, and ``lvs`` ``gds/wires``: 4,144
+shapes of the database are missing from the merged GDS, against 2,368 in run ``signoff_2``.
+They are the M4 parts of the M4 to M5 vias on the buffers' supply pins
+(``VIA45_1_2_58_58``), which the buffer grid now has twice as often, and they are an open
+point of the GDS merge, not of the grid. A trial grid with the buffer's M5 back at 2.4 µm
+would halve them, at 1.25 % against 1.13 % on VDD in the flow's analysis. The drc, power and
+remaining checks were not run. Rows of ``signoff/pending`` that no longer fail (the
+floorplan misses of ports 0 and 1, the top's drop on VDD and VSS and the slack rows of the
+top) were not changed here. The place of the M8 pairs follows from the spine's height, which
+is fixed with the outline.
