@@ -231,11 +231,11 @@ Sign-off was run on this layout for ``routing``, ``ir``, ``slack``, ``grid``, ``
 passed but the markers of section 4, the rows of ``signoff/pending`` that no longer fail,
 which sign-off reports as failures until they are removed, and ``lvs`` ``gds/wires``: 4,144
 shapes of the database are missing from the merged GDS, against 2,368 in run ``signoff_2``.
-They are the M4 parts of the M4 to M5 vias on the buffers' supply pins
-(``VIA45_1_2_58_58``), which the buffer grid now has twice as often, and they are an open
-point of the GDS merge, not of the grid. A trial grid with the buffer's M5 back at 2.4 µm
-would halve them, at 1.25 % against 1.13 % on VDD in the flow's analysis. The drc, power and
-remaining checks were not run. Rows of ``signoff/pending`` that no longer fail (the
-floorplan misses of ports 0 and 1, the top's drop on VDD and VSS and the slack rows of the
-top) were not changed here. The place of the M8 pairs follows from the spine's height, which
-is fixed with the outline.
+They are the M4 parts of the M4 to M5 vias on the buffers' supply pins, four items for each
+of the 1,036 vias ``VIA45_1_2_58_58`` (592 before), which the denser buffer grid adds, and
+they are an open point of the GDS merge, not of the grid. A trial grid with the buffer's M5
+back at 2.4 µm would halve them, at 1.25 % against 1.13 % on VDD in the flow's analysis. The
+drc, power and remaining checks were not run. Rows of ``signoff/pending`` that no longer
+fail (the floorplan misses of ports 0 and 1, the top's drop on VDD and VSS and the slack
+rows of the top) were not changed here. The place of the M8 pairs follows from the spine's
+height, which is fixed with the outline.
