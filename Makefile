@@ -167,7 +167,7 @@ $(ABSTRACT_DIR)/src_slice.sdc: $(SLICE_SDC)
 	@mkdir -p $(@D)
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@
 
-$(ABSTRACT_DIR)/src_slice.lef: flow/abstract.tcl $(SLICE_FINAL)
+$(ABSTRACT_DIR)/src_slice.lef: flow/abstract.tcl flow/trim_abstract.py $(SLICE_FINAL)
 	@mkdir -p $(@D)
 	LEVEL=src_slice PNR_DIR=$(BUILD)/src_slice/pnr FINAL_DIR=$(BUILD)/src_slice/final \
 	  $(PNR) $< 2>&1 | tee $(ABSTRACT_DIR)/lef.log
