@@ -150,27 +150,115 @@ proc distance {a b} {
 # -----------------------------------------------------------------------------
 # Chain order
 # -----------------------------------------------------------------------------
-# Flops are ordered along a serpentine of horizontal bands and the order is
-# cut into equal runs, one chain each.
+# A shift link between flops behind different clock gates crosses two tree
+# branches, and its skew at FF takes a hold buffer on most such links. The
+# order therefore keeps each gate's flops together: the gates are visited
+# along a serpentine of horizontal bands by the centre of their flops, and
+# each gate's flops are chained nearest first from where the last gate
+# ended. The order is then cut into equal runs, one chain each.
+proc clock_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    if {[string match ICG* [[$driver getMaster] getName]] || [llength $inputs] != 1} {
+      return [$driver getName]
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return ""
+}
+
+proc nearest_first {flops from} {
+  set ordered {}
+  set here $from
+  while {[llength $flops] > 0} {
+    set best 0
+    set best_distance ""
+    set index 0
+    foreach inst $flops {
+      set gap [distance $here [centre $inst]]
+      if {$best_distance eq "" || $gap < $best_distance} {
+        set best $index
+        set best_distance $gap
+      }
+      incr index
+    }
+    set inst [lindex $flops $best]
+    lappend ordered $inst
+    set here [centre $inst]
+    set flops [lreplace $flops $best $best]
+  }
+  return $ordered
+}
+
 set band [expr {round($scan_band * $dbu)}]
 set report [open $run_dir/reports/scan_chains.txt w]
-puts $report [format "%-6s %-6s %7s  %-40s %-40s" chain clock length first last]
+puts $report [format "%-6s %-6s %7s %6s  %-40s %-40s" chain clock length gates first last]
 
 dict for {clock chain_ports} $scan_chains {
   if {![dict exists $flops_of $clock]} {
     error "no scan flip-flops on clock $clock"
   }
-  set keyed {}
+
+  # flops by clock gate
+  set group_of [dict create]
   foreach inst [dict get $flops_of $clock] {
-    lassign [centre $inst] x y
+    set gate [clock_gate $inst]
+    if {$gate eq ""} {
+      error "scan flip-flop [$inst getName] has no clock gate or port above it"
+    }
+    dict lappend group_of $gate $inst
+  }
+
+  # gates along the serpentine
+  set keyed {}
+  dict for {gate members} $group_of {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $members {
+      lassign [centre $inst] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $members]}]
+    set y [expr {$sum_y / [llength $members]}]
     set row [expr {$y / $band}]
-    set key [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list $row $key $inst]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $gate]
   }
   # lsort is stable, so the second sort keeps each band in x order
-  set keyed   [lsort -integer -index 1 $keyed]
-  set keyed   [lsort -integer -index 0 $keyed]
-  set ordered [lmap item $keyed {lindex $item 2}]
+  set keyed [lsort -integer -index 1 $keyed]
+  set keyed [lsort -integer -index 0 $keyed]
+
+  set ordered {}
+  set here ""
+  foreach item $keyed {
+    set members [dict get $group_of [lindex $item 2]]
+    if {$here eq ""} {
+      set here [centre [lindex $members 0]]
+    }
+    set run [nearest_first $members $here]
+    set ordered [concat $ordered $run]
+    set here [centre [lindex $run end]]
+  }
 
   set count  [llength $chain_ports]
   set total  [llength $ordered]
@@ -269,7 +357,8 @@ dict for {clock chain_ports} $scan_chains {
       odb::dbNet_destroy $port_net
     }
 
-    puts $report [format "%-6s %-6s %7d  %-40s %-40s" $port $clock [llength $chain] \
+    set gates [llength [lsort -unique [lmap inst $chain {clock_gate $inst}]]]
+    puts $report [format "%-6s %-6s %7d %6d  %-40s %-40s" $port $clock [llength $chain] $gates \
       [[lindex $chain 0] getName] [[lindex $chain end] getName]]
   }
 }

@@ -7,4 +7,4 @@
 # through the slices and are joined in the RTL.
 set scan_chains       {clk {16 17 18} pclk {19}}
 set scan_enable_port  scan_en
-set scan_band         4.0         ;# row band of the serpentine order, um
+set scan_band         4.0         ;# band of the serpentine over clock gates, um
