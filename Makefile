@@ -74,7 +74,10 @@ $(PNR_DIR)/4_scan_swap.odb: flow/scan_swap.tcl flow/$(LEVEL)/scan.tcl $(PNR_DIR)
 $(PNR_DIR)/5_global_place.odb: flow/global_place.tcl flow/$(LEVEL)/place.tcl $(PNR_DIR)/4_scan_swap.odb
 	$(stage)
 
-$(PNR_DIR)/6_scan_stitch.odb: flow/scan_stitch.tcl flow/$(LEVEL)/scan.tcl $(PNR_DIR)/5_global_place.odb
+$(PNR_DIR)/5_1_spares.odb: flow/spares.tcl flow/$(LEVEL)/scan.tcl $(PNR_DIR)/5_global_place.odb
+	$(stage)
+
+$(PNR_DIR)/6_scan_stitch.odb: flow/scan_stitch.tcl flow/$(LEVEL)/scan.tcl $(PNR_DIR)/5_1_spares.odb
 	$(stage)
 
 $(PNR_DIR)/7_detail_place.odb: flow/detail_place.tcl flow/$(LEVEL)/place.tcl $(PNR_DIR)/6_scan_stitch.odb

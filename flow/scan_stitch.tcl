@@ -6,7 +6,7 @@
 source flow/load.tcl
 source flow/$level/scan.tcl
 
-read_db $run_dir/5_global_place.odb
+read_db $run_dir/5_1_spares.odb
 
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
