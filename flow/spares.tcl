@@ -57,8 +57,10 @@ foreach iterm [$clock_net getITerms] {
     lappend gates [$iterm getInst]
   }
 }
+set clock_source "port $clock_port"
 if {[llength $gates] == 1} {
   set clock_net [[[lindex $gates 0] findITerm GCLK] getNet]
+  set clock_source "[[lindex $gates 0] getName] GCLK"
 }
 
 set scan_enable [[$block findBTerm $scan_enable_port] getNet]
@@ -159,10 +161,11 @@ foreach point $points {
   }
   incr cluster
 }
-puts $report [format "%d clusters, %d cells, %.2f um2, flop clock %s" $cluster $count $area [$clock_net getName]]
+set summary [format "%d clusters, %d cells, %.2f um2, flops clocked from %s" \
+  $cluster $count $area $clock_source]
+puts $report $summary
 close $report
-puts [format "spares: %d clusters, %d cells, %.2f um2, flops clocked from %s" \
-  $cluster $count $area [$clock_net getName]]
+puts "spares: $summary"
 
 global_connect
 check_supplies
