@@ -96,7 +96,8 @@ proc end_loads {net} {
       if {[single_stage $inst]} {
         lappend pending [output_net $inst]
       } elseif {[[$inst getMaster] isBlock]} {
-        lappend loads [list macro [$inst getName]]
+        lappend loads [list [expr {[string match fake* [[$inst getMaster] getName]] ? "sram" : "block"}] \
+          [$inst getName]]
       } else {
         lappend loads [list [[$iterm getMTerm] getName] [$inst getName]]
       }
@@ -160,11 +161,13 @@ proc centre {inst} {
 # -----------------------------------------------------------------------------
 # Hold buffers by class
 # -----------------------------------------------------------------------------
-# A buffer whose loads include a macro pin is an SRAM input buffer. One whose
-# loads are all scan inputs sits on a scan link. All others are functional.
-set classes  {scan sram functional}
-set members  [dict create scan {} sram {} functional {}]
-set areas    [dict create scan 0.0 sram 0.0 functional 0.0]
+# A buffer whose loads include an SRAM pin is an SRAM input buffer, and one
+# that reaches a hardened slice (at the top) a partition input buffer. One
+# whose loads are all scan inputs sits on a scan link. All others are
+# functional.
+set classes  {scan sram partition functional}
+set members  [dict create scan {} sram {} partition {} functional {}]
+set areas    [dict create scan 0.0 sram 0.0 partition 0.0 functional 0.0]
 set cells    0
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -176,8 +179,10 @@ foreach inst [$block getInsts] {
   if {![hold_buffer $inst]} continue
 
   set kinds [lsort -unique [lmap load [end_loads [output_net $inst]] {lindex $load 0}]]
-  if {"macro" in $kinds} {
+  if {"sram" in $kinds} {
     set class sram
+  } elseif {"block" in $kinds} {
+    set class partition
   } elseif {$kinds eq "SI"} {
     set class scan
   } else {
@@ -230,8 +235,14 @@ set cell_power 0.0
 if {$vcd ne ""} {
   read_sdc constraints/$level.func.sdc
   set_propagated_clock [all_clocks]
-  source $platform/setRC.tcl
-  estimate_parasitics -placement
+  if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+    read_spef $::env(SPEF)
+    set parasitics "extracted"
+  } else {
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
+    set parasitics "placement estimate"
+  }
   source $::env(ACTIVITY_HOOK)
   read_window_activity $vcd $::env(SCOPE) $::env(BEGIN_PS) $::env(END_PS)
   with_output_to_variable annotation {report_activity_annotation}
@@ -282,8 +293,8 @@ puts $report "design      $design"
 puts $report "level       $level"
 puts $report [format "cells       %d standard cells, %.1f um2 (taps and fill left out)" $cells $cell_area]
 if {$vcd ne ""} {
-  puts $report [format "power       %.4f mW of standard cells at %s, window %s to %s ps of %s" \
-    [expr {1e3 * $cell_power}] $corner $::env(BEGIN_PS) $::env(END_PS) $vcd]
+  puts $report [format "power       %.4f mW of standard cells at %s, wires by %s, window %s to %s ps of %s" \
+    [expr {1e3 * $cell_power}] $corner $parasitics $::env(BEGIN_PS) $::env(END_PS) $vcd]
   foreach line [split $annotation "\n"] {
     if {[regexp {^\s*(vcd|unannotated)\s+\d+} $line]} {
       puts $report "activity   [string trim $line]"
