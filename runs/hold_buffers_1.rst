@@ -45,7 +45,7 @@ The chains keep their lengths of 2,821 to 2,822 and cross 38 to 58 gate boundari
 ----------
 
 The table compares both runs at global route. Shares are of the standard cells (taps and
-fill left out) and of their full-load power.
+fill left out) and of their full-load power, with wires estimated from the placement.
 
 =====================================  ======================  ======================
 Figure                                 old order               gate order
@@ -71,6 +71,7 @@ The report of the gate order at global route reads as follows::
    class         buffers   cells%   area_um2    area%   power_mW   power%
    scan              451     0.87       33.8     0.38     0.0103     0.12
    sram              122     0.24        9.2     0.10     0.0045     0.05
+   partition           0     0.00        0.0     0.00     0.0000     0.00
    functional       1027     1.99       88.1     1.00     0.0900     1.04
    total            1600     3.10      131.1     1.49     0.1048     1.21
 
@@ -83,6 +84,42 @@ their gates, so they drew about 1% of the full-load power before the change. The
 hold buffers are mostly functional, where a register feeds one behind another gate with
 little logic between. The placement figure is noisy (it moved by 28 ps when only the spare
 cells were added), while the figure at global route lies within a few picoseconds.
+
+The flow of commit c9a1089 (gate order and spare cells) was then routed in detail, filled
+and finished at 3 threads, against the routed slice of commit ac15b8a. Power here reads
+the extracted parasitics of each layout.
+
+=====================================  ========================  ========================
+Routed slice                           ac15b8a                   c9a1089
+=====================================  ========================  ========================
+WNS at SS                              +15.2 ps                  +16.9 ps
+Hold WNS at SS / FF                    +10.1 / +11.5 ps          +13.9 / +13.6 ps
+Router markers                         0                         0
+Hold buffers (scan, SRAM, functional)  8,646 (7,424, 262, 960)   1,580 (515, 233, 832)
+Hold buffers, share of cells           14.9%                     3.1%
+Hold buffer power, full load           0.176 mW (2.0%)           0.100 mW (1.1%)
+Standard cells, full-load power        57,915, 8.90 mW           51,441, 8.84 mW
+=====================================  ========================  ========================
+
+The top was taken to ``10_global_route`` on the slice views of commit ac15b8a with both
+orders, in the same way. Its chains hold 6,094 flops, and no activity of the top was dumped,
+so its power share was not measured.
+
+=====================================  ======================  ======================
+Top at global route                    old order               gate order and spares
+=====================================  ======================  ======================
+Hold buffers, scan links               3,991                   98
+Hold buffers, SRAM inputs              263                     253
+Hold buffers, functional paths         1,811                   1,951
+Hold buffers, all                      6,065 (15.7% of cells)  2,302 (6.6% of cells)
+WNS at SS, 7_detail_place              +29.3 ps                -58.4 ps
+WNS at SS, 10_global_route             +15.9 ps                +13.8 ps
+Hold WNS at FF, 10_global_route        +11.2 ps                +11.3 ps
+=====================================  ======================  ======================
+
+The placed miss at the top lies on the same path in both runs (``g_port[0]`` head slot to
+an entry of slice 0's merge queue), 29.3 ps met with the old order, and repair closes it by
+global route.
 
 4. Checks
 ---------
@@ -98,12 +135,11 @@ ac15b8a).
 5. Not run or not checked
 -------------------------
 
-- Neither run was routed in detail or judged by sign-off. The figures at global route are
-  the router's own, on estimated wires.
+- The routed slice was not judged by sign-off. The figures are the router's own.
 - The shift mode was not timed. Its hold on SI equals the functional one, since both
   modes run on the same tree, but the longer links (3.6 against 2.4 µm on average) were
   not timed at 100 MHz.
 - The activity comes from the synthesized netlist. 128,155 pins were annotated from the
   dump and 88,254 took propagated activity in the gate order.
-- The top was stitched with the new order in a trial only (run ``spares_1``), and its
-  hold buffers were not counted.
+- The top was placed on the older slice views, was not routed in detail, and its power
+  share was not measured.
