@@ -104,6 +104,9 @@ Scan shift simulation                    PASS, 4 of 4 chains shift 11,319 flops
 Cell list and SLVT share                 PASS, 0 excluded instances, SLVT 7.39%
 =======================================  =================================================
 
+The slice with spares was routed in detail with no router marker, at +16.9 ps of setup
+and +13.6 ps of hold at FF (run ``hold_buffers_1``), and all 208 spares remained.
+
 At the top the floorplan check passed 30 of 30 rows (``port.0`` and ``port.1`` open as
 listed), with 6,094 scan flops on chains 16 to 19 and all 16 slice chains joined.
 
@@ -111,7 +114,8 @@ listed), with 6,094 scan flops on chains 16 to 19 and all 16 slice chains joined
 -------------------------
 
 - No change was made with the spares, so no metal-only change has been routed or proved.
-- Neither level was routed in detail with spares, and the full sign-off was not run.
+- The top was not routed in detail with spares, and the full sign-off was not run at
+  either level.
 - Equivalence and the early sign-off were run on the slice only. The top was placed on
   the older slice views and not proved.
 - The repair reports each tie cell (RSZ-9918) because its twelve loads are dont_touch, and
