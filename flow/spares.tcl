@@ -47,7 +47,8 @@ foreach {name count} [concat $spare_cells [list $spare_tie 1]] {
 # -----------------------------------------------------------------------------
 # The spare flops are clocked, so that a change that needs a register has a
 # clock pin already on the tree, and they join the scan chains, whose checks
-# count every scan flop. Where the clock port feeds one root clock gate (the
+# count every scan flop. With their clock pins tied low, sign-off found the
+# scan inputs behind them unconstrained. Where the clock port feeds one root clock gate (the
 # slice), they take the gate's output, so the ungated wire stays short.
 set clock_port [lindex [dict keys $scan_chains] 0]
 set clock_net  [[$block findBTerm $clock_port] getNet]
