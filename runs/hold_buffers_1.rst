@@ -101,6 +101,16 @@ Hold buffer power, full load           0.176 mW (2.0%)           0.100 mW (1.1%)
 Standard cells, full-load power        57,915, 8.90 mW           51,441, 8.84 mW
 =====================================  ========================  ========================
 
+Sign-off's slack, electrical and clocks checks were run on this routed slice. They gave
+setup +26.6 ps and hold +4.2 ps (SS) and +9.7 ps (FF), and the clocks check passed 10 of
+10 items. Slack and electrical failed only on seven rows of ``signoff/pending`` that no
+longer fail here (the six slew rows and ``slack:setup/func/SS``)::
+
+   PASS  clocks       10 of 10 items passed, 2400 s
+   FAIL  electrical   13 of 19 items passed, 593 s
+   FAIL  slack        36 of 37 items passed, 594 s
+   figures: period_ns=1.111 setup_slack_ns=0.026623 hold_slack_ns=0.004223
+
 The top was taken to ``10_global_route`` on the slice views of commit ac15b8a with both
 orders, in the same way. Its chains hold 6,094 flops, and no activity of the top was dumped,
 so its power share was not measured.
@@ -135,7 +145,7 @@ ac15b8a).
 5. Not run or not checked
 -------------------------
 
-- The routed slice was not judged by sign-off. The figures are the router's own.
+- Of sign-off, only slack, electrical and clocks were run on the routed slice.
 - The shift mode was not timed. Its hold on SI equals the functional one, since both
   modes run on the same tree, but the longer links (3.6 against 2.4 µm on average) were
   not timed at 100 MHz.
