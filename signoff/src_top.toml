@@ -2,8 +2,12 @@
 # src_top.toml
 # Sign-off configuration of the cluster top
 # =============================================================================
-include = "signoff/src_top.limits.toml"
-design  = "designs/src_top.json"
+include  = "signoff/src_top.limits.toml"
+design   = "designs/src_top.json"
+
+# The top reads four slices and their views, and its checks take about twice a
+# slice's time.
+patience = 2
 
 [files]
 synth = "build/src_top/synth/src_top.v"
