@@ -185,7 +185,8 @@ $(ABSTRACT_DIR)/src_slice_%.lib: flow/timing_view.tcl $(SLICE_FINAL) $(ABSTRACT_
 # -----------------------------------------------------------------------------
 # Rebuilds both levels from the sources to GDS (the top's GDS pulls in the
 # slice's layout and views), then runs every check of sign-off on the slice
-# and then on the top, one level at a time, and the project's own checks.
+# and then on the top, one level at a time, the project's own checks, the
+# clock report across the hierarchy, and the hand-off views with their checks.
 # Each step runs even when an earlier one fails, and the target fails if any
 # did.
 SIGNOFF_JOBS ?= 4
@@ -196,6 +197,8 @@ signoff:
 	signoff run signoff/src_slice.toml -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/src_top.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) report-clocks || status=1; \
+	$(MAKE) handoff check-views || status=1; \
 	exit $$status
 
 # -----------------------------------------------------------------------------
