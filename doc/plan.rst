@@ -350,9 +350,15 @@ APB block, reset synchronizers and clock root at the centre. At the centre the s
 by about 900 wires (the request buses of 64 bits from each pipeline to the far slices and the
 four result heads of 72 bits per pipeline from the far slices, both ways, and the descriptor
 path), an estimate against the 1,460 tracks of M4 and M6 in 40 µm. The first top placement
-filled 42.7 % of the spine rows. It also holds the port registers and result buffer of each
-pipeline to a region of 69.6 µm at its end of the spine, because the placer otherwise drew them
-about 100 µm towards the allocator.
+filled 42.7 % of the spine rows.
+
+At each end of the spine the two result buffers of that end stand side by side just inside
+the port band, so that each port's skid and output register lie between its pins and its
+result buffer. The sequencer compares the skids of all four pipelines, so its wire length is
+the same anywhere along the spine. It is held by a region of 30 µm at the middle of the
+spine, because placement otherwise left it at one end and drew that end's port control
+registers about 200 µm from their pins (run record "Top layout, run 3"). The merge queues
+then settle towards their slices.
 
 6.4 Pins
 --------
@@ -438,15 +444,20 @@ only the flip-flops of the two reset synchronizers have an asynchronous clear. A
 control registers have a synchronous reset, and data registers that a valid bit qualifies need
 none. `scan_en` has a separate buffer tree, and shift runs at 100 MHz on both clocks. The chains
 are tied low in the RTL and stitched by the flow, which ends each chain on the flip-flop
-nearest its `scan_out` pin. The slice chains held 2,525 and 2,526 flip-flops in run record
-"Slice placement, run 2", and the top chains 1,596 to 1,597 on `clk` and 83 on `pclk` in run
-record "Top placement, run 1".
+nearest its `scan_out` pin. The flip-flops are grouped by the clock gate above them, the
+gates are visited along a serpentine, and each gate's flip-flops are chained nearest first.
+A shift link then stays on one clock branch and meets hold at FF without a buffer in most
+cases (run record "Hold buffers, run 1": 1,580 hold buffers in the routed slice against
+8,646 with one serpentine over all flip-flops). The slice chains hold 2,821 and 2,822
+flip-flops.
 
 9. Power grid and IR drop
 =========================
 
 The slice grid has M1 and M2 rails and M5 and M6 straps, and its supply pins are its M6
-straps. The top grid has M7 straps that land on the slice pins and a mesh on M8 and M9. The
+straps. The top grid has M7 straps that land on the slice pins and a mesh on M8 and M9. Over
+the spine ends the result buffers have M5, M6 and M7 straps of their own with vias up to
+M8, which runs every 10 µm there, so that the buffers reach the bump mesh directly. The
 grid is fed from the chip's bumps, taken to be a VDD and a VSS bump at least every 50 µm in
 each direction. Each bump is given to sign-off as its pad footprint on the M9 straps.
 
