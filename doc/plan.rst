@@ -357,7 +357,7 @@ the port band, so that each port's skid and output register lie between its pins
 result buffer. The sequencer compares the skids of all four pipelines, so its wire length is
 the same anywhere along the spine. It is held by a region of 30 µm at the middle of the
 spine, because placement otherwise left it at one end and drew that end's port control
-registers about 200 µm from their pins (run record "Top layout, run 3"). The merge queues
+registers about 200 µm from their pins (run record "Top layout to merged GDS, run 3"). The merge queues
 then settle towards their slices.
 
 6.4 Pins
@@ -447,7 +447,7 @@ are tied low in the RTL and stitched by the flow, which ends each chain on the f
 nearest its `scan_out` pin. The flip-flops are grouped by the clock gate above them, the
 gates are visited along a serpentine, and each gate's flip-flops are chained nearest first.
 A shift link then stays on one clock branch and meets hold at FF without a buffer in most
-cases (run record "Hold buffers, run 1": 1,580 hold buffers in the routed slice against
+cases (run record "Slice hold buffers and scan order, run 1": 1,580 hold buffers in the routed slice against
 8,646 with one serpentine over all flip-flops). The slice chains hold 2,821 and 2,822
 flip-flops.
 
