@@ -89,14 +89,33 @@ report_checks -path_delay min -group_path_count 3 -format end
 report_checks -path_delay max -fields {fanout cap slew}
 report_checks -path_delay min
 
-# Drivers whose nets have no parasitics, or only part of them
-set missing 0
-set partial 0
+# Drivers whose nets have no parasitics, or only part of them. A driver that
+# loads nothing, such as a spare gate's output, has no wire to extract and
+# times nothing, so it is counted apart.
+set missing  0
+set partial  0
+set unloaded 0
 if {$spef ne ""} {
-  with_output_to_variable annotation {report_parasitic_annotation}
-  regexp {Found (\d+) unannotated drivers} $annotation -> missing
+  with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
   regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
-  set parasitics "extracted,_unannotated_drivers_${missing},_partial_${partial}"
+  set section [lindex [regexp -inline {Found \d+ unannotated drivers\.(.*?)Found \d+ partially} $annotation] 1]
+  foreach name [split [string trim $section] "\n"] {
+    set name [string trim $name]
+    if {$name eq ""} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      incr missing
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction==input"]] == 0
+        && [llength [get_ports -quiet -of_objects $net]] == 0} {
+      incr unloaded
+    } else {
+      incr missing
+    }
+  }
+  set parasitics "extracted,_unannotated_drivers_${missing},_partial_${partial},_unloaded_${unloaded}"
 }
 
 puts [format "RESULT %s %s %s setup_wns %.1f setup_tns %.1f hold_wns %.1f hold_tns %.1f parasitics %s clocks %s" \

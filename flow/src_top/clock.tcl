@@ -22,16 +22,20 @@ set macro_tries         2           ;# nearest tree nets tried in each band
 # The tree builder balances the slices by the latest register of their timing
 # views, which left their mean register 14 ps ahead of the top's at SS. Their
 # clock pins are hung anew after the tree, so that pin arrival plus the slice's
-# own insertion meets the top's register mean plus the offset below. The top's
-# tree holds its registers back with chains of buffers and slows more from FF
-# to SS than the slices' trees, so the slices drift 14 ps later against it from
-# SS to FF. The offset is aimed on the placement estimates, which the routed
-# slices end 7 ps earlier than: +2 ps lands them at about -5 ps at SS and +9 ps
-# at FF (run clocks_1). RVT buffers at the pins narrow the drift, since they slow
-# more at SS than the LVT tree.
+# own insertion meets the top's register mean plus the offset below. The
+# insertion is the slice's mean register arrival behind its clock pin, which
+# the slice's view session measures on the routed slice at the tree's corner.
+# The top's tree holds its registers back with chains of buffers and slows
+# more from FF to SS than the slices' trees, so the slices drift 14 ps later
+# against it from SS to FF. The offset is aimed on the placement estimates,
+# which the routed slices end 7 ps earlier than: +2 ps lands them at about -5
+# ps at SS and +9 ps at FF (run clocks_1). RVT buffers at the pins narrow the
+# drift, since they slow more at SS than the LVT tree.
 set partition_masters       src_slice
 set partition_clock_pin     clk
-set partition_insertion     357         ;# ps at SS, slice clock pin to mean register
+set insertion_file          [open $::env(ABSTRACT_DIR)/src_slice_[string tolower $corner].insertion]
+set partition_insertion     [string trim [read $insertion_file]]   ;# ps, slice clock pin to mean register
+close $insertion_file
 set partition_offset        2           ;# ps at SS, slice registers against the top's
 set partition_buffer_sizes  {BUFx4f_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R
                              BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
