@@ -108,8 +108,8 @@ if {$spef ne ""} {
       continue
     }
     set net [get_nets -quiet -of_objects $pin]
-    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction==input"]] == 0
-        && [llength [get_ports -quiet -of_objects $net]] == 0} {
+    if {$net eq "" || ([llength [get_pins -quiet -of_objects $net -filter "direction==input"]] == 0
+        && [llength [get_ports -quiet -of_objects $net]] == 0)} {
       incr unloaded
     } else {
       incr missing
