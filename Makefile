@@ -189,13 +189,15 @@ $(ABSTRACT_DIR)/src_slice_%.lib: flow/timing_view.tcl $(SLICE_FINAL) $(ABSTRACT_
 # clock report across the hierarchy, and the hand-off views with their checks.
 # Each step runs even when an earlier one fails, and the target fails if any
 # did.
-SIGNOFF_JOBS ?= 4
+# SIGNOFF_FLAGS=--release applies the release bars.
+SIGNOFF_JOBS  ?= 4
+SIGNOFF_FLAGS ?=
 
 signoff:
 	$(MAKE) gds LEVEL=src_top
 	status=0; \
-	signoff run signoff/src_slice.toml -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/src_top.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/src_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/src_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) report-clocks || status=1; \
 	$(MAKE) handoff check-views || status=1; \
