@@ -7,8 +7,8 @@
 # slivers beside some pins, which the top's wires to those pins then break the
 # end-of-line rules against. Within DEPTH of the pin edge (y = 0 in the R0
 # frame) the grown shapes are replaced by the exact ones: a pin takes the M5 of
-# its own net there as part of its shape, up to GAP short of DEPTH, the rest of
-# that wire and every other exact shape stay obstructions.
+# its own net there as part of its shape, up to GAP short of DEPTH, and every
+# other exact shape stays an obstruction.
 
 import re
 import sys
@@ -55,10 +55,6 @@ def main():
         if name and y0 == 0.0 and abs(x1 - x0 - PIN_WIDTH) < 1e-6:
             if y1 > pins[name][3]:
                 extend[name] = min(y1, DEPTH - GAP)
-
-            # The wire goes on beyond the pin's reach as an exact obstruction.
-            if y1 > DEPTH - GAP:
-                kept.append((x0, DEPTH - GAP, x1, y1))
         else:
             kept.append((x0, y0, x1, y1))
 
