@@ -22,6 +22,7 @@ GDS_LABEL = {name: (number, 2) for name, (number, _) in GDS_DRAWING.items()}
 # Rounding of the abstract to its 1 nm grid leaves slivers of the routing
 # uncovered. A sliver is narrower than this, a wire of the kit never is.
 SLIVER_UM = 0.002
+EXTENSION_GAP_UM = 0.1
 
 
 def fail(message):
@@ -194,6 +195,11 @@ def numbered_layers(layout, layer):
     return [index for index in indexes if index is not None]
 
 
+def touches(first, second):
+    return (first[0] <= second[2] + 1e-6 and second[0] <= first[2] + 1e-6
+            and first[1] <= second[3] + 1e-6 and second[1] <= first[3] + 1e-6)
+
+
 def box_region(boxes, dbu):
     region = pya.Region()
     for x1, y1, x2, y2 in boxes:
@@ -242,25 +248,36 @@ def main():
     extra = sorted(set(lef_pins) - set(def_pins))
     faults += [f"pin {name} of the DEF is not in the LEF" for name in missing]
     faults += [f"pin {name} of the LEF is not in the DEF" for name in extra]
+    # A LEF pin may also carry its own net's wire where it leaves the pin
+    # (the slice's pin edge). Such an extension must touch a pin shape of the
+    # DEF on the same layer, and lie on routed metal in the DEF and the GDS,
+    # which is judged with the routing below.
     moved = 0
+    extensions = []
+    drawn_pins = dict(lef_pins)
     for name in sorted(set(def_pins) & set(lef_pins)):
         if def_uses[name] != lef_uses[name]:
             faults.append(f"pin {name} is {lef_uses[name]} in the LEF and {def_uses[name]} in the DEF")
         lef_set = sorted((layer, tuple(round(v, 3) for v in box)) for layer, box in lef_pins[name])
         def_set = sorted((layer, tuple(round(v, 3) for v in box)) for layer, box in def_pins[name])
-        if len(lef_set) != len(def_set) or not all(
-                a[0] == b[0] and same_place(a[1], b[1]) for a, b in zip(lef_set, def_set)):
+        matched = [b for b in def_set if any(a[0] == b[0] and same_place(a[1], b[1]) for a in lef_set)]
+        extra_shapes = [a for a in lef_set if not any(a[0] == b[0] and same_place(a[1], b[1]) for b in def_set)]
+        attached = all(any(a[0] == b[0] and touches(a[1], b[1]) for b in def_set) for a in extra_shapes)
+        if len(matched) != len(def_set) or not attached:
             moved += 1
             first = def_set[0]
             faults.append(f"pin {name}: LEF {lef_set[0][0]} {lef_set[0][1]} against DEF {first[0]} {first[1]}"
                           f" ({len(lef_set)} and {len(def_set)} shapes)")
+        extensions += [(name, layer, box) for layer, box in extra_shapes]
+        drawn_pins[name] = [shape for shape in lef_pins[name]
+                            if (shape[0], tuple(round(v, 3) for v in shape[1])) not in extra_shapes]
     supplies = sorted(name for name, use in lef_uses.items() if use in ("POWER", "GROUND"))
     if not supplies:
         faults.append("the LEF has no supply pin")
     signal_pins = len(lef_pins) - len(supplies)
     lines.append(f"Pins: {len(def_pins)} in the DEF, {len(lef_pins)} in the LEF "
                  f"({signal_pins} signal, supply {' '.join(supplies)}); {len(missing)} missing, "
-                 f"{len(extra)} extra, {moved} on another layer or place")
+                 f"{len(extra)} extra, {moved} on another layer or place, {len(extensions)} extended by their wire")
 
     # Pins in the GDS: a shape on the pin layer and a label inside it
     gds = read_gds(args.gds)
@@ -269,7 +286,7 @@ def main():
         fail(f"{args.gds} has no cell {args.level}")
     dbu = gds.dbu
     unlabelled = 0
-    for name, shapes in sorted(lef_pins.items()):
+    for name, shapes in sorted(drawn_pins.items()):
         for layer, box in shapes:
             if layer not in GDS_PIN:
                 faults.append(f"pin {name} on {layer}, which has no GDS pin layer")
@@ -329,9 +346,21 @@ def main():
         used_gds = flat_region(gds, top, numbered_layers(gds, layer), blocks)
         sliver_def = round(SLIVER_UM / layout.dbu / 2)
         sliver_gds = round(SLIVER_UM / dbu / 2)
-        open_def = (used_def - cover).sized(-sliver_def).sized(sliver_def)
-        open_gds = (used_gds - cover_gds).sized(-sliver_gds).sized(sliver_gds)
+        # The slice's abstract ends a pin's wire extension 0.1 um short of the
+        # obstructions, so that the top's router keeps end-of-line spacing to
+        # them. That stretch of the pin's own wire is the one piece of routing
+        # left out, and is allowed beyond the end of each extension.
+        gap = [(box[0], box[3], box[2], box[3] + EXTENSION_GAP_UM)
+               for name, pin_layer, box in extensions if pin_layer == layer]
+        open_def = (used_def - cover - box_region(gap, layout.dbu)).sized(-sliver_def).sized(sliver_def)
+        open_gds = (used_gds - cover_gds - box_region(gap, dbu)).sized(-sliver_gds).sized(sliver_gds)
         uncovered = open_def.area() * layout.dbu ** 2 + open_gds.area() * dbu ** 2
+        for name, pin_layer, box in extensions:
+            if pin_layer != layer:
+                continue
+            for source, used, unit in (("DEF", used_def, layout.dbu), ("GDS", used_gds, dbu)):
+                if not (box_region([box], unit) - used).is_empty():
+                    faults.append(f"pin {name}: extension {layer} {box} is not routed metal in the {source}")
         lines.append(f"{layer:<6} {len(obstructions.get(layer, [])):>9} {used_def.area() * layout.dbu ** 2:>12.2f} "
                      f"{used_gds.area() * dbu ** 2:>12.2f} {uncovered:>10.3f}")
         for source, region, unit in (("DEF", open_def, layout.dbu), ("GDS", open_gds, dbu)):
