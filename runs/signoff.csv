@@ -8,15 +8,37 @@ src_slice,bench_latency,9
 src_slice,bench_uniform_end_ns,12087.5
 src_slice,bench_uniform_rate,4
 src_slice,bench_uniform_start_ns,3199.5
-src_slice,cell_area_um2,9761.11
-src_slice,core_area_um2,24167.2
-src_slice,die_area_um2,24844.1
+src_slice,cell_area_um2,8789.25
+src_slice,core_area_um2,23591.3
+src_slice,die_area_um2,24260.1
 src_slice,excepted_endpoints,0
 src_slice,exceptions,4
-src_slice,hold_slack_ns,0.008941
+src_slice,hold_slack_ns,0.004223
 src_slice,period_ns,1.111
-src_slice,power_mw,48.6316
-src_slice,setup_slack_ns,0.013826
-src_slice,synth_cells,43519
-src_slice,timed_endpoints,50786
-src_slice,wire_length_um,452187
+src_slice,power_mw,49.1045
+src_slice,setup_slack_ns,0.026623
+src_slice,synth_cells,42684
+src_slice,timed_endpoints,47418
+src_slice,wire_length_um,470620
+src_top,bench_cycles,11032
+src_top,bench_hot_rate,1
+src_top,bench_hot_refresh_rate,1
+src_top,bench_idle_end_ns,5847
+src_top,bench_idle_start_ns,2514
+src_top,bench_latency,9
+src_top,bench_uniform_end_ns,12087.5
+src_top,bench_uniform_rate,4
+src_top,bench_uniform_start_ns,3199.5
+src_top,cell_area_um2,5441.34
+src_top,core_area_um2,11692
+src_top,die_area_um2,114373
+src_top,excepted_endpoints,1608
+src_top,exceptions,17
+src_top,hold_slack_ns,0.012104
+src_top,max_delays_ns,1.111
+src_top,period_ns,1.111
+src_top,power_mw,37.9784
+src_top,setup_slack_ns,0.071596
+src_top,synth_cells,25896
+src_top,timed_endpoints,27276
+src_top,wire_length_um,502273
