@@ -40,9 +40,18 @@ Run                        Stage reached               WNS          TNS     Hold
                            frozen RTL (cut short)      slice,       slice   -1.3 ps                slice   ended before drc
                                                        -15.3 ps             top
                                                        top period
+``route_src_slice_3``      routed, GDS and views,      +15.2 ps     0       +11.5 ps    none       0       die 149.26 x 162.54 um (fixed at
+                           slice, fixed outline                                                            RTL freeze)
+``hold_buffers_1``         routed, slice, scan order   +16.9 ps     0       +13.6 ps    none       0       1,580 hold buffers against 8,646
+                           by clock gate, spares
+``route_src_top_3``        routed, merged GDS, top,    +54.3 ps     0       +8.5 ps     none       6       die 311.47 x 367.20 um, drop
+                           new spine ends and grid                                                         1.78% VDD
+``signoff_3``              sign-off, slice whole,      +26.6 ps     0       +4.2 ps     none       0       slice 49.1 mW; every slice check
+                           top partial                 slice                slice                          but record passed
 =========================  ==========================  ===========  ======  ==========  =========  ======  ==================================
 
 Slacks of the synthesis runs are the synthesis tool's own estimates. Hold before the clock
 tree is not judged. The model, bench and check records (``queue_model``, ``mutants_1``,
-``mutants_2``, ``coverage_1``, ``checks_1``, ``checks_2``) and the RTL freeze
+``mutants_2``, ``mutants_3``, ``coverage_1``, ``checks_1``, ``checks_2``, ``crossings_1``,
+``clocks_1``, ``gds_merge_1``, ``spares_1``, ``handoff_1``) and the RTL freeze
 (``rtl_freeze``) carry no layout figures of their own and are not in the table.
