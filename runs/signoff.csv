@@ -37,7 +37,7 @@ src_top,exceptions,17
 src_top,hold_slack_ns,0.012104
 src_top,max_delays_ns,1.111
 src_top,period_ns,1.111
-src_top,power_mw,37.9784
+src_top,power_mw,234.396
 src_top,setup_slack_ns,0.071596
 src_top,synth_cells,25896
 src_top,timed_endpoints,27276
