@@ -162,8 +162,20 @@ foreach pin $pins {
 }
 close $output
 
-# Paths left without parasitics would be timed on pin loads alone
-with_output_to_variable annotation {report_parasitic_annotation}
+# Paths left without parasitics would be timed on pin loads alone. A driver
+# that loads nothing, such as a spare gate's output, times no path.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 set missing 0
-regexp {Found (\d+) unannotated drivers} $annotation -> missing
+set section [lindex [regexp -inline {Found \d+ unannotated drivers\.(.*?)Found \d+ partially} $annotation] 1]
+foreach name [split [string trim $section] "\n"] {
+  set name [string trim $name]
+  if {$name eq ""} continue
+  set pin [get_pins -quiet $name]
+  set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
+  if {$pin ne "" && ($net eq "" || ([llength [get_pins -quiet -of_objects $net -filter "direction==input"]] == 0
+      && [llength [get_ports -quiet -of_objects $net]] == 0))} {
+    continue
+  }
+  incr missing
+}
 puts "RESULT $level $kind $mode $corner pins $count unannotated $missing"
