@@ -13,9 +13,12 @@ hardened bank slice `src_slice` (`u_slice0` to `u_slice3`), four result buffers
 Every view is written by `make handoff` from the routed databases into one folder per level,
 `build/handoff/src_slice/` and `build/handoff/src_top/`, and `make check-views` checks the
 abstract, the timing views and the cell report against the routed layouts. The figures in this
-guide come from run `handoff_1`, which ran both targets with two threads on the routed slice of
-commit ac15b8a and the top routed on that slice. Figures that need a run not yet made on these
-layouts are marked as open and name the run that will give them.
+guide come from the release run `release_1`, which ran `make signoff` with `--release` and
+eight jobs in a clean checkout of commit 260d594. That run laid out both levels, ran sign-off on
+each, the project's checks and the clock report, and then wrote the views and checked them
+with two threads. The views and their checks are called run `handoff_2` below, and the
+sign-off figures are named by run `release_1`. A few figures that no run on these layouts has
+given are kept from run `handoff_1`, on the layouts of commit ac15b8a, and name that run.
 
 2. Views
 ========
@@ -34,11 +37,16 @@ File                                     Content
                                          against schematic
 `LEVEL_CORNER.spef`                      parasitics of the routed layout at `ss`, `tt` and `ff`
 `LEVEL_MODE.sdc`                         constraints of each mode, with the mean clock arrival resolved
-`LEVEL.def`, `LEVEL.gds`                 routed layout; the top's GDS holds the slices' layout
+`LEVEL.def`, `LEVEL.gds`                 routed layout, with the slices' layout in the top's GDS
 `LEVEL_cells.txt`                        cell report (section 11)
-`LEVEL_scan.txt`, `LEVEL_scan_summary`   scan chains in shift order (section 7)
-`LEVEL_clocks_MODE_CORNER.txt`           clock arrivals at the registers (section 4)
+`LEVEL_scan.txt`                         scan chains in shift order (section 7)
+`LEVEL_scan_summary.txt`                 length, clock and inversions of each chain (section 7)
+`LEVEL_clocks_MODE_CORNER.txt`           clock arrivals at the registers, macros and slice clock pins
+                                         (section 4)
 =======================================  ===================================================================
+
+The slice's folder also holds `src_slice.grown.lef` and `src_slice.exact.lef`, the two
+abstracts from which its LEF is made (section 3.1). They are not part of the hand-off.
 
 The timing views are written from the routed database with its extracted parasitics, each
 corner in a session of its own, because a session with several corners gives the fast view
@@ -48,6 +56,12 @@ came out the same, so the model writer leaves them out by itself, and the stripp
 as a guard. The derates of the SDC are kept in the arcs, and the views then agree with flat
 timing (section 10.2). A trial view of the slice written without them read up to 44 ps more
 setup slack than flat timing at the top, on the layouts of run `handoff_1`.
+
+The top was laid out on the slice views that the slice's own layout step writes. That step
+reads the parasitics before the SDC, so that the SDC's budget reference is found on extracted
+arrivals (run `clocks_1`), and the hand-off session reads the SDC first. In run `handoff_2`
+the slice's LEF and `func` views came out byte for byte the same as those of the layout step,
+apart from the library names.
 
 The platform has one set of extraction rules, so the three SPEF files of a level hold the same
 parasitics. The typical view is timed on them as well.
@@ -89,6 +103,21 @@ The minimum delay is 0 on every port, and in the `shift` mode every port gets 5.
 `ret_valid` and enters it again through the top's pick, so the timing view gives it setup and
 hold checks like the registered inputs (section 10).
 
+The slice's abstract is made in two steps. Its shapes are first grown until they merge, which
+keeps M6 open between the slice's supply straps for the top's wires. Along the pin edge the
+grown M5 obstructions left narrow pieces beside some pins, against which the top's wires to
+those pins broke end-of-line rules (run `route_src_top_3`). Within 0.3 µm of the pin edge the
+abstract therefore carries the exact M5 shapes of the layout. A pin whose own wire leaves it
+there is extended along that wire up to 0.2 µm from the edge, and every other exact shape in
+the band stays an obstruction. In run `handoff_2` 159 pins were extended and no other shape
+lay in the band. The last 0.1 µm of each extended pin's wire, between the end of the extension
+and the grown obstructions above 0.3 µm, is left out of the abstract, so that a wire of the
+top ending in the pin keeps its end-of-line spacing to the obstructions. An abstract that
+covered that piece as an obstruction gave the top 524 end-of-line markers on M5 in a trial on
+the layouts of commit 26c61f6 (run `signoff_3`). That piece is still the slice's metal. The
+top's router must leave it free, and a check that works on the abstract cannot see a wire of
+the top there.
+
 3.2 Top
 -------
 
@@ -99,10 +128,10 @@ Edge                  Layer  Pins  Ports
 ====================  =====  ====  =================================================
 West spine end        M4     144   `req0_*`, `req1_*`, `res0_*`, `res1_*`
 West spine end        M6     110   as above
-East spine end        M4     149   `req2_*`, `req3_*`, `res2_*`, `res3_*`
-East spine end        M6     105   as above
-South channel mouth   M3     76    `clk`, `presetn`, APB and scan ports
-South channel mouth   M5     51    `pclk`, `rst_n`, APB and scan ports
+East spine end        M4     147   `req2_*`, `req3_*`, `res2_*`, `res3_*`
+East spine end        M6     107   as above
+South channel mouth   M3     75    `clk`, `pclk`, `rst_n`, APB and scan ports
+South channel mouth   M5     52    `presetn`, APB and scan ports
 ====================  =====  ====  =================================================
 
 The budgets of the top are locked by the specification. Each port is driven by a
@@ -130,40 +159,61 @@ are bounded the same way.
 
 The core clock `clk` has a period of 1,111 ps in `func` and 10 ns in `shift`. The APB clock
 `pclk` has 10 ns in both and is asynchronous to `clk`. The uncertainty is 33 ps for setup and
-10 ps for hold. Each slice gates its whole clock with one root clock gate at its `clk` pin, and
-the top balances the slice clock pins by the slice's internal latency.
+10 ps for hold. Each slice gates its whole clock with one root clock gate at its `clk` pin.
 
-The table gives the latest arrival of the rising edge at the register clock pins, counted from
-the level's clock port, and the mean of early and late arrival from which the port budgets
-count (run `handoff_1`, `func` mode, from the files `LEVEL_clocks_func_CORNER.txt`). The
-spread is the latest arrival less the earliest. The figures are taken with the clock port
-undriven, as the views are written.
+The top balances each slice against its own registers. After the tree is built, each slice
+clock pin is hung on a buffer of its own, on the tree net and size that bring the pin's
+arrival plus the slice's insertion closest to the top's register mean plus 2 ps at SS. The
+insertion is the slice's mean register arrival behind its clock pin. The slice's layout step
+measures it on the routed slice and writes it beside each of its views
+(`src_slice_CORNER.insertion`), and the top's tree reads the SS figure, 396.8 ps in run
+`release_1`. The budget reference of the slice's clock file gives the same figure. A slice
+with another tree must be measured again, and the top's slice clock pins aimed anew.
 
-=========  ======  =========  ========  =========  ========  ================
-Level      Clock   Corner     Earliest  Latest     Spread    Budget reference
-=========  ======  =========  ========  =========  ========  ================
-src_slice  clk     SS         279.2 ps  399.5 ps   120.3 ps  351.7 ps
-src_slice  clk     TT         217.7 ps  298.1 ps   80.3 ps   262.1 ps
-src_slice  clk     FF         180.8 ps  241.6 ps   60.9 ps   212.1 ps
-src_top    clk     SS         377.5 ps  503.7 ps   126.3 ps  444.5 ps
-src_top    clk     TT         282.7 ps  371.0 ps   88.3 ps   329.2 ps
-src_top    clk     FF         228.3 ps  298.3 ps   70.0 ps   263.2 ps
-src_top    pclk    SS         143.8 ps  144.8 ps   1.0 ps    134.1 ps
-src_top    pclk    FF         89.8 ps   97.1 ps    7.3 ps    88.6 ps
-=========  ======  =========  ========  =========  ========  ================
+The table gives the late arrival of the rising edge at the register clock pins, counted from
+the level's clock port, and the mean of early and late arrival from which the port budgets count
+(run `handoff_2`, `func` mode, from the files `LEVEL_clocks_func_CORNER.txt`). The spread is
+the latest arrival less the earliest. The figures are taken with the clock port undriven, as
+the views are written.
 
-At the top the four slice clock pins are reached at 78.4 to 79.7 ps at SS and 54.8 to 56.3 ps at
-FF. With the slice's own reference added, the slice registers stand 13.8 ps ahead of the top's
-reference at SS and 4.4 ps behind it at FF. The top's figures count its own registers only.
+=========  ======  =========  ========  ========  =========  ========  ================
+Level      Clock   Corner     Earliest  Mean      Latest     Spread    Budget reference
+=========  ======  =========  ========  ========  =========  ========  ================
+src_slice  clk     SS         335.3 ps  427.9 ps  457.5 ps   122.2 ps  396.8 ps
+src_slice  clk     TT         247.6 ps  312.5 ps  338.1 ps   90.5 ps   290.2 ps
+src_slice  clk     FF         197.5 ps  247.5 ps  270.1 ps   72.6 ps   230.2 ps
+src_top    clk     SS         429.0 ps  537.0 ps  570.4 ps   141.4 ps  501.8 ps
+src_top    clk     TT         314.7 ps  394.7 ps  420.8 ps   106.1 ps  369.5 ps
+src_top    clk     FF         248.9 ps  313.1 ps  334.5 ps   85.6 ps   293.5 ps
+src_top    pclk    SS         115.1 ps  117.5 ps  120.4 ps   5.2 ps    108.3 ps
+src_top    pclk    TT         90.9 ps   93.5 ps   96.0 ps    5.2 ps    86.5 ps
+src_top    pclk    FF         76.7 ps   79.5 ps   81.9 ps    5.3 ps    73.8 ps
+=========  ======  =========  ========  ========  =========  ========  ================
 
-The SDC drives `clk` with a `BUFx4_ASAP7_75t_R` like every other input. The clock port carries
-2.6 fF in the slice and 21.4 fF at the top, so that driver moves the budget reference later by
-10.3 ps in the slice and 39.8 ps at the top at SS. The flow's final report, which keeps the
-driver, gives 362.0 ps and 484.3 ps. The clock source of the chip sets the real figure.
+The session that writes these files does not flag the macros, so their clock pins are counted
+with the registers. The slice's 11,327 pins are its 11,319 flip-flops and 8 SRAMs, and the
+top's 6,021 pins of `clk` are 6,017 flip-flops and 4 clock pins of the result buffers. The
+earliest arrival of each level is therefore a macro's, which leads by design. The project's
+clock report (`make report-clocks`, flat across the hierarchy, with the SDC's driver on `clk`)
+gives the registers alone a skew of 49.6 ps in each slice and 51.7 ps at the top at SS, and
+42.0 ps and 35.2 ps at FF (run `release_1`).
+
+At the top the four slice clock pins are reached at 103.6 to 105.7 ps at SS and 68.1 to 71.5
+ps at FF. With the slice's own reference added, the slice registers stand 0.6 ps ahead of the
+top's reference at SS and 6.7 ps behind it at FF. The clock report puts each slice's mean
+register -2.7 to -0.3 ps from the top's at SS and +3.0 to +6.2 ps at FF, inside its limit of
+25 ps, and the mean over all registers -1.7 ps and +4.2 ps from the top's own, inside 10 ps.
+
+The SDC drives `clk` with a `BUFx4_ASAP7_75t_R` like every other input. On the layouts of run
+`handoff_1`, the clock port carried 2.6 fF in the slice and 21.4 fF at the top, and that
+driver moved the budget reference later by 10.3 ps in the slice and 39.8 ps at the top at SS.
+The flow's final report of run `release_1`, which keeps the driver, gives a register mean of
+407.2 ps in the slice and 543.2 ps at the top at SS, 10.4 ps and 41.4 ps after the budget
+references of the table. The clock source of the chip sets the real figure.
 
 The slice's SRAM clock pins lead its registers by design (the implementation plan, section 7).
-The flow's final report of these layouts gives leads of 47.0 to 71.2 ps over the register mean
-in the slice, and 46.0 to 78.4 ps at the result buffers of the top, at SS.
+The flow's final report of run `release_1` gives leads of 33.4 to 60.2 ps over the register
+mean in the slice, and 62.6 to 70.5 ps at the result buffers of the top, at SS.
 
 5. Resets
 =========
@@ -176,6 +226,12 @@ sends each slice its own copy on `rst_n`, so the slice sees a synchronous reset 
 register, budgeted like a data input (section 3.1). The APB side of the register crossing
 synchronizes the acknowledge and the core's ready flag into `pclk`, and the core side
 synchronizes the request into `clk`. Each of these is a two-stage `src_sync`.
+
+Every crossing between the two clocks and from the reset inputs has an entry in the top's
+sign-off configuration (run `crossings_1`). Synthesis maps the scan bypass of the core reset
+synchronizer to one OA222 cell with a redundant term, which keeps `rst_n` structurally on the
+path to 294 registers of `clk`. With `scan_mode` at 0 that term has no effect, and these
+crossings are listed as scheme `other`, taken on that reason and not verified by the check.
 
 6. Modes and case values
 ========================
@@ -198,31 +254,35 @@ In `func` the chains are not timed through their scan inputs. Capture with `scan
 
 The design has full scan with 20 chains. The chains are stitched by location after the first
 global placement and traced again in the routed layout for the hand-off, through every buffer
-and inverter that repair put on them. Each chain starts at `scan_in` and ends at `scan_out` of
-its own index. The kit's scan flip-flop has an inverting output only, so a chain inverts once
-per flip-flop and once per inverter on it. The table gives the chains of run `handoff_1`.
+and inverter that repair put on them. The flip-flops are grouped by the clock gate above them,
+the gates are visited along a serpentine, and each gate's flip-flops are chained nearest first,
+so that a shift link stays on one clock branch and seldom needs a hold buffer (run
+`hold_buffers_1`). Each chain starts at `scan_in` and ends at `scan_out` of its own index. The
+kit's scan flip-flop has an inverting output only, so a chain inverts once per flip-flop and
+once per inverter on it. The table gives the chains of run `handoff_2`.
 
 =========  =====  =====  ===========  ===========  ==========  ===============================
 Level      Chain  Clock  Flip-flops   Inversions   Through     Note
 =========  =====  =====  ===========  ===========  ==========  ===============================
-src_slice  0      clk    2,821        2,821        slice
-src_slice  1      clk    2,822        2,826        slice
-src_slice  2      clk    2,822        2,838        slice
-src_slice  3      clk    2,822        2,888        slice
-src_top    0-15   clk    2,821-2,822  2,821-2,890  one slice   chain 4s + j is chain j of
+src_slice  0      clk    2,829        2,835        slice
+src_slice  1      clk    2,830        2,834        slice
+src_slice  2      clk    2,830        2,858        slice
+src_slice  3      clk    2,830        2,912        slice
+src_top    0-15   clk    2,829-2,830  2,834-2,914  one slice   chain 4s + j is chain j of
                                                                `u_slice<s>`
-src_top    16     clk    1,999        2,005        top
-src_top    17     clk    1,999        2,005        top
-src_top    18     clk    1,999        1,999        top
-src_top    19     pclk   83           109          top
+src_top    16     clk    2,005        2,005        top
+src_top    17     clk    2,005        2,027        top
+src_top    18     clk    2,005        2,013        top
+src_top    19     pclk   83           87           top
 =========  =====  =====  ===========  ===========  ==========  ===============================
 
-The slice holds 11,287 scan flip-flops and the top 51,228 with its slices. Every scan
-flip-flop of a level lies on exactly one chain, which the trace confirms. The order of each
-chain is in `LEVEL_scan.txt`. The slice's chains take `scan_in[3:0]` and `scan_out[3:0]`. At
-the top, the chain through a slice is given as that slice's pin and chain, and its order is in
-the slice's file. `scan_en` has its own buffer tree. The shift simulation of the project checks
-that every chain shifts (`make checks`).
+The slice holds 11,319 scan flip-flops, 32 of them spare (section 11), and the top 51,374
+with its slices, 18 of its own spare. Every scan flip-flop of a level lies on exactly one
+chain, which the trace confirms. The order of each chain is in `LEVEL_scan.txt`. The slice's
+chains take `scan_in[3:0]` and `scan_out[3:0]`. At the top, the chain through a slice is given
+as that slice's pin and chain, and its order is in the slice's file. `scan_en` has its own
+buffer tree. The project's shift simulation (`make checks`) shifted all 4 chains of the slice
+and all 20 of the top in run `release_1`.
 
 8. Power
 ========
@@ -230,57 +290,71 @@ that every chain shifts (`make checks`).
 Both levels have one supply pair, `VDD` and `VSS`, at 0.70 V typical. The grids are listed
 below.
 
-=========  =====  ===========  ========  ========================================
+=========  =====  ===========  ========  ===============================================
 Level      Layer  Width        Pitch     Role
-=========  =====  ===========  ========  ========================================
+=========  =====  ===========  ========  ===============================================
 src_slice  M1,M2  0.018 µm     rows      rails
 src_slice  M5     0.120 µm     4.80 µm   straps, joined to the SRAMs' M4 pins
 src_slice  M6     0.288 µm     4.32 µm   straps, the slice's supply pins
 src_top    M1,M2  0.018 µm     rows      rails
 src_top    M7     0.544 µm     10.80 µm  straps, landing on the slice's M6 pins
-src_top    M8     1.600 µm     25.00 µm  mesh
-src_top    M9     1.600 µm     25.00 µm  mesh, the top's supply pins
-=========  =====  ===========  ========  ========================================
+src_top    M8     2.000 µm     10.00 µm  mesh
+src_top    M9     3.000 µm     25.00 µm  mesh, the top's supply pins, under the bumps
+=========  =====  ===========  ========  ===============================================
 
-The result buffers at the top have their own M5 straps at 2.40 µm and M6 straps at 4.32 µm,
-joined to M7.
+The result buffers at the top draw more current than any other part of the spine and have a
+grid of their own, which climbs over them to M8. It is listed below.
+
+=====  ===========  ========  ===========================================
+Layer  Width        Pitch     Role
+=====  ===========  ========  ===========================================
+M5     0.120 µm     1.20 µm   straps on the buffer's M4 supply pins
+M6     0.544 µm     4.32 µm   straps
+M7     0.544 µm     2.80 µm   straps, joined to M8, three pairs a buffer
+=====  ===========  ========  ===========================================
+
+The core's M7 straps stop at the buffers' halo. M8 repeats every 10 µm, so three pairs of each
+net cross every buffer (run `route_src_top_3`).
 
 The top is fed from the chip's bumps, taken as a VDD and a VSS bump at least every 50 µm in
 each direction on a staggered grid. Sign-off takes each bump as three points 6 µm apart along
 its M9 strap, under a 16 µm pad. The static drop of 3% per rail is shared as 0.5% in the slice,
-fed from its M6 pins, and 2.5% at the top, fed from the bumps.
+fed from its M6 pins, and 2.5% at the top, fed from the bumps. The table gives the worst drop
+of each rail that sign-off measured on the release layouts (run `release_1`).
 
-=====  =====  =======  ===================  ======================================
-Level  Share  Drop     Last measured        Run
-=====  =====  =======  ===================  ======================================
-Slice  0.5%   3.5 mV   0.25%                `signoff_2`, earlier slice layout
-Top    2.5%   17.5 mV  4.80% (over share)   `signoff_2`, earlier top layout
-=====  =====  =======  ===================  ======================================
+=====  =====  =======  ==============================  ======================================
+Level  Share  Drop     Measured, VDD / VSS             Worst node
+=====  =====  =======  ==============================  ======================================
+Slice  0.5%   3.5 mV   0.24% / 0.24% (1.65 mV)         `g_bank[0]` SRAM at (9.44, 96.53) µm
+Top    2.5%   17.5 mV  2.12% / 2.22% (14.8, 15.6 mV)   over `u_slice3` at (235.72, 83.32) µm
+=====  =====  =======  ==============================  ======================================
 
-The drop of the layouts of run `handoff_1` is not measured yet. It is to be filled from the
-next sign-off run on them. The macros draw 3.0 mW per bank SRAM and 2.0 mW per result buffer,
-which is 24 mW per slice and 104 mW for the whole block.
+The two worst drops add up to 2.46% of the 3% per rail. Sign-off's power check of the top
+counts each slice with the 49.1 mW of its own run, 234.4 mW in all. The macros
+draw 3.0 mW per bank SRAM and 2.0 mW per result buffer, which is 24 mW per slice and 104 mW
+for the whole block. Sign-off knows their power from these figures alone, so the drop is an
+estimate.
 
 9. Routing layers
 =================
 
 The slice routes signals on M1 to M5 and carries its supply pins on M6. The top routes signals
 on M1 to M7, and M8 and M9 carry power only. The share of each layer that the abstracts
-block, pins included, is given below (run `handoff_1`). Over a slice the top can use most of
+block, pins included, is given below (run `handoff_2`). Over a slice the top can use most of
 M6 between the slice's straps and all of M7.
 
 =====  =========  =======
 Layer  src_slice  src_top
 =====  =========  =======
-M1     93.2%      89.0%
-M2     94.2%      90.9%
-M3     84.4%      81.7%
-M4     88.5%      86.6%
-M5     63.3%      65.9%
-M6     15.1%      28.5%
-M7     0%         25.0%
-M8     0%         19.1%
-M9     0%         19.9%
+M1     93.2%      88.9%
+M2     94.6%      90.8%
+M3     85.0%      81.7%
+M4     88.8%      86.2%
+M5     64.7%      66.6%
+M6     15.1%      26.0%
+M7     0%         23.0%
+M8     0%         51.2%
+M9     0%         29.0%
 =====  =========  =======
 
 10. Checks on the views
@@ -291,13 +365,17 @@ M9     0%         19.9%
 
 The check reads the abstract, the routed DEF with the LEF of every cell and the GDS. Every pin
 of the DEF must be in the abstract with the same use, layer and shapes, and every pin must
-have its shape and label in the GDS. On M1 to M7, the routing of the DEF and the metal of the
-GDS, cells' obstructions and pins included, must lie under the abstract's obstructions and
-pins. Slivers narrower than 2 nm, left by the abstract's 1 nm grid, are not counted. The top's
-GDS must place the slice four times with its layout. The slices' own metal is left out of the
-top's GDS for this, because the slice's check judges it against the slice's abstract, and that
-abstract stands in the top's DEF. Both abstracts passed in run `handoff_1`,
-with 520 and 635 signal pins and no uncovered metal.
+have its shape and label in the GDS. A pin of the abstract may carry more shapes than the DEF
+only where they extend it along its own wire (section 3.1). Such an extension must touch the
+DEF's pin on the same layer and lie on routed metal in both the DEF and the GDS. On M1 to M7,
+the routing of the DEF and the metal of the GDS, cells' obstructions and pins included, must
+lie under the abstract's obstructions and pins. Two pieces are not counted: slivers narrower
+than 2 nm, left by the abstract's 1 nm grid, and the 0.1 µm of a pin's wire beyond the end of
+its extension, which section 3.1 leaves out. The top's GDS must place the slice four times
+with its layout. The slices' own metal is left out of the top's GDS for this, because the
+slice's check judges it against the slice's abstract, and that abstract stands in the top's
+DEF. Both abstracts passed in run `handoff_2`, with 520 and 635 signal pins, 159 slice pins
+extended by their wire and no uncovered metal.
 
 10.2 Timing views
 -----------------
@@ -313,45 +391,55 @@ A difference is the view's slack less the flat slack. The tolerance is 5 ps eith
 the hold uncertainty. On `ret_valid` and `ret_pop` the view may be pessimistic by up to 40 ps,
 because the path leaves the slice and enters it again in one cycle, and the view cannot credit
 the clock path inside the slice that launch and capture share. The 5% derates on the slice's
-clock latency give about that much.
+clock latency give about that much. Every driver of the flat design must carry parasitics, or
+its paths would be timed on pin loads alone.
 
-The worst differences of run `handoff_1` are listed below. Both levels passed in both modes at
-SS and FF.
+The worst differences of run `handoff_2` are listed below.
 
 =========  ======  ======  ==============================  ===============================
 View       Corner  Check   Worst, view optimistic          Worst, view pessimistic
 =========  ======  ======  ==============================  ===============================
-src_slice  SS      setup   +0.9 ps                         -30.6 ps `u_slice0/ret_pop[2]`
-src_slice  SS      hold    +4.5 ps `u_slice3/dsc_valid`    -20.1 ps `u_slice3/ret_pop[2]`
-src_slice  FF      setup   +1.7 ps                         -25.1 ps `u_slice0/ret_pop[2]`
-src_slice  FF      hold    +2.8 ps                         -1.5 ps
-src_top    SS      setup   +0.8 ps                         -3.5 ps `scan_in[15]`
-src_top    SS      hold    +3.8 ps `scan_in[15]`           -0.8 ps
-src_top    FF      setup   +0.3 ps                         -3.3 ps
-src_top    FF      hold    +2.8 ps                         -0.4 ps
+src_slice  SS      setup   +0.1 ps                         -12.4 ps `u_slice3/ret_pop[1]`
+src_slice  SS      hold    +4.7 ps `u_slice2/dsc_write`    -0.6 ps
+src_slice  FF      setup   +1.4 ps                         -4.9 ps `u_slice3/ret_pop[1]`
+src_slice  FF      hold    +2.4 ps                         -0.9 ps
+src_top    SS      setup   +0.9 ps                         -1.2 ps
+src_top    SS      hold    0.0 ps                          -1.2 ps `scan_out[9]`
+src_top    FF      setup   +0.3 ps                         -0.8 ps
+src_top    FF      hold    0.0 ps                          -0.7 ps
 =========  ======  ======  ==============================  ===============================
 
-Outside the `ret_pop` loop the worst difference is +4.5 ps, and the worst overall is -30.6 ps
-at `u_slice0/ret_pop[2]`. The `shift` mode gave no larger differences.
+Every compared pin lies within the tolerance, in both modes at SS and FF. Outside the
+`ret_pop` loop the worst difference is +4.7 ps, and the worst overall is -12.4 ps at
+`u_slice3/ret_pop[1]`. The `shift` mode gave no larger differences. Of the 2,076 slice pins,
+1,964 carry a path in both sessions. The others (`scan_en`, `scan_mode`, the tied `upd_slice`
+bits and the `dsc_rdata` of slices 1 to 3) carry none in either.
+
+The check still failed on both levels, because flat timing found 730 drivers without
+parasitics in each mode and corner. They are the outputs of the spare gates, 10 in each
+cluster of 16 in each slice and of 9 at the top, which have no net and drive nothing. The
+project's own flat timing check counts such drivers apart as unloaded, and the view check does
+not yet, so its verdict stays FAIL until it does.
 
 `rst_n` and `presetn` are not compared at the top. The view leaves out the path exceptions of
 the SDC, so their arcs are plain setup checks, where flat timing bounds them by the maximum
 delay of section 3.2. The integrator must constrain them again.
 
-In a trial on the same layouts with the `BUFx4_ASAP7_75t_R` drivers of the SDC left on the
-ports, the top's view placed its clock some 8 ps late at every port, through the driver of
-`clk`. With that driver taken off, it still read data up to 14 ps late on ports with long nets
-(the APB inputs, `scan_in` and some `reqP_index` bits), so that hold at those inputs was
-optimistic by up to 14.8 ps. A driver sees the view's lumped pin load, 21.4 fF on `clk`, where
-flat timing sees the resistance of the wire behind the pin. An integrator who drives the ports
-of the view must allow for that.
+In a trial on the layouts of run `handoff_1` with the `BUFx4_ASAP7_75t_R` drivers of the SDC
+left on the ports, the top's view placed its clock some 8 ps late at every port, through the
+driver of `clk`. With that driver taken off, it still read data up to 14 ps late on ports with
+long nets (the APB inputs, `scan_in` and some `reqP_index` bits), so that hold at those inputs
+was optimistic by up to 14.8 ps. A driver sees the view's lumped pin load, 21.4 fF on `clk`,
+where flat timing sees the resistance of the wire behind the pin. An integrator who drives the
+ports of the view must allow for that.
 
 10.3 Bad inputs
 ---------------
 
 Each check was seen to fail on a bad copy of a view. The cases in `tests/cases/handoff/` make
-the copy from the built views, and `make check-views-cases` runs them all. The results of run
-`handoff_1` are listed below.
+the copy from the built views, and `make check-views-cases` runs them all. The release run
+does not run them, so the results below are those of run `handoff_1`, on the views of commit
+ac15b8a.
 
 ==============================  ===========  ========================================  ===========
 Case                            Check        Bad input                                 Result
@@ -367,55 +455,117 @@ Case                            Check        Bad input                          
 ==============================  ===========  ========================================  ===========
 
 `liberty_driving_cell` is a listed miss. Its views are the same as the hand-off views
-(section 2), so they hold no fault for the check to find.
+(section 2), so they hold no fault for the check to find. The abstract check's allowance for
+pin extensions and for the 0.1 µm beyond them came after run `handoff_1` and has no bad input
+of its own.
 
 11. Cells
 =========
 
 The approved list is derived at build time from the kit's Liberty, and each level's cell
 report repeats its summary, proves that the routed netlist holds no excluded cell, and counts
-the cells by Vt, by type and drive, and the physical cells. The counts of run `handoff_1` are
+the cells by Vt, by type and drive, and the physical cells. The counts of run `handoff_2` are
 given below.
 
 =========  ========  ======  =====  =====  ========  ===========  =====  ==================
 Level      Excluded  RVT     LVT    SLVT   SLVT      Fill, decap  Spare  Macros and blocks
                                            share     and taps
 =========  ========  ======  =====  =====  ========  ===========  =====  ==================
-src_slice  0         42,444  9,556  5,915  10.21%    68,833       0      8 SRAMs
-src_top    0         31,896  3,057  3,757  9.71%     40,437       0      4 result buffers,
+src_slice  0         37,565  8,845  5,031  9.78%     70,864       208    8 SRAMs
+src_top    0         27,882  4,045  2,285  6.68%     37,613       117    4 result buffers,
                                                                          4 slices
 =========  ========  ======  =====  =====  ========  ===========  =====  ==================
 
-The fill, decap and tap cells take 7,652.6 µm² of the slice and 3,608.7 µm² of the top
-outside the slices. Neither level has spare cells.
+The fill, decap and tap cells take 8,184.5 µm² of the slice and 3,971.6 µm² of the top
+outside the slices. The spare cells are counted with the RVT cells.
+
+The spare cells are kept for a metal-only change. They stand in clusters, 16 in the slice
+(28.46 µm²) and 9 at the top (16.01 µm²), at the points of a 36 µm grid centred on the core
+that fall on a row. A cluster holds one `TIELOx1_ASAP7_75t_R`, which ties every spare input of
+the cluster low, and the gates and flip-flops below, all from the approved list.
+
+=======================  =====  ==========================================
+Cell                     Count  Connection
+=======================  =====  ==========================================
+`INVx2_ASAP7_75t_R`      2      input tied low, output open
+`BUFx2_ASAP7_75t_R`      1      input tied low, output open
+`NAND2x1_ASAP7_75t_R`    2      inputs tied low, output open
+`NOR2x1_ASAP7_75t_R`     2      inputs tied low, output open
+`AOI22x1_ASAP7_75t_R`    1      inputs tied low, output open
+`OAI22x1_ASAP7_75t_R`    1      inputs tied low, output open
+`XOR2x1_ASAP7_75t_R`     1      inputs tied low, output open
+`SDFHx1_ASAP7_75t_R`     2      D tied low, clocked, on a scan chain
+=======================  =====  ==========================================
+
+The gates and tie cells are dont_touch. The spare flip-flops are clocked and on the chains,
+so a change that uses one finds it already on the tree. In the slice they hang below the root
+clock gate, and at the top on the tree of `clk`. The spare gates' outputs have no net, and
+every spare instance is named `spare_CLUSTER_INDEX` (`spare_CLUSTER_tie` for the tie cell).
+No metal-only change has been made or proved with them.
 
 12. Known limits and open items
 ===============================
 
+Sign-off run `release_1` judged both levels with the release bars. The slice ended SIGNOFF
+PASS, and the top passed every check that judges its layout. The figures of both levels are
+given below.
+
+==================================  ===========================  ===========================
+Figure                              src_slice                    src_top
+==================================  ===========================  ===========================
+Verdict                             PASS, 29 checks              FAIL on `record` alone,
+                                                                 29 checks passed
+Setup WNS at SS                     +26.6 ps                     +71.6 ps
+Hold WNS at SS / FF                 +4.2 / +9.7 ps               +32.9 / +12.1 ps
+Static drop, VDD / VSS              0.24% / 0.24%                2.12% / 2.22%
+Power, workload run at TT           49.1 mW                      234.4 mW with the slices
+Routing rule violations, shorts     0, 0                         0, 0
+DRC windows run                     51 of 255                    237 of 1,184
+==================================  ===========================  ===========================
+
 The points below are open at hand-off.
 
-- Neither level is signed off. The routed layouts of run `handoff_1` met setup at SS (slice
-  +15.2 ps, top +40.1 ps) and hold at FF (slice +11.5 ps, top +7.7 ps) in the router's final
-  reports, but the sign-off command has not been run on them. Its timing, IR drop, DRC and LVS
-  figures are to be filled from that run.
-- The open rows of `signoff/pending` stand for the earlier layouts and have not been judged
-  again on these.
-- The timing views read the `ret_pop` loop up to 30.6 ps pessimistic (section 10.2). A top
+- The top is not signed off. Its `record` check compares the power of 234.4 mW, which counts
+  each slice with the 49.1 mW of its own run, against 38.0 mW recorded without the slices. The
+  difference is the slices' 196.4 mW, and the recorded figure must be written again.
+- Sign-off's DRC ran on the windows that it drew (table above), and the markers of the rules
+  that stock blocks break too are not judged (21,121 in the slice, 200,247 at the top). The kit
+  has no LVS deck, so layout against schematic traced the metal to the cells' pins and
+  extracted no device.
+- The view check of the timing views fails on the 730 spare gate outputs that have no net
+  (section 10.2), although every compared pin is within its tolerance.
+- The 730 stage registers of lane 0 lie east of their channel in the slice, centred at x
+  75.8 µm against 17.8 to 57.9 µm for the channel (floorplan check of run `release_1`). A
+  region holding them there cost 69 ps of placed slack in run `route_src_slice_3`, so the miss
+  stays open in the pending list.
+- The 294 crossings from `rst_n` through the scan bypass of the core reset synchronizer rest
+  on one redundant term of the synthesized cell (section 5). Their entry of scheme `other` is
+  taken on that reason and not verified. If synthesis keeps the bypass as a plain multiplexer,
+  the entry matches nothing and must be removed.
+- The last 0.1 µm of each of the 159 extended slice pins' wires is in neither the pin nor an
+  obstruction of the abstract (section 3.1). The top's router must not use that piece.
+- The timing views read the `ret_pop` loop up to 12.4 ps pessimistic (section 10.2). A top
   that misses there by less must be judged flat.
 - The top's view leaves out the exceptions on `rst_n`, `presetn` and the clock crossings
   (section 10.2).
+- The hand-off sessions read the SDC before the parasitics, so the register pin that stands
+  for the mean clock arrival in `LEVEL_MODE.sdc` is chosen without wire parasitics. The
+  slice's views equal those of the layout step, which reads the parasitics first (section 2).
+  The top's views were not compared in that way.
 - The three SPEF files of a level are the same, and the typical view is timed on the slow
   parasitics, because the platform has one set of extraction rules.
 - The SDC of each mode fixes its budget reference at the register pin chosen at SS.
+- The clock files count the macros' clock pins with the registers (section 4).
 - The abstracts carry obstructions on the implant layers (`RVTN`, `LVTP` and the others) as
   well as on the metals, and no antenna values on their pins.
 - The views are compared with flat timing through the worst path of each boundary pin at SS and
   FF. Other paths through a pin, and the TT views, are not compared.
 - The SRAMs and result buffers have no layout. They stay empty boxes in the GDS, so layout
   against schematic cannot see inside them.
-- There are no spare cells, so a metal-only change has nothing to connect.
+- No metal-only change has been made or proved with the spare cells (section 11).
 - Capture mode has no timing view (section 6).
 - The bad inputs of section 10.3 are made from the built views at each run, not kept as
-  copies, because the views run to tens of megabytes.
+  copies, because the views run to tens of megabytes. The release run does not run them, and
+  the abstract check's allowance for pin extensions has no bad input of its own.
 - The abstract check judges the top's GDS without the slices' own metal, which only the
   slice's check sees (section 10.1).
