@@ -448,7 +448,7 @@ nearest its `scan_out` pin. The flip-flops are grouped by the clock gate above t
 gates are visited along a serpentine, and each gate's flip-flops are chained nearest first.
 A shift link then stays on one clock branch and meets hold at FF without a buffer in most
 cases (run record "Slice hold buffers and scan order, run 1": 1,580 hold buffers in the routed slice against
-8,646 with one serpentine over all flip-flops). The slice chains hold 2,821 and 2,822
+8,646 with one serpentine over all flip-flops). The slice chains hold 2,829 and 2,830
 flip-flops.
 
 9. Power grid and IR drop
