@@ -30,8 +30,12 @@ four faults of each level are one per mode and corner, and all are the same 730 
 without parasitics. They are the outputs of the spare gates, 10 in each of the 16 clusters of
 a slice and of the 9 clusters at the top (4 x 160 + 90), which have no net. Commit 26c61f6 made
 the project's flat timing check count such drivers apart as unloaded, and
-``scripts/check_views_timing.tcl`` still counts every unannotated driver, so the check fails
-until it does the same.
+``scripts/check_views_timing.tcl`` still counted every unannotated driver. With the same
+change (commit 24afa25), ``make check-views-liberty-src_slice check-views-liberty-src_top``
+was run again on the same views in the release checkout, and both passed::
+
+   CHECK liberty src_slice PASS worst difference -12.4 ps at u_slice3/ret_pop[1] (shift SS setup), tolerance +5/-5 ps (-40 on the ret_pop loop)
+   CHECK liberty src_top PASS worst difference -1.2 ps at scan_out[9] (func SS hold), tolerance +5/-5 ps (-40 on the ret_pop loop); 2 exception ports not compared
 
 The table compares the figures with run ``handoff_1`` (layouts of commit ac15b8a).
 
