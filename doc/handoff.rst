@@ -415,11 +415,11 @@ Every compared pin lies within the tolerance, in both modes at SS and FF. Outsid
 1,964 carry a path in both sessions. The others (`scan_en`, `scan_mode`, the tied `upd_slice`
 bits and the `dsc_rdata` of slices 1 to 3) carry none in either.
 
-The check still failed on both levels, because flat timing found 730 drivers without
-parasitics in each mode and corner. They are the outputs of the spare gates, 10 in each
-cluster of 16 in each slice and of 9 at the top, which have no net and drive nothing. The
-project's own flat timing check counts such drivers apart as unloaded, and the view check does
-not yet, so its verdict stays FAIL until it does.
+In `release_1` the check still failed on both levels, because flat timing found 730 drivers
+without parasitics in each mode and corner. They are the outputs of the spare gates, 10 in
+each cluster of 16 in each slice and of 9 at the top, which have no net and drive nothing.
+The check now counts such drivers apart, as the project's flat timing check does, and passed
+on the same views at both levels (run `handoff_2`).
 
 `rst_n` and `presetn` are not compared at the top. The view leaves out the path exceptions of
 the SDC, so their arcs are plain setup checks, where flat timing bounds them by the maximum
@@ -507,14 +507,15 @@ No metal-only change has been made or proved with them.
 ===============================
 
 Sign-off run `release_1` judged both levels with the release bars. The slice ended SIGNOFF
-PASS, and the top passed every check that judges its layout. The figures of both levels are
-given below.
+PASS. The top passed every check that judges its layout and failed `record` on its power
+figure, and ended SIGNOFF PASS when its run was repeated on the same layouts with the figure
+recorded again. The figures of both levels are given below.
 
 ==================================  ===========================  ===========================
 Figure                              src_slice                    src_top
 ==================================  ===========================  ===========================
-Verdict                             PASS, 29 checks              FAIL on `record` alone,
-                                                                 29 checks passed
+Verdict                             PASS, 29 checks              PASS, 30 checks, on the
+                                                                 repeat of its run
 Setup WNS at SS                     +26.6 ps                     +71.6 ps
 Hold WNS at SS / FF                 +4.2 / +9.7 ps               +32.9 / +12.1 ps
 Static drop, VDD / VSS              0.24% / 0.24%                2.12% / 2.22%
@@ -525,15 +526,16 @@ DRC windows run                     51 of 255                    237 of 1,184
 
 The points below are open at hand-off.
 
-- The top is not signed off. Its `record` check compares the power of 234.4 mW, which counts
-  each slice with the 49.1 mW of its own run, against 38.0 mW recorded without the slices. The
-  difference is the slices' 196.4 mW, and the recorded figure must be written again.
+- The block is signed off when one `make signoff` from a clean checkout passes at both
+  levels. In `release_1` the top failed `record`, since its power of 234.4 mW counts each slice
+  with the 49.1 mW of its own run against 38.0 mW recorded without them. The figure was written
+  again, and the repeat of the top's run passed.
 - Sign-off's DRC ran on the windows that it drew (table above), and the markers of the rules
   that stock blocks break too are not judged (21,121 in the slice, 200,247 at the top). The kit
   has no LVS deck, so layout against schematic traced the metal to the cells' pins and
   extracted no device.
-- The view check of the timing views fails on the 730 spare gate outputs that have no net
-  (section 10.2), although every compared pin is within its tolerance.
+- The view check of the timing views failed in `release_1` on the 730 spare gate outputs that
+  have no net. It now counts them apart, and passed on the same views (section 10.2).
 - The 730 stage registers of lane 0 lie east of their channel in the slice, centred at x
   75.8 µm against 17.8 to 57.9 µm for the channel (floorplan check of run `release_1`). A
   region holding them there cost 69 ps of placed slack in run `route_src_slice_3`, so the miss
