@@ -526,10 +526,10 @@ DRC windows run                     51 of 255                    237 of 1,184
 
 The points below are open at hand-off.
 
-- The block is signed off when one `make signoff` from a clean checkout passes at both
-  levels. In `release_1` the top failed `record`, since its power of 234.4 mW counts each slice
-  with the 49.1 mW of its own run against 38.0 mW recorded without them. The figure was written
-  again, and the repeat of the top's run passed.
+- In `release_1` the top failed `record`, since its power of 234.4 mW counts each slice with
+  the 49.1 mW of its own run against 38.0 mW recorded without them. With the figure written
+  again, one `make signoff` from a clean checkout (run `release_2`) passed both levels with the
+  release bars, and every project and view check.
 - Sign-off's DRC ran on the windows that it drew (table above), and the markers of the rules
   that stock blocks break too are not judged (21,121 in the slice, 200,247 at the top). The kit
   has no LVS deck, so layout against schematic traced the metal to the cells' pins and

@@ -52,6 +52,9 @@ Run                        Stage reached               WNS          TNS     Hold
                            bars, clean checkout       slice,               slice,                         um2; drop 0.24% and 2.22%
                                                        +71.6 ps             +12.1 ps
                                                        top                  top
+``release_2``              make signoff, release       as           0       as          none       0       both levels SIGNOFF PASS
+                           bars, clean checkout        release_1            release_1
+                           of 5778ff4
 =========================  ==========================  ===========  ======  ==========  =========  ======  ==================================
 
 Slacks of the synthesis runs are the synthesis tool's own estimates. Hold before the clock
