@@ -9,7 +9,15 @@ again after run ``release_1``, was built and signed off by the one command::
 
    make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release
 
-The run took 84 minutes and ended with exit status 0. The layouts, views and figures are
+The run took 84 minutes and ended with exit status 0. The pictures show the routed top and
+slice of the run (``make picture``).
+
+.. image:: release_2_src_top.png
+   :width: 320
+
+.. image:: release_2_src_slice.png
+   :width: 320
+ The layouts, views and figures are
 those of run ``release_1``: every figure that the sign-off command prints came out the same
 at both levels.
 
