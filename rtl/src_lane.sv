@@ -8,7 +8,9 @@ module src_lane
 #(
   parameter int FIRST_BANK = 0,
   parameter int BANK_COUNT = 4,
-  parameter int ENTRY_W    = 62
+  parameter int ENTRY_W    = 62,
+  // 1: READ_CLEAR on a meter array fails (release 1.1); 0: release 1.0
+  parameter bit METER_READ_CLEAR_FAILS = 1'b1
 ) (
   input  logic                                            clk,
   input  logic                                            rst_n,
@@ -582,6 +584,9 @@ module src_lane
     case (fetch_opcode)
       OP_COUNT: kind_fits = kind_counter;
       OP_METER: kind_fits = kind_meter;
+      // A meter's TATs belong to the marker: from release 1.1 no pipeline
+      // may clear them, so READ_CLEAR fits a counter array only.
+      OP_READ_CLEAR: kind_fits = METER_READ_CLEAR_FAILS ? kind_counter : (kind_counter || kind_meter);
       default:  kind_fits = kind_counter || kind_meter;
     endcase
   end

@@ -6,7 +6,12 @@
 module src_slice
   import src_pkg::*;
 #(
-  parameter int N_LANES = 2
+  parameter int N_LANES = 2,
+  // Release of the lane's error decision: 1 gives release 1.1, where
+  // READ_CLEAR on a meter array fails; 0 gives release 1.0, where it reads
+  // and clears the entry. The base layout is built from 0 and changed to 1
+  // by a metal-only patch.
+  parameter bit METER_READ_CLEAR_FAILS = 1'b1
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
@@ -266,7 +271,8 @@ module src_slice
     src_lane #(
       .FIRST_BANK (FIRST),
       .BANK_COUNT (AFTER - FIRST),
-      .ENTRY_W    (ENTRY_W)
+      .ENTRY_W    (ENTRY_W),
+      .METER_READ_CLEAR_FAILS (METER_READ_CLEAR_FAILS)
     ) u_lane (
       .clk             (gclk),
       .rst_n           (rst_n),
