@@ -7,7 +7,12 @@ source flow/load.tcl
 source flow/$level/place.tcl
 source flow/$level/clock.tcl
 
-read_db $run_dir/12_fill.odb
+# The routed and filled layout, or a patch of it (FINAL_FROM)
+if {[info exists ::env(FINAL_FROM)]} {
+  read_db $run_dir/$::env(FINAL_FROM)
+} else {
+  read_db $run_dir/12_fill.odb
+}
 set final_dir $::env(FINAL_DIR)
 file mkdir $final_dir
 
