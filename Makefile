@@ -12,6 +12,27 @@ LEVEL   ?= src_slice
 BUILD   := build
 THREADS ?= 8
 
+# -----------------------------------------------------------------------------
+# Releases
+# -----------------------------------------------------------------------------
+# The slice's layout is built from the function of release 1.0 and changed to
+# release 1.1 by a metal-only patch on its routed database. SLICE_FUNCTION
+# selects the function that the slice is synthesized with, and RELEASE the
+# slice layout that the final views and the top's GDS take.
+RELEASE        ?= 1.1
+SLICE_FUNCTION ?= 1.0
+
+SLICE_PARAMETERS_1.0 := METER_READ_CLEAR_FAILS=0
+SLICE_PARAMETERS_1.1 := METER_READ_CLEAR_FAILS=1
+SLICE_PARAMETERS     := $(SLICE_PARAMETERS_$(SLICE_FUNCTION))
+
+ifeq ($(SLICE_PARAMETERS),)
+$(error SLICE_FUNCTION must be 1.0 or 1.1)
+endif
+ifeq ($(filter 1.0 1.1,$(RELEASE)),)
+$(error RELEASE must be 1.0 or 1.1)
+endif
+
 include tools/tools.mk
 include model/model.mk
 include scripts/checks.mk
@@ -31,12 +52,13 @@ SLICE_NETLIST ?= $(BUILD)/src_slice/synth/src_slice.v
 SLICE_SDC     ?= $(BUILD)/src_slice/synth/src_slice.sdc
 
 # The netlist and SDC of the level, unless given on the command line. An
-# exported value of the calling make would belong to the other level.
+# exported value of the calling make would belong to the other level. The
+# layout is always built from the base netlist, whatever SLICE_FUNCTION says.
 ifneq ($(origin NETLIST),command line)
-NETLIST := $(SYNTH_NETLIST)
+NETLIST := $(BUILD)/$(LEVEL)/synth/$(LEVEL).v
 endif
 ifneq ($(origin SDC),command line)
-SDC := $(SYNTH_SDC)
+SDC := $(BUILD)/$(LEVEL)/synth/$(LEVEL).sdc
 endif
 
 export LEVEL THREADS NETLIST SDC PNR_DIR FINAL_DIR ABSTRACT_DIR DONT_USE_FILE
@@ -125,12 +147,75 @@ $(PNR_DIR)/12_fill.odb: flow/fill.tcl flow/$(LEVEL)/route.tcl $(PNR_DIR)/11_eco.
 # -----------------------------------------------------------------------------
 # Final outputs and GDS
 # -----------------------------------------------------------------------------
+# -----------------------------------------------------------------------------
+# Metal-only patch of release 1.1
+# -----------------------------------------------------------------------------
+# The routed and filled slice of release 1.0 is changed by spare cells and
+# new wires only. The stage also writes the base layout's DEF, from which the
+# sign-off compares what the patch kept.
+.PHONY: patch
+
+PATCH_OUTPUTS := $(addprefix $(PNR_DIR)/,13_patch.odb 13_patch.def 12_fill.def)
+PATCH_SCRIPTS := flow/metal_patch.tcl flow/patch_timing.tcl flow/patch_route.tcl flow/patch_finish.tcl \
+                 flow/$(LEVEL)/release_1_1.tcl flow/$(LEVEL)/route.tcl scripts/patch_wires.py
+TECH_LEF       = $(PLATFORM)/lef/asap7_tech_1x_201209.lef
+
+patch: $(PNR_DIR)/13_patch.odb
+
+# Connections, routing around held wiring in a copy, and the routed nets
+# copied back into the database, with its checks
+$(PATCH_OUTPUTS) &: private export CORNERS := $(REPAIR_CORNERS)
+$(PATCH_OUTPUTS) &: private export PATCH := release_1_1
+$(PATCH_OUTPUTS) &: $(PATCH_SCRIPTS) $(PNR_DIR)/12_fill.odb
+	@mkdir -p $(PNR_DIR)/logs $(PNR_DIR)/reports
+	started=$$(date +%s); \
+	$(PNR) flow/metal_patch.tcl 2>&1 | tee $(PNR_DIR)/logs/13_patch_open.log && \
+	python3 scripts/patch_wires.py hold $(PNR_DIR)/13_patch_open.def $(PNR_DIR)/reports/patch_nets.txt \
+	  $(TECH_LEF) $(PNR_DIR)/13_patch_scratch.def && \
+	$(PNR) flow/patch_route.tcl 2>&1 | tee $(PNR_DIR)/logs/13_patch_route.log && \
+	$(PNR) flow/patch_finish.tcl 2>&1 | tee $(PNR_DIR)/logs/13_patch.log && \
+	echo "run_time                 $$(( $$(date +%s) - started )) s" >> $(PNR_DIR)/reports/patch_summary.txt
+
+$(PNR_DIR)/reports/patch_routing.txt: scripts/compare_routing.py $(PNR_DIR)/12_fill.def $(PNR_DIR)/13_patch.def
+	python3 $^ > $@
+
+# -----------------------------------------------------------------------------
+# Final outputs of the release
+# -----------------------------------------------------------------------------
+# The slice of release 1.1 is the patched layout, that of release 1.0 the
+# routed base. A file holds the release last built, so that a change of
+# RELEASE builds the final files again.
+FINAL_FROM := 12_fill.odb
+ifeq ($(LEVEL),src_slice)
+ifeq ($(RELEASE),1.1)
+FINAL_FROM := 13_patch.odb
+endif
+endif
+
+RELEASE_STAMP := $(BUILD)/$(LEVEL)/release.txt
+
+$(RELEASE_STAMP): FORCE
+	@mkdir -p $(@D)
+	@if [ "$$(cat $@ 2>/dev/null)" != "$(RELEASE)" ]; then echo $(RELEASE) > $@; fi
+
 FINAL_FILES := $(addprefix $(FINAL_DIR)/$(LEVEL),.odb .def .v _ss.spef _ff.spef)
 
 $(FINAL_FILES) &: private export CORNERS := $(REPAIR_CORNERS)
-$(FINAL_FILES) &: flow/final.tcl flow/report.tcl $(PNR_DIR)/12_fill.odb
+$(FINAL_FILES) &: flow/final.tcl flow/report.tcl $(PNR_DIR)/$(FINAL_FROM) $(if $(filter src_slice,$(LEVEL)),$(RELEASE_STAMP))
 	@mkdir -p $(FINAL_DIR) $(PNR_DIR)/logs
-	$(PNR) $< 2>&1 | tee $(PNR_DIR)/logs/13_final.log
+	FINAL_FROM=$(FINAL_FROM) $(PNR) $< 2>&1 | tee $(PNR_DIR)/logs/13_final.log
+
+# The slice of release 1.0, from which the views that the top's layout reads
+# are made, whatever the release
+BASE_DIR   := $(BUILD)/src_slice/base
+BASE_FILES := $(addprefix $(BASE_DIR)/src_slice,.odb .def .v _ss.spef _ff.spef)
+
+ifeq ($(LEVEL),src_slice)
+$(BASE_FILES) &: private export CORNERS := $(REPAIR_CORNERS)
+$(BASE_FILES) &: flow/final.tcl flow/report.tcl $(PNR_DIR)/12_fill.odb
+	@mkdir -p $(BASE_DIR) $(PNR_DIR)/logs
+	FINAL_FROM=12_fill.odb FINAL_DIR=$(BASE_DIR) $(PNR) $< 2>&1 | tee $(PNR_DIR)/logs/13_base.log
+endif
 
 PLATFORM     := $(FLOW_HOME)/platforms/asap7
 STREAM_LEFS  := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
@@ -155,30 +240,41 @@ $(FINAL_DIR)/$(LEVEL).gds: flow/stream.py $(FINAL_DIR)/$(LEVEL).def $(STREAM_GDS
 # Written from the routed slice with its extracted parasitics. Each corner is
 # written in a session of its own, from an SDC without set_driving_cell, so
 # that no view takes another corner's delays or counts the clock driver into
-# its arcs.
-abstract: $(ABSTRACT_DIR)/src_slice.lef $(foreach c,ss tt ff,$(ABSTRACT_DIR)/src_slice_$(c).lib)
+# its arcs. The top's layout reads the views of the base slice (ABSTRACT_DIR),
+# and its sign-off the views of the release's slice (VIEWS_DIR).
+VIEWS_DIR := $(BUILD)/src_slice/views
+SLICE_VIEW_FILES = $(1)/src_slice.lef $(foreach c,ss tt ff,$(1)/src_slice_$(c).lib)
+
+abstract: $(call SLICE_VIEW_FILES,$(ABSTRACT_DIR))
+views:    $(call SLICE_VIEW_FILES,$(VIEWS_DIR))
 
 ifneq ($(LEVEL),src_slice)
-$(SLICE_FINAL): FORCE
-	$(MAKE) final LEVEL=src_slice NETLIST=$(SLICE_NETLIST) SDC=$(SLICE_SDC)
+$(SLICE_FINAL) $(BASE_DIR)/src_slice.odb: FORCE
+	$(MAKE) $@ LEVEL=src_slice NETLIST=$(SLICE_NETLIST) SDC=$(SLICE_SDC)
 
 $(SLICE_GDS): FORCE
 	$(MAKE) gds LEVEL=src_slice NETLIST=$(SLICE_NETLIST) SDC=$(SLICE_SDC)
 endif
 
-$(ABSTRACT_DIR)/src_slice.sdc: $(SLICE_SDC)
-	@mkdir -p $(@D)
-	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+# $(1): views folder, $(2): final folder of the slice that they are made from
+define slice_views
+$(1)/src_slice.sdc: $(SLICE_SDC)
+	@mkdir -p $$(@D)
+	grep -v '^[[:space:]]*set_driving_cell' $$< > $$@
 
-$(ABSTRACT_DIR)/src_slice.lef: flow/abstract.tcl flow/trim_abstract.py $(SLICE_FINAL)
-	@mkdir -p $(@D)
-	LEVEL=src_slice PNR_DIR=$(BUILD)/src_slice/pnr FINAL_DIR=$(BUILD)/src_slice/final \
-	  $(PNR) $< 2>&1 | tee $(ABSTRACT_DIR)/lef.log
+$(1)/src_slice.lef: flow/abstract.tcl flow/trim_abstract.py $(2)/src_slice.odb
+	@mkdir -p $$(@D)
+	LEVEL=src_slice PNR_DIR=$(BUILD)/src_slice/pnr FINAL_DIR=$(2) ABSTRACT_DIR=$(1) \
+	  $(PNR) $$< 2>&1 | tee $(1)/lef.log
 
-$(ABSTRACT_DIR)/src_slice_%.lib: flow/timing_view.tcl $(SLICE_FINAL) $(ABSTRACT_DIR)/src_slice.sdc
-	LEVEL=src_slice PNR_DIR=$(BUILD)/src_slice/pnr FINAL_DIR=$(BUILD)/src_slice/final \
-	  CORNER=$(shell echo $* | tr a-z A-Z) SDC=$(ABSTRACT_DIR)/src_slice.sdc \
-	  $(PNR) $< 2>&1 | tee $(ABSTRACT_DIR)/lib_$*.log
+$(1)/src_slice_%.lib: flow/timing_view.tcl $(2)/src_slice.odb $(1)/src_slice.sdc
+	LEVEL=src_slice PNR_DIR=$(BUILD)/src_slice/pnr FINAL_DIR=$(2) ABSTRACT_DIR=$(1) \
+	  CORNER=$$(shell echo $$* | tr a-z A-Z) SDC=$(1)/src_slice.sdc \
+	  $(PNR) $$< 2>&1 | tee $(1)/lib_$$*.log
+endef
+
+$(eval $(call slice_views,$(ABSTRACT_DIR),$(BASE_DIR)))
+$(eval $(call slice_views,$(VIEWS_DIR),$(BUILD)/src_slice/final))
 
 # -----------------------------------------------------------------------------
 # Sign-off of both levels
@@ -195,6 +291,7 @@ SIGNOFF_FLAGS ?=
 
 signoff:
 	$(MAKE) gds LEVEL=src_top
+	$(MAKE) views synth-1.1
 	status=0; \
 	signoff run signoff/src_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/src_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
@@ -202,6 +299,17 @@ signoff:
 	$(MAKE) report-clocks || status=1; \
 	$(MAKE) handoff check-views || status=1; \
 	exit $$status
+
+# The slice's function of release 1.1, which its sign-off and the equivalence
+# of the patched layout are judged against
+.PHONY: synth-1.1 equiv-1.1
+
+synth-1.1:
+	$(MAKE) synth LEVEL=src_slice SLICE_FUNCTION=1.1
+
+equiv-1.1: synth-1.1
+	$(MAKE) equiv LEVEL=src_slice SLICE_FUNCTION=1.1 EQUIV_NETLIST=$(BUILD)/src_slice/final/src_slice.v \
+	  EQUIV_DIR=$(BUILD)/src_slice/equiv_1_1
 
 # -----------------------------------------------------------------------------
 # Floorplan check and picture

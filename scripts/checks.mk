@@ -41,8 +41,8 @@ CHECK_SPEF_SS_src_top   ?= $(BUILD)/src_top/final/src_top_ss.spef
 CHECK_SPEF_FF_src_top   ?= $(BUILD)/src_top/final/src_top_ff.spef
 endif
 
-CHECK_SLICE_LEF   ?= $(BUILD)/src_slice/abstract/src_slice.lef
-CHECK_SLICE_LIB   ?= $(BUILD)/src_slice/abstract/src_slice_tt.lib
+CHECK_SLICE_LEF   ?= $(BUILD)/src_slice/views/src_slice.lef
+CHECK_SLICE_LIB   ?= $(BUILD)/src_slice/views/src_slice_tt.lib
 CHECK_SLICE_SYNTH ?= $(BUILD)/src_slice/synth/src_slice.v
 CHECK_DONT_USE    ?= $(DONT_USE_FILE)
 CHECK_RTL         ?=
@@ -201,7 +201,7 @@ CLOCKS_NETLIST  ?= $(CHECK_NETLIST_src_top) $(CHECK_NETLIST_src_slice)
 CLOCKS_SPEF_SS  ?= $(if $(CHECK_SPEF_SS_src_top),$(CHECK_SPEF_SS_src_top) $(CHECK_SPEF_SS_src_slice))
 CLOCKS_SPEF_TT  ?= $(CLOCKS_SPEF_SS)
 CLOCKS_SPEF_FF  ?= $(if $(CHECK_SPEF_FF_src_top),$(CHECK_SPEF_FF_src_top) $(CHECK_SPEF_FF_src_slice))
-CLOCKS_VIEWS    ?= $(BUILD)/src_slice/abstract/src_slice_
+CLOCKS_VIEWS    ?= $(BUILD)/src_slice/views/src_slice_
 
 .PHONY: report-clocks
 

@@ -38,9 +38,9 @@ model = ["rtl/models/fakeram_256x64.v"]
 
 [[macro]]
 name = "src_slice"
-lef  = "build/src_slice/abstract/src_slice.lef"
+lef  = "build/src_slice/views/src_slice.lef"
 gds  = "build/src_slice/final/src_slice.gds"
-lib  = { slow = "build/src_slice/abstract/src_slice_ss.lib", typical = "build/src_slice/abstract/src_slice_tt.lib", fast = "build/src_slice/abstract/src_slice_ff.lib" }
+lib  = { slow = "build/src_slice/views/src_slice_ss.lib", typical = "build/src_slice/views/src_slice_tt.lib", fast = "build/src_slice/views/src_slice_ff.lib" }
 
 # -----------------------------------------------------------------------------
 # Scan added by the flow
