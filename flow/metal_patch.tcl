@@ -26,7 +26,7 @@ dict for {name master} $patch_expected {
 }
 
 source flow/patch_timing.tcl
-set before [patched_timing 12_fill]
+set before [patched_timing 12_fill 1]
 
 # -----------------------------------------------------------------------------
 # Connections

@@ -112,7 +112,7 @@ write_def $run_dir/13_patch.def
 # Timing
 # -----------------------------------------------------------------------------
 source flow/patch_timing.tcl
-set after [patched_timing 13_patch]
+set after [patched_timing 13_patch 2]
 
 set before [dict create]
 set listing [open $reports/patch_timing_base.txt]

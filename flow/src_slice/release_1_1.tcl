@@ -70,3 +70,10 @@ set patch_registers {
   {g_lane[0].u_lane.execute_error$_DFF_P_}
   {g_lane[1].u_lane.execute_error$_DFF_P_}
 }
+
+# Paths through the patch: the net that fed the error decision in the base
+# layout, and the one that feeds it after the patch
+set patch_paths {
+  lane_0_meter_term _42772_ lane0_meter_fits_n
+  lane_1_meter_term _42818_ lane1_meter_fits_n
+}
