@@ -92,3 +92,20 @@ reason = "scan chains are stitched after placement; the RTL declares the ports o
 start  = "build/src_slice/pnr/12_fill.def"
 keep   = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
 reason = "release 1.1 changes the error decision of both lanes by spare gates and new wires only"
+
+# The patch adds, removes, moves and resizes no cell
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
