@@ -706,7 +706,40 @@ passes. A mutant that survives is answered with a better test. Line and branch c
 judged from RTL freeze. The scan shift simulation and the four-state simulation run on the
 netlists of each level.
 
-14. References
+14. Releases
+============
+
+Release 1.0 is the layout built from the RTL at freeze (commit ``5778ff4``). Release 1.1 makes
+one change of function, given in section 4.3 of the interface specification: READ_CLEAR on a
+meter array fails and leaves the entry unchanged. It is made the way a change is made once the
+base layers are on masks, as a metal-only patch of the routed release 1.0 slice. The top's
+netlist and layout are those of release 1.0, and only its GDS takes the new slice.
+
+The slice parameter ``METER_READ_CLEAR_FAILS`` selects the function. The layout is built with
+0, which synthesizes to the netlist of release 1.0 exactly, and the bench, the equivalence
+proofs and the sign-off of release 1.1 read the default of 1. In the lane the change takes
+READ_CLEAR out of the meter term of ``kind_fits``. The patch puts a NAND of that term and of
+the inverted READ_CLEAR decode in place of the inverter through which synthesis fed the term
+into the error decision, in each lane, on four spare gates of the cluster nearest both lanes'
+error logic. The error paths through the index compare keep their cells and wires. The new
+wires are routed with every other net held, so only the nets whose pins changed are routed
+again.
+
+The sign-off configuration of the slice compares the patched layout with the routed release
+1.0 slice in its ``[frozen]`` table (base layers, placement, pins, pin order, outline, ports
+and clock tree) and holds the patch to no cell added, removed, moved or resized. The releases
+are listed below.
+
+=======  ==========================================  ==========================================
+Release  Function                                    Layout
+=======  ==========================================  ==========================================
+1.0      READ_CLEAR reads and clears counter and      built from the RTL at freeze
+         meter entries
+1.1      READ_CLEAR on a meter array fails            release 1.0 with a metal-only patch of
+                                                     the slice on spare gates
+=======  ==========================================  ==========================================
+
+15. References
 ==============
 
 #. RFC 2698, A Two Rate Three Color Marker, section 3.
