@@ -68,7 +68,7 @@ def exception_ports(mode):
 def run_session(args, kind, mode, corner):
     log = os.path.join(args.out, f"{kind}_{mode}_{corner.lower()}.log")
     environment = dict(os.environ, LEVEL=args.level, KIND=kind, MODE=mode, CORNER=corner,
-                       VIEWS=args.views, OUT=args.out)
+                       VIEWS=args.views, OUT=args.out, VIEW_CONSTRAINTS=args.view_sdc or "")
     command = shlex.split(args.pnr) + ["scripts/check_views_timing.tcl"]
     with open(log, "w") as handle:
         status = subprocess.run(command, env=environment, stdout=handle, stderr=subprocess.STDOUT).returncode
@@ -88,6 +88,8 @@ def main():
     parser.add_argument("--views", required=True, help="folder with a subfolder of views per level")
     parser.add_argument("--pnr", required=True, help="command that runs a Tcl script in the router")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--view-sdc", help="constraints added to the view's session only, "
+                        "such as an integrator's derates on the view's cell")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
 
@@ -109,9 +111,11 @@ def main():
 
     lines = [f"Timing views of {args.level} against flat timing", "",
              f"Tolerance: view slack less flat slack within +{OPTIMISM_PS:g} / -{PESSIMISM_PS:g} ps, "
-             f"and down to -{LOOP_PESSIMISM_PS:g} ps on ret_valid and ret_pop", "",
-             f"{'Mode':<6} {'Corner':<6} {'Check':<6} {'Pins':>6} {'Worst above':>12}  {'pin':<28} "
-             f"{'Worst below':>12}  {'pin':<28} {'Faults':>6}"]
+             f"and down to -{LOOP_PESSIMISM_PS:g} ps on ret_valid and ret_pop", ""]
+    if args.view_sdc:
+        lines += [f"View timed with the added constraints of {args.view_sdc}", ""]
+    lines.append(f"{'Mode':<6} {'Corner':<6} {'Check':<6} {'Pins':>6} {'Worst above':>12}  {'pin':<28} "
+                 f"{'Worst below':>12}  {'pin':<28} {'Faults':>6}")
     worst = (0.0, "")
     skipped = []
     for mode in MODES:
@@ -178,6 +182,8 @@ def main():
              f"(-{LOOP_PESSIMISM_PS:g} on the ret_pop loop)"
     if skipped:
         detail += f"; {len({item.split(':')[0].split()[-1] for item in skipped})} exception ports not compared"
+    if args.view_sdc:
+        detail += f"; view with {args.view_sdc}"
     if faults:
         detail = f"{len(faults)} faults, first: {faults[0]}; {detail}"
     print(f"CHECK liberty {args.level} {verdict} {detail}")

@@ -125,6 +125,12 @@ if {$level eq "src_slice"} {
 }
 set_propagated_clock [all_clocks]
 
+# An integrator's own constraints on the view's cell, such as its derates.
+# Flat timing has no such cell and takes none of them.
+if {$kind eq "view" && $::env(VIEW_CONSTRAINTS) ne ""} {
+  read_sdc [need $::env(VIEW_CONSTRAINTS)]
+}
+
 # -----------------------------------------------------------------------------
 # Boundary slacks
 # -----------------------------------------------------------------------------

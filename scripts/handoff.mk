@@ -176,10 +176,15 @@ $(addprefix check-views-lef-,$(HANDOFF_LEVELS)): check-views-lef-%:
 	  $(if $(filter src_top,$*),--cell-lef $(HANDOFF_VIEWS)/src_slice/src_slice.lef --gds-block src_slice:4) \
 	  --top-layer M7 --report $(HANDOFF_CHECK_DIR)/$*/lef.txt
 
-# Timing views against flat timing on the routed levels
+# Timing views against flat timing on the routed levels. HANDOFF_VIEW_SDC may
+# name constraints that only the view's session reads, to try an integrator's
+# derates on the view's cell.
+HANDOFF_VIEW_SDC ?=
+
 $(addprefix check-views-liberty-,$(HANDOFF_LEVELS)): check-views-liberty-%:
 	@$(HANDOFF_CHECK_RUN) liberty $* python3 scripts/check_views_timing.py --level $* \
-	  --views $(HANDOFF_VIEWS) --pnr "$(HANDOFF_PNR)" --out $(HANDOFF_CHECK_DIR)/$*/liberty
+	  --views $(HANDOFF_VIEWS) --pnr "$(HANDOFF_PNR)" --out $(HANDOFF_CHECK_DIR)/$*/liberty \
+	  $(if $(HANDOFF_VIEW_SDC),--view-sdc $(HANDOFF_VIEW_SDC))
 
 # Verdict of the cell report
 $(addprefix check-views-cells_view-,$(HANDOFF_LEVELS)): check-views-cells_view-%:
@@ -199,7 +204,9 @@ $(addprefix check-views-cells_view-,$(HANDOFF_LEVELS)): check-views-cells_view-%
 # check that must fail on it. A case passes when that check gives FAIL, and
 # fails when the check passes or cannot run. A case whose header gives a miss
 # with its reason is a listed miss: it is run and shown, and does not fail the
-# target while the check still passes on it.
+# target while the check still passes on it. A case whose header names a view
+# SDC writes that file into its copy, and the timing check's view session
+# reads it.
 HANDOFF_CASES ?= $(sort $(wildcard tests/cases/handoff/*.sh))
 
 check-views-cases: handoff
@@ -209,12 +216,14 @@ check-views-cases: handoff
 	   name=$$(basename $$case .sh); views=$(HANDOFF_DIR)/cases/$$name; \
 	   check=$$(sed -n 's/^# check: *//p' $$case); level=$$(sed -n 's/^# level: *//p' $$case); \
 	   miss=$$(sed -n 's/^# miss: *//p' $$case | tr '\n' ' '); \
+	   view_sdc=$$(sed -n 's/^# view sdc: *//p' $$case); \
 	   mkdir -p $$views; cp -as $(abspath $(HANDOFF_DIR))/src_slice $(abspath $(HANDOFF_DIR))/src_top $$views/; \
 	   if ! HANDOFF_PNR="$(HANDOFF_PNR)" HANDOFF_BUILD=$(HANDOFF_FROM) THREADS=$(HANDOFF_THREADS) \
 	       bash $$case $$views > $$views/case.log 2>&1; then \
 	     echo "FAIL $$name: the bad input could not be made"; failed=$$((failed + 1)); continue; fi; \
 	   $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-views-$$check-$$level \
-	     HANDOFF_VIEWS=$$views HANDOFF_CHECK_DIR=$$views/checks >> $$views/case.log 2>&1; \
+	     HANDOFF_VIEWS=$$views HANDOFF_CHECK_DIR=$$views/checks \
+	     $${view_sdc:+HANDOFF_VIEW_SDC=$$views/$$view_sdc} >> $$views/case.log 2>&1; \
 	   result=$$(cat $$views/checks/$$level/$$check.result 2>/dev/null); \
 	   if [[ $$result == "CHECK $$check $$level FAIL"* && $$result != *"could not run"* ]]; then \
 	     echo "PASS $$name: $$result$${miss:+ (listed as a miss, now caught: take the listing out)}"; \
