@@ -15,7 +15,8 @@ build=$HANDOFF_BUILD
 for mode in func shift; do
   for corner in SS FF; do
     view=$(echo $corner | tr A-Z a-z)
-    rm -f "$views/src_slice_${mode}_$view.lib"
+    # The session also writes the clock file, whose link would lead it into the hand-off views
+    rm -f "$views/src_slice_${mode}_$view.lib" "$views/src_slice_clocks_${mode}_$view.txt"
     LEVEL=src_slice PNR_DIR=$build/src_slice/pnr FINAL_DIR=$build/src_slice/final HANDOFF_DIR=$views \
       MODE=$mode CORNER=$corner VIEW_SDC=constraints/src_slice.$mode.sdc \
       VIEW_LIB=$views/src_slice_${mode}_$view.lib $HANDOFF_PNR flow/handoff/timing.tcl
