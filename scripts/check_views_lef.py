@@ -268,6 +268,8 @@ def main():
             first = def_set[0]
             faults.append(f"pin {name}: LEF {lef_set[0][0]} {lef_set[0][1]} against DEF {first[0]} {first[1]}"
                           f" ({len(lef_set)} and {len(def_set)} shapes)")
+            # A pin off its place keeps all its shapes for the GDS, and none of them counts as an extension
+            continue
         extensions += [(name, layer, box) for layer, box in extra_shapes]
         drawn_pins[name] = [shape for shape in lef_pins[name]
                             if (shape[0], tuple(round(v, 3) for v in shape[1])) not in extra_shapes]
