@@ -53,9 +53,9 @@ corner in a session of its own, because a session with several corners gives the
 the slow delays. They are written from the mode's SDC without `set_driving_cell`, so that no
 port driver can be counted into the arcs. In run `handoff_1`, views written with the drivers
 came out the same, so the model writer leaves them out by itself, and the stripped SDC is kept
-as a guard. The derates of the SDC are kept in the arcs, and the views then agree with flat
-timing (section 10.2). A trial view of the slice written without them read up to 44 ps more
-setup slack than flat timing at the top, on the layouts of run `handoff_1`.
+as a guard. The derates of the SDC are kept in the checks of a view and left out of its delays
+(section 2.1). A trial view of the slice written without them read up to 44 ps more setup slack
+than flat timing at the top, on the layouts of run `handoff_1`.
 
 The top was laid out on the slice views that the slice's own layout step writes. That step
 reads the parasitics before the SDC, so that the SDC's budget reference is found on extracted
@@ -69,6 +69,56 @@ parasitics. The typical view is timed on them as well.
 The SDC of each mode is the project's constraint file, in which the sign-off helper that finds
 the mean clock arrival is replaced by the register pin that it chose at SS. The file then reads
 in any timer. Its budgets count from that pin at every corner.
+
+2.1 Derates
+-----------
+
+The SDC of each level derates cell and net delays by 5%, early and late, and the cell delays
+of the macros that have a typical view only by 10% (the bank SRAMs in the slice, the result
+buffers at the top). The model writer keeps these derates in the checks of a view and leaves
+its delays underated. Each delay arc of a view comes twice, the late delay and the early delay,
+which stands in the group with an `sdf_cond`. The table lists the arcs. It was found by writing
+the views of both levels, both modes and all three corners once more without the derates and
+comparing them table by table with the hand-off views (run `handoff_3`).
+
+=====================================  =========================================  =============
+Arc                                    Liberty timing type                        Derated
+=====================================  =========================================  =============
+Setup and hold at an input             `setup_rising`, `hold_rising`              yes
+Minimum period and pulse width         `minimum_period`, `min_pulse_width`        yes
+Clock to output                        `rising_edge`                              no
+Input to output (`rst_n` to            `combinational`                            no
+`reqP_ready`, top only)
+Clock tree path at `clk`               `min_clock_tree_path`,                     no
+                                       `max_clock_tree_path`
+=====================================  =========================================  =============
+
+In the router's timer, `set_timing_derate -cell_delay` acts on the delay arcs of a view's cell
+and leaves its checks alone, which only `-cell_check` reaches (run `handoff_3`). The chip's
+own cell derate must therefore reach the slice cell and the top cell as it reaches any other
+cell, so that every delay of a view is derated once and every check once. The top's SDC does
+this with its global `-cell_delay` derate, and the check of section 10.2 times the views under
+it. The slice cell and the top cell must not be left out of the chip's cell derate. With
+the slice cell taken out by
+
+::
+
+   set_timing_derate -cell_delay 1.0 [get_lib_cells */src_slice]
+
+the view check read setup and hold through the slice's outputs up to 33.2 ps optimistic
+against flat timing at SS, and through the top's outputs up to 46.8 ps with the top cell taken
+out in the same way (section 10.2).
+
+No `-cell_check` derate may reach the two cells, because their checks already hold the
+level's derates. A chip SDC with a global `-cell_check` derate must set it back to 1.0 on
+`*/src_slice` and `*/src_top`. A check derate that the chip needs on the slice's own registers
+must go into the slice's SDC, and the views must then be written again.
+
+Since the delays carry no derate of their own, the chip's 5% would also stand for the 10% of a
+macro on an output path that starts at one. In flat timing of the top at SS in `func`, the
+worst path through every output of the slices and of the top starts at a flip-flop or a port
+(run `handoff_3`). Another timer may treat a view's cell differently, and an integrator who
+times the chip in one must repeat the comparison of section 10.2 there.
 
 3. Pins and budgets
 ===================
@@ -383,7 +433,8 @@ extended by their wire and no uncovered metal.
 The slice's view is judged where the top uses it. The top's routed netlist and parasitics are
 timed once with each slice as its view and once flat, with each slice as its routed netlist
 and parasitics, and the worst setup and hold slack through each of the 2,076 slice pins are
-compared. Both sessions use the hand-off SDC of the top. The top's view is judged in a frame
+compared. Both sessions use the hand-off SDC of the top, whose global derates reach the slice
+cell in the view's session as section 2.1 requires. The top's view is judged in a frame
 that holds the top as one cell, against the flat top, port by port. Both sessions count the
 budgets from the clock port there and leave the ports undriven, as the view was written.
 
@@ -413,7 +464,28 @@ Every compared pin lies within the tolerance, in both modes at SS and FF. Outsid
 `ret_pop` loop the worst difference is +4.7 ps, and the worst overall is -12.4 ps at
 `u_slice3/ret_pop[1]`. The `shift` mode gave no larger differences. Of the 2,076 slice pins,
 1,964 carry a path in both sessions. The others (`scan_en`, `scan_mode`, the tied `upd_slice`
-bits and the `dsc_rdata` of slices 1 to 3) carry none in either.
+bits and the `dsc_rdata` of slices 1 to 3) carry none in either. Run `handoff_3` repeated the
+check on the views of run `release_2` and gave the same figures at both levels.
+
+The view's session can also read constraints that flat timing does not, named by
+`HANDOFF_VIEW_SDC`. In run `handoff_3` the cases `liberty_slice_not_derated` and
+`liberty_top_not_derated` used it to leave the view's cell out of the cell derate, the choice
+that section 2.1 rules out. Every difference then lay above -0.4 ps, and the check failed at
+both levels, with 9,920 faults for the slice and 2,576 for the top. The worst differences of
+the two choices are compared below, each over both modes.
+
+=========  ======  ======  ================================  ================================
+View       Corner  Check   Cell derated (hand-off)           Cell left out of the derate
+=========  ======  ======  ================================  ================================
+src_slice  SS      setup   -12.4 ps `u_slice3/ret_pop[1]`    +33.2 ps `u_slice0/dsc_rdata[5]`
+src_slice  SS      hold    +4.7 ps `u_slice2/dsc_write`      +32.6 ps `u_slice0/crd_valid[6]`
+src_slice  FF      setup   -4.9 ps `u_slice3/ret_pop[1]`     +17.5 ps `u_slice0/dsc_rdata[5]`
+src_slice  FF      hold    +2.4 ps `u_slice3/dsc_valid`      +17.0 ps `u_slice3/crd_valid[0]`
+src_top    SS      setup   -1.2 ps `req1_ready`              +46.8 ps `res2_valid`
+src_top    SS      hold    -1.2 ps `scan_out[9]`             +45.1 ps `res2_valid`
+src_top    FF      setup   -0.8 ps `scan_out[0]`             +26.6 ps `res2_valid`
+src_top    FF      hold    -0.7 ps `scan_out[9]`             +25.9 ps `res2_valid`
+=========  ======  ======  ================================  ================================
 
 In `release_1` the check still failed on both levels, because flat timing found 730 drivers
 without parasitics in each mode and corner. They are the outputs of the spare gates, 10 in
@@ -438,26 +510,29 @@ ports of the view must allow for that.
 
 Each check was seen to fail on a bad copy of a view. The cases in `tests/cases/handoff/` make
 the copy from the built views, and `make check-views-cases` runs them all. The release run
-does not run them, so the results below are those of run `handoff_1`, on the views of commit
-ac15b8a.
+does not run them, so the results below are those of run `handoff_3`, on the views of run
+`release_2`. A case that names a view SDC in its header writes that file, and the timing
+check's view session reads it (section 10.2).
 
-==============================  ===========  ========================================  ===========
-Case                            Check        Bad input                                 Result
-==============================  ===========  ========================================  ===========
-`lef_pin_moved`                 lef          `ret_pop[0]` two tracks off its place     caught
-`lef_pin_layer`                 lef          `clk` on M4                               caught
-`lef_obstruction_dropped`       lef          no M3 obstruction                         caught
-`gds_slices_missing`            lef          the top's GDS with empty slices           caught
-`liberty_fast_from_slow`        liberty      slice FF views with the SS delays         caught
-`liberty_top_fast_from_slow`    liberty      top FF views with the SS delays           caught
-`liberty_driving_cell`          liberty      slice views written with the drivers      listed miss
-`cells_excluded`                cells_view   one inverter of drive xp33 in the slice   caught
-==============================  ===========  ========================================  ===========
+================================  ===========  ========================================  ===========
+Case                              Check        Bad input                                 Result
+================================  ===========  ========================================  ===========
+`lef_pin_moved`                   lef          `ret_pop[0]` two tracks off its place     caught
+`lef_pin_layer`                   lef          `clk` on M4                               caught
+`lef_obstruction_dropped`         lef          no M3 obstruction                         caught
+`lef_pin_extension_off_wire`      lef          a pin extension widened off its wire      caught
+`gds_slices_missing`              lef          the top's GDS with empty slices           caught
+`liberty_fast_from_slow`          liberty      slice FF views with the SS delays         caught
+`liberty_top_fast_from_slow`      liberty      top FF views with the SS delays           caught
+`liberty_slice_not_derated`       liberty      slice cell left out of the top's derate   caught
+`liberty_top_not_derated`         liberty      top cell left out of the derate           caught
+`liberty_driving_cell`            liberty      slice views written with the drivers      listed miss
+`cells_excluded`                  cells_view   one inverter of drive xp33 in the slice   caught
+================================  ===========  ========================================  ===========
 
 `liberty_driving_cell` is a listed miss. Its views are the same as the hand-off views
-(section 2), so they hold no fault for the check to find. The abstract check's allowance for
-pin extensions and for the 0.1 µm beyond them came after run `handoff_1` and has no bad input
-of its own.
+(section 2), so they hold no fault for the check to find. The 0.1 µm of a pin's wire that the
+abstract check leaves out beyond an extension has no bad input of its own.
 
 11. Cells
 =========
@@ -568,6 +643,9 @@ The points below are open at hand-off.
 - Capture mode has no timing view (section 6).
 - The bad inputs of section 10.3 are made from the built views at each run, not kept as
   copies, because the views run to tens of megabytes. The release run does not run them, and
-  the abstract check's allowance for pin extensions has no bad input of its own.
+  the abstract check's allowance for the 0.1 µm beyond a pin extension has no bad input of its
+  own.
+- The rule of section 2.1 on the derates of the slice cell and the top cell was measured in
+  the router's timer alone, and another timer only in a probe (run `handoff_3`).
 - The abstract check judges the top's GDS without the slices' own metal, which only the
   slice's check sees (section 10.1).
