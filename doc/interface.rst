@@ -15,6 +15,8 @@ Everything below is seen at the ports of `src_top`, except section 8, which give
 the partition `src_slice` for integration. Edges are rising edges of the clock named. A value
 is sampled at an edge when it is present just before that edge.
 
+This edition describes release 1.1. Its one change from release 1.0 is listed in section 10.
+
 2. Top ports
 ============
 
@@ -111,7 +113,9 @@ Figure          Workload and measure                                            
 4.1 Opcodes and operand
 -----------------------
 
-The opcodes are listed below. READ and READ_CLEAR are allowed on counter and meter arrays.
+The opcodes are listed below. READ is allowed on counter and meter arrays, and READ_CLEAR on
+counter arrays only. A READ_CLEAR on a meter array fails (section 4.3). This rule comes with
+release 1.1, and release 1.0 let READ_CLEAR read and clear a meter entry.
 
 ====  ==========  ==============================================================
 Code  Operation   Result data
@@ -119,7 +123,7 @@ Code  Operation   Result data
 0     COUNT       the new counter entry
 1     METER       the color in bits 1:0 (0 GREEN, 1 YELLOW, 2 RED), other bits 0
 2     READ        the entry, which is not changed
-3     READ_CLEAR  the entry, which then becomes 0
+3     READ_CLEAR  the counter entry, which then becomes 0
 ====  ==========  ==============================================================
 
 The operand carries the frame length `len = operand[39:24]` in bytes and the timestamp
@@ -152,17 +156,25 @@ An update fails when any of these holds for the descriptor `d` of its array and 
 * `d.kind` is 0 or 3 (disabled),
 * `i` is below `d.base` or above `d.limit`,
 * the opcode is COUNT and `d.kind` is meter,
-* the opcode is METER and `d.kind` is counter.
+* the opcode is METER and `d.kind` is counter,
+* the opcode is READ_CLEAR and `d.kind` is meter (from release 1.1).
 
 A failed update returns `resP_error` = 1 and `resP_data` = 0, and the entry is not changed. All
 other updates return `resP_error` = 0.
+
+The TATs of a meter entry belong to the marker. A READ_CLEAR would set both to 0, which is a
+full bucket, so one pipeline could lift the policing of a flow that another pipeline meters.
+The refresh of section 4.6 already returns stale TATs to 0. READ of a meter entry, and READ
+and READ_CLEAR of a counter entry, are the same as in release 1.0.
 
 4.4 COUNT, READ and READ_CLEAR
 ------------------------------
 
 COUNT adds 1 to the packet count and `len` to the byte count, each saturating at all ones, and
-returns the new entry. READ returns the entry unchanged. READ_CLEAR returns the entry and then
-writes 0 to it.
+returns the new entry. READ returns the entry unchanged, on a counter or a meter array.
+READ_CLEAR on a counter array returns the entry and then writes 0 to it. On a meter array it
+fails as in section 4.3 and leaves the entry unchanged. In release 1.0 it returned the meter
+entry and wrote 0 to it.
 
 4.5 METER
 ---------
@@ -223,9 +235,10 @@ flight is refreshed through its lane like an update, so it stays in order with t
 that row. While the sweep is behind its pace, a refresh goes ahead of the drains and of the
 updates that would read its bank.
 
-The refresh is visible to READ and READ_CLEAR of a meter entry. A TAT that lies more than 2^22
-ticks behind the time base may read as its stored value or as 0 (the order is free), and one
-that lies more than 2^22 + 2^21 ticks behind reads as 0.
+The refresh is visible to READ of a meter entry, and in release 1.0 also to READ_CLEAR, which
+fails on a meter array from release 1.1. A TAT that lies more than 2^22 ticks behind the time
+base may read as its stored value or as 0 (the order is free), and one that lies more than
+2^22 + 2^21 ticks behind reads as 0.
 
 5. Registers
 ============
@@ -355,8 +368,9 @@ Same bank and row in different slices      Separate entries.
 READ_CLEAR and COUNT on one index          Order of acceptance. READ_CLEAR returns all counts accepted
                                            before it, and the next COUNT starts from 0. No count is lost
                                            or counted twice.
-READ_CLEAR and METER on one index          Order of acceptance. A METER after the READ_CLEAR sees full
-                                           buckets.
+READ_CLEAR and METER on one index          From release 1.1 the READ_CLEAR fails, and a METER after it
+                                           sees the entry as the last successful update left it. In
+                                           release 1.0 the METER saw full buckets.
 Failed update between others               The entry is unchanged, and the next update sees the entry as
                                            the last successful one left it.
 Same entry through two overlapping arrays  One entry. Each update is checked against the array it names.
@@ -510,3 +524,16 @@ Edge  Register and work in the cycle before it
 #. RFC 2698, A Two Rate Three Color Marker, section 3.
 #. AMBA 3 APB Protocol Specification.
 #. Onomichi-SRC implementation plan.
+
+10. Changes by release
+======================
+
+The changes at the ports of `src_top` are listed below.
+
+=======  ======================================================================  ==============
+Release  Change                                                                  Sections
+=======  ======================================================================  ==============
+1.0      first release                                                           all
+1.1      READ_CLEAR on a meter array fails with `resP_error` = 1 and             4.1, 4.3, 4.4,
+         `resP_data` = 0, and the entry is not changed                           4.6, 7.1
+=======  ======================================================================  ==============
