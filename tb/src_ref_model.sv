@@ -62,6 +62,7 @@ package src_ref_pkg;
     bit [39:0]   operand;
     longint      now;
     bit          expect_valid;
+    bit          expect_error;
     bit [63:0]   expect_data;
   } update_t;
 
@@ -151,6 +152,8 @@ package src_ref_pkg;
     if (opcode == OP_COUNT && kind == KIND_METER)
       return 1;
     if (opcode == OP_METER && kind == KIND_COUNTER)
+      return 1;
+    if (opcode == OP_READ_CLEAR && kind == KIND_METER)
       return 1;
     return 0;
   endfunction
@@ -283,6 +286,7 @@ package src_ref_pkg;
     longint      undetermined;
     longint      colors [3];
     longint      error_results;
+    longint      meter_clears;
     int          latency_max;
     bit          record_latency;
     int          latency_pipe;
@@ -571,9 +575,9 @@ package src_ref_pkg;
       bit             same;
 
       checked++;
-      if (u.expect_valid && (r.error || r.data != u.expect_data))
-        fail(r.cycle, $sformatf("%s: directed check expects data 0x%016h, got error %0d data 0x%016h",
-                                describe(u), u.expect_data, r.error, r.data));
+      if (u.expect_valid && (r.error != u.expect_error || r.data != u.expect_data))
+        fail(r.cycle, $sformatf("%s: directed check expects error %0d data 0x%016h, got error %0d data 0x%016h",
+                                describe(u), u.expect_error, u.expect_data, r.error, r.data));
       if (int'(r.cycle - u.cycle) > latency_max)
         latency_max = int'(r.cycle - u.cycle);
       if (record_latency && (latency_pipe < 0 || u.pipe == latency_pipe))
@@ -590,6 +594,8 @@ package src_ref_pkg;
       end
       if (descs.size() > 1)
         undetermined++;
+      if (u.opcode == OP_READ_CLEAR && kind_of(descs[0]) == KIND_METER)
+        meter_clears++;
 
       // An entry in doubt is learnt back from results that show it
       if (unknown[u.index]) begin

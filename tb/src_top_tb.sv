@@ -145,6 +145,7 @@ module src_top_tb;
     bit [39:0] operand;
     longint    not_before;
     bit        expect_valid;
+    bit        expect_error;
     bit [63:0] expect_data;
   } request_t;
 
@@ -419,6 +420,7 @@ module src_top_tb;
     u.operand      = req_operand[p];
     u.now          = 0;
     u.expect_valid = scripted[p] && driven[p].expect_valid;
+    u.expect_error = driven[p].expect_error;
     u.expect_data  = driven[p].expect_data;
     model.accept(u);
     if (model.outstanding(p) - model.returned[p].size() > 64)
@@ -569,6 +571,7 @@ module src_top_tb;
     int             own [$];
     r.not_before   = 0;
     r.expect_valid = 0;
+    r.expect_error = 0;
     r.expect_data  = 0;
     foreach (hot_set[k])
       if (hot_mask[p][k])
@@ -672,6 +675,7 @@ module src_top_tb;
     r.operand      = operand_for(index, length);
     r.not_before   = not_before;
     r.expect_valid = 0;
+    r.expect_error = 0;
     r.expect_data  = 0;
     script[p].push_back(r);
   endfunction
@@ -685,6 +689,7 @@ module src_top_tb;
     r.operand      = {length, stamp};
     r.not_before   = not_before;
     r.expect_valid = 0;
+    r.expect_error = 0;
     r.expect_data  = 0;
     script[p].push_back(r);
   endfunction
@@ -693,7 +698,15 @@ module src_top_tb;
   // beside the reference model
   function automatic void expect_last(int p, bit [63:0] data);
     script[p][$].expect_valid = 1;
+    script[p][$].expect_error = 0;
     script[p][$].expect_data  = data;
+  endfunction
+
+  // The last scripted request of pipeline p must fail
+  function automatic void expect_error_last(int p);
+    script[p][$].expect_valid = 1;
+    script[p][$].expect_error = 1;
+    script[p][$].expect_data  = 0;
   endfunction
 
   function automatic bit scripts_empty();
@@ -1171,6 +1184,7 @@ module src_top_tb;
     errors   = model.errors;
     $display("INFO %0d updates accepted, %0d results checked, %0d error results",
              model.accepted, model.checked, model.error_results);
+    $display("INFO %0d READ_CLEAR updates named a meter array", model.meter_clears);
     $display("INFO %0d APB accesses, %0d ended with PSLVERR", apb_accesses, apb_errors_seen);
     $display("INFO meter colors green %0d yellow %0d red %0d, %0d outcomes with more than one reading",
              model.colors[GREEN], model.colors[YELLOW], model.colors[RED], model.undetermined);
@@ -1430,9 +1444,12 @@ module src_top_tb;
 
     write_descriptor(6, make_word0(KIND_METER, index_of(0, 0, ROW), index_of(SLICES - 1, 7, ROW)),
                      TICK_PER_BYTE, BOUND_1000, BOUND_1000);
+
+    // READ_CLEAR fails on a meter array, so the rows are cleared through the
+    // counter array 0 that holds them as well
     for (int slice = 0; slice < SLICES; slice++)
       for (int bank = 0; bank < 8; bank++)
-        push(slice, 6, index_of(slice, bank, ROW), OP_READ_CLEAR, 0, cycle + 1);
+        push(slice, 0, index_of(slice, bank, ROW), OP_READ_CLEAR, 0, cycle + 1);
     settle(400);
 
     apb_write(ADDR_RATE, 0);
@@ -1718,6 +1735,7 @@ module src_top_tb;
       if (taken[p][k]) begin
         slots[p][k].not_before   = aligned + longint'(k);
         slots[p][k].expect_valid = 0;
+        slots[p][k].expect_error = 0;
         slots[p][k].expect_data  = 0;
         script[p].push_back(slots[p][k]);
       end
