@@ -1863,6 +1863,149 @@ module src_top_tb;
     apb_write(ADDR_RATE, 32'h0000_0100);
   endtask
 
+  function automatic bit [63:0] counts(int packets, int bytes);
+    return {28'(packets), 36'(bytes)};
+  endfunction
+
+  // Meter entry given TATs 900 ticks past the timestamp
+  function automatic void arm_meter(int p, bit [3:0] array, bit [12:0] index, bit [23:0] stamp,
+                                    longint when);
+    push_stamp(p, array, index, OP_METER, 900, stamp, when);
+    expect_last(p, GREEN);
+  endfunction
+
+  // Two READ_CLEARs that must fail, a METER of 200 ticks between them that
+  // must be RED on the unchanged TATs (a cleared entry gives GREEN), and a
+  // READ of the TATs. From three cycles apart, a READ of another row of the
+  // bank in the cycle before each update keeps the SRAM port busy, so the
+  // write-back place of the entry cannot drain.
+  function automatic void meter_clear_fails(int p, bit [3:0] array, bit [12:0] index, bit [12:0] other,
+                                            bit [23:0] stamp, longint when, int spacing);
+    for (int step = 0; step < 4; step++) begin
+      if (spacing >= 3)
+        push(p, array, other, OP_READ, 0, when + step * spacing - 1);
+      case (step)
+        0, 2: begin
+          push(p, array, index, OP_READ_CLEAR, 0, when + step * spacing);
+          expect_error_last(p);
+        end
+        1: begin
+          push_stamp(p, array, index, OP_METER, 200, stamp, when + step * spacing);
+          expect_last(p, RED);
+        end
+        default: begin
+          push(p, array, index, OP_READ, 0, when + step * spacing);
+          expect_last(p, tat_pair(stamp + 24'd900, stamp + 24'd900));
+        end
+      endcase
+    end
+  endfunction
+
+  // READ_CLEAR on meter entries, which fails from release 1.1, taken from the
+  // SRAM, through the forwarding network and from the write-back places, and
+  // READ_CLEAR on counter entries, which still clears.
+  task automatic limits_meter_clear();
+    localparam bit [3:0] METERS = 13;
+    localparam int       ROW    = 56;
+    bit [23:0] stamp [SLICES];
+    bit [12:0] index;
+    longint    start;
+
+    write_descriptor(METERS, make_word0(KIND_METER, index_of(0, 0, ROW), index_of(SLICES - 1, 7, ROW + 1)),
+                     TICK_PER_BYTE, BOUND_1000, BOUND_1000);
+    for (int slice = 0; slice < SLICES; slice++)
+      stamp[slice] = model.stamp_behind(slice, 0);
+
+    // From the SRAM, all four pipelines in the same cycles
+    start = cycle + 2;
+    for (int p = 0; p < PIPES; p++)
+      arm_meter(p, METERS, index_of(p, 2 * p, ROW), stamp[p], start);
+    settle();
+    start = cycle + 2;
+    for (int p = 0; p < PIPES; p++)
+      meter_clear_fails(p, METERS, index_of(p, 2 * p, ROW), index_of(p, 2 * p + 1, ROW), stamp[p],
+                        start, 30);
+    settle();
+
+    // One to six cycles after the update before: the execute loop, the retire
+    // register, then the write-back places
+    for (int spacing = 1; spacing <= 6; spacing++) begin
+      start = cycle + 2;
+      for (int p = 0; p < PIPES; p++) begin
+        int bank;
+        bank  = (p + spacing) % 8;
+        index = index_of(p, bank, ROW + 1);
+        arm_meter(p, METERS, index, stamp[p], start);
+        meter_clear_fails(p, METERS, index, index_of(p, bank, ROW), stamp[p], start + spacing, spacing);
+      end
+      settle();
+    end
+
+    // One entry from all four pipelines in one cycle, twice, with METERs
+    // among the clears in the second
+    index = index_of(1, 7, ROW);
+    arm_meter(0, METERS, index, stamp[1], cycle + 2);
+    settle();
+    start = cycle + 2;
+    for (int p = 0; p < PIPES; p++) begin
+      push(p, METERS, index, OP_READ_CLEAR, 0, start);
+      expect_error_last(p);
+    end
+    for (int p = 0; p < PIPES; p++) begin
+      if (p % 2) begin
+        push_stamp(p, METERS, index, OP_METER, 200, stamp[1], start + 1);
+        expect_last(p, RED);
+      end else begin
+        push(p, METERS, index, OP_READ_CLEAR, 0, start + 1);
+        expect_error_last(p);
+      end
+    end
+    for (int p = 0; p < PIPES; p++) begin
+      push(p, METERS, index, OP_READ, 0, start + 2);
+      expect_last(p, tat_pair(stamp[1] + 24'd900, stamp[1] + 24'd900));
+    end
+    settle();
+    write_descriptor(METERS, 0);
+
+    // Counter entries of array 1, back to back and three cycles apart
+    for (int spacing = 1; spacing <= 3; spacing += 2) begin
+      start = cycle + 2;
+      for (int p = 0; p < PIPES; p++) begin
+        index = index_of(p, 4, 80 + spacing);
+        push(p, 1, index, OP_COUNT, 64, start);
+        expect_last(p, counts(1, 64));
+        push(p, 1, index, OP_COUNT, 100, start + spacing);
+        expect_last(p, counts(2, 164));
+        push(p, 1, index, OP_READ_CLEAR, 0, start + 2 * spacing);
+        expect_last(p, counts(2, 164));
+        push(p, 1, index, OP_COUNT, 64, start + 3 * spacing);
+        expect_last(p, counts(1, 64));
+        push(p, 1, index, OP_READ_CLEAR, 0, start + 4 * spacing);
+        expect_last(p, counts(1, 64));
+        push(p, 1, index, OP_READ, 0, start + 5 * spacing);
+        expect_last(p, 0);
+      end
+      settle();
+    end
+
+    // One counter entry from all four pipelines in one cycle
+    index = index_of(2, 4, 84);
+    start = cycle + 2;
+    push(0, 1, index, OP_COUNT, 64, start);
+    expect_last(0, counts(1, 64));
+    push(1, 1, index, OP_READ_CLEAR, 0, start);
+    expect_last(1, counts(1, 64));
+    push(2, 1, index, OP_COUNT, 100, start);
+    expect_last(2, counts(1, 100));
+    push(3, 1, index, OP_READ_CLEAR, 0, start);
+    expect_last(3, counts(1, 100));
+    for (int p = 0; p < PIPES; p++) begin
+      push(p, 1, index, OP_READ, 0, start + 1);
+      expect_last(p, 0);
+    end
+    settle();
+  endtask
+
   task automatic run_limits();
     bit [15:0] lengths [4];
     bit [12:0] index;
@@ -1882,6 +2025,7 @@ module src_top_tb;
     limits_layout();
     limits_skew();
     limits_gated_idle();
+    limits_meter_clear();
     write_descriptor(11, 0);
     write_descriptor(12, 0);
 
