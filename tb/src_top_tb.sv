@@ -123,6 +123,13 @@ module src_top_tb;
   // then starts and finishes one more sweep
   localparam int IDLE_STRETCH   = 24000;
 
+  // Rate rule of the time base: 512 ticks per cycle on average, so that a
+  // sweep at one row per cycle ends within 2^20 ticks. The average is taken
+  // over 2,048 cycles, the length of such a sweep through the 8 banks of 256
+  // rows of a slice, and the bound is 2^20 ticks in 24.8.
+  localparam int     SWEEP_CYCLES  = 2048;
+  localparam longint SWEEP_ADVANCE = 64'sd1 << 28;
+
   // Profile of the directed meter checks: one tick per byte, bounds in ticks
   localparam bit [31:0] TICK_PER_BYTE = 32'h0100_0100;
   localparam bit [31:0] BOUND_1000    = 32'h0003_E800;
@@ -218,6 +225,10 @@ module src_top_tb;
   longint      phase_count;
   longint      phase_results;
   bit          run_over;
+
+  longint      time_history  [SLICES][SWEEP_CYCLES];
+  bit          rate_over     [SLICES];
+  longint      widest_advance;
 
   // ---------------------------------------------------------------------------
   // APB state
@@ -347,10 +358,28 @@ module src_top_tb;
     model.evaluate();
     if (!in_reset)
       model.tick();
+    check_time_rate();
     watch_progress();
     for (int p = 0; p < PIPES; p++)
       if (accepted_now[p] || req_valid[p] !== 1'b1 || (!scripted[p] && mix_change > 0 && rng.chance(mix_change)))
         drive_next(p);
+  endfunction
+
+  // The time base that the stimulus sets in each slice, over the last sweep
+  function automatic void check_time_rate();
+    int slot;
+    slot = int'(cycle % SWEEP_CYCLES);
+    for (int s = 0; s < SLICES; s++) begin
+      longint advance;
+      advance = model.now[s] - time_history[s][slot];
+      time_history[s][slot] = model.now[s];
+      if (advance > widest_advance)
+        widest_advance = advance;
+      assert (advance <= SWEEP_ADVANCE || rate_over[s])
+        else fail($sformatf("slice %0d time base moved %0d ticks in %0d cycles, more than the %0d of the rate rule",
+                            s, advance >> 8, SWEEP_CYCLES, SWEEP_ADVANCE >> 8));
+      rate_over[s] = advance > SWEEP_ADVANCE;
+    end
   endfunction
 
   // Reset seen at the sample before this edge
@@ -1185,6 +1214,7 @@ module src_top_tb;
     $display("INFO %0d updates accepted, %0d results checked, %0d error results",
              model.accepted, model.checked, model.error_results);
     $display("INFO %0d READ_CLEAR updates named a meter array", model.meter_clears);
+    $display("INFO time base moved at most %0d ticks in %0d cycles", widest_advance >> 8, SWEEP_CYCLES);
     $display("INFO %0d APB accesses, %0d ended with PSLVERR", apb_accesses, apb_errors_seen);
     $display("INFO meter colors green %0d yellow %0d red %0d, %0d outcomes with more than one reading",
              model.colors[GREEN], model.colors[YELLOW], model.colors[RED], model.undetermined);
@@ -1426,20 +1456,25 @@ module src_top_tb;
       push(slice, 2, index_of(slice, 7 - slice, 150), OP_READ, 0, cycle + 1);
     settle(200);
 
-    jump_past_held_rows();
+    age_held_rows();
   endtask
 
-  // The time base of each slice jumps to 2^23 - 2^17 ticks past the TATs of
-  // one row in each lane, while failing updates keep those rows in flight, so
-  // the sweep must refresh them through their lanes. TIME_RATE is 0 from just
-  // before the jump, so the age stays exact until the rows are read. The jump
-  // comes after about 26,000 cycles at one tick per cycle, which keeps the
-  // time base under 512 ticks per cycle on average, and a TAT of that age must
-  // read as 0.
-  task automatic jump_past_held_rows();
-    localparam int        ROW  = 1;
-    localparam bit [23:0] JUMP = 24'h7E_0000;
-    bit [23:0] stamp [SLICES];
+  // One row in each lane ages to exactly 2^22 - 2^17 ticks, just short of the
+  // refresh window, and a sweep then reaches it while failing updates keep it
+  // in flight, so the lane must refresh it and keep both TATs. TIME_RATE is 0,
+  // and pacer METERs of 30,000 ticks every 64 cycles move the time base, some
+  // 470 ticks per cycle. The rows take a timestamp up to 2^20 ticks back, so
+  // that the last pacer lands on that age just past a 2^20-tick boundary and
+  // starts the sweep with the age exact.
+  task automatic age_held_rows();
+    localparam int     ROW  = 1;
+    localparam longint AGE  = (64'sd1 << 22) - (64'sd1 << 17);
+    localparam longint PAST = 200;
+    localparam longint STEP = 30000;
+    longint    target [SLICES];
+    bit [23:0] stamp  [SLICES];
+    bit [12:0] pacer  [SLICES];
+    bit        paced;
     longint    start;
 
     write_descriptor(6, make_word0(KIND_METER, index_of(0, 0, ROW), index_of(SLICES - 1, 7, ROW)),
@@ -1455,7 +1490,13 @@ module src_top_tb;
     apb_write(ADDR_RATE, 0);
     wait_cycles(20);
     for (int slice = 0; slice < SLICES; slice++) begin
-      stamp[slice] = model.stamp_behind(slice, 0);
+      longint ticks;
+      longint back;
+      ticks         = model.now[slice] >> 8;
+      back          = (ticks + 100 + AGE - PAST) % (64'sd1 << 20);
+      stamp[slice]  = 24'(ticks - back);
+      target[slice] = ticks - back + 100 + AGE;
+      pacer[slice]  = index_of(slice, 2, ROW);
       push_stamp(slice, 6, index_of(slice, 0, ROW), OP_METER, 100, stamp[slice], cycle + 1);
       expect_last(slice, GREEN);
       push_stamp(slice, 6, index_of(slice, 4, ROW), OP_METER, 100, stamp[slice], cycle + 1);
@@ -1463,13 +1504,31 @@ module src_top_tb;
     end
     settle(200);
 
+    // Pace up to 1,000 ticks short of the boundary
+    do begin
+      paced = 1;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        longint last;
+        longint ticks;
+        last  = target[slice] - PAST - 1000;
+        ticks = model.now[slice] >> 8;
+        if (ticks < last) begin
+          push_stamp(slice, 6, pacer[slice], OP_METER, 64, 24'(ticks + STEP < last ? ticks + STEP : last),
+                     cycle + 1);
+          paced = 0;
+        end
+      end
+      wait_cycles(64);
+    end while (!paced);
+    $display("INFO cycle %0d: slice 0 time base %0d ticks past the held TATs", cycle,
+             (model.now[0] >> 8) - (target[0] - AGE));
+
     // COUNT through a meter array fails and leaves the entry alone
     start = cycle + 4;
     for (int slice = 0; slice < SLICES; slice++) begin
       for (int k = 0; k < 80; k++) begin
         if (k == 10)
-          push_stamp(slice, 6, index_of(slice, 2, ROW), OP_METER, 100, stamp[slice] + 24'd100 + JUMP,
-                     start + k);
+          push_stamp(slice, 6, pacer[slice], OP_METER, 100, 24'(target[slice]), start + k);
         else
           push(slice, 6, index_of(slice, 4 * (k % 2), ROW), OP_COUNT, 64, start + k);
       end
@@ -1478,9 +1537,9 @@ module src_top_tb;
 
     for (int slice = 0; slice < SLICES; slice++) begin
       push(slice, 6, index_of(slice, 0, ROW), OP_READ, 0, cycle + 1);
-      expect_last(slice, 0);
+      expect_last(slice, tat_pair(stamp[slice] + 24'd100, stamp[slice] + 24'd100));
       push(slice, 6, index_of(slice, 4, ROW), OP_READ, 0, cycle + 1);
-      expect_last(slice, 0);
+      expect_last(slice, tat_pair(stamp[slice] + 24'd100, stamp[slice] + 24'd100));
     end
     settle(200);
     apb_write(ADDR_RATE, 32'h0000_0100);
