@@ -1459,32 +1459,40 @@ module src_top_tb;
     age_held_rows();
   endtask
 
-  // One row in each lane ages to exactly 2^22 - 2^17 ticks, just short of the
-  // refresh window, and a sweep then reaches it while failing updates keep it
-  // in flight, so the lane must refresh it and keep both TATs. TIME_RATE is 0,
-  // and pacer METERs of 30,000 ticks every 64 cycles move the time base, some
-  // 470 ticks per cycle. The rows take a timestamp up to 2^20 ticks back, so
-  // that the last pacer lands on that age just past a 2^20-tick boundary and
-  // starts the sweep with the age exact.
+  // Two rows in each lane reach exact ages while failing updates keep them in
+  // flight, and a sweep then takes them through their lanes. Row 2, at
+  // 2^22 - 2^17 ticks, is just short of the refresh window and must keep its
+  // TATs. Row 1, at 2^23 - 2^17 ticks, must read 0. Its array 6 is disabled
+  // while it ages, so that no earlier sweep takes it as a meter row. TIME_RATE
+  // is 0, and pacer METERs of 30,000 ticks every 64 cycles move the time base,
+  // some 470 ticks per cycle. Row 1 takes a timestamp up to 2^20 ticks back,
+  // so that the last pacer lands just past a 2^20-tick boundary and starts the
+  // sweep with both ages exact.
   task automatic age_held_rows();
-    localparam int     ROW  = 1;
-    localparam longint AGE  = (64'sd1 << 22) - (64'sd1 << 17);
-    localparam longint PAST = 200;
-    localparam longint STEP = 30000;
-    longint    target [SLICES];
-    bit [23:0] stamp  [SLICES];
-    bit [12:0] pacer  [SLICES];
+    localparam longint OUTSIDE = (64'sd1 << 23) - (64'sd1 << 17);
+    localparam longint INSIDE  = (64'sd1 << 22) - (64'sd1 << 17);
+    localparam longint PAST    = 200;
+    localparam longint STEP    = 30000;
+    bit [31:0] old_rows;
+    longint    target      [SLICES];
+    bit [23:0] old_stamp   [SLICES];
+    bit [23:0] young_stamp [SLICES];
+    bit        young_done  [SLICES];
+    bit [12:0] pacer       [SLICES];
     bit        paced;
     longint    start;
 
-    write_descriptor(6, make_word0(KIND_METER, index_of(0, 0, ROW), index_of(SLICES - 1, 7, ROW)),
+    old_rows = make_word0(KIND_METER, index_of(0, 0, 1), index_of(SLICES - 1, 7, 1));
+    write_descriptor(6, old_rows, TICK_PER_BYTE, BOUND_1000, BOUND_1000);
+    write_descriptor(7, make_word0(KIND_METER, index_of(0, 0, 2), index_of(SLICES - 1, 7, 2)),
                      TICK_PER_BYTE, BOUND_1000, BOUND_1000);
 
     // READ_CLEAR fails on a meter array, so the rows are cleared through the
     // counter array 0 that holds them as well
     for (int slice = 0; slice < SLICES; slice++)
       for (int bank = 0; bank < 8; bank++)
-        push(slice, 0, index_of(slice, bank, ROW), OP_READ_CLEAR, 0, cycle + 1);
+        for (int row = 1; row <= 2; row++)
+          push(slice, 0, index_of(slice, bank, row), OP_READ_CLEAR, 0, cycle + 1);
     settle(400);
 
     apb_write(ADDR_RATE, 0);
@@ -1492,19 +1500,22 @@ module src_top_tb;
     for (int slice = 0; slice < SLICES; slice++) begin
       longint ticks;
       longint back;
-      ticks         = model.now[slice] >> 8;
-      back          = (ticks + 100 + AGE - PAST) % (64'sd1 << 20);
-      stamp[slice]  = 24'(ticks - back);
-      target[slice] = ticks - back + 100 + AGE;
-      pacer[slice]  = index_of(slice, 2, ROW);
-      push_stamp(slice, 6, index_of(slice, 0, ROW), OP_METER, 100, stamp[slice], cycle + 1);
+      ticks              = model.now[slice] >> 8;
+      back               = (ticks + 100 + OUTSIDE - PAST) % (64'sd1 << 20);
+      target[slice]      = ticks - back + 100 + OUTSIDE;
+      old_stamp[slice]   = 24'(target[slice] - 100 - OUTSIDE);
+      young_stamp[slice] = 24'(target[slice] - 100 - INSIDE);
+      young_done[slice]  = 0;
+      pacer[slice]       = index_of(slice, 2, 2);
+      push_stamp(slice, 6, index_of(slice, 0, 1), OP_METER, 100, old_stamp[slice], cycle + 1);
       expect_last(slice, GREEN);
-      push_stamp(slice, 6, index_of(slice, 4, ROW), OP_METER, 100, stamp[slice], cycle + 1);
+      push_stamp(slice, 6, index_of(slice, 4, 1), OP_METER, 100, old_stamp[slice], cycle + 1);
       expect_last(slice, GREEN);
     end
     settle(200);
+    apb_write(12'h060, make_word0(KIND_DISABLED, index_of(0, 0, 1), index_of(SLICES - 1, 7, 1)));
 
-    // Pace up to 1,000 ticks short of the boundary
+    // Pace up to 1,000 ticks short of the boundary, metering row 2 on the way
     do begin
       paced = 1;
       for (int slice = 0; slice < SLICES; slice++) begin
@@ -1512,34 +1523,46 @@ module src_top_tb;
         longint ticks;
         last  = target[slice] - PAST - 1000;
         ticks = model.now[slice] >> 8;
+        if (!young_done[slice] && ticks >= target[slice] - 100 - INSIDE) begin
+          push_stamp(slice, 7, index_of(slice, 0, 2), OP_METER, 100, young_stamp[slice], cycle + 1);
+          expect_last(slice, GREEN);
+          push_stamp(slice, 7, index_of(slice, 4, 2), OP_METER, 100, young_stamp[slice], cycle + 1);
+          expect_last(slice, GREEN);
+          young_done[slice] = 1;
+        end
         if (ticks < last) begin
-          push_stamp(slice, 6, pacer[slice], OP_METER, 64, 24'(ticks + STEP < last ? ticks + STEP : last),
+          push_stamp(slice, 7, pacer[slice], OP_METER, 64, 24'(ticks + STEP < last ? ticks + STEP : last),
                      cycle + 1);
           paced = 0;
         end
       end
       wait_cycles(64);
     end while (!paced);
-    $display("INFO cycle %0d: slice 0 time base %0d ticks past the held TATs", cycle,
-             (model.now[0] >> 8) - (target[0] - AGE));
+    $display("INFO cycle %0d: slice 0 time base %0d ticks past the TATs of row 1", cycle,
+             (model.now[0] >> 8) - (target[0] - OUTSIDE));
+
+    // The sweep that passed row 1 last started more than 2,000 cycles ago
+    apb_write(12'h060, old_rows);
 
     // COUNT through a meter array fails and leaves the entry alone
     start = cycle + 4;
     for (int slice = 0; slice < SLICES; slice++) begin
       for (int k = 0; k < 80; k++) begin
         if (k == 10)
-          push_stamp(slice, 6, pacer[slice], OP_METER, 100, 24'(target[slice]), start + k);
+          push_stamp(slice, 7, pacer[slice], OP_METER, 100, 24'(target[slice]), start + k);
         else
-          push(slice, 6, index_of(slice, 4 * (k % 2), ROW), OP_COUNT, 64, start + k);
+          push(slice, 4'(6 + k % 4 / 2), index_of(slice, 4 * (k % 2), 1 + k % 4 / 2), OP_COUNT, 64, start + k);
       end
     end
     settle(600);
 
     for (int slice = 0; slice < SLICES; slice++) begin
-      push(slice, 6, index_of(slice, 0, ROW), OP_READ, 0, cycle + 1);
-      expect_last(slice, tat_pair(stamp[slice] + 24'd100, stamp[slice] + 24'd100));
-      push(slice, 6, index_of(slice, 4, ROW), OP_READ, 0, cycle + 1);
-      expect_last(slice, tat_pair(stamp[slice] + 24'd100, stamp[slice] + 24'd100));
+      for (int bank = 0; bank < 8; bank += 4) begin
+        push(slice, 6, index_of(slice, bank, 1), OP_READ, 0, cycle + 1);
+        expect_last(slice, 0);
+        push(slice, 7, index_of(slice, bank, 2), OP_READ, 0, cycle + 1);
+        expect_last(slice, tat_pair(young_stamp[slice] + 24'd100, young_stamp[slice] + 24'd100));
+      end
     end
     settle(200);
     apb_write(ADDR_RATE, 32'h0000_0100);
