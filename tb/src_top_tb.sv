@@ -123,6 +123,13 @@ module src_top_tb;
   // then starts and finishes one more sweep
   localparam int IDLE_STRETCH   = 24000;
 
+  // Rate rule of the time base: 512 ticks per cycle on average, so that a
+  // sweep at one row per cycle ends within 2^20 ticks. The average is taken
+  // over 2,048 cycles, the length of such a sweep through the 8 banks of 256
+  // rows of a slice, and the bound is 2^20 ticks in 24.8.
+  localparam int     SWEEP_CYCLES  = 2048;
+  localparam longint SWEEP_ADVANCE = 64'sd1 << 28;
+
   // Profile of the directed meter checks: one tick per byte, bounds in ticks
   localparam bit [31:0] TICK_PER_BYTE = 32'h0100_0100;
   localparam bit [31:0] BOUND_1000    = 32'h0003_E800;
@@ -145,6 +152,7 @@ module src_top_tb;
     bit [39:0] operand;
     longint    not_before;
     bit        expect_valid;
+    bit        expect_error;
     bit [63:0] expect_data;
   } request_t;
 
@@ -217,6 +225,10 @@ module src_top_tb;
   longint      phase_count;
   longint      phase_results;
   bit          run_over;
+
+  longint      time_history  [SLICES][SWEEP_CYCLES];
+  bit          rate_over     [SLICES];
+  longint      widest_advance;
 
   // ---------------------------------------------------------------------------
   // APB state
@@ -346,10 +358,28 @@ module src_top_tb;
     model.evaluate();
     if (!in_reset)
       model.tick();
+    check_time_rate();
     watch_progress();
     for (int p = 0; p < PIPES; p++)
       if (accepted_now[p] || req_valid[p] !== 1'b1 || (!scripted[p] && mix_change > 0 && rng.chance(mix_change)))
         drive_next(p);
+  endfunction
+
+  // The time base that the stimulus sets in each slice, over the last sweep
+  function automatic void check_time_rate();
+    int slot;
+    slot = int'(cycle % SWEEP_CYCLES);
+    for (int s = 0; s < SLICES; s++) begin
+      longint advance;
+      advance = model.now[s] - time_history[s][slot];
+      time_history[s][slot] = model.now[s];
+      if (advance > widest_advance)
+        widest_advance = advance;
+      assert (advance <= SWEEP_ADVANCE || rate_over[s])
+        else fail($sformatf("slice %0d time base moved %0d ticks in %0d cycles, more than the %0d of the rate rule",
+                            s, advance >> 8, SWEEP_CYCLES, SWEEP_ADVANCE >> 8));
+      rate_over[s] = advance > SWEEP_ADVANCE;
+    end
   endfunction
 
   // Reset seen at the sample before this edge
@@ -419,6 +449,7 @@ module src_top_tb;
     u.operand      = req_operand[p];
     u.now          = 0;
     u.expect_valid = scripted[p] && driven[p].expect_valid;
+    u.expect_error = driven[p].expect_error;
     u.expect_data  = driven[p].expect_data;
     model.accept(u);
     if (model.outstanding(p) - model.returned[p].size() > 64)
@@ -569,6 +600,7 @@ module src_top_tb;
     int             own [$];
     r.not_before   = 0;
     r.expect_valid = 0;
+    r.expect_error = 0;
     r.expect_data  = 0;
     foreach (hot_set[k])
       if (hot_mask[p][k])
@@ -672,6 +704,7 @@ module src_top_tb;
     r.operand      = operand_for(index, length);
     r.not_before   = not_before;
     r.expect_valid = 0;
+    r.expect_error = 0;
     r.expect_data  = 0;
     script[p].push_back(r);
   endfunction
@@ -685,6 +718,7 @@ module src_top_tb;
     r.operand      = {length, stamp};
     r.not_before   = not_before;
     r.expect_valid = 0;
+    r.expect_error = 0;
     r.expect_data  = 0;
     script[p].push_back(r);
   endfunction
@@ -693,7 +727,15 @@ module src_top_tb;
   // beside the reference model
   function automatic void expect_last(int p, bit [63:0] data);
     script[p][$].expect_valid = 1;
+    script[p][$].expect_error = 0;
     script[p][$].expect_data  = data;
+  endfunction
+
+  // The last scripted request of pipeline p must fail
+  function automatic void expect_error_last(int p);
+    script[p][$].expect_valid = 1;
+    script[p][$].expect_error = 1;
+    script[p][$].expect_data  = 0;
   endfunction
 
   function automatic bit scripts_empty();
@@ -1171,6 +1213,8 @@ module src_top_tb;
     errors   = model.errors;
     $display("INFO %0d updates accepted, %0d results checked, %0d error results",
              model.accepted, model.checked, model.error_results);
+    $display("INFO %0d READ_CLEAR updates named a meter array", model.meter_clears);
+    $display("INFO time base moved at most %0d ticks in %0d cycles", widest_advance >> 8, SWEEP_CYCLES);
     $display("INFO %0d APB accesses, %0d ended with PSLVERR", apb_accesses, apb_errors_seen);
     $display("INFO meter colors green %0d yellow %0d red %0d, %0d outcomes with more than one reading",
              model.colors[GREEN], model.colors[YELLOW], model.colors[RED], model.undetermined);
@@ -1412,58 +1456,113 @@ module src_top_tb;
       push(slice, 2, index_of(slice, 7 - slice, 150), OP_READ, 0, cycle + 1);
     settle(200);
 
-    jump_past_held_rows();
+    age_held_rows();
   endtask
 
-  // The time base of each slice jumps to 2^23 - 2^17 ticks past the TATs of
-  // one row in each lane, while failing updates keep those rows in flight, so
-  // the sweep must refresh them through their lanes. TIME_RATE is 0 from just
-  // before the jump, so the age stays exact until the rows are read. The jump
-  // comes after about 26,000 cycles at one tick per cycle, which keeps the
-  // time base under 512 ticks per cycle on average, and a TAT of that age must
-  // read as 0.
-  task automatic jump_past_held_rows();
-    localparam int        ROW  = 1;
-    localparam bit [23:0] JUMP = 24'h7E_0000;
-    bit [23:0] stamp [SLICES];
+  // Two rows in each lane reach exact ages while failing updates keep them in
+  // flight, and a sweep then takes them through their lanes. Row 2, at
+  // 2^22 - 2^17 ticks, is just short of the refresh window and must keep its
+  // TATs. Row 1, at 2^23 - 2^17 ticks, must read 0. Its array 6 is disabled
+  // while it ages, so that no earlier sweep takes it as a meter row. TIME_RATE
+  // is 0, and pacer METERs of 30,000 ticks every 64 cycles move the time base,
+  // some 470 ticks per cycle. Row 1 takes a timestamp up to 2^20 ticks back,
+  // so that the last pacer lands just past a 2^20-tick boundary and starts the
+  // sweep with both ages exact.
+  task automatic age_held_rows();
+    localparam longint OUTSIDE = (64'sd1 << 23) - (64'sd1 << 17);
+    localparam longint INSIDE  = (64'sd1 << 22) - (64'sd1 << 17);
+    localparam longint PAST    = 200;
+    localparam longint STEP    = 30000;
+    bit [31:0] old_rows;
+    longint    target      [SLICES];
+    bit [23:0] old_stamp   [SLICES];
+    bit [23:0] young_stamp [SLICES];
+    bit        young_done  [SLICES];
+    bit [12:0] pacer       [SLICES];
+    bit        paced;
     longint    start;
 
-    write_descriptor(6, make_word0(KIND_METER, index_of(0, 0, ROW), index_of(SLICES - 1, 7, ROW)),
+    old_rows = make_word0(KIND_METER, index_of(0, 0, 1), index_of(SLICES - 1, 7, 1));
+    write_descriptor(6, old_rows, TICK_PER_BYTE, BOUND_1000, BOUND_1000);
+    write_descriptor(7, make_word0(KIND_METER, index_of(0, 0, 2), index_of(SLICES - 1, 7, 2)),
                      TICK_PER_BYTE, BOUND_1000, BOUND_1000);
+
+    // READ_CLEAR fails on a meter array, so the rows are cleared through the
+    // counter array 0 that holds them as well
     for (int slice = 0; slice < SLICES; slice++)
       for (int bank = 0; bank < 8; bank++)
-        push(slice, 6, index_of(slice, bank, ROW), OP_READ_CLEAR, 0, cycle + 1);
+        for (int row = 1; row <= 2; row++)
+          push(slice, 0, index_of(slice, bank, row), OP_READ_CLEAR, 0, cycle + 1);
     settle(400);
 
     apb_write(ADDR_RATE, 0);
     wait_cycles(20);
     for (int slice = 0; slice < SLICES; slice++) begin
-      stamp[slice] = model.stamp_behind(slice, 0);
-      push_stamp(slice, 6, index_of(slice, 0, ROW), OP_METER, 100, stamp[slice], cycle + 1);
+      longint ticks;
+      longint back;
+      ticks              = model.now[slice] >> 8;
+      back               = (ticks + 100 + OUTSIDE - PAST) % (64'sd1 << 20);
+      target[slice]      = ticks - back + 100 + OUTSIDE;
+      old_stamp[slice]   = 24'(target[slice] - 100 - OUTSIDE);
+      young_stamp[slice] = 24'(target[slice] - 100 - INSIDE);
+      young_done[slice]  = 0;
+      pacer[slice]       = index_of(slice, 2, 2);
+      push_stamp(slice, 6, index_of(slice, 0, 1), OP_METER, 100, old_stamp[slice], cycle + 1);
       expect_last(slice, GREEN);
-      push_stamp(slice, 6, index_of(slice, 4, ROW), OP_METER, 100, stamp[slice], cycle + 1);
+      push_stamp(slice, 6, index_of(slice, 4, 1), OP_METER, 100, old_stamp[slice], cycle + 1);
       expect_last(slice, GREEN);
     end
     settle(200);
+    apb_write(12'h060, make_word0(KIND_DISABLED, index_of(0, 0, 1), index_of(SLICES - 1, 7, 1)));
+
+    // Pace up to 1,000 ticks short of the boundary, metering row 2 on the way
+    do begin
+      paced = 1;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        longint last;
+        longint ticks;
+        last  = target[slice] - PAST - 1000;
+        ticks = model.now[slice] >> 8;
+        if (!young_done[slice] && ticks >= target[slice] - 100 - INSIDE) begin
+          push_stamp(slice, 7, index_of(slice, 0, 2), OP_METER, 100, young_stamp[slice], cycle + 1);
+          expect_last(slice, GREEN);
+          push_stamp(slice, 7, index_of(slice, 4, 2), OP_METER, 100, young_stamp[slice], cycle + 1);
+          expect_last(slice, GREEN);
+          young_done[slice] = 1;
+        end
+        if (ticks < last) begin
+          push_stamp(slice, 7, pacer[slice], OP_METER, 64, 24'(ticks + STEP < last ? ticks + STEP : last),
+                     cycle + 1);
+          paced = 0;
+        end
+      end
+      wait_cycles(64);
+    end while (!paced);
+    $display("INFO cycle %0d: slice 0 time base %0d ticks past the TATs of row 1", cycle,
+             (model.now[0] >> 8) - (target[0] - OUTSIDE));
+
+    // The sweep that passed row 1 last started more than 2,000 cycles ago
+    apb_write(12'h060, old_rows);
 
     // COUNT through a meter array fails and leaves the entry alone
     start = cycle + 4;
     for (int slice = 0; slice < SLICES; slice++) begin
       for (int k = 0; k < 80; k++) begin
         if (k == 10)
-          push_stamp(slice, 6, index_of(slice, 2, ROW), OP_METER, 100, stamp[slice] + 24'd100 + JUMP,
-                     start + k);
+          push_stamp(slice, 7, pacer[slice], OP_METER, 100, 24'(target[slice]), start + k);
         else
-          push(slice, 6, index_of(slice, 4 * (k % 2), ROW), OP_COUNT, 64, start + k);
+          push(slice, 4'(6 + k % 4 / 2), index_of(slice, 4 * (k % 2), 1 + k % 4 / 2), OP_COUNT, 64, start + k);
       end
     end
     settle(600);
 
     for (int slice = 0; slice < SLICES; slice++) begin
-      push(slice, 6, index_of(slice, 0, ROW), OP_READ, 0, cycle + 1);
-      expect_last(slice, 0);
-      push(slice, 6, index_of(slice, 4, ROW), OP_READ, 0, cycle + 1);
-      expect_last(slice, 0);
+      for (int bank = 0; bank < 8; bank += 4) begin
+        push(slice, 6, index_of(slice, bank, 1), OP_READ, 0, cycle + 1);
+        expect_last(slice, 0);
+        push(slice, 7, index_of(slice, bank, 2), OP_READ, 0, cycle + 1);
+        expect_last(slice, tat_pair(young_stamp[slice] + 24'd100, young_stamp[slice] + 24'd100));
+      end
     end
     settle(200);
     apb_write(ADDR_RATE, 32'h0000_0100);
@@ -1718,6 +1817,7 @@ module src_top_tb;
       if (taken[p][k]) begin
         slots[p][k].not_before   = aligned + longint'(k);
         slots[p][k].expect_valid = 0;
+        slots[p][k].expect_error = 0;
         slots[p][k].expect_data  = 0;
         script[p].push_back(slots[p][k]);
       end
@@ -1845,6 +1945,149 @@ module src_top_tb;
     apb_write(ADDR_RATE, 32'h0000_0100);
   endtask
 
+  function automatic bit [63:0] counts(int packets, int bytes);
+    return {28'(packets), 36'(bytes)};
+  endfunction
+
+  // Meter entry given TATs 900 ticks past the timestamp
+  function automatic void arm_meter(int p, bit [3:0] array, bit [12:0] index, bit [23:0] stamp,
+                                    longint when);
+    push_stamp(p, array, index, OP_METER, 900, stamp, when);
+    expect_last(p, GREEN);
+  endfunction
+
+  // Two READ_CLEARs that must fail, a METER of 200 ticks between them that
+  // must be RED on the unchanged TATs (a cleared entry gives GREEN), and a
+  // READ of the TATs. From three cycles apart, a READ of another row of the
+  // bank in the cycle before each update keeps the SRAM port busy, so the
+  // write-back place of the entry cannot drain.
+  function automatic void meter_clear_fails(int p, bit [3:0] array, bit [12:0] index, bit [12:0] other,
+                                            bit [23:0] stamp, longint when, int spacing);
+    for (int step = 0; step < 4; step++) begin
+      if (spacing >= 3)
+        push(p, array, other, OP_READ, 0, when + step * spacing - 1);
+      case (step)
+        0, 2: begin
+          push(p, array, index, OP_READ_CLEAR, 0, when + step * spacing);
+          expect_error_last(p);
+        end
+        1: begin
+          push_stamp(p, array, index, OP_METER, 200, stamp, when + step * spacing);
+          expect_last(p, RED);
+        end
+        default: begin
+          push(p, array, index, OP_READ, 0, when + step * spacing);
+          expect_last(p, tat_pair(stamp + 24'd900, stamp + 24'd900));
+        end
+      endcase
+    end
+  endfunction
+
+  // READ_CLEAR on meter entries, which fails from release 1.1, taken from the
+  // SRAM, through the forwarding network and from the write-back places, and
+  // READ_CLEAR on counter entries, which still clears.
+  task automatic limits_meter_clear();
+    localparam bit [3:0] METERS = 13;
+    localparam int       ROW    = 56;
+    bit [23:0] stamp [SLICES];
+    bit [12:0] index;
+    longint    start;
+
+    write_descriptor(METERS, make_word0(KIND_METER, index_of(0, 0, ROW), index_of(SLICES - 1, 7, ROW + 1)),
+                     TICK_PER_BYTE, BOUND_1000, BOUND_1000);
+    for (int slice = 0; slice < SLICES; slice++)
+      stamp[slice] = model.stamp_behind(slice, 0);
+
+    // From the SRAM, all four pipelines in the same cycles
+    start = cycle + 2;
+    for (int p = 0; p < PIPES; p++)
+      arm_meter(p, METERS, index_of(p, 2 * p, ROW), stamp[p], start);
+    settle();
+    start = cycle + 2;
+    for (int p = 0; p < PIPES; p++)
+      meter_clear_fails(p, METERS, index_of(p, 2 * p, ROW), index_of(p, 2 * p + 1, ROW), stamp[p],
+                        start, 30);
+    settle();
+
+    // One to six cycles after the update before: the execute loop, the retire
+    // register, then the write-back places
+    for (int spacing = 1; spacing <= 6; spacing++) begin
+      start = cycle + 2;
+      for (int p = 0; p < PIPES; p++) begin
+        int bank;
+        bank  = (p + spacing) % 8;
+        index = index_of(p, bank, ROW + 1);
+        arm_meter(p, METERS, index, stamp[p], start);
+        meter_clear_fails(p, METERS, index, index_of(p, bank, ROW), stamp[p], start + spacing, spacing);
+      end
+      settle();
+    end
+
+    // One entry from all four pipelines in one cycle, twice, with METERs
+    // among the clears in the second
+    index = index_of(1, 7, ROW);
+    arm_meter(0, METERS, index, stamp[1], cycle + 2);
+    settle();
+    start = cycle + 2;
+    for (int p = 0; p < PIPES; p++) begin
+      push(p, METERS, index, OP_READ_CLEAR, 0, start);
+      expect_error_last(p);
+    end
+    for (int p = 0; p < PIPES; p++) begin
+      if (p % 2) begin
+        push_stamp(p, METERS, index, OP_METER, 200, stamp[1], start + 1);
+        expect_last(p, RED);
+      end else begin
+        push(p, METERS, index, OP_READ_CLEAR, 0, start + 1);
+        expect_error_last(p);
+      end
+    end
+    for (int p = 0; p < PIPES; p++) begin
+      push(p, METERS, index, OP_READ, 0, start + 2);
+      expect_last(p, tat_pair(stamp[1] + 24'd900, stamp[1] + 24'd900));
+    end
+    settle();
+    write_descriptor(METERS, 0);
+
+    // Counter entries of array 1, back to back and three cycles apart
+    for (int spacing = 1; spacing <= 3; spacing += 2) begin
+      start = cycle + 2;
+      for (int p = 0; p < PIPES; p++) begin
+        index = index_of(p, 4, 80 + spacing);
+        push(p, 1, index, OP_COUNT, 64, start);
+        expect_last(p, counts(1, 64));
+        push(p, 1, index, OP_COUNT, 100, start + spacing);
+        expect_last(p, counts(2, 164));
+        push(p, 1, index, OP_READ_CLEAR, 0, start + 2 * spacing);
+        expect_last(p, counts(2, 164));
+        push(p, 1, index, OP_COUNT, 64, start + 3 * spacing);
+        expect_last(p, counts(1, 64));
+        push(p, 1, index, OP_READ_CLEAR, 0, start + 4 * spacing);
+        expect_last(p, counts(1, 64));
+        push(p, 1, index, OP_READ, 0, start + 5 * spacing);
+        expect_last(p, 0);
+      end
+      settle();
+    end
+
+    // One counter entry from all four pipelines in one cycle
+    index = index_of(2, 4, 84);
+    start = cycle + 2;
+    push(0, 1, index, OP_COUNT, 64, start);
+    expect_last(0, counts(1, 64));
+    push(1, 1, index, OP_READ_CLEAR, 0, start);
+    expect_last(1, counts(1, 64));
+    push(2, 1, index, OP_COUNT, 100, start);
+    expect_last(2, counts(1, 100));
+    push(3, 1, index, OP_READ_CLEAR, 0, start);
+    expect_last(3, counts(1, 100));
+    for (int p = 0; p < PIPES; p++) begin
+      push(p, 1, index, OP_READ, 0, start + 1);
+      expect_last(p, 0);
+    end
+    settle();
+  endtask
+
   task automatic run_limits();
     bit [15:0] lengths [4];
     bit [12:0] index;
@@ -1864,6 +2107,7 @@ module src_top_tb;
     limits_layout();
     limits_skew();
     limits_gated_idle();
+    limits_meter_clear();
     write_descriptor(11, 0);
     write_descriptor(12, 0);
 
