@@ -578,7 +578,81 @@ clock gate, and at the top on the tree of `clk`. The spare gates' outputs have n
 every spare instance is named `spare_CLUSTER_INDEX` (`spare_CLUSTER_tie` for the tie cell).
 No metal-only change has been made or proved with them.
 
-12. Known limits and open items
+12. Release 1.1
+===============
+
+12.1 Change
+-----------
+
+Release 1.1 makes READ_CLEAR on a meter array fail (interface specification, sections 4.1
+and 4.3). It returns `resP_error` 1 and `resP_data` 0 and leaves the entry unchanged. It is
+a metal-only change of the slice of release 1.0: every cell of the slice stays the same, in
+the same place, and only metal and via layers change. The top's netlist and layout are those
+of release 1.0, and its GDS holds the new slice.
+
+In each lane the change takes READ_CLEAR out of the meter term of the descriptor check. A
+spare NAND of that term and of the inverted READ_CLEAR decode takes the place of the inverter
+through which the term fed the error decision. The slice parameter `METER_READ_CLEAR_FAILS`
+selects the function in the RTL. The layout is built with 0 (release 1.0) and patched by
+`make patch` (`flow/metal_patch.tcl` with the connections of
+`flow/src_slice/release_1_1.tcl`).
+
+12.2 Spares, nets and layers
+----------------------------
+
+The patch uses four cells of spare cluster 11, the cluster nearest both lanes' error logic,
+as listed below (run `patch_1_1`).
+
+==============  =========  ======  ===================================================
+Cell            Master     Lane    Function
+==============  =========  ======  ===================================================
+`spare_11_3`    NAND2x1    0       READ_CLEAR decode, inverted
+`spare_11_4`    NAND2x1    0       meter term without READ_CLEAR, inverted
+`spare_11_7`    AOI22x1    1       READ_CLEAR decode, inverted (B inputs tied low)
+`spare_11_8`    OAI22x1    1       meter term without READ_CLEAR, inverted (A2 and B2
+                                   tied low)
+==============  =========  ======  ===================================================
+
+Cluster 11 keeps 8 of its 12 spare cells and the other 15 clusters keep all 12, so 204 of
+the 208 spare cells remain for later changes. The inverters that the patch bypasses stay in
+place with no load.
+
+The 13 nets whose pins changed were routed again, with every other wire held in place. They
+changed 79 segments on M2, 71 on M3, 30 on M4 and 13 on M5, and 38, 86, 41 and 16 vias on
+VIA12 to VIA45. M1, M6 and above, and the vias above M5 are unchanged, as is the power grid.
+
+12.3 Proof and timing
+---------------------
+
+The slice's sign-off compares the patched layout with the routed slice of release 1.0 in its
+`[frozen]` table, which keeps base layers, placement, pins, pin order, outline, ports and the
+clock tree. It found no cell added, removed, resized or moved, and 13 nets rerouted, and
+needed no exception. `equiv` proves the patched netlist equal to the resynthesized release
+1.1 RTL and `rtl` to the RTL, and gate simulation runs the bench on the patched netlist.
+
+The paths through the patch kept most of their slack. The slack at the patched registers
+and through the changed term is given below, at SS for setup and at FF for hold on the
+extracted wires (run `patch_1_1`).
+
+=====================================  ===================  ===================
+Path                                   Release 1.0          Release 1.1
+=====================================  ===================  ===================
+lane 0 error register                  58.3 / 34.3 ps       57.4 / 34.7 ps
+lane 1 error register                  49.4 / 33.6 ps       49.3 / 33.6 ps
+lane 0 meter term                      705.5 / 57.7 ps      568.6 / 83.2 ps
+lane 1 meter term                      611.5 / 72.7 ps      592.7 / 78.6 ps
+=====================================  ===================  ===================
+
+12.4 Views
+----------
+
+The slice's abstract of release 1.1 is byte for byte that of release 1.0, so the top's
+floorplan and routing need no change. Its timing views differ in values only. At SS 2,007
+table values changed, the largest by 3.25 ps (setup of `upd_slice[0]`), and at TT and FF by
+0.04 ps at most. A chip that integrated release 1.0 must be timed again with the views of
+release 1.1, and must take the new slice GDS, which differs on M2 to M5 and their vias.
+
+13. Known limits and open items
 ===============================
 
 Sign-off run `release_1` judged both levels with the release bars. The slice ended SIGNOFF
@@ -639,7 +713,7 @@ The points below are open at hand-off.
   FF. Other paths through a pin, and the TT views, are not compared.
 - The SRAMs and result buffers have no layout. They stay empty boxes in the GDS, so layout
   against schematic cannot see inside them.
-- No metal-only change has been made or proved with the spare cells (section 11).
+- One metal-only change has been made with the spare cells, that of release 1.1 (section 12).
 - Capture mode has no timing view (section 6).
 - The bad inputs of section 10.3 are made from the built views at each run, not kept as
   copies, because the views run to tens of megabytes. The release run does not run them, and
