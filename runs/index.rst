@@ -49,7 +49,7 @@ Run                        Stage reached               WNS          TNS     Hold
 ``signoff_3``              sign-off, slice whole,      +26.6 ps     0       +4.2 ps     none       0       slice 49.1 mW; every slice check
                            top partial                 slice                slice                          but record passed
 ``release_1``              make signoff, release       +26.6 ps     0       +4.2 ps     none       0       slice 24,260 um2, top 114,373
-                           bars, clean checkout       slice,               slice,                         um2; drop 0.24% and 2.22%
+                           bars, clean checkout        slice,               slice,                         um2; drop 0.24% and 2.22%
                                                        +71.6 ps             +12.1 ps
                                                        top                  top
 ``release_2``              make signoff, release       as           0       as          none       0       both levels SIGNOFF PASS
@@ -59,6 +59,6 @@ Run                        Stage reached               WNS          TNS     Hold
 
 Slacks of the synthesis runs are the synthesis tool's own estimates. Hold before the clock
 tree is not judged. The model, bench and check records (``queue_model``, ``mutants_1``,
-``mutants_2``, ``mutants_3``, ``coverage_1``, ``checks_1``, ``checks_2``, ``crossings_1``,
-``clocks_1``, ``gds_merge_1``, ``spares_1``, ``handoff_1``, ``handoff_2``) and the RTL freeze
-(``rtl_freeze``) carry no layout figures of their own and are not in the table.
+``mutants_2``, ``mutants_3``, ``mutants_4``, ``coverage_1``, ``checks_1``, ``checks_2``,
+``crossings_1``, ``clocks_1``, ``gds_merge_1``, ``spares_1``, ``handoff_1``, ``handoff_2``) and
+the RTL freeze (``rtl_freeze``) carry no layout figures of their own and are not in the table.
