@@ -13,13 +13,13 @@ src_slice,core_area_um2,23591.3
 src_slice,die_area_um2,24260.1
 src_slice,excepted_endpoints,0
 src_slice,exceptions,4
-src_slice,hold_slack_ns,0.004223
+src_slice,hold_slack_ns,0.004073
 src_slice,period_ns,1.111
-src_slice,power_mw,49.1045
-src_slice,setup_slack_ns,0.026623
-src_slice,synth_cells,42684
+src_slice,power_mw,49.1054
+src_slice,setup_slack_ns,0.026618
+src_slice,synth_cells,43076
 src_slice,timed_endpoints,47418
-src_slice,wire_length_um,470620
+src_slice,wire_length_um,470702
 src_top,bench_cycles,11032
 src_top,bench_hot_rate,1
 src_top,bench_hot_refresh_rate,1
