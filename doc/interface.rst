@@ -218,7 +218,9 @@ visiting each meter row at least once per 2^21 ticks.
 The refresh never changes the result of a METER, provided that two rules are kept. Each METER
 timestamp must lie no more than 2^21 ticks behind the time base of its slice. The time base
 must advance by no more than 512 ticks per cycle on average, counting both TIME_RATE and jumps
-to newer timestamps, so that a sweep of one row per cycle ends within 2^20 ticks.
+to newer timestamps, so that a sweep of one row per cycle ends within 2^20 ticks. The average
+is taken over the 2,048 cycles of such a sweep of the 2,048 rows of a slice, so the time base
+moves by at most 2^20 ticks in any 2,048 consecutive cycles.
 
 The live window (`L_X + S`, below 2^21 + 2^16 ticks), the longest age that a TAT keeps before
 it is cleared (below 2^22 + 2^21 ticks) and the lag allowed behind the time base (2^21 ticks)
