@@ -735,8 +735,7 @@ Release  Function                                    Layout
 =======  ==========================================  ==========================================
 1.0      READ_CLEAR reads and clears counter and      built from the RTL at freeze
          meter entries
-1.1      READ_CLEAR on a meter array fails            release 1.0 with a metal-only patch of
-                                                     the slice on spare gates
+1.1      READ_CLEAR on a meter array fails            release 1.0, slice patched in metal
 =======  ==========================================  ==========================================
 
 15. References

@@ -17,9 +17,9 @@ slice of the run (``make picture``).
 
 .. image:: release_2_src_slice.png
    :width: 320
- The layouts, views and figures are
-those of run ``release_1``: every figure that the sign-off command prints came out the same
-at both levels.
+
+The layouts, views and figures are those of run ``release_1``: every figure that the
+sign-off command prints came out the same at both levels.
 
 2. Verdicts
 -----------
