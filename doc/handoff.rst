@@ -12,8 +12,12 @@ hardened bank slice `src_slice` (`u_slice0` to `u_slice3`), four result buffers
 
 Every view is written by `make handoff` from the routed databases into one folder per level,
 `build/handoff/src_slice/` and `build/handoff/src_top/`, and `make check-views` checks the
-abstract, the timing views and the cell report against the routed layouts. The figures in this
-guide come from the release run `release_1`, which ran `make signoff` with `--release` and
+abstract, the timing views and the cell report against the routed layouts. This guide
+describes release 1.1, which differs from release 1.0 by one metal-only change of the slice
+(section 12). Both releases share every layout but that change, so the figures of release
+1.0 stand where release 1.1 did not move them, and section 12 and the release run
+`release_3` give those that it did. The figures of release 1.0 in this guide come from the
+release run `release_1`, which ran `make signoff` with `--release` and
 eight jobs in a clean checkout of commit 260d594. That run laid out both levels, ran sign-off on
 each, the project's checks and the clock report, and then wrote the views and checked them
 with two threads. The views and their checks are called run `handoff_2` below, and the
@@ -655,18 +659,17 @@ release 1.1, and must take the new slice GDS, which differs on M2 to M5 and thei
 13. Known limits and open items
 ===============================
 
-Sign-off run `release_1` judged both levels with the release bars. The slice ended SIGNOFF
-PASS. The top passed every check that judges its layout and failed `record` on its power
-figure, and ended SIGNOFF PASS when its run was repeated on the same layouts with the figure
-recorded again. The figures of both levels are given below.
+Sign-off run `release_3` judged both levels of release 1.1 with the release bars, and both
+ended SIGNOFF PASS, the slice with `frozen` and the equivalence checks among its 29 checks and
+the top with `levels` among its 29. The figures of both levels are given below. Those of
+release 1.0 (run `release_1`) were the same but for the slice's hold, +4.2 ps at SS.
 
 ==================================  ===========================  ===========================
 Figure                              src_slice                    src_top
 ==================================  ===========================  ===========================
-Verdict                             PASS, 29 checks              PASS, 30 checks, on the
-                                                                 repeat of its run
+Verdict                             PASS, 29 checks              PASS, 29 checks
 Setup WNS at SS                     +26.6 ps                     +71.6 ps
-Hold WNS at SS / FF                 +4.2 / +9.7 ps               +32.9 / +12.1 ps
+Hold WNS at SS / FF                 +4.1 / +9.9 ps               +32.9 / +12.1 ps
 Static drop, VDD / VSS              0.24% / 0.24%                2.12% / 2.22%
 Power, workload run at TT           49.1 mW                      234.4 mW with the slices
 Routing rule violations, shorts     0, 0                         0, 0
@@ -675,10 +678,8 @@ DRC windows run                     51 of 255                    237 of 1,184
 
 The points below are open at hand-off.
 
-- In `release_1` the top failed `record`, since its power of 234.4 mW counts each slice with
-  the 49.1 mW of its own run against 38.0 mW recorded without them. With the figure written
-  again, one `make signoff` from a clean checkout (run `release_2`) passed both levels with the
-  release bars, and every project and view check.
+- The chip must take the timing views of release 1.1, which differ from those of release 1.0
+  by up to 3.25 ps at SS (section 12.4), and the slice GDS of release 1.1.
 - Sign-off's DRC ran on the windows that it drew (table above), and the markers of the rules
   that stock blocks break too are not judged (21,121 in the slice, 200,247 at the top). The kit
   has no LVS deck, so layout against schematic traced the metal to the cells' pins and

@@ -55,6 +55,12 @@ Run                        Stage reached               WNS          TNS     Hold
 ``release_2``              make signoff, release       as           0       as          none       0       both levels SIGNOFF PASS
                            bars, clean checkout        release_1            release_1
                            of 5778ff4
+``patch_1_1``              metal-only patch of the     +26.6 ps     0       +4.1 ps     none       0       no cell changed, 13 nets
+                           routed slice, release 1.1                                                       rerouted on M2 to M5
+``release_3``              make signoff, release       +26.6 ps     0       +4.1 ps     none       0       release 1.1: both levels
+                           bars, clean checkout        slice,               slice,                         SIGNOFF PASS
+                           of d0e6c4e                  +71.6 ps             +12.1 ps
+                                                       top                  top
 =========================  ==========================  ===========  ======  ==========  =========  ======  ==================================
 
 Slacks of the synthesis runs are the synthesis tool's own estimates. Hold before the clock

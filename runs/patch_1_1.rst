@@ -131,7 +131,11 @@ FF      1,365           0.03 ps, clock tree path of ``clk``, one table with
                         other index points
 ======  ==============  =====================================================
 
-7. Not run here
----------------
+7. Whole runs
+-------------
 
-The bench, gate simulation, coverage and mutants of release 1.1 were not part of this run.
+The bench, gate simulation, coverage and mutants of release 1.1 were not part of the partial
+run. A whole sign-off run of the patched slice with the release 1.1 bench (``--record``, -j 6,
+39.5 minutes) then gave SIGNOFF PASS with 29 checks, ``gatesim`` at 24 of 24 runs on the
+release 1.1 synthesis and the patched netlist, and ``goals`` at 5 of 5, and its figures were
+recorded in ``runs/signoff.csv``. Run ``release_3`` repeated both from a clean checkout.
