@@ -14,6 +14,11 @@ layout. ``make patch`` then ran the three sessions of the stage (``flow/metal_pa
 ``flow/src_slice/release_1_1.tcl``, in 31 s of wall time at 8 threads and 39 s at 4. Both
 thread counts gave the same patched DEF.
 
+The stage stops when the base is not the layout that the patch was derived from. It did so
+once, when a slip had rebuilt the slice from the release 1.1 netlist::
+
+   Error: metal_patch.tcl, 42 patch: _73808_ is not the OA211x2_ASAP7_75t_R of the base layout
+
 2. Where the change goes
 ------------------------
 
