@@ -179,6 +179,13 @@ $(PATCH_OUTPUTS) &: $(PATCH_SCRIPTS) $(PNR_DIR)/12_fill.odb
 $(PNR_DIR)/reports/patch_routing.txt: scripts/compare_routing.py $(PNR_DIR)/12_fill.def $(PNR_DIR)/13_patch.def
 	python3 $^ > $@
 
+# The patch's wiring over the cells around spare cluster 11, in um
+PATCH_WINDOW := 94 73.5 119 91
+
+$(PNR_DIR)/reports/patch_picture.png: scripts/patch_picture.py $(PNR_DIR)/12_fill.def $(PNR_DIR)/13_patch.def
+	python3 $^ $(PNR_DIR)/reports/patch_nets.txt $(PATCH_WINDOW) $@ \
+	  $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
 # -----------------------------------------------------------------------------
 # Final outputs of the release
 # -----------------------------------------------------------------------------

@@ -81,7 +81,13 @@ VIA45      16
 =========  ======================
 
 M1, M6 and above, and the vias from M5 up, are unchanged. The router's own check found 0
-markers and the wiring check 0 faults.
+markers and the wiring check 0 faults. The picture shows the window of 25 x 17.5 µm around
+spare cluster 11 (``make build/src_slice/pnr/reports/patch_picture.png``, scaled down): the
+wiring that the patch added on M2 (blue), M3 (red), M4 (green) and M5 (orange), what it
+removed in grey, the cells as outlines and the spare cells filled.
+
+.. image:: patch_1_1.png
+   :width: 480
 
 4. Timing of the patched paths
 ------------------------------
