@@ -12,6 +12,7 @@ set dont_use   $::env(SYNTH_DONT_USE)
 set sdc        $::env(SYNTH_SDC)
 set parameters $::env(SYNTH_PARAMETERS)
 set blackboxes $::env(SYNTH_BLACKBOXES)
+set defines    [expr {[info exists ::env(SYNTH_DEFINES)] ? $::env(SYNTH_DEFINES) : ""}]
 
 # The netlist does not depend on the thread count. It is fixed so that every run
 # takes the same share of the machine.
@@ -41,6 +42,9 @@ set_dont_use $barred
 set options [list -top $top]
 foreach parameter $parameters {
     lappend options -parameter $parameter
+}
+foreach define $defines {
+    lappend options -define $define
 }
 foreach module $blackboxes {
     lappend options -blackbox $module

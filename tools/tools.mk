@@ -72,6 +72,7 @@ SOURCES_src_slice    = $(filter-out rtl/src_top.sv,$(RTL_SOURCES))
 SOURCES_src_top      = $(RTL_SOURCES)
 BLACKBOXES_src_top   = src_slice
 PARAMETERS_src_slice = $(SLICE_PARAMETERS) $(if $(N_LANES),N_LANES=$(N_LANES))
+DEFINES              = $(if $(filter 1g,$(GRADE)),SRC_GRADE_1G)
 CLOCKS_src_slice     = clk
 CLOCKS_src_top       = clk pclk
 
@@ -81,11 +82,12 @@ CLOCKS_src_top       = clk pclk
 # N_LANES=n overrides the RTL default for a slice trial; give such a run its own
 # SYNTH_DIR so that it leaves the level's netlist alone. The slice's function of
 # release 1.1 has a folder of its own.
-SYNTH_DIR     ?= $(BUILD)/$(LEVEL)/synth$(if $(and $(filter src_slice,$(LEVEL)),$(filter 1.1,$(SLICE_FUNCTION))),_1_1)
+SYNTH_DIR     ?= $(BUILD)/$(LEVEL)/synth$(if $(and $(filter 900,$(GRADE)),$(filter src_slice,$(LEVEL)),$(filter 1.1,$(SLICE_FUNCTION))),_1_1)
+SYNTH_CONSTRAINTS = constraints/$(LEVEL)$(GRADE_SUFFIX).func.sdc
 SYNTH_NETLIST  = $(SYNTH_DIR)/$(LEVEL).v
 SYNTH_SDC      = $(SYNTH_DIR)/$(LEVEL).sdc
 
-$(SYNTH_NETLIST) $(SYNTH_SDC) &: $(SOURCES_$(LEVEL)) constraints/$(LEVEL).func.sdc tools/synth.tcl $(DONT_USE_FILE)
+$(SYNTH_NETLIST) $(SYNTH_SDC) &: $(SOURCES_$(LEVEL)) $(SYNTH_CONSTRAINTS) tools/synth.tcl $(DONT_USE_FILE)
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	SYNTH_TOP=$(LEVEL) \
@@ -93,13 +95,14 @@ $(SYNTH_NETLIST) $(SYNTH_SDC) &: $(SOURCES_$(LEVEL)) constraints/$(LEVEL).func.s
 	SYNTH_SOURCES="$(SOURCES_$(LEVEL))" \
 	SYNTH_LIBERTY="$(SYNTH_LIBERTY)" \
 	SYNTH_DONT_USE=$(DONT_USE_FILE) \
-	SYNTH_SDC=constraints/$(LEVEL).func.sdc \
+	SYNTH_SDC=$(SYNTH_CONSTRAINTS) \
 	SYNTH_PARAMETERS="$(PARAMETERS_$(LEVEL))" \
+	SYNTH_DEFINES="$(DEFINES)" \
 	SYNTH_BLACKBOXES="$(BLACKBOXES_$(LEVEL))" \
 	$(SYNTH) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log
-	cp constraints/$(LEVEL).func.sdc $(SYNTH_SDC)
+	cp $(SYNTH_CONSTRAINTS) $(SYNTH_SDC)
 
 synth: $(SYNTH_NETLIST) $(SYNTH_SDC)
 
@@ -115,7 +118,7 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	$(SYNTH) ref --top $(LEVEL) $(addprefix --lib ,$(SYNTH_LIBERTY)) \
-	  $(addprefix --blackbox ,$(BLACKBOXES_$(LEVEL))) $(addprefix -G ,$(PARAMETERS_$(LEVEL))) \
+	  $(addprefix --blackbox ,$(BLACKBOXES_$(LEVEL))) $(addprefix -G ,$(PARAMETERS_$(LEVEL))) $(addprefix -D ,$(DEFINES)) \
 	  --remove-port scan_out -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/in/findings.txt \
 	  $(SOURCES_$(LEVEL)) > $(EQUIV_DIR)/ref.log 2>&1 \
 	  || { tail -n 20 $(EQUIV_DIR)/ref.log; exit 1; }
