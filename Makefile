@@ -9,18 +9,40 @@ SHELL       := /bin/bash
 .SUFFIXES:
 
 LEVEL   ?= src_slice
-BUILD   := build
 THREADS ?= 8
 
 # -----------------------------------------------------------------------------
-# Releases
+# Grades and releases
 # -----------------------------------------------------------------------------
-# The slice's layout is built from the function of release 1.0 and changed to
-# release 1.1 by a metal-only patch on its routed database. SLICE_FUNCTION
-# selects the function that the slice is synthesized with, and RELEASE the
-# slice layout that the final views and the top's GDS take.
+# GRADE selects the speed grade: 900 (releases 1.0 and 1.1, 900 MHz) or 1g
+# (release 2.0, 1 GHz). The 1 GHz grade builds under build/1g and reads the
+# constraints constraints/LEVEL_1g.MODE.sdc; its levels are src_slice_1g and
+# src_top_1g, with the modules of the 900 MHz grade.
+GRADE ?= 900
+
+ifeq ($(GRADE),900)
+BUILD        := build
+GRADE_SUFFIX :=
+else ifeq ($(GRADE),1g)
+BUILD        := build/1g
+GRADE_SUFFIX := _1g
+else
+$(error GRADE must be 900 or 1g)
+endif
+
+# The slice's layout of the 900 MHz grade is built from the function of
+# release 1.0 and changed to release 1.1 by a metal-only patch on its routed
+# database. SLICE_FUNCTION selects the function that the slice is synthesized
+# with, and RELEASE the slice layout that the final views and the top's GDS
+# take. The 1 GHz grade is built from the function of release 1.1 and has no
+# patch.
+ifeq ($(GRADE),900)
 RELEASE        ?= 1.1
 SLICE_FUNCTION ?= 1.0
+else
+RELEASE        := 2.0
+SLICE_FUNCTION := 1.1
+endif
 
 SLICE_PARAMETERS_1.0 := METER_READ_CLEAR_FAILS=0
 SLICE_PARAMETERS_1.1 := METER_READ_CLEAR_FAILS=1
@@ -29,9 +51,11 @@ SLICE_PARAMETERS     := $(SLICE_PARAMETERS_$(SLICE_FUNCTION))
 ifeq ($(SLICE_PARAMETERS),)
 $(error SLICE_FUNCTION must be 1.0 or 1.1)
 endif
-ifeq ($(filter 1.0 1.1,$(RELEASE)),)
-$(error RELEASE must be 1.0 or 1.1)
+ifeq ($(filter 1.0 1.1 2.0,$(RELEASE)),)
+$(error RELEASE must be 1.0 or 1.1 in the 900 MHz grade)
 endif
+
+export GRADE GRADE_SUFFIX
 
 include tools/tools.mk
 include model/model.mk
@@ -45,7 +69,11 @@ include scripts/handoff.mk
 # -----------------------------------------------------------------------------
 PNR_DIR       := $(BUILD)/$(LEVEL)/pnr
 FINAL_DIR     := $(BUILD)/$(LEVEL)/final
+ifeq ($(GRADE),900)
 ABSTRACT_DIR  := $(BUILD)/src_slice/abstract
+else
+ABSTRACT_DIR  := $(BUILD)/src_slice/views
+endif
 SLICE_FINAL   := $(BUILD)/src_slice/final/src_slice.odb
 SLICE_GDS     := $(BUILD)/src_slice/final/src_slice.gds
 SLICE_NETLIST ?= $(BUILD)/src_slice/synth/src_slice.v
@@ -280,7 +308,9 @@ $(1)/src_slice_%.lib: flow/timing_view.tcl $(2)/src_slice.odb $(1)/src_slice.sdc
 	  $(PNR) $$< 2>&1 | tee $(1)/lib_$$*.log
 endef
 
+ifeq ($(GRADE),900)
 $(eval $(call slice_views,$(ABSTRACT_DIR),$(BASE_DIR)))
+endif
 $(eval $(call slice_views,$(VIEWS_DIR),$(BUILD)/src_slice/final))
 
 # -----------------------------------------------------------------------------

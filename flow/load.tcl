@@ -8,6 +8,10 @@ set_thread_count $::env(THREADS)
 set level     $::env(LEVEL)
 set run_dir   $::env(PNR_DIR)
 
+# Speed grade: 900 (900 MHz) or 1g (1 GHz), whose settings follow those of
+# the 900 MHz grade in each level's settings files
+set grade     [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : "900"}]
+
 # CORNERS names several corners for the stages after the tree, which repair
 # setup at SS and hold at FF in one session. The first one is reported.
 if {[info exists ::env(CORNERS)]} {

@@ -6,6 +6,18 @@
 package src_pkg;
 
   // ---------------------------------------------------------------------------
+  // Speed grade
+  // ---------------------------------------------------------------------------
+  // SRC_GRADE_1G selects the 1 GHz grade (release 2.0) as the default of the
+  // GRADE_1G parameter of src_top and src_slice. Without it, both build the
+  // 900 MHz grade of release 1.1.
+`ifdef SRC_GRADE_1G
+  localparam bit GRADE_1G_DEFAULT = 1'b1;
+`else
+  localparam bit GRADE_1G_DEFAULT = 1'b0;
+`endif
+
+  // ---------------------------------------------------------------------------
   // Sizes
   // ---------------------------------------------------------------------------
   localparam int PIPES        = 4;

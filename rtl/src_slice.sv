@@ -11,7 +11,9 @@ module src_slice
   // READ_CLEAR on a meter array fails; 0 gives release 1.0, where it reads
   // and clears the entry. The base layout is built from 0 and changed to 1
   // by a metal-only patch.
-  parameter bit METER_READ_CLEAR_FAILS = 1'b1
+  parameter bit METER_READ_CLEAR_FAILS = 1'b1,
+  // 1: the 1 GHz grade of release 2.0; 0: the 900 MHz grade
+  parameter bit GRADE_1G = GRADE_1G_DEFAULT
 ) (
   input  logic                        clk,
   input  logic                        rst_n,

@@ -5,7 +5,10 @@
 
 module src_top
   import src_pkg::*;
-(
+#(
+  // 1: the 1 GHz grade of release 2.0; 0: the 900 MHz grade
+  parameter bit GRADE_1G = GRADE_1G_DEFAULT
+) (
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  pclk,

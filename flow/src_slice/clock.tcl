@@ -31,3 +31,10 @@ set cap_margin          20          ;# percent of the capacitance limit
 set port_buffer         BUFx4_ASAP7_75t_R
 set setup_margin        10          ;# ps
 set hold_margin         15          ;# ps, flat timing reads 4 to 6 ps worse
+
+# -----------------------------------------------------------------------------
+# 1 GHz grade
+# -----------------------------------------------------------------------------
+if {$grade eq "1g"} {
+  set macro_lead_range  {25 60}   ;# ps
+}

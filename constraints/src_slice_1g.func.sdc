@@ -1,0 +1,89 @@
+# =============================================================================
+# src_slice_1g.func.sdc
+# Bank slice constraints, functional mode
+# =============================================================================
+# Units are the kit's: ps and fF.
+
+# -----------------------------------------------------------------------------
+# Clock
+# -----------------------------------------------------------------------------
+create_clock -name clk -period 1000 [get_ports clk]
+
+set_clock_uncertainty -setup 33 [all_clocks]
+set_clock_uncertainty -hold  10 [all_clocks]
+
+# -----------------------------------------------------------------------------
+# Mode
+# -----------------------------------------------------------------------------
+# Functional mode: the tester holds scan off.
+set_case_analysis 0 [get_ports scan_mode]
+# Functional mode: no shift, so the chains are not timed through their scan inputs.
+set_case_analysis 0 [get_ports scan_en]
+
+# -----------------------------------------------------------------------------
+# Derates
+# -----------------------------------------------------------------------------
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The bank SRAMs have a typical view only, so they take twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
+# -----------------------------------------------------------------------------
+# Drivers and loads
+# -----------------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# -----------------------------------------------------------------------------
+# Port budgets
+# -----------------------------------------------------------------------------
+# The slice shares each boundary path with the top. A delay below is the top's part,
+# counted from the mean clock arrival at the registers, and the slice keeps the rest
+# of the 1111 ps period less 33 ps of uncertainty.
+#
+#   Ports                         Path at the top            Delay   Slice keeps
+#   upd_*, dsc_ inputs, scan_*    spine register to pin      550 in  528
+#   rst_n                         reset register to pin      350 in  728
+#   wake                          spine register to pin      400 in  678
+#   ret_pop                       ret_valid, arbiter, back   700 in  378
+#   crd_valid, dsc_rdata, scan    pin to spine register      700 out 378
+#   ret_*                         pin to crossbar and pop    850 out 228
+#
+# rst_n fans out to every register and wake reaches the root clock gate, whose clock
+# arrives ahead of the registers, so both keep more of the period in the slice.
+# ret_pop closes the one combinational loop across the boundary. The slice drives
+# ret_valid within 228 ps, the top returns ret_pop by 700 ps, and the slice advances
+# its result queue in the remaining 378 ps.
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+
+# Update and descriptor inputs
+set registered_inputs [get_ports {upd_* dsc_valid dsc_write dsc_addr dsc_wdata}]
+set_input_delay  {*}$core_clock -max 495 $registered_inputs
+set_input_delay  {*}$core_clock -min 0   $registered_inputs
+
+# Reset and wake
+set_input_delay  {*}$core_clock -max 315 [get_ports rst_n]
+set_input_delay  {*}$core_clock -min 0   [get_ports rst_n]
+set_input_delay  {*}$core_clock -max 360 [get_ports wake]
+set_input_delay  {*}$core_clock -min 0   [get_ports wake]
+
+# Result return
+set_output_delay {*}$core_clock -max 765 [get_ports {ret_valid ret_seq ret_data ret_error}]
+set_output_delay {*}$core_clock -min 0   [get_ports {ret_valid ret_seq ret_data ret_error}]
+set_input_delay  {*}$core_clock -max 630 [get_ports ret_pop]
+set_input_delay  {*}$core_clock -min 0   [get_ports ret_pop]
+
+# Credits and descriptor read data
+set_output_delay {*}$core_clock -max 630 [get_ports {crd_valid dsc_rdata}]
+set_output_delay {*}$core_clock -min 0   [get_ports {crd_valid dsc_rdata}]
+
+# Scan
+set_input_delay  {*}$core_clock -max 495 [get_ports {scan_en scan_mode scan_in}]
+set_input_delay  {*}$core_clock -min 0   [get_ports {scan_en scan_mode scan_in}]
+set_output_delay {*}$core_clock -max 630 [get_ports scan_out]
+set_output_delay {*}$core_clock -min 0   [get_ports scan_out]

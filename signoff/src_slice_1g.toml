@@ -1,0 +1,82 @@
+# =============================================================================
+# src_slice_1g.toml
+# Sign-off configuration of the 1 GHz bank slice
+# =============================================================================
+include = "signoff/src_slice_1g.limits.toml"
+design  = "designs/src_slice_1g.json"
+
+[files]
+synth = "build/1g/src_slice/synth/src_slice.v"
+def   = "build/1g/src_slice/final/src_slice.def"
+gds   = "build/1g/src_slice/final/src_slice.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/src_slice_1g.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/src_slice_1g.shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.v"]
+
+# -----------------------------------------------------------------------------
+# Port budgets, the slice's share of each spine crossing
+# -----------------------------------------------------------------------------
+[[timing.port]]
+name     = ["upd_*", "dsc_valid", "dsc_write", "dsc_addr", "dsc_wdata", "scan_en", "scan_mode", "scan_in"]
+modes    = ["func"]
+input_ns = [0.0, 0.495]
+
+[[timing.port]]
+name     = ["rst_n"]
+modes    = ["func"]
+input_ns = [0.0, 0.315]
+
+[[timing.port]]
+name     = ["wake"]
+modes    = ["func"]
+input_ns = [0.0, 0.36]
+
+[[timing.port]]
+name     = ["ret_pop"]
+modes    = ["func"]
+input_ns = [0.0, 0.63]
+
+[[timing.port]]
+name      = ["crd_valid", "dsc_rdata", "scan_out"]
+modes     = ["func"]
+output_ns = [0.0, 0.63]
+
+[[timing.port]]
+name      = ["ret_valid", "ret_seq", "ret_data", "ret_error"]
+modes     = ["func"]
+output_ns = [0.0, 0.765]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# -----------------------------------------------------------------------------
+# Scan added by the flow
+# -----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after placement; the RTL declares the ports only"
