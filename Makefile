@@ -326,12 +326,15 @@ $(eval $(call slice_views,$(VIEWS_DIR),$(BUILD)/src_slice/final))
 SIGNOFF_JOBS  ?= 4
 SIGNOFF_FLAGS ?=
 
+SIGNOFF_SLICE := signoff/src_slice$(GRADE_SUFFIX).toml
+SIGNOFF_TOP   := signoff/src_top$(GRADE_SUFFIX).toml
+
 signoff:
 	$(MAKE) gds LEVEL=src_top
-	$(MAKE) views synth-1.1
+	$(MAKE) views $(if $(filter 900,$(GRADE)),synth-1.1)
 	status=0; \
-	signoff run signoff/src_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/src_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_SLICE) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_TOP) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) report-clocks || status=1; \
 	$(MAKE) handoff check-views || status=1; \

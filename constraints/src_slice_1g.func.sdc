@@ -43,27 +43,31 @@ set_load 10 [all_outputs]
 # -----------------------------------------------------------------------------
 # The slice shares each boundary path with the top. A delay below is the top's part,
 # counted from the mean clock arrival at the registers, and the slice keeps the rest
-# of the 1111 ps period less 33 ps of uncertainty.
+# of the 1000 ps period less 33 ps of uncertainty. Each top's part is the worst that
+# the routed 1 GHz top measured over its four slices (scripts/port_budgets.tcl),
+# rounded up with at least 10 ps in hand.
 #
-#   Ports                         Path at the top            Delay   Slice keeps
-#   upd_*, dsc_ inputs, scan_*    spine register to pin      550 in  528
-#   rst_n                         reset register to pin      350 in  728
-#   wake                          spine register to pin      400 in  678
-#   ret_pop                       ret_valid, arbiter, back   700 in  378
-#   crd_valid, dsc_rdata, scan    pin to spine register      700 out 378
-#   ret_*                         pin to crossbar and pop    850 out 228
+#   Ports                      Path at the top            Measured  Delay   Slice keeps
+#   upd_*, dsc_ inputs         spine register to pin      476       500 in  467
+#   scan_en, scan_mode         spine register to pin      -         500 in  467
+#   scan_in                    chip pin to slice pin      695       720 in  247
+#   rst_n                      reset register to pin      246       315 in  652
+#   wake                       spine register to pin      287       360 in  607
+#   ret_pop                    ret_valid, arbiter, back   635       660 in  307
+#   crd_valid, dsc_rdata       pin to spine register      372       630 out 337
+#   scan_out                   pin to chip pin            678       700 out 267
+#   ret_*                      pin to crossbar and buffer 740       750 out 217
 #
-# rst_n fans out to every register and wake reaches the root clock gate, whose clock
-# arrives ahead of the registers, so both keep more of the period in the slice.
-# ret_pop closes the one combinational loop across the boundary. The slice drives
-# ret_valid within 228 ps, the top returns ret_pop by 700 ps, and the slice advances
-# its result queue in the remaining 378 ps.
+# scan_in and scan_out carry the chip's own 500 and 445 ps at the top. ret_pop closes
+# the one combinational loop across the boundary. The slice drives ret_valid within
+# 217 ps, the top returns ret_pop by 660 ps, and the slice advances its result queue
+# in the remaining 307 ps.
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 
 # Update and descriptor inputs
 set registered_inputs [get_ports {upd_* dsc_valid dsc_write dsc_addr dsc_wdata}]
-set_input_delay  {*}$core_clock -max 495 $registered_inputs
+set_input_delay  {*}$core_clock -max 500 $registered_inputs
 set_input_delay  {*}$core_clock -min 0   $registered_inputs
 
 # Reset and wake
@@ -73,9 +77,9 @@ set_input_delay  {*}$core_clock -max 360 [get_ports wake]
 set_input_delay  {*}$core_clock -min 0   [get_ports wake]
 
 # Result return
-set_output_delay {*}$core_clock -max 765 [get_ports {ret_valid ret_seq ret_data ret_error}]
+set_output_delay {*}$core_clock -max 750 [get_ports {ret_valid ret_seq ret_data ret_error}]
 set_output_delay {*}$core_clock -min 0   [get_ports {ret_valid ret_seq ret_data ret_error}]
-set_input_delay  {*}$core_clock -max 630 [get_ports ret_pop]
+set_input_delay  {*}$core_clock -max 660 [get_ports ret_pop]
 set_input_delay  {*}$core_clock -min 0   [get_ports ret_pop]
 
 # Credits and descriptor read data
@@ -83,7 +87,9 @@ set_output_delay {*}$core_clock -max 630 [get_ports {crd_valid dsc_rdata}]
 set_output_delay {*}$core_clock -min 0   [get_ports {crd_valid dsc_rdata}]
 
 # Scan
-set_input_delay  {*}$core_clock -max 495 [get_ports {scan_en scan_mode scan_in}]
-set_input_delay  {*}$core_clock -min 0   [get_ports {scan_en scan_mode scan_in}]
-set_output_delay {*}$core_clock -max 630 [get_ports scan_out]
+set_input_delay  {*}$core_clock -max 500 [get_ports {scan_en scan_mode}]
+set_input_delay  {*}$core_clock -min 0   [get_ports {scan_en scan_mode}]
+set_input_delay  {*}$core_clock -max 720 [get_ports scan_in]
+set_input_delay  {*}$core_clock -min 0   [get_ports scan_in]
+set_output_delay {*}$core_clock -max 700 [get_ports scan_out]
 set_output_delay {*}$core_clock -min 0   [get_ports scan_out]

@@ -6,7 +6,7 @@
 set level  $::env(LEVEL)
 set def    $::env(DEF)
 set spef   $::env(SPEF)
-set sdc    constraints/$level.func.sdc
+set sdc    constraints/$level$::env(GRADE_SUFFIX).func.sdc
 set vcd    $::env(VCD)
 set scope  $::env(SCOPE)
 set begin  $::env(BEGIN_PS)

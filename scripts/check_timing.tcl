@@ -8,7 +8,7 @@ set mode    $::env(MODE)
 set corner  $::env(CORNER)
 set netlist $::env(NETLIST)
 set spef    $::env(SPEF)
-set sdc     constraints/$level.$mode.sdc
+set sdc     constraints/$level$::env(GRADE_SUFFIX).$mode.sdc
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 

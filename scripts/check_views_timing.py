@@ -52,7 +52,7 @@ def exception_ports(mode):
     # Ports that start a path exception of the top's SDC (the asynchronous
     # resets). A view leaves such exceptions out, so their arcs are plain setup
     # checks and cannot be set against the bound that flat timing applies.
-    path = f"constraints/src_top.{mode}.sdc"
+    path = f"constraints/src_top{os.environ['GRADE_SUFFIX']}.{mode}.sdc"
     try:
         with open(path) as handle:
             text = handle.read()

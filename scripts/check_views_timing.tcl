@@ -107,12 +107,12 @@ if {$level eq "src_slice"} {
   # leave them so. A driver on a port sees the view's lumped pin load, where
   # flat timing sees the resistance of the wire behind it, so the two would
   # differ by the driver and not by the view.
-  set input [open [need constraints/src_top.$mode.sdc]]
+  set input [open [need constraints/src_top$::env(GRADE_SUFFIX).$mode.sdc]]
   set text [read $input]
   close $input
   set count [regsub -all -line {^\s*set_driving_cell\s.*$} $text {} text]
   if {$count == 0} {
-    puts "ERROR no set_driving_cell in constraints/src_top.$mode.sdc"
+    puts "ERROR no set_driving_cell in constraints/src_top$::env(GRADE_SUFFIX).$mode.sdc"
     exit 2
   }
   set sdc $out/src_top_${mode}_${kind}.sdc

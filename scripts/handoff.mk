@@ -108,12 +108,12 @@ $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/$(level)_cells.txt): $
 # would count the clock port's driver, and each corner in a session of its
 # own, since a session with several corners gives the fast view slow delays.
 define handoff_mode
-$$(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc: flow/handoff/constraints.tcl constraints/$(1).$(2).sdc \
+$$(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc: flow/handoff/constraints.tcl constraints/$(1)$(GRADE_SUFFIX).$(2).sdc \
     $$($(1)_FINAL)/$(1).odb $$($(1)_SLICE)
 	@mkdir -p $$(@D)/logs
 	$$(call handoff_session,$(1),$(2)) MODE=$(2) $$(HANDOFF_PNR) $$< 2>&1 | tee $$(@D)/logs/sdc_$(2).log
 
-$$(HANDOFF_DIR)/$(1)/work/$(1)_$(2).sdc: constraints/$(1).$(2).sdc
+$$(HANDOFF_DIR)/$(1)/work/$(1)_$(2).sdc: constraints/$(1)$(GRADE_SUFFIX).$(2).sdc
 	@mkdir -p $$(@D)
 	grep -v '^[[:space:]]*set_driving_cell' $$< > $$@
 

@@ -233,7 +233,7 @@ dict for {name gate} $gate_of {
 set power [dict create]
 set cell_power 0.0
 if {$vcd ne ""} {
-  read_sdc constraints/$level.func.sdc
+  read_sdc constraints/$level$::env(GRADE_SUFFIX).func.sdc
   set_propagated_clock [all_clocks]
   if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     read_spef $::env(SPEF)

@@ -29,12 +29,17 @@ name  = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.v"]
 
 # -----------------------------------------------------------------------------
-# Port budgets, the slice's share of each spine crossing
+# Port budgets, the slice's share of each spine crossing at 1 GHz
 # -----------------------------------------------------------------------------
 [[timing.port]]
-name     = ["upd_*", "dsc_valid", "dsc_write", "dsc_addr", "dsc_wdata", "scan_en", "scan_mode", "scan_in"]
+name     = ["upd_*", "dsc_valid", "dsc_write", "dsc_addr", "dsc_wdata", "scan_en", "scan_mode"]
 modes    = ["func"]
-input_ns = [0.0, 0.495]
+input_ns = [0.0, 0.50]
+
+[[timing.port]]
+name     = ["scan_in"]
+modes    = ["func"]
+input_ns = [0.0, 0.72]
 
 [[timing.port]]
 name     = ["rst_n"]
@@ -49,17 +54,22 @@ input_ns = [0.0, 0.36]
 [[timing.port]]
 name     = ["ret_pop"]
 modes    = ["func"]
-input_ns = [0.0, 0.63]
+input_ns = [0.0, 0.66]
 
 [[timing.port]]
-name      = ["crd_valid", "dsc_rdata", "scan_out"]
+name      = ["crd_valid", "dsc_rdata"]
 modes     = ["func"]
 output_ns = [0.0, 0.63]
 
 [[timing.port]]
+name      = ["scan_out"]
+modes     = ["func"]
+output_ns = [0.0, 0.70]
+
+[[timing.port]]
 name      = ["ret_valid", "ret_seq", "ret_data", "ret_error"]
 modes     = ["func"]
-output_ns = [0.0, 0.765]
+output_ns = [0.0, 0.75]
 
 [[timing.port]]
 name      = ["*"]

@@ -8,7 +8,7 @@ source flow/load.tcl
 read_db $::env(FINAL_DIR)/$level.odb
 
 set mode   $::env(MODE)
-set source constraints/$level.$mode.sdc
+set source constraints/$level$::env(GRADE_SUFFIX).$mode.sdc
 
 # -----------------------------------------------------------------------------
 # Mean clock arrival
