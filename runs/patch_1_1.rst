@@ -142,6 +142,19 @@ FF      1,365           0.03 ps, clock tree path of ``clk``, one table with
                         other index points
 ======  ==============  =====================================================
 
+The setup arc of ``upd_slice[0]`` for a rising input is set by the path from the pin through
+lane 0's index range check, whose entry index holds the slice number, to lane 0's error
+register: ``upd_slice[0]``, the input buffer, ``_73806_`` (MAJ, the range compare),
+``_73811_`` (AOI21), ``_73813_`` (OAI22), ``g_lane[0].u_lane.execute_error``. The patch drove
+the A1 input of ``_73811_`` from the spare NAND over a new wire. Its slower transition is
+carried to the gate's output, since timing keeps the worst slew that reaches a pin from any
+input, so the falling slew at ``_73811_/Y`` rose from 20.2 to 37.7 ps and ``_73813_`` took
+16.3 ps instead of 13.7 ps. The new wires beside the net of ``_73806_`` added 0.24 fF to it.
+In flat timing of the routed slice at SS the path's slack fell from 63.08 to 59.92 ps
+(3.16 ps), the change that the view gives as 3.25 ps at its own input slew and clock
+arrival. The falling input, whose worst path ends at the refresh sweep's ``meter_row``
+register with 51.5 ps of slack, moved by 0.1 ps.
+
 7. Whole runs
 -------------
 
