@@ -51,11 +51,16 @@ set slices [dict create]
 # its reason, is reported as OPEN and does not fail the check. A listed check
 # that passes fails, so that the row is removed. Keys of the project's own
 # checks hold no colon, which keeps them apart from the sign-off command's.
+# The 1 GHz grade's levels carry the suffix _1g in their keys.
+set key_level $level
+if {[info exists ::env(GRADE_SUFFIX)]} {
+  append key_level $::env(GRADE_SUFFIX)
+}
 set listed {}
 if {[file exists signoff/pending]} {
   set pending_file [open signoff/pending]
   foreach line [split [read $pending_file] "\n"] {
-    if {[regexp "^checks\\.$level\\.floorplan\\.(\\S+)" $line -> name]} {
+    if {[regexp "^checks\\.$key_level\\.floorplan\\.(\\S+)" $line -> name]} {
       lappend listed $name
     }
   }
