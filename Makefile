@@ -110,7 +110,7 @@ floorplan: $(PNR_DIR)/3_taps.odb
 place:     $(PNR_DIR)/7_detail_place.odb
 
 $(PNR_DIR)/1_floorplan.odb: flow/floorplan.tcl flow/$(LEVEL)/floorplan.tcl flow/load.tcl flow/lef.tcl \
-                            $(NETLIST) $(SDC) $(DONT_USE_FILE) $(LEVEL_VIEWS)
+                            $(wildcard flow/$(LEVEL)/pins_*.tcl) $(NETLIST) $(SDC) $(DONT_USE_FILE) $(LEVEL_VIEWS)
 	$(stage)
 
 $(PNR_DIR)/2_power.odb: flow/power.tcl flow/$(LEVEL)/power.tcl $(PNR_DIR)/1_floorplan.odb
@@ -350,6 +350,18 @@ synth-1.1:
 equiv-1.1: synth-1.1
 	$(MAKE) equiv LEVEL=src_slice SLICE_FUNCTION=1.1 EQUIV_NETLIST=$(BUILD)/src_slice/final/src_slice.v \
 	  EQUIV_DIR=$(BUILD)/src_slice/equiv_1_1
+
+# -----------------------------------------------------------------------------
+# Pin places of release 1.1
+# -----------------------------------------------------------------------------
+# The 1 GHz top places its pins where the routed top of release 1.1 has them.
+# The file is generated from that layout, as rebuilt by make gds LEVEL=src_top
+# in the 900 MHz grade.
+.PHONY: pins-1.1
+
+pins-1.1:
+	python3 scripts/pin_places.py build/src_top/final/src_top.def \
+	  "the routed top of release 1.1 (commit d0e6c4e, run release_3)" flow/src_top/pins_1_1.tcl
 
 # -----------------------------------------------------------------------------
 # Floorplan check and picture

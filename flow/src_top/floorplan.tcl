@@ -136,7 +136,13 @@ set_io_pin_constraint -pin_names $west_ports  -region left:$spine_y0-$spine_y1
 set_io_pin_constraint -pin_names $east_ports  -region right:$spine_y0-$spine_y1
 set_io_pin_constraint -pin_names $south_ports -region bottom:$channel_x0-$channel_x1
 
-place_pins -hor_layers {M4 M6} -ver_layers {M3 M5} -exclude top:*
+# The 1 GHz grade drops into the chip at the place of release 1.1, so its
+# pins stand where release 1.1 has them.
+if {$grade eq "1g"} {
+  source flow/src_top/pins_1_1.tcl
+} else {
+  place_pins -hor_layers {M4 M6} -ver_layers {M3 M5} -exclude top:*
+}
 
 # -----------------------------------------------------------------------------
 # Ordering logic
