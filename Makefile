@@ -383,21 +383,25 @@ $(FINAL_DIR)/$(LEVEL).png: scripts/picture.tcl $(FINAL_DIR)/$(LEVEL).def
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
-# Two independent chains run side by side: the bench, coverage and mutants at
-# both levels, and the layout chain (the slice placed, checked against its
-# floorplan and scan targets, proved equal to the RTL and judged early, then
-# the top judged early on its synthesized netlist). Routing, views and the
-# whole sign-off are left to make signoff. Each step leaves a status line in
-# build/ci/, and ci-summary closes with the count of passed and failed steps.
-CI_DIR     := $(BUILD)/ci
-CI_THREADS ?= 4
-CI_STEPS   := 6
+# Four independent chains run side by side, two for each grade: the bench,
+# coverage and mutants at both levels, and the layout chain (the slice placed,
+# checked against its floorplan and scan targets, proved equal to the RTL and
+# judged early, then the top judged early on its synthesized netlist). Routing,
+# views and the whole sign-off are left to make signoff. Each step leaves a
+# status line in build/ci/, and ci-summary closes with the count of passed and
+# failed steps.
+CI_DIR     := build/ci
+CI_THREADS ?= 3
+CI_STEPS   := 12
 
 ci:
 	@rm -rf $(CI_DIR)
 	@mkdir -p $(CI_DIR)
-	-$(MAKE) -j2 --no-print-directory ci-function ci-layout
+	-$(MAKE) -j4 --no-print-directory ci-function ci-layout ci-function-1g ci-layout-1g
 	@$(MAKE) --no-print-directory ci-summary
+
+ci-function-1g ci-layout-1g: ci-%-1g:
+	$(MAKE) --no-print-directory GRADE=1g ci-$*
 
 # Runs one CI step, keeps its log and records pass or fail.
 define ci_step
@@ -407,16 +411,17 @@ define ci_step
 endef
 
 CI_FUNCTION = -j $(CI_THREADS) --only lock,design,bench,coverage,mutants
+CI_NAME     = $(1)$(if $(GRADE_SUFFIX),-1g)
 
 ci-function:
-	$(call ci_step,top-function,signoff run signoff/src_top.toml $(CI_FUNCTION) --out $(BUILD)/signoff/ci_top_function)
-	$(call ci_step,slice-function,signoff run signoff/src_slice.toml $(CI_FUNCTION) --out $(BUILD)/signoff/ci_slice_function)
+	$(call ci_step,$(call CI_NAME,top-function),signoff run $(SIGNOFF_TOP) $(CI_FUNCTION) --out build/signoff/ci_top_function$(GRADE_SUFFIX))
+	$(call ci_step,$(call CI_NAME,slice-function),signoff run $(SIGNOFF_SLICE) $(CI_FUNCTION) --out build/signoff/ci_slice_function$(GRADE_SUFFIX))
 
 ci-layout:
-	$(call ci_step,slice-place,$(MAKE) LEVEL=src_slice place check-floorplan)
-	$(call ci_step,slice-equiv,$(MAKE) LEVEL=src_slice equiv EQUIV_NETLIST=$(BUILD)/src_slice/pnr/7_detail_place.v)
-	$(call ci_step,slice-early,signoff run signoff/src_slice.toml --early $(BUILD)/src_slice/pnr/7_detail_place.def --out $(BUILD)/signoff/ci_slice_early)
-	$(call ci_step,top-early,$(MAKE) LEVEL=src_top synth && signoff run signoff/src_top.toml --early $(BUILD)/src_top/synth/src_top.v --out $(BUILD)/signoff/ci_top_early)
+	$(call ci_step,$(call CI_NAME,slice-place),$(MAKE) LEVEL=src_slice THREADS=$(CI_THREADS) place check-floorplan)
+	$(call ci_step,$(call CI_NAME,slice-equiv),$(MAKE) LEVEL=src_slice equiv EQUIV_NETLIST=$(BUILD)/src_slice/pnr/7_detail_place.v)
+	$(call ci_step,$(call CI_NAME,slice-early),signoff run $(SIGNOFF_SLICE) --early $(BUILD)/src_slice/pnr/7_detail_place.def --out build/signoff/ci_slice_early$(GRADE_SUFFIX))
+	$(call ci_step,$(call CI_NAME,top-early),$(MAKE) LEVEL=src_top synth && signoff run $(SIGNOFF_TOP) --early $(BUILD)/src_top/synth/src_top.v --out build/signoff/ci_top_early$(GRADE_SUFFIX))
 
 ci-summary:
 	@cat $(CI_DIR)/status
