@@ -151,7 +151,7 @@ $(PNR_DIR)/8_cts.odb: flow/cts.tcl flow/$(LEVEL)/clock.tcl $(PNR_DIR)/7_detail_p
 	$(stage)
 
 $(PNR_DIR)/9_repair_timing.odb: private export CORNERS := $(REPAIR_CORNERS)
-$(PNR_DIR)/9_repair_timing.odb: flow/repair_timing.tcl flow/report.tcl flow/$(LEVEL)/clock.tcl \
+$(PNR_DIR)/9_repair_timing.odb: flow/repair_timing.tcl flow/report.tcl flow/$(LEVEL)/clock.tcl $(PNR_HOOKS) \
                                 $(PNR_DIR)/8_cts.odb
 	$(stage)
 
@@ -166,7 +166,8 @@ $(PNR_DIR)/11_detail_route.odb: flow/detail_route.tcl flow/$(LEVEL)/route.tcl $(
 # Slew, load and timing repaired again on the extracted wires of the routed
 # database, and the changed nets routed again.
 $(PNR_DIR)/11_eco.odb: private export CORNERS := $(REPAIR_CORNERS)
-$(PNR_DIR)/11_eco.odb: flow/eco.tcl flow/$(LEVEL)/clock.tcl flow/$(LEVEL)/route.tcl $(PNR_DIR)/11_detail_route.odb
+$(PNR_DIR)/11_eco.odb: flow/eco.tcl flow/$(LEVEL)/clock.tcl flow/$(LEVEL)/route.tcl $(PNR_HOOKS) \
+                       $(PNR_DIR)/11_detail_route.odb
 	$(stage)
 
 $(PNR_DIR)/12_fill.odb: flow/fill.tcl flow/$(LEVEL)/route.tcl $(PNR_DIR)/11_eco.odb
