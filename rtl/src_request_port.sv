@@ -5,7 +5,9 @@
 
 module src_request_port
   import src_pkg::*;
-(
+#(
+  parameter bit GRADE_1G = GRADE_1G_DEFAULT
+) (
   input  logic                                 clk,
   input  logic                                 rst_n,
   input  logic                                 rst_n_async,
@@ -22,11 +24,17 @@ module src_request_port
 
   // Sequencer
   input  logic [SEQ_W-1:0]                     seq,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic                                 allow_next,
+  input  logic                                 allow_accept,
+  input  logic                                 allow_hold,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic                                 pop,
   output logic                                 accept,
   output logic [SKID_DEPTH-1:0]                slot_valid,
   output logic [SKID_DEPTH-1:0]                slot_write,
+  output logic                                 arrival_head,
+  output logic                                 arrival_behind,
   output logic [SKID_DEPTH-1:0]                head_slot,
   output logic [SKID_DEPTH-1:0][SLICE_W-1:0]   slot_slice,
 
@@ -71,11 +79,32 @@ module src_request_port
     .gated_clk   (state_clk)
   );
 
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      ready_q <= 1'b0;
-    else
-      ready_q <= ~&valid_next & allow_next & core_ready;
+  if (GRADE_1G) begin : g_ready_select
+    // The next ready is formed from registers for an accept and for none, so that
+    // req_valid passes one select on its way to ready_q.
+    logic [SKID_DEPTH-1:0] remain;
+    (* keep *) logic       ready_accept;
+    (* keep *) logic       ready_hold;
+
+    always_comb begin
+      remain       = slot_valid & ~(pop ? head_slot : '0);
+      ready_accept = ~&(remain | write_slot) & allow_accept & core_ready;
+      ready_hold   = ~&remain & allow_hold & core_ready;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        ready_q <= 1'b0;
+      else
+        ready_q <= accept ? ready_accept : ready_hold;
+    end
+  end else begin : g_ready
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        ready_q <= 1'b0;
+      else
+        ready_q <= ~&valid_next & allow_next & core_ready;
+    end
   end
 
   always_ff @(posedge state_clk) begin
@@ -139,25 +168,78 @@ module src_request_port
   // are kept in registers of their own, loaded for the head after the edge. Both
   // are held decoded, which shortens the move and credit logic across the spine.
   logic [SKID_DEPTH-1:0] head_next;
-  logic [INDEX_W-1:0]    head_index_next;
 
-  always_comb begin
-    head_next       = pop ? {head_slot[SKID_DEPTH-2:0], head_slot[SKID_DEPTH-1]} : head_slot;
-    head_index_next = '0;
-    for (int j = 0; j < SKID_DEPTH; j++)
-      if (head_next[j])
-        head_index_next = head_index_next | (slot_write[j] ? req_index : slot_index[j]);
-  end
+  assign head_next = pop ? {head_slot[SKID_DEPTH-2:0], head_slot[SKID_DEPTH-1]} : head_slot;
 
-  always_ff @(posedge state_clk) begin
-    if (!rst_n) begin
-      head_slice_select <= '0;
-      head_bank         <= '0;
-      head_bank_select  <= '0;
-    end else begin
-      head_slice_select <= SLICES'(1) << head_index_next[SLICE_W-1:0];
-      head_bank         <= head_index_next[SLICE_W +: BANK_W];
-      head_bank_select  <= BANKS'(1) << head_index_next[SLICE_W +: BANK_W];
+  if (GRADE_1G) begin : g_head_select
+    // The held head and req_index are decoded side by side, and req_valid only
+    // selects between them at the head registers. The held side and the arrival
+    // flags are kept nets, because synthesis would otherwise share one decoder
+    // behind the select and put it on the req_valid paths. The sequencer takes
+    // the same two arrival flags for its marks.
+    (* keep *) logic [INDEX_W-1:0] held_index;
+    (* keep *) logic [SLICES-1:0]  held_slice_select;
+    (* keep *) logic [BANKS-1:0]   held_bank_select;
+    (* keep *) logic               head_ready;
+    (* keep *) logic               behind_ready;
+    logic                          take_request;
+    logic [SLICES-1:0]             request_slice_select;
+    logic [BANKS-1:0]              request_bank_select;
+
+    always_comb begin
+      held_index = '0;
+      for (int j = 0; j < SKID_DEPTH; j++)
+        if (head_next[j])
+          held_index = held_index | slot_index[j];
+      held_slice_select    = SLICES'(1) << held_index[SLICE_W-1:0];
+      held_bank_select     = BANKS'(1) << held_index[SLICE_W +: BANK_W];
+      request_slice_select = SLICES'(1) << req_index[SLICE_W-1:0];
+      request_bank_select  = BANKS'(1) << req_index[SLICE_W +: BANK_W];
+
+      head_ready     = req_ready & |(head_next & write_slot);
+      behind_ready   = req_ready & |(write_slot & ~head_next);
+      arrival_head   = head_ready;
+      arrival_behind = behind_ready;
+      take_request   = req_valid & head_ready;
+    end
+
+    always_ff @(posedge state_clk) begin
+      if (!rst_n) begin
+        head_slice_select <= '0;
+        head_bank         <= '0;
+        head_bank_select  <= '0;
+      end else begin
+        head_slice_select <= ({SLICES{take_request}} & request_slice_select)
+                           | ({SLICES{!take_request}} & held_slice_select);
+        head_bank         <= ({BANK_W{take_request}} & req_index[SLICE_W +: BANK_W])
+                           | ({BANK_W{!take_request}} & held_index[SLICE_W +: BANK_W]);
+        head_bank_select  <= ({BANKS{take_request}} & request_bank_select)
+                           | ({BANKS{!take_request}} & held_bank_select);
+      end
+    end
+  end else begin : g_head
+    logic [INDEX_W-1:0] head_index_next;
+
+    assign arrival_head   = 1'b0;
+    assign arrival_behind = 1'b0;
+
+    always_comb begin
+      head_index_next = '0;
+      for (int j = 0; j < SKID_DEPTH; j++)
+        if (head_next[j])
+          head_index_next = head_index_next | (slot_write[j] ? req_index : slot_index[j]);
+    end
+
+    always_ff @(posedge state_clk) begin
+      if (!rst_n) begin
+        head_slice_select <= '0;
+        head_bank         <= '0;
+        head_bank_select  <= '0;
+      end else begin
+        head_slice_select <= SLICES'(1) << head_index_next[SLICE_W-1:0];
+        head_bank         <= head_index_next[SLICE_W +: BANK_W];
+        head_bank_select  <= BANKS'(1) << head_index_next[SLICE_W +: BANK_W];
+      end
     end
   end
 

@@ -131,11 +131,15 @@ module src_top
   // ---------------------------------------------------------------------------
   logic [PIPES-1:0][SEQ_W-1:0]                   seq;
   logic [PIPES-1:0]                              allow_next;
+  logic [PIPES-1:0]                              allow_accept;
+  logic [PIPES-1:0]                              allow_hold;
   logic [PIPES-1:0]                              go;
   logic [PIPES-1:0][1:0]                         rank;
   logic [PIPES-1:0]                              accept;
   logic [PIPES-1:0][SKID_DEPTH-1:0]              slot_valid;
   logic [PIPES-1:0][SKID_DEPTH-1:0]              slot_write;
+  logic [PIPES-1:0]                              arrival_head;
+  logic [PIPES-1:0]                              arrival_behind;
   logic [PIPES-1:0][SKID_DEPTH-1:0]              head_slot;
   logic [PIPES-1:0][SKID_DEPTH-1:0][SLICE_W-1:0] slot_slice;
   logic [PIPES-1:0][SLICES-1:0]                  head_slice_select;
@@ -149,7 +153,9 @@ module src_top
   logic [PIPES-1:0][SLICE_W-1:0]                 accept_slice;
 
   for (genvar p = 0; p < PIPES; p++) begin : g_port
-    src_request_port u_port (
+    src_request_port #(
+      .GRADE_1G (GRADE_1G)
+    ) u_port (
       .clk               (clk),
       .rst_n             (core_rst_n),
       .rst_n_async       (core_rst_n_async),
@@ -163,10 +169,14 @@ module src_top
       .req_opcode        (req_opcode[p]),
       .seq               (seq[p]),
       .allow_next        (allow_next[p]),
+      .allow_accept      (allow_accept[p]),
+      .allow_hold        (allow_hold[p]),
       .pop               (go[p]),
       .accept            (accept[p]),
       .slot_valid        (slot_valid[p]),
       .slot_write        (slot_write[p]),
+      .arrival_head      (arrival_head[p]),
+      .arrival_behind    (arrival_behind[p]),
       .head_slot         (head_slot[p]),
       .slot_slice        (slot_slice[p]),
       .head_slice_select (head_slice_select[p]),
@@ -188,10 +198,15 @@ module src_top
   logic [SLICES-1:0]            space;
   logic [PIPES-1:0]             retire;
 
-  src_sequencer u_sequencer (
+  src_sequencer #(
+    .GRADE_1G (GRADE_1G)
+  ) u_sequencer (
     .clk               (clk),
     .rst_n             (core_rst_n),
     .scan_en           (scan_en),
+    .req_valid         (req_valid),
+    .arrival_head      (arrival_head),
+    .arrival_behind    (arrival_behind),
     .accept            (accept),
     .slot_valid        (slot_valid),
     .slot_write        (slot_write),
@@ -200,6 +215,8 @@ module src_top
     .accept_slice      (accept_slice),
     .seq               (seq),
     .allow_next        (allow_next),
+    .allow_accept      (allow_accept),
+    .allow_hold        (allow_hold),
     .space             (space),
     .go                (go),
     .rank              (rank),
