@@ -5,7 +5,9 @@
 
 module src_allocator
   import src_pkg::*;
-(
+#(
+  parameter bit GRADE_1G = GRADE_1G_DEFAULT
+) (
   input  logic                                           clk,
   input  logic                                           rst_n,
   input  logic                                           scan_en,
@@ -56,7 +58,9 @@ module src_allocator
         arrive[p] = go[p] & head_slice_select[p][s];
     end
 
-    src_merge_queue u_queue (
+    src_merge_queue #(
+      .GRADE_1G (GRADE_1G)
+    ) u_queue (
       .clk            (clk),
       .rst_n          (rst_n),
       .scan_en        (scan_en),

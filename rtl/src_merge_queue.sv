@@ -5,7 +5,9 @@
 
 module src_merge_queue
   import src_pkg::*;
-(
+#(
+  parameter bit GRADE_1G = GRADE_1G_DEFAULT
+) (
   input  logic                              clk,
   input  logic                              rst_n,
   input  logic                              scan_en,
@@ -337,32 +339,81 @@ module src_merge_queue
   // Pointers
   // ---------------------------------------------------------------------------
   logic [2:0]         arrivals;
-  logic [COUNT_W-1:0] count_arrived;
   logic [COUNT_W-1:0] count_next;
 
-  always_comb begin
-    arrivals = '0;
-    for (int p = 0; p < PIPES; p++)
-      arrivals = arrivals + 3'(arrive[p]);
-    count_arrived = count + COUNT_W'(arrivals);
-    count_next    = send[1] ? count_arrived - COUNT_W'(2)
-                  : send[0] ? count_arrived - COUNT_W'(1)
-                  :           count_arrived;
-  end
+  if (GRADE_1G) begin : g_count_select
+    // The count after the edge and both flags are tabled from the count register
+    // for every number of arrivals less sends (-2 to 4). The arrivals and then
+    // the sends only select, so that neither the move nor the credit tests run
+    // through an adder. The tables are kept nets, or synthesis folds the
+    // arrivals back into a sum.
+    (* keep *) logic [PIPES+2:0][COUNT_W-1:0] count_table;
+    (* keep *) logic [PIPES+2:0]              space_table;
+    (* keep *) logic [PIPES+2:0]              nonempty_table;
+    logic [2:0][COUNT_W-1:0]                  count_less;
+    logic [2:0]                               space_less;
+    logic [2:0]                               nonempty_less;
 
-  always_ff @(posedge queue_clk) begin
-    if (!rst_n) begin
-      head     <= MERGE_DEPTH'(1);
-      tail     <= MERGE_DEPTH'(1);
-      count    <= '0;
-      space    <= 1'b1;
-      nonempty <= 1'b0;
-    end else begin
-      head     <= rotate(head, {1'b0, send[1], send[0] & ~send[1]});
-      tail     <= rotate(tail, arrivals);
-      count    <= count_next;
-      space    <= (count_next <= COUNT_W'(MERGE_DEPTH - PIPES));
-      nonempty <= (count_next != '0);
+    always_comb begin
+      for (int d = 0; d <= PIPES + 2; d++) begin
+        count_table[d]    = COUNT_W'(int'(count) + d - 2);
+        space_table[d]    = (count_table[d] <= COUNT_W'(MERGE_DEPTH - PIPES));
+        nonempty_table[d] = (count_table[d] != '0);
+      end
+
+      arrivals = '0;
+      for (int p = 0; p < PIPES; p++)
+        arrivals = arrivals + 3'(arrive[p]);
+      for (int k = 0; k < 3; k++) begin
+        count_less[k]    = count_table[arrivals + 3'(2 - k)];
+        space_less[k]    = space_table[arrivals + 3'(2 - k)];
+        nonempty_less[k] = nonempty_table[arrivals + 3'(2 - k)];
+      end
+      count_next = send[1] ? count_less[2] : send[0] ? count_less[1] : count_less[0];
+    end
+
+    always_ff @(posedge queue_clk) begin
+      if (!rst_n) begin
+        head     <= MERGE_DEPTH'(1);
+        tail     <= MERGE_DEPTH'(1);
+        count    <= '0;
+        space    <= 1'b1;
+        nonempty <= 1'b0;
+      end else begin
+        head     <= rotate(head, {1'b0, send[1], send[0] & ~send[1]});
+        tail     <= rotate(tail, arrivals);
+        count    <= count_next;
+        space    <= send[1] ? space_less[2] : send[0] ? space_less[1] : space_less[0];
+        nonempty <= send[1] ? nonempty_less[2] : send[0] ? nonempty_less[1] : nonempty_less[0];
+      end
+    end
+  end else begin : g_count
+    logic [COUNT_W-1:0] count_arrived;
+
+    always_comb begin
+      arrivals = '0;
+      for (int p = 0; p < PIPES; p++)
+        arrivals = arrivals + 3'(arrive[p]);
+      count_arrived = count + COUNT_W'(arrivals);
+      count_next    = send[1] ? count_arrived - COUNT_W'(2)
+                    : send[0] ? count_arrived - COUNT_W'(1)
+                    :           count_arrived;
+    end
+
+    always_ff @(posedge queue_clk) begin
+      if (!rst_n) begin
+        head     <= MERGE_DEPTH'(1);
+        tail     <= MERGE_DEPTH'(1);
+        count    <= '0;
+        space    <= 1'b1;
+        nonempty <= 1'b0;
+      end else begin
+        head     <= rotate(head, {1'b0, send[1], send[0] & ~send[1]});
+        tail     <= rotate(tail, arrivals);
+        count    <= count_next;
+        space    <= (count_next <= COUNT_W'(MERGE_DEPTH - PIPES));
+        nonempty <= (count_next != '0);
+      end
     end
   end
 
@@ -379,20 +430,66 @@ module src_merge_queue
   logic [BANKS-1:0]            queued_select_first_next;
   logic [BANKS-1:0]            queued_select_second_next;
 
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      head_after[k] = rotate(head, 3'(k));
-      bank_after[k] = '0;
-      for (int e = 0; e < MERGE_DEPTH; e++)
-        if (head_after[k][e])
-          bank_after[k] = bank_after[k] | (entry_write[e] ? write_bank[e] : entry_bank[e]);
+  if (GRADE_1G) begin : g_after_select
+    // Place k after the head holds a queued entry while the count exceeds k, and
+    // else the head arriving with rank k - count. Both are formed apart, the
+    // queued side from registers, which takes the place and entry-write selects
+    // off the paths from the move. A place that neither fills reads 0, where the
+    // queue after the edge is shorter and the value is not used.
+    (* keep *) logic [3:0][BANK_W-1:0] queued_bank_after;
+    (* keep *) logic [3:0][BANKS-1:0]  queued_select_after;
+    (* keep *) logic [3:0]             queued_after;
+    (* keep *) logic [3:0][1:0]        rank_after;
+    logic [PIPES-1:0][BANK_W-1:0]      ranked_bank;
+    logic [PIPES-1:0][BANKS-1:0]       ranked_select;
+
+    always_comb begin
+      for (int k = 0; k < 4; k++) begin
+        head_after[k]        = rotate(head, 3'(k));
+        queued_bank_after[k] = '0;
+        for (int e = 0; e < MERGE_DEPTH; e++)
+          if (head_after[k][e])
+            queued_bank_after[k] = queued_bank_after[k] | entry_bank[e];
+        queued_select_after[k] = BANKS'(1) << queued_bank_after[k];
+        queued_after[k]        = (count > COUNT_W'(k));
+        rank_after[k]          = 2'(k) - 2'(count);
+      end
+
+      for (int r = 0; r < PIPES; r++) begin
+        ranked_bank[r]   = '0;
+        ranked_select[r] = '0;
+        for (int p = 0; p < PIPES; p++)
+          if (arrive[p] && rank[p] == 2'(r)) begin
+            ranked_bank[r]   = ranked_bank[r]   | in_bank[p];
+            ranked_select[r] = ranked_select[r] | in_bank_select[p];
+          end
+      end
+
+      for (int k = 0; k < 4; k++) begin
+        bank_after[k]   = queued_after[k] ? queued_bank_after[k]   : ranked_bank[rank_after[k]];
+        select_after[k] = queued_after[k] ? queued_select_after[k] : ranked_select[rank_after[k]];
+      end
+      queued_bank_first_next    = send[1] ? bank_after[2]   : send[0] ? bank_after[1]   : bank_after[0];
+      queued_bank_second_next   = send[1] ? bank_after[3]   : send[0] ? bank_after[2]   : bank_after[1];
+      queued_select_first_next  = send[1] ? select_after[2] : send[0] ? select_after[1] : select_after[0];
+      queued_select_second_next = send[1] ? select_after[3] : send[0] ? select_after[2] : select_after[1];
     end
-    for (int k = 0; k < 4; k++)
-      select_after[k] = BANKS'(1) << bank_after[k];
-    queued_bank_first_next    = send[1] ? bank_after[2]   : send[0] ? bank_after[1]   : bank_after[0];
-    queued_bank_second_next   = send[1] ? bank_after[3]   : send[0] ? bank_after[2]   : bank_after[1];
-    queued_select_first_next  = send[1] ? select_after[2] : send[0] ? select_after[1] : select_after[0];
-    queued_select_second_next = send[1] ? select_after[3] : send[0] ? select_after[2] : select_after[1];
+  end else begin : g_after
+    always_comb begin
+      for (int k = 0; k < 4; k++) begin
+        head_after[k] = rotate(head, 3'(k));
+        bank_after[k] = '0;
+        for (int e = 0; e < MERGE_DEPTH; e++)
+          if (head_after[k][e])
+            bank_after[k] = bank_after[k] | (entry_write[e] ? write_bank[e] : entry_bank[e]);
+      end
+      for (int k = 0; k < 4; k++)
+        select_after[k] = BANKS'(1) << bank_after[k];
+      queued_bank_first_next    = send[1] ? bank_after[2]   : send[0] ? bank_after[1]   : bank_after[0];
+      queued_bank_second_next   = send[1] ? bank_after[3]   : send[0] ? bank_after[2]   : bank_after[1];
+      queued_select_first_next  = send[1] ? select_after[2] : send[0] ? select_after[1] : select_after[0];
+      queued_select_second_next = send[1] ? select_after[3] : send[0] ? select_after[2] : select_after[1];
+    end
   end
 
   always_ff @(posedge queue_clk) begin

@@ -239,7 +239,9 @@ module src_top
   logic [SLICES-1:0][2*SEQ_W-1:0]      upd_seq;
   logic [SLICES-1:0][BANKS-1:0]        crd_valid;
 
-  src_allocator u_allocator (
+  src_allocator #(
+    .GRADE_1G (GRADE_1G)
+  ) u_allocator (
     .clk               (clk),
     .rst_n             (core_rst_n),
     .scan_en           (scan_en),
