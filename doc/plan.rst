@@ -738,7 +738,93 @@ Release  Function                                    Layout
 1.1      READ_CLEAR on a meter array fails            release 1.0, slice patched in metal
 =======  ==========================================  ==========================================
 
-15. References
+15. The 1 GHz grade
+===================
+
+Release 2.0 runs the cluster at 1 GHz with the ports, latency and function of release 1.1, and
+its changes stand behind the parameter `GRADE_1G` of `src_top` and `src_slice`, which the
+define `SRC_GRADE_1G` sets and whose value 0 keeps the netlists of the 900 MHz grade.
+
+15.2 Top
+--------
+
+The request inputs keep the port budget of section 10.2, so a request path has
+1,000 − 500 − 33 = 467 ps inside the top at 1.000 ns, or about 445 ps of underated delay,
+against 578 ps at 900 MHz. The pipelines enter at the ends of the spine, about 155 µm from
+the sequencer at its middle (section 6.3), and the wire takes a large share of that time. In
+the 1 GHz grade every top register that an accepted request changes at its first edge is
+therefore loaded through a select at its data input. Both arms are formed from registers,
+one for the request being taken and one for none, and the request's valid and slice bits
+drive only the select. The registers are listed below.
+
+======================  =========  ================================  ==========================
+Register                Unit       Formed from registers             Selected by
+======================  =========  ================================  ==========================
+`ready_q`               port       ready after an accept and after   accept
+                                   none
+`head_slice_select`,    port       decoded held head and decoded     `req_valid` where the
+`head_bank`,                       `req_index`                       request becomes the head
+`head_bank_select`
+`seq`, `outstanding`    sequencer  count and limit test after an     accept
+                                   accept and after none
+`eligible`              sequencer  eligibility of a held head, and   `req_valid`, the request's
+                                   the held entries behind other     slice and those of lower
+                                   heads by slice                    pipelines
+`older_head`            sequencer  age marks of the held heads       `req_valid`
+======================  =========  ================================  ==========================
+
+The split rests on two properties of the skid: `head_slot` is one-hot, and an entry that stays
+in the skid is never written at the same edge, because `ready` is low while the skid holds 3
+updates. The sequencer's clock gate opens on `req_valid` instead of on an accept. At an edge
+with a request that is not accepted, every register behind that gate loads the value it
+already holds.
+
+The merge queues stand at their slices' pin fields, so the heads that move in cross the spine
+as well, and the paths from the port heads through the move into the queues' registers are the
+longest register paths of the top. Each merge queue tables its count and its `space` and
+`nonempty` flags from the count register for every number of arrivals less sends (−2 to 4),
+and the arrivals and then the sends select. The banks of the two oldest places after the edge
+come from the queued entries while the count exceeds the place, and otherwise from the head
+that arrives with the matching rank, not through the entry write selects. A place that no
+entry fills reads 0. It lies beyond the end of the queue after the edge and is not read.
+
+Synthesis keeps the terms formed ahead as nets of their own, because it would otherwise fold
+the request back into them. No change alters the function. The order of application, the
+eligibility, the limit of 64 outstanding updates, `ready` and the latency of 9 cycles stay
+those of sections 4 and 5, and no queue or flow-control rule changes.
+
+The top was synthesized with the 1 GHz constraints and placed on the 900 MHz slice views, then
+timed at SS with estimated wires before the clock tree (ideal clocks) and after the tree and
+repair. The table gives the worst slack of each path class, in ps, for the RTL of release 1.1
+and for the 1 GHz grade. The scan ports depend on the flow and are left out.
+
+==========================================  ========  ========  ========  ========
+Path class                                  Placed    Placed    Repaired  Repaired
+                                            1.1       2.0       1.1       2.0
+==========================================  ========  ========  ========  ========
+`reqP_index` to `eligible`                  > 100     +48.6     −64.6     +1.2
+`reqP_valid` to `ready_q`                   +8.4      > 100     −54.5     +86.4
+`reqP_valid` to `eligible`                  +7.2      +32.4     −50.4     +12.9
+`reqP_valid` to `outstanding`               +0.7      +96.6     −49.6     +90.1
+`reqP_valid` to `older_head`                −1.2      > 100     −44.2     +68.2
+`reqP_index` to `head_slice_select`         > 100     > 100     −42.1     +68.3
+`reqP_valid` to the sequencer's clock gate  > 100     > 100     −8.4      +51.5
+`reqP_valid` to the skid entry clock gates  > 100     > 100     −6.7      +7.0
+merge queue `credit` to `space`             −6.8      > 100     > 100     > 100
+port `head_slot` to merge queue             −2.4      +84.7     +60.2     > 100
+`operand_q`
+port `head_slice_select` to the merge       > 100     +38.4     +21.2     +76.6
+queues' oldest banks
+==========================================  ========  ========  ========  ========
+
+The top grew from 25,919 to 27,224 cells in synthesis. After repair no endpoint fails but
+those of the scan ports, against 33 endpoints of the request inputs before. The thinnest
+request path, `reqP_index` to `eligible`, keeps 1.2 ps. Two effects of the layout lie on it.
+The sequencer's registers take the clock about 100 ps before the mean arrival from which the
+port budgets count, and hold buffers that repair may put on a `reqP_index` input for the skid
+entry registers delay it too (a placement of an earlier version left this path at −45.2 ps).
+
+16. References
 ==============
 
 #. RFC 2698, A Two Rate Three Color Marker, section 3.
