@@ -156,7 +156,7 @@ $(PNR_DIR)/9_repair_timing.odb: flow/repair_timing.tcl flow/report.tcl flow/$(LE
 	$(stage)
 
 $(PNR_DIR)/10_global_route.odb: private export CORNERS := $(REPAIR_CORNERS)
-$(PNR_DIR)/10_global_route.odb: flow/global_route.tcl flow/report.tcl flow/$(LEVEL)/route.tcl \
+$(PNR_DIR)/10_global_route.odb: flow/global_route.tcl flow/report.tcl flow/$(LEVEL)/route.tcl flow/$(LEVEL)/clock.tcl \
                                 $(PNR_DIR)/9_repair_timing.odb
 	$(stage)
 

@@ -10,7 +10,6 @@ source flow/$level/route.tcl
 
 read_db $run_dir/11_detail_route.odb
 run_hook repair
-read_tree_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block   [ord::get_db_block]
@@ -39,7 +38,18 @@ proc findings {} {
     hold     [format %.1f [sta::worst_slack -min]]
 }
 
-load_extracted 11_detail_route
+# The SDC picks the register of the mean clock arrival, from which the port
+# budgets count, when it is read. The 1 GHz grade reads it on the extracted
+# wires, as sign-off and the final stage do. Read before them, it took the
+# mean of a tree without wires, and a 1 GHz top that the ECO left at +17.9 ps
+# read -4.0 ps in the final stage.
+if {$grade eq "1g"} {
+  load_extracted 11_detail_route
+  read_tree_constraints
+} else {
+  read_tree_constraints
+  load_extracted 11_detail_route
+}
 set before [findings]
 puts "eco: before [join $before { }]"
 
