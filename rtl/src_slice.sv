@@ -103,10 +103,14 @@ module src_slice
   // ---------------------------------------------------------------------------
   // Input register
   // ---------------------------------------------------------------------------
-  logic [1:0]                    input_valid;
-  logic [1:0][BANK_W-1:0]        input_bank;
-  logic [1:0][ENTRY_W-1:0]       input_entry;
-  logic                          input_clk;
+  logic [1:0]                         input_valid;
+  logic [1:0][BANK_W-1:0]             input_bank;
+  logic [1:0][ENTRY_W-1:0]            input_entry;
+  logic                               input_clk;
+  logic [1:0][ENTRY_W-1:0]            upd_entry;
+  logic [BANKS-1:0][1:0]              bank_arrive;
+  logic [BANKS-1:0][1:0]              bank_push;
+  logic [BANKS-1:0][1:0][ENTRY_W-1:0] bank_entry;
 
   always_ff @(posedge gclk) begin
     if (!rst_n)
@@ -122,15 +126,61 @@ module src_slice
     .gated_clk   (input_clk)
   );
 
-  always_ff @(posedge input_clk) begin
+  always_comb begin
     for (int s = 0; s < 2; s++) begin
-      input_bank[s]  <= upd_bank[BANK_W*s +: BANK_W];
-      input_entry[s] <= {upd_row[ROW_W*s +: ROW_W],
-                         upd_array[ARRAY_W*s +: ARRAY_W],
-                         upd_opcode[OPCODE_W*s +: OPCODE_W],
-                         upd_operand[OPERAND_W*s +: OPERAND_W],
-                         upd_pipe[PIPE_W*s +: PIPE_W],
-                         upd_seq[SEQ_W*s +: SEQ_W]};
+      upd_entry[s] = {upd_row[ROW_W*s +: ROW_W],
+                      upd_array[ARRAY_W*s +: ARRAY_W],
+                      upd_opcode[OPCODE_W*s +: OPCODE_W],
+                      upd_operand[OPERAND_W*s +: OPERAND_W],
+                      upd_pipe[PIPE_W*s +: PIPE_W],
+                      upd_seq[SEQ_W*s +: SEQ_W]};
+      for (int b = 0; b < BANKS; b++)
+        bank_arrive[b][s] = upd_valid[s] && (upd_bank[BANK_W*s +: BANK_W] == BANK_W'(b));
+    end
+  end
+
+  // One register for both lanes
+  if (!GRADE_1G) begin : g_input
+    always_ff @(posedge input_clk) begin
+      for (int s = 0; s < 2; s++) begin
+        input_bank[s]  <= upd_bank[BANK_W*s +: BANK_W];
+        input_entry[s] <= upd_entry[s];
+      end
+    end
+
+    assign bank_push  = '0;
+    assign bank_entry = '0;
+  end else begin : g_input_split
+    assign input_bank  = '0;
+    assign input_entry = '0;
+  end
+
+  // One copy per lane, at the mouth of the lane's channel. A single register
+  // sits between the lanes and reaches the far lane's issue late. The bank is
+  // decoded ahead of the edge, so the push enables of the bank queues come
+  // straight from registers. The copies share the input clock gate, and
+  // input_valid keeps the root gate open for them.
+  for (genvar h = 0; h < (GRADE_1G ? N_LANES : 0); h++) begin : g_half
+    localparam int FIRST = (h * BANKS + N_LANES - 1) / N_LANES;
+    localparam int AFTER = ((h + 1) * BANKS + N_LANES - 1) / N_LANES;
+
+    logic [AFTER-1:FIRST][1:0] input_push;
+    logic [1:0][ENTRY_W-1:0]   input_entry;
+
+    always_ff @(posedge gclk) begin
+      if (!rst_n)
+        input_push <= '0;
+      else
+        input_push <= bank_arrive[AFTER-1:FIRST];
+    end
+
+    always_ff @(posedge input_clk) begin
+      input_entry <= upd_entry;
+    end
+
+    for (genvar b = FIRST; b < AFTER; b++) begin : g_bank
+      assign bank_push[b]  = input_push[b];
+      assign bank_entry[b] = input_entry;
     end
   end
 
@@ -150,10 +200,10 @@ module src_slice
       .clk               (gclk),
       .rst_n             (rst_n),
       .test_enable       (test_enable),
-      .push_first        (input_valid[0] && (input_bank[0] == BANK_W'(b))),
-      .push_first_entry  (input_entry[0]),
-      .push_second       (input_valid[1] && (input_bank[1] == BANK_W'(b))),
-      .push_second_entry (input_entry[1]),
+      .push_first        (GRADE_1G ? bank_push[b][0] : input_valid[0] && (input_bank[0] == BANK_W'(b))),
+      .push_first_entry  (GRADE_1G ? bank_entry[b][0] : input_entry[0]),
+      .push_second       (GRADE_1G ? bank_push[b][1] : input_valid[1] && (input_bank[1] == BANK_W'(b))),
+      .push_second_entry (GRADE_1G ? bank_entry[b][1] : input_entry[1]),
       .head_valid        (head_valid[b]),
       .head_entry        (head_entry[b]),
       .pop               (head_pop[b]),
