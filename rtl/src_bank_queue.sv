@@ -5,7 +5,9 @@
 
 module src_bank_queue #(
   parameter int WIDTH = 62,
-  parameter int DEPTH = 6
+  parameter int DEPTH = 6,
+  // 1: the head is a register loaded one edge ahead (1 GHz grade)
+  parameter bit HEAD_REGISTER = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -15,6 +17,12 @@ module src_bank_queue #(
   input  logic [WIDTH-1:0] push_first_entry,
   input  logic             push_second,
   input  logic [WIDTH-1:0] push_second_entry,
+
+  input  logic             arrive_any,
+  input  logic             arrive_first,
+  input  logic [WIDTH-1:0] arrive_first_entry,
+  input  logic             arrive_second,
+  input  logic [WIDTH-1:0] arrive_second_entry,
 
   output logic             head_valid,
   output logic [WIDTH-1:0] head_entry,
@@ -52,19 +60,78 @@ module src_bank_queue #(
   assign occupied   = !empty;
   assign head_valid = !empty || push_first || push_second;
 
-  always_comb begin
-    stored = '0;
-    for (int k = 0; k < DEPTH; k++)
-      stored = stored | (storage[k] & {WIDTH{read_ptr == PTR_W'(k)}});
-  end
+  if (!HEAD_REGISTER) begin : g_head_select
+    always_comb begin
+      stored = '0;
+      for (int k = 0; k < DEPTH; k++)
+        stored = stored | (storage[k] & {WIDTH{read_ptr == PTR_W'(k)}});
+    end
 
-  always_comb begin
-    if (!empty)
-      head_entry = stored;
-    else if (push_first)
-      head_entry = push_first_entry;
-    else
-      head_entry = push_second_entry;
+    always_comb begin
+      if (!empty)
+        head_entry = stored;
+      else if (push_first)
+        head_entry = push_first_entry;
+      else
+        head_entry = push_second_entry;
+    end
+  end else begin : g_head_register
+    // The head is loaded at the edge before it is needed, so the lane's issue
+    // starts from a register instead of the storage read and the bypass. It
+    // takes the entry behind a leaving head, or else the first update that
+    // arrives for this bank. The late pop only opens the clock gate. An empty
+    // queue loads on any update to the slice, which keeps the bank decode out
+    // of the gate enable.
+    logic [PTR_W-1:0] next_ptr;
+    logic [WIDTH-1:0] behind;
+    logic             second_valid;
+    logic [WIDTH-1:0] second;
+    logic [WIDTH-1:0] arrival;
+    logic             head_load;
+    logic             head_clk;
+
+    assign next_ptr = advance(read_ptr, 1);
+
+    always_comb begin
+      behind = '0;
+      for (int k = 0; k < DEPTH; k++)
+        behind = behind | (storage[k] & {WIDTH{next_ptr == PTR_W'(k)}});
+    end
+
+    always_comb begin
+      if (count > COUNT_W'(1))
+        second = behind;
+      else if ((count == COUNT_W'(1)) && push_first)
+        second = push_first_entry;
+      else
+        second = push_second_entry;
+    end
+
+    assign second_valid = (count > COUNT_W'(1))
+                       || ((count == COUNT_W'(1)) && (push_first || push_second))
+                       || (push_first && push_second);
+    assign arrival      = arrive_first ? arrive_first_entry : arrive_second_entry;
+    assign head_load    = pop || (!head_valid && arrive_any);
+
+    src_clock_gate u_head_gate (
+      .clk         (clk),
+      .enable      (head_load),
+      .test_enable (test_enable),
+      .gated_clk   (head_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      head_entry <= second_valid ? second : arrival;
+    end
+
+`ifndef SYNTHESIS
+    // Bypass head, for the check
+    always_comb begin
+      stored = '0;
+      for (int k = 0; k < DEPTH; k++)
+        stored = stored | (storage[k] & {WIDTH{read_ptr == PTR_W'(k)}});
+    end
+`endif
   end
 
   // ---------------------------------------------------------------------------
@@ -135,6 +202,9 @@ module src_bank_queue #(
     if (rst_n && reset_seen) begin
       assert (!pop || head_valid);
       assert (int'(count) + int'(arriving) - int'(pop) <= DEPTH);
+      // the head register holds the entry that the bypass would select
+      if (HEAD_REGISTER && head_valid)
+        assert (head_entry == (!empty ? stored : (push_first ? push_first_entry : push_second_entry)));
     end
   end
 `endif

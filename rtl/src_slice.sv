@@ -192,22 +192,29 @@ module src_slice
   logic [BANKS-1:0]              head_pop;
   logic [BANKS-1:0]              queue_occupied;
 
+  // In the 1 GHz grade an empty queue loads its head straight from the ports.
   for (genvar b = 0; b < BANKS; b++) begin : g_bank_queue
     src_bank_queue #(
-      .WIDTH (ENTRY_W),
-      .DEPTH (BANK_DEPTH)
+      .WIDTH         (ENTRY_W),
+      .DEPTH         (BANK_DEPTH),
+      .HEAD_REGISTER (GRADE_1G)
     ) u_bank_queue (
-      .clk               (gclk),
-      .rst_n             (rst_n),
-      .test_enable       (test_enable),
-      .push_first        (GRADE_1G ? bank_push[b][0] : input_valid[0] && (input_bank[0] == BANK_W'(b))),
-      .push_first_entry  (GRADE_1G ? bank_entry[b][0] : input_entry[0]),
-      .push_second       (GRADE_1G ? bank_push[b][1] : input_valid[1] && (input_bank[1] == BANK_W'(b))),
-      .push_second_entry (GRADE_1G ? bank_entry[b][1] : input_entry[1]),
-      .head_valid        (head_valid[b]),
-      .head_entry        (head_entry[b]),
-      .pop               (head_pop[b]),
-      .occupied          (queue_occupied[b])
+      .clk                 (gclk),
+      .rst_n               (rst_n),
+      .test_enable         (test_enable),
+      .push_first          (GRADE_1G ? bank_push[b][0] : input_valid[0] && (input_bank[0] == BANK_W'(b))),
+      .push_first_entry    (GRADE_1G ? bank_entry[b][0] : input_entry[0]),
+      .push_second         (GRADE_1G ? bank_push[b][1] : input_valid[1] && (input_bank[1] == BANK_W'(b))),
+      .push_second_entry   (GRADE_1G ? bank_entry[b][1] : input_entry[1]),
+      .arrive_any          (GRADE_1G && (|upd_valid)),
+      .arrive_first        (GRADE_1G && bank_arrive[b][0]),
+      .arrive_first_entry  (upd_entry[0]),
+      .arrive_second       (GRADE_1G && bank_arrive[b][1]),
+      .arrive_second_entry (upd_entry[1]),
+      .head_valid          (head_valid[b]),
+      .head_entry          (head_entry[b]),
+      .pop                 (head_pop[b]),
+      .occupied            (queue_occupied[b])
     );
   end
 
