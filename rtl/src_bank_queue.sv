@@ -124,14 +124,12 @@ module src_bank_queue #(
       head_entry <= second_valid ? second : arrival;
     end
 
-`ifndef SYNTHESIS
-    // Bypass head, for the check
+    // Bypass head for the check below, read by nothing else
     always_comb begin
       stored = '0;
       for (int k = 0; k < DEPTH; k++)
         stored = stored | (storage[k] & {WIDTH{read_ptr == PTR_W'(k)}});
     end
-`endif
   end
 
   // ---------------------------------------------------------------------------
