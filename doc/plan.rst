@@ -738,7 +738,133 @@ Release  Function                                    Layout
 1.1      READ_CLEAR on a meter array fails            release 1.0, slice patched in metal
 =======  ==========================================  ==========================================
 
-15. References
+15. The 1 GHz grade
+===================
+
+Release 2.0 adds a 1 GHz grade of the cluster, selected by the parameter `GRADE_1G` of
+`src_top` and `src_slice` (define `SRC_GRADE_1G`), with the function, ports and latency of
+release 1.1.
+
+15.1 Slice
+----------
+
+The slice of the 1 GHz grade keeps the stages of section 4 and the latency of 9 cycles. It moves
+work out of stage R into the input stage, which did nothing before. Each change sits behind
+`GRADE_1G`, and with `GRADE_1G` = 0 both netlists of the 900 MHz grade (functions 1.0 and 1.1)
+synthesize byte for byte as in release 1.1.
+
+Release 1.1 placed at 1.000 ns failed on 381 endpoints at SS before repair, worst −122.4 ps.
+Nearly all ran from the input register through the bank queue bypass, the lane's grant and the
+descriptor read into the fetch registers. The input register fed the bank queues of both lanes
+and stood between them, outside lane 0's channel.
+
+The changes are listed below with the edge whose register they add or move.
+
+====  =====================================  ====  ==============================================
+Step  Change                                 Edge  Path shortened
+====  =====================================  ====  ==============================================
+1     input register per lane, bank decoded  2     input register across the slice to the far
+      ahead of the edge                            lane's bank queues
+2     head register in each bank queue       2     storage read and empty bypass at the start
+                                                   of R
+====  =====================================  ====  ==============================================
+
+Each lane has its own input register (`g_half[h]`). It captures both `upd_` slots when either
+is valid, and it keeps one push bit for each slot and each bank of its lane (`input_push`), so
+the push enables of the bank queues come straight from registers. Both copies share the input
+clock gate, and the shared `input_valid` register keeps the root gate open for them as before.
+
+Each bank queue keeps its head in a register, loaded at the edge before it is needed. The
+storage, its pointers and the two push slots work as in release 1.1, and every update is still
+written into the storage. When the head leaves, the register loads the entry behind it, which
+is the storage entry after the read pointer or one of the push slots. When the queue is empty,
+it loads the first update that arrives for its bank, straight from the `upd_` ports. The pop
+only opens the head's clock gate, and an empty queue opens it on any update to the slice, so
+that the bank decode stays out of the gate enable. In every cycle the head therefore holds the
+entry that the bypass of release 1.1 selects, which the queue asserts in simulation. The load
+from the ports puts the bank decode and a two-way select into the 472 ps that the slice keeps
+of the `upd_` budget (section 10.3), so the heads belong at the channel mouth with their lane's
+input register.
+
+No change alters an order, a result, an error code or a cycle at the slice ports. The models
+of section 13.1 therefore stand unchanged. They were run again (`make model` with rumur
+2025.02.02 on 4 threads, `make queue-model`) and gave the results below.
+
+=====================================  =============================================================
+Model                                  Result
+=====================================  =============================================================
+Lane model                             no error, 2,638,668 states in 98 s
+Lane model, urgent refreshes           no error, 1,211,266 states in 55 s
+Message model                          no error, 2,042,444 states in 61 s
+Message model, one slice of two banks  no error, 598,348 states in 14 s
+Queue model, planned sizes             4.00000 updates per clock and no stall in 10^6 cycles of
+                                       seeds 1 to 8 and in 10^7 cycles of seed 1
+=====================================  =============================================================
+
+On the grade the bench passes at the slice and at the top, with 100 % line and 99.5 % branch
+coverage of the slice, and catches 28 of 30 drawn mutants and 19 of 20 control mutants.
+Equivalence proves the synthesized netlist equal to its RTL.
+
+The flow places the registers below. The names are those of the flat netlist.
+
+==========================================================  ==================================
+Registers                                                    Place
+==========================================================  ==================================
+`g_half[0].input_push`, `g_half[0].input_entry`              mouth of lane channel 0
+`g_half[1].input_push`, `g_half[1].input_entry`              mouth of lane channel 1
+`g_bank_queue[b].u_bank_queue.head_entry`, b = 0 to 3        with `g_half[0]`
+`g_bank_queue[b].u_bank_queue.head_entry`, b = 4 to 7        with `g_half[1]`
+==========================================================  ==================================
+
+Synthesis and the placement trial (floorplan to repaired clock tree, slow corner, estimated
+wires) gave the figures below. The placed slack moves by some 50 ps with small changes of the
+netlist, so each netlist was placed with seeds 1 (the flow's own), 2 and 3. Synthesis slack is
+the report before buffering, and the estimate of synthesis met the period in all three.
+
+==================================  ========================  =========================  ======================
+Figure                              Release 1.1               Step 1                     Steps 1 and 2
+==================================  ========================  =========================  ======================
+Standard cells                      42,775                    42,764                     44,475
+Flip-flops                          11,287                    11,421                     11,917
+Synthesis, worst slack              −219.4 ps                 −206.3 ps                  −165.7 ps
+Synthesis, failing endpoints        1,176                     1,022                      570
+Placed, worst slack, seeds 1, 2, 3  −122.4, −118.1, −69.1 ps  −131.0, −126.7, −104.6 ps  −27.7, −55.4, −82.0 ps
+Placed, failing endpoints           381, 159, 271             379, 307, 304              5, 26, 105
+Placed, total negative slack        −8.90, −2.46, −3.91 ns    −12.97, −10.84, −9.75 ns   −0.07, −0.35, −2.22 ns
+Repaired, worst slack               −5.0 ps, none, +13.2 ps   −6.5, +3.8, −0.8 ps        +0.1, +1.3, +17.2 ps
+==================================  ========================  =========================  ======================
+
+With seed 2 the flow stopped release 1.1 at its check of the SRAM clock leads, so that column
+has no repaired figure. Step 1 alone placed no better while nothing guided the copies to their
+channel mouths. The paths left at seed 1 run from a head to the descriptor read
+of lane 0 (−27.7 ps, 3 endpoints) and through the cost product of lane 1 (−7.5 ps, 2 endpoints).
+The one new class is the load of a head from the ports, which reached −82.0 ps placed at seed 3
+and met after repair.
+
+Four further changes were tried on top of step 2 and are not kept, because their placements
+came out no better and they cost cells. Trial A reads the descriptors by a one-hot array select
+and recodes the length of every head ahead of the grant. Trial B arbitrates the heads for each
+way in which the refresh candidate can act and lets the candidate select last, and selects each
+reservation count by the issue and `ret_pop` last. Trial C adds to B registers of its own for
+the stamp of the time base and for the digits of each cost product. Trial D adds to A and C a
+copy of the descriptor storage for lane 1.
+
+=====  ==============  ==================================
+Trial  Standard cells  Placed, worst slack, seeds 1, 2, 3
+=====  ==============  ==================================
+A      45,848          −93.8, −61.4, −172.0 ps
+B      45,718          −155.1, −146.4, −183.2 ps
+C      45,144          −114.7, −117.6, −119.2 ps
+D      48,061          −211.0, −121.3, −37.9 ps
+=====  ==============  ==================================
+
+Trials A and D were placed before an empty queue's head gate opened on any update, and D without
+the selected reservation count. The arbitration of trial B equalled that of release 1.1 in an
+exhaustive comparison of 655,360 cases. A carry-save form of the cost product written out in
+the RTL was also slower than the one that synthesis builds, 607 ps against 578 ps in a trial of
+the product alone.
+
+16. References
 ==============
 
 #. RFC 2698, A Two Rate Three Color Marker, section 3.
