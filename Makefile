@@ -170,7 +170,18 @@ $(PNR_DIR)/11_eco.odb: flow/eco.tcl flow/$(LEVEL)/clock.tcl flow/$(LEVEL)/route.
                        $(PNR_DIR)/11_detail_route.odb
 	$(stage)
 
-$(PNR_DIR)/12_fill.odb: flow/fill.tcl flow/$(LEVEL)/route.tcl $(PNR_DIR)/11_eco.odb
+# The 1 GHz grade takes a second round on the extracted wires of the first,
+# which closed the last picoseconds that the first round's routing moved.
+ECO_LAST := 11_eco$(if $(filter 1g,$(GRADE)),_2)
+
+$(PNR_DIR)/11_eco_2.odb: private export CORNERS := $(REPAIR_CORNERS)
+$(PNR_DIR)/11_eco_2.odb: flow/eco.tcl flow/$(LEVEL)/clock.tcl flow/$(LEVEL)/route.tcl $(PNR_HOOKS) \
+                         $(PNR_DIR)/11_eco.odb
+	@mkdir -p $(PNR_DIR)/logs $(PNR_DIR)/reports
+	ECO_FROM=11_eco ECO_TO=11_eco_2 $(PNR) $< 2>&1 | tee $(PNR_DIR)/logs/11_eco_2.log
+
+$(PNR_DIR)/12_fill.odb: private export FILL_FROM := $(ECO_LAST)
+$(PNR_DIR)/12_fill.odb: flow/fill.tcl flow/$(LEVEL)/route.tcl $(PNR_DIR)/$(ECO_LAST).odb
 	$(stage)
 
 # -----------------------------------------------------------------------------

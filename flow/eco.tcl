@@ -8,7 +8,13 @@ source flow/$level/place.tcl
 source flow/$level/clock.tcl
 source flow/$level/route.tcl
 
-read_db $run_dir/11_detail_route.odb
+# A round reads ECO_FROM and writes ECO_TO, 11_detail_route and 11_eco by
+# default. Reports of a later round carry its name.
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "11_detail_route"}]
+set eco_to   [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "11_eco"}]
+set eco_name [expr {$eco_to eq "11_eco" ? "eco" : $eco_to}]
+
+read_db $run_dir/$eco_from.odb
 run_hook repair
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -44,11 +50,11 @@ proc findings {} {
 # mean of a tree without wires, and a 1 GHz top that the ECO left at +17.9 ps
 # read -4.0 ps in the final stage.
 if {$grade eq "1g"} {
-  load_extracted 11_detail_route
+  load_extracted $eco_from
   read_tree_constraints
 } else {
   read_tree_constraints
-  load_extracted 11_detail_route
+  load_extracted $eco_from
 }
 set before [findings]
 puts "eco: before [join $before { }]"
@@ -116,28 +122,28 @@ if {$clean} {
   global_connect
   check_supplies
   detailed_route \
-    -output_drc           $reports/eco_drc.rpt \
+    -output_drc           $reports/${eco_name}_drc.rpt \
     -or_seed              $route_seed \
     -droute_time_limit    $route_time_limit \
     -top_routing_layer    $route_top_layer \
     -verbose              1
   check_placement -verbose
 
-  load_extracted 11_eco
+  load_extracted $eco_to
   set after [findings]
 }
 
-write_db $run_dir/11_eco.odb
+write_db $run_dir/$eco_to.odb
 
 # -----------------------------------------------------------------------------
 # Summary
 # -----------------------------------------------------------------------------
-detailed_route -check_only -output_drc $reports/eco_check.rpt
-set check   [open $reports/eco_check.rpt]
+detailed_route -check_only -output_drc $reports/${eco_name}_check.rpt
+set check   [open $reports/${eco_name}_check.rpt]
 set markers [regexp -all -line {^\s*violation type} [read $check]]
 close $check
 
-set summary [open $reports/eco_summary.txt w]
+set summary [open $reports/${eco_name}_summary.txt w]
 puts $summary [format "%-16s %12s %12s" figure before after]
 foreach key {slew cap fanout setup hold} {
   puts $summary [format "%-16s %12s %12s" $key [dict get $before $key] [dict get $after $key]]

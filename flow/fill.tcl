@@ -6,7 +6,8 @@
 source flow/load.tcl
 source flow/$level/route.tcl
 
-read_db $run_dir/11_eco.odb
+# The last round of the ECO (FILL_FROM)
+read_db $run_dir/$::env(FILL_FROM).odb
 
 filler_placement -prefix FILLER_ $fill_cells
 global_connect

@@ -168,3 +168,44 @@ foreach row [$block getRows] {
 }
 $root_gate setLocation $gate_dbx $gate_dby
 $root_gate setPlacementStatus FIRM
+
+# -----------------------------------------------------------------------------
+# Input registers at the channel mouths (1 GHz grade)
+# -----------------------------------------------------------------------------
+# Each lane's input register and the head registers of its four bank queues
+# stand in a band of rows just below the mouth of the lane's channel, where
+# the lane's issue logic starts. Left to the placer, the two copies and the
+# heads met in the middle of the slice, as the one input register of release
+# 1.1 did, and pulled lane 0 out of its channel.
+if {$grade eq "1g"} {
+  set mouth_depth 12.0        ;# um of rows below each channel mouth
+  foreach half {0 1} {
+    set x0 [expr {[lindex $column_x [expr {2 * $half}]] + $sram_w + $sram_halo}]
+    set x1 [expr {[lindex $column_x [expr {2 * $half + 1}]] - $sram_halo}]
+    set y1 [expr {$lower_y - $sram_halo}]
+    set y0 [expr {$y1 - $mouth_depth}]
+    set region [odb::dbRegion_create $block mouth_$half]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    set members 0
+    foreach inst [$block getInsts] {
+      set name  [$inst getName]
+      set owner -1
+      if {[regexp {^g_half\\?\[(\d)\\?\]\.} $name -> lane]} {
+        set owner $lane
+      } elseif {[regexp {^g_bank_queue\\?\[(\d)\\?\]\.u_bank_queue\.head_entry} $name -> bank]} {
+        set owner [expr {$bank / 4}]
+      }
+      if {$owner == $half} {
+        $region addInst $inst
+        incr members
+      }
+    }
+    if {$members == 0} {
+      error "no input or head registers found for channel $half"
+    }
+    puts [format "mouth region %d: %d registers, x %.1f to %.1f um, y %.1f to %.1f um" \
+      $half $members $x0 $x1 $y0 $y1]
+  }
+}
