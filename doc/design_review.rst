@@ -167,6 +167,64 @@ implementation plan, section 13.2).
      - `+test=hot` (hot load for more than 2^24 ticks with a dormant meter in the hot bank,
        with no accepted cycle lost)
 
+2.1 The 1 GHz grade
+-------------------
+
+The grade of release 2.0 was reviewed once, from the plan's section 15, its locked limits and
+the records of release 1.1, for faults in operation, at limits and mode changes, and against
+the budgets. The findings are listed below in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - A register stage between the lane's issue and the SRAM makes every uncontended update
+       take 10 cycles. The bench fails any probe whose latency is not 9, the figure that the
+       interface specification gives for every pipeline and slice.
+     - serious
+     - The grade keeps 9 cycles. Long paths are cut within the existing stages: work moves
+       into the slice's input stage and the top's select logic takes the request last (plan,
+       sections 15.1 and 15.2).
+     - `+test=latency` on the grade's RTL (`latency` 9), run ``release_4``
+   * - G2
+     - At 1.000 ns the top's worst input path, a request index into the sequencer's
+       eligibility, misses by about 51 ps with 500 ps of input delay and by 2 ps with a delay
+       scaled to 451 ps, so a scaled budget hides a miss that the chip's fixed wires show.
+     - serious
+     - The request and result budgets stay 500 and 445 ps in the locked limits, and the top's
+       RTL takes the request inputs last (plan, section 15.2).
+     - run ``trial_1g`` (placed and repaired input paths), sign-off `slack` of `src_top_1g`
+       in run ``release_4``
+   * - G3
+     - The top's drop was 2.22 % at 900 MHz and scales with the clock to about 2.47 %, against
+       a share of 2.5 %, with the M8 straps at their widest.
+     - serious
+     - The shares are re-split to 0.35 % for the slice and 2.65 % for the top (locked). The
+       grid is kept, since the grade's drop lies well inside the new shares (plan, section
+       15.3).
+     - sign-off `ir` of both levels of the grade, run ``release_4``
+   * - G4
+     - A further in-flight stage leaves 3 places of the result queue beyond the reservations
+       and stalls about once in 20,000 cycles, which the bench's short runs do not show.
+     - serious
+     - A change to the lane, the forwarding or the queues goes into the plan first, through
+       the lane, message and queue models, and into this table. The grade changes no such
+       rule, and the models were run again on it.
+     - run ``models_1g`` (no error, no stall in 10^6 cycles of 8 seeds), this table
+   * - G5
+     - The size check admits 1.5 times the cell setting, which is twice the 900 MHz synthesis,
+       so three times that synthesis would pass.
+     - serious (no change)
+     - Kept, as for R9. The size is held by the grade's synthesis counts against those of
+       900 MHz and by the die area goals of both levels.
+     - run ``trial_1g`` (synthesis counts), `goals` of both levels in run ``release_4``
+
 3. Coverage state
 =================
 

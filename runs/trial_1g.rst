@@ -70,6 +70,24 @@ total) on ``ret_data`` outputs, whose registers were clocked 49 ps after the mea
 register and had a hold buffer on the way to the pin, and the top at +21.3 ps, with hold
 +3.8 ps at FF.
 
+The slice's port budgets of the grade were measured on this routed top
+(``scripts/port_budgets.tcl``): the top's part of each boundary path, worst over the four
+slices, from the mean clock arrival at its registers.
+
+.. code-block:: text
+
+   port           dir    top's part   pins
+   dsc_wdata      in       442.2 ps    128
+   upd_operand    in       476.2 ps    320
+   ret_pop        in       635.1 ps     16
+   rst_n          in       246.4 ps      4
+   scan_in        in       694.7 ps     16
+   wake           in       286.7 ps      4
+   crd_valid      out      371.5 ps     32
+   ret_data       out      731.9 ps   1024
+   ret_valid      out      740.4 ps     16
+   scan_out       out      677.8 ps     16
+
 Classes and where each is cut
 =============================
 
