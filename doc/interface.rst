@@ -26,7 +26,7 @@ The ports of `src_top` are listed below. P stands for the pipeline number 0 to 3
 ==============  =====  ===  ======  =========================================================
 Port            Width  Dir  Clock   Description
 ==============  =====  ===  ======  =========================================================
-`clk`           1      in           core clock, 1.111 ns
+`clk`           1      in           core clock, 1.111 ns (1.000 ns in the 1 GHz grade)
 `rst_n`         1      in   async   core reset, active low, asynchronous assertion
 `pclk`          1      in           APB clock, 10 ns, asynchronous to `clk`
 `presetn`       1      in   async   APB reset, active low, asynchronous assertion
@@ -520,6 +520,11 @@ Edge  Register and work in the cycle before it
 6     write-back place, and the result queue or the `ret_` head register
 ====  ===================================================================================
 
+In the 1 GHz grade the work moves within these edges and the latency stays the same. Each
+lane has its own input register at edge 2, and each bank queue loads its head register at
+edge 2, directly from the `upd_` ports when the queue is empty, so that R starts from the head
+registers instead of the bypass (implementation plan, section 15.1).
+
 9. References
 =============
 
@@ -538,4 +543,6 @@ Release  Change                                                                 
 1.0      first release                                                           all
 1.1      READ_CLEAR on a meter array fails with `resP_error` = 1 and             4.1, 4.3, 4.4,
          `resP_data` = 0, and the entry is not changed                           4.6, 7.1
+2.0      1 GHz grade: clock period 1.000 ns, with the function, ports, pin       2, 8
+         places and latency of release 1.1
 =======  ======================================================================  ==============
