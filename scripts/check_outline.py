@@ -80,6 +80,8 @@ def main():
     parser.add_argument("--slice-lef")
     parser.add_argument("--slice-def")
     parser.add_argument("--lef", action="append", default=[], help="cell and macro LEF")
+    parser.add_argument("--fixed-outline", action="store_true",
+                        help="the outline is an earlier release's, so the starting utilization is only given")
     args = parser.parse_args()
 
     # Placement rules of the flow's own floorplan check
@@ -141,10 +143,14 @@ def main():
         macros = [entry for entry in components.values() if entry[0] == "fakeram_256x64"]
         macro_area = len(macros) * sizes["fakeram_256x64"][0] * sizes["fakeram_256x64"][1]
         utilization = 100.0 * (cell_area + macro_area) / core_area
-        if abs(utilization - START_UTILIZATION) > UTILIZATION_SLACK:
+        # The 1 GHz grade keeps the outline of release 1.1, which its die area goal
+        # locks, so the outline is not derived from its netlist again. Its placed
+        # utilization is held to the limit above.
+        if abs(utilization - START_UTILIZATION) > UTILIZATION_SLACK and not args.fixed_outline:
             problems.append(f"starting utilization {utilization:.1f}%")
         figures.append(f"starting utilization {utilization:.1f}% ({cell_area:.0f} um2 of synthesized cells "
-                       f"and {len(macros)} SRAMs of {macro_area:.0f} um2 over {core_area:.0f} um2 of core)")
+                       f"and {len(macros)} SRAMs of {macro_area:.0f} um2 over {core_area:.0f} um2 of core"
+                       f"{', outline of release 1.1, not judged' if args.fixed_outline else ''})")
     else:
         # Each slice instance has the slice's own outline.
         slice_die, _, _, _ = read_def(args.slice_def, sites)

@@ -51,3 +51,15 @@ set cap_margin          10          ;# percent of the capacitance limit
 set port_buffer         BUFx4_ASAP7_75t_R
 set setup_margin        10          ;# ps
 set hold_margin         10          ;# ps
+
+# -----------------------------------------------------------------------------
+# 1 GHz grade
+# -----------------------------------------------------------------------------
+# With the offset of 2 ps the routed slices' mean register landed 18.6 ps
+# ahead of the top's at SS and 11.1 ps behind at FF, and the mean over all
+# registers moved by 13.5 ps at SS, past the top's hold margin of 10 ps. The
+# slices hold four fifths of the registers, so the offset moves that mean
+# nearly one for one at SS and by about half at FF.
+if {$grade eq "1g"} {
+  set partition_offset 6     ;# ps at SS
+}
