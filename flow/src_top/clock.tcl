@@ -58,8 +58,10 @@ set hold_margin         10          ;# ps
 # With the offset of 2 ps the routed slices' mean register landed 18.6 ps
 # ahead of the top's at SS and 11.1 ps behind at FF, and the mean over all
 # registers moved by 13.5 ps at SS, past the top's hold margin of 10 ps. The
-# slices hold four fifths of the registers, so the offset moves that mean
-# nearly one for one at SS and by about half at FF.
+# slices hold four fifths of the registers, so the offset moves that mean.
+# At +6 ps the mean moved by -11.9 ps at SS and +5.2 ps at FF, and at +12 ps
+# by -1.1 and +13.1 ps: the slices drift about 17 ps later against the top
+# from SS to FF, and the taps of the tree come in steps.
 if {$grade eq "1g"} {
   set partition_offset 6     ;# ps at SS
 }

@@ -171,33 +171,3 @@ if {$members == 0} {
   error "no sequencer cells found for the ordering region"
 }
 puts "ordering region: $members cells"
-
-# -----------------------------------------------------------------------------
-# Request port registers (1 GHz grade)
-# -----------------------------------------------------------------------------
-# The grade's request logic pulled the skid and ready registers of pipeline 0
-# 74.9 um in from their pin edge, past the 70 um of the floorplan targets, and
-# lengthened the request inputs, which have 467 ps inside the top. A region at
-# each spine end holds the port registers of its two pipelines near their pins.
-if {$grade eq "1g"} {
-  set port_w 50.0             ;# um of spine from each pin edge
-  foreach {side pipes x0 x1} [list \
-      west {0 1} $core_margin [expr {$core_margin + $port_w}] \
-      east {2 3} [expr {$die_w - $core_margin - $port_w}] [expr {$die_w - $core_margin}]] {
-    set region [odb::dbRegion_create $block ports_$side]
-    $region setRegionType INCLUSIVE
-    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($spine_y0 * $dbu)}] \
-      [expr {round($x1 * $dbu)}] [expr {round($spine_y1 * $dbu)}]
-    set members 0
-    foreach inst [$block getInsts] {
-      if {[regexp {^g_port\\?\[(\d)\\?\]\.} [$inst getName] -> pipe] && $pipe in $pipes} {
-        $region addInst $inst
-        incr members
-      }
-    }
-    if {$members == 0} {
-      error "no request port registers found for the $side spine end"
-    }
-    puts [format "port region %s: %d registers, x %.1f to %.1f um" $side $members $x0 $x1]
-  }
-}
