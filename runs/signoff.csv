@@ -20,6 +20,27 @@ src_slice,setup_slack_ns,0.026618
 src_slice,synth_cells,43076
 src_slice,timed_endpoints,47418
 src_slice,wire_length_um,470702
+src_slice_1g,bench_cycles,11198
+src_slice_1g,bench_hot_rate,1
+src_slice_1g,bench_hot_refresh_rate,1
+src_slice_1g,bench_idle_end_ns,5436
+src_slice_1g,bench_idle_start_ns,2436
+src_slice_1g,bench_latency,9
+src_slice_1g,bench_uniform_end_ns,11046
+src_slice_1g,bench_uniform_rate,4
+src_slice_1g,bench_uniform_start_ns,3046
+src_slice_1g,cell_area_um2,9323.92
+src_slice_1g,core_area_um2,23591.3
+src_slice_1g,die_area_um2,24260.1
+src_slice_1g,excepted_endpoints,0
+src_slice_1g,exceptions,4
+src_slice_1g,hold_slack_ns,0.014948
+src_slice_1g,period_ns,1
+src_slice_1g,power_mw,55.3869
+src_slice_1g,setup_slack_ns,0.005958
+src_slice_1g,synth_cells,44014
+src_slice_1g,timed_endpoints,49954
+src_slice_1g,wire_length_um,524794
 src_top,bench_cycles,11032
 src_top,bench_hot_rate,1
 src_top,bench_hot_refresh_rate,1
