@@ -63,3 +63,25 @@ src_top,setup_slack_ns,0.071596
 src_top,synth_cells,25896
 src_top,timed_endpoints,27276
 src_top,wire_length_um,502273
+src_top_1g,bench_cycles,11198
+src_top_1g,bench_hot_rate,1
+src_top_1g,bench_hot_refresh_rate,1
+src_top_1g,bench_idle_end_ns,5436
+src_top_1g,bench_idle_start_ns,2436
+src_top_1g,bench_latency,9
+src_top_1g,bench_uniform_end_ns,11046
+src_top_1g,bench_uniform_rate,4
+src_top_1g,bench_uniform_start_ns,3046
+src_top_1g,cell_area_um2,6027.02
+src_top_1g,core_area_um2,11692
+src_top_1g,die_area_um2,114373
+src_top_1g,excepted_endpoints,1604
+src_top_1g,exceptions,17
+src_top_1g,hold_slack_ns,0.000192
+src_top_1g,max_delays_ns,1
+src_top_1g,period_ns,1
+src_top_1g,power_mw,265.28
+src_top_1g,setup_slack_ns,0.008861
+src_top_1g,synth_cells,27224
+src_top_1g,timed_endpoints,27276
+src_top_1g,wire_length_um,630062
