@@ -171,3 +171,58 @@ if {$members == 0} {
   error "no sequencer cells found for the ordering region"
 }
 puts "ordering region: $members cells"
+
+# -----------------------------------------------------------------------------
+# Slice pin wires hidden by the abstract (1 GHz grade)
+# -----------------------------------------------------------------------------
+# The slice's abstract ends each pin 0.1 um short of its obstructions (the
+# 0.1 um of the pin's own wire that the abstract leaves out). The 1 GHz top put
+# a wire of another net on the track of u_slice2's upd_operand[26] into that
+# gap, 40 nm short of the slice's wire end (M5.S.2 at x 95.92, y 163.37 um). An
+# obstruction covers the gap and the end spacing beyond each M5 pin of every
+# slice.
+if {$grade eq "1g"} {
+  set hidden_wire  0.1        ;# um of pin wire beyond the abstract's pin
+  set end_spacing  0.04       ;# um, M5 end-of-line spacing
+  set m5 [[ord::get_db_tech] findLayer M5]
+  set slice_dbw [$slice_master getWidth]
+  set slice_dbh [$slice_master getHeight]
+  set gaps {}
+  foreach mterm [$slice_master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      set reach -1
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] ne $m5} continue
+        if {$reach < 0} {
+          set x0 [$box xMin]
+          set x1 [$box xMax]
+        }
+        set reach [expr {max($reach, [$box yMax])}]
+      }
+      if {$reach >= 0} {
+        lappend gaps [list $x0 $x1 $reach \
+          [expr {$reach + round(($hidden_wire + $end_spacing) * $dbu)}]]
+      }
+    }
+  }
+  set obstructions 0
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $slice_master} continue
+    set origin [$inst getBBox]
+    set orient [$inst getOrient]
+    foreach gap $gaps {
+      lassign $gap x0 x1 y0 y1
+      if {$orient in {MY R180}} {
+        lassign [list [expr {$slice_dbw - $x1}] [expr {$slice_dbw - $x0}]] x0 x1
+      }
+      if {$orient in {MX R180}} {
+        lassign [list [expr {$slice_dbh - $y1}] [expr {$slice_dbh - $y0}]] y0 y1
+      }
+      odb::dbObstruction_create $block $m5 \
+        [expr {[$origin xMin] + $x0}] [expr {[$origin yMin] + $y0}] \
+        [expr {[$origin xMin] + $x1}] [expr {[$origin yMin] + $y1}]
+      incr obstructions
+    }
+  }
+  puts "slice pin wire obstructions: $obstructions on M5"
+}
