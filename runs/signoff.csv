@@ -72,16 +72,16 @@ src_top_1g,bench_latency,9
 src_top_1g,bench_uniform_end_ns,11046
 src_top_1g,bench_uniform_rate,4
 src_top_1g,bench_uniform_start_ns,3046
-src_top_1g,cell_area_um2,6027.02
+src_top_1g,cell_area_um2,5891.85
 src_top_1g,core_area_um2,11692
 src_top_1g,die_area_um2,114373
 src_top_1g,excepted_endpoints,1604
 src_top_1g,exceptions,17
-src_top_1g,hold_slack_ns,0.000192
+src_top_1g,hold_slack_ns,0.011256
 src_top_1g,max_delays_ns,1
 src_top_1g,period_ns,1
 src_top_1g,power_mw,265.28
-src_top_1g,setup_slack_ns,0.008861
+src_top_1g,setup_slack_ns,0.012063
 src_top_1g,synth_cells,27224
 src_top_1g,timed_endpoints,27276
-src_top_1g,wire_length_um,630062
+src_top_1g,wire_length_um,652228
