@@ -206,8 +206,8 @@ the budgets. The findings are listed below in the same form.
        a share of 2.5 %, with the M8 straps at their widest.
      - serious
      - The shares are re-split to 0.35 % for the slice and 2.65 % for the top (locked). The
-       grid is kept, since the grade's drop lies well inside the new shares (plan, section
-       15.3).
+       grid is kept, since the grade's drop lies inside the new shares, 0.30 % and 2.51 % in
+       run ``release_4`` (plan, section 15.4).
      - sign-off `ir` of both levels of the grade, run ``release_4``
    * - G4
      - A further in-flight stage leaves 3 places of the result queue beyond the reservations

@@ -8,7 +8,8 @@ Onomichi-SRC hand-off guide
 Onomichi-SRC is handed off at two levels. The top `src_top` holds four copies of the
 hardened bank slice `src_slice` (`u_slice0` to `u_slice3`), four result buffers
 (`fakeregfile_64x64`) and the spine logic. Each slice holds eight bank SRAMs
-(`fakeram_256x64`). Both levels are routed on ASAP7 for a core clock of 1,111 ps (900 MHz).
+(`fakeram_256x64`). Both levels are routed on ASAP7 for a core clock of 1,111 ps (900 MHz),
+and in release 2.0 for 1,000 ps (1 GHz, section 13).
 
 Every view is written by `make handoff` from the routed databases into one folder per level,
 `build/handoff/src_slice/` and `build/handoff/src_top/`, and `make check-views` checks the
@@ -656,7 +657,77 @@ table values changed, the largest by 3.25 ps (setup of `upd_slice[0]`), and at T
 0.04 ps at most. A chip that integrated release 1.0 must be timed again with the views of
 release 1.1, and must take the new slice GDS, which differs on M2 to M5 and their vias.
 
-13. Known limits and open items
+13. The 1 GHz grade, release 2.0
+================================
+
+13.1 What differs
+-----------------
+
+Release 2.0 is the cluster of release 1.1 closed at a core clock of 1,000 ps. It keeps the
+function, the ports, the latency of 9 cycles and the outlines of release 1.1, and the top's
+635 signal pins stand at the places of release 1.1, on the same layers. Its views are written
+by `make handoff GRADE=1g` into `build/1g/handoff/src_slice/` and
+`build/1g/handoff/src_top/`, with the file names of section 2, and checked by `make
+check-views GRADE=1g`. The differences from release 1.1 are listed below.
+
+=============================  ===================================  ===================================
+Item                           Release 1.1                          Release 2.0
+=============================  ===================================  ===================================
+Core clock, SS                 1,111 ps                             1,000 ps
+Request and result budgets     500 ps in, 445 ps out                the same
+Crossings and resets           bounded to 1,111 ps                  bounded to 1,000 ps
+Top pins                       placed by the flow                   the places of release 1.1
+Slice                          release 1.0 layout, metal patch      new layout, input register per
+                                                                    lane, bank queue head registers
+Top                            release 1.0 layout                   new layout, request inputs taken
+                                                                    last
+Timing views                   1,111 ps constraints                 1,000 ps constraints, new values
+Slice setup / hold, sign-off   +26.6 / +4.1 ps                      +6.0 / +14.9 ps
+Top setup / hold, sign-off     +71.6 / +12.1 ps                     +12.1 / +11.3 ps
+Power, workload at TT          49.1 mW slice, 234.4 mW top          55.4 mW slice, 264.7 mW top
+Static drop, VDD / VSS         0.24 / 0.24 % slice,                 0.30 / 0.28 % slice,
+                               2.12 / 2.22 % top                    2.39 / 2.51 % top
+Scan chain lengths             2,830 in the slices                  2,987 and 2,988 in the slices
+=============================  ===================================  ===================================
+
+13.2 Taking the grade
+---------------------
+
+An integrator takes release 2.0 as a new block in the place of release 1.1.
+
+#. Replace the top's abstract, netlists, GDS and timing views by those of release 2.0. The
+   abstract has the same size and pins as release 1.1, so the chip's floorplan and its routes
+   to the cluster stand, but its obstructions differ and the chip's routing over the cluster
+   must be checked again.
+#. Clock the cluster at 1,000 ps with 33 ps of setup and 10 ps of hold uncertainty, and keep
+   the 500 ps and 445 ps budgets of the request and result ports, as section 3 gives them.
+   The chip's cell derate must reach the top and slice cells, as section 2.1 says.
+#. Time the chip again with the views of release 2.0 at SS, TT and FF, in both modes. No
+   view of release 1.1 may be mixed with those of release 2.0.
+#. Give the cluster's rails the power and drop shares of release 2.0 (section 13.3).
+#. Scan keeps 20 chains at the top, the same ports and the shift clock of 100 MHz, but each
+   chain's length and order differ (`src_top_scan.txt`), so the chip's test patterns must
+   be generated again.
+
+13.3 Power and drop
+-------------------
+
+The figures below come from run `release_4`, with the workload run of the bench at TT for
+power and the static drop from the bumps of section 8. At 1 GHz the macros count 3.34 mW per
+bank SRAM and 2.23 mW per result buffer (3.0 and 2.0 mW at 900 MHz), and the 3 % per rail is
+shared as 0.35 % for the slice and 2.65 % for the top (0.5 % and 2.5 % at 900 MHz).
+
+=========================  ====================  ====================  ==========
+Level                      Power                 Drop, VDD / VSS       Share
+=========================  ====================  ====================  ==========
+`src_slice`                55.4 mW               0.30 % / 0.28 %       0.35 %
+`src_top` with the slices  264.7 mW              2.39 % / 2.51 %       2.65 %
+=========================  ====================  ====================  ==========
+
+The grid of release 1.1 is kept. The drop stays inside each share, by 0.05 % in the slice and
+0.14 % at the top.
+
+14. Known limits and open items
 ===============================
 
 Sign-off run `release_3` judged both levels of release 1.1 with the release bars, and both
@@ -676,7 +747,18 @@ Routing rule violations, shorts     0, 0                         0, 0
 DRC windows run                     51 of 255                    237 of 1,184
 ==================================  ===========================  ===========================
 
-The points below are open at hand-off.
+The points below are open at hand-off. The first four concern release 2.0.
+
+- The clock report of run `release_4` reads the slices' mean register 16.6 ps ahead of the
+  top's at SS, against 10 ps, and that of `u_slice0` 25.3 ps ahead, against 25 ps. TT and FF
+  pass. Flat timing across the hierarchy passed at both corners (setup +4.6 and +11.9 ps,
+  hold +15.2 and +7.1 ps for the slice and the top).
+- The timing views of release 2.0 differ from flat timing by more than 5 ps on two pins, with
+  slack to spare: the slice's hold at `dsc_wdata[16]` reads 10.6 ps better in the view (hold
+  slack 94 ps and more), and the top's shift setup at `req2_valid` 6.1 ps worse.
+- In release 2.0 the request port registers of pipeline 0 stand 74.8 µm from their pin edge,
+  against the 70 µm of the floorplan targets.
+- The top's request inputs keep 12.1 ps of setup slack at SS in release 2.0.
 
 - The chip must take the timing views of release 1.1, which differ from those of release 1.0
   by up to 3.25 ps at SS (section 12.4), and the slice GDS of release 1.1.

@@ -1002,9 +1002,15 @@ stage under `GRADE=1g`.
   the extracted wires of the first.
 
 The grid is kept. At 1 GHz the macros count 3.34 mW per bank SRAM and 2.23 mW per result
-buffer, and the shares of the 3 % per rail are 0.35 % for the slice and 2.65 % for the top. The
-grade's drop, given in the release record, lies inside both shares with room to spare, so
-the M8 straps at their widest and the bumps every 50 µm need no change.
+buffer, and the shares of the 3 % per rail are 0.35 % for the slice and 2.65 % for the top.
+Run ``release_4`` measured 0.30 % in the slice and 2.51 % at the top (VSS), inside both shares
+by 0.05 % and 0.14 %, so the M8 straps at their widest and the bumps every 50 µm stay as they
+are.
+
+The slices' clock pins are aimed at the top's mean register plus an offset of 6 ps. The clock
+report of run ``release_4`` still reads the slices' mean 16.6 ps ahead of the top's at SS,
+against 10 ps, and 9.2 ps behind at FF. Offsets of 2, 6 and 12 ps did not bring both corners
+inside 10 ps, because the slices drift about 17 ps later against the top from SS to FF.
 
 16. References
 ==============

@@ -61,11 +61,18 @@ Run                        Stage reached               WNS          TNS     Hold
                            bars, clean checkout        slice,               slice,                         SIGNOFF PASS
                            of d0e6c4e                  +71.6 ps             +12.1 ps
                                                        top                  top
+``trial_1g``               release 1.1 RTL at 1 GHz,   -122.4 ps    -8.90   not given   not given  n/a     synthesis 42,775 and 25,919
+                           placed, both levels         slice,       ns                                     cells
+                                                       -6.8 ps top  slice
+``release_4``              make signoff GRADE=1g,      +6.0 ps      0       +14.9 ps    none       0       both levels SIGNOFF PASS; clock
+                           release bars, clean         slice,               slice,                         report failed at SS
+                           checkout of b9388de         +12.1 ps             +11.3 ps
+                                                       top                  top
 =========================  ==========================  ===========  ======  ==========  =========  ======  ==================================
 
 Slacks of the synthesis runs are the synthesis tool's own estimates. Hold before the clock
 tree is not judged. The model, bench and check records (``queue_model``, ``mutants_1``,
 ``mutants_2``, ``mutants_3``, ``mutants_4``, ``coverage_1``, ``checks_1``, ``checks_2``,
 ``crossings_1``, ``clocks_1``, ``gds_merge_1``, ``spares_1``, ``handoff_1``, ``handoff_2``,
-``handoff_3``) and the RTL freeze (``rtl_freeze``) carry no layout figures of their own and are
+``handoff_3``, ``models_1g``) and the RTL freeze (``rtl_freeze``) carry no layout figures of their own and are
 not in the table.
