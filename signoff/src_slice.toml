@@ -109,3 +109,13 @@ max    = 0
 [[goal]]
 figure = "cells_resized"
 max    = 0
+
+# -----------------------------------------------------------------------------
+# Power
+# -----------------------------------------------------------------------------
+# Power is taken over the bench's uniform window, from the workload run's
+# FIGURE lines: 8,000 cycles of full load, with the bring-up, the clear, the
+# descriptor writes and the drain left out.
+[power]
+from_ns = "uniform_start_ns"
+to_ns   = "uniform_end_ns"

@@ -90,3 +90,13 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement; the RTL declares the ports only"
+
+# -----------------------------------------------------------------------------
+# Power
+# -----------------------------------------------------------------------------
+# Power is taken over the bench's uniform window, from the workload run's
+# FIGURE lines: 8,000 cycles of full load, with the bring-up, the clear, the
+# descriptor writes and the drain left out.
+[power]
+from_ns = "uniform_start_ns"
+to_ns   = "uniform_end_ns"

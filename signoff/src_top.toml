@@ -121,7 +121,12 @@ only through the synchronizer."""
 # The mesh is fed from bumps, a VDD and a VSS bump every 50 um in each
 # direction on a staggered grid. Each bump is given as three points along its
 # M9 strap, 6 um apart, under a 16 um pad.
+# Power is taken over the bench's uniform window, from the workload run's
+# FIGURE lines: 8,000 cycles of full load, with the bring-up, the clear, the
+# descriptor writes and the drain left out.
 [power]
+from_ns = "uniform_start_ns"
+to_ns   = "uniform_end_ns"
 sources.VDD = [
   ["M9", 9.28, 4.0], ["M9", 9.28, 10.0], ["M9", 9.28, 16.0], ["M9", 9.28, 54.0],
   ["M9", 9.28, 60.0], ["M9", 9.28, 66.0], ["M9", 9.28, 104.0], ["M9", 9.28, 110.0],
