@@ -352,6 +352,18 @@ signoff:
 	$(MAKE) handoff check-views || status=1; \
 	exit $$status
 
+# -----------------------------------------------------------------------------
+# Second bench
+# -----------------------------------------------------------------------------
+# The runs of the top's [[extra_bench]] in the simulator alone, which the
+# planted faults of the top's configurations call. Sign-off takes this bench
+# only into its coverage and mutant checks.
+.PHONY: bench-extra
+
+bench-extra:
+	python3 scripts/run_bench.py --config $(SIGNOFF_TOP) --simulator "$(CHECK_SIM)" \
+	  --out $(BUILD)/bench_extra
+
 # The slice's function of release 1.1, which its sign-off and the equivalence
 # of the patched layout are judged against
 .PHONY: synth-1.1 equiv-1.1

@@ -92,6 +92,20 @@ stage  = "layout"
 reason = "scan chains are stitched after placement; the RTL declares the ports only"
 
 # -----------------------------------------------------------------------------
+# Second bench
+# -----------------------------------------------------------------------------
+# The skid order, lane and bank rate tests of the top, with the slice as
+# u_slice0 as in the design's bench.
+[[extra_bench]]
+top      = "src_skid_tb"
+files    = ["rtl/src_top.sv", "rtl/src_request_port.sv", "rtl/src_sequencer.sv",
+            "rtl/src_allocator.sv", "rtl/src_merge_queue.sv", "rtl/src_return_crossbar.sv",
+            "rtl/src_result_buffer.sv", "rtl/src_result_ram.sv", "rtl/src_apb.sv",
+            "rtl/src_reset_ctrl.sv", "rtl/src_reset_sync.sv", "rtl/src_sync.sv",
+            "rtl/models/fakeregfile_64x64.v", "tb/src_ref_model.sv", "tb/src_skid_tb.sv"]
+plusargs = ["+test=skid_head +seed=1", "+test=lanes +seed=2", "+test=banks +seed=3"]
+
+# -----------------------------------------------------------------------------
 # Power
 # -----------------------------------------------------------------------------
 # Power is taken over the bench's uniform window, from the workload run's

@@ -52,6 +52,23 @@ stage  = "layout"
 reason = "scan chains are stitched after placement; the RTL declares the ports only"
 
 # -----------------------------------------------------------------------------
+# Second bench and planted fault
+# -----------------------------------------------------------------------------
+# The locked bench holds its twelve runs, so the skid order, lane and bank
+# rate tests stand in a second bench.
+[[extra_bench]]
+top      = "src_skid_tb"
+files    = ["tb/src_ref_model.sv", "tb/src_skid_tb.sv"]
+plusargs = ["+test=skid_head +seed=1", "+test=lanes +seed=2", "+test=banks +seed=3"]
+
+# The bench check runs the locked bench alone, so the fault is judged by the
+# second bench's own runs.
+[[fault]]
+patch   = "tests/faults/skid_head_never_blocked.patch"
+command = "make bench-extra GRADE=1g"
+says    = "BENCH FAIL"
+
+# -----------------------------------------------------------------------------
 # Clock-domain crossings
 # -----------------------------------------------------------------------------
 # Handshake synchronizers
