@@ -47,6 +47,7 @@ module src_lane
   output logic [BANK_COUNT-1:0][ROW_W-1:0]                sram_row,
   output logic [BANK_COUNT-1:0][DATA_W-1:0]               sram_write_data,
   input  logic [BANK_COUNT-1:0][DATA_W-1:0]               sram_read_data,
+  output logic [BANK_COUNT-1:0]                           sram_due,
 
   output logic                                            result_valid,
   output logic [PIPE_W-1:0]                               result_pipe,
@@ -463,6 +464,13 @@ module src_lane
   // A bank reads its own head row, so the grant drives only the select of the
   // address mux and never its data. The reserved cycle's write, the reads and
   // the drain exclude one another.
+  // A drain needs a valid place and a refresh write its reservation, so these
+  // registered terms cover the lane's writes in the next cycle.
+  always_comb begin
+    for (int k = 0; k < BANK_COUNT; k++)
+      sram_due[k] = (|place_valid[k]) || reserved[k];
+  end
+
   always_comb begin
     for (int k = 0; k < BANK_COUNT; k++) begin
       sram_enable[k]     = update_read[k] || direct_read[k] || drain[k] || direct_write[k];
@@ -827,6 +835,8 @@ module src_lane
       assert (!(execute_loop && execute_valid) || retire_valid);
       assert (!(direct_grant && grant_refresh));
       for (int k = 0; k < BANK_COUNT; k++) begin
+        // a write only with a valid place or a reservation
+        assert (!(sram_write[k] && !sram_due[k]));
         // one SRAM access per bank and cycle
         assert (int'(update_read[k]) + int'(direct_read[k]) + int'(drain[k]) + int'(direct_write[k]) <= 1);
         // no direct refresh write to a held row

@@ -311,6 +311,7 @@ module src_slice
   logic [BANKS-1:0][ROW_W-1:0]      lane_sram_row;
   logic [BANKS-1:0][DATA_W-1:0]     lane_sram_write_data;
   logic [BANKS-1:0][DATA_W-1:0]     sram_read_data;
+  logic [BANKS-1:0]                 lane_sram_due;
 
   logic [N_LANES-1:0][PIPES-1:0]    lane_room;
   logic [N_LANES-1:0]               issue_valid;
@@ -363,6 +364,7 @@ module src_slice
       .sram_row        (lane_sram_row[AFTER-1:FIRST]),
       .sram_write_data (lane_sram_write_data[AFTER-1:FIRST]),
       .sram_read_data  (sram_read_data[AFTER-1:FIRST]),
+      .sram_due        (lane_sram_due[AFTER-1:FIRST]),
       .result_valid    (result_valid[l]),
       .result_pipe     (result_pipe[l]),
       .result_seq      (result_seq[l]),
@@ -397,8 +399,40 @@ module src_slice
       end
     end
 
+    // In the 1 GHz grade each SRAM has a clock gate of its own. Its enable is
+    // formed from registers alone (a queue head, a write-back place, a reserved
+    // refresh write, the refresh candidate and the clear), so that it settles
+    // early against the SRAM's clock, which leads the registers'. Every access
+    // of the next edge needs one of these terms.
+    logic bank_clk;
+
+    if (GRADE_1G) begin : g_gate
+      logic due;
+
+      assign due = clearing
+                || head_valid[b]
+                || lane_sram_due[b]
+                || (refresh_valid && (refresh_bank == BANK_W'(b)));
+
+      src_clock_gate u_bank_gate (
+        .clk         (gclk),
+        .enable      (due),
+        .test_enable (test_enable),
+        .gated_clk   (bank_clk)
+      );
+
+`ifndef SYNTHESIS
+      always_ff @(posedge gclk) begin
+        if (rst_n)
+          assert (!enable || due);
+      end
+`endif
+    end else begin : g_free
+      assign bank_clk = gclk;
+    end
+
     src_bank_ram u_bank_ram (
-      .clk        (gclk),
+      .clk        (bank_clk),
       .enable     (enable),
       .write      (write),
       .row        (row),
