@@ -29,7 +29,26 @@ foreach inst [$block getInsts] {
   foreach pin $macro_clock_pins {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-    lappend held [list $inst $pin [[$iterm getNet] getName]]
+    set net [$iterm getNet]
+
+    # A macro behind a clock gate of its own keeps it: the gate leaves the
+    # tree in its place, and is hung on it with the macro's lead.
+    set gate ""
+    if {[llength [$net getITerms]] == 2} {
+      foreach other [$net getITerms] {
+        set driver [$other getInst]
+        if {[$other isOutputSignal] && [string match ICG* [[$driver getMaster] getName]]} {
+          set gate $driver
+        }
+      }
+    }
+    if {$gate ne ""} {
+      set gate_clock [$gate findITerm CLK]
+      lappend held [list $inst $pin [[$gate_clock getNet] getName] $gate]
+      $gate_clock disconnect
+    } else {
+      lappend held [list $inst $pin [$net getName] ""]
+    }
     $iterm disconnect
   }
 }
@@ -189,6 +208,7 @@ if {[info exists partition_masters]} {
 
   # The new buffers load the nets that they tap, which moves the registers too,
   # so the aim is measured again in each round, on legal places.
+  adopt_region_cells
   detailed_placement
   foreach round {1 2 3} {
     estimate_parasitics -placement
@@ -214,6 +234,7 @@ if {[info exists partition_masters]} {
       }
       partition_tap $inst $partition_clock_pin $buffer $ranked $target
     }
+    adopt_region_cells
     detailed_placement
   }
   estimate_parasitics -placement
@@ -237,7 +258,7 @@ puts [format "clock tree: register mean %.1f ps, macro target %.1f ps" $register
 
 set hung {}
 foreach item $held {
-  lassign $item inst pin net_name
+  lassign $item inst pin net_name gate
   set iterm   [$inst findITerm $pin]
   set pin_box [$iterm getBBox]
   set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
@@ -248,7 +269,7 @@ foreach item $held {
   set bands [dict create]
   foreach net [tree_nets [$block findNet $net_name]] {
     set arrival [driver_arrival $net]
-    if {$arrival ne "" && $arrival >= $target - 110 && $arrival <= $target - 5} {
+    if {$arrival ne "" && $arrival >= $target - $macro_reach && $arrival <= $target - 5} {
       dict lappend bands [expr {int(($target - $arrival) / 20)}] [list [reach $net $x $y] $net]
     }
   }
@@ -268,14 +289,22 @@ foreach item $held {
   $output setSigType CLOCK
   [$buffer findITerm Y] connect $output
   $iterm connect $output
+
+  # A gated macro's buffer hangs on the gate, which moves beside it and takes
+  # the tap.
+  set tap [$buffer findITerm A]
+  if {$gate ne ""} {
+    [$buffer findITerm A] connect [[$gate findITerm GCLK] getNet]
+    $gate setLocation $x $y
+    set tap [$gate findITerm CLK]
+  }
   global_connect
 
-  lappend hung [list $inst $pin $buffer $ranked]
+  lappend hung [list $inst $pin $buffer $ranked $tap]
 }
 
-proc best_tap {inst pin buffer ranked} {
+proc best_tap {inst pin buffer ranked input} {
   global macro_buffer_sizes macro_lead register_mean
-  set input [$buffer findITerm A]
   set best ""
   foreach item $ranked {
     set net [lindex $item 1]
@@ -305,6 +334,7 @@ foreach entry $hung {
 
 # A second round takes the macros that the loads of later ones, or the
 # legalisation, pushed out of range.
+adopt_region_cells
 detailed_placement
 estimate_parasitics -placement
 set register_mean [mean_clock_arrival clk $corner]
@@ -315,6 +345,7 @@ foreach entry $hung {
     best_tap {*}$entry
   }
 }
+adopt_region_cells
 detailed_placement
 estimate_parasitics -placement
 set register_mean [mean_clock_arrival clk $corner]
@@ -323,14 +354,14 @@ set report [open $run_dir/reports/cts_macros.txt w]
 puts $report [format "%-40s %-5s %-28s %9s %9s" macro pin "tree net" "arrival" "lead"]
 set misses 0
 foreach entry $hung {
-  lassign $entry inst pin buffer
+  lassign $entry inst pin buffer ranked tap
   set arrival [pin_arrival "[$inst getName]/$pin"]
   set lead [expr {$register_mean - $arrival}]
   if {$lead < $lead_min || $lead > $lead_max} {
     incr misses
   }
   puts $report [format "%-40s %-5s %-28s %7.1f ps %6.1f ps" [$inst getName] $pin \
-    [[[$buffer findITerm A] getNet] getName] $arrival $lead]
+    [[$tap getNet] getName] $arrival $lead]
 }
 close $report
 if {$misses > 0} {
@@ -340,6 +371,7 @@ if {$misses > 0} {
 # -----------------------------------------------------------------------------
 # Legal placement and reports
 # -----------------------------------------------------------------------------
+adopt_region_cells
 detailed_placement
 check_placement -verbose
 global_connect

@@ -62,8 +62,11 @@ puts "eco: before [join $before { }]"
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
+# The 1 GHz grade keeps the hold margin on the extracted wires too, since flat
+# timing reads a few picoseconds worse than a level alone.
+set hold_floor [expr {$grade eq "1g" ? $hold_margin : 0}]
 set clean [expr {[dict get $before slew] == 0 && [dict get $before cap] == 0 \
-  && [dict get $before fanout] == 0 && [dict get $before setup] >= 0 && [dict get $before hold] >= 0}]
+  && [dict get $before fanout] == 0 && [dict get $before setup] >= 0 && [dict get $before hold] >= $hold_floor}]
 
 if {$clean} {
   puts "eco: nothing to repair"
@@ -90,6 +93,7 @@ if {$clean} {
       lappend locked $inst
     }
   }
+  adopt_region_cells
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED

@@ -121,6 +121,46 @@ proc run_hook {stage} {
 }
 
 # -----------------------------------------------------------------------------
+# New cells inside regions
+# -----------------------------------------------------------------------------
+# Tree, repair and hold buffers join no region, so legalisation pushes those
+# that land inside one out to its edge. In the 1 GHz slice the tree's leaves
+# for the mouth registers piled up in the row under each mouth region, and
+# that row read the worst static drop. Cells that lie inside a region when
+# they are legalised join it.
+proc adopt_region_cells {} {
+  global grade
+  if {$grade ne "1g"} {
+    return 0
+  }
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      lappend boxes [list $region [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set adopted 0
+  foreach inst [$block getInsts] {
+    if {[$inst getRegion] ne "NULL" || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[[$inst getMaster] getType] ne "CORE"} continue
+    lassign [$inst getLocation] x y
+    foreach item $boxes {
+      lassign $item region x0 y0 x1 y1
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        $region addInst $inst
+        incr adopted
+        break
+      }
+    }
+  }
+  if {$adopted > 0} {
+    puts "regions: $adopted new cells joined the region they lie in"
+  }
+  return $adopted
+}
+
+# -----------------------------------------------------------------------------
 # Constraints behind the tree
 # -----------------------------------------------------------------------------
 # The port budgets count from the mean register arrival once the tree is

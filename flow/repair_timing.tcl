@@ -37,6 +37,7 @@ repair_timing -hold  -hold_margin  $hold_margin
 # Setup repair takes buffers out and sizes drivers down, and hold buffers land
 # at the far ends of long wires, so slew and load are repaired once more.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+adopt_region_cells
 detailed_placement
 check_placement -verbose
 global_connect

@@ -38,3 +38,12 @@ set hold_margin         15          ;# ps, flat timing reads 4 to 6 ps worse
 if {$grade eq "1g"} {
   set macro_lead_range  {25 60}   ;# ps
 }
+
+# Each bank SRAM of the 1 GHz grade sits behind a clock gate of its own, which
+# is hung on the tree in the SRAM's place. The gate and the SRAM's buffer take
+# about 60 ps more, so taps are sought further up the tree.
+set macro_reach         110         ;# ps before the aim, earliest tap tried
+if {$grade eq "1g"} {
+  set macro_reach       170
+  set macro_tries       4
+}

@@ -18,6 +18,7 @@ set macro_lead_range    {30 95}     ;# ps
 set macro_clock_pins    {clk rclk wclk}
 set macro_buffer_sizes  {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set macro_tries         2           ;# nearest tree nets tried in each band
+set macro_reach         110         ;# ps before the aim, earliest tap tried
 
 # The tree builder balances the slices by the latest register of their timing
 # views, which left their mean register 14 ps ahead of the top's at SS. Their
