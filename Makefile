@@ -408,7 +408,7 @@ $(FINAL_DIR)/$(LEVEL).png: scripts/picture.tcl $(FINAL_DIR)/$(LEVEL).def
 # Continuous integration
 # -----------------------------------------------------------------------------
 # Four independent chains run side by side, two for each grade: the bench,
-# coverage and mutants at both levels, and the layout chain (the slice placed,
+# coverage and mutants at both levels with the second bench, and the layout chain (the slice placed,
 # checked against its floorplan and scan targets, proved equal to the RTL and
 # judged early, then the top judged early on its synthesized netlist). Routing,
 # views and the whole sign-off are left to make signoff. Each step leaves a
@@ -416,7 +416,7 @@ $(FINAL_DIR)/$(LEVEL).png: scripts/picture.tcl $(FINAL_DIR)/$(LEVEL).def
 # failed steps.
 CI_DIR     := build/ci
 CI_THREADS ?= 3
-CI_STEPS   := 12
+CI_STEPS   := 14
 
 ci:
 	@rm -rf $(CI_DIR)
@@ -440,6 +440,7 @@ CI_NAME     = $(1)$(if $(GRADE_SUFFIX),-1g)
 ci-function:
 	$(call ci_step,$(call CI_NAME,top-function),signoff run $(SIGNOFF_TOP) $(CI_FUNCTION) --out build/signoff/ci_top_function$(GRADE_SUFFIX))
 	$(call ci_step,$(call CI_NAME,slice-function),signoff run $(SIGNOFF_SLICE) $(CI_FUNCTION) --out build/signoff/ci_slice_function$(GRADE_SUFFIX))
+	$(call ci_step,$(call CI_NAME,bench-extra),$(MAKE) bench-extra)
 
 ci-layout:
 	$(call ci_step,$(call CI_NAME,slice-place),$(MAKE) LEVEL=src_slice THREADS=$(CI_THREADS) place check-floorplan)
