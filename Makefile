@@ -381,11 +381,18 @@ equiv-1.1: synth-1.1
 # The 1 GHz top places its pins where the routed top of release 1.1 has them.
 # The file is generated from that layout, as rebuilt by make gds LEVEL=src_top
 # in the 900 MHz grade.
-.PHONY: pins-1.1
+.PHONY: pins-1.1 pins-2.0
 
 pins-1.1:
 	python3 scripts/pin_places.py build/src_top/final/src_top.def \
 	  "the routed top of release 1.1 (commit d0e6c4e, run release_3)" flow/src_top/pins_1_1.tcl
+
+# The 1 GHz slice keeps the pin places of release 2.0, generated from its
+# routed DEF as rebuilt by make gds LEVEL=src_slice GRADE=1g at commit b9388de.
+pins-2.0:
+	python3 scripts/pin_places.py build/1g/src_slice/final/src_slice.def \
+	  "the routed 1 GHz slice of release 2.0 (commit b9388de, run release_4)" flow/src_slice/pins_2_0.tcl \
+	  "Pin places of the 1 GHz slice of release 2.0"
 
 # -----------------------------------------------------------------------------
 # Floorplan check and picture

@@ -133,10 +133,16 @@ place_pin -pin_name clk -layer $pin_layer \
 
 # Pins stand at least four M5 tracks apart. At the default of two, the top's
 # M6 landings on neighbouring pins broke the end-of-line and short rules
-# along the slice edges.
-place_pins -ver_layers $pin_layer -hor_layers M4 -min_distance 4 -min_distance_in_tracks \
-  -exclude top:* -exclude left:* -exclude right:* \
-  -exclude bottom:[expr {$die_w - 2 * $clock_pin_inset}]-$die_w
+# along the slice edges. The pin placer follows the netlist, so the 1 GHz
+# grade keeps the pins where release 2.0 has them, and its top and the
+# slice's abstract stay as they were.
+if {$grade eq "1g"} {
+  source flow/src_slice/pins_2_0.tcl
+} else {
+  place_pins -ver_layers $pin_layer -hor_layers M4 -min_distance 4 -min_distance_in_tracks \
+    -exclude top:* -exclude left:* -exclude right:* \
+    -exclude bottom:[expr {$die_w - 2 * $clock_pin_inset}]-$die_w
+}
 
 # -----------------------------------------------------------------------------
 # Root clock gate
