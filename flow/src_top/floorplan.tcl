@@ -173,6 +173,39 @@ if {$members == 0} {
 puts "ordering region: $members cells"
 
 # -----------------------------------------------------------------------------
+# Skid slots at the spine ends (1 GHz grade)
+# -----------------------------------------------------------------------------
+# In the 1 GHz grade the request selects of the sequencer pull the index and
+# sequence registers of the skids towards the middle of the spine, and the
+# registers of pipeline 0 ended 74.8 um from the pin edge. Regions over all of
+# a port's registers at 50 and 68 um also held its control registers, which
+# serve the sequencer, and missed timing. Here only the skid slots stand in a
+# band at their spine end; the control registers stay free.
+if {$grade eq "1g"} {
+  set slot_reach 40.0   ;# um of spine from the core edge
+  foreach {end pipes x0 x1} [list \
+      west {0 1} $core_margin [expr {$core_margin + $slot_reach}] \
+      east {2 3} [expr {$die_w - $core_margin - $slot_reach}] [expr {$die_w - $core_margin}]] {
+    set region [odb::dbRegion_create $block ${end}_slots]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region \
+      [expr {round($x0 * $dbu)}] [expr {round($spine_y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($spine_y1 * $dbu)}]
+    set members 0
+    foreach inst [$block getInsts] {
+      if {[regexp {^g_port\\?\[(\d)\\?\]\.u_port\.g_slot} [$inst getName]  -> pipe] && $pipe in $pipes} {
+        $region addInst $inst
+        incr members
+      }
+    }
+    if {$members == 0} {
+      error "no skid slot cells found for the $end end"
+    }
+    puts "$end slot region: $members cells"
+  }
+}
+
+# -----------------------------------------------------------------------------
 # Slice pin wires hidden by the abstract (1 GHz grade)
 # -----------------------------------------------------------------------------
 # The slice's abstract ends each pin 0.1 um short of its obstructions (the
