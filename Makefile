@@ -147,6 +147,10 @@ gds:   $(FINAL_DIR)/$(LEVEL).gds
 
 REPAIR_CORNERS := SS FF
 
+# The 1 GHz top aims its slice clock pins at SS and FF in one session.
+ifeq ($(GRADE)-$(LEVEL),1g-src_top)
+$(PNR_DIR)/8_cts.odb: private export CORNERS := $(REPAIR_CORNERS)
+endif
 $(PNR_DIR)/8_cts.odb: flow/cts.tcl flow/$(LEVEL)/clock.tcl $(PNR_DIR)/7_detail_place.odb
 	$(stage)
 

@@ -41,6 +41,14 @@ puts "clock tree: [llength $held] macro clock pins held off the tree"
 set buffer_file [open [file join [file dirname $::env(DONT_USE_FILE)] clock_buffers.txt]]
 set clock_buffers [split [string trim [read $buffer_file]] "\n"]
 close $buffer_file
+if {[info exists clock_tree_buffers]} {
+  foreach cell $clock_tree_buffers {
+    if {$cell ni $clock_buffers} {
+      error "$cell is not an approved clock buffer"
+    }
+  }
+  set clock_buffers $clock_tree_buffers
+}
 
 clock_tree_synthesis \
   -buf_list      $clock_buffers \
@@ -84,8 +92,24 @@ proc tree_nets {net} {
   return $found
 }
 
+# Early or late rising arrival at one corner. With several corners loaded
+# the pin's properties give the extremes over all of them, so the corner's own
+# figure is read from its arrival report.
+proc corner_arrival {name corner side} {
+  if {[llength $::corners] == 1} {
+    return [get_property [get_pins $name] arrival_${side}_rise]
+  }
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 [get_pins $name]]
+  set head "(clk ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
+    error "no rising clock arrival at $name for $corner"
+  }
+  expr {$side eq "min" ? $early : $late}
+}
+
 proc pin_arrival {name} {
-  get_property [get_pins $name] arrival_max_rise
+  corner_arrival $name $::corner max
 }
 
 proc driver_arrival {net} {
@@ -118,13 +142,13 @@ proc reach {net x y} {
 # hung anew on a buffer of its own, on the tree net and buffer size that bring
 # the pin's arrival plus the partition's own mean insertion closest to the
 # register mean, shifted by the level's offset. Arrivals are taken midway
-# between early and late, as the register mean is.
-proc middle_arrival {name} {
-  set pin [get_pins $name]
-  expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}
+# between early and late, as the register mean is. With several aiming
+# corners the tap with the smallest miss at its worst corner is kept.
+proc middle_arrival {name view} {
+  expr {([corner_arrival $name $view min] + [corner_arrival $name $view max]) / 2}
 }
 
-proc partition_tap {inst pin buffer ranked target} {
+proc partition_tap {inst pin buffer ranked targets} {
   global partition_buffer_sizes
   set input [$buffer findITerm A]
   set best ""
@@ -137,7 +161,10 @@ proc partition_tap {inst pin buffer ranked target} {
     foreach size $partition_buffer_sizes {
       $buffer swapMaster [[ord::get_db] findMaster $size]
       estimate_parasitics -placement
-      set miss [expr {abs([middle_arrival "[$inst getName]/$pin"] - $target)}]
+      set miss 0.0
+      dict for {view target} $targets {
+        set miss [expr {max($miss, abs([middle_arrival "[$inst getName]/$pin" $view] - $target))}]
+      }
       if {$best eq "" || $miss < [lindex $best 0]} {
         set best [list $miss $net $size]
       }
@@ -149,7 +176,75 @@ proc partition_tap {inst pin buffer ranked target} {
   $buffer swapMaster [[ord::get_db] findMaster $size]
 }
 
+# Rounds of taps, each measured on legal places: the new buffers load the
+# nets that they tap, which moves the registers too.
+proc aim_partitions {rounds} {
+  global block partitions partition_corners partition_insertion partition_offset partition_clock_pin macro_tries
+  set root [[$block findBTerm clk] getNet]
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+    set targets {}
+    foreach view $partition_corners {
+      set register_mean [mean_clock_arrival clk $view]
+      dict set targets $view [expr {$register_mean + $partition_offset - [dict get $partition_insertion $view]}]
+      puts [format "clock tree: %s register mean %.1f ps, partition pin target %.1f ps" $view $register_mean \
+        [dict get $targets $view]]
+    }
+    set target [dict get $targets [lindex $partition_corners 0]]
+    foreach entry $partitions {
+      lassign $entry inst buffer x y
+      set bands [dict create]
+      foreach net [tree_nets $root] {
+        set arrival [driver_arrival $net]
+        if {$arrival eq "" || [string match clkpartition_* [$net getName]]} continue
+        if {$arrival <= $target - 5 && $arrival >= $target - 110} {
+          dict lappend bands [expr {int(($target - $arrival) / 20)}] [list [reach $net $x $y] $net]
+        }
+      }
+      set ranked {}
+      dict for {band nets} $bands {
+        lappend ranked {*}[lrange [lsort -integer -index 0 $nets] 0 [expr {$macro_tries - 1}]]
+      }
+      if {[llength $ranked] == 0} {
+        error "no tree net arrives in time for [$inst getName]/$partition_clock_pin"
+      }
+      partition_tap $inst $partition_clock_pin $buffer $ranked $targets
+    }
+    detailed_placement
+  }
+}
+
+proc report_partitions {} {
+  global partitions partition_corners partition_insertion partition_offset partition_clock_pin
+  estimate_parasitics -placement
+  foreach view $partition_corners {
+    set register_mean [mean_clock_arrival clk $view]
+    foreach entry $partitions {
+      lassign $entry inst buffer
+      set arrival [middle_arrival "[$inst getName]/$partition_clock_pin" $view]
+      puts [format "clock tree: %s %s/%s %.1f ps on %s, registers %.1f ps against %.1f ps" $view [$inst getName] \
+        $partition_clock_pin $arrival [[[$buffer findITerm A] getNet] getName] \
+        [expr {$arrival + [dict get $partition_insertion $view]}] [expr {$register_mean + $partition_offset}]]
+    }
+  }
+}
+
 if {[info exists partition_masters]} {
+  foreach view $partition_corners {
+    if {$view ni $corners} {
+      error "partition corner $view is not loaded, corners are $corners"
+    }
+  }
+
+  # The partition's mean register behind its clock pin, which its view
+  # session measures on the routed partition at each corner
+  set partition_insertion {}
+  foreach view $partition_corners {
+    set insertion_file [open $::env(ABSTRACT_DIR)/${partition_masters}_[string tolower $view].insertion]
+    dict set partition_insertion $view [string trim [read $insertion_file]]
+    close $insertion_file
+  }
+
   set root [[$block findBTerm clk] getNet]
   set instances {}
   foreach inst [$block getInsts] {
@@ -187,44 +282,9 @@ if {[info exists partition_masters]} {
     lappend partitions [list $inst $buffer $x $y]
   }
 
-  # The new buffers load the nets that they tap, which moves the registers too,
-  # so the aim is measured again in each round, on legal places.
   detailed_placement
-  foreach round {1 2 3} {
-    estimate_parasitics -placement
-    set register_mean [mean_clock_arrival clk $corner]
-    set target [expr {$register_mean + $partition_offset - $partition_insertion}]
-    puts [format "clock tree: register mean %.1f ps, partition pin target %.1f ps" $register_mean $target]
-    foreach entry $partitions {
-      lassign $entry inst buffer x y
-      set bands [dict create]
-      foreach net [tree_nets $root] {
-        set arrival [driver_arrival $net]
-        if {$arrival eq "" || [string match clkpartition_* [$net getName]]} continue
-        if {$arrival <= $target - 5 && $arrival >= $target - 110} {
-          dict lappend bands [expr {int(($target - $arrival) / 20)}] [list [reach $net $x $y] $net]
-        }
-      }
-      set ranked {}
-      dict for {band nets} $bands {
-        lappend ranked {*}[lrange [lsort -integer -index 0 $nets] 0 [expr {$macro_tries - 1}]]
-      }
-      if {[llength $ranked] == 0} {
-        error "no tree net arrives in time for [$inst getName]/$partition_clock_pin"
-      }
-      partition_tap $inst $partition_clock_pin $buffer $ranked $target
-    }
-    detailed_placement
-  }
-  estimate_parasitics -placement
-  set register_mean [mean_clock_arrival clk $corner]
-  foreach entry $partitions {
-    lassign $entry inst buffer
-    set arrival [middle_arrival "[$inst getName]/$partition_clock_pin"]
-    puts [format "clock tree: %s/%s %.1f ps on %s, registers %.1f ps against %.1f ps" [$inst getName] \
-      $partition_clock_pin $arrival [[[$buffer findITerm A] getNet] getName] \
-      [expr {$arrival + $partition_insertion}] [expr {$register_mean + $partition_offset}]]
-  }
+  aim_partitions 3
+  report_partitions
 }
 
 # -----------------------------------------------------------------------------
@@ -301,6 +361,12 @@ proc best_tap {inst pin buffer ranked} {
 
 foreach entry $hung {
   best_tap {*}$entry
+}
+
+if {[info exists partition_masters] && $partition_rounds_after_macros > 0} {
+  detailed_placement
+  aim_partitions $partition_rounds_after_macros
+  report_partitions
 }
 
 # A second round takes the macros that the loads of later ones, or the

@@ -24,21 +24,20 @@ set macro_tries         2           ;# nearest tree nets tried in each band
 # clock pins are hung anew after the tree, so that pin arrival plus the slice's
 # own insertion meets the top's register mean plus the offset below. The
 # insertion is the slice's mean register arrival behind its clock pin, which
-# the slice's view session measures on the routed slice at the tree's corner.
+# the slice's view session measures on the routed slice at each corner.
 # The top's tree holds its registers back with chains of buffers and slows
 # more from FF to SS than the slices' trees, so the slices drift 14 ps later
 # against it from SS to FF. The offset is aimed on the placement estimates,
 # which the routed slices end 7 ps earlier than: +2 ps lands them at about -5
 # ps at SS and +9 ps at FF (run clocks_1). RVT buffers at the pins narrow the
 # drift, since they slow more at SS than the LVT tree.
-set partition_masters       src_slice
-set partition_clock_pin     clk
-set insertion_file          [open $::env(ABSTRACT_DIR)/src_slice_[string tolower $corner].insertion]
-set partition_insertion     [string trim [read $insertion_file]]   ;# ps, slice clock pin to mean register
-close $insertion_file
-set partition_offset        2           ;# ps at SS, slice registers against the top's
-set partition_buffer_sizes  {BUFx4f_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R
-                             BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+set partition_masters             src_slice
+set partition_clock_pin           clk
+set partition_corners             $corner     ;# corners at which the pins are aimed
+set partition_offset              2           ;# ps, slice registers against the top's
+set partition_buffer_sizes        {BUFx4f_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R
+                                   BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+set partition_rounds_after_macros 0           ;# aiming rounds once the macros hang
 
 # -----------------------------------------------------------------------------
 # Repair after the tree
@@ -55,13 +54,27 @@ set hold_margin         10          ;# ps
 # -----------------------------------------------------------------------------
 # 1 GHz grade
 # -----------------------------------------------------------------------------
-# With the offset of 2 ps the routed slices' mean register landed 18.6 ps
-# ahead of the top's at SS and 11.1 ps behind at FF, and the mean over all
-# registers moved by 13.5 ps at SS, past the top's hold margin of 10 ps. The
-# slices hold four fifths of the registers, so the offset moves that mean.
-# At +6 ps the mean moved by -11.9 ps at SS and +5.2 ps at FF, and at +12 ps
-# by -1.1 and +13.1 ps: the slices drift about 17 ps later against the top
-# from SS to FF, and the taps of the tree come in steps.
+# The top holds its registers about 330 ps behind the slice pins at SS. From
+# the whole buffer list the tree builder did that with chains of small and RVT
+# buffers, whose stages slow 1.9 to 2.1 times from FF to SS, while a slice's
+# own tree of large LVT buffers on long wires slows 1.60 times. The top's
+# registers slowed 1.77 times, so the slices drifted about 29 ps later against
+# them from SS to FF, and no offset kept the mean over all registers within
+# 10 ps at both corners (-16.6 ps at SS, +9.2 ps at FF in release 2.0). Built
+# from LVT buffers of x8 and up, the top's registers slow 1.64 times and the
+# drift on the placement estimates falls to 1 ps or less.
+#
+# The pins are aimed at SS and FF together, and once more after the result
+# buffers hang, whose buffers had moved the register mean 26 ps later at SS
+# after the pins were aimed. Routing moved the mean over all registers by -1.7
+# ps at SS and -3.4 ps at FF on average against the placement estimate,
+# scattered by up to 7 ps from one layout to the next (run clocks_2). The
+# offset of -2 ps leaves the slices a little early, which the paths from the
+# slices into the result buffers need at SS.
 if {$grade eq "1g"} {
-  set partition_offset 6     ;# ps at SS
+  set clock_tree_buffers            {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+                                     BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+  set partition_corners             {SS FF}
+  set partition_offset              -2          ;# ps
+  set partition_rounds_after_macros 1
 }
