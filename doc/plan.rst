@@ -1007,10 +1007,16 @@ Run ``release_4`` measured 0.30 % in the slice and 2.51 % at the top (VSS), insi
 by 0.05 % and 0.14 %, so the M8 straps at their widest and the bumps every 50 µm stay as they
 are.
 
-The slices' clock pins are aimed at the top's mean register plus an offset of 6 ps. The clock
-report of run ``release_4`` still reads the slices' mean 16.6 ps ahead of the top's at SS,
-against 10 ps, and 9.2 ps behind at FF. Offsets of 2, 6 and 12 ps did not bring both corners
-inside 10 ps, because the slices drift about 17 ps later against the top from SS to FF.
+The top's clock tree is built from LVT buffers of x8 and up. The top holds its registers
+about 330 ps behind the slice clock pins at SS. Built from every approved size, its tree did
+that with chains of small buffers and slowed 1.77 times from FF to SS, against 1.60 times for
+a slice's own tree. The slices then drifted about 29 ps later against the top from SS to FF,
+and the clock report of run ``release_4`` failed at SS (the mean over all registers 16.6 ps
+ahead of the top's, against 10 ps). With the larger buffers the top's registers slow 1.64
+times. The slices' clock pins are aimed at SS and FF together, at the top's mean register
+less 2 ps, and once more after the result buffers are hung. The report then reads -1.6,
+-3.0 and -3.6 ps at SS, TT and FF on the mean over all registers, with each slice within
+9.1 ps (run ``clocks_2``).
 
 16. References
 ==============

@@ -68,6 +68,8 @@ Run                        Stage reached               WNS          TNS     Hold
                            release bars, clean         slice,               slice,                         report failed at SS
                            checkout of b9388de         +12.1 ps             +11.3 ps
                                                        top                  top
+``clocks_2``               routed, merged GDS, 1 GHz   +16.7 ps     0       +10.6 ps    none       0       clock report passes: -1.6, -3.0
+                           top, tree from LVT x8 up    top                  top                            and -3.6 ps at SS, TT and FF
 =========================  ==========================  ===========  ======  ==========  =========  ======  ==================================
 
 Slacks of the synthesis runs are the synthesis tool's own estimates. Hold before the clock
