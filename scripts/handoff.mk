@@ -107,6 +107,25 @@ $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/$(level)_cells.txt): $
 # The views are written from an SDC without set_driving_cell, or every arc
 # would count the clock port's driver, and each corner in a session of its
 # own, since a session with several corners gives the fast view slow delays.
+#
+# The checks of the data inputs also read a model written with the resets
+# below held at 1. In func mode the slice's reset comes from the top's register
+# behind the synchroniser, which flat timing takes as held, while the model
+# writer sees a free port. Holding it by case analysis also drops conditional
+# arcs that flat timing keeps, so each check takes the larger of the two
+# tables (envelope). In shift mode the synchroniser bypass hands rst_n to the
+# core reset registers, and the top's model writer then times gates that two
+# data paths reach through them as switching together, which flat timing never
+# does. The top's shift checks take the held tables alone (held). The slice's
+# shift view keeps its reset free, as flat timing does.
+HANDOFF_HELD_src_slice_func := rst_n
+HANDOFF_RULE_src_slice_func := envelope
+HANDOFF_HELD_src_top_shift  := rst_n
+HANDOFF_RULE_src_top_shift  := held
+
+# The bad cases write views as the flow does
+export HANDOFF_HELD_src_slice_func HANDOFF_RULE_src_slice_func HANDOFF_HELD_src_top_shift HANDOFF_RULE_src_top_shift
+
 define handoff_mode
 $$(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc: flow/handoff/constraints.tcl constraints/$(1)$(GRADE_SUFFIX).$(2).sdc \
     $$($(1)_FINAL)/$(1).odb $$($(1)_SLICE)
@@ -117,11 +136,13 @@ $$(HANDOFF_DIR)/$(1)/work/$(1)_$(2).sdc: constraints/$(1)$(GRADE_SUFFIX).$(2).sd
 	@mkdir -p $$(@D)
 	grep -v '^[[:space:]]*set_driving_cell' $$< > $$@
 
-$$(HANDOFF_DIR)/$(1)/$(1)_$(2)_%.lib $$(HANDOFF_DIR)/$(1)/$(1)_clocks_$(2)_%.txt: flow/handoff/timing.tcl $$(HANDOFF_DIR)/$(1)/work/$(1)_$(2).sdc \
-    $$($(1)_FINAL)/$(1).odb $$($(1)_FINAL)/$(1)_ss.spef $$($(1)_FINAL)/$(1)_ff.spef $$($(1)_SLICE)
+$$(HANDOFF_DIR)/$(1)/$(1)_$(2)_%.lib $$(HANDOFF_DIR)/$(1)/$(1)_clocks_$(2)_%.txt: flow/handoff/timing.tcl flow/handoff/held_checks.py \
+    $$(HANDOFF_DIR)/$(1)/work/$(1)_$(2).sdc $$($(1)_FINAL)/$(1).odb \
+    $$($(1)_FINAL)/$(1)_ss.spef $$($(1)_FINAL)/$(1)_ff.spef $$($(1)_SLICE)
 	@mkdir -p $$(@D)/logs
 	$$(call handoff_session,$(1),$(2)) MODE=$(2) CORNER=$$(shell echo $$* | tr a-z A-Z) \
 	  VIEW_SDC=$$(HANDOFF_DIR)/$(1)/work/$(1)_$(2).sdc VIEW_LIB=$$@ \
+	  HELD_RESETS="$$(HANDOFF_HELD_$(1)_$(2))" HELD_RULE=$$(HANDOFF_RULE_$(1)_$(2)) \
 	  $$(HANDOFF_PNR) $$< 2>&1 | tee $$(@D)/logs/lib_$(2)_$$*.log
 endef
 

@@ -24,8 +24,33 @@ read_spef $::env(FINAL_DIR)/${level}_[expr {$view eq "ff" ? "ff" : "ss"}].spef
 # -----------------------------------------------------------------------------
 # Model
 # -----------------------------------------------------------------------------
-set mode $::env(MODE)
-write_timing_model -library_name ${level}_${mode}_$view -cell_name $level $::env(VIEW_LIB)
+set mode    $::env(MODE)
+set library ${level}_${mode}_$view
+set resets  $::env(HELD_RESETS)
+
+# The router times the inputs of a gate that carry one signal as switching
+# together, and a reset held at 1 changes which inputs those are. Where the
+# model writer reads a reset otherwise than flat timing does, a second model is
+# written with it held, and the checks of the data inputs take its tables by
+# the rule that handoff.mk names. Clocks, resets and outputs keep the arcs of
+# the first model.
+if {[llength $resets] == 0} {
+  write_timing_model -library_name $library -cell_name $level $::env(VIEW_LIB)
+} else {
+  set held [get_ports -quiet $resets]
+  if {[llength $held] != [llength $resets]} {
+    error "$level lacks one of the resets $resets"
+  }
+  write_timing_model -library_name $library -cell_name $level $::env(VIEW_LIB).free
+  set_case_analysis 1 $held
+  write_timing_model -library_name $library -cell_name $level $::env(VIEW_LIB).held
+  unset_case_analysis $held
+
+  exec python3 flow/handoff/held_checks.py --free $::env(VIEW_LIB).free --held $::env(VIEW_LIB).held \
+    {*}[concat {*}[lmap name $resets {list --reset $name}]] --rule $::env(HELD_RULE) \
+    --out $::env(VIEW_LIB) >@ stdout
+  file delete $::env(VIEW_LIB).free $::env(VIEW_LIB).held
+}
 
 # -----------------------------------------------------------------------------
 # Clock arrivals
