@@ -58,9 +58,32 @@ corner in a session of its own, because a session with several corners gives the
 the slow delays. They are written from the mode's SDC without `set_driving_cell`, so that no
 port driver can be counted into the arcs. In run `handoff_1`, views written with the drivers
 came out the same, so the model writer leaves them out by itself, and the stripped SDC is kept
-as a guard. The derates of the SDC are kept in the checks of a view and left out of its delays
-(section 2.1). A trial view of the slice written without them read up to 44 ps more setup slack
-than flat timing at the top, on the layouts of run `handoff_1`.
+as a guard. Run `handoff_4` found the same in the 1 GHz grade. The derates of the SDC are kept
+in the checks of a view and left out of its delays (section 2.1). A trial view of the slice
+written without them read up to 44 ps more setup slack than flat timing at the top, on the
+layouts of run `handoff_1`.
+
+The router times two inputs of a gate that carry one signal as switching together, and a
+reset that is held at 1 changes which inputs those are. The setup and hold checks of the data
+inputs of two views therefore also read a second model, written with `rst_n` held at 1 by case
+analysis (run `handoff_4`). The clocks, the resets and the outputs keep the arcs of the model
+with every port free. The table gives the views concerned.
+
+==============  ==========  ================================================================
+View            Rule        Reason
+==============  ==========  ================================================================
+`src_slice`,    envelope    In `func` mode the slice's reset comes from the top's register
+`func`                      behind the synchroniser, which flat timing takes as held. Each
+                            check takes the larger of the free and the held table, because
+                            case analysis also drops conditional arcs that flat timing keeps.
+`src_top`,      held        In `shift` mode the synchroniser bypass hands `rst_n` to the core
+`shift`                     reset registers, and the model writer then times gates that two
+                            data paths reach through them as switching together, which flat
+                            timing does not. The checks take the held tables alone.
+==============  ==========  ================================================================
+
+The slice's `shift` views keep the reset free, as flat timing does there, and the top's `func`
+views need no second model.
 
 The top was laid out on the slice views that the slice's own layout step writes. That step
 reads the parasitics before the SDC, so that the SDC's budget reference is found on extracted
@@ -472,6 +495,11 @@ Every compared pin lies within the tolerance, in both modes at SS and FF. Outsid
 bits and the `dsc_rdata` of slices 1 to 3) carry none in either. Run `handoff_3` repeated the
 check on the views of run `release_2` and gave the same figures at both levels.
 
+Run `handoff_4` wrote the views of release 1.1 again with the second model of section 2. Only
+the slice's `func` hold checks moved, all towards flat timing. The worst optimistic difference
+fell to +2.1 ps at SS (`dsc_write` from +4.7 to -0.1 ps) and to +0.6 ps at FF (`dsc_valid`
+from +2.4 to 0.0 ps).
+
 The view's session can also read constraints that flat timing does not, named by
 `HANDOFF_VIEW_SDC`. In run `handoff_3` the cases `liberty_slice_not_derated` and
 `liberty_top_not_derated` used it to leave the view's cell out of the cell derate, the choice
@@ -532,8 +560,14 @@ Case                              Check        Bad input                        
 `liberty_slice_not_derated`       liberty      slice cell left out of the top's derate   caught
 `liberty_top_not_derated`         liberty      top cell left out of the derate           caught
 `liberty_driving_cell`            liberty      slice views written with the drivers      listed miss
+`liberty_slice_reset_free`        liberty      slice `func` views with `rst_n` free      caught
+`liberty_top_shift_reset_free`    liberty      top `shift` views with `rst_n` free       caught
 `cells_excluded`                  cells_view   one inverter of drive xp33 in the slice   caught
 ================================  ===========  ========================================  ===========
+
+The two cases with a free reset were added in run `handoff_4` and run there alone, on the
+1 GHz views, together with `liberty_driving_cell`. They fail the check at `dsc_wdata[16]`
+(10.6 ps optimistic) and at `req2_valid` (6.1 ps pessimistic), the faults of release 2.0.
 
 `liberty_driving_cell` is a listed miss. Its views are the same as the hand-off views
 (section 2), so they hold no fault for the check to find. The 0.1 µm of a pin's wire that the
@@ -727,6 +761,34 @@ Level                      Power                 Drop, VDD / VSS       Share
 The grid of release 1.1 is kept. The drop stays inside each share, by 0.05 % in the slice and
 0.14 % at the top.
 
+13.4 Timing views
+-----------------
+
+The timing views that run `release_4` wrote failed their check on two pins. The slice's view
+read the `func` hold at `dsc_wdata[16]` 10.6 ps better than flat timing at SS and 6.8 ps
+better at FF, and the top's view read the `shift` setup at `req2_valid` 6.1 ps worse at SS.
+Both came from the way the model writer read the reset (section 2). Run `handoff_4` wrote the
+views again from the same layouts with the second model of section 2, and both checks passed.
+The views of release 2.0 must be taken from a build of this checkout, not from run
+`release_4`. The worst differences of run `handoff_4` are given below, each over both modes.
+
+=========  ======  ======  ==================================  ==================================
+View       Corner  Check   Worst, view optimistic              Worst, view pessimistic
+=========  ======  ======  ==================================  ==================================
+src_slice  SS      setup   +1.7 ps `u_slice3/ret_data[17]`     -7.4 ps `u_slice1/ret_pop[3]`
+src_slice  SS      hold    +2.4 ps `u_slice0/upd_operand[21]`  -19.9 ps `u_slice1/ret_pop[3]`
+src_slice  FF      setup   +2.0 ps `u_slice1/ret_data[125]`    -18.7 ps `u_slice1/ret_pop[0]`
+src_slice  FF      hold    +2.4 ps `u_slice0/upd_operand[21]`  -1.6 ps `u_slice0/ret_data[183]`
+src_top    SS      setup   +1.0 ps `apb_prdata[1]`             -0.9 ps `scan_out[2]`
+src_top    SS      hold    +0.3 ps `scan_out[4]`               -0.9 ps `scan_out[15]`
+src_top    FF      setup   +0.2 ps `scan_out[18]`              -0.5 ps `scan_out[1]`
+src_top    FF      hold    +0.3 ps `scan_out[2]`               -0.5 ps `scan_out[3]`
+=========  ======  ======  ==================================  ==================================
+
+At `dsc_wdata[16]` the view now reads 0.1 ps above flat timing at SS and up to 0.2 ps at FF,
+and at `req2_valid` it equals flat timing. Outside the `ret_pop` loop no pin differs by more
+than 2.4 ps.
+
 14. Known limits and open items
 ===============================
 
@@ -753,9 +815,9 @@ The points below are open at hand-off. The first four concern release 2.0.
   top's at SS, against 10 ps, and that of `u_slice0` 25.3 ps ahead, against 25 ps. TT and FF
   pass. Flat timing across the hierarchy passed at both corners (setup +4.6 and +11.9 ps,
   hold +15.2 and +7.1 ps for the slice and the top).
-- The timing views of release 2.0 differ from flat timing by more than 5 ps on two pins, with
-  slack to spare: the slice's hold at `dsc_wdata[16]` reads 10.6 ps better in the view (hold
-  slack 94 ps and more), and the top's shift setup at `req2_valid` 6.1 ps worse.
+- The timing views that run `release_4` wrote differ from flat timing by more than 5 ps on two
+  pins (section 13.4). Views written by this checkout from the same layouts pass (run
+  `handoff_4`), and must replace them.
 - In release 2.0 the request port registers of pipeline 0 stand 74.8 µm from their pin edge,
   against the 70 µm of the floorplan targets.
 - The top's request inputs keep 12.1 ps of setup slack at SS in release 2.0.
@@ -782,6 +844,9 @@ The points below are open at hand-off. The first four concern release 2.0.
   that misses there by less must be judged flat.
 - The top's view leaves out the exceptions on `rst_n`, `presetn` and the clock crossings
   (section 10.2).
+- The second model of section 2 holds `rst_n` for the checks of two views, as run `handoff_4`
+  set them from the layouts of releases 1.1 and 2.0. Another layout may need another view or
+  rule, which the view check will show.
 - The hand-off sessions read the SDC before the parasitics, so the register pin that stands
   for the mean clock arrival in `LEVEL_MODE.sdc` is chosen without wire parasitics. The
   slice's views equal those of the layout step, which reads the parasitics first (section 2).
