@@ -388,6 +388,13 @@ proc best_tap {inst pin buffer ranked input} {
   $buffer swapMaster [[ord::get_db] findMaster $size]
 }
 
+# In the 1 GHz grade the gates and buffers go to legal places first, since a
+# gate moved from the SRAM's halo lands some microns away.
+if {$grade eq "1g"} {
+  adopt_region_cells
+  detailed_placement
+}
+
 foreach entry $hung {
   best_tap {*}$entry
 }
@@ -399,18 +406,25 @@ if {[info exists partition_masters] && $partition_rounds_after_macros > 0} {
   report_partitions
 }
 
-# A second round takes the macros that the loads of later ones, or the
-# legalisation, pushed out of range.
-adopt_region_cells
-detailed_placement
-estimate_parasitics -placement
-set register_mean [mean_clock_arrival clk $corner]
-foreach entry $hung {
-  lassign $entry inst pin
-  set lead [expr {$register_mean - [pin_arrival "[$inst getName]/$pin"]}]
-  if {$lead < $lead_min || $lead > $lead_max} {
-    best_tap {*}$entry
+# Further rounds take the macros that the loads of later ones, or the
+# legalisation, pushed out of range: one in the 900 MHz grade, up to three in
+# the 1 GHz grade.
+set retap_rounds [expr {$grade eq "1g" ? 3 : 1}]
+for {set round 0} {$round < $retap_rounds} {incr round} {
+  adopt_region_cells
+  detailed_placement
+  estimate_parasitics -placement
+  set register_mean [mean_clock_arrival clk $corner]
+  set outside 0
+  foreach entry $hung {
+    lassign $entry inst pin
+    set lead [expr {$register_mean - [pin_arrival "[$inst getName]/$pin"]}]
+    if {$lead < $lead_min || $lead > $lead_max} {
+      best_tap {*}$entry
+      incr outside
+    }
   }
+  if {$outside == 0} break
 }
 adopt_region_cells
 detailed_placement

@@ -145,6 +145,35 @@ proc adopt_region_cells {} {
     if {[$inst getRegion] ne "NULL" || [$inst getPlacementStatus] ne "PLACED"} continue
     if {[[$inst getMaster] getType] ne "CORE"} continue
     lassign [$inst getLocation] x y
+
+    # The tree builder places a leaf outside the region, beside it: a leaf
+    # that clocks mostly members of a region moves to their centre and joins.
+    set output [$inst findITerm Y]
+    if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+      set counts [dict create]
+      set sinks 0
+      set sum_x 0
+      set sum_y 0
+      foreach iterm [[$output getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set sink [$iterm getInst]
+        incr sinks
+        if {[$sink getRegion] ne "NULL"} {
+          dict incr counts [[$sink getRegion] getName]
+          lassign [$sink getLocation] sink_x sink_y
+          incr sum_x $sink_x
+          incr sum_y $sink_y
+        }
+      }
+      dict for {name count} $counts {
+        if {2 * $count > $sinks} {
+          set x [expr {$sum_x / $count}]
+          set y [expr {$sum_y / $count}]
+          $inst setLocation $x $y
+        }
+      }
+    }
+
     foreach item $boxes {
       lassign $item region x0 y0 x1 y1
       if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {

@@ -280,6 +280,17 @@ dict for {clock chain_ports} $scan_chains {
       set chain [lreverse $chain]
     }
 
+    # In the 1 GHz grade, start on the flop nearest scan_in. A partition's
+    # path from scan_in to its first flop enters its functional timing view,
+    # and the top's scan inputs reach it within the port budget only if that
+    # flop stands near the pin.
+    if {$grade eq "1g"} {
+      set nearest [lsort -integer -index 1 [lmap inst $chain {list $inst [distance $in_at [centre $inst]]}]]
+      set first [lindex $nearest 0 0]
+      set index [lsearch -exact $chain $first]
+      set chain [concat [list $first] [lreplace $chain $index $index]]
+    }
+
     # End on the flop nearest scan_out. Its path to the pin is timed in the
     # functional mode too, against the port's output budget, while the one
     # long hop that the move adds is only shifted at 100 MHz.
@@ -287,7 +298,7 @@ dict for {clock chain_ports} $scan_chains {
     set nearest [lsort -integer -index 1 [lmap inst $chain {list $inst [distance $out_at [centre $inst]]}]]
     set last ""
     foreach item $nearest {
-      if {![poor_end [lindex $item 0]]} {
+      if {![poor_end [lindex $item 0]] && ($grade ne "1g" || [lindex $item 0] ne [lindex $chain 0])} {
         set last [lindex $item 0]
         break
       }
