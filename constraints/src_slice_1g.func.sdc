@@ -58,7 +58,11 @@ set_load 10 [all_outputs]
 #   scan_out                   pin to chip pin            678       700 out 267
 #   ret_*                      pin to crossbar and buffer 740       750 out 217
 #
-# scan_in and scan_out carry the chip's own 500 and 445 ps at the top. ret_pop closes
+# scan_in and scan_out carry the chip's own 500 and 445 ps at the top. The earliest
+# scan_in reaches a slice pin 16 ps after the top's mean register at FF (a shift link
+# from another slice), so the slice holds its scan inputs from 15 ps rather than from
+# the edge, and spends no hold buffers on a margin that the top's wires already give.
+# ret_pop closes
 # the one combinational loop across the boundary. The slice drives ret_valid within
 # 217 ps, the top returns ret_pop by 660 ps, and the slice advances its result queue
 # in the remaining 307 ps.
@@ -90,6 +94,6 @@ set_output_delay {*}$core_clock -min 0   [get_ports {crd_valid dsc_rdata}]
 set_input_delay  {*}$core_clock -max 500 [get_ports {scan_en scan_mode}]
 set_input_delay  {*}$core_clock -min 0   [get_ports {scan_en scan_mode}]
 set_input_delay  {*}$core_clock -max 720 [get_ports scan_in]
-set_input_delay  {*}$core_clock -min 0   [get_ports scan_in]
+set_input_delay  {*}$core_clock -min 15  [get_ports scan_in]
 set_output_delay {*}$core_clock -max 700 [get_ports scan_out]
 set_output_delay {*}$core_clock -min 0   [get_ports scan_out]

@@ -975,7 +975,9 @@ Ports                   Measured  Top, 1 GHz     Slice keeps   Top, 900 MHz
 ======================  ========  =============  ============  =============
 
 `scan_in` and `scan_out` carry the chip's own 500 and 445 ps at the top, and the slice's first
-and last scan flop lie far from its pins, so they get budgets of their own. The result path
+and last scan flop lie far from its pins, so they get budgets of their own. In release 2.1 the
+slice holds `scan_in` from 15 ps, since the earliest scan input reaches a slice pin 16 ps after
+the top's mean register at FF (section 16.4). The result path
 crosses the spine into the result buffers and takes most of the period at the top, which
 leaves the slice 217 ps from its result registers to its pins.
 
@@ -1018,7 +1020,115 @@ less 2 ps, and once more after the result buffers are hung. The report then read
 -3.0 and -3.6 ps at SS, TT and FF on the mean over all registers, with each slice within
 9.1 ps (run ``clocks_2``).
 
-16. References
+16. Power recovery of the 1 GHz grade
+=====================================
+
+Release 2.1 lowers the full-load power of the 1 GHz grade and is a drop-in for release 2.0:
+the same levels, locked limits and bench, function, ports and pin places, latency, outlines,
+arrangement, scan chain counts and spare clusters. Its one change of function is a clock gate
+in front of each bank SRAM, behind `GRADE_1G`, so the 900 MHz netlists stay byte for byte.
+Release 2.0 is rebuilt from its commit (b9388de).
+
+16.1 Power at full load
+-----------------------
+
+Sign-off takes power over the bench's uniform window (its FIGURE lines `uniform_start_ns` and
+`uniform_end_ns`, 8,000 cycles at four updates per clock) in both grades, so the static drop
+is judged at full load too. Without the window it averaged the whole run of 11,198 cycles,
+whose bring-up, clear, descriptor writes and drain draw less. A macro counts its Liberty power
+and the fixed figure of the limits. The table gives release 2.0 over the window, with the
+standard cells summed by unit (run ``power_1``).
+
+==========================  ============  ==============================================
+Group                       Power (mW)    Note
+==========================  ============  ==============================================
+Bank SRAMs, fixed           26.72         8 x 3.34 mW, not a lever
+Bank SRAMs, Liberty         22.82         1.345 pJ on every clock edge, 2.85 mW a bank
+Clock tree                  3.13          842 buffers
+Other standard cells        8.16          sequential 3.69, combinational 4.19 mW
+Slice total                 60.83         the target is 51.71 mW or less
+Top's own                   45.63         result buffers 31.0 mW of it
+Top with its slices         288.96        the target is 245.6 mW or less
+==========================  ============  ==============================================
+
+The bank SRAMs are over four fifths of the slice and, with the result buffers, over four
+fifths of the cluster. At full load each bank is accessed in about a quarter of the cycles,
+for a read and a write-back drain of each eighth update, yet its clock runs in all of them.
+The result buffers are written and read in nearly every cycle at four updates per clock.
+
+16.2 Measures
+-------------
+
+Each measure names the group that it lowers and an estimate. It is compared with release
+2.0's layout through the same stages and window, and kept only when the sign-off power figure
+confirms it.
+
+=====================================  =====================  ==========================  ========
+Measure                                Group                  Estimate                    Taken
+=====================================  =====================  ==========================  ========
+Clock gate per bank SRAM               bank SRAMs, Liberty    -14 mW a slice              yes
+Result buffer clocks gated per port    result buffers         under 1 mW (busy at load)   no
+Register enables that reload a value   sequential, 3.7 mW     under 0.5 mW                no
+Buses and comparators on stale data    combinational, 4.2 mW  under 0.5 mW                no
+Tree, sizing and threshold recovery    clock tree, 3.1 mW     under 1 mW                  no
+=====================================  =====================  ==========================  ========
+
+The SRAM gate alone meets the target at both levels, so the others were not built. The
+pipeline stage registers already sit behind their group gates, which close on an empty
+stage. A sizing or threshold recovery on the routed database would trade the slack that
+flat timing and the views need (section 10) for a few tenths of a milliwatt.
+
+16.3 Bank SRAM clock gates
+--------------------------
+
+Each bank SRAM's clock passes a gate of its own (`g_bank[b].g_gate.u_bank_gate`) behind the
+root gate. Its enable is an OR of registers and of the queue's push flags, which are
+registered too:
+
+* the clear,
+* the head of the bank's queue (`head_valid`),
+* any valid place of the bank's write-back buffer, or the bank's reserved refresh write,
+* the refresh candidate of the bank.
+
+An access of the next edge needs one of these terms. An update read needs the queue head, a
+drain a valid place, a refresh write its reservation and a refresh read the candidate, and
+the clear writes every bank. The enable is therefore a superset of the SRAM's chip enable,
+and an assertion in the slice checks that the chip enable never comes without it. With the
+gate closed the SRAM keeps its output, where an enabled edge without access would have left
+it unknown, and nothing reads that output. The gate is open in `scan_mode` and while
+`scan_en` is high, as every gate is. No rule of the lane, the forwarding or the queues
+changes, since the SRAM is accessed on exactly the same edges.
+
+The enable settles early, so its check at the gate meets the SRAM's clock, which leads the
+registers by about 45 ps. The tree step hangs the gate on the tree in the SRAM's place, with
+the SRAM's own buffer behind it, and seeks taps up to 170 ps ahead of the aim, so the lead is
+measured at the SRAM pin as before (25 to 60 ps, and 50 ps of SRAM input hold checked at FF).
+
+16.4 Layout
+-----------
+
+* The slice keeps the pin places of release 2.0 (`flow/src_slice/pins_2_0.tcl`). The pin
+  placer follows the netlist, and the gates had moved the pins, the scan chains' first
+  registers with them, which cost the top 22 ps on its scan inputs.
+* Tree, repair and hold buffers that land inside a region join it, and a clock leaf that
+  drives mostly members of a region moves to their centre. Left outside, the leaves of the
+  mouth registers (section 15.4) piled into the row under each mouth region, whose drop was
+  the slice's worst at full load (0.361 % in release 2.0, against 0.35 %).
+* The ECO of the grade repairs hold up to the flow's margin on the extracted wires too, since
+  flat timing reads a few picoseconds worse than a level alone.
+* Each scan chain of the grade starts on the flop nearest its `scan_in` pin, as it ends on
+  the one nearest `scan_out`. The slice's path from `scan_in` to its first flop enters its
+  functional timing view, and with the first flop far inside the slice the top's scan inputs
+  missed the slice by 19 ps at SS. The slice also holds `scan_in` from 15 ps instead of 0 ps,
+  as the top's wires give (16 ps at the earliest, measured at FF on the routed top), so that
+  its hold buffers do not take the setup time of the path.
+* The gates and buffers of the SRAM clocks are legalised before their taps are chosen, and up
+  to three rounds re-tap an SRAM whose lead left the range of 25 to 60 ps.
+* The skid slots of each spine end's two ports stand within 40 µm of their pin edge, and the
+  control registers stay free for the sequencer. Regions over all of a port's registers at
+  50 and 68 µm missed timing in release 2.0.
+
+17. References
 ==============
 
 #. RFC 2698, A Two Rate Three Color Marker, section 3.

@@ -39,7 +39,7 @@ input_ns = [0.0, 0.50]
 [[timing.port]]
 name     = ["scan_in"]
 modes    = ["func"]
-input_ns = [0.0, 0.72]
+input_ns = [0.015, 0.72]
 
 [[timing.port]]
 name     = ["rst_n"]
