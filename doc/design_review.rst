@@ -225,6 +225,66 @@ the budgets. The findings are listed below in the same form.
        900 MHz and by the die area goals of both levels.
      - run ``trial_1g`` (synthesis counts), `goals` of both levels in run ``release_4``
 
+2.2 The power recovery
+----------------------
+
+The power recovery of release 2.1 was reviewed from the plan's section 16, the locked limits of
+the grade and the power records of release 2.0, before any change was made. The findings are
+listed below in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - The power check adds the fixed macro figure to each macro's Liberty power, and a bank
+       SRAM's model charges 1.345 pJ on every clock edge, whether the bank is accessed or not.
+       The bank SRAMs draw 22.8 of a slice's 60.8 mW at full load, so a cut of the standard
+       cells alone cannot reach 15 %.
+     - serious
+     - The target is total full-load power, 15 % below release 2.0 at each level. The first
+       measure is a clock gate per bank SRAM, enabled from registered state and timed against
+       the SRAM's early clock (plan, section 16.3).
+     - run ``power_1`` (macro, clock and standard-cell figures before and after, per level)
+   * - P2
+     - Without a window the power check averages the whole workload run, of which the uniform
+       load is 8,000 of 11,198 cycles, so savings during bring-up count as full-load savings,
+       and the drop was judged at the lower power.
+     - serious
+     - Both grades take power over the bench's uniform window. Release 2.0 and release 1.1 are
+       measured again over it, and a share exceeded at full load is stated in the README.
+     - run ``power_1`` (power and drop of releases 1.1, 2.0 and 2.1 over the window)
+   * - P3
+     - An enable taken from the update valid alone would narrow the slice's root gate and lose
+       a descriptor write at bring-up, a lone update after `wake`, the core reset of an idle
+       slice and the meter sweep (R1), with no saving at full load.
+     - serious
+     - The root gate keeps every term of R1. Only the bank SRAM clocks gain gates, and each
+       keeps the clear among its terms.
+     - `+test=descriptors`, `+test=core_reset`, `+test=idle`, `+test=latency`, equivalence of
+       the gated slice
+   * - P4
+     - A recovery stage that ends at zero slack per level leaves flat timing negative, since
+       flat timing reads several picoseconds worse, and leaves out the shift mode, the views
+       and the clock report.
+     - serious
+     - A stage ends only when sign-off slack in both modes at SS and FF, flat timing, the views
+       and the clock report at three corners pass. The 15 ps hold margin is kept, now on the
+       extracted wires too (plan, section 16.4).
+     - `make checks`, the clock report and the view checks in run ``release_5``
+   * - P5
+     - Placement has no clock tree and no final hold repair, so cuts to the tree, the SRAM lead
+       or the hold buffers look free when judged at placement.
+     - serious
+     - Each measure is compared with release 2.0 through the same stage and window, and kept
+       only when the sign-off power figure confirms it.
+     - run ``power_1`` (one row per measure, taken from sign-off power on routed layouts)
+
 3. Coverage state
 =================
 
