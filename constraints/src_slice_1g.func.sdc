@@ -62,6 +62,8 @@ set_load 10 [all_outputs]
 # scan_in reaches a slice pin 16 ps after the top's mean register at FF (a shift link
 # from another slice), so the slice holds its scan inputs from 15 ps rather than from
 # the edge, and spends no hold buffers on a margin that the top's wires already give.
+# scan_in[0] comes straight from the chip's pin, 65 ps after that register at the
+# earliest, and is held from 50 ps.
 # ret_pop closes
 # the one combinational loop across the boundary. The slice drives ret_valid within
 # 217 ps, the top returns ret_pop by 660 ps, and the slice advances its result queue
@@ -95,5 +97,6 @@ set_input_delay  {*}$core_clock -max 500 [get_ports {scan_en scan_mode}]
 set_input_delay  {*}$core_clock -min 0   [get_ports {scan_en scan_mode}]
 set_input_delay  {*}$core_clock -max 720 [get_ports scan_in]
 set_input_delay  {*}$core_clock -min 15  [get_ports scan_in]
+set_input_delay  {*}$core_clock -min 50  [get_ports {scan_in[0]}]
 set_output_delay {*}$core_clock -max 700 [get_ports scan_out]
 set_output_delay {*}$core_clock -min 0   [get_ports scan_out]

@@ -37,6 +37,11 @@ modes    = ["func"]
 input_ns = [0.0, 0.50]
 
 [[timing.port]]
+name     = ["scan_in[0]"]
+modes    = ["func"]
+input_ns = [0.05, 0.72]
+
+[[timing.port]]
 name     = ["scan_in"]
 modes    = ["func"]
 input_ns = [0.015, 0.72]
