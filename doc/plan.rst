@@ -976,8 +976,9 @@ Ports                   Measured  Top, 1 GHz     Slice keeps   Top, 900 MHz
 
 `scan_in` and `scan_out` carry the chip's own 500 and 445 ps at the top, and the slice's first
 and last scan flop lie far from its pins, so they get budgets of their own. In release 2.1 the
-slice holds `scan_in` from 15 ps, since the earliest scan input reaches a slice pin 16 ps after
-the top's mean register at FF (section 16.4). The result path
+slice holds `scan_in` from 15 ps and `scan_in[0]` from 50 ps, since at FF the earliest scan
+input reaches a slice pin 16 ps after the top's mean register (a shift link from another
+slice) and the chip's own pin reaches `scan_in[0]` 65 ps after it (section 16.4). The result path
 crosses the spine into the result buffers and takes most of the period at the top, which
 leaves the slice 217 ps from its result registers to its pins.
 
@@ -1119,9 +1120,9 @@ measured at the SRAM pin as before (25 to 60 ps, and 50 ps of SRAM input hold ch
 * Each scan chain of the grade starts on the flop nearest its `scan_in` pin, as it ends on
   the one nearest `scan_out`. The slice's path from `scan_in` to its first flop enters its
   functional timing view, and with the first flop far inside the slice the top's scan inputs
-  missed the slice by 19 ps at SS. The slice also holds `scan_in` from 15 ps instead of 0 ps,
-  as the top's wires give (16 ps at the earliest, measured at FF on the routed top), so that
-  its hold buffers do not take the setup time of the path.
+  missed the slice by 19 ps at SS. The slice also holds `scan_in` from 15 ps and `scan_in[0]`
+  from 50 ps instead of 0 ps, as the top's wires give (16 and 65 ps at the earliest, measured
+  at FF on the routed top), so that its hold buffers do not take the setup time of the path.
 * The gates and buffers of the SRAM clocks are legalised before their taps are chosen, and up
   to three rounds re-tap an SRAM whose lead left the range of 25 to 60 ps.
 * The skid slots of each spine end's two ports stand within 40 µm of their pin edge, and the
