@@ -77,6 +77,11 @@ modes     = ["func"]
 output_ns = [0.0, 0.75]
 
 [[timing.port]]
+name      = ["scan_in[0]"]
+modes     = ["shift"]
+input_ns  = [0.05, 5.0]
+
+[[timing.port]]
 name      = ["*"]
 modes     = ["shift"]
 input_ns  = [0.0, 5.0]
