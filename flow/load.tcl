@@ -147,10 +147,11 @@ proc adopt_region_cells {} {
     lassign [$inst getLocation] x y
 
     # The tree builder places a leaf outside the region, beside it: a leaf
-    # that clocks mostly members of a region moves to their centre and joins.
+    # whose loads are all members of one region moves to their centre and
+    # joins it.
     set output [$inst findITerm Y]
     if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
-      set counts [dict create]
+      set regions {}
       set sinks 0
       set sum_x 0
       set sum_y 0
@@ -158,19 +159,15 @@ proc adopt_region_cells {} {
         if {![$iterm isInputSignal]} continue
         set sink [$iterm getInst]
         incr sinks
-        if {[$sink getRegion] ne "NULL"} {
-          dict incr counts [[$sink getRegion] getName]
-          lassign [$sink getLocation] sink_x sink_y
-          incr sum_x $sink_x
-          incr sum_y $sink_y
-        }
+        lappend regions [$sink getRegion]
+        lassign [$sink getLocation] sink_x sink_y
+        incr sum_x $sink_x
+        incr sum_y $sink_y
       }
-      dict for {name count} $counts {
-        if {2 * $count > $sinks} {
-          set x [expr {$sum_x / $count}]
-          set y [expr {$sum_y / $count}]
-          $inst setLocation $x $y
-        }
+      if {$sinks > 0 && [lindex $regions 0] ne "NULL" && [llength [lsort -unique $regions]] == 1} {
+        set x [expr {$sum_x / $sinks}]
+        set y [expr {$sum_y / $sinks}]
+        $inst setLocation $x $y
       }
     }
 
