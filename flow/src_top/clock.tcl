@@ -71,11 +71,16 @@ set hold_margin         10          ;# ps
 # ps at SS and -3.4 ps at FF on average against the placement estimate,
 # scattered by up to 7 ps from one layout to the next (run clocks_2). The
 # offset of -2 ps leaves the slices a little early, which the paths from the
-# slices into the result buffers need at SS.
+# slices into the result buffers need at SS. With the gated SRAMs of release
+# 2.1 the slices' trees grew. One routed top read the mean over all registers
+# 12.2 ps early at SS at that offset, and one at +3 ps put it 2.1 ps late and
+# cost the request inputs 4.3 ps of flat setup slack, since flat timing counts
+# their budget from the mean over all registers. At 0 ps it reads -2.6, -3.9
+# and -4.0 ps at SS, TT and FF (run release_5).
 if {$grade eq "1g"} {
   set clock_tree_buffers            {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L
                                      BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
   set partition_corners             {SS FF}
-  set partition_offset              -2          ;# ps
+  set partition_offset              0           ;# ps
   set partition_rounds_after_macros 1
 }
