@@ -15,6 +15,7 @@ import sys
 
 DEPTH = 0.3
 GAP = 0.1
+END_SPACING = 0.04
 PIN_WIDTH = 0.024
 
 
@@ -53,7 +54,13 @@ def main():
             continue
         name = by_x.get(round(x0, 3))
         if name and y0 == 0.0 and abs(x1 - x0 - PIN_WIDTH) < 1e-6:
-            if y1 > pins[name][3]:
+            if y1 > DEPTH:
+                # The exact abstract merges a pin with the wire of another net
+                # that the slice ran up the same track above it. The pin keeps
+                # its own shape, and the wire stays an obstruction from one end
+                # spacing above the pin.
+                kept.append((x0, pins[name][3] + END_SPACING, x1, y1))
+            elif y1 > pins[name][3]:
                 extend[name] = min(y1, DEPTH - GAP)
         else:
             kept.append((x0, y0, x1, y1))
