@@ -53,8 +53,10 @@ CHECK_MACROS   := rtl/models/fakeram_256x64.v rtl/models/fakeregfile_64x64.v
 CHECK_NETLISTS  = $(CHECK_NETLIST_src_slice) $(CHECK_NETLIST_src_top)
 
 # Bench runs whose activity gives idle and full-load power
-CHECK_IDLE_RUN     ?= +test=idle +seed=4
-CHECK_WORKLOAD_RUN ?= +test=workload +seed=1
+# The 1 GHz grade runs the bench at its own period, as sign-off does.
+CHECK_PERIOD_ARG   := $(if $(filter 1g,$(GRADE)),+period_ns=1.0)
+CHECK_IDLE_RUN     ?= +test=idle +seed=4 $(CHECK_PERIOD_ARG)
+CHECK_WORKLOAD_RUN ?= +test=workload +seed=1 $(CHECK_PERIOD_ARG)
 
 CHECK_RUN   := CHECK_DIR=$(CHECK_DIR) scripts/check_run.sh
 CHECK_SIM    = $(call SIM_CALL,$(CHECK_SIM_THREADS))
