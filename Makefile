@@ -313,7 +313,7 @@ $(1)/src_slice.sdc: $(SLICE_SDC)
 	@mkdir -p $$(@D)
 	grep -v '^[[:space:]]*set_driving_cell' $$< > $$@
 
-$(1)/src_slice.lef: flow/abstract.tcl flow/trim_abstract.py $(2)/src_slice.odb
+$(1)/src_slice.lef: flow/abstract.tcl flow/edge_shapes.tcl flow/trim_abstract.py $(2)/src_slice.odb
 	@mkdir -p $$(@D)
 	LEVEL=src_slice PNR_DIR=$(BUILD)/src_slice/pnr FINAL_DIR=$(2) ABSTRACT_DIR=$(1) \
 	  $(PNR) $$< 2>&1 | tee $(1)/lef.log

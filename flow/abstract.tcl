@@ -4,6 +4,7 @@
 # =============================================================================
 
 source flow/load.tcl
+source flow/edge_shapes.tcl
 
 read_db $::env(FINAL_DIR)/src_slice.odb
 set abstract $::env(ABSTRACT_DIR)/src_slice
@@ -15,4 +16,6 @@ set abstract $::env(ABSTRACT_DIR)/src_slice
 # against.
 write_abstract_lef $abstract.grown.lef
 write_abstract_lef -bloat_factor 1 $abstract.exact.lef
-exec python3 flow/trim_abstract.py $abstract.grown.lef $abstract.exact.lef $abstract.lef >@ stdout
+
+write_edge_shapes $abstract.edge.txt
+exec python3 flow/trim_abstract.py $abstract.grown.lef $abstract.exact.lef $abstract.edge.txt $abstract.lef >@ stdout

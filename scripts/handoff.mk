@@ -47,7 +47,7 @@ $(1)_FINAL := $(HANDOFF_FROM)/$(1)/final
 $(1)_OUT   := $(HANDOFF_DIR)/$(1)
 $(1)_SLICE  = $(if $(filter src_top,$(1)),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/src_top/slice_$(mode)/.linked))
 
-$$($(1)_OUT)/$(1).lef: flow/handoff/abstract.tcl flow/trim_abstract.py $$($(1)_FINAL)/$(1).odb $$($(1)_SLICE)
+$$($(1)_OUT)/$(1).lef: flow/handoff/abstract.tcl flow/edge_shapes.tcl flow/trim_abstract.py $$($(1)_FINAL)/$(1).odb $$($(1)_SLICE)
 	@mkdir -p $$(@D)/logs
 	$$(call handoff_session,$(1),func) $$(HANDOFF_PNR) $$< 2>&1 | tee $$(@D)/logs/abstract.log
 

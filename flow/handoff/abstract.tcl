@@ -4,6 +4,7 @@
 # =============================================================================
 
 source flow/load.tcl
+source flow/edge_shapes.tcl
 
 read_db $::env(FINAL_DIR)/$level.odb
 
@@ -14,7 +15,8 @@ set abstract $::env(HANDOFF_DIR)/$level
 if {$level eq "src_slice"} {
   write_abstract_lef $abstract.grown.lef
   write_abstract_lef -bloat_factor 1 $abstract.exact.lef
-  exec python3 flow/trim_abstract.py $abstract.grown.lef $abstract.exact.lef $abstract.lef >@ stdout
+  write_edge_shapes $abstract.edge.txt
+  exec python3 flow/trim_abstract.py $abstract.grown.lef $abstract.exact.lef $abstract.edge.txt $abstract.lef >@ stdout
 } else {
   write_abstract_lef $abstract.lef
 }
