@@ -104,7 +104,7 @@ endef
 # -----------------------------------------------------------------------------
 # Floorplan and placement stages
 # -----------------------------------------------------------------------------
-.PHONY: floorplan place abstract check-floorplan picture ci ci-function ci-layout ci-summary FORCE
+.PHONY: floorplan place abstract check-floorplan picture ci ci-summary FORCE
 
 floorplan: $(PNR_DIR)/3_taps.odb
 place:     $(PNR_DIR)/7_detail_place.odb
@@ -418,45 +418,67 @@ $(FINAL_DIR)/$(LEVEL).png: scripts/picture.tcl $(FINAL_DIR)/$(LEVEL).def
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
-# Four independent chains run side by side, two for each grade: the bench,
-# coverage and mutants at both levels with the second bench, and the layout chain (the slice placed,
-# checked against its floorplan and scan targets, proved equal to the RTL and
-# judged early, then the top judged early on its synthesized netlist). Routing,
-# views and the whole sign-off are left to make signoff. Each step leaves a
-# status line in build/ci/, and ci-summary closes with the count of passed and
-# failed steps.
+# Seven steps of each grade run side by side, eight at a time: the bench,
+# coverage and mutants of each level, the second bench, and the layout steps
+# (the slice placed and checked against its floorplan and scan targets, then
+# proved equal to the RTL and judged early, while the top is judged early on its
+# synthesized netlist). The cell list, which both levels' synthesis reads, is
+# made first. Routing, views and the whole sign-off are left to make signoff.
+# Each step leaves a status line with its time in build/ci/, and ci-summary
+# closes with the count of passed and failed steps.
 CI_DIR     := build/ci
 CI_THREADS ?= 3
+CI_JOBS    ?= 8
 CI_STEPS   := 14
 
 ci:
 	@rm -rf $(CI_DIR)
 	@mkdir -p $(CI_DIR)
-	-$(MAKE) -j4 --no-print-directory ci-function ci-layout ci-function-1g ci-layout-1g
+	-$(MAKE) -j$(CI_JOBS) --no-print-directory ci-steps ci-steps-1g
 	@$(MAKE) --no-print-directory ci-summary
 
-ci-function-1g ci-layout-1g: ci-%-1g:
-	$(MAKE) --no-print-directory GRADE=1g ci-$*
+ci-steps-1g:
+	$(MAKE) --no-print-directory GRADE=1g ci-steps
 
-# Runs one CI step, keeps its log and records pass or fail.
+# Runs one CI step, keeps its log and records pass or fail with its time.
 define ci_step
 	@echo "== $(1)"
-	@if ( $(2) ) > $(CI_DIR)/$(1).log 2>&1; then echo "PASS $(1)" | tee -a $(CI_DIR)/status; \
-	 else echo "FAIL $(1)" | tee -a $(CI_DIR)/status; tail -40 $(CI_DIR)/$(1).log; fi
+	@start=$$(date +%s); \
+	 if ( $(2) ) > $(CI_DIR)/$(1).log 2>&1; then echo "PASS $(1) $$(($$(date +%s) - start)) s" | tee -a $(CI_DIR)/status; \
+	 else echo "FAIL $(1) $$(($$(date +%s) - start)) s" | tee -a $(CI_DIR)/status; tail -40 $(CI_DIR)/$(1).log; fi
 endef
 
 CI_FUNCTION = -j $(CI_THREADS) --only lock,design,bench,coverage,mutants
 CI_NAME     = $(1)$(if $(GRADE_SUFFIX),-1g)
 
-ci-function:
+.PHONY: ci-steps ci-steps-1g ci-cells ci-top-function ci-slice-function ci-bench-extra \
+        ci-slice-place ci-slice-equiv ci-slice-early ci-top-early
+
+ci-steps: ci-top-function ci-slice-function ci-bench-extra ci-slice-place ci-slice-equiv ci-slice-early ci-top-early
+
+ci-top-function:
 	$(call ci_step,$(call CI_NAME,top-function),signoff run $(SIGNOFF_TOP) $(CI_FUNCTION) --out build/signoff/ci_top_function$(GRADE_SUFFIX))
+
+ci-slice-function:
 	$(call ci_step,$(call CI_NAME,slice-function),signoff run $(SIGNOFF_SLICE) $(CI_FUNCTION) --out build/signoff/ci_slice_function$(GRADE_SUFFIX))
+
+ci-bench-extra:
 	$(call ci_step,$(call CI_NAME,bench-extra),$(MAKE) bench-extra)
 
-ci-layout:
+# The cell list is made once before the two levels' synthesis start side by side.
+ci-cells:
+	$(MAKE) --no-print-directory cell-list
+
+ci-slice-place: ci-cells
 	$(call ci_step,$(call CI_NAME,slice-place),$(MAKE) LEVEL=src_slice THREADS=$(CI_THREADS) place check-floorplan)
+
+ci-slice-equiv: ci-slice-place
 	$(call ci_step,$(call CI_NAME,slice-equiv),$(MAKE) LEVEL=src_slice equiv EQUIV_NETLIST=$(BUILD)/src_slice/pnr/7_detail_place.v)
+
+ci-slice-early: ci-slice-place
 	$(call ci_step,$(call CI_NAME,slice-early),signoff run $(SIGNOFF_SLICE) --early $(BUILD)/src_slice/pnr/7_detail_place.def --out build/signoff/ci_slice_early$(GRADE_SUFFIX))
+
+ci-top-early: ci-cells
 	$(call ci_step,$(call CI_NAME,top-early),$(MAKE) LEVEL=src_top synth && signoff run $(SIGNOFF_TOP) --early $(BUILD)/src_top/synth/src_top.v --out build/signoff/ci_top_early$(GRADE_SUFFIX))
 
 ci-summary:
