@@ -35,6 +35,8 @@ UNITS = [
     ("result buffer logic",      r"g_result\[\d\]\.u_buffer"),
     ("reset control",            r"u_reset_ctrl"),
     ("port and repair buffers",  r"^(input\d+|output\d+|rebuffer|split|wire\d+|max_cap|max_length|load_slew)"),
+    ("gates numbered by synthesis", r"^_\d+_$"),
+    ("gates added by timing repair", r"^remap\d+"),
 ]
 
 
@@ -73,9 +75,9 @@ def main():
     for name in names:
         if any(column[name] > 0 for column in columns):
             values = "".join(f"{column[name] * 1e3:10.2f}" for column in columns)
-            print(f"{name:26s}{values}")
+            print(f"{name:30s}{values}")
     totals = "".join(f"{sum(column.values()) * 1e3:10.2f}" for column in columns)
-    print(f"{'total (Liberty)':26s}{totals}")
+    print(f"{'total (Liberty)':30s}{totals}")
 
 
 if __name__ == "__main__":
