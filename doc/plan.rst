@@ -1128,6 +1128,12 @@ measured at the SRAM pin as before (25 to 60 ps, and 50 ps of SRAM input hold ch
 * The skid slots of each spine end's two ports stand within 40 µm of their pin edge, and the
   control registers stay free for the sequencer. Regions over all of a port's registers at
   50 and 68 µm missed timing in release 2.0.
+* In the slice abstract, a pin whose column also holds another net's wire, run up the same
+  track above the pin, keeps its own shape, and the other wire stays an obstruction from where
+  its metal starts, as the slice's routed shapes give it (`ret_seq[11]`, under
+  `ret_data[104]`). The abstract had extended the pin over that wire, and the top's landing
+  shorted the two nets in each slice. An obstruction one end spacing above every pin with a
+  column, tried first, gave 1,418 end-of-line markers in the top's sign-off routing check.
 
 17. References
 ==============

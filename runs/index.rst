@@ -76,5 +76,6 @@ Slacks of the synthesis runs are the synthesis tool's own estimates. Hold before
 tree is not judged. The model, bench and check records (``queue_model``, ``mutants_1``,
 ``mutants_2``, ``mutants_3``, ``mutants_4``, ``coverage_1``, ``checks_1``, ``checks_2``,
 ``crossings_1``, ``clocks_1``, ``gds_merge_1``, ``spares_1``, ``handoff_1``, ``handoff_2``,
-``handoff_3``, ``handoff_4``, ``models_1g``, ``bench_skid_1``, ``models_21``) and the RTL
-freeze (``rtl_freeze``) carry no layout figures of their own and are not in the table.
+``handoff_3``, ``handoff_4``, ``models_1g``, ``bench_skid_1``, ``models_21``, ``power_1``)
+and the RTL freeze (``rtl_freeze``) carry no layout figures of their own and are not in the
+table.

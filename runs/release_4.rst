@@ -93,7 +93,7 @@ Core clock                             1,111 ps            1,000 ps
 Slice setup / hold WNS                 +26.6 / +4.1 ps     +6.0 / +14.9 ps
 Slice power, workload at TT            49.1 mW             55.4 mW
 Slice static drop VDD / VSS            0.24% / 0.24%       0.30% / 0.28%
-Slice synthesis cells                  43,076              44,475
+Slice synthesis cells                  43,076              44,014
 Slice wire length                      470,702 µm          524,794 µm
 Slice mutants (all, control)           29/30, 17/20        28/30, 19/20
 Slice coverage, lines / branches       100% / 99.5%        100% / 99.5%
@@ -104,6 +104,11 @@ Top synthesis cells                    25,896              27,224
 Top mutants (all, control)             28/30, 18/20        28/30, 20/20
 Top coverage, lines / branches         99.9% / 98.9%       99.9% / 99.0%
 =====================================  ==================  ==================
+
+An earlier text of this record gave the slice's synthesis count as 44,475, the count of the
+plan's placement trial (plan, section 15.1), and not the figure of this run. The figure of the
+sign-off's ``size`` check on these layouts is 44,014, as ``runs/signoff.csv`` records it, and a
+rebuild of the same RTL and flow for run ``power_1`` gave 44,014 again.
 
 The slice's worst setup path runs from ``scan_in[2]`` to the scan input of the first flop of
 its chain, and its worst register path has more slack. The top's runs from the request input
