@@ -15,7 +15,7 @@ src_slice,excepted_endpoints,0
 src_slice,exceptions,4
 src_slice,hold_slack_ns,0.004073
 src_slice,period_ns,1.111
-src_slice,power_mw,49.1054
+src_slice,power_mw,53.4072
 src_slice,setup_slack_ns,0.026618
 src_slice,synth_cells,43076
 src_slice,timed_endpoints,47418
@@ -58,7 +58,7 @@ src_top,exceptions,17
 src_top,hold_slack_ns,0.012104
 src_top,max_delays_ns,1.111
 src_top,period_ns,1.111
-src_top,power_mw,234.396
+src_top,power_mw,253.514
 src_top,setup_slack_ns,0.071596
 src_top,synth_cells,25896
 src_top,timed_endpoints,27276
