@@ -789,7 +789,80 @@ At `dsc_wdata[16]` the view now reads 0.1 ps above flat timing at SS and up to 0
 and at `req2_valid` it equals flat timing. Outside the `ret_pop` loop no pin differs by more
 than 2.4 ps.
 
-14. Known limits and open items
+14. Release 2.1 of the 1 GHz grade
+==================================
+
+14.1 What differs
+-----------------
+
+Release 2.1 is release 2.0 with its full-load power lowered. It keeps the function, the
+ports and pin places of the top and of the slices, the latency of 9 cycles, the outlines,
+the arrangement, the scan chain counts and the spare clusters, and its views have the file
+names of section 2 under `build/1g/handoff/`. The one change of function is a clock gate in
+front of each bank SRAM, enabled from registered state and open in `scan_mode`, so that an
+SRAM is clocked only in the cycles where an access is due. The SRAMs are accessed on the same
+edges as before, and the ports see no difference. The differences from release 2.0 are
+listed below, from run `release_5` unless another run is named.
+
+=============================  ===================================  ===================================
+Item                           Release 2.0                          Release 2.1
+=============================  ===================================  ===================================
+Bank SRAM clocks               free behind the slice's root gate    one gate per SRAM
+Power over the uniform window  60.8 mW slice, 289.0 mW top          45.19 mW slice, 227.18 mW top
+Static drop at full load       0.36 % slice (VDD), about 2.72 %     0.281 % slice, 2.082 % top
+                               top (scaled, run `power_1`)
+Slice setup / hold, sign-off   +6.0 / +14.9 ps                      +12.7 / +5.0 ps
+Top setup / hold, sign-off     +12.1 / +11.3 ps                     +13.6 / +9.5 ps
+Clock report, slices' mean     -16.6, -0.6 and +9.2 ps at SS,       +3.4, +1.2 and +0.8 ps at SS, TT
+register from the top's        TT and FF; failed at SS              and FF; passed
+Slice scan inputs              held from 0 ps                       `scan_in[0]` from 50 ps, the
+                                                                    others from 15 ps
+Timing views                   two pins over 5 ps                   within 5 ps (section 2)
+=============================  ===================================  ===================================
+
+14.2 Taking the release
+-----------------------
+
+An integrator that has taken release 2.0 takes release 2.1 as the same block with new views.
+
+#. Replace the top's netlists, GDS, abstract and timing views by those of release 2.1. The
+   abstract has the same size and pins, so the chip's floorplan and routes to the cluster
+   stand, but the obstructions over the cluster differ and the chip's routing over it must be
+   checked again.
+#. Keep the clocks, uncertainties and port budgets of release 2.0 (section 13.2).
+#. Time the chip again with the views of release 2.1 at SS, TT and FF, in both modes, and mix
+   none of them with views of release 2.0.
+#. Give the cluster's rails the power of section 14.3. It is full-load power now, and it is
+   lower than release 2.0's whole-run figure.
+#. Generate the test patterns again from `src_top_scan.txt`: the chains keep their ports and
+   counts, but their order differs, and each chain starts on the flop nearest its input.
+   The SRAM clock gates are open in `scan_mode`.
+
+14.3 Power and drop
+-------------------
+
+From release 2.1 on, power is taken over the bench's uniform window, 8,000 cycles at four
+updates per clock, in place of the whole workload run. The table gives release 2.0 and
+release 2.1 on that basis (runs `power_1` and `release_5`).
+
+=========================  ============  ============  ==================  ==========
+Level                      Release 2.0   Release 2.1   Drop, release 2.1   Share
+=========================  ============  ============  ==================  ==========
+`src_slice`                60.8 mW       45.19 mW      0.281 %             0.35 %
+`src_top` with the slices  289.0 mW      227.18 mW     2.082 %             2.65 %
+=========================  ============  ============  ==================  ==========
+
+Release 2.0's drop at full load exceeded both shares: 0.361 % in the slice (measured) and
+about 2.72 % at the top (scaled from its 2.51 % at the whole-run power).
+
+Of these totals the standard cells take 11.13 mW in each slice (11.29 mW in release 2.0) and
+15.32 mW in the top's own logic (14.66 mW), and the macros the rest. The top's own power is
+46.40 mW (45.63 mW), of which its clock tree of larger LVT buffers takes 0.45 mW more. Over the idle run's window the project's power check reads 1.27 mW per slice (1.38 mW) and
+23.51 mW in the top's own logic (23.26 mW), macros' Liberty power included, so the top with
+its slices idles at 28.59 mW (28.77 mW). The top's own idle power is 0.24 mW higher, all of it
+in its clock tree of larger buffers (1.33 mW against 1.08 mW).
+
+15. Known limits and open items
 ===============================
 
 Sign-off run `release_3` judged both levels of release 1.1 with the release bars, and both
@@ -809,18 +882,23 @@ Routing rule violations, shorts     0, 0                         0, 0
 DRC windows run                     51 of 255                    237 of 1,184
 ==================================  ===========================  ===========================
 
-The points below are open at hand-off. The first four concern release 2.0.
+The points below are open at hand-off. The first four concern release 2.0, and release 2.1
+closes them (section 14).
 
 - The clock report of run `release_4` reads the slices' mean register 16.6 ps ahead of the
   top's at SS, against 10 ps, and that of `u_slice0` 25.3 ps ahead, against 25 ps. TT and FF
-  pass. Flat timing across the hierarchy passed at both corners (setup +4.6 and +11.9 ps,
-  hold +15.2 and +7.1 ps for the slice and the top).
+  pass. Release 2.1 builds the top's tree of large LVT buffers and aims the slices at SS and
+  FF together.
 - The timing views that run `release_4` wrote differ from flat timing by more than 5 ps on two
   pins (section 13.4). Views written by this checkout from the same layouts pass (run
   `handoff_4`), and must replace them.
 - In release 2.0 the request port registers of pipeline 0 stand 74.8 µm from their pin edge,
-  against the 70 µm of the floorplan targets.
-- The top's request inputs keep 12.1 ps of setup slack at SS in release 2.0.
+  against the 70 µm of the floorplan targets. Release 2.1 holds the skid slots within 40 µm.
+- Release 2.0's static drop at full load exceeds both shares, 0.361 % in the slice and about
+  2.72 % at the top (run `power_1`).
+- In release 2.1 the top's own logic idles at 0.24 mW more than in release 2.0 (23.51 against
+  23.26 mW), from its clock tree of larger LVT buffers; the top with its slices idles lower
+  (28.59 against 28.77 mW, section 14.3).
 
 - The chip must take the timing views of release 1.1, which differ from those of release 1.0
   by up to 3.25 ps at SS (section 12.4), and the slice GDS of release 1.1.

@@ -70,6 +70,10 @@ Run                        Stage reached               WNS          TNS     Hold
                                                        top                  top
 ``clocks_2``               routed, merged GDS, 1 GHz   +16.7 ps     0       +10.6 ps    none       0       clock report passes: -1.6, -3.0
                            top, tree from LVT x8 up    top                  top                            and -3.6 ps at SS, TT and FF
+``release_5``              make signoff GRADE=1g,      +12.7 ps     0       +5.0 ps     none       0       both levels SIGNOFF PASS; 45.19 mW
+                           release bars, clean         slice,               slice,                         a slice, 227.18 mW top with its
+                           checkout of ea6f4d1         +13.6 ps             +9.5 ps                        slices over the uniform window
+                                                       top                  top
 =========================  ==========================  ===========  ======  ==========  =========  ======  ==================================
 
 Slacks of the synthesis runs are the synthesis tool's own estimates. Hold before the clock

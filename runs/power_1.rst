@@ -146,19 +146,26 @@ Idle power
 The project's power check (``make checks``) takes the idle run's window (``+test=idle
 +seed=4``, 2,436 to 5,436 ns) and the workload's uniform window from a simulation of the routed
 netlists, at 1.000 ns from commit 1b05b38 on. Release 2.0's layouts (the rebuild above) were
-checked with the same bench arguments given on the command line. The totals are Liberty power,
+checked with the same bench arguments given on the command line (``make GRADE=1g
+check-power-src_slice check-power-src_top`` with ``CHECK_IDLE_RUN`` and ``CHECK_WORKLOAD_RUN``
+set). The totals are Liberty power,
 macros included, without the fixed macro figures, in mW.
 
 ==============================  ============  ============
 Idle power, Liberty total       Release 2.0   Release 2.1
 ==============================  ============  ============
 Slice                           1.376         1.271
-Top's own                       23.263        23.232
+Top's own                       23.263        23.507
+Top with its four slices        28.767        28.591
 Idle share of standard cells    slice 3.0 %,  slice 2.1 %,
-                                top 8.2 %     top 7.7 %
+                                top 8.2 %     top 9.4 %
 ==============================  ============  ============
 
-Neither level's idle power rises: the SRAM gates close in idle as well.
+The slice idles lower, since its SRAM gates close in idle too, and so does the top with its
+slices. The top's own logic idles 0.24 mW higher (1.0 %): its clock tree of larger LVT buffers
+takes 1.33 mW in idle against 1.08 mW. Release 2.1's figures are those of run ``release_5``;
+an earlier layout of the top, before the abstract's pin columns were split by net, read 23.232
+mW there.
 
 Not run
 =======
