@@ -186,4 +186,26 @@ every pin whose own wire runs up its track; the 1 GHz top's sign-off routing che
 6. Continuous integration
 -------------------------
 
-@CI_TEXT@
+``HOME=$(mktemp -d) .ci/run`` on a clean clone of commit d9b39b0, with nothing else running,
+passed its fourteen steps in 22 minutes 6 seconds. The steps now run as separate make
+targets, eight at a time, and each status line gives its time (``build/ci/status``)::
+
+   PASS bench-extra 5 s
+   PASS bench-extra-1g 6 s
+   PASS top-early 207 s
+   PASS top-early-1g 207 s
+   PASS slice-place-1g 218 s
+   PASS slice-place 221 s
+   PASS slice-equiv-1g 44 s
+   PASS slice-equiv 48 s
+   PASS slice-early 207 s
+   PASS slice-early-1g 221 s
+   PASS slice-function 856 s
+   PASS slice-function-1g 871 s
+   PASS top-function-1g 1222 s
+   PASS top-function 1326 s
+   14 passed, 0 failed
+
+The top's bench, coverage and mutant step of the 900 MHz grade sets the time; the layout steps
+end within 8 minutes. Run ``release_4`` had given 25 minutes 21 seconds for twelve steps in
+four fixed chains.
