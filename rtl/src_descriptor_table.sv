@@ -27,11 +27,7 @@ module src_descriptor_table
   output logic [N_LANES-1:0][TIME_W-1:0]       lane_cbs_bound,
   output logic [N_LANES-1:0][TIME_W-1:0]       lane_pbs_bound,
 
-  input  logic [INDEX_W-1:0]                   lookup_index,
-  output logic                                 lookup_meter,
-
   output logic [15:0]                          time_rate,
-  output logic                                 table_write,
   output logic                                 busy
 );
 
@@ -51,7 +47,6 @@ module src_descriptor_table
   logic [1:0]       write_word;
 
   assign write_table = dsc_valid && dsc_write && !dsc_addr[6];
-  assign table_write = write_table;
   assign write_array = dsc_addr[5:2];
   assign write_word  = dsc_addr[1:0];
 
@@ -139,17 +134,6 @@ module src_descriptor_table
       lane_pir_time[l]  = pir_time[lane_array[l]];
       lane_cbs_bound[l] = cbs_bound[lane_array[l]];
       lane_pbs_bound[l] = pbs_bound[lane_array[l]];
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // Meter range lookup for the refresh sweep
-  // ---------------------------------------------------------------------------
-  always_comb begin
-    lookup_meter = 1'b0;
-    for (int d = 0; d < ARRAYS; d++) begin
-      if ((kind[d] == KIND_METER) && (lookup_index >= base[d]) && (lookup_index <= limit[d]))
-        lookup_meter = 1'b1;
     end
   end
 

@@ -114,6 +114,7 @@ module src_lane
   logic [SEQ_W-1:0]              execute_seq;
   logic                          execute_error;
   logic                          execute_loop;
+  logic                          execute_tag;
   logic [DATA_W-1:0]             execute_data;
   logic [1:0][TIME_W-1:0]        execute_cost;
   logic [1:0][TIME_W-1:0]        execute_bound;
@@ -259,27 +260,37 @@ module src_lane
   // ---------------------------------------------------------------------------
   // A held row goes through the lane, which keeps it in order with the updates
   // in flight. Any other row is refreshed at the SRAM, beside the lane.
-  logic [BANK_COUNT-1:0] refresh_select;
-  logic                  refresh_local;
-  logic                  refresh_held;
-  logic                  refresh_ready;
-  logic                  direct_ready;
-  logic                  urgent;
-  logic                  urgent_direct;
-  logic [BANK_COUNT-1:0] reserved;
+  logic [BANK_COUNT-1:0][ROWS-1:0] tag;
+  logic [BANK_COUNT-1:0]           refresh_select;
+  logic                            refresh_local;
+  logic                            refresh_tag;
+  logic                            refresh_skip;
+  logic                            refresh_held;
+  logic                            refresh_ready;
+  logic                            direct_ready;
+  logic                            urgent;
+  logic                            urgent_direct;
+  logic [BANK_COUNT-1:0]           reserved;
 
   always_comb begin
     refresh_held = 1'b0;
+    refresh_tag  = 1'b0;
     for (int k = 0; k < BANK_COUNT; k++) begin
       refresh_select[k] = refresh_valid && (refresh_bank == BANK_W'(FIRST_BANK + k));
-      if (refresh_select[k])
+      if (refresh_select[k]) begin
         refresh_held = row_held(place_valid[k], place_row[k], inflight[k], stage_row, refresh_row);
+        refresh_tag  = tag[k][refresh_row];
+      end
     end
   end
 
+  // A row without a meter tag is passed over at once, without an SRAM access or
+  // an issue slot. A METER in flight that marks it leaves fresh TATs, which a
+  // later sweep takes.
   assign refresh_local = |refresh_select;
-  assign refresh_ready = refresh_local && refresh_held && !hold;
-  assign direct_ready  = refresh_local && !refresh_held && !hold;
+  assign refresh_skip  = refresh_local && !refresh_tag && !hold;
+  assign refresh_ready = refresh_local && refresh_tag && refresh_held && !hold;
+  assign direct_ready  = refresh_local && refresh_tag && !refresh_held && !hold;
   assign urgent        = refresh_ready && refresh_urgent;
   assign urgent_direct = direct_ready && refresh_urgent;
 
@@ -415,7 +426,7 @@ module src_lane
   assign direct_read  = refresh_select & ~reserved & ~update_read & {BANK_COUNT{direct_ready}};
   assign direct_grant = |direct_read;
 
-  assign refresh_grant = grant_refresh || direct_grant;
+  assign refresh_grant = grant_refresh || direct_grant || refresh_skip;
   assign drain_block   = update_read | direct_read | reserved;
   assign issue_pin     = issue_select;
 
@@ -572,6 +583,69 @@ module src_lane
   end
 
   // ---------------------------------------------------------------------------
+  // Meter tags
+  // ---------------------------------------------------------------------------
+  // One bit per row marks an entry that holds TATs. A METER without error sets
+  // it and a COUNT or READ_CLEAR without error clears it, as the update leaves
+  // execute. The refresh changes only marked rows, so a row keeps its TATs fresh
+  // whatever the descriptors say and a counter row is never cleared.
+  localparam int TAG_GROUP  = 16;
+  localparam int TAG_GROUPS = ROWS / TAG_GROUP;
+  localparam int GROUP_W    = $clog2(TAG_GROUP);
+
+  logic                            tag_write;
+  logic                            tag_value;
+  logic                            tag_read;
+  logic                            fetch_tag;
+
+  assign tag_write = execute_valid && !execute_refresh && !execute_error && (execute_opcode != OP_READ);
+  assign tag_value = (execute_opcode == OP_METER);
+
+  // Each group of rows has a clock gate, opened by a write to the group and by
+  // the reset.
+  for (genvar k = 0; k < BANK_COUNT; k++) begin : g_tag_bank
+    for (genvar g = 0; g < TAG_GROUPS; g++) begin : g_tag_group
+      logic                 group_write;
+      logic                 group_clk;
+      logic [TAG_GROUP-1:0] group_tag;
+
+      assign group_write = tag_write
+                        && (execute_bank == BANK_W'(FIRST_BANK + k))
+                        && (execute_row[ROW_W-1:GROUP_W] == (ROW_W - GROUP_W)'(g));
+
+      src_clock_gate u_tag_gate (
+        .clk         (clk),
+        .enable      (!rst_n || group_write),
+        .test_enable (test_enable),
+        .gated_clk   (group_clk)
+      );
+
+      always_ff @(posedge group_clk) begin
+        for (int r = 0; r < TAG_GROUP; r++) begin
+          if (!rst_n)
+            group_tag[r] <= 1'b0;
+          else if (execute_row[GROUP_W-1:0] == GROUP_W'(r))
+            group_tag[r] <= tag_value;
+        end
+      end
+
+      assign tag[k][TAG_GROUP*g +: TAG_GROUP] = group_tag;
+    end
+  end
+
+  // A refresh through the lane reads its tag again in fetch, since an update of
+  // its row ahead of it may change the tag after the grant. An update of the row
+  // in execute writes at the end of this cycle, so the read takes its value. A
+  // direct refresh has no update of its row in flight, so its grant's tag stands.
+  always_comb begin
+    tag_read = 1'b0;
+    for (int k = 0; k < BANK_COUNT; k++)
+      tag_read = tag_read | ((fetch_bank == BANK_W'(FIRST_BANK + k)) && tag[k][fetch_row]);
+  end
+
+  assign fetch_tag = (tag_write && loop_next) ? tag_value : tag_read;
+
+  // ---------------------------------------------------------------------------
   // Descriptor checks and meter cost
   // ---------------------------------------------------------------------------
   logic [INDEX_W-1:0]     entry_index;
@@ -670,6 +744,7 @@ module src_lane
     execute_seq     <= fetch_seq;
     execute_error   <= error_next;
     execute_loop    <= loop_next;
+    execute_tag     <= fetch_tag;
     execute_data    <= operand_next;
     execute_cost    <= cost_next;
     execute_bound   <= fetch_bound;
@@ -746,7 +821,8 @@ module src_lane
     entry_next  = operand;
     result_next = '0;
     if (execute_refresh) begin
-      entry_next = refreshed;
+      if (execute_tag)
+        entry_next = refreshed;
     end else if (!execute_error) begin
       case (execute_opcode)
         OP_COUNT: begin
@@ -839,6 +915,8 @@ module src_lane
         assert (!(sram_write[k] && !sram_due[k]));
         // one SRAM access per bank and cycle
         assert (int'(update_read[k]) + int'(direct_read[k]) + int'(drain[k]) + int'(direct_write[k]) <= 1);
+        // a direct refresh writes only a row with a meter tag
+        assert (!(direct_write[k] && !tag[k][direct_row]));
         // no direct refresh write to a held row
         assert (!(direct_write[k]
                   && row_held(place_valid[k], place_row[k], inflight[k], stage_row, direct_row)));

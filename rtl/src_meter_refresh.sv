@@ -11,15 +11,10 @@ module src_meter_refresh
   input  logic                             clk,
   input  logic                             gated_clk,
   input  logic                             rst_n,
-  input  logic [SLICE_W-1:0]               slice,
   input  logic [15:0]                      time_rate,
 
   input  logic [N_LANES-1:0]               stamp_valid,
   input  logic [N_LANES-1:0][TIME_W-1:0]   stamp,
-
-  output logic [INDEX_W-1:0]               lookup_index,
-  input  logic                             lookup_meter,
-  input  logic                             table_write,
 
   output logic                             candidate_valid,
   output logic [BANK_W-1:0]                candidate_bank,
@@ -40,9 +35,7 @@ module src_meter_refresh
   logic                         due;
   logic [EPOCH_MSB-EPOCH_LSB:0] epoch;
 
-  // A sweep does not start in the cycle of a descriptor write, so that the write's
-  // drop of the candidate below has the sweep registers to itself.
-  assign start = due && !sweeping && !table_write;
+  assign start = due && !sweeping;
 
   // ---------------------------------------------------------------------------
   // Time base (ungated clock)
@@ -93,23 +86,17 @@ module src_meter_refresh
   // Sweep (gated clock)
   // ---------------------------------------------------------------------------
   // The root gate is open whenever due is set, so the sweep sees every start that
-  // the time base side clears.
-  //
-  // A descriptor write reaches the table at the next edge, so the flag looked up in
-  // its cycle is out of date. That edge loads nothing and drops a candidate that was
-  // not granted, and the row is looked up again from the new table. Without this a
-  // waiting candidate could clear aged halves of a counter that was a meter.
+  // the time base side clears. Every row is a candidate. The lane refreshes only
+  // the rows that its meter tags mark.
   logic [POINTER_W-1:0] pointer;
   logic                 loaded;
-  logic                 meter_row;
   logic                 consumed;
   logic [TIME_W-1:0]    sweep_start;
   logic [TIME_W-1:0]    elapsed;
   logic                 behind;
 
-  assign lookup_index    = {pointer, slice};
-  assign candidate_valid = loaded && meter_row;
-  assign consumed        = !candidate_valid || grant;
+  assign candidate_valid = loaded;
+  assign consumed        = !loaded || grant;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
@@ -119,12 +106,6 @@ module src_meter_refresh
     end else if (start) begin
       sweeping <= 1'b1;
       pointer  <= '0;
-    end else if (table_write) begin
-      loaded <= 1'b0;
-      if (loaded && !grant) begin
-        sweeping <= 1'b1;
-        pointer  <= {candidate_row, candidate_bank};
-      end
     end else if (consumed) begin
       loaded <= sweeping;
       if (sweeping) begin
@@ -136,8 +117,7 @@ module src_meter_refresh
   end
 
   always_ff @(posedge gated_clk) begin
-    if (consumed && sweeping && !start && !table_write) begin
-      meter_row      <= lookup_meter;
+    if (consumed && sweeping && !start) begin
       candidate_bank <= pointer[BANK_W-1:0];
       candidate_row  <= pointer[POINTER_W-1:BANK_W];
     end
@@ -167,25 +147,5 @@ module src_meter_refresh
   end
 
   assign busy = due || sweeping || loaded;
-
-  // ---------------------------------------------------------------------------
-  // Checks
-  // ---------------------------------------------------------------------------
-`ifndef SYNTHESIS
-  // The check holds from the first reset on, as in the queues.
-  logic table_written;
-  logic reset_seen = 1'b0;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      reset_seen <= 1'b1;
-  end
-
-  always_ff @(posedge clk) begin
-    table_written <= rst_n && table_write;
-    if (table_written && reset_seen)
-      assert (!loaded) else $error("refresh candidate loaded with a flag from before a descriptor write");
-  end
-`endif
 
 endmodule

@@ -236,10 +236,7 @@ module src_slice
   logic [N_LANES-1:0][15:0]        lane_pir_time;
   logic [N_LANES-1:0][TIME_W-1:0]  lane_cbs_bound;
   logic [N_LANES-1:0][TIME_W-1:0]  lane_pbs_bound;
-  logic [INDEX_W-1:0]              lookup_index;
-  logic                            lookup_meter;
   logic [15:0]                     time_rate;
-  logic                            table_write;
   logic                            table_busy;
 
   src_descriptor_table #(
@@ -261,10 +258,7 @@ module src_slice
     .lane_pir_time  (lane_pir_time),
     .lane_cbs_bound (lane_cbs_bound),
     .lane_pbs_bound (lane_pbs_bound),
-    .lookup_index   (lookup_index),
-    .lookup_meter   (lookup_meter),
     .time_rate      (time_rate),
-    .table_write    (table_write),
     .busy           (table_busy)
   );
 
@@ -287,13 +281,9 @@ module src_slice
     .clk              (clk),
     .gated_clk        (gclk),
     .rst_n            (rst_n),
-    .slice            (upd_slice),
     .time_rate        (time_rate),
     .stamp_valid      (stamp_valid),
     .stamp            (stamp),
-    .lookup_index     (lookup_index),
-    .lookup_meter     (lookup_meter),
-    .table_write      (table_write),
     .candidate_valid  (refresh_valid),
     .candidate_bank   (refresh_bank),
     .candidate_row    (refresh_row),

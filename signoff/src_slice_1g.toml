@@ -115,6 +115,16 @@ files    = ["rtl/src_top.sv", "rtl/src_request_port.sv", "rtl/src_sequencer.sv",
             "rtl/models/fakeregfile_64x64.v", "tb/src_ref_model.sv", "tb/src_skid_tb.sv"]
 plusargs = ["+test=skid_head +seed=1", "+test=lanes +seed=2", "+test=banks +seed=3"]
 
+# The meter refresh tests of the top, with the same slice
+[[extra_bench]]
+top      = "src_refresh_tb"
+files    = ["rtl/src_top.sv", "rtl/src_request_port.sv", "rtl/src_sequencer.sv",
+            "rtl/src_allocator.sv", "rtl/src_merge_queue.sv", "rtl/src_return_crossbar.sv",
+            "rtl/src_result_buffer.sv", "rtl/src_result_ram.sv", "rtl/src_apb.sv",
+            "rtl/src_reset_ctrl.sv", "rtl/src_reset_sync.sv", "rtl/src_sync.sv",
+            "rtl/models/fakeregfile_64x64.v", "tb/src_ref_model.sv", "tb/src_refresh_tb.sv"]
+plusargs = ["+test=refresh_disabled +seed=1", "+test=refresh_wrap +seed=2", "+test=refresh_counter +seed=3"]
+
 # -----------------------------------------------------------------------------
 # Power
 # -----------------------------------------------------------------------------
