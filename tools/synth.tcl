@@ -65,6 +65,17 @@ set_keep_registers
 # -----------------------------------------------------------------------------
 read_sdc -read_dir /opt/signoff $sdc
 
+# The top's SDC turns on the clear arcs of the reset synchronisers for layout and
+# its checks. Synthesis turns them off again, by an SDC file, the only place it
+# takes the setting from. With the arcs its layout estimate needed rst_n at the
+# clear pins before the port buffer could drive them and missed the clock by 1 to
+# 3 ps on that path alone, and the 900 MHz top grew by 375 cells.
+set arcs_off $out_dir/clear_arcs_off.sdc
+set channel [open $arcs_off w]
+puts $channel "set ::sta_preset_clear_arcs_enabled 0"
+close $channel
+read_sdc $arcs_off
+
 # The port delays count from the mean clock arrival at the registers, which the
 # layout's SDC finds by at_mean_arrival. A latency of 0 makes synthesis count them
 # from the registers as well, instead of from the clock source.

@@ -71,7 +71,7 @@ RTL_SOURCES = $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/s
 SOURCES_src_slice    = $(filter-out rtl/src_top.sv,$(RTL_SOURCES))
 SOURCES_src_top      = $(RTL_SOURCES)
 BLACKBOXES_src_top   = src_slice
-PARAMETERS_src_slice = $(SLICE_PARAMETERS) $(if $(N_LANES),N_LANES=$(N_LANES))
+PARAMETERS_src_slice = $(if $(N_LANES),N_LANES=$(N_LANES))
 DEFINES              = $(if $(filter 1g,$(GRADE)),SRC_GRADE_1G)
 CLOCKS_src_slice     = clk
 CLOCKS_src_top       = clk pclk
@@ -80,9 +80,8 @@ CLOCKS_src_top       = clk pclk
 # Synthesis
 # -----------------------------------------------------------------------------
 # N_LANES=n overrides the RTL default for a slice trial; give such a run its own
-# SYNTH_DIR so that it leaves the level's netlist alone. The slice's function of
-# release 1.1 has a folder of its own.
-SYNTH_DIR     ?= $(BUILD)/$(LEVEL)/synth$(if $(and $(filter 900,$(GRADE)),$(filter src_slice,$(LEVEL)),$(filter 1.1,$(SLICE_FUNCTION))),_1_1)
+# SYNTH_DIR so that it leaves the level's netlist alone.
+SYNTH_DIR     ?= $(BUILD)/$(LEVEL)/synth
 SYNTH_CONSTRAINTS = constraints/$(LEVEL)$(GRADE_SUFFIX).func.sdc
 SYNTH_NETLIST  = $(SYNTH_DIR)/$(LEVEL).v
 SYNTH_SDC      = $(SYNTH_DIR)/$(LEVEL).sdc
