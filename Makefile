@@ -14,10 +14,10 @@ THREADS ?= 8
 # -----------------------------------------------------------------------------
 # Grades and releases
 # -----------------------------------------------------------------------------
-# GRADE selects the speed grade: 900 (releases 1.0 and 1.1, 900 MHz) or 1g
-# (release 2.0, 1 GHz). The 1 GHz grade builds under build/1g and reads the
-# constraints constraints/LEVEL_1g.MODE.sdc; its levels are src_slice_1g and
-# src_top_1g, with the modules of the 900 MHz grade.
+# GRADE selects the speed grade: 900 (release 1.2, 900 MHz) or 1g (release
+# 2.2, 1 GHz). The 1 GHz grade builds under build/1g and reads the constraints
+# constraints/LEVEL_1g.MODE.sdc; its levels are src_slice_1g and src_top_1g,
+# with the modules of the 900 MHz grade.
 GRADE ?= 900
 
 ifeq ($(GRADE),900)
@@ -28,31 +28,6 @@ BUILD        := build/1g
 GRADE_SUFFIX := _1g
 else
 $(error GRADE must be 900 or 1g)
-endif
-
-# The slice's layout of the 900 MHz grade is built from the function of
-# release 1.0 and changed to release 1.1 by a metal-only patch on its routed
-# database. SLICE_FUNCTION selects the function that the slice is synthesized
-# with, and RELEASE the slice layout that the final views and the top's GDS
-# take. The 1 GHz grade is built from the function of release 1.1 and has no
-# patch.
-ifeq ($(GRADE),900)
-RELEASE        ?= 1.1
-SLICE_FUNCTION ?= 1.0
-else
-RELEASE        := 2.0
-SLICE_FUNCTION := 1.1
-endif
-
-SLICE_PARAMETERS_1.0 := METER_READ_CLEAR_FAILS=0
-SLICE_PARAMETERS_1.1 := METER_READ_CLEAR_FAILS=1
-SLICE_PARAMETERS     := $(SLICE_PARAMETERS_$(SLICE_FUNCTION))
-
-ifeq ($(SLICE_PARAMETERS),)
-$(error SLICE_FUNCTION must be 1.0 or 1.1)
-endif
-ifeq ($(filter 1.0 1.1 2.0,$(RELEASE)),)
-$(error RELEASE must be 1.0 or 1.1 in the 900 MHz grade)
 endif
 
 export GRADE GRADE_SUFFIX
@@ -69,19 +44,14 @@ include scripts/handoff.mk
 # -----------------------------------------------------------------------------
 PNR_DIR       := $(BUILD)/$(LEVEL)/pnr
 FINAL_DIR     := $(BUILD)/$(LEVEL)/final
-ifeq ($(GRADE),900)
-ABSTRACT_DIR  := $(BUILD)/src_slice/abstract
-else
 ABSTRACT_DIR  := $(BUILD)/src_slice/views
-endif
 SLICE_FINAL   := $(BUILD)/src_slice/final/src_slice.odb
 SLICE_GDS     := $(BUILD)/src_slice/final/src_slice.gds
 SLICE_NETLIST ?= $(BUILD)/src_slice/synth/src_slice.v
 SLICE_SDC     ?= $(BUILD)/src_slice/synth/src_slice.sdc
 
 # The netlist and SDC of the level, unless given on the command line. An
-# exported value of the calling make would belong to the other level. The
-# layout is always built from the base netlist, whatever SLICE_FUNCTION says.
+# exported value of the calling make would belong to the other level.
 ifneq ($(origin NETLIST),command line)
 NETLIST := $(BUILD)/$(LEVEL)/synth/$(LEVEL).v
 endif
@@ -192,81 +162,14 @@ $(PNR_DIR)/12_fill.odb: flow/fill.tcl flow/$(LEVEL)/route.tcl $(PNR_DIR)/$(ECO_L
 # Final outputs and GDS
 # -----------------------------------------------------------------------------
 # -----------------------------------------------------------------------------
-# Metal-only patch of release 1.1
+# Final outputs
 # -----------------------------------------------------------------------------
-# The routed and filled slice of release 1.0 is changed by spare cells and
-# new wires only. The stage also writes the base layout's DEF, from which the
-# sign-off compares what the patch kept.
-.PHONY: patch
-
-PATCH_OUTPUTS := $(addprefix $(PNR_DIR)/,13_patch.odb 13_patch.def 12_fill.def)
-PATCH_SCRIPTS := flow/metal_patch.tcl flow/patch_timing.tcl flow/patch_route.tcl flow/patch_finish.tcl \
-                 flow/$(LEVEL)/release_1_1.tcl flow/$(LEVEL)/route.tcl scripts/patch_wires.py
-TECH_LEF       = $(PLATFORM)/lef/asap7_tech_1x_201209.lef
-
-patch: $(PNR_DIR)/13_patch.odb
-
-# Connections, routing around held wiring in a copy, and the routed nets
-# copied back into the database, with its checks
-$(PATCH_OUTPUTS) &: private export CORNERS := $(REPAIR_CORNERS)
-$(PATCH_OUTPUTS) &: private export PATCH := release_1_1
-$(PATCH_OUTPUTS) &: $(PATCH_SCRIPTS) $(PNR_DIR)/12_fill.odb
-	@mkdir -p $(PNR_DIR)/logs $(PNR_DIR)/reports
-	started=$$(date +%s); \
-	$(PNR) flow/metal_patch.tcl 2>&1 | tee $(PNR_DIR)/logs/13_patch_open.log && \
-	python3 scripts/patch_wires.py hold $(PNR_DIR)/13_patch_open.def $(PNR_DIR)/reports/patch_nets.txt \
-	  $(TECH_LEF) $(PNR_DIR)/13_patch_scratch.def && \
-	$(PNR) flow/patch_route.tcl 2>&1 | tee $(PNR_DIR)/logs/13_patch_route.log && \
-	$(PNR) flow/patch_finish.tcl 2>&1 | tee $(PNR_DIR)/logs/13_patch.log && \
-	echo "run_time                 $$(( $$(date +%s) - started )) s" >> $(PNR_DIR)/reports/patch_summary.txt
-
-$(PNR_DIR)/reports/patch_routing.txt: scripts/compare_routing.py $(PNR_DIR)/12_fill.def $(PNR_DIR)/13_patch.def
-	python3 $^ > $@
-
-# The patch's wiring over the cells around spare cluster 11, in um
-PATCH_WINDOW := 94 73.5 119 91
-
-$(PNR_DIR)/reports/patch_picture.png: scripts/patch_picture.py $(PNR_DIR)/12_fill.def $(PNR_DIR)/13_patch.def
-	python3 $^ $(PNR_DIR)/reports/patch_nets.txt $(PATCH_WINDOW) $@ \
-	  $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-
-# -----------------------------------------------------------------------------
-# Final outputs of the release
-# -----------------------------------------------------------------------------
-# The slice of release 1.1 is the patched layout, that of release 1.0 the
-# routed base. A file holds the release last built, so that a change of
-# RELEASE builds the final files again.
-FINAL_FROM := 12_fill.odb
-ifeq ($(LEVEL),src_slice)
-ifeq ($(RELEASE),1.1)
-FINAL_FROM := 13_patch.odb
-endif
-endif
-
-RELEASE_STAMP := $(BUILD)/$(LEVEL)/release.txt
-
-$(RELEASE_STAMP): FORCE
-	@mkdir -p $(@D)
-	@if [ "$$(cat $@ 2>/dev/null)" != "$(RELEASE)" ]; then echo $(RELEASE) > $@; fi
-
 FINAL_FILES := $(addprefix $(FINAL_DIR)/$(LEVEL),.odb .def .v _ss.spef _ff.spef)
 
 $(FINAL_FILES) &: private export CORNERS := $(REPAIR_CORNERS)
-$(FINAL_FILES) &: flow/final.tcl flow/report.tcl $(PNR_DIR)/$(FINAL_FROM) $(if $(filter src_slice,$(LEVEL)),$(RELEASE_STAMP))
+$(FINAL_FILES) &: flow/final.tcl flow/report.tcl $(PNR_DIR)/12_fill.odb
 	@mkdir -p $(FINAL_DIR) $(PNR_DIR)/logs
-	FINAL_FROM=$(FINAL_FROM) $(PNR) $< 2>&1 | tee $(PNR_DIR)/logs/13_final.log
-
-# The slice of release 1.0, from which the views that the top's layout reads
-# are made, whatever the release
-BASE_DIR   := $(BUILD)/src_slice/base
-BASE_FILES := $(addprefix $(BASE_DIR)/src_slice,.odb .def .v _ss.spef _ff.spef)
-
-ifeq ($(LEVEL),src_slice)
-$(BASE_FILES) &: private export CORNERS := $(REPAIR_CORNERS)
-$(BASE_FILES) &: flow/final.tcl flow/report.tcl $(PNR_DIR)/12_fill.odb
-	@mkdir -p $(BASE_DIR) $(PNR_DIR)/logs
-	FINAL_FROM=12_fill.odb FINAL_DIR=$(BASE_DIR) $(PNR) $< 2>&1 | tee $(PNR_DIR)/logs/13_base.log
-endif
+	FINAL_FROM=12_fill.odb $(PNR) $< 2>&1 | tee $(PNR_DIR)/logs/13_final.log
 
 PLATFORM     := $(FLOW_HOME)/platforms/asap7
 STREAM_LEFS  := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
@@ -291,8 +194,7 @@ $(FINAL_DIR)/$(LEVEL).gds: flow/stream.py $(FINAL_DIR)/$(LEVEL).def $(STREAM_GDS
 # Written from the routed slice with its extracted parasitics. Each corner is
 # written in a session of its own, from an SDC without set_driving_cell, so
 # that no view takes another corner's delays or counts the clock driver into
-# its arcs. The top's layout reads the views of the base slice (ABSTRACT_DIR),
-# and its sign-off the views of the release's slice (VIEWS_DIR).
+# its arcs. The top's layout and its sign-off read the same views.
 VIEWS_DIR := $(BUILD)/src_slice/views
 SLICE_VIEW_FILES = $(1)/src_slice.lef $(foreach c,ss tt ff,$(1)/src_slice_$(c).lib)
 
@@ -300,7 +202,7 @@ abstract: $(call SLICE_VIEW_FILES,$(ABSTRACT_DIR))
 views:    $(call SLICE_VIEW_FILES,$(VIEWS_DIR))
 
 ifneq ($(LEVEL),src_slice)
-$(SLICE_FINAL) $(BASE_DIR)/src_slice.odb: FORCE
+$(SLICE_FINAL): FORCE
 	$(MAKE) $@ LEVEL=src_slice NETLIST=$(SLICE_NETLIST) SDC=$(SLICE_SDC)
 
 $(SLICE_GDS): FORCE
@@ -324,9 +226,6 @@ $(1)/src_slice_%.lib: flow/timing_view.tcl $(2)/src_slice.odb $(1)/src_slice.sdc
 	  $(PNR) $$< 2>&1 | tee $(1)/lib_$$*.log
 endef
 
-ifeq ($(GRADE),900)
-$(eval $(call slice_views,$(ABSTRACT_DIR),$(BASE_DIR)))
-endif
 $(eval $(call slice_views,$(VIEWS_DIR),$(BUILD)/src_slice/final))
 
 # -----------------------------------------------------------------------------
@@ -347,7 +246,7 @@ SIGNOFF_TOP   := signoff/src_top$(GRADE_SUFFIX).toml
 
 signoff:
 	$(MAKE) gds LEVEL=src_top
-	$(MAKE) views $(if $(filter 900,$(GRADE)),synth-1.1)
+	$(MAKE) views
 	status=0; \
 	signoff run $(SIGNOFF_SLICE) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(SIGNOFF_TOP) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
@@ -367,17 +266,6 @@ signoff:
 bench-extra:
 	python3 scripts/run_bench.py --config $(SIGNOFF_TOP) --simulator "$(CHECK_SIM)" \
 	  --out $(BUILD)/bench_extra
-
-# The slice's function of release 1.1, which its sign-off and the equivalence
-# of the patched layout are judged against
-.PHONY: synth-1.1 equiv-1.1
-
-synth-1.1:
-	$(MAKE) synth LEVEL=src_slice SLICE_FUNCTION=1.1
-
-equiv-1.1: synth-1.1
-	$(MAKE) equiv LEVEL=src_slice SLICE_FUNCTION=1.1 EQUIV_NETLIST=$(BUILD)/src_slice/final/src_slice.v \
-	  EQUIV_DIR=$(BUILD)/src_slice/equiv_1_1
 
 # -----------------------------------------------------------------------------
 # Pin places of release 1.1

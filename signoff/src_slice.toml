@@ -5,10 +5,8 @@
 include = "signoff/src_slice.limits.toml"
 design  = "designs/src_slice.json"
 
-# Release 1.1: the layout of release 1.0 with a metal-only patch, judged
-# against the function of release 1.1
 [files]
-synth = "build/src_slice/synth_1_1/src_slice.v"
+synth = "build/src_slice/synth/src_slice.v"
 def   = "build/src_slice/final/src_slice.def"
 gds   = "build/src_slice/final/src_slice.gds"
 
@@ -82,33 +80,6 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement; the RTL declares the ports only"
-
-# -----------------------------------------------------------------------------
-# Metal-only patch of release 1.1
-# -----------------------------------------------------------------------------
-# The start is the routed and filled slice of release 1.0, as the base flow
-# rebuilds it.
-[frozen]
-start  = "build/src_slice/pnr/12_fill.def"
-keep   = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
-reason = "release 1.1 changes the error decision of both lanes by spare gates and new wires only"
-
-# The patch adds, removes, moves and resizes no cell
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
 
 # -----------------------------------------------------------------------------
 # Second bench
