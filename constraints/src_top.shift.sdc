@@ -93,13 +93,19 @@ set_output_delay {*}$apb_clock  -min 0    [get_ports {scan_out[19]}]
 set_input_delay 0 -clock clk  [get_ports rst_n]
 set_input_delay 0 -clock pclk [get_ports presetn]
 
+# The timer stops at the asynchronous clear of a flip-flop unless these arcs are
+# turned on. Without them no asserting reset is timed through the synchronisers.
+set ::sta_preset_clear_arcs_enabled 1
+
 # Each path of an asynchronous reset is bounded to one core period from the pin,
-# whichever clock captures it.
+# whichever clock captures it. The bound takes off the output delay of a port and
+# the setup of a register.
 set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # An asynchronous input has no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_n presetn}]
 # Only the scan outputs are observed in shift mode. The ready outputs, which rst_n
-# gates through the synchroniser bypass, carry no transfer there.
+# gates through the synchroniser bypass, carry no transfer there, and the bound
+# above less their 5 ns output delay would be negative.
 set_false_path -from [get_ports rst_n] -to [get_ports req*_ready]
 
 # -----------------------------------------------------------------------------

@@ -95,8 +95,15 @@ set_output_delay {*}$apb_clock  -min 0   [get_ports {scan_out[19]}]
 set_input_delay 0 -clock clk  [get_ports rst_n]
 set_input_delay 0 -clock pclk [get_ports presetn]
 
+# The timer stops at the asynchronous clear of a flip-flop unless these arcs are
+# turned on. Without them no asserting reset is timed through the synchronisers.
+set ::sta_preset_clear_arcs_enabled 1
+
 # Each path of an asynchronous reset is bounded to one core period from the pin,
-# whichever clock captures it.
+# whichever clock captures it. The bound takes off the output delay of a port and
+# the setup of a register, so a reset that falls one period of clk before an edge
+# reaches the ready outputs and the result flags in time for that edge. PREADY
+# is held to the same core period, well inside its own period of pclk.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # An asynchronous input has no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_n presetn}]

@@ -172,8 +172,13 @@ $(addprefix check-scan-,$(CHECK_LEVELS)): check-scan-%: $(CHECK_MODELS)
 	  --slice-netlist $(CHECK_NETLIST_src_slice) --models $(CHECK_MODELS) $(CHECK_MACROS) \
 	  --simulator "$(CHECK_SIM)" --out $(CHECK_DIR)/$*/scan
 
+# The grade's design file gives the RTL and its defines, which must be those
+# that synthesis read.
+CHECK_DESIGN ?= designs/src_top$(GRADE_SUFFIX).json
+
 $(addprefix check-fourstate-,$(CHECK_LEVELS)): check-fourstate-%: $(CHECK_MODELS)
-	@$(CHECK_RUN) fourstate $* python3 scripts/check_fourstate.py --level $* --design designs/src_top.json \
+	@$(CHECK_RUN) fourstate $* python3 scripts/check_fourstate.py --level $* --design $(CHECK_DESIGN) \
+	  --grade-defines $(DEFINES) \
 	  --netlists $(CHECK_NETLIST_src_slice) $(CHECK_NETLIST_src_top) --cell-models $(CHECK_MODELS) \
 	  --simulator "$(CHECK_SIM)" --out $(CHECK_DIR)/$*/fourstate $(if $(CHECK_RTL),--rtl $(CHECK_RTL))
 
