@@ -103,7 +103,8 @@ files    = ["rtl/src_top.sv", "rtl/src_request_port.sv", "rtl/src_sequencer.sv",
             "rtl/src_result_buffer.sv", "rtl/src_result_ram.sv", "rtl/src_apb.sv",
             "rtl/src_reset_ctrl.sv", "rtl/src_reset_sync.sv", "rtl/src_sync.sv",
             "rtl/models/fakeregfile_64x64.v", "tb/src_ref_model.sv", "tb/src_refresh_tb.sv"]
-plusargs = ["+test=refresh_disabled +seed=1", "+test=refresh_wrap +seed=2", "+test=refresh_counter +seed=3"]
+plusargs = ["+test=refresh_disabled +seed=1", "+test=refresh_wrap +seed=2", "+test=refresh_counter +seed=3",
+            "+test=refresh_rows +seed=4"]
 
 # -----------------------------------------------------------------------------
 # Power

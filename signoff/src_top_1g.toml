@@ -61,12 +61,13 @@ top      = "src_skid_tb"
 files    = ["tb/src_ref_model.sv", "tb/src_skid_tb.sv"]
 plusargs = ["+test=skid_head +seed=1", "+test=lanes +seed=2", "+test=banks +seed=3"]
 
-# The meter refresh of an entry in a disabled array, of an entry that wraps
-# and of counter entries under an enabled meter array
+# The meter refresh of an entry in a disabled array, of an entry that wraps,
+# of counter entries under an enabled meter array and of every row's tag
 [[extra_bench]]
 top      = "src_refresh_tb"
 files    = ["tb/src_ref_model.sv", "tb/src_refresh_tb.sv"]
-plusargs = ["+test=refresh_disabled +seed=1", "+test=refresh_wrap +seed=2", "+test=refresh_counter +seed=3"]
+plusargs = ["+test=refresh_disabled +seed=1", "+test=refresh_wrap +seed=2", "+test=refresh_counter +seed=3",
+            "+test=refresh_rows +seed=4"]
 
 # The bench check runs the locked bench alone, so the fault is judged by the
 # second bench's own runs.

@@ -1,6 +1,6 @@
 // =============================================================================
 // src_refresh_tb.sv
-// Meter refresh of disabled, wrapped and counter entries
+// Meter refresh of disabled, wrapped and counter entries, and of every row
 // =============================================================================
 
 module src_refresh_tb;
@@ -144,6 +144,12 @@ module src_refresh_tb;
   // refresh window
   localparam longint READ_TICKS = 8100000;
 
+  // refresh_rows: each pipeline keeps two requests waiting. The bench's time
+  // base runs a little ahead of the slices' one, so the reads wait 2^16 ticks
+  // past the age at which every TAT must read as 0.
+  localparam int     FEED_DEPTH  = 2;
+  localparam longint READ_MARGIN = 64'sd1 << 16;
+
   typedef struct {
     bit [3:0]  array;
     bit [12:0] index;
@@ -180,6 +186,7 @@ module src_refresh_tb;
   request_t     script        [PIPES][$];
   request_t     driven        [PIPES];
   int           outstanding   [PIPES];
+  int           next_pipe;
 
   // ---------------------------------------------------------------------------
   // APB state
@@ -401,6 +408,40 @@ module src_refresh_tb;
   function automatic bit [39:0] length_only(bit [15:0] length);
     return {length, 24'(rng.below(1 << 24))};
   endfunction
+
+  // ---------------------------------------------------------------------------
+  // Streamed updates
+  // ---------------------------------------------------------------------------
+  task automatic wait_room();
+    while (script[next_pipe].size() >= FEED_DEPTH)
+      wait_cycles(1);
+  endtask
+
+  task automatic send(bit [3:0] array, bit [12:0] index, bit [1:0] opcode, bit [39:0] operand,
+                      bit [63:0] data);
+    request_t r;
+    wait_room();
+    r.array   = array;
+    r.index   = index;
+    r.opcode  = opcode;
+    r.operand = operand;
+    r.data    = data;
+    r.error   = 0;
+    script[next_pipe].push_back(r);
+    next_pipe = (next_pipe + 1) % PIPES;
+  endtask
+
+  // The timestamp is taken once the pipeline has room, so that it stays at the
+  // time base. Both buckets are full or stale, so the METER is GREEN and its
+  // TATs land 65,535 ticks after the timestamp.
+  task automatic send_meter(bit [12:0] index, output bit [31:0] tat, output longint placed);
+    bit [23:0] stamp;
+    wait_room();
+    stamp  = stamp_now(slice_of(index));
+    tat    = {stamp + 24'(FRAME_MAX), 8'h00};
+    placed = ticks_now(slice_of(index)) + longint'(FRAME_MAX);
+    send(METERS, index, OP_METER, {FRAME_MAX, stamp}, 64'(GREEN));
+  endtask
 
   // ---------------------------------------------------------------------------
   // APB master
@@ -686,6 +727,98 @@ module src_refresh_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Run: meter tags of every row
+  // ---------------------------------------------------------------------------
+  // An entry is metered first where its bank and row add up to an even number
+  // and counted otherwise, so the kinds alternate along each group of 16 rows
+  // and between neighbouring banks. A second METER pass then turns one counter
+  // row of each group into a meter row, at the offset whose bits 3:1 equal the
+  // group's bits 2:0, so that the groups of one bank differ in their kinds.
+  function automatic bit first_meter(bit [12:0] index);
+    return index[2] == index[5];
+  endfunction
+
+  function automatic bit late_meter(bit [12:0] index);
+    return !first_meter(index) && index[8:6] == index[11:9];
+  endfunction
+
+  // Each pass drains before the next starts, since updates of different
+  // entries may be applied out of acceptance order. A tag write that lands on
+  // another row of its group, on the same group of another bank or on another
+  // group of its bank then leaves some row's tag unlike its entry's kind. The
+  // reads start once every TAT must read as 0, when the halves of every count
+  // have lain in the refresh window for at least 2^21 ticks.
+  task automatic run_refresh_rows();
+    bit [63:0] counts [ENTRIES];
+    bit [31:0] tat;
+    longint    placed;
+    bit [12:0] newest_index;
+    bit [31:0] newest_tat;
+    longint    newest_placed;
+    bit [12:0] counted_index;
+    bit [15:0] length;
+    int        metered;
+    int        counted;
+    int        turned;
+    bring_up();
+    write_kind(COUNTERS, KIND_COUNTER, 13'h0000, 13'h1FFF);
+    write_meter_array(METERS, 13'h0000, 13'h1FFF);
+    metered = 0;
+    counted = 0;
+    turned  = 0;
+
+    // First meter pass
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (!first_meter(13'(i)))
+        continue;
+      send_meter(13'(i), tat, placed);
+      metered++;
+    end
+    drain();
+
+    // Count pass
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (first_meter(13'(i)))
+        continue;
+      length    = frame_length();
+      counts[i] = count(64'h0, length);
+      send(COUNTERS, 13'(i), OP_COUNT, length_only(length), counts[i]);
+      if (!late_meter(13'(i)))
+        counted_index = 13'(i);
+      counted++;
+    end
+    drain();
+
+    // Second meter pass
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (!late_meter(13'(i)))
+        continue;
+      send_meter(13'(i), newest_tat, newest_placed);
+      newest_index = 13'(i);
+      turned++;
+    end
+    drain();
+    $display("INFO %0d entries metered, %0d counted, %0d of them metered afterwards",
+             metered, counted, turned);
+
+    // Ageing
+    while (ticks_now(slice_of(newest_index)) < newest_placed + AGE_CLEARED + READ_MARGIN)
+      wait_cycles(1);
+    expect_age("newest TAT", newest_index, newest_tat, AGE_CLEARED, AGE_LAST);
+    expect_age("bits 63:32", counted_index, counts[counted_index][63:32], AGE_CLEARED, AGE_LAST);
+    expect_age("bits 31:0", counted_index, counts[counted_index][31:0], AGE_CLEARED, AGE_LAST);
+
+    // Reads of every entry
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (first_meter(13'(i)) || late_meter(13'(i)))
+        send(METERS, 13'(i), OP_READ, length_only(0), 64'h0);
+      else
+        send(COUNTERS, 13'(i), OP_READ, length_only(0), counts[i]);
+    end
+    drain();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Start
   // ---------------------------------------------------------------------------
   initial begin : watchdog
@@ -722,6 +855,7 @@ module src_refresh_tb;
     pclk_phase_ns = 1.0 + real'(rng.below(8000)) / 1000.0 + 0.0137;
     ready_edge    = -1;
     release_edge  = 0;
+    next_pipe     = 0;
     $display("INFO run %s, seed %0d, clk period %.3f ns, pclk phase %.3f ns",
              test_name, seed, period_ns, pclk_phase_ns);
     started = 1;
@@ -730,6 +864,7 @@ module src_refresh_tb;
       "refresh_disabled": run_refresh_disabled();
       "refresh_wrap":     run_refresh_wrap();
       "refresh_counter":  run_refresh_counter();
+      "refresh_rows":     run_refresh_rows();
       default: begin
         fail($sformatf("unknown run %s", test_name));
         end_run();
