@@ -48,8 +48,11 @@ set core_clock [at_mean_arrival clk]
 set_input_delay  {*}$core_clock -max 5000 [all_inputs -no_clocks]
 set_input_delay  {*}$core_clock -min 0    [all_inputs -no_clocks]
 
-# scan_in[0] comes straight from the chip's pin, 65 ps after the top's mean
-# register at FF at the earliest, as in the functional mode.
+# The scan inputs are held from the same times as in the functional mode, since
+# the top's shift links are the same wires. The earliest reaches a slice pin 16 ps
+# after the top's mean register at FF, and scan_in[0], straight from the chip's
+# pin, 65 ps after it.
+set_input_delay  {*}$core_clock -min 15   [get_ports scan_in]
 set_input_delay  {*}$core_clock -min 50   [get_ports {scan_in[0]}]
 set_output_delay {*}$core_clock -max 5000 [all_outputs]
 set_output_delay {*}$core_clock -min 0    [all_outputs]

@@ -77,6 +77,11 @@ clock_tree_synthesis \
 
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
+if {[info exists clock_padding_masters]} {
+  pad_clock_cells
+  align_clock_cells
+  detailed_placement
+}
 estimate_parasitics -placement
 
 # -----------------------------------------------------------------------------
@@ -360,32 +365,64 @@ foreach item $held {
   }
   global_connect
 
-  lappend hung [list $inst $pin $buffer $ranked $tap]
+  lappend hung [list $inst $pin $buffer $ranked $tap $x $y]
 }
 
-proc best_tap {inst pin buffer ranked input} {
+proc driver_place {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+}
+
+# A gated macro's gate and buffer are also tried at the driver of the tap and
+# halfway to it, so that the buffer and not the gate drives the wire to a far
+# tap.
+proc best_tap {inst pin buffer ranked input x y} {
   global macro_buffer_sizes macro_lead register_mean
-  set best ""
+  set gate  [$input getInst]
+  set gated [expr {[$gate getName] ne [$buffer getName]}]
+  set best  ""
   foreach item $ranked {
     set net [lindex $item 1]
     if {[$input getNet] ne "NULL"} {
       $input disconnect
     }
     $input connect $net
-    foreach size $macro_buffer_sizes {
-      $buffer swapMaster [[ord::get_db] findMaster $size]
-      estimate_parasitics -placement
-      set lead [expr {$register_mean - [pin_arrival "[$inst getName]/$pin"]}]
-      set miss [expr {abs($lead - $macro_lead)}]
-      if {$best eq "" || $miss < [lindex $best 0]} {
-        set best [list $miss $net $size]
+    set places [list ""]
+    if {$gated} {
+      lassign [driver_place $net] driver_x driver_y
+      set places [list [list $x $y] [list [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]] \
+                    [list $driver_x $driver_y]]
+    }
+    foreach place $places {
+      if {$gated} {
+        lassign $place place_x place_y
+        $buffer setLocation $place_x $place_y
+        $gate setLocation $place_x $place_y
+      }
+      foreach size $macro_buffer_sizes {
+        $buffer swapMaster [[ord::get_db] findMaster $size]
+        estimate_parasitics -placement
+        set lead [expr {$register_mean - [pin_arrival "[$inst getName]/$pin"]}]
+        set miss [expr {abs($lead - $macro_lead)}]
+        if {$best eq "" || $miss < [lindex $best 0]} {
+          set best [list $miss $net $size $place]
+        }
       }
     }
   }
-  lassign $best miss net size
+  lassign $best miss net size place
   $input disconnect
   $input connect $net
   $buffer swapMaster [[ord::get_db] findMaster $size]
+  if {$gated} {
+    lassign $place place_x place_y
+    $buffer setLocation $place_x $place_y
+    $gate setLocation $place_x $place_y
+  }
 }
 
 # In the 1 GHz grade the gates and buffers go to legal places first, since a

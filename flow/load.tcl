@@ -194,10 +194,55 @@ proc adopt_region_cells {} {
 # scan_en at 0. For repair the enable is freed, so that the stitched shift
 # paths get hold repair, and its own setup is left out, because shift runs at
 # 100 MHz and sign-off times it in a mode of its own.
+# Large clock buffers and gates keep free sites on both sides in every placement
+# behind the tree, so that no stretch of rail between two straps feeds several
+# of them at once. The level's clock settings name the masters.
+proc pad_clock_cells {} {
+  if {[info exists ::clock_padding_masters]} {
+    set_placement_padding -masters $::clock_padding_masters \
+      -left $::clock_padding_sites -right $::clock_padding_sites
+  }
+}
+
+# Each of these cells is then moved under the nearest supply strap of the
+# lowest strap layer, where its current has the shortest way up from the rails.
+proc align_clock_cells {} {
+  set block  [ord::get_db_block]
+  set site   [[lindex [$block getRows] 0] getSite]
+  set step   [$site getWidth]
+  set straps {}
+  foreach swire [[$block findNet VDD] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} continue
+      if {[[$box getTechLayer] getName] eq $::clock_strap_layer && [$box getDX] < [$box getDY]} {
+        lappend straps [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+  }
+  set straps [lsort -integer -unique $straps]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $::clock_padding_masters || [$inst isFixed]} continue
+    set box    [$inst getBBox]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    set best   ""
+    foreach strap $straps {
+      if {$best eq "" || abs($strap - $centre) < abs($best - $centre)} {
+        set best $strap
+      }
+    }
+    set x [expr {[$box xMin] + (($best - $centre) / $step) * $step}]
+    $inst setLocation $x [$box yMin]
+    incr moved
+  }
+  puts "clock cells: $moved moved under the $::clock_strap_layer supply straps"
+}
+
 proc read_tree_constraints {{free_scan_enable 1}} {
   set ::clock_tree_built 1
   read_sdc $::env(SDC)
   set_propagated_clock [all_clocks]
+  pad_clock_cells
   if {$free_scan_enable} {
     unset_case_analysis [get_ports scan_en]
     set_false_path -setup -from [get_ports scan_en]

@@ -82,6 +82,11 @@ modes     = ["shift"]
 input_ns  = [0.05, 5.0]
 
 [[timing.port]]
+name      = ["scan_in"]
+modes     = ["shift"]
+input_ns  = [0.015, 5.0]
+
+[[timing.port]]
 name      = ["*"]
 modes     = ["shift"]
 input_ns  = [0.0, 5.0]

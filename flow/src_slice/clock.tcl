@@ -39,6 +39,16 @@ if {$grade eq "1g"} {
   set macro_lead_range  {25 60}   ;# ps
 }
 
+# In the 1 GHz grade the static drop peaked at 0.38 % of VDD where four large
+# clock buffers and two bank queue gates stood side by side in the middle of the
+# slice, between two M5 straps. Each of these keeps 12 sites free on either side
+# from the tree on, and stands under an M5 strap.
+if {$grade eq "1g"} {
+  set clock_padding_masters {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
+  set clock_padding_sites   12
+  set clock_strap_layer     M5
+}
+
 # Each bank SRAM of the 1 GHz grade sits behind a clock gate of its own, which
 # is hung on the tree in the SRAM's place. The gate and the SRAM's buffer take
 # about 60 ps more, so taps are sought further up the tree.
