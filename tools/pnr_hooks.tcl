@@ -19,10 +19,19 @@
 # the slice's result outputs 1.7 ps short (RSZ-9933, RSZ-0062). The grade has
 # cells and area to spare, so its repair runs at high effort and values 1 % of
 # the period at 20 % of area.
+#
+# With the reset paths timed through the synchronizers' clear, the 1 GHz top's
+# global-route repair, which sizes all cells together, left 34.65 % of its cells
+# SLVT, against the cap of 25 %. At the top, sizing takes no cell with more than
+# ten times the leakage of the present one: a step from RVT to LVT, never one to
+# SLVT. The top then closed at +20.7 ps with 8.57 % SLVT.
 proc hook_repair {} {
   set_signoff_parts -noise_cures 0
   set_opt_config -keep_port_buffers 1
   if {$::grade eq "1g"} {
     set_opt_config -effort high -area_per_period 20
+    if {$::level eq "src_top"} {
+      set_opt_config -limit_sizing_leakage 10
+    }
   }
 }
