@@ -131,12 +131,19 @@ check settings.tap_distance [expr {[setting tap_distance] ne "" && [setting tap_
 # -----------------------------------------------------------------------------
 # Instances by kind
 # -----------------------------------------------------------------------------
+# A routed DEF holds fill and decap cells, which the utilization leaves out.
+# Its utilization is judged as routed.utilization, apart from the placed one.
 set macros {}
 set cells  {}
 set cell_area 0.0
 set macro_area 0.0
+set filled 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+    set filled 1
+    continue
+  }
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     lappend macros $inst
@@ -163,7 +170,8 @@ if {$level eq "src_slice"} {
   set utilization [expr {$cell_area / $row_area}]
   set basis "of the spine rows"
 }
-check place.utilization [expr {$utilization <= [dict get $target max_utilization]}] \
+check [expr {$filled ? "routed.utilization" : "place.utilization"}] \
+  [expr {$utilization <= [dict get $target max_utilization]}] \
   [format "%.1f%% %s, at most %.0f%%" [expr {100 * $utilization}] $basis \
     [expr {100 * [dict get $target max_utilization]}]]
 
@@ -312,8 +320,8 @@ if {$level eq "src_slice"} {
     "banks 0-3 and 4-7 face one channel each: [join $widths {, }]"
 
   # Lane stage registers, by the RTL's instance names, centred in the channel's
-  # width and near its open (south) end. The write-back places belong inside
-  # the channel beside their banks, so they are left out of the centre.
+  # width and near its open (south) end. The write-back places and the meter
+  # tags belong beside their banks, so they are left out of the centre.
   dict for {lane channel} $channels {
     lassign $channel x0 x1 mouth
     set pattern [format {^g_lane\\?\[%d\\?\]} $lane]
@@ -323,6 +331,7 @@ if {$level eq "src_slice"} {
     foreach inst $cells {
       if {[regexp $pattern [$inst getName]]
           && ![string match {*g_writeback*} [$inst getName]]
+          && ![string match {*g_tag_bank*} [$inst getName]]
           && [[$inst getMaster] isSequential]} {
         set box [$inst getBBox]
         incr count

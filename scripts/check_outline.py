@@ -53,7 +53,6 @@ def read_def(path, sites):
     if not rows:
         fail(f"no rows in {path}")
     core = [float("inf"), float("inf"), float("-inf"), float("-inf")]
-    row_area = 0.0
     for site, x, y, count_x, count_y, step_x, step_y in rows:
         if site not in sites:
             fail(f"no LEF size for site {site}")
@@ -62,13 +61,12 @@ def read_def(path, sites):
         core[1] = min(core[1], y)
         core[2] = max(core[2], x + int(count_x) * sites[site][0])
         core[3] = max(core[3], y + sites[site][1])
-        row_area += int(count_x) * sites[site][0] * sites[site][1]
 
     components = {}
     for name, master, x, y, orient in re.findall(
             r"^\s*-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", text, re.M):
         components[name.replace("\\", "")] = (master, int(x) / scale, int(y) / scale, orient)
-    return (x0, y0, x1, y1), core, components, row_area
+    return (x0, y0, x1, y1), core, components
 
 
 def main():
@@ -97,32 +95,9 @@ def main():
 
     sizes = lef_sizes(args.lef + ([args.slice_lef] if args.slice_lef else []))
     sites = lef_sizes(args.lef, "SITE")
-    die, core, components, row_area = read_def(args.def_file, sites)
+    die, core, components = read_def(args.def_file, sites)
     die_w, die_h = die[2] - die[0], die[3] - die[1]
 
-    # The placed utilization limit holds before fill. On a filled DEF the
-    # utilization is taken again here without the fill and decap cells, on the
-    # same basis: the core with the SRAMs at the slice, the spine rows at the top.
-    fill = [entry for entry in components.values() if re.match(r"(FILLER|DECAP)", entry[0])]
-    if fill and "place.utilization" in failures:
-        limit = re.search(r"^FAIL\s+place\.utilization\s+.*at most ([\d.]+)%", report, re.M)
-        if not limit:
-            fail("no limit on the place.utilization line")
-        missing = sorted({entry[0] for entry in components.values() if entry[0] not in sizes})
-        if missing:
-            fail(f"no LEF size for {', '.join(missing[:5])}")
-        kept = [entry[0] for entry in components.values() if not re.match(r"(FILLER|DECAP)", entry[0])]
-        if args.level == "src_slice":
-            basis = (core[2] - core[0]) * (core[3] - core[1])
-        else:
-            kept = [master for master in kept if KIT_CELL.match(master)]
-            basis = row_area
-        used = sum(sizes[master][0] * sizes[master][1] for master in kept)
-        placed = 100.0 * used / basis
-        figures.append(f"placed utilization {placed:.1f}% without {len(fill)} fill and decap cells, "
-                       f"at most {limit.group(1)}% (in place of check_floorplan's, which counts the fill)")
-        if placed <= float(limit.group(1)):
-            failures.remove("place.utilization")
     problems = [f"check_floorplan {name}" for name in failures]
 
     if args.level == "src_slice":
@@ -143,8 +118,8 @@ def main():
         macros = [entry for entry in components.values() if entry[0] == "fakeram_256x64"]
         macro_area = len(macros) * sizes["fakeram_256x64"][0] * sizes["fakeram_256x64"][1]
         utilization = 100.0 * (cell_area + macro_area) / core_area
-        # The 1 GHz grade keeps the outline of release 1.1, which its die area goal
-        # locks, so the outline is not derived from its netlist again. Its placed
+        # Both grades keep the outline of release 1.1, which their die area goals
+        # lock, so the outline is not derived from the netlist again. The placed
         # utilization is held to the limit above.
         if abs(utilization - START_UTILIZATION) > UTILIZATION_SLACK and not args.fixed_outline:
             problems.append(f"starting utilization {utilization:.1f}%")
@@ -153,7 +128,7 @@ def main():
                        f"{', outline of release 1.1, not judged' if args.fixed_outline else ''})")
     else:
         # Each slice instance has the slice's own outline.
-        slice_die, _, _, _ = read_def(args.slice_def, sites)
+        slice_die, _, _ = read_def(args.slice_def, sites)
         slice_w, slice_h = slice_die[2] - slice_die[0], slice_die[3] - slice_die[1]
         abstract = lef_sizes([args.slice_lef]).get("src_slice")
         if not abstract:

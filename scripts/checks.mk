@@ -143,7 +143,7 @@ $(addprefix check-floorplan-,$(CHECK_LEVELS)): check-floorplan-%:
 	  scripts/check_floorplan.tcl > $(CHECK_DIR)/$*/check_floorplan.txt 2>&1; \
 	  python3 scripts/check_outline.py --level $* --def $(CHECK_DEF_$*) \
 	  --floorplan-report $(CHECK_DIR)/$*/check_floorplan.txt --slice-netlist $(CHECK_SLICE_SYNTH) \
-	  $(if $(GRADE_SUFFIX),--fixed-outline) \
+	  --fixed-outline \
 	  --slice-lef $(CHECK_SLICE_LEF) --slice-def $(CHECK_DEF_src_slice) \
 	  --lef $(CHECK_ASAP7)/lef/fakeram_256x64.lef --lef $(CHECK_ASAP7)/lef/fakeregfile_64x64.lef \
 	  $(foreach vt,R L SL,--lef $(CHECK_ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)'
