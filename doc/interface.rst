@@ -13,9 +13,11 @@ descriptors, the time rate of the meters and a status bit.
 
 Everything below is seen at the ports of `src_top`, except section 8, which gives the ports of
 the partition `src_slice` for integration. Edges are rising edges of the clock named. A value
-is sampled at an edge when it is present just before that edge.
+is sampled at an edge when it is present just before that edge, except for the resets
+(section 6).
 
-This edition describes release 1.1. Its one change from release 1.0 is listed in section 10.
+This edition describes releases 1.2 and 2.2. Their changes from earlier releases are listed in
+section 10.
 
 2. Top ports
 ============
@@ -93,8 +95,8 @@ taken.
 3.3 Rates
 ---------
 
-The bench measures the figures below. A measuring window starts after the queues have filled
-and lasts for at least 1,000 cycles.
+The bench measures the figures below with TIME_RATE at its reset value. A measuring window
+starts after the queues have filled and lasts for at least 1,000 cycles.
 
 ==============  ========================================================================  ============
 Figure          Workload and measure                                                      Required
@@ -196,6 +198,9 @@ the update is::
     elif not conform_C: color = YELLOW, TAT_P = next_P
     else:               color = GREEN,  TAT_P = next_P, TAT_C = next_C
 
+Storing 1 for 0 keeps 0 for a full bucket, so there a bucket holds 1/256 tick less than RFC 2698
+gives.
+
 Software keeps all bounds below 2^29 (2^21 ticks). Larger bounds are not supported.
 
 `S` is the timestamp skew, 2^24 in 24.8 (2^16 ticks). Updates reach an entry in acceptance
@@ -211,9 +216,15 @@ With a bound of 1,000 ticks and a cost of 100 ticks, an update at 5,000 ticks le
 
 Each slice keeps a time base `now` in 24.8 ticks. At the reset it is 0. A METER update without
 error, with `(t - now) mod 2^32` between 1 and 2^31 - 1, sets `now` to its `t`. In every other
-cycle `now` advances by the TIME_RATE register. Each slice sets to 0 each TAT that lies
-between 2^22 and 2^23 ticks behind its time base (`2^30 <= (now - TAT) mod 2^32 < 2^31`),
-visiting each meter row at least once per 2^21 ticks.
+cycle `now` advances by the TIME_RATE register. Each slice sets to 0 each TAT of a meter entry
+that lies between 2^22 and 2^23 ticks behind its time base (`2^30 <= (now - TAT) mod 2^32 <
+2^31`), visiting each row at least once per 2^21 ticks.
+
+For the refresh, an entry is a meter entry from a METER on it without error until the next
+COUNT or READ_CLEAR on it without error. READ, failed updates and descriptor writes do not
+change this, so an entry stays a meter entry while its array is disabled or moved. No entry is
+a meter entry after the clear that follows a core reset. The refresh never changes any other
+entry.
 
 The refresh never changes the result of a METER, provided that two rules are kept. Each METER
 timestamp must lie no more than 2^21 ticks behind the time base of its slice. The time base
@@ -227,15 +238,16 @@ it is cleared (below 2^22 + 2^21 ticks) and the lag allowed behind the time base
 together fit in the 2^24 ticks of the timestamp, so a TAT that is neither live nor cleared
 never occurs.
 
-A sweep is paced to take 2^19 ticks of the time base. A row with nothing in flight in its lane
-and no write-back entry is refreshed at its SRAM without an issue slot of the lane. It is read
-in a cycle in which no update reads that bank, and its cleared TATs are written in the next
-cycle, which no other access of that bank may take. Updates whose row is already in flight or
-in the write-back buffer take their data from there and leave the SRAM free, so one hot index
-leaves its bank free for the sweep and keeps the hot rate of section 3.3. A row that is in
-flight is refreshed through its lane like an update, so it stays in order with the updates of
-that row. While the sweep is behind its pace, a refresh goes ahead of the drains and of the
-updates that would read its bank.
+A sweep is paced to take 2^19 ticks of the time base. A row that holds no meter entry is passed
+over without an SRAM access. A meter row with nothing in flight in its lane and no write-back
+entry is refreshed at its SRAM without an issue slot of the lane. It is read in a cycle in
+which no update reads that bank, and its cleared TATs are written in the next cycle, which no
+other access of that bank may take. Updates whose row is already in flight or in the write-back
+buffer take their data from there and leave the SRAM free, so one hot index leaves its bank
+free for the sweep and keeps the hot rate of section 3.3. A row that is in flight is refreshed
+through its lane like an update, so it stays in order with the updates of that row. While the
+sweep is behind its pace, a refresh goes ahead of the drains and of the updates that would read
+its bank.
 
 The refresh is visible to READ of a meter entry, and in release 1.0 also to READ_CLEAR, which
 fails on a meter array from release 1.1. A TAT that lies more than 2^22 ticks behind the time
@@ -251,7 +263,9 @@ base may read as its stored value or as 0 (the order is free), and one that lies
 The register port follows APB3 on `pclk`. A transfer completes in the access phase at the edge
 at which `apb_psel`, `apb_penable` and `apb_pready` are sampled high. The slave may insert wait
 states, and each transfer completes within 16 `pclk` cycles of its setup phase while `clk`
-runs. `apb_pready` is high only in the cycle that completes a transfer. `apb_pslverr` is high
+runs. A transfer that does not access a core-side register completes whether or not `clk`
+runs, and one that does waits for `clk`. `apb_pready` is high only in the cycle that completes
+a transfer. `apb_pslverr` is high
 only in the completing cycle of a transfer that fails, and `apb_prdata` is 0 except in the
 completing cycle of a read that succeeds.
 
@@ -295,7 +309,9 @@ Word  Bits   Field        Meaning
 ====  =====  ===========  ===========================================================
 
 Arrays may overlap. An entry in two arrays is one entry, and each update is checked against the
-descriptor of the array it names. Changing a descriptor does not change any entry.
+descriptor of the array it names. Changing a descriptor does not change any entry. The refresh
+clears TATs of meter entries only (section 4.6), so an entry used as a counter keeps its counts
+whatever meter arrays cover it.
 
 5.4 TIME_RATE and STATUS
 ------------------------
@@ -313,8 +329,12 @@ read as 0.
 6.1 Core reset
 --------------
 
-`rst_n` may fall at any time and must stay low for at least 4 edges of `clk`. Its effects are
-listed below in the order in which they occur.
+`rst_n` may fall at any time and must stay low for at least 4 edges of `clk`. An edge samples
+`rst_n` low when `rst_n` has fallen at least 1.111 ns (1.000 ns in the 1 GHz grade) before it.
+At an edge less than that after the fall, a request may or may not be transferred and a result
+may or may not be driven, and `reqP_ready` and `resP_valid` may change inside the setup window
+of the registers that take them. The effects of the reset are listed below in the order in
+which they occur.
 
 * `reqP_ready` falls with `rst_n`, without waiting for an edge, so no request is transferred at
   any edge at which `rst_n` is sampled low.
@@ -322,9 +342,9 @@ listed below in the order in which they occur.
   and is correct. From that edge on, `resP_valid` stays low until results of updates accepted
   after the reset, and the results of all other accepted updates are dropped.
 * All descriptors become disabled and TIME_RATE becomes 0x0100.
-* After `rst_n` rises the slices clear all entries to 0 in 256 cycles. `reqP_ready` stays low for
-  at least 256 edges after the first edge at which `rst_n` is sampled high, and rises no later
-  than the 270th such edge.
+* After `rst_n` rises the slices clear all entries to 0 in 256 cycles. `reqP_ready` is sampled
+  low at the first edge at which `rst_n` is sampled high and at the 256 edges after it, and is
+  sampled high by the 270th edge after it.
 * STATUS reads 0 while the core is in reset or clearing, and 1 after that.
 
 The APB side is not reset by `rst_n`. STATUS and the error response stay available while the
@@ -333,12 +353,18 @@ core is in reset.
 6.2 APB reset
 -------------
 
-`presetn` may fall at any time and must stay low for at least 4 edges of `pclk`. After the
-first edge at which it is sampled low, and until it rises, no APB transfer completes
-(`apb_pready` low), and `apb_prdata` and `apb_pslverr` are 0. A transfer that is in progress when `presetn` falls is abandoned. If it is a write to a core-side
-register, the register ends up with the old or the new value (the order is free), because a
-request that has already crossed to the core side is completed there. `presetn` does not affect
-the request and result ports, the entries, the descriptors or TIME_RATE.
+`presetn` may fall at any time and must stay low for at least 4 edges of `pclk`. An edge samples
+`presetn` low when `presetn` has fallen at least 1.111 ns (1.000 ns in the 1 GHz grade) before
+it. At an edge less than that after the fall, a transfer may or may not complete, and
+`apb_pready` may change inside the setup window of the registers that take it. After the first
+edge at which `presetn` is sampled low, and until it rises, no APB transfer completes
+(`apb_pready` low), and `apb_prdata` and `apb_pslverr` are 0.
+
+A transfer that is in progress when `presetn` falls is abandoned. If it accesses a core-side
+register, `clk` must run while `presetn` is low. If it is a write to a core-side register, the
+register ends up with the old or the new value (the order is free), because a request that has
+already crossed to the core side is completed there. `presetn` does not affect the request and
+result ports, the entries, the descriptors or TIME_RATE.
 
 6.3 Test inputs
 ---------------
@@ -431,8 +457,8 @@ APB access to a core-side register that     Succeeds or fails (the order is free
 overlaps the fall of `rst_n` or the end of  returns a value that the register held at some time during the
 the clear                                   transfer while the core was out of reset and not clearing. A
                                             read that fails returns 0. No transfer hangs.
-APB access to STATUS during a core reset    Succeeds, and reads 0 from at most 4 `pclk` cycles after `rst_n`
-                                            falls.
+APB access to STATUS during a core reset    Succeeds, and reads 0 from at most 4 `pclk` cycles after the
+                                            first edge of `clk` at which `rst_n` is sampled low.
 First APB access after STATUS reads 1       Succeeds, until the next core reset.
 APB reset in traffic                        Updates and results continue unchanged.
 APB reset during a core-side write          The register holds the old or the new value (the order is
@@ -545,4 +571,7 @@ Release  Change                                                                 
          `resP_data` = 0, and the entry is not changed                           4.6, 7.1
 2.0      1 GHz grade: clock period 1.000 ns, with the function, ports, pin       2, 8
          places and latency of release 1.1
+1.2,     the refresh clears the TATs of every meter entry whatever the           1, 4.6, 5.3,
+2.2      descriptors say, and of no other entry. A reset is sampled low at an    6.1, 6.2
+         edge when it has fallen at least one core period before it.
 =======  ======================================================================  ==============
