@@ -58,7 +58,7 @@ The 24-bit timestamp wraps, and a meter can stay idle for more than half of its 
 therefore compared within a window, and a TAT that lies further ahead of the timestamp than the
 bucket's bound reads as a full bucket, as does the cleared value 0. Each slice keeps a time
 base (the newest meter timestamp it has seen, advanced between updates by the TIME_RATE
-register) and refreshes the meter rows whose TATs have fallen far behind it, so that no TAT
+register) and refreshes the meter entries whose TATs have fallen far behind it, so that no TAT
 can wrap round into the window again (section 5.5).
 
 3. Units and sizes
@@ -188,14 +188,24 @@ its TATs on time. The refresh sets to 0 each TAT that lies between 2^22 and 2^23
 the time base. A sweep must visit each meter row at least once per 2^21 ticks of the time base,
 so it must end within 2^20 ticks of its start.
 
-A row inside a meter array's range is offered to the lane of its bank. When nothing for that
+Each lane holds one meter tag per row of its banks, 1,024 flip-flops in groups of 16 behind a
+clock gate each, so 2,048 per slice. A METER without error sets the tag and a COUNT or
+READ_CLEAR without error clears it, at the end of E. The tag, not the descriptors, decides what
+the refresh changes, because an array can be disabled or moved while its TATs age, and an entry
+can be counted through an overlapping counter array. The sweep offers every row to the lane of
+its bank, and the lane passes a row without a tag over in one cycle with no SRAM access or issue
+slot, so a hot counter costs the hot lane nothing.
+
+A tagged row is refreshed as follows. When nothing for that
 row is in R, E or W and the row has no write-back entry, the refresh is made at the SRAM
 without an issue slot. The row is read in a cycle in which no update reads that bank, the age
 is compared in the next cycle, and the cleared TATs are written in that cycle, which is kept
 free of update reads and drains of the bank. An update to the row cannot issue in between,
 because it would need the same SRAM port. A row that is in flight or in the write-back buffer
 is refreshed as an operation of the lane instead, which passes R, E and W like an update and
-is therefore ordered and forwarded like one. An update whose row is in flight or in the
+is therefore ordered and forwarded like one. It reads its tag again in R, taking the value that
+an update of its row in E writes, so an update ahead of it that makes the row a counter stops
+the clear. An update whose row is in flight or in the
 write-back buffer takes its data from there and does not read the SRAM. The bank of a hot
 index is therefore free for the sweep, and the hot lane loses no issue to it.
 
@@ -736,7 +746,12 @@ Release  Function                                    Layout
 1.0      READ_CLEAR reads and clears counter and      built from the RTL at freeze
          meter entries
 1.1      READ_CLEAR on a meter array fails            release 1.0, slice patched in metal
+1.2      refresh by meter tags (section 17)           built anew from its RTL
 =======  ==========================================  ==========================================
+
+The patch of release 1.1 and its checks are kept with that release's commit (``d0e6c4e``).
+From release 1.2 on, both grades build the slice from the RTL with the default of
+``METER_READ_CLEAR_FAILS``, and no layout is patched.
 
 15. The 1 GHz grade
 ===================
@@ -1135,7 +1150,58 @@ measured at the SRAM pin as before (25 to 60 ps, and 50 ps of SRAM input hold ch
   shorted the two nets in each slice. An obstruction one end spacing above every pin with a
   column, tried first, gave 1,418 end-of-line markers in the top's sign-off routing check.
 
-17. References
+17. Releases 1.2 and 2.2
+========================
+
+Releases 1.2 (900 MHz) and 2.2 (1 GHz) repair the meter refresh and bound the reset
+assertion. Both are laid out anew from their RTL, because the meter tags add 2,048
+flip-flops to each slice, far beyond the 208 spare cells.
+
+The refresh of releases 1.0 to 2.1 took a row only while an enabled meter array covered it
+when the sweep passed. A meter array disabled for more than 2^22 + 2^21 ticks left TATs that
+wrapped into the live window, and a counter entry under an overlapping meter array had its
+halves cleared. The meter tags of section 5.5 decide instead. Synthesis counts 52,122 cells
+in the 1 GHz slice against 43,925 in release 2.1, and 51,373 in the 900 MHz slice against
+43,076 (run ``release_6``). Inside the outline of release 1.1, which the die area goals lock,
+the slice then places at 65.9 % (900 MHz) and 67.3 % (1 GHz) and routes at 68.8 % and 71.5 %
+without fill, above the floorplan's 66 %. Routing closes with no violation in both grades,
+and the misses stand in the pending list.
+
+The top's constraints turn on the timer's arcs through the asynchronous clear of the reset
+synchronizers. Without them no asserting reset was timed through the synchronizer, and the
+bound of one core period from the `rst_n` pin held only a redundant term of the bypass cell.
+With them the same bound times each path from `rst_n` and `presetn` to the ready outputs and
+the registers that take the reset, less the output budget of a port and the setup of a
+register. That gives the rule of the interface specification, section 6: a reset is sampled
+low at an edge when it has fallen at least one core period before it. Synthesis keeps the
+arcs off, and its netlists are those of the constraints without them. In `shift` mode the
+ready outputs stay false paths from `rst_n`, since the shift budget of 5 ns leaves no bound
+of one period.
+
+The 1 GHz slice's flow changes at four points, each set under `GRADE=1g`.
+
+* The static drop reached 0.364 % of VDD and 0.385 % of VSS (share 0.35 %) at the mouth of
+  lane 1, where a large clock buffer stands among the busiest registers. The grade's slice
+  takes M5 straps every 2.4 µm in place of 4.8 µm, and the drop falls to 0.193 %.
+* An SRAM clock gate and its buffer are tried at the SRAM, at the driver of the tree net that
+  they tap and halfway between, so that a far tap is driven by the buffer and not by the gate.
+  The upper SRAMs, furthest from the slice's clock pin, found no tap of a fitting arrival
+  nearby in the tree of the larger slice, and hung at the SRAM their leads fell to -11 ps.
+* The large clock buffers and gates (x12 and up, and the bank queues' head gates) keep 12
+  sites free on either side from the tree on, and stand under an M5 strap. Four of them had
+  stood side by side between two straps at the mouth of lane 1, where the drop first read
+  0.384 % of VDD.
+* The slice holds its scan inputs in `shift` mode from the same times as in `func`, 15 ps and
+  50 ps for `scan_in[0]` (section 16.4). The first flop of chain 2 missed hold by 0.9 ps in
+  `shift` against an input held from 0 ps.
+
+The 1 GHz top's repair takes no cell of more than ten times the leakage of the one it
+replaces, a step from RVT to LVT but never one to SLVT. With the reset paths timed, its
+global-route repair, which sizes all cells together, had left 34.65 % of the top's cells
+SLVT against the cap of 25 %. The top then closes at +23.9 ps with 9.10 % SLVT (run
+``release_6``).
+
+18. References
 ==============
 
 #. RFC 2698, A Two Rate Three Color Marker, section 3.
