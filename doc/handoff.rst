@@ -14,10 +14,11 @@ and in release 2.0 for 1,000 ps (1 GHz, section 13).
 Every view is written by `make handoff` from the routed databases into one folder per level,
 `build/handoff/src_slice/` and `build/handoff/src_top/`, and `make check-views` checks the
 abstract, the timing views and the cell report against the routed layouts. This guide
-describes release 1.1, which differs from release 1.0 by one metal-only change of the slice
-(section 12). Both releases share every layout but that change, so the figures of release
-1.0 stand where release 1.1 did not move them, and section 12 and the release run
-`release_3` give those that it did. The figures of release 1.0 in this guide come from the
+describes releases 1.2 (900 MHz) and 2.2 (1 GHz), which repair the meter refresh and are laid
+out anew in both grades (section 15). Sections 12 to 14 describe releases 1.1, 2.0 and 2.1
+for a chip that holds them, and their figures name their runs. Release 1.1 differs from
+release 1.0 by one metal-only change of the slice (section 12). The figures of release 1.0 in
+this guide come from the
 release run `release_1`, which ran `make signoff` with `--release` and
 eight jobs in a clean checkout of commit 260d594. That run laid out both levels, ran sign-off on
 each, the project's checks and the clock report, and then wrote the views and checked them
@@ -229,8 +230,15 @@ all other ports                               shift   5.0 ns         own clock
 ============================================  ======  =============  ===========
 
 `rst_n` and `presetn` assert asynchronously. Their paths are bounded by a maximum delay of one
-core period from the pin, and they have no hold check. The crossings between `clk` and `pclk`
-are bounded the same way.
+core period from the pin, and they have no hold check. The SDC turns on the timer's arcs
+through the asynchronous clear of the reset synchronizers (`sta_preset_clear_arcs_enabled`),
+so that the bound reaches the ready outputs and every register that takes the reset, less the
+output budget of a port and the setup of a register. A reset that falls at least one core
+period before an edge is therefore sampled low at that edge, as the interface specification
+states in section 6. The setting holds in the whole timing session that reads the SDC, so the
+chip's own asynchronous clears are timed through as well. In `shift` mode `rst_n` to the ready
+outputs is a false path, since the 5 ns shift budget leaves no bound of one period. The
+crossings between `clk` and `pclk` are bounded by one core period too.
 
 4. Clocks
 =========
@@ -528,7 +536,8 @@ on the same views at both levels (run `handoff_2`).
 
 `rst_n` and `presetn` are not compared at the top. The view leaves out the path exceptions of
 the SDC, so their arcs are plain setup checks, where flat timing bounds them by the maximum
-delay of section 3.2. The integrator must constrain them again.
+delay of section 3.2. The integrator must constrain them again, with the clear arcs on as in
+section 3.2.
 
 In a trial on the layouts of run `handoff_1` with the `BUFx4_ASAP7_75t_R` drivers of the SDC
 left on the ports, the top's view placed its clock some 8 ps late at every port, through the
@@ -862,25 +871,81 @@ Of these totals the standard cells take 11.13 mW in each slice (11.29 mW in rele
 its slices idles at 28.59 mW (28.77 mW). The top's own idle power is 0.24 mW higher, all of it
 in its clock tree of larger buffers (1.33 mW against 1.08 mW).
 
-15. Known limits and open items
+15. Releases 1.2 and 2.2
+========================
+
+15.1 What differs
+-----------------
+
+Releases 1.2 (900 MHz) and 2.2 (1 GHz) repair the meter refresh and bound the reset
+assertion. Each lane keeps a meter tag per row, which a METER without error sets and a COUNT or
+READ_CLEAR without error clears, and the refresh clears the TATs of tagged rows only, whatever
+the descriptors say (interface specification, sections 4.6 and 5.3). Both grades are laid out
+anew from their RTL, since the 2,048 tags of a slice are far beyond its spare cells. They keep
+the ports, pin places, latency, outlines, arrangement, scan chain counts and spare clusters of
+releases 1.1 and 2.1, and their views have the file names of section 2. The differences are
+listed below, from the sign-off runs of run `release_6`.
+
+=============================  ===================================  ===================================
+Item                           Releases 1.1 and 2.1                 Releases 1.2 and 2.2
+=============================  ===================================  ===================================
+Refresh                        rows inside an enabled meter array   rows whose tag marks a meter entry
+Slice synthesis, cells         43,076 / 43,925                      51,373 / 52,122
+Slice setup / hold, sign-off   +26.6 / +4.1 ps, +12.7 / +5.0 ps     +4.6 / +13.7 ps, +7.5 / +16.1 ps
+Top setup / hold, sign-off     +71.6 / +12.1 ps, +13.6 / +9.5 ps    +37.2 / +10.9 ps, +23.9 / +8.7 ps
+Slice power, uniform window    53.41 / 45.19 mW                     54.89 / 47.06 mW
+Top power with its slices      253.51 / 227.18 mW                   259.43 / 234.31 mW
+Static drop, slice             0.24 / 0.281 %                       0.264 / 0.193 %
+1 GHz slice M5 straps          every 4.8 µm                         every 2.4 µm
+Reset paths timed              to the synchronizers' clear pins     through the clear to the ready
+                                                                    outputs and reset registers
+=============================  ===================================  ===================================
+
+15.2 Taking the release
+-----------------------
+
+An integrator that holds release 1.1 or 2.1 takes release 1.2 or 2.2 as the same block with new
+views and a new function of the refresh.
+
+#. Replace the netlists, GDS, abstract and timing views of both levels. The abstract keeps its
+   size and pins, but its obstructions differ, and the chip's routing over the cluster must be
+   checked again.
+#. Take the SDC of release 1.2 or 2.2. It turns on the timer's clear arcs (section 3.2), and
+   the chip's timing session must keep that setting for the cluster's reset paths.
+#. Drive `rst_n` and `presetn` so that a reset that must be seen at a given edge falls at least
+   one core period before it (interface specification, section 6).
+#. Time the chip again with the new views at SS, TT and FF, in both modes.
+#. Generate the test patterns again from `src_top_scan.txt`. The chains keep their ports and
+   counts, and hold the tags as well.
+
+16. Known limits and open items
 ===============================
 
-Sign-off run `release_3` judged both levels of release 1.1 with the release bars, and both
-ended SIGNOFF PASS, the slice with `frozen` and the equivalence checks among its 29 checks and
-the top with `levels` among its 29. The figures of both levels are given below. Those of
-release 1.0 (run `release_1`) were the same but for the slice's hold, +4.2 ps at SS.
+Run `release_6` judged both levels of both grades of releases 1.2 and 2.2 with the release
+bars. Its verdicts and figures are given below (1 GHz first, then 900 MHz).
 
-==================================  ===========================  ===========================
-Figure                              src_slice                    src_top
-==================================  ===========================  ===========================
-Verdict                             PASS, 29 checks              PASS, 29 checks
-Setup WNS at SS                     +26.6 ps                     +71.6 ps
-Hold WNS at SS / FF                 +4.1 / +9.9 ps               +32.9 / +12.1 ps
-Static drop, VDD / VSS              0.24% / 0.24%                2.12% / 2.22%
-Power, workload run at TT           49.1 mW                      234.4 mW with the slices
-Routing rule violations, shorts     0, 0                         0, 0
-DRC windows run                     51 of 255                    237 of 1,184
-==================================  ===========================  ===========================
+==================================  ===================================  ===================================
+Figure                              src_slice                            src_top
+==================================  ===================================  ===================================
+Verdict, 1 GHz                      PASS, 29 checks                      PASS, 31 checks
+Verdict, 900 MHz                    PASS, 29 checks                      FAIL on `mutants` alone, 30 checks
+                                                                         passed
+Setup WNS at SS                     +7.5 / +4.6 ps                       +23.9 / +37.2 ps
+Hold WNS                            +16.1 / +13.7 ps                     +8.7 / +10.9 ps
+Static drop                         0.193 / 0.264 %                      2.141 / 2.483 %
+Power, uniform window at TT         47.06 / 54.89 mW                     234.31 / 259.43 mW with the slices
+==================================  ===================================  ===================================
+
+The 900 MHz top's mutant check at a release counts the locked testbench alone, which caught 25
+of 30 against 26. Two of the survivors are faults of one tag group, which the second bench's
+`refresh_rows` catches (27 of 30 with both second benches). Release 1.2's top is therefore not
+signed off.
+
+In release 2.2 the project's flat timing of the slice reads -4.6 ps at SS on the path from
+result queue 1's head register to `ret_data[102]`, where sign-off passes it, and the clock
+report reads the mean over all registers 12.6 ps from the top's at SS, against 10 ps. A chip
+that takes release 2.2 must time the slice's result outputs flat, and allow for the slices'
+clocks to lie up to 20.1 ps from the top's at SS (the worst partition in run `release_6`).
 
 The points below are open at hand-off. The first four concern release 2.0, and release 2.1
 closes them (section 14).
@@ -908,10 +973,13 @@ closes them (section 14).
   extracted no device.
 - The view check of the timing views failed in `release_1` on the 730 spare gate outputs that
   have no net. It now counts them apart, and passed on the same views (section 10.2).
-- The 730 stage registers of lane 0 lie east of their channel in the slice, centred at x
-  75.8 µm against 17.8 to 57.9 µm for the channel (floorplan check of run `release_1`). A
-  region holding them there cost 69 ps of placed slack in run `route_src_slice_3`, so the miss
-  stays open in the pending list.
+- In releases 1.0 and 1.1 the 730 stage registers of lane 0 lay east of their channel in the
+  slice, centred at x 75.8 µm against 17.8 to 57.9 µm for the channel (run `release_1`).
+  Release 1.2 places its 731 stage registers in the channel, at x 40.9 µm.
+- The meter tags raise the slice's cells by about a fifth inside the outline of release 1.1.
+  The slice places at 65.9 % (900 MHz) and 67.3 % (1 GHz) and routes at 68.8 % and 71.5 %
+  without fill, against the floorplan's 66 %, and these misses stand in `signoff/pending`.
+  Sign-off's routing check passes with no violation in both grades.
 - The 294 crossings from `rst_n` through the scan bypass of the core reset synchronizer rest
   on one redundant term of the synthesized cell (section 5). Their entry of scheme `other` is
   taken on that reason and not verified. If synthesis keeps the bypass as a plain multiplexer,

@@ -74,6 +74,11 @@ Run                        Stage reached               WNS          TNS     Hold
                            release bars, clean         slice,               slice,                         a slice, 227.18 mW top with its
                            checkout of ea6f4d1         +13.6 ps             +9.5 ps                        slices over the uniform window
                                                        top                  top
+``release_6``              make signoff of both        +7.5 ps      0       +16.1 ps    none       0       meter tags; 1 GHz both levels
+                           grades, release bars,       slice,               slice,                         SIGNOFF PASS, flat timing -4.6 ps
+                           clean checkouts of          +23.9 ps             +8.7 ps                        and clock report at SS fail; 900
+                           f002c79 and 1d6904f         top at               top at                         MHz slice PASS, top FAIL on
+                                                       1 GHz                1 GHz                          mutants alone (25 of 30)
 =========================  ==========================  ===========  ======  ==========  =========  ======  ==================================
 
 Slacks of the synthesis runs are the synthesis tool's own estimates. Hold before the clock
