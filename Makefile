@@ -145,10 +145,12 @@ $(PNR_DIR)/11_eco.odb: flow/eco.tcl flow/$(LEVEL)/clock.tcl flow/$(LEVEL)/route.
 	$(stage)
 
 # The 1 GHz grade takes a second round on the extracted wires of the first,
-# which closed the last picoseconds that the first round's routing moved.
+# which closed the last picoseconds that the first round's routing moved. It
+# times the slow corner alone, as flat timing does, and so counts the port
+# budgets from the same register.
 ECO_LAST := 11_eco$(if $(filter 1g,$(GRADE)),_2)
 
-$(PNR_DIR)/11_eco_2.odb: private export CORNERS := $(REPAIR_CORNERS)
+$(PNR_DIR)/11_eco_2.odb: private export CORNERS := SS
 $(PNR_DIR)/11_eco_2.odb: flow/eco.tcl flow/$(LEVEL)/clock.tcl flow/$(LEVEL)/route.tcl $(PNR_HOOKS) \
                          $(PNR_DIR)/11_eco.odb
 	@mkdir -p $(PNR_DIR)/logs $(PNR_DIR)/reports

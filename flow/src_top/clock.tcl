@@ -76,11 +76,17 @@ set hold_margin         10          ;# ps
 # 12.2 ps early at SS at that offset, and one at +3 ps put it 2.1 ps late and
 # cost the request inputs 4.3 ps of flat setup slack, since flat timing counts
 # their budget from the mean over all registers. At 0 ps it reads -2.6, -3.9
-# and -4.0 ps at SS, TT and FF (run release_5).
+# and -4.0 ps at SS, TT and FF (run release_5). The meter tags of release 2.2
+# made the slices' trees larger again. At 0 ps the routed top read the mean
+# over all registers 12.6 ps late at SS (run release_6), and at -6 ps the next
+# layout read it 17.3 ps early, since the pins' taps and routes differed. The
+# first repair round on the routed top therefore aims the pins once more on
+# the extracted wires, at -2 ps (flow/eco.tcl).
 if {$grade eq "1g"} {
   set clock_tree_buffers            {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L
                                      BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
   set partition_corners             {SS FF}
-  set partition_offset              0           ;# ps
+  set partition_offset              -2          ;# ps
   set partition_rounds_after_macros 1
+  set partition_aim_routed          1
 }
