@@ -1195,6 +1195,22 @@ The 1 GHz slice's flow changes at four points, each set under `GRADE=1g`.
   50 ps for `scan_in[0]` (section 16.4). The first flop of chain 2 missed hold by 0.9 ps in
   `shift` against an input held from 0 ps.
 
+The repair on the extracted wires of the routed database changes at two points in the 1 GHz
+grade (run ``release_7``).
+
+* Its second round times SS alone and repairs setup to the 10 ps margin. With SS and FF
+  loaded, the port budgets counted from a register whose clock path shared 32.5 ps with the
+  result registers' clock paths, against 18.5 ps for the register that a session of SS alone
+  picks, as flat timing does. The slice had ended the rounds at +3.1 ps and read -4.6 ps in
+  flat timing on ``ret_data[102]``. It now ends them at +7.9 ps and reads +7.7 ps.
+* Its first round on the top aims each slice clock pin once more. The tree stage aims the
+  pins on placement estimates, and the routed pins missed their aim by 13 to 35 ps, so that
+  the slices' registers came out 12.6 ps late at SS in one layout and 17.3 ps early in the
+  next. The round measures each pin's miss of its estimate on the extracted wires and then
+  resizes the pin's buffer, or adds a second buffer beside the pin, whichever brings the
+  corrected estimate closest to the mean of the top's registers less 2 ps at SS and FF. The
+  mean over all registers then lies +5.3, -1.9 and -5.1 ps from the top's at SS, TT and FF.
+
 The 1 GHz top's repair takes no cell of more than ten times the leakage of the one it
 replaces, a step from RVT to LVT but never one to SLVT. With the reset paths timed, its
 global-route repair, which sizes all cells together, had left 34.65 % of the top's cells

@@ -29,18 +29,18 @@ src_slice_1g,bench_latency,9
 src_slice_1g,bench_uniform_end_ns,11046
 src_slice_1g,bench_uniform_rate,4
 src_slice_1g,bench_uniform_start_ns,3046
-src_slice_1g,cell_area_um2,11168.6
+src_slice_1g,cell_area_um2,11171.5
 src_slice_1g,core_area_um2,23591.3
 src_slice_1g,die_area_um2,24260.1
 src_slice_1g,excepted_endpoints,0
 src_slice_1g,exceptions,4
-src_slice_1g,hold_slack_ns,0.016142
+src_slice_1g,hold_slack_ns,0.011941
 src_slice_1g,period_ns,1
-src_slice_1g,power_mw,47.0649
-src_slice_1g,setup_slack_ns,0.007466
+src_slice_1g,power_mw,47.0803
+src_slice_1g,setup_slack_ns,0.011084
 src_slice_1g,synth_cells,52122
 src_slice_1g,timed_endpoints,58422
-src_slice_1g,wire_length_um,593517
+src_slice_1g,wire_length_um,593727
 src_top,bench_cycles,11032
 src_top,bench_hot_rate,1
 src_top,bench_hot_refresh_rate,1
@@ -72,16 +72,16 @@ src_top_1g,bench_latency,9
 src_top_1g,bench_uniform_end_ns,11046
 src_top_1g,bench_uniform_rate,4
 src_top_1g,bench_uniform_start_ns,3046
-src_top_1g,cell_area_um2,5826.71
+src_top_1g,cell_area_um2,5942.84
 src_top_1g,core_area_um2,11692
 src_top_1g,die_area_um2,114373
 src_top_1g,excepted_endpoints,1708
 src_top_1g,exceptions,17
-src_top_1g,hold_slack_ns,0.008721
+src_top_1g,hold_slack_ns,0.009549
 src_top_1g,max_delays_ns,1
 src_top_1g,period_ns,1
-src_top_1g,power_mw,234.306
-src_top_1g,setup_slack_ns,0.023859
+src_top_1g,power_mw,234.508
+src_top_1g,setup_slack_ns,0.009259
 src_top_1g,synth_cells,27224
 src_top_1g,timed_endpoints,27280
-src_top_1g,wire_length_um,707474
+src_top_1g,wire_length_um,706781
