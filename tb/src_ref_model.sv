@@ -260,6 +260,10 @@ package src_ref_pkg;
     longint      tat_place [ENTRIES][2];
     bit          tat_odd   [ENTRIES][2];
 
+    // Meter entries: set by a METER without error, cleared by a COUNT or
+    // READ_CLEAR without error. The refresh clears the TATs of these alone.
+    bit          metered   [ENTRIES];
+
     // Descriptor history, newest last
     version_t    versions  [ARRAYS][$];
 
@@ -316,6 +320,7 @@ package src_ref_pkg;
         tat_place[i][1] = 0;
         tat_odd[i][0]   = 0;
         tat_odd[i][1]   = 0;
+        metered[i]      = 0;
       end
       cleared.words = '0;
       cleared.start = cycle;
@@ -513,7 +518,7 @@ package src_ref_pkg;
       bit [63:0] value;
       found.delete();
       value    = entry[index];
-      in_meter = kind_of(d) == KIND_METER && index >= d[0][12:0] && index <= d[0][28:16];
+      in_meter = metered[index];
       maybe[0] = 0;
       maybe[1] = 0;
       if (in_meter) begin
@@ -678,6 +683,10 @@ package src_ref_pkg;
     endfunction
 
     function void tally(update_t u, result_t r);
+      if (!r.error && u.opcode == OP_METER)
+        metered[u.index] = 1;
+      if (!r.error && (u.opcode == OP_COUNT || u.opcode == OP_READ_CLEAR))
+        metered[u.index] = 0;
       if (r.error)
         error_results++;
       else if (u.opcode == OP_METER && r.data < 3)

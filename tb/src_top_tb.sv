@@ -1457,6 +1457,7 @@ module src_top_tb;
     settle(200);
 
     age_held_rows();
+    meter_tags();
   endtask
 
   // Two rows in each lane reach exact ages while failing updates keep them in
@@ -1565,6 +1566,66 @@ module src_top_tb;
       end
     end
     settle(200);
+    apb_write(ADDR_RATE, 32'h0000_0100);
+  endtask
+
+  // Each entry is made a meter or a counter entry, ages past the refresh window
+  // with its meter array disabled or moved, and is read back. The TATs of a
+  // meter entry must read 0, and a counter must keep its counts, which a METER
+  // and a COUNT make as large as a TAT. The first round writes the counters of
+  // each row group before its meters, the second round the meters first, so
+  // that a tag written into the wrong row of a group or bank shows in one of
+  // them. Pacer METERs through array 12 double the speed of each time base.
+  task automatic meter_tags();
+    localparam longint AGED  = AGE_CLEARED + (64'sd8000 << 8);
+    localparam int     AHEAD = 15000;
+    bit     is_meter  [ENTRIES];
+    longint start_now [SLICES];
+    bit     aged;
+
+    write_descriptor(10, make_word0(KIND_COUNTER, 13'h0000, 13'h1FFF));
+    write_descriptor(11, make_word0(KIND_METER, 13'h0000, 13'h1FFF), TICK_PER_BYTE, BOUND_3000, BOUND_3000);
+    write_descriptor(12, make_word0(KIND_METER, 13'h1FFC, 13'h1FFF), TICK_PER_BYTE, BOUND_3000, BOUND_3000);
+    apb_write(ADDR_RATE, 32'h0000_FFFF);
+    for (int i = 0; i < ENTRIES; i++)
+      is_meter[i] = i >= 13'h1FFC || rng.chance(500);
+
+    for (int round = 0; round < 2; round++) begin
+      // All rows of one slice share a pipeline, so each group keeps this order
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int i = 0; i < ENTRIES; i++) begin
+          if (is_meter[i] != ((pass == 0) == (round == 1)))
+            continue;
+          push(i % PIPES, 10, 13'(i), OP_READ_CLEAR, 0);
+          push(i % PIPES, 11, 13'(i), OP_METER, 16'(rng.between(1, 1000)));
+          if (!is_meter[i])
+            push(i % PIPES, 10, 13'(i), OP_COUNT, 16'(rng.between(1, 1000)));
+        end
+      end
+      settle(20000);
+
+      if (round == 0)
+        apb_write(12'h0B0, make_word0(KIND_DISABLED, 13'h0000, 13'h1FFF));
+      else
+        apb_write(12'h0B0, make_word0(KIND_METER, 13'h1FFC, 13'h1FFF));
+      foreach (start_now[s])
+        start_now[s] = model.now[s];
+      do begin
+        aged = 1;
+        for (int s = 0; s < SLICES; s++)
+          if (model.now[s] - start_now[s] < AGED) begin
+            aged = 0;
+            push_stamp(s, 12, index_of(s, 7, 255), OP_METER, 64, 24'((model.now[s] >> 8) + AHEAD), cycle + 1);
+          end
+        wait_cycles(64);
+      end while (!aged);
+      settle(200);
+
+      apb_write(12'h0B0, make_word0(KIND_METER, 13'h0000, 13'h1FFF));
+      for (int i = 0; i < ENTRIES; i++)
+        push(i % PIPES, 4'(rng.below(2) ? 10 : 11), 13'(i), OP_READ, 0, cycle + 1 + i / 8);
+      settle(8000);
+    end
     apb_write(ADDR_RATE, 32'h0000_0100);
   endtask
 
