@@ -84,7 +84,8 @@ acceptance of that pipeline. The result is driven by one edge, with `resP_valid`
 cycle that follows, and the receiver takes it at the next edge. There is no backpressure, and
 results may follow each other in consecutive cycles. While `resP_valid` is low, `resP_data` and
 `resP_error` keep the values of the last result. A core reset sets them to 0 from the second
-edge at which `rst_n` is sampled low, and they may change once at the first.
+edge at which `rst_n` is sampled low, and they may change at any edge between the fall of `rst_n`
+and that edge.
 
 Without contention, an update accepted at edge 0 has its result driven by edge 9 and taken at
 edge 10. The latency is therefore 9 cycles, the same for all pipelines and slices.
@@ -571,7 +572,7 @@ Release  Change                                                                 
          `resP_data` = 0, and the entry is not changed                           4.6, 7.1
 2.0      1 GHz grade: clock period 1.000 ns, with the function, ports, pin       2, 8
          places and latency of release 1.1
-1.2,     the refresh clears the TATs of every meter entry whatever the           1, 4.6, 5.3,
-2.2      descriptors say, and of no other entry. A reset is sampled low at an    6.1, 6.2
+1.2,     the refresh clears the TATs of every meter entry whatever the           1, 3.2, 4.6,
+2.2      descriptors say, and of no other entry. A reset is sampled low at an    5.3, 6.1, 6.2
          edge when it has fallen at least one core period before it.
 =======  ======================================================================  ==============
