@@ -884,17 +884,17 @@ the descriptors say (interface specification, sections 4.6 and 5.3). Both grades
 anew from their RTL, since the 2,048 tags of a slice are far beyond its spare cells. They keep
 the ports, pin places, latency, outlines, arrangement, scan chain counts and spare clusters of
 releases 1.1 and 2.1, and their views have the file names of section 2. The differences are
-listed below, from the sign-off runs of run `release_6`.
+listed below, from the sign-off runs of run `release_8`.
 
 =============================  ===================================  ===================================
 Item                           Releases 1.1 and 2.1                 Releases 1.2 and 2.2
 =============================  ===================================  ===================================
 Refresh                        rows inside an enabled meter array   rows whose tag marks a meter entry
 Slice synthesis, cells         43,076 / 43,925                      51,373 / 52,122
-Slice setup / hold, sign-off   +26.6 / +4.1 ps, +12.7 / +5.0 ps     +4.6 / +13.7 ps, +7.5 / +16.1 ps
-Top setup / hold, sign-off     +71.6 / +12.1 ps, +13.6 / +9.5 ps    +37.2 / +10.9 ps, +23.9 / +8.7 ps
-Slice power, uniform window    53.41 / 45.19 mW                     54.89 / 47.06 mW
-Top power with its slices      253.51 / 227.18 mW                   259.43 / 234.31 mW
+Slice setup / hold, sign-off   +26.6 / +4.1 ps, +12.7 / +5.0 ps     +4.6 / +13.7 ps, +11.1 / +11.9 ps
+Top setup / hold, sign-off     +71.6 / +12.1 ps, +13.6 / +9.5 ps    +37.2 / +10.9 ps, +9.3 / +9.5 ps
+Slice power, uniform window    53.41 / 45.19 mW                     54.89 / 47.08 mW
+Top power with its slices      253.51 / 227.18 mW                   259.43 / 234.51 mW
 Static drop, slice             0.24 / 0.281 %                       0.264 / 0.193 %
 1 GHz slice M5 straps          every 4.8 µm                         every 2.4 µm
 Reset paths timed              to the synchronizers' clear pins     through the clear to the ready
@@ -921,31 +921,25 @@ views and a new function of the refresh.
 16. Known limits and open items
 ===============================
 
-Run `release_6` judged both levels of both grades of releases 1.2 and 2.2 with the release
+Run `release_8` judged both levels of both grades of releases 1.2 and 2.2 with the release
 bars. Its verdicts and figures are given below (1 GHz first, then 900 MHz).
 
 ==================================  ===================================  ===================================
 Figure                              src_slice                            src_top
 ==================================  ===================================  ===================================
 Verdict, 1 GHz                      PASS, 29 checks                      PASS, 31 checks
-Verdict, 900 MHz                    PASS, 29 checks                      FAIL on `mutants` alone, 30 checks
-                                                                         passed
-Setup WNS at SS                     +7.5 / +4.6 ps                       +23.9 / +37.2 ps
-Hold WNS                            +16.1 / +13.7 ps                     +8.7 / +10.9 ps
+Verdict, 900 MHz                    PASS, 29 checks                      PASS, 31 checks
+Setup WNS at SS                     +11.1 / +4.6 ps                      +9.3 / +37.2 ps
+Hold WNS                            +11.9 / +13.7 ps                     +9.5 / +10.9 ps
 Static drop                         0.193 / 0.264 %                      2.141 / 2.483 %
-Power, uniform window at TT         47.06 / 54.89 mW                     234.31 / 259.43 mW with the slices
+Power, uniform window at TT         47.08 / 54.89 mW                     234.51 / 259.43 mW with the slices
+Mutants caught, all / control       28 / 18 and 29 / 19 of 30 / 20       28 / 20 and 27 / 20 of 30 / 20
 ==================================  ===================================  ===================================
 
-The 900 MHz top's mutant check at a release counts the locked testbench alone, which caught 25
-of 30 against 26. Two of the survivors are faults of one tag group, which the second bench's
-`refresh_rows` catches (27 of 30 with both second benches). Release 1.2's top is therefore not
-signed off.
-
-In release 2.2 the project's flat timing of the slice reads -4.6 ps at SS on the path from
-result queue 1's head register to `ret_data[102]`, where sign-off passes it, and the clock
-report reads the mean over all registers 12.6 ps from the top's at SS, against 10 ps. A chip
-that takes release 2.2 must time the slice's result outputs flat, and allow for the slices'
-clocks to lie up to 20.1 ps from the top's at SS (the worst partition in run `release_6`).
+The project's flat timing reads +7.7 / +4.9 ps setup in the slice and +1.5 / +28.3 ps at the
+top, and the clock report puts the mean over all registers at most 5.3 / 9.4 ps from the
+top's at SS, TT and FF, with no partition more than 16.4 / 15.5 ps from it. The 1 GHz top's
+worst flat setup path runs from `req2_operand` into the skid of pipeline 2's request port.
 
 The points below are open at hand-off. The first four concern release 2.0, and release 2.1
 closes them (section 14).

@@ -1214,8 +1214,8 @@ grade (run ``release_7``).
 The 1 GHz top's repair takes no cell of more than ten times the leakage of the one it
 replaces, a step from RVT to LVT but never one to SLVT. With the reset paths timed, its
 global-route repair, which sizes all cells together, had left 34.65 % of the top's cells
-SLVT against the cap of 25 %. The top then closes at +23.9 ps with 9.10 % SLVT (run
-``release_6``).
+SLVT against the cap of 25 %. The top then closes at +9.3 ps with 8.60 % SLVT (run
+``release_8``).
 
 18. References
 ==============

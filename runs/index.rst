@@ -79,6 +79,15 @@ Run                        Stage reached               WNS          TNS     Hold
                            clean checkouts of          +23.9 ps             +8.7 ps                        and clock report at SS fail; 900
                            f002c79 and 1d6904f         top at               top at                         MHz slice PASS, top FAIL on
                                                        1 GHz                1 GHz                          mutants alone (25 of 30)
+``release_7``              1 GHz grade laid out        +11.1 ps     0       +11.9 ps    none       0       flat slice +7.7 ps, clock report
+                           again, clean checkout of    slice,               slice,                         PASS at SS/TT/FF; top release
+                           3c90589, release bars       +9.3 ps              +9.5 ps                        sign-off cut short
+                                                       top                  top
+``release_8``              make signoff of both        +11.1 ps     0       +11.9 ps    none       0       all four levels SIGNOFF PASS with
+                           grades, release bars,       slice,               slice,                         the release bars; checks 14/14,
+                           clean checkouts of          +9.3 ps              +9.5 ps                        clocks, views 6/6 in both grades;
+                           43bf4c3, meter-tag          top at               top at                         900 MHz top mutants 27 of 30
+                           testbench                   1 GHz                1 GHz
 =========================  ==========================  ===========  ======  ==========  =========  ======  ==================================
 
 Slacks of the synthesis runs are the synthesis tool's own estimates. Hold before the clock
